@@ -1,0 +1,184 @@
+Dursley-SPS design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the budgets. A second reading of the plan added the cases
+DR-14 to DR-18. Every fault below is fixed in the Dursley-SPS specification
+as it stands. The last column gives the result of the test or run named,
+with the commit of the design that it was run on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-1
+     - A spike on site 10 reads the banks of sites 9 to 11 in cycles 0 to 3
+       and writes back in cycle 11. A host write or a supervisor merge
+       granted to site 10 in between is overwritten by a winner computed from
+       the old word, and a merged unit returns with its count.
+     - serious
+     - No host or supervisor write to any centroid bank from a
+       classification's first read to its write-back. Supervisor pairs are
+       issued back to back and a classification waits for a started pair.
+     - bench run ``supervisor`` (host writes and supervisor visits timed into
+       classifications), assertions in the centroid arbiter
+     - not run yet
+   * - DR-2
+     - With channels 0 to 95 enabled, a spike on channel 95 has window sites
+       94 to 97 and candidate site 96, whose history and units are stale or
+       never written.
+     - serious
+     - Each record looks up the enable map. A disabled site reads as zero,
+       gets no residue write and offers no candidates. Release and deadline
+       count enabled sites only.
+     - bench runs ``quarter_contiguous`` and ``quarter_interleaved``
+     - not run yet
+   * - DR-3
+     - At three window positions 512 single records pass at most one spike
+       per 67.5 cycles, against 65.
+     - serious at W = 3
+     - The queue packs three 9-bit channel numbers a word (768 records) and
+       counts records per sweep in a 16-entry table.
+     - bench run ``workload`` at the chosen W, goal
+       ``spike_cycles_over_plan``
+     - not run yet
+   * - DR-4
+     - The SRAM model starts unknown. The filter state feeds back, so
+       ``evt_valid`` stays unknown in netlist simulation, and random centroid
+       counts leave no free unit in silicon.
+     - serious
+     - An initialization pass writes zero to the filter, history, centroid
+       and basis macros after chip reset. The digitizer port and host SRAM
+       access accept nothing until it ends.
+     - every bench run starts from it; gate-level runs from random starts;
+       four-state simulation of the netlist
+     - not run yet
+   * - DR-5
+     - A lone spike finds no complete window in the queue at its release, so
+       a gate that stops the array on that condition stops it mid-flight.
+     - minor
+     - The array, overlap stage and classifier are gated only while no
+       complete window is queued and no record is in any of them. The front
+       end runs until the last sample's history write.
+     - bench run ``idle``
+     - not run yet
+   * - DR-6
+     - SPI registers released by a synchronizer on ``spi_sclk`` stay in reset
+       for the first two edges, because the clock idles low.
+     - serious
+     - The SPI registers are cleared directly by ``rst_n`` and ``spi_cs_n``
+       high and released when ``spi_cs_n`` falls, timed as recovery.
+     - bench run ``resets`` (an SPI write as the first transaction after each
+       reset)
+     - not run yet
+   * - DR-7
+     - A port reset at channel 200 leaves channels 200 to 383 without a
+       sample, so a pending record completes with a sample 0.5 ms old.
+     - serious
+     - A port reset, a frame error, a restart after a stop and an enable-map
+       change drop every queued record, and nothing is admitted until 16
+       full sweeps are written.
+     - bench run ``gaps``
+     - not run yet
+   * - DR-8
+     - BIST started while the digitizer runs changes A_BIST_EN under live
+       traffic, and the datapath sorts BIST patterns.
+     - minor
+     - BIST holds the sorter reset, refuses host SRAM access, opens its clock
+       gate first and keeps every enable low for a cycle around the change
+       of A_BIST_EN.
+     - bench run ``bist``; final-netlist BIST run
+     - not run yet
+   * - DR-9
+     - The basis and queue turned 90 degrees have their Metal4 supply bars
+       parallel to the Metal5 straps, so their supply pins reach no grid.
+     - serious
+     - No macro is rotated.
+     - floorplan check of macro orientation; sign-off checks ``grid`` and
+       ``macros`` of the first full layout
+     - not run yet
+   * - DR-10
+     - The east strip beside the macro rows leaves 43 um for the centre
+       channel and too little logic beside the rotated basis and queue.
+     - serious
+     - The strip is dropped. Queue and basis stand unrotated as a middle row
+       of band 1, pins down.
+     - placement and global route of the first floorplan
+     - not run yet
+   * - DR-11
+     - A supervisor that visits a site every eight idle cycles costs 27% of
+       full-load power with the digitizer stopped.
+     - serious
+     - At most one visit every 256 cycles (a register), none while the
+       digitizer is stopped.
+     - idle and quarter-load power from final-netlist simulation
+     - not run yet
+   * - DR-12
+     - A flop and one delay cell give 0.87 ns at a macro input that needs
+       1.05 ns of hold at the slow corner.
+     - minor
+     - Two delay cells on each driven data and address pin.
+     - hold at the slow corner in the first timed layout
+     - not run yet
+   * - DR-13
+     - Falling-edge capture needs half a period of 36.3 ns, so a digitizer
+       25% fast violates setup.
+     - minor
+     - The headroom is stated as 15%.
+     - digitizer port budget in sign-off timing; the specification's range
+     - not run yet
+   * - DR-14
+     - Site 100 reaches its trough at sweep p and site 101 at p+1 (-300 and
+       -260). Each is the only flagged channel of its sweep, so one spike is
+       queued twice and its residue seeds a false unit.
+     - serious
+     - A detection on channels c-2 to c+2 suppresses troughs there for
+       REFRACTORY sweeps. The filter word is written two slots late, so the
+       count is set by the channel's own judgement.
+     - bench run ``overlap`` (the two-site case gives one event)
+     - not run yet
+   * - DR-15
+     - A host that raises ``spi_cs_n`` right after the last write edge
+       clears the command before the core has captured it.
+     - serious
+     - A completed write is copied into holding registers cleared by
+       ``rst_n`` only, with a request toggle.
+     - bench run ``registers``
+     - not run yet
+   * - DR-16
+     - Site 101, disabled and stale, is enabled just before a spike on site
+       100 whose window covers it.
+     - serious
+     - An enable-map change takes effect at the next frame and is a history
+       gap.
+     - bench run ``gaps``
+     - not run yet
+   * - DR-17
+     - ``rst_n`` pulses during an SPI write and rises while ``spi_cs_n`` is
+       low. The remaining bits are taken as a new command.
+     - serious
+     - ``rst_n`` sets a blocking flag that only ``spi_cs_n`` high clears.
+     - bench run ``resets``
+     - not run yet
+   * - DR-18
+     - A host write to the visited site falls between the supervisor's two
+       merge writes, so unit 1 stays live while its count is in unit 0.
+     - serious
+     - Once the first write of a pair is granted, host access and
+       classification wait for the second. The discard rule applies only
+       before the first write.
+     - bench run ``supervisor``; assertion in the centroid arbiter
+     - not run yet
+
+The review also found sound: the ten-cycle slot, the history and basis
+port loads at two positions, the deadline against filter writes, the
+centroid bank mapping and the 12-cycle loop, the event bus rate, the port
+budgets, the SRAM read slack of about 1 ns, macro area, pad count per side
+and IR drop at the estimated load.

@@ -1,0 +1,507 @@
+Dursley-SPS specification
+=========================
+
+Dursley-SPS sorts the spikes of 384 recording sites online. A digitizer
+streams one 10-bit sample per forwarded-clock cycle, channel 0 first in each
+sweep. Every sample is band-pass filtered, thresholded against its channel's
+noise estimate and checked for a spatial peak. Each detected spike is
+projected onto four principal components over a window of 16 samples on four
+sites, classified against the 12 units of its peak site and the two
+neighbouring sites, and reported to the host as a 48-bit event. The fitted
+template is subtracted from the stored history, so that an overlapping spike
+is projected from the residue.
+
+The chip is one flat design on IHP SG13G2 with a 72-pad ring and ten
+single-port SRAM macros. Ports, registers, the SPI protocol and the event
+format are given in the Dursley-SPS interface specification. This document
+gives the function, the arithmetic that the reference model repeats bit for
+bit, the clocks, the memories and the floorplan.
+
+Names
+-----
+
+============================  ==========================================
+item                          name
+============================  ==========================================
+top module (pads and core)    ``dursley_chip``
+core module                   ``dursley_core``
+sizing parameter              ``WINDOW_POSITIONS`` (1 to 3, planned 2)
+sign-off level                ``dursley``
+timing modes                  ``func``, ``shift`` (``capture`` optional)
+clocks                        ``clk_core``, ``adc_clk``, ``spi_sclk``,
+                              ``evt_clk``
+============================  ==========================================
+
+Rates and main sizes
+--------------------
+
+The core clock runs at 115.2 MHz (8.68 ns). The digitizer clock is a tenth of
+it, 11.52 MHz, so each channel sample owns a slot of ten core cycles and one
+sweep of 384 channels takes 3,840 cycles (33.3 us, 30 kS/s per channel).
+
+The array handles ``WINDOW_POSITIONS`` (W) window positions a cycle. A spike
+has 64 positions (16 samples on four sites), which take 64/W cycles forward
+and as many again for the template rebuild. The budget per spike is
+T = max(192/W, 65) cycles: 192, 96 and 65 cycles at W = 1, 2 and 3. At W = 2
+the array sorts 3,840/96 = 40 spikes per sweep.
+
+A record waits from detection at sweep p until sweep p+10 is written, and
+must be finished before sweep p+11 overwrites the window's oldest sample. At
+40 spikes a sweep about 11 sweeps of records are queued, 440 records, so the
+queue holds 768 records (three 9-bit channel numbers in each 32-bit word).
+
+Clocks and resets
+-----------------
+
+==============  ===============================  =================  ======================================
+clock           source                           frequency          registers
+==============  ===============================  =================  ======================================
+``clk_core``    pad ``clk_core``                 115.2 MHz          all except those below
+``adc_clk``     pad ``adc_clk``, asynchronous    11.52 MHz          capture register and toggle
+``spi_sclk``    pad ``spi_sclk``, asynchronous   up to 20 MHz       shift register, bit counter, command,
+                                                                    write holding registers, MISO register
+``evt_clk``     ``clk_core`` divided by 4        28.8 MHz           event output registers
+==============  ===============================  =================  ======================================
+
+Digitizer data is captured on the falling edge of ``adc_clk``, because the
+bus may change at the rising edge (input delay 0 to 35 ns). The falling-edge
+capture needs half a digitizer period of about 36.3 ns (35 ns input delay,
+pad, setup and uncertainty), so the digitizer may run up to 15% fast. The
+capture register and a toggle cross into ``clk_core`` as a qualified
+crossing behind a two-flop synchronizer. A four-entry FIFO absorbs the phase
+drift, and the filter accepts a sample every eight cycles at most.
+
+MOSI is sampled and MISO launched on the rising edge of ``spi_sclk``, so MISO
+has a full period against its 25 ns output delay. Event outputs are launched
+on the rising edge of the divided clock, the edge that leaves on ``evt_clk``,
+which gives 19 ns against the 15.6 ns output delay and keeps hold by
+construction. ``evt_ready`` is synchronized into ``clk_core``.
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+two-flop synchronizer in ``clk_core`` and in the ``adc_clk`` domain. Each
+domain can also be reset alone, and no port accepts a transfer while the
+logic behind it is in reset.
+
+==============  ===============================  =========================================  ==============================
+reset           source                           clears                                     keeps
+==============  ===============================  =========================================  ==============================
+chip            ``rst_n`` pad                    everything                                 nothing (SRAM contents are
+                                                                                            undefined)
+sorter          ``SORT_RESET`` bit, or BIST      filter pipeline, queue, array,             registers, counters, enable
+                                                 classifier, supervisor, event FIFO and     map, SRAM contents
+                                                 transmitter
+digitizer port  ``ADC_RESET`` bit                capture register, toggle, core FIFO,       filter and sorter state
+                                                 channel counter
+SPI             ``spi_cs_n`` high, and           bit counter, command and shift register    write holding registers and
+                ``rst_n``                                                                   core registers
+==============  ===============================  =========================================  ==============================
+
+The SPI registers take no synchronized reset, because ``spi_sclk`` idles low
+and a synchronizer clocked by it would still hold reset during the first bits
+of the first transaction. ``rst_n`` and ``spi_cs_n`` clear them directly, and
+their release on the falling edge of ``spi_cs_n`` is timed as recovery
+against ``spi_sclk``. ``rst_n`` also sets a blocking flag in the SPI domain
+that only ``spi_cs_n`` high clears. While it is set the SPI registers stay in
+reset, so the remainder of a transaction that was cut by ``rst_n`` is
+ignored and the next transaction starts cleanly at a falling edge of
+``spi_cs_n``.
+
+A completed write is copied, with its command, into holding registers on the
+edge that samples its last bit, and a request toggle is flipped. These
+holding registers are cleared by ``rst_n`` only, so a host that raises
+``spi_cs_n`` right after the last clock cannot cut the write before the core
+has taken it.
+
+Initialization
+~~~~~~~~~~~~~~
+
+SRAM contents are undefined after power-up. After a chip reset an
+initialization pass writes zero to every word of the filter, history,
+centroid and basis macros in parallel, using the BIST address counter
+(512 cycles). Until it ends (``INIT_DONE``), the digitizer port and host SRAM
+access accept nothing. The first sweep then starts at the next
+``adc_frame``.
+
+Data path
+---------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds towards minus infinity. sat\ :sub:`n` (v) clamps v to the range of
+an n-bit signed number.
+
+Sample stream
+~~~~~~~~~~~~~
+
+A sample with ``adc_frame`` high is channel 0 of a new sweep. The sweep
+number s counts frames from zero after a chip reset and wraps at 2\ :sup:`16`.
+A sample is taken into sweep s as channel k when k < 384 and the frame rule
+holds. A frame that does not come exactly 384 samples after the previous
+frame, or a 385th sample without a frame, is a frame error: samples are
+discarded until the next frame.
+
+A channel is enabled by its bit in the enable map. A disabled channel makes
+no SRAM access and moves no datapath register, but its slot still passes.
+
+Band-pass filter
+~~~~~~~~~~~~~~~~
+
+Each channel runs a direct-form I biquad with coefficients shared by all
+channels. The input x is the 10-bit sample. The output y is a 16-bit number
+in units of 1/8 of an input step. The coefficients B0, B1, B2, A1 and A2 are
+16-bit signed numbers with 14 fractional bits.
+
+::
+
+    acc = ((B0*x + B1*x1 + B2*x2) << 3) - A1*y1 - A2*y2
+    y   = sat16(acc >>> 14)
+
+x1 and x2 are the channel's previous two inputs and y1 and y2 its previous two
+outputs, held in the filter word with the noise estimate and refractory
+count. After the sample the word holds x1 = x, x2 = old x1, y1 = y,
+y2 = old y1.
+
+Detector
+~~~~~~~~
+
+The noise estimate n (8 bits) tracks the median of \|y\|, in units of 16
+output steps. With a = min(\|y\|, 32767) and m = 16n::
+
+    if a > m and n < 255:  n = n + 1
+    if a < m and n > 0:    n = n - 1
+
+The threshold uses the estimate read from the word, before this update::
+
+    thr = max(4 * n * THRESHOLD, THRESHOLD_MIN)
+
+THRESHOLD is an 8-bit multiple with two fractional bits (24 means 6.0). The
+floor THRESHOLD_MIN keeps quiet channels, and every channel in the sweeps
+after initialization, from flagging noise.
+
+When the sample of sweep s arrives for channel c, the detector judges the
+sample of sweep q = s-1. With y0 the new output, y1 the old y1 and y2 the old
+y2 of the word, (c, q) is flagged when all of these hold::
+
+    -y1 > thr,   y1 < y2,   y1 <= y0
+
+A flat minimum is therefore flagged on its first sample.
+
+A flagged (c, q) is a spatial peak when its y1 is lower than the y1 of every
+flagged channel among c-2 and c-1, and not higher than that of every flagged
+channel among c+1 and c+2, all at the same q. A tie goes to the lower channel.
+Channels outside 0 to 383 and disabled channels are never flagged.
+
+A spatial peak is a detection unless a detection on any channel from c-2 to
+c+2 was made at a trough sweep from q-R to q-1, where R is the REFRACTORY
+register (0 to 15). This covers a spike that reaches its trough on adjacent
+sites one sample apart, which would otherwise be detected twice. The rule is
+kept in the refractory count r of each filter word. When channel j's word is
+written in sweep s it gets r = R if (j, s-1) was detected, else
+max(r-1, 0). The judgement of (c, q) reads the counts of channels c-2 to c+2
+as they came from their words in sweep s, and any nonzero count suppresses
+it.
+
+The judgement of (c, q) needs the samples of channels c+1 and c+2 of sweep
+s, so it is made in the slot of channel c+2. Channels 382 and 383 are judged
+in the slots of channels 0 and 1 of the next sweep. The filter word of a
+channel is therefore written two slots after it was read, once its own
+judgement is known. A gap discards the judgements that are still pending,
+as not detected, and completes the delayed filter writes.
+
+History
+~~~~~~~
+
+Every filtered sample of an enabled channel is written into that channel's
+ring of 16 samples. Channel c lies in history bank c mod 3 at word
+4*(c div 3) + (slot >> 2), lane slot & 3 (bits 16*lane+15 down to
+16*lane), where slot = s mod 16. The write is a masked 16-bit write.
+
+A window is valid only if the 16 sweeps that it spans were written without a
+gap. These events are gaps:
+
+- a chip reset (the start after initialization), a sorter reset and the end
+  of a BIST run,
+- a digitizer port reset,
+- a frame error,
+- a restart after the digitizer stopped: no sample for 64 core cycles,
+- a change of the enable map, which takes effect at the next frame.
+
+After a gap, the first sweep that starts at a frame is v. A detection
+(c, p) is admitted to the queue only if p-5 >= v, so that its window lies
+wholly after the gap. Every record still queued at a gap is dropped. Both are
+counted in DROP_GAP.
+
+Queue
+~~~~~
+
+An admitted detection becomes a record (c, p). The queue memory holds the
+channel numbers, three to a word, in arrival order. Records arrive in sweep
+order, so a table of 16 entries holds the sweep number and record count of
+each queued sweep. A detection that finds the memory or the table full is
+dropped and counted in DROP_FULL.
+
+The window of (c, p) covers sweeps p-5 to p+10 on the four sites
+w0 = min(max(c-1, 0), 380) to w0+3. The candidate sites are c-1, c and c+1
+where they lie within 0 to 383. Release and deadline count enabled window
+sites only.
+
+- Release: the record at the head of the queue may start once sweep p+10 has
+  been written for its highest enabled window site.
+- Deadline: all of its history writes must be done before sweep p+11 is
+  written for its lowest enabled window site. A record that can no longer
+  finish in time when it would start is dropped and counted in DROP_LATE.
+  The array starts a record only if at least ceil(T/10)+1 sample slots
+  remain before that write.
+
+Projection array
+~~~~~~~~~~~~~~~~
+
+Window position i = 16*k + t holds the sample of site w0+k (k = 0 to 3) at
+sweep p-5+t (t = 0 to 15). A disabled site reads as zero. The basis holds
+8-bit signed coefficients b_j(i) for components j = 0 to 3. The features
+are::
+
+    acc_j = sum over i of x(i) * b_j(i)              (exact, 30 bits)
+    f_j   = sat12(acc_j >>> FEATURE_SHIFT)
+
+The template at each position, and the residue written back to the history
+for enabled sites, are::
+
+    tmpl(i) = sat16((f_0*b_0(i) + f_1*b_1(i) + f_2*b_2(i) + f_3*b_3(i)) >>> TEMPLATE_SHIFT)
+    x'(i)   = sat16(x(i) - tmpl(i))
+
+The template is subtracted for every record that is started, sorted or not.
+The next record's window reads start only after the previous record's last
+history write, so a record sees every earlier record's subtraction. A record
+takes at most T cycles from its first window read to its last history write,
+including the cycles that the filter writes take at the history banks.
+
+The basis has two banks of 32 words. The array reads the active bank and the
+host writes the other. A swap requested over SPI takes effect before the next
+record's first basis read, never inside a record.
+
+Classifier
+~~~~~~~~~~
+
+Each site has four units. A unit is live when its count is nonzero. Its word
+holds four 12-bit centroid features c_j, an 8-bit count and an 8-bit spread.
+The candidates are the live units of the candidate sites that are enabled,
+taken in the order site c-1 units 0 to 3, site c, site c+1. The distance of a
+candidate is::
+
+    d = |f_0-c_0| + |f_1-c_1| + |f_2-c_2| + |f_3-c_3|
+
+The winner is the first candidate with the least d. If it exists and
+d <= ACCEPT_LIMIT the spike is accepted, and the winner's word is written
+with::
+
+    c_j'    = c_j + ((f_j - c_j) >>> MOVE_SHIFT)
+    count'  = min(count + 1, 255)
+    spread' = spread + ((min(d >> 2, 255) - spread) >>> MOVE_SHIFT)
+
+Otherwise the spike seeds the first free unit u of its peak site c, whose word
+is written with c_j = f_j, count = 1 and spread = 0. If site c has no free
+unit, the spike is reported as unsorted and nothing is written.
+
+From the first candidate read to the write-back takes at most 12 cycles
+without contention, so the next spike sees the moved centroid. From the first
+read to the write-back no host or supervisor write is granted to any centroid
+bank. A classification waits, before its first read, for a supervisor write
+pair that has started (two cycles at most).
+
+Every classified spike gives one event: its trough sweep p, its channel c,
+the winner's or seeded unit's site and index (site c and index 0 when
+unsorted), the flags and min(d_min, 1023), where d_min is the least d over all
+candidates (1023 when there is none). The event format is in the interface
+specification. An event that finds the event FIFO full is dropped and counted
+in EVENT_DROPS.
+
+Supervisor
+~~~~~~~~~~
+
+The supervisor merges and splits units in the background, one site a visit.
+It visits the enabled sites in turn from 0 to 383. It starts at most one
+visit every max(SUPERVISOR_INTERVAL, 256) cycles, and only while
+SUPERVISOR_ENABLE is set and the digitizer is running. A visit reads the
+site's four units and makes at most one change, a merge or else a split.
+
+- Merge: the first pair (i, j) in the order (0,1), (0,2), (0,3), (1,2),
+  (1,3), (2,3) of live units whose L1 distance is at most MERGE_LIMIT. Unit i
+  gets c_j' = c_i + ((c_j - c_i) >>> 1) per feature, count min(count_i +
+  count_j, 255) and spread max(spread_i, spread_j). Unit j is then written
+  as all zeros.
+- Split: the first live unit u with spread above SPLIT_LIMIT and count at
+  least 2, when the site has a free unit; v is the first free unit. Unit u
+  gets feature 0 sat12(c_0 - spread), count (count >> 1) and spread
+  (spread >> 1). Unit v gets feature 0 sat12(c_0 + spread), the other three
+  features of u, count count - (count >> 1) and spread (spread >> 1).
+
+The two writes of a change are issued back to back, first i (or u), then j
+(or v). Once the first is granted the second cannot be refused: host access
+and classification wait for it. The supervisor yields to the classifier and
+the host before its first write. If the classifier or the host writes a unit
+of the visited site between the supervisor's first read and its first write,
+the visit is discarded and the same site is visited again next time.
+
+Events
+~~~~~~
+
+The event FIFO holds 256 events in its SRAM. The transmitter sends each event
+as six bytes on ``evt_clk``, most significant byte first, and starts an event
+only while the synchronized ``evt_ready`` is high. A sorter reset empties the
+FIFO and ends an event on the bus at once.
+
+Memories
+--------
+
+Every macro's output is registered by the first cell that it meets, placed at
+its pins. The 512x64 read takes up to 6.56 ns at the slow corner, which leaves
+about 1.2 ns of the period after uncertainty and derate, so nothing else may
+sit between the macro and its output register. Every macro input needs up to
+1.05 ns of hold at the slow corner (A_DIN, A_BM; A_ADDR 0.85 ns). A flop and
+one sg13g2_dlygate4sd3_1 give about 0.87 ns after derate, so the wrappers
+place two delay cells on each driven data and address pin. Constant bit masks
+are tied. A_DLY is tied high. A macro's A_MEN is high only in a cycle that
+reads or writes it.
+
+=============  ================================  =========================================  ========================================
+macro          kit cell                          word                                       access
+=============  ================================  =========================================  ========================================
+filter         RM_IHPSG13_1P_512x64_c2_bm_bist   x1 [9:0], x2 [19:10], y1 [35:20],          one read and one write per enabled
+                                                 y2 [51:36], n [59:52], r [63:60];          channel per sweep
+                                                 address = channel
+history 0..2   RM_IHPSG13_1P_512x64_c2_bm_bist   four 16-bit samples                        masked sample writes, window reads,
+                                                                                            residue writes
+centroid 0..2  RM_IHPSG13_1P_512x64_c2_bm_bist   c_0 [11:0], c_1 [23:12], c_2 [35:24],      classifier, host, supervisor
+                                                 c_3 [47:36], count [55:48],
+                                                 spread [63:56]; site s in bank s mod 3 at
+                                                 4*(s div 3) + unit
+basis          RM_IHPSG13_1P_64x64_c2_bm_bist    byte e of word 32*bank + w is b_j(i) with  array reads the active bank, host
+                                                 i = 2w + (e >> 2), j = e & 3               writes the other
+queue          RM_IHPSG13_1P_256x32_c2_bm_bist   three 9-bit channel numbers                masked record writes, reads
+events         RM_IHPSG13_1P_256x48_c2_bm_bist   one 48-bit event                           FIFO ahead of the event bus
+=============  ================================  =========================================  ========================================
+
+Priority at the history banks is filter write, then the array. At the
+centroid banks it is classifier, host, supervisor, with the exclusions given
+under Classifier and Supervisor. At the basis it is array, then host.
+
+Power
+-----
+
+Root-level clock gates stop the front end once no sample is pending and the
+last sample's history write is done; the array, overlap stage and classifier
+while no complete window is queued and no record is in any of them; the
+supervisor between its visits; and the BIST except in test. Synthesis adds
+fine-grain gates (sg13g2_slgcp_1 with the test enable on ``scan_en``) so that
+at least 90% of flops are gated. Power is reported for three workloads from
+final-netlist simulation: full load (the testbench's sustained burst run,
+``workload``), idle (digitizer stopped, at most 15% of full load), and a
+quarter of the channels enabled with the same stimulus (at most 45%).
+
+Test
+----
+
+Eight scan chains use ``adc_data[7:0]`` as scan inputs and ``evt_data[7:0]``
+as scan outputs, with ``scan_en`` and ``test_mode`` on their own pads. In
+test mode every register is clocked from ``clk_core`` through clock-mux
+wrappers, and asynchronous resets come straight from ``rst_n``. Chains are
+balanced within 5% and begin with the falling-edge digitizer registers. No
+chain ends on a synchronizer's first stage.
+
+Memory BIST runs March C- on all ten macros in parallel through their BIST
+ports, with solid backgrounds of zeros and ones held in two registers per
+macro, and reports pass or fail per macro. It holds the sorter reset and
+refuses host SRAM access for the whole run, opens its clock gate first, and
+keeps every A_MEN and A_BIST_MEN low for one cycle on each side of a change
+of A_BIST_EN. Its last element reads zeros, so a passing run leaves every
+macro cleared, as the initialization pass does. The basis must be loaded
+again after BIST.
+
+Floorplan
+---------
+
+The ten macros take 1.22 mm\ :sup:`2` (seven 512x64 macros of
+784.48 x 191.34 um, the basis 784.48 x 64.36 um, the queue
+416.64 x 118.78 um and the events 596.48 x 118.78 um). With about
+0.5 mm\ :sup:`2` of cells at synthesis, 53% starting utilization gives a
+square core near 1,800 um on a side. The flow recomputes the side from the
+synthesized area. Two 784 um macros fill a row and leave about 230 um for
+the west gap, the centre channel and the east gap. Stacked vertically, four
+512x64 macros and the queue take 884 um, which leaves about 900 um for the
+two logic bands.
+
+All signal pins of a macro lie on its bottom edge, and its Metal4 supply bars
+run up from that edge. No macro is rotated: a macro with its pins facing
+north is mirrored about its horizontal axis. Horizontal Metal5 straps
+therefore cross every supply bar, and every pin edge faces the logic that
+uses it.
+
+=====================  ===========================================  =========================
+place                  macros and orientation                       logic it faces
+=====================  ===========================================  =========================
+row A, south edge      filter (west), history 0 (east), pins up     band 1, lower part
+band 1, lower part     digitizer receiver at the west end, biquad
+                       and detector between the filter and the
+                       queue, projection array between history 0
+                       and the basis
+band 1, middle         queue (west), basis (east), pins down        band 1, lower part
+band 1, upper part     history 1 and 2 output registers, overlap
+                       write path
+row B                  history 1, history 2, pins down              band 1, upper part
+row C, back to back    centroid 0, centroid 1, pins up              band 2
+with B
+band 2                 classifier between the centroid banks,
+                       supervisor, event transmitter at the east
+                       end
+row D, north edge      centroid 2, then events, pins down           band 2
+=====================  ===========================================  =========================
+
+History 1 and 2 reach the array through the gaps beside the queue and the
+basis. The northeast 300 x 300 um of the core holds no rows, cells or metal
+below TopMetal2, for the process monitor, so row D ends before it. South pads
+enter through the channel between the filter and history 0, and the clock
+root sits at the core's centre.
+
+The pad ring has 18 pads a side:
+
+=======  ======================================================================
+side     pads
+=======  ======================================================================
+west     ``adc_clk``, ``adc_frame``, ``adc_data[9:0]``, 1 VDD, 1 VSS, 2 IOVDD,
+         2 IOVSS
+east     ``evt_clk``, ``evt_frame``, ``evt_valid``, ``evt_data[7:0]``,
+         ``evt_ready``, 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
+south    ``clk_core``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+         ``spi_miso``, ``scan_en``, ``test_mode``, 2 VDD, 2 VSS, 3 IOVDD,
+         3 IOVSS
+north    2 VDD, 2 VSS, 7 IOVDD, 7 IOVSS
+=======  ======================================================================
+
+The grid is a TopMetal1 and TopMetal2 ring and mesh with Metal5 straps, fed
+from the six VDD and six VSS core pads. Metal5 crosses every macro's Metal4
+supply bars, and only TopMetal2 crosses the keep-out. Signals route on
+Metal1 to Metal5. Static drop must stay within 2% per rail at 1.25 times the
+full-load power, which is 1.6% at the full-load power that sign-off
+simulates.
+
+Timing budgets
+--------------
+
+=====================  ===========================================================
+path                   budget
+=====================  ===========================================================
+digitizer capture      half of 86.8 ns (43.4 ns) against 35 ns input delay, pad,
+                       setup and 0.26 ns uncertainty (about 36.3 ns), so the
+                       digitizer may run 15% fast
+SPI MISO               one full ``spi_sclk`` period (50 ns) less 25 ns output
+                       delay
+event outputs          one ``evt_clk`` period (34.72 ns) less 15.6 ns output
+                       delay, about 19 ns for clock-to-output and pad
+macro read             6.56 ns access of a 512x64 macro at the slow corner
+                       against 8.68 ns less 0.26 ns uncertainty and 5% derate,
+                       about 1.2 ns for the output register's setup and skew
+macro hold             1.05 ns at A_DIN and A_BM, 0.85 ns at A_ADDR, met by two
+                       delay cells after the driving flop
+crossings              8.68 ns (one core period) on every crossing and
+                       asynchronous input, by ``set_max_delay``
+=====================  ===========================================================
