@@ -1,0 +1,1332 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model.
+
+Run from the repository root: python3 model/gen_cases.py [--check] [run ...]
+"""
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dursley_model as dm  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+CASES = "tests/cases"
+WINDOW_POSITIONS = 2
+
+CORE_NS = 8.68
+ADC_NS = 86.85
+SPI_NS = 50.0
+WRITE_NS = 25 + 39 * SPI_NS + 50 + 100
+READ_NS = 25 + 47 * SPI_NS + 50 + 100
+EDGE40_NS = 25 + 39 * SPI_NS
+EFFECT_NS = EDGE40_NS + 35
+CAPTURE_NS = ADC_NS / 2 + 30
+INIT_NS = 512 * CORE_NS + 100
+
+# register addresses
+ID, CONTROL, COMMAND, STATUS = 0x00, 0x01, 0x02, 0x03
+THRESHOLD, THRESHOLD_MIN, REFRACTORY = 0x04, 0x05, 0x06
+COEF_B0, COEF_B1, COEF_B2, COEF_A1, COEF_A2 = 0x07, 0x08, 0x09, 0x0A, 0x0B
+SHIFTS, ACCEPT_LIMIT, MERGE_LIMIT, SPLIT_LIMIT = 0x0C, 0x0D, 0x0E, 0x0F
+SUPERVISOR_INTERVAL, MEM_ADDR, MEM_WDATA_LO, MEM_WDATA_HI = 0x10, 0x11, 0x12, 0x13
+MEM_RDATA_LO, MEM_RDATA_HI, SWEEP, BUILD = 0x14, 0x15, 0x16, 0x17
+DETECTIONS, DROP_GAP, DROP_LATE, DROP_FULL, EVENTS, EVENT_DROPS = 0x18, 0x19, 0x1A, 0x1B, 0x1C, 0x1D
+ENABLE_MAP = 0x20
+
+SORT_RESET, ADC_RESET, SUPERVISOR_ENABLE = 1, 2, 4
+BASIS_SWAP, BIST_START, MEM_READ, MEM_WRITE = 1, 2, 4, 8
+INIT_DONE, BIST_BUSY, BIST_DONE, MEM_BUSY, MEM_ERROR = 1, 2, 4, 8, 16
+BASIS_BANK, SWAP_PENDING, ADC_RUNNING = 32, 64, 128
+
+# script operations, one 128-bit word each: op, address, flag, then three arguments
+OPS = {
+    "end": 0x00, "wait_ns": 0x01, "wait_until": 0x02, "wait_sample": 0x03, "rst": 0x04,
+    "write": 0x10, "write_cut": 0x11, "write_late_cs": 0x12, "write_rst": 0x13, "write_long": 0x14,
+    "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23,
+    "bank_sync": 0x30, "basis_write": 0x31, "unit_write": 0x32,
+    "evt_ready": 0x40, "wait_events": 0x41, "quiet": 0x43,
+    "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
+    "figure_positions": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52,
+}
+MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
+
+# expected event classes
+MUST, LATE, CUT, PAUSE = 0, 1, 2, 3
+
+
+def rounded(value):
+    return int(math.floor(value + 0.5))
+
+
+# spike shapes
+
+class Neuron:
+    def __init__(self, channel, waveform, footprint):
+        self.channel = channel
+        self.waveform = waveform
+        self.footprint = footprint
+
+
+def filtered(raw, regs=None):
+    regs = regs or dm.REGISTER_DEFAULTS
+    word = (0, 0, 0, 0, 0, 0)
+    out = []
+    for x in raw:
+        y, word = dm.filter_step(regs, word, x)
+        out.append(y)
+    return out, word
+
+
+def zero_tail(waveform):
+    """Appends a small late correction so that the filter word returns to zero."""
+    for gap in range(0, 14):
+        for value in [v for n in range(1, 9) for v in (-n, n)]:
+            raw = list(waveform) + [0] * gap + [value]
+            _, word = filtered(raw + [0] * 24)
+            if word[:4] == (0, 0, 0, 0):
+                return raw
+    raise RuntimeError("no zero tail")
+
+
+def make_basis(shapes):
+    """Gram-Schmidt over 64-position shapes, scaled to a norm of 128 and rounded to 8 bits."""
+    rows = []
+    for shape in shapes:
+        vector = [float(v) for v in shape]
+        for row in rows:
+            dot = sum(a * b for a, b in zip(vector, row))
+            vector = [a - dot * b for a, b in zip(vector, row)]
+        norm = math.sqrt(sum(a * a for a in vector))
+        rows.append([a / norm for a in vector])
+    return [[max(-127, min(127, rounded(128 * a))) for a in row] for row in rows]
+
+
+def site_basis():
+    """Weights on the trough sample of the first three window sites only, so that a
+    record's template touches no sample that another record of the gaps run reads."""
+    rows = [[40, 100, 40], [90, 0, -90], [-50, 80, -50], [70, 30, 70]]
+    basis = []
+    for row in rows:
+        vector = [0] * 64
+        for k in range(3):
+            vector[16 * k + 5] = row[k]
+        basis.append(vector)
+    return basis
+
+
+# the scenario: digitizer stream, host script and model effects
+
+class Scenario:
+    def __init__(self, name, description, watchdog_us):
+        self.name = name
+        self.description = description
+        self.watchdog_us = watchdog_us
+        # the digitizer clock runs a few samples ahead of the first frame, so that the
+        # reset synchronizer of its domain has released when that frame arrives
+        self.segments = [("extra", 8)]
+        self.overlay = {}
+        self.noise = (0, 0, 0, 1)
+        self.adc_start = None
+        self.script = []
+        self.effects = []
+        self.t = 0.0
+        self.synced = True
+        self.notes = []
+
+    # stream
+
+    def sweeps(self, count):
+        self.segments.append(("sweeps", count))
+
+    def partial(self, samples):
+        self.segments.append(("partial", samples))
+
+    def extra(self, samples):
+        self.segments.append(("extra", samples))
+
+    def pause(self, ns):
+        self.segments.append(("pause", int(ns)))
+
+    def spike(self, neuron, sweep, gain=1.0):
+        for offset, weight in neuron.footprint.items():
+            channel = neuron.channel + offset
+            if not 0 <= channel < dm.CHANNELS:
+                continue
+            for tau, value in enumerate(neuron.waveform):
+                key = (sweep + tau, channel)
+                self.overlay[key] = self.overlay.get(key, 0) + rounded(gain * weight * value)
+
+    def expand(self):
+        """Every bus sample: (index, digitizer sweep, channel, frame, data, rise time in ns)."""
+        samples = []
+        t = self.adc_start
+        n = 0
+        sweep = -1
+        state = self.noise[3] or 1
+        amplitude, low, high, _ = self.noise
+        pauses = {}
+
+        def emit(channel, frame):
+            nonlocal t, n, state
+            state ^= (state << 13) & 0xFFFFFFFF
+            state ^= state >> 17
+            state ^= (state << 5) & 0xFFFFFFFF
+            value = self.overlay.get((sweep, channel), 0)
+            if amplitude and low <= channel <= high:
+                value += ((state >> 16) % (2 * amplitude + 1)) - amplitude
+            value = max(-512, min(511, value))
+            samples.append((n, sweep, channel, frame, value, t))
+            n += 1
+            t += ADC_NS
+
+        for kind, count in self.segments:
+            if kind == "sweeps":
+                for _ in range(count):
+                    sweep += 1
+                    for channel in range(dm.CHANNELS):
+                        emit(channel, channel == 0)
+            elif kind == "partial":
+                sweep += 1
+                for channel in range(count):
+                    emit(channel, channel == 0)
+            elif kind == "extra":
+                for channel in range(dm.CHANNELS, dm.CHANNELS + count):
+                    emit(channel, False)
+            elif kind == "pause":
+                pauses[n] = count
+                t += count
+        self.pauses = pauses
+        return samples
+
+    def sample_index(self, sweep, channel):
+        return self.first_sample[sweep] + channel
+
+    def rise(self, index):
+        return self.samples[index][5]
+
+    def layout(self):
+        self.samples = self.expand()
+        self.first_sample = {}
+        for index, sweep, channel, frame, value, t in self.samples:
+            if frame:
+                self.first_sample[sweep] = index
+
+    # script
+
+    def op(self, name, address=0, flag=0, a=0, b=0, c=0):
+        self.script.append((OPS[name], address & 0xFF, flag & 0xFFFF, a & 0xFFFFFFFF,
+                            b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+
+    def effect(self, at, action, *args):
+        self.effects.append((at, len(self.effects), action, args))
+
+    def need_sync(self):
+        if not self.synced:
+            raise RuntimeError(f"{self.name}: timed action after an operation of unknown length")
+
+    def write(self, address, data, action=None, *args):
+        if action is not None:
+            self.need_sync()
+            self.effect(self.t + EFFECT_NS, action, *args)
+        self.op("write", address, 0, data)
+        self.t += WRITE_NS
+
+    def read_eq(self, address, expect, mask=0xFFFFFFFF):
+        self.op("read_eq", address, 0, mask, expect & mask)
+        self.t += READ_NS
+
+    def read_range(self, address, mask, low, high):
+        self.op("read_range", address, 0, mask, low, high)
+        self.t += READ_NS
+
+    def read_tally(self, address, base, late=0, cut=0, pause=0, slack=0):
+        coefficients = (late & 0xF) | (cut & 0xF) << 4 | (pause & 0xF) << 8
+        self.op("read_tally", address, coefficients, base, slack)
+        self.t += READ_NS
+
+    def poll(self, address, mask, value, timeout_us):
+        self.op("poll", address, 0, mask, value, int(timeout_us * 1000))
+        self.synced = False
+
+    def wait_until(self, t):
+        if self.synced and self.t > t:
+            raise RuntimeError(f"{self.name}: script at {self.t:.0f} ns is late for {t:.0f} ns")
+        self.op("wait_until", 0, 0, int(t))
+        self.t = float(int(t))
+        self.synced = True
+
+    def wait_ns(self, ns):
+        self.op("wait_ns", 0, 0, int(ns))
+        self.t += int(ns)
+
+    def wait_sample(self, index):
+        t = self.rise(index)
+        if self.synced and self.t > t:
+            raise RuntimeError(f"{self.name}: script at {self.t:.0f} ns is late for sample {index}")
+        self.op("wait_sample", 0, 0, index)
+        self.t = t
+        self.synced = True
+
+    def at(self, sweep, channel):
+        self.wait_sample(self.sample_index(sweep, channel))
+
+    def unit_write(self, site, unit, value, timed=True):
+        bank, word = dm.centroid_address(site, unit)
+        packed = dm.pack_unit(value)
+        if timed:
+            self.need_sync()
+            self.effect(self.t + 3 * WRITE_NS + EFFECT_NS, "unit", site, unit, value)
+        else:
+            self.effect(-1.0, "unit", site, unit, value)
+        self.op("unit_write", 0, bank, word, packed & 0xFFFFFFFF, packed >> 32)
+        self.t += 4 * WRITE_NS
+
+    def unit_read(self, site, unit, value, count_slack=0):
+        bank, word = dm.centroid_address(site, unit)
+        packed = dm.pack_unit(value)
+        self.write(MEM_ADDR, bank << 12 | word)
+        self.write(COMMAND, MEM_READ)
+        self.read_eq(MEM_RDATA_LO, packed & 0xFFFFFFFF)
+        high = packed >> 32
+        if count_slack:
+            self.read_eq(MEM_RDATA_HI, high, 0xFF00FFFF)
+            self.read_range(MEM_RDATA_HI, 0x00FF0000, high & 0x00FF0000,
+                            (high & 0x00FF0000) + (count_slack << 16))
+        else:
+            self.read_eq(MEM_RDATA_HI, high)
+
+    def load_basis(self, basis, swap=True):
+        """Writes the inactive bank, found from STATUS, and swaps to it."""
+        self.op("bank_sync")
+        self.t += READ_NS
+        for w, word in enumerate(dm.basis_words(basis)):
+            self.op("basis_write", 0, 0, w, word & 0xFFFFFFFF, word >> 32)
+            self.t += 4 * WRITE_NS
+        self.effect(self.t, "basis", basis)
+        if swap:
+            self.write(COMMAND, BASIS_SWAP)
+            self.effect(self.t, "swap")
+            self.poll(STATUS, SWAP_PENDING, 0, 2000)
+            self.t += READ_NS
+
+    def reset_pulse(self, low_ns=200):
+        self.op("rst", 0, 0, 0)
+        self.op("wait_ns", 0, 0, int(low_ns))
+        self.op("rst", 0, 0, 1)
+        self.t += low_ns
+
+    def wait_init(self):
+        self.poll(STATUS, INIT_DONE, INIT_DONE, 40)
+        self.t += INIT_NS + 3 * READ_NS
+
+    def mark(self, name):
+        self.op("mark", 0, MARKS.index(name))
+
+    def start_stream(self, gap_ns=1000):
+        """Places the stream start after the script so far."""
+        self.adc_start = math.ceil((self.t + gap_ns) / 100.0) * 100.0
+        self.layout()
+        self.wait_until(self.adc_start)
+
+
+def standard_setup(scenario, registers=(), enable_map=None):
+    scenario.op("rst", 0, 0, 0)
+    scenario.wait_ns(100)
+    scenario.op("rst", 0, 0, 1)
+    scenario.wait_init()
+    scenario.wait_until(scenario.t)
+    for address, value in registers:
+        scenario.write(address, value)
+        scenario.effect(-1.0, "register", address, value)
+    if enable_map is not None:
+        write_map(scenario, enable_map, timed=False)
+
+
+def write_map(scenario, enabled, timed=True, previous=None):
+    previous = previous or [True] * dm.CHANNELS
+    for w in range(12):
+        word = sum(1 << b for b in range(32) if enabled[32 * w + b])
+        old = sum(1 << b for b in range(32) if previous[32 * w + b])
+        if word != old or not timed:
+            scenario.write(ENABLE_MAP + w, word)
+    if timed:
+        scenario.effect(scenario.t - WRITE_NS + EFFECT_NS, "map", list(enabled))
+    else:
+        scenario.effect(-1.0, "map", list(enabled))
+
+
+def register_field(address, value):
+    if address == SHIFTS:
+        return {"FEATURE_SHIFT": value & 0xF, "TEMPLATE_SHIFT": (value >> 4) & 0xF,
+                "MOVE_SHIFT": (value >> 8) & 0x7}
+    names = {THRESHOLD: "THRESHOLD", THRESHOLD_MIN: "THRESHOLD_MIN", REFRACTORY: "REFRACTORY",
+             COEF_B0: "COEF_B0", COEF_B1: "COEF_B1", COEF_B2: "COEF_B2", COEF_A1: "COEF_A1",
+             COEF_A2: "COEF_A2", ACCEPT_LIMIT: "ACCEPT_LIMIT", MERGE_LIMIT: "MERGE_LIMIT",
+             SPLIT_LIMIT: "SPLIT_LIMIT"}
+    if address not in names:
+        return {}
+    widths = {COEF_B0: 16, COEF_B1: 16, COEF_B2: 16, COEF_A1: 16, COEF_A2: 16}
+    if address in widths:
+        return {names[address]: dm.signed(value, 16)}
+    masks = {THRESHOLD: 0xFF, THRESHOLD_MIN: 0xFFFF, REFRACTORY: 0xF, ACCEPT_LIMIT: 0x7FFF,
+             MERGE_LIMIT: 0x7FFF, SPLIT_LIMIT: 0xFF}
+    return {names[address]: value & masks[address]}
+
+
+# model run
+
+class Outcome:
+    def __init__(self, chip):
+        self.chip = chip
+
+
+def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, faults=()):
+    """Feeds the stream and the host effects to the model. jitter moves every host
+    effect, in ns, to show that the expected results do not depend on it, and bist_ns
+    is the length of a BIST run."""
+    chip = dm.Chip(WINDOW_POSITIONS)
+    chip.slot_cycles = ADC_NS / CORE_NS
+    chip.late = set(late)
+    chip.faults = set(faults)
+    effects = sorted(scenario.effects, key=lambda e: (e[0], e[1]))
+    pre = [e for e in effects if e[0] < 0]
+    timed = [e for e in effects if e[0] >= 0]
+    state = {"held": None, "stopped": False, "init_until": None}
+
+    def cycles(ns):
+        return ns / CORE_NS
+
+    def apply(action, args, time_ns):
+        time = cycles(time_ns)
+        if action == "register":
+            chip.regs.update(register_field(*args))
+        elif action == "map":
+            chip.set_enable_map(args[0])
+        elif action == "unit":
+            chip.write_unit(args[0], args[1], args[2], time if time_ns >= 0 else None)
+        elif action == "basis":
+            chip.settle(time)
+            chip.basis_banks[chip.active_bank ^ 1] = [list(row) for row in args[0]]
+        elif action == "basis_active":
+            chip.settle(time)
+            chip.basis_banks[chip.active_bank] = [list(row) for row in args[0]]
+        elif action == "swap":
+            chip.request_swap(time, swap_before if args else None)
+        elif action == "port_reset":
+            chip.restart(time)
+            state["held"] = "port"
+        elif action == "port_release":
+            state["held"] = None
+        elif action == "sorter_reset":
+            chip.sorter_reset(time)
+            state["held"] = "sorter"
+        elif action == "sorter_release":
+            state["held"] = None
+        elif action == "bist":
+            chip.sorter_reset(time)
+            state["held"] = "sorter"
+            timed.append((time_ns + bist_ns, 10 ** 6, "bist_end", ()))
+            timed.sort(key=lambda e: (e[0], e[1]))
+        elif action == "bist_end":
+            chip.settle(time)
+            chip.clear_memories()
+            state["held"] = None
+        elif action == "chip_reset":
+            chip.chip_reset(time)
+            state["init_until"] = time_ns + INIT_NS
+            state["held"] = "chip"
+        else:
+            raise RuntimeError(action)
+
+    for at, _, action, args in pre:
+        apply(action, args, -1.0)
+
+    for index, sweep, channel, frame, value, rise in scenario.samples:
+        capture = rise + CAPTURE_NS
+        while timed and timed[0][0] + (jitter if timed[0][2] != "bist_end" else 0) <= capture:
+            at, _, action, args = timed.pop(0)
+            apply(action, args, at + (jitter if action != "bist_end" else 0))
+        if index in scenario.pauses and scenario.pauses[index] >= 64 * CORE_NS:
+            state["stopped"] = True
+        if state["held"] == "chip":
+            if capture < state["init_until"]:
+                continue
+            state["held"] = None
+        if state["held"] == "port":
+            continue
+        if state["held"] == "sorter":
+            continue
+        if state["stopped"]:
+            chip.restart(cycles(capture))
+            state["stopped"] = False
+        chip.sample(frame, value, cycles(capture))
+    while timed:
+        at, _, action, args = timed.pop(0)
+        apply(action, args, at + jitter)
+    chip.finish()
+    return Outcome(chip)
+
+
+class Expectation:
+    """Events and counter ranges that hold for every host timing tried."""
+
+    def __init__(self, outcomes):
+        self.outcome = outcomes[len(outcomes) // 2]
+        records = {}
+        for outcome in outcomes:
+            for record in outcome.chip.records:
+                entry = records.setdefault(record["index"], [])
+                if record["fate"] == "sorted":
+                    entry.append((record["event"], CUT if record.get("optional") else MUST))
+                else:
+                    entry.append((None, record["fate"]))
+        self.events = []
+        for index in sorted(records):
+            seen = records[index]
+            values = {event for event, _ in seen if event is not None}
+            if len(values) > 1:
+                raise RuntimeError(f"record {index} gives different events with host timing")
+            if not values:
+                continue
+            kinds = {kind for _, kind in seen}
+            kind = MUST if kinds == {MUST} else CUT
+            self.events.append((values.pop(), kind))
+        self.ranges = {}
+        for name in ("DETECTIONS", "DROP_GAP", "DROP_LATE", "DROP_FULL", "EVENTS"):
+            lows = []
+            highs = []
+            for outcome in outcomes:
+                value = outcome.chip.counters[name]
+                spread = {"DROP_GAP": outcome.chip.drop_gap_spread,
+                          "EVENTS": outcome.chip.events_spread}.get(name, 0)
+                lows.append(value)
+                highs.append(value + spread)
+            self.ranges[name] = (min(lows), max(highs))
+
+
+def check_stable(scenario, jitters=(-120.0, 0.0, 120.0), **options):
+    outcomes = [run_model(scenario, jitter, **options) for jitter in jitters]
+    expectation = Expectation(outcomes)
+    exact = [e for e, kind in expectation.events if kind == MUST]
+    for outcome in outcomes:
+        events = [r["event"] for r in outcome.chip.records if r["fate"] == "sorted"]
+        position = 0
+        for event in events:
+            if position < len(exact) and event == exact[position]:
+                position += 1
+        if position != len(exact):
+            raise RuntimeError(f"{scenario.name}: results depend on host timing")
+    outcome = expectation.outcome
+    outcome.expectation = expectation
+    return outcome
+
+
+# files
+
+def hex_lines(width, values):
+    digits = (width + 3) // 4
+    return [f"{v & ((1 << width) - 1):0{digits}x}" for v in values]
+
+
+def write_file(path, width, values):
+    lines = [f"// generated by {GENERATOR}"] + hex_lines(width, values)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def emit(scenario, expected, outdir):
+    """expected: list of alternatives, each a list of (event, class)."""
+    os.makedirs(outdir, exist_ok=True)
+    for name in os.listdir(outdir):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(outdir, name))
+    segments = []
+    kinds = {"sweeps": 1, "partial": 2, "extra": 3, "pause": 4}
+    for kind, count in scenario.segments:
+        segments.append(kinds[kind] << 28 | count)
+    segments.append(0)
+    overlay = []
+    for (sweep, channel), value in sorted(scenario.overlay.items()):
+        if value:
+            overlay.append(sweep << 32 | channel << 16 | (max(-512, min(511, value)) & 0x3FF))
+    script = []
+    for op, address, flag, a, b, c in scenario.script + [(OPS["end"], 0, 0, 0, 0, 0)]:
+        script.append(op << 120 | address << 112 | flag << 96 | a << 64 | b << 32 | c)
+    amplitude, low, high, seed = scenario.noise
+    header = [0x44535053, int(scenario.adc_start), scenario.watchdog_us, amplitude, low, high,
+              seed, len(segments), len(overlay), len(script), len(expected)]
+    header += [len(alternative) for alternative in expected]
+    write_file(os.path.join(outdir, "case.hex"), 32, header)
+    write_file(os.path.join(outdir, "stream.hex"), 32, segments)
+    write_file(os.path.join(outdir, "overlay.hex"), 64, overlay or [0])
+    write_file(os.path.join(outdir, "script.hex"), 128, script)
+    for number, alternative in enumerate(expected):
+        words = [kind << 56 | event for event, kind in alternative]
+        write_file(os.path.join(outdir, f"events{number}.hex"), 64, words or [0])
+
+
+# shapes shared by the runs
+
+WAVE_A = [-60, -150, -90, 30, 45, 25, 10]
+WAVE_B = [-40, -90, -110, -50, 30, 40, 20, 8]
+FOOT_A = {-1: 0.3, 0: 1.0, 1: 0.45, 2: 0.15}
+FOOT_B = {-1: 0.15, 0: 0.8, 1: 0.4, 2: 0.25}
+WAVE_CLEAN = zero_tail(WAVE_A)
+
+
+def temporal_basis():
+    """Components from the filtered shapes of the two standard units, trough at t = 5."""
+    def window(wave, footprint):
+        ys, _ = filtered([0] * 5 + wave + [0] * 24)
+        trough = min(range(len(ys)), key=lambda i: ys[i])
+        vector = []
+        for k in range(4):
+            gain = footprint.get(k - 1, 0.0)
+            vector += [gain * ys[trough - 5 + t] for t in range(16)]
+        return vector
+
+    shape_a = window(WAVE_A, FOOT_A)
+    shape_b = window(WAVE_B, FOOT_B)
+    slope = [shape_a[i + 1] - shape_a[i - 1] if 0 < i % 16 < 15 else 0 for i in range(64)]
+    side = window(WAVE_A, {-1: 1.0, 1: -1.0})
+    return make_basis([shape_a, shape_b, slope, side])
+
+
+BASIS = temporal_basis()
+
+
+def other_basis():
+    """The standard basis with components 0 and 1 exchanged and component 2 negated."""
+    return [BASIS[1], BASIS[0], [-v for v in BASIS[2]], BASIS[3]]
+
+
+def burst_stimulus(scenario, first, last, top=216, preamble=True):
+    """Every channel below top fires every six sweeps, 36 a sweep at spacing six, so
+    that a sweep's records are released together early in the sweep."""
+    if preamble:
+        for channel in range(dm.CHANNELS):
+            scenario.spike(Neuron(channel, WAVE_A, {0: 1.0}), 0)
+    for sweep in range(first, last):
+        for channel in range(sweep % 6, top, 6):
+            firing = (sweep - channel % 6) // 6
+            if firing % 2 == 0:
+                gain = 1.0 + 0.05 * ((channel * 7) % 5)
+                scenario.spike(Neuron(channel, WAVE_A, FOOT_A), sweep, gain)
+            else:
+                scenario.spike(Neuron(channel, WAVE_B, FOOT_B), sweep, 1.0)
+
+
+def expected_from(outcome, kind=MUST):
+    expectation = getattr(outcome, "expectation", None)
+    if expectation is None:
+        expectation = Expectation([outcome])
+        outcome.expectation = expectation
+    return [(event, kind if k == MUST else k) for event, k in expectation.events]
+
+
+def check_counters(scenario, outcome):
+    ranges = outcome.expectation.ranges
+    low, high = ranges["DETECTIONS"]
+    scenario.read_range(DETECTIONS, 0xFFFF, low, high)
+    low, high = ranges["DROP_GAP"]
+    scenario.read_tally(DROP_GAP, low, slack=high - low)
+    low, high = ranges["DROP_LATE"]
+    scenario.read_tally(DROP_LATE, low, late=1, slack=high - low)
+    scenario.read_eq(DROP_FULL, 0, 0xFFFF)
+    low, high = ranges["EVENTS"]
+    scenario.read_tally(EVENTS, low, late=-1, pause=-1, slack=high - low)
+    scenario.read_tally(EVENT_DROPS, 0, pause=1)
+
+
+def finish_run(scenario, outcome, expected, settle_ns=20000):
+    """Waits for the stream and the last events, then checks the counters."""
+    last = len(scenario.samples) - 1
+    scenario.wait_sample(last)
+    scenario.wait_ns(settle_ns)
+    scenario.op("wait_events", 0, 0, len(expected), 200000)
+    check_counters(scenario, outcome)
+
+
+def build_workload(name="workload", enabled=None, interleaved=False):
+    description = {
+        "workload": "full load: all channels, 36 spikes a sweep released early in each sweep",
+        "quarter_contiguous": "channels 0 to 95 enabled, workload stimulus",
+        "quarter_interleaved": "every fourth channel enabled, workload stimulus",
+    }[name]
+    scenario = Scenario(name, description, 2000)
+    scenario.noise = (3, 0, dm.CHANNELS - 1, 0x2468ACE1)
+    standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
+    scenario.op("figure_positions")
+    scenario.t += READ_NS
+    total = 30
+    burst_stimulus(scenario, 4, total - 12)
+    scenario.sweeps(total)
+    scenario.start_stream()
+    if enabled is not None:
+        scenario.at(2, 5)
+        write_map(scenario, enabled)
+    scenario.load_basis(BASIS)
+    if enabled is not None:
+        # a live unit on a disabled candidate site, at the features of a later spike
+        channel = 95 if name == "quarter_contiguous" else 100
+        probe = run_model(scenario)
+        record = next(r for r in probe.chip.records if r["channel"] == channel and r["fate"] == "sorted")
+        scenario.notes.append(f"site {channel + 1} holds the features of ({channel}, {record['sweep']})")
+        scenario.at(12, 100)
+        scenario.unit_write(channel + 1, 0, (record["features"], 9, 0))
+    scenario.at(16, 0)
+    scenario.mark("load_start_ns")
+    scenario.at(total - 1, 380)
+    scenario.mark("load_end_ns")
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError(f"{name}: records at risk of their deadline")
+    expected = expected_from(outcome)
+    if enabled is not None:
+        catches(scenario, expected, "stale_disabled", "disabled_candidates")
+    finish_run(scenario, outcome, expected)
+    if name == "workload":
+        scenario.op("figure_spike_cycles")
+    return scenario, [expected]
+
+
+def build_idle():
+    scenario = Scenario("idle", "a lone spike released just before the digitizer stops", 1500)
+    standard_setup(scenario)
+    scenario.spike(Neuron(200, WAVE_A, FOOT_A), 5)
+    scenario.sweeps(17)
+    scenario.partial(204)
+    scenario.pause(60000)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    scenario.at(16, 0)
+    scenario.read_eq(STATUS, ADC_RUNNING, ADC_RUNNING)
+    outcome = check_stable(scenario)
+    expected = expected_from(outcome)
+    if len(expected) != 1:
+        raise RuntimeError("idle: the lone spike must give exactly one event")
+    scenario.wait_sample(len(scenario.samples) - 1)
+    scenario.wait_ns(5000)
+    scenario.mark("idle_start_ns")
+    scenario.op("wait_events", 0, 0, 1, 10000)
+    scenario.wait_ns(40000)
+    scenario.mark("idle_end_ns")
+    scenario.read_eq(STATUS, 0, ADC_RUNNING)
+    check_counters(scenario, outcome)
+    return scenario, [expected]
+
+
+def build_overlap():
+    scenario = Scenario("overlap", "overlapping spikes and a trough on adjacent sites one sample "
+                        "apart", 2000)
+    standard_setup(scenario, [(THRESHOLD, 8)])
+    # each unit first alone, then inside the window of another
+    scenario.spike(Neuron(60, WAVE_A, FOOT_A), 4)
+    scenario.spike(Neuron(143, WAVE_B, FOOT_B), 4)
+    scenario.spike(Neuron(232, WAVE_A, FOOT_A), 4)
+    scenario.spike(Neuron(60, WAVE_B, FOOT_B), 20)
+    scenario.spike(Neuron(60, WAVE_A, FOOT_A), 25)
+    scenario.spike(Neuron(140, WAVE_A, FOOT_A), 20)
+    scenario.spike(Neuron(143, WAVE_B, FOOT_B), 21)
+    scenario.spike(Neuron(230, WAVE_B, FOOT_B), 21)
+    scenario.spike(Neuron(232, WAVE_A, FOOT_A), 24)
+
+    # troughs on sites 100 and 101 one sample apart
+    for first in (4, 20):
+        scenario.spike(Neuron(100, WAVE_A, {0: 0.62}), first)
+        scenario.spike(Neuron(101, WAVE_A, {0: 0.5}), first + 1)
+    scenario.sweeps(38)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    outcome = check_stable(scenario)
+    pairs = [r for r in outcome.chip.records if r["channel"] in (100, 101)]
+    if len(pairs) != 2 or any(r["channel"] != 100 for r in pairs):
+        raise RuntimeError(f"overlap: adjacent troughs give {[(r['channel'], r['sweep']) for r in pairs]}")
+    without = run_model_with(scenario, refractory=0)
+    if sum(1 for r in without.chip.records if r["channel"] in (100, 101)) != 4:
+        raise RuntimeError("overlap: without the neighbour refractory the pair should detect twice")
+    expected = expected_from(outcome)
+    catches(scenario, expected, "no_residue")
+    finish_run(scenario, outcome, expected)
+    return scenario, [expected]
+
+
+def catches(scenario, expected, *faults):
+    """The case must fail on a design with any one of these faults."""
+    for fault in faults:
+        try:
+            events = expected_from(run_model(scenario, faults=(fault,)))
+        except dm.Ambiguity:
+            continue
+        if events == expected:
+            raise RuntimeError(f"{scenario.name}: the case does not catch {fault}")
+
+
+def run_model_with(scenario, refractory):
+    effects = list(scenario.effects)
+    scenario.effects = effects + [(-1.0, 10 ** 6, "register", (REFRACTORY, refractory))]
+    try:
+        return run_model(scenario)
+    finally:
+        scenario.effects = effects
+
+
+def build_drift():
+    scenario = Scenario("drift", "two units whose shapes drift over seven spikes", 2000)
+    standard_setup(scenario, [(THRESHOLD, 0), (SHIFTS, 0x268)])
+    for k in range(7):
+        scenario.spike(Neuron(150, WAVE_A, FOOT_A), 4 + 5 * k, 1.0 + 0.12 * k)
+        blend = [rounded(a + (b - a) * k / 9.0) for a, b in zip(WAVE_A + [0], WAVE_B)]
+        scenario.spike(Neuron(260, blend, FOOT_A), 5 + 5 * k, 1.1)
+    scenario.sweeps(49)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    outcome = check_stable(scenario)
+    for channel in (150, 260):
+        records = [r for r in outcome.chip.records if r["channel"] == channel and r["fate"] == "sorted"]
+        events = [dm.unpack_event(r["event"]) for r in records]
+        # the last spike of a train has no successor inside its window, so it is left out
+        if len(records) != 7 or not events[0]["seeded"] or any(e["seeded"] or e["unsorted"] for e in events[1:6]):
+            raise RuntimeError(f"drift: channel {channel} does not track: {events}")
+        if dm.distance(records[0]["features"], records[5]["features"]) <= dm.REGISTER_DEFAULTS["ACCEPT_LIMIT"]:
+            raise RuntimeError(f"drift: channel {channel} drifts too little")
+    expected = expected_from(outcome)
+    finish_run(scenario, outcome, expected)
+    return scenario, [expected]
+
+
+def expected_with_late(scenario, outcome):
+    """Records that may miss their deadline become optional. Their own events must not
+    change any other event, which is shown by dropping them all."""
+    risky = {r["index"] for r in outcome.chip.check_deadlines()}
+    expected = []
+    for record in outcome.chip.records:
+        if record["fate"] == "sorted":
+            expected.append((record["event"], LATE if record["index"] in risky else MUST))
+    if risky:
+        dropped = run_model(scenario, late=risky)
+        kept = [r["event"] for r in dropped.chip.records if r["fate"] == "sorted"]
+        if kept != [event for event, kind in expected if kind == MUST]:
+            raise RuntimeError(f"{scenario.name}: late records change other events")
+    return expected, len(risky)
+
+
+def build_gaps():
+    scenario = Scenario("gaps", "deadline drops under overload, then a port reset, a frame error, "
+                        "a stop and restart and an enable map change", 3000)
+    standard_setup(scenario, [(REFRACTORY, 0)])
+    clean = {0: 1.0}
+
+    # overload: 127 records of one sweep whose windows and candidate sites do not meet
+    for channel in range(1, 380, 3):
+        scenario.spike(Neuron(channel, WAVE_CLEAN, clean), 5)
+
+    # each gap: records queued across it and detections too close after it
+    plan = [(9, (30, 120)), (13, (60, 90)), (24, (45,)), (26, (33, 75)), (31, (105,)),
+            (33, (36, 78)), (38, (48,)), (40, (39, 81)), (45, (51,)), (47, (42, 84, 126, 360))]
+    for sweep, channels in plan:
+        for channel in channels:
+            scenario.spike(Neuron(channel, WAVE_CLEAN, clean), sweep)
+    scenario.sweeps(30)
+    scenario.extra(1)
+    scenario.sweeps(7)
+    scenario.pause(10000)
+    scenario.sweeps(24)
+    scenario.start_stream()
+    scenario.load_basis(site_basis())
+
+    # port reset in sweep 22, on quiet channels
+    scenario.at(22, 227)
+    scenario.write(CONTROL, ADC_RESET, "port_reset")
+    scenario.write(CONTROL, 0, "port_release")
+    scenario.read_eq(CONTROL, 0)
+
+    # enable map change in sweep 43
+    enabled = [channel < 352 for channel in range(dm.CHANNELS)]
+    scenario.at(43, 20)
+    write_map(scenario, enabled)
+    outcome = check_stable(scenario)
+    expected, late = expected_with_late(scenario, outcome)
+    if late < 10:
+        raise RuntimeError("gaps: the overload must put records at risk")
+    scenario.notes.append(f"{late} records may be dropped at their deadline")
+    finish_run(scenario, outcome, expected)
+    return scenario, [expected]
+
+
+def build_event_pause():
+    scenario = Scenario("event_pause", "evt_ready held low until the event FIFO overflows", 2500)
+    scenario.noise = (3, 0, dm.CHANNELS - 1, 0x13579BDF)
+    standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
+    total = 31
+    burst_stimulus(scenario, 4, total - 12)
+    scenario.sweeps(total)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    scenario.at(16, 0)
+    scenario.op("evt_ready", 0, 0, 0)
+    scenario.at(26, 0)
+    scenario.op("evt_ready", 0, 0, 1)
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError("event_pause: records at risk of their deadline")
+    expected = expected_from(outcome, PAUSE)
+    produced = sum(1 for r in outcome.chip.records if r["fate"] == "sorted" and 16 <= r["sweep"] + 10 < 26)
+    if produced < 300:
+        raise RuntimeError(f"event_pause: only {produced} events while paused")
+    finish_run(scenario, outcome, expected, settle_ns=40000)
+    scenario.op("check_pause", 0, 0, 256, 258)
+    return scenario, [expected]
+
+
+def supervisor_sites():
+    """Host setups of the visited sites: the first before the stream, the second in traffic,
+    each unit write in the order given, the last one making the change possible."""
+    first = {
+        250: [(0, ([100, -50, 30, 0], 10, 20)), (1, ([140, -60, 20, 10], 6, 40))],
+        254: [(0, ([-300, 200, 0, 50], 20, 230))],
+        258: [(2, ([-220, 0, 0, 30], 5, 10)), (0, ([0, 0, 0, 0], 40, 220))],
+        262: [(1, ([400, 400, 0, 0], 3, 0)), (2, ([440, 380, 10, 0], 3, 0)), (3, ([380, 420, 0, 30], 2, 0))],
+        266: [(0, ([-900, 0, 0, 0], 7, 50))],
+        270: [(0, ([0, 0, 0, 0], 9, 250)), (1, ([600, 0, 0, 0], 9, 0)), (2, ([-600, 0, 0, 0], 9, 0)),
+              (3, ([0, 600, 0, 0], 9, 0))],
+    }
+    second = {
+        250: [(2, ([500, 0, 0, 0], 3, 5)), (3, ([520, 10, 0, 0], 4, 8))],
+        254: [(0, None)],
+        266: [(0, ([-900, 0, 0, 0], 7, 50)), (1, ([900, 0, 0, 0], 2, 0))],
+    }
+    return first, second
+
+
+def build_supervisor():
+    scenario = Scenario("supervisor", "host centroid writes timed into classifications, and "
+                        "merges and splits by the supervisor", 4000)
+    targets = list(range(2, 194, 4))
+    visited = sorted(supervisor_sites()[0])
+    enabled = [c in targets or c in visited for c in range(dm.CHANNELS)]
+    regs = dict(dm.REGISTER_DEFAULTS)
+    standard_setup(scenario, enable_map=enabled)
+    first, second = supervisor_sites()
+    state = {site: [([0, 0, 0, 0], 0, 0) for _ in range(4)] for site in visited}
+    for site, writes in first.items():
+        for unit, value in writes:
+            scenario.unit_write(site, unit, value, timed=False)
+            state[site][unit] = value
+    settled = {}
+    for site in visited:
+        settled[site], changes = dm.supervisor_settle(regs, state[site])
+        scenario.notes.append(f"site {site}: {changes} changes after the first setup")
+    scenario.write(CONTROL, SUPERVISOR_ENABLE)
+    for sweep in (4, 20, 36):
+        for channel in targets:
+            scenario.spike(Neuron(channel, WAVE_CLEAN, {0: 1.0}), sweep)
+    scenario.sweeps(58)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    outcome = check_stable(scenario)
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    if len(records) != 3 * len(targets):
+        raise RuntimeError(f"supervisor: {len(records)} records")
+    features = records[0]["features"]
+    if any(r["features"] != features for r in records):
+        raise RuntimeError("supervisor: target spikes differ")
+    for r in records[len(targets):]:
+        e = dm.unpack_event(r["event"])
+        if e["seeded"] or e["unsorted"] or e["distance"] != 0:
+            raise RuntimeError("supervisor: a target spike is not accepted at distance zero")
+
+    # host writes timed into the classifications of the second and third bursts, each
+    # 2 to 65 cycles ahead of the event of the record that writes the same unit
+    for burst, count in ((1, 100), (2, 150)):
+        sweep = 4 + 16 * burst
+        first_event = burst * len(targets)
+        scenario.at(sweep + 10, 0)
+        packed = dm.pack_unit((features, count, 0))
+        scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+        scenario.write(MEM_WDATA_HI, packed >> 32)
+        for a in range(5):
+            lead = 2 + 7 * (2 * a + burst - 1)
+            scenario.op("host_attempt", 0, 0, first_event + 8 + 7 * a, lead, first_event + len(targets) - 1)
+        scenario.synced = False
+        scenario.op("wait_events", 0, 0, first_event + len(targets), 100000)
+        scenario.op("check_attempts", 0, 0, packed & 0xFFFFFFFF, packed >> 32, 1)
+        if burst == 1:
+            scenario.at(40, 0)
+            for site, writes in second.items():
+                for unit, value in writes:
+                    if value is None:
+                        c, n, spread = settled[site][unit]
+                        value = (c, n, 240)
+                    scenario.unit_write(site, unit, value, timed=False)
+                    settled[site][unit] = value
+            for site in visited:
+                settled[site], changes = dm.supervisor_settle(regs, settled[site])
+                scenario.notes.append(f"site {site}: {changes} changes after the second setup")
+
+    scenario.at(56, 0)
+    scenario.write(CONTROL, 0)
+    expected = expected_from(outcome)
+    scenario.wait_sample(len(scenario.samples) - 1)
+    for site in visited:
+        for unit in range(4):
+            if settled[site][unit][1] or state[site][unit][1] or site in second:
+                scenario.unit_read(site, unit, settled[site][unit])
+    check_counters(scenario, outcome)
+    return scenario, [expected]
+
+
+RW_REGISTERS = [
+    (CONTROL, 0, 0x7), (THRESHOLD, 24, 0xFF), (THRESHOLD_MIN, 256, 0xFFFF), (REFRACTORY, 2, 0xF),
+    (COEF_B0, 5407, 0xFFFF), (COEF_B1, 0, 0xFFFF), (COEF_B2, -5407 & 0xFFFF, 0xFFFF),
+    (COEF_A1, -19661 & 0xFFFF, 0xFFFF), (COEF_A2, 5734, 0xFFFF), (SHIFTS, 0x468, 0x7FF),
+    (ACCEPT_LIMIT, 400, 0x7FFF), (MERGE_LIMIT, 100, 0x7FFF), (SPLIT_LIMIT, 200, 0xFF),
+    (SUPERVISOR_INTERVAL, 256, 0xFFFF), (MEM_ADDR, 0, 0x31FF), (MEM_WDATA_LO, 0, 0xFFFFFFFF),
+    (MEM_WDATA_HI, 0, 0xFFFFFFFF),
+] + [(ENABLE_MAP + w, 0xFFFFFFFF, 0xFFFFFFFF) for w in range(12)]
+RO_REGISTERS = [(ID, 0x44535053), (COMMAND, 0), (STATUS, INIT_DONE), (MEM_RDATA_LO, 0),
+                (MEM_RDATA_HI, 0), (SWEEP, 0), (DETECTIONS, 0), (DROP_GAP, 0), (DROP_LATE, 0),
+                (DROP_FULL, 0), (EVENTS, 0), (EVENT_DROPS, 0)]
+UNLISTED = [0x1E, 0x1F, 0x2C, 0x40, 0x7F]
+
+
+def register_walk(scenario, registers):
+    for address, reset, mask in registers:
+        for pattern in (0xFFFFFFFF, 0x5AC3A53C):
+            scenario.write(address, pattern)
+            scenario.read_eq(address, pattern & mask)
+        scenario.write(address, reset)
+
+
+def build_registers():
+    scenario = Scenario("registers", "register reset values, writes and reads, host memory access "
+                        "and a basis swap in the middle of a record", 4000)
+    standard_setup(scenario)
+
+    # reset values, with the digitizer not yet running
+    for address, value in RO_REGISTERS:
+        scenario.read_eq(address, value)
+    scenario.read_range(BUILD, 0xFFFFFFFF, 1, 3)
+    for address, reset, mask in RW_REGISTERS:
+        scenario.read_eq(address, reset)
+    for address in UNLISTED:
+        scenario.read_eq(address, 0)
+
+    # read-only and unlisted addresses ignore writes
+    for address, value in RO_REGISTERS:
+        if address != COMMAND:
+            scenario.write(address, 0xFFFFFFFF)
+            scenario.read_eq(address, value)
+    for address in UNLISTED[:2]:
+        scenario.write(address, 0xFFFFFFFF)
+        scenario.read_eq(address, 0)
+
+    # every register once ahead of the first frame
+    register_walk(scenario, RW_REGISTERS)
+    scenario.write(REFRACTORY, 0)
+    scenario.write(THRESHOLD, 0)
+    scenario.effect(-1.0, "register", REFRACTORY, 0)
+    scenario.effect(-1.0, "register", THRESHOLD, 0)
+
+    # the first swap may wait for the first record, from sweep 26, so the second basis and
+    # the swap under test come late enough for either
+    burst_stimulus(scenario, 14, 20, preamble=False)
+    burst_stimulus(scenario, 26, 32, preamble=False)
+    scenario.sweeps(45)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+
+    # host access to the centroid banks and the inactive basis bank
+    words = [(0, 400, 0x0123456789ABCDEF), (1, 401, 0xFEDCBA9876543210), (2, 511, 0x8000000100F00F01)]
+    for bank, word, value in words:
+        scenario.op("unit_write", 0, bank, word, value & 0xFFFFFFFF, value >> 32)
+        scenario.t += 4 * WRITE_NS
+    for bank, word, value in words:
+        scenario.write(MEM_ADDR, bank << 12 | word)
+        scenario.write(COMMAND, MEM_READ)
+        scenario.read_eq(STATUS, 0, MEM_BUSY | MEM_ERROR)
+        scenario.read_eq(MEM_RDATA_LO, value & 0xFFFFFFFF)
+        scenario.read_eq(MEM_RDATA_HI, value >> 32)
+    scenario.write(MEM_ADDR, 3 << 12 | 5)
+    scenario.write(MEM_WDATA_LO, 0x11223344)
+    scenario.write(MEM_WDATA_HI, 0x55667788)
+    scenario.write(COMMAND, MEM_WRITE)
+    scenario.read_eq(STATUS, 0, MEM_BUSY | MEM_ERROR)
+    scenario.write(COMMAND, MEM_READ)
+    scenario.read_eq(MEM_RDATA_LO, 0x11223344)
+    scenario.read_eq(MEM_RDATA_HI, 0x55667788)
+
+    # a write to the active bank is refused and leaves the word
+    active_word = dm.basis_words(BASIS)[7]
+    scenario.write(MEM_ADDR, 3 << 12 | 32 + 7)
+    scenario.write(COMMAND, MEM_WRITE)
+    scenario.read_eq(STATUS, MEM_ERROR | BASIS_BANK, MEM_BUSY | MEM_ERROR | BASIS_BANK)
+    scenario.write(COMMAND, MEM_READ)
+    scenario.read_eq(STATUS, BASIS_BANK, MEM_BUSY | MEM_ERROR | BASIS_BANK)
+    scenario.read_eq(MEM_RDATA_LO, active_word & 0xFFFFFFFF)
+    scenario.read_eq(MEM_RDATA_HI, active_word >> 32)
+
+    # chip select raised right after the last edge of a write, and a write clocked on
+    # past edge 40
+    scenario.op("write_late_cs", MEM_WDATA_LO, 0, 0x600DF00D)
+    scenario.t += WRITE_NS
+    scenario.read_eq(MEM_WDATA_LO, 0x600DF00D)
+    scenario.op("write_long", MEM_WDATA_HI, 0, 0x0BADCAFE)
+    scenario.t += READ_NS
+    scenario.read_eq(MEM_WDATA_HI, 0x0BADCAFE)
+
+    # the second basis goes into bank 0, and the swap lands inside a burst
+    scenario.load_basis(other_basis(), swap=False)
+    swap_sweep = 38
+    scenario.at(swap_sweep, 20)
+    request = scenario.t + EFFECT_NS
+    scenario.write(COMMAND, BASIS_SWAP)
+    scenario.effect(request, "swap", "tested")
+    scenario.at(swap_sweep + 1, 0)
+    scenario.read_eq(STATUS, 0, BASIS_BANK | SWAP_PENDING)
+    scenario.write(MEM_ADDR, 3 << 12 | 9)
+    scenario.write(COMMAND, MEM_WRITE)
+    scenario.read_eq(STATUS, MEM_ERROR, MEM_BUSY | MEM_ERROR | BASIS_BANK)
+
+    # every record that may start either side of the request is a candidate for the first
+    # record on the new bank
+    probe = run_model(scenario, swap_before=10 ** 9)
+    request_cycles = request / CORE_NS
+    margin = 2 * dm.Chip().margin
+    candidates = [r["index"] for r in probe.chip.records if r.get("start")
+                  and r["start"][1] >= request_cycles - margin and r["start"][0] <= request_cycles + margin + 100]
+    first = min(candidates)
+    last = max(candidates) + 1
+    alternatives = []
+    for before in range(first, last + 1):
+        outcome = run_model(scenario, swap_before=before)
+        if outcome.chip.check_deadlines():
+            raise RuntimeError("registers: records at risk of their deadline")
+        expected = expected_from(outcome)
+        if expected not in alternatives:
+            alternatives.append(expected)
+    if len(alternatives) > 8:
+        raise RuntimeError(f"registers: {len(alternatives)} swap alternatives")
+    scenario.notes.append(f"the swap may come before record {first} to {last}")
+    finish_run(scenario, outcome, alternatives[0])
+    return scenario, alternatives
+
+
+def build_resets():
+    scenario = Scenario("resets", "each reset alone in traffic, with an access right after it", 4000)
+
+    # SPI while the chip is in reset: the write is lost and the read gives zero
+    scenario.op("rst", 0, 0, 0)
+    scenario.wait_ns(200)
+    scenario.write(THRESHOLD, 99)
+    scenario.read_eq(ID, 0)
+    scenario.op("rst", 0, 0, 1)
+    scenario.wait_ns(8000)
+
+    # the first transaction after the chip reset is a write
+    scenario.write(MEM_WDATA_LO, 0x13572468)
+    scenario.read_eq(MEM_WDATA_LO, 0x13572468)
+    scenario.read_eq(THRESHOLD, 24)
+
+    # a chip reset, with a write in its first cycle that the initialization pass discards
+    scenario.sweeps(48)
+    scenario.start_stream()
+    scenario.at(1, 100)
+    scenario.effect(scenario.t, "chip_reset")
+    scenario.reset_pulse(200)
+    scenario.write(THRESHOLD, 77)
+    scenario.wait_ns(8000)
+    scenario.read_eq(THRESHOLD, 24)
+    scenario.read_eq(ID, 0x44535053)
+
+    # a chip reset in the middle of a write: the rest of it and the next read are ignored
+    scenario.at(3, 100)
+    scenario.effect(scenario.t + 25 + 12 * SPI_NS, "chip_reset")
+    scenario.op("write_rst", THRESHOLD, 12, 55, 300)
+    scenario.t += WRITE_NS
+    scenario.read_eq(ID, 0)
+    scenario.wait_ns(8000)
+    scenario.write(MEM_WDATA_HI, 0x2468ACE0)
+    scenario.read_eq(MEM_WDATA_HI, 0x2468ACE0)
+    scenario.read_eq(THRESHOLD, 24)
+    start = 4
+    scenario.write(REFRACTORY, 0, "register", REFRACTORY, 0)
+    scenario.write(THRESHOLD, 0, "register", THRESHOLD, 0)
+    scenario.load_basis(BASIS)
+    burst_stimulus(scenario, start + 4, start + 9, preamble=False)
+
+    # SPI reset: a write cut after 20 bits has no effect
+    scenario.at(start + 12, 0)
+    scenario.op("write_cut", THRESHOLD, 20, 200)
+    scenario.t += 25 + 20 * SPI_NS + 150
+    scenario.write(MEM_WDATA_LO, 0xA5A5F00F)
+    scenario.read_eq(MEM_WDATA_LO, 0xA5A5F00F)
+    scenario.read_eq(THRESHOLD, 0)
+
+    # sorter reset inside a burst
+    scenario.at(start + 17, 150)
+    scenario.op("truncation", 0, 1)
+    scenario.write(CONTROL, SORT_RESET, "sorter_reset")
+    scenario.write(MEM_WDATA_LO, 0x0D15EA5E)
+    scenario.read_eq(MEM_WDATA_LO, 0x0D15EA5E)
+    scenario.write(CONTROL, 0, "sorter_release")
+    scenario.write(MEM_WDATA_HI, 0x0F0F1234)
+    scenario.read_eq(MEM_WDATA_HI, 0x0F0F1234)
+    scenario.read_eq(CONTROL, 0)
+    scenario.op("truncation", 0, 0)
+
+    # digitizer port reset
+    scenario.at(start + 21, 277)
+    scenario.write(CONTROL, ADC_RESET, "port_reset")
+    scenario.write(CONTROL, 0, "port_release")
+    scenario.write(MEM_WDATA_LO, 0x5EED5EED)
+    scenario.read_eq(MEM_WDATA_LO, 0x5EED5EED)
+    scenario.read_eq(CONTROL, 0)
+    scenario.read_range(SWEEP, 0xFFFF, 21, 22)
+
+    for sweep in range(start + 26, start + 31):
+        for channel in range(220 + sweep % 6, dm.CHANNELS, 6):
+            firing = (sweep - channel % 6) // 6
+            neuron = Neuron(channel, WAVE_A, FOOT_A) if firing % 2 == 0 else Neuron(channel, WAVE_B, FOOT_B)
+            scenario.spike(neuron, sweep)
+    scenario.layout()
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError("resets: records at risk of their deadline")
+    expected = expected_from(outcome)
+    optional = sum(1 for _, kind in expected if kind == CUT)
+    scenario.notes.append(f"{optional} events may be cut by the sorter reset, "
+                          f"{outcome.chip.drop_gap_spread} records may or may not have started")
+    finish_run(scenario, outcome, expected)
+    return scenario, [expected]
+
+
+def build_bist():
+    scenario = Scenario("bist", "memory BIST started in traffic, then sorting again", 4000)
+    standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
+    burst_stimulus(scenario, 4, 9, preamble=False)
+    burst_stimulus(scenario, 27, 32, preamble=False)
+    scenario.sweeps(45)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    scenario.at(16, 277)
+    start = scenario.t + EFFECT_NS
+    scenario.op("truncation", 0, 1)
+    scenario.write(COMMAND, BIST_START, "bist")
+    scenario.op("quiet", 0, 1)
+    scenario.write(COMMAND, BIST_START)
+    scenario.write(COMMAND, MEM_READ)
+    scenario.read_eq(STATUS, BIST_BUSY | MEM_ERROR, BIST_BUSY | BIST_DONE | MEM_ERROR)
+    scenario.poll(STATUS, BIST_BUSY | BIST_DONE, BIST_DONE, 3000)
+    scenario.op("quiet", 0, 0)
+    scenario.op("truncation", 0, 0)
+    scenario.read_eq(STATUS, BIST_DONE | INIT_DONE, 0x03FF0007)
+    scenario.effect(scenario.rise(scenario.sample_index(25, 0)), "basis_active", BASIS)
+    scenario.op("bank_sync")
+    for w, word in enumerate(dm.basis_words(BASIS)):
+        scenario.op("basis_write", 0, 0, w, word & 0xFFFFFFFF, word >> 32)
+    scenario.write(COMMAND, BASIS_SWAP)
+
+    # the sweep count does not advance while BIST holds the front end, and the length of
+    # the run is the design's own, so each number of frames it may cover is an alternative
+    # from the shortest March C- run (10 operations on 512 words) to 24,000 cycles
+    alternatives = []
+    covered = []
+    for frames in range(1, 8):
+        end = scenario.rise(scenario.sample_index(16 + frames, 192))
+        length = end - start
+        if length < 5120 * CORE_NS or length > 24000 * CORE_NS:
+            continue
+        outcome = check_stable(scenario, bist_ns=length)
+        expected = expected_from(outcome)
+        if outcome.chip.check_deadlines():
+            raise RuntimeError("bist: records at risk of their deadline")
+        if alternatives and outcome.expectation.ranges != first_ranges:
+            raise RuntimeError("bist: the counters depend on the length of the BIST run")
+        first_ranges = outcome.expectation.ranges
+        alternatives.append(expected)
+        covered.append(frames)
+    scenario.notes.append(f"BIST may cover {covered[0]} to {covered[-1]} frames")
+    scenario.at(26, 100)
+    scenario.read_range(SWEEP, 0xFFFF, 26 - covered[-1], 26 - covered[0])
+    finish_run(scenario, outcome, alternatives[0])
+    return scenario, alternatives
+
+BUILDERS = {
+    "workload": lambda: build_workload("workload"),
+    "idle": build_idle,
+    "quarter_contiguous": lambda: build_workload("quarter_contiguous", [c < 96 for c in range(dm.CHANNELS)]),
+    "quarter_interleaved": lambda: build_workload("quarter_interleaved",
+                                                  [c % 4 == 0 for c in range(dm.CHANNELS)]),
+    "overlap": build_overlap,
+    "drift": build_drift,
+    "supervisor": build_supervisor,
+    "gaps": build_gaps,
+    "registers": build_registers,
+    "resets": build_resets,
+    "bist": build_bist,
+    "event_pause": build_event_pause,
+}
+
+
+def self_checks():
+    """A few properties of the model that the cases rely on."""
+    regs = dict(dm.REGISTER_DEFAULTS)
+    for j in range(4):
+        features, residue = dm.project(regs, BASIS, list(BASIS[j]))
+        if max(range(4), key=lambda k: abs(features[k])) != j:
+            raise RuntimeError(f"basis component {j} does not project onto itself")
+    ys, word = filtered([0, 0] + WAVE_A + [0] * 20)
+    troughs = [i for i in range(1, len(ys) - 1) if ys[i] < ys[i - 1] and ys[i] <= ys[i + 1]
+               and -ys[i] > regs["THRESHOLD_MIN"]]
+    if len(troughs) != 1:
+        raise RuntimeError("the standard spike must give one trough above the floor")
+    _, word = filtered(WAVE_CLEAN + [0] * 24)
+    if word[:4] != (0, 0, 0, 0):
+        raise RuntimeError("the clean spike must return the filter to rest")
+    low, high = dm.supervisor_visit(regs, [([0, 0, 0, 0], 4, 210), ([0] * 4, 0, 0), ([0] * 4, 0, 0),
+                                           ([0] * 4, 0, 0)])
+    if low[1][0][0] != -210 or high[1][0][0] != 210 or low[1][1] != 2 or high[1][2] != 105:
+        raise RuntimeError("split formula")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="compare with the files in place")
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    self_checks()
+    names = args.runs or list(BUILDERS)
+    failed = []
+    for name in names:
+        scenario, expected = BUILDERS[name]()
+        target = os.path.join(args.out, name)
+        if args.check:
+            import tempfile
+            with tempfile.TemporaryDirectory() as folder:
+                emit(scenario, expected, folder)
+                for file in sorted(os.listdir(folder)):
+                    mine = open(os.path.join(folder, file)).read()
+                    path = os.path.join(target, file)
+                    if not os.path.exists(path) or open(path).read() != mine:
+                        failed.append(path)
+                if os.path.isdir(target):
+                    extra = set(os.listdir(target)) - set(os.listdir(folder))
+                    failed += [os.path.join(target, file) for file in sorted(extra)]
+        else:
+            emit(scenario, expected, target)
+        counts = "/".join(str(len(alternative)) for alternative in expected)
+        print(f"{name}: {scenario.description}; {len(scenario.samples) / dm.CHANNELS:.1f} sweeps, {counts} events"
+              + "".join(f"; {note}" for note in scenario.notes if "changes" not in note))
+    if failed:
+        print("differs: " + " ".join(failed))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
