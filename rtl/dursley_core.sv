@@ -1,5 +1,5 @@
 module dursley_core #(
-  parameter int WINDOW_POSITIONS = 2
+  parameter int WINDOW_POSITIONS = 1
 ) (
   input  logic       clk_core,
   input  logic       rst_n,

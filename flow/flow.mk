@@ -1,0 +1,116 @@
+FLOW_OUT ?= build/flow
+FLOW_THREADS ?= 8
+DESIGN_JSON ?= design.json
+WINDOW_POSITIONS ?=
+EARLY_OUT ?= build/signoff-early
+CHECK_ODB ?= $(FLOW_OUT)/place.odb
+SIGNOFF_CONFIG ?= signoff/dursley.toml
+
+SDC_FUNC := $(addprefix constraints/func/,clocks.sdc test.sdc digitizer.sdc spi.sdc events.sdc crossings.sdc memories.sdc)
+SDC_SHIFT := $(addprefix constraints/shift/,clocks.sdc test.sdc scan.sdc asynchronous.sdc memories.sdc)
+FLOW_SDC ?= $(SDC_FUNC)
+
+flow_design_files = $(shell python3 -c 'import json, pathlib, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(d["files"] + [str(f) for i in (d.get("inc") or []) for f in sorted(pathlib.Path(i).rglob("*")) if f.is_file()]))' \
+  $(DESIGN_JSON))
+flow_setup := flow/kit.tcl flow/settings.tcl flow/setup.tcl
+flow_env = FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) DESIGN_JSON=$(DESIGN_JSON) \
+  WINDOW_POSITIONS='$(WINDOW_POSITIONS)' FLOW_SDC='$(FLOW_SDC)' TMPDIR=/tmp
+
+# A stage reruns when the content of its inputs changes, whatever their dates: its stamp holds their hash
+# and is rewritten only when that hash differs.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define flow_run
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	$(flow_env) $(2) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s on $(FLOW_THREADS) threads" > $(FLOW_OUT)/reports/$(1).runtime
+endef
+
+# synthesis
+$(FLOW_OUT)/stamps/synth: flow-force
+	$(call flow_stamp,$(DESIGN_JSON) $(flow_design_files) flow/synth.tcl flow/kit.tcl,$(WINDOW_POSITIONS))
+
+$(FLOW_OUT)/synth/dursley_chip.v: $(FLOW_OUT)/stamps/synth
+	$(call flow_run,synth,yosys -q -l $(FLOW_OUT)/logs/synth.yosys.log -c flow/synth.tcl)
+	@cat $(FLOW_OUT)/synth/cells.txt
+
+# floorplan, grid and placement, each saved as FLOW_OUT/STAGE.odb; a later stage (clock tree, routing, ECO)
+# joins with $(eval $(call flow_stage,STAGE,PREVIOUS)) and its script flow/STAGE.tcl
+define flow_stage
+$(FLOW_OUT)/stamps/$(1): $(2) flow-force
+	$$(call flow_stamp,$(2) flow/$(1).tcl $$(flow_setup) $$(FLOW_SDC),)
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/stamps/$(1)
+	$$(call flow_run,$(1),openroad -no_init -exit flow/$(1).tcl)
+	@if [ -f $(FLOW_OUT)/reports/$(1).txt ]; then cat $(FLOW_OUT)/reports/$(1).txt; fi
+	@if [ -f $(FLOW_OUT)/reports/$(1).timing.txt ]; then cat $(FLOW_OUT)/reports/$(1).timing.txt; fi
+endef
+
+$(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
+$(eval $(call flow_stage,grid,$(FLOW_OUT)/floorplan.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_OUT)/grid.odb))
+$(eval $(call flow_stage,place,$(FLOW_OUT)/global_place.odb))
+
+.PHONY: flow-force synth floorplan grid global-place place flow-ci check-floorplan early flow-image flow-clean \
+  check-floorplan-faults flow-ci-faults
+flow-force:
+
+synth: $(FLOW_OUT)/synth/dursley_chip.v
+floorplan: $(FLOW_OUT)/floorplan.odb
+grid: $(FLOW_OUT)/grid.odb
+global-place: $(FLOW_OUT)/global_place.odb
+place: $(FLOW_OUT)/place.odb
+
+# CI: synthesis through global placement, failing on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin
+flow-ci: $(FLOW_OUT)/global_place.odb
+	$(call flow_run,check_ci,FLOW_CHECK_STAGE=global_place openroad -no_init -exit flow/check_ci.tcl)
+	@cat $(FLOW_OUT)/reports/ci.txt
+
+check-floorplan: $(FLOW_OUT)/place.odb
+	@$(flow_env) CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+early: $(FLOW_OUT)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.odb --out $(EARLY_OUT) -j $(FLOW_THREADS)
+
+flow-image: $(FLOW_OUT)/place.odb
+	$(call flow_run,image,openroad -no_init -exit flow/image.tcl)
+	$(call flow_run,image_render,klayout -zz -r flow/image.py -rd layout=$(FLOW_OUT)/image/place.def \
+	  -rd lefs=$(FLOW_OUT)/image/lefs.txt -rd out=$(FLOW_OUT)/reports/place.png)
+	@echo $(FLOW_OUT)/reports/place.png
+
+# the floorplan check on damaged copies of the placed database, each of which it must fail
+check-floorplan-faults: $(FLOW_OUT)/place.odb
+	@for fault in rotate_macro cell_in_keepout; do \
+	  $(flow_env) FLOW_FAULT=$$fault openroad -no_init -exit flow/fault.tcl > $(FLOW_OUT)/logs/fault_$$fault.log 2>&1 || exit 1; \
+	  if $(flow_env) CHECK_ODB=$(FLOW_OUT)/faults/$$fault.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_OUT)/logs/check_$$fault.log 2>&1; then echo "$$fault: the check passed a damaged layout"; exit 1; fi; \
+	  echo "$$fault:"; grep "^FAIL" $(FLOW_OUT)/logs/check_$$fault.log | grep -v scan_chains; \
+	done
+
+# the flow checks on a constraint that matches nothing, an input left without a delay, and damaged copies of the
+# placed database, each of which they must fail
+flow-ci-faults: $(FLOW_OUT)/place.odb
+	@mkdir -p $(FLOW_OUT)/faults
+	@echo 'set_input_delay -clock adc_clk -max 1.0 [get_ports adc_strobe]' > $(FLOW_OUT)/faults/unmatched.sdc
+	@for fault in unmatched unconstrained rotate_macro supply_pin_open sram_straps_removed; do \
+	  sdc='$(FLOW_SDC)'; stage=faults/$$fault; \
+	  case $$fault in \
+	    unmatched) sdc="$$sdc $(FLOW_OUT)/faults/unmatched.sdc"; stage=place;; \
+	    unconstrained) sdc=$$(echo "$$sdc" | sed 's|constraints/func/digitizer.sdc||'); stage=place;; \
+	    *) $(flow_env) FLOW_FAULT=$$fault openroad -no_init -exit flow/fault.tcl > $(FLOW_OUT)/logs/fault_$$fault.log 2>&1 || exit 1;; \
+	  esac; \
+	  if $(flow_env) FLOW_SDC="$$sdc" FLOW_CHECK_STAGE=$$stage openroad -no_init -exit flow/check_ci.tcl \
+	    > $(FLOW_OUT)/logs/check_ci_$$fault.log 2>&1; then echo "$$fault: the flow checks passed it"; exit 1; fi; \
+	  echo "$$fault:"; grep "^FAIL" $(FLOW_OUT)/logs/check_ci_$$fault.log | head -3; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_OUT)
