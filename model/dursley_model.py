@@ -9,6 +9,8 @@ where inside that range the design lands.
 """
 
 CHANNELS = 384
+QUEUE_RECORDS = 768
+QUEUE_SWEEPS = 16
 
 REGISTER_DEFAULTS = {
     "THRESHOLD": 24,
@@ -45,6 +47,11 @@ def signed(value, bits):
 
 def spike_budget(window_positions):
     return max(192 // window_positions, 65)
+
+
+def array_cycles(window_positions):
+    """The forward pass and the template rebuild, each 64/W cycles."""
+    return 2 * -(-64 // window_positions)
 
 
 def window_first_site(channel):
@@ -210,27 +217,41 @@ class Chip:
     faults may name a design error to model (stale_disabled, disabled_candidates,
     no_residue), so that a case can be shown to catch it.
 
-    Times are in core cycles. service gives the fastest and the slowest time that
-    a record may take in the array, latency the longest time from the sample that
-    releases a record to its start in an idle array, and margin the uncertainty of
-    any time that the testbench causes over SPI.
+    Times are in core cycles. A record takes at least the array's two passes and at
+    most the budget per spike, start to start. latency is the longest time from the
+    sample that releases a record to its start in an idle array, and margin the
+    uncertainty of any time that the testbench causes over SPI.
     """
 
-    def __init__(self, window_positions=2, service=(65, 100), margin=40, latency=60):
+    def __init__(self, window_positions, margin=40, latency=60):
         self.window_positions = window_positions
         self.budget = spike_budget(window_positions)
-        self.service = service
+        self.service = (array_cycles(window_positions), self.budget)
         self.margin = margin
         self.latency = latency
         self.slot_cycles = 10.0
         self.records = []
         self.late = set()
         self.faults = set()
+        self.regs = None
         self.chip_reset()
 
     def chip_reset(self, time=0):
-        if getattr(self, "started", None) or getattr(self, "queue", None):
-            raise Ambiguity("chip reset with records in flight")
+        """Everything clears. A record that may have been in the array has an optional
+        event, and events still in the FIFO or on the bus may be lost."""
+        if self.regs is not None:
+            self.flush()
+            self.settle(time)
+            self.cut_tail(time)
+            for record in self.started:
+                if record["start"][0] < time + self.margin:
+                    self.process(record)
+                    record["optional"] = True
+                    record["cut"] = True
+                else:
+                    record["fate"] = "reset"
+            for record in self.queue:
+                record["fate"] = "reset"
         self.regs = dict(REGISTER_DEFAULTS)
         self.enabled = [True] * CHANNELS
         self.pending_map = None
@@ -318,12 +339,12 @@ class Chip:
             self.words[c] = new_word
             self.history[(c, s)] = y
         if c >= 2:
-            self.judge(current, c - 2, s - 1)
+            self.judge(current, c - 2, s - 1, time)
         elif self.previous is not None:
-            self.judge(self.previous, CHANNELS - 2 + c, s - 2)
+            self.judge(self.previous, CHANNELS - 2 + c, s - 2, time)
         self.release(time)
 
-    def judge(self, table, c, q):
+    def judge(self, table, c, q, time):
         if c not in table["pending"]:
             return
         table["pending"].remove(c)
@@ -343,7 +364,7 @@ class Chip:
         count = self.regs["REFRACTORY"] if detected else max(word[5] - 1, 0)
         self.words[c] = word[:5] + (count,)
         if detected:
-            self.detect(c, q)
+            self.detect(c, q, time)
 
     def flush(self):
         """Pending judgements count as not detected, and their words are written."""
@@ -355,10 +376,13 @@ class Chip:
                 self.words[c] = word[:5] + (max(word[5] - 1, 0),)
             table["pending"] = set()
 
-    def detect(self, c, p):
+    def detect(self, c, p, time):
         self.counters["DETECTIONS"] += 1
         if self.valid_from is None or p - 5 < self.valid_from:
             self.counters["DROP_GAP"] += 1
+            return
+        if self.queue_full(p, time):
+            self.counters["DROP_FULL"] += 1
             return
         w0 = window_first_site(c)
         record = {"channel": c, "sweep": p, "index": len(self.records),
@@ -367,10 +391,37 @@ class Chip:
         self.queue.append(record)
         self.records.append(record)
 
+    def queue_full(self, p, time):
+        """A record stays in the queue memory until the array takes or drops it, so a
+        released record that may not have been taken yet counts as a maybe."""
+        certain = list(self.queue)
+        maybe = []
+        for record in self.records:
+            if record["fate"] in ("started", "late") and record["start"][1] + self.margin >= time:
+                if record["start"][0] > time + self.margin:
+                    certain.append(record)
+                else:
+                    maybe.append(record)
+
+        def full(held):
+            sweeps = {r["sweep"] for r in held}
+            return len(held) >= QUEUE_RECORDS or (p not in sweeps and len(sweeps) >= QUEUE_SWEEPS)
+
+        low = full(certain)
+        if low != full(certain + maybe):
+            raise Ambiguity(f"the queue may or may not be full at ({p}, {time:.0f})")
+        return low
+
     # queue and array
 
     def release(self, time):
+        """Start bounds of each released record, from the bounds of the time at which the
+        array is next free. A record that is late in the latest case may be dropped at
+        its deadline (risky), and one that is late even in the earliest case is dropped
+        for certain. An array that drops a record was too late for it, which raises the
+        earliest free time."""
         slots = -(-self.budget // 10) + 1
+        fast, slow = self.service
         while self.queue:
             record = self.queue[0]
             key = (max(record["sites"]), record["sweep"] + 10)
@@ -380,20 +431,27 @@ class Chip:
             released = self.times[key]
             span = max(record["sites"]) - min(record["sites"])
             deadline = released + (CHANNELS - span) * self.slot_cycles
-            busy = list(self.busy)
-            start = []
-            for scenario, service in enumerate(self.service):
-                begin = max(released + scenario * self.latency, busy[scenario])
-                if (deadline - begin) / self.slot_cycles >= slots:
-                    busy[scenario] = begin + service
-                start.append(begin)
+            latest = deadline - slots * self.slot_cycles
+            early = max(released, self.busy[0])
+            late = max(released + self.latency, self.busy[1])
             record["release"] = released
             record["deadline"] = deadline
-            record["start"] = tuple(start)
-            record["finish"] = (start[0] + self.service[0], start[1] + self.service[1])
-            record["risky"] = (deadline - start[1] - self.margin) / self.slot_cycles < slots
+            if early > latest + self.margin:
+                record["start"] = (early, late)
+                record["fate"] = "late"
+                self.counters["DROP_LATE"] += 1
+                continue
+            risky = late > latest - self.margin
+            if risky:
+                late = min(late, latest + self.margin)
+                self.busy = (min(early + fast, max(self.busy[0], latest - self.margin)),
+                             max(self.busy[1], late + slow))
+            else:
+                self.busy = (early + fast, late + slow)
+            record["start"] = (early, late)
+            record["finish"] = (early + fast, late + slow)
+            record["risky"] = risky
             record["fate"] = "started"
-            self.busy = tuple(busy)
             self.started.append(record)
 
     def settle(self, time):
@@ -483,14 +541,9 @@ class Chip:
         self.started = []
         self.drop_queue()
 
-    def sorter_reset(self, time):
-        """SORT_RESET or BIST: queue, array and events clear at `time`. A record that may
-        have been in the array has an optional event and may or may not have written
-        its unit, and a record that may not have started may be counted in DROP_GAP."""
-        self.flush()
-        self.gap_pending = True
-        self.synced = False
-        self.settle(time)
+    def cut_tail(self, time):
+        """Events of records sorted shortly before a reset at `time` may be lost in the
+        FIFO, and a record that may have been in the array may not have written one."""
         for record in self.records:
             if record["fate"] == "sorted" and record["finish"][1] + 100 > time - self.margin:
                 record["optional"] = True
@@ -499,6 +552,16 @@ class Chip:
                     record["cut"] = True
                     self.counters["EVENTS"] -= 1
                     self.events_spread += 1
+
+    def sorter_reset(self, time):
+        """SORT_RESET or BIST: queue, array and events clear at `time`. A record that may
+        have been in the array has an optional event and may or may not have written
+        its unit, and a record that may not have started may be counted in DROP_GAP."""
+        self.flush()
+        self.gap_pending = True
+        self.synced = False
+        self.settle(time)
+        self.cut_tail(time)
         for record in self.started:
             if record["start"][0] < time + self.margin:
                 # it may have been sorted, cut or not started: its event is optional

@@ -15,7 +15,12 @@ import dursley_model as dm  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
 CASES = "tests/cases"
-WINDOW_POSITIONS = 2
+
+# the setting of the design that the cases are made for
+WINDOW_POSITIONS = 1
+
+# spikes a sweep in a sustained burst: what the slowest array allowed sorts in a sweep
+BURST_SPIKES = 3840 // dm.spike_budget(WINDOW_POSITIONS)
 
 CORE_NS = 8.68
 ADC_NS = 86.85
@@ -46,11 +51,13 @@ BASIS_BANK, SWAP_PENDING, ADC_RUNNING = 32, 64, 128
 OPS = {
     "end": 0x00, "wait_ns": 0x01, "wait_until": 0x02, "wait_sample": 0x03, "rst": 0x04,
     "write": 0x10, "write_cut": 0x11, "write_late_cs": 0x12, "write_rst": 0x13, "write_long": 0x14,
+    "write_blocked": 0x15,
     "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23,
     "bank_sync": 0x30, "basis_write": 0x31, "unit_write": 0x32,
     "evt_ready": 0x40, "wait_events": 0x41, "quiet": 0x43,
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
-    "figure_positions": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52,
+    "host_stream": 0x48, "swap_probe": 0x49, "swap_report": 0x4A,
+    "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52,
 }
 MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -333,12 +340,19 @@ class Scenario:
         self.wait_until(self.adc_start)
 
 
+def check_build(scenario):
+    """The cases hold for one setting of the window positions, which BUILD must show."""
+    scenario.op("check_build")
+    scenario.t += READ_NS
+
+
 def standard_setup(scenario, registers=(), enable_map=None):
     scenario.op("rst", 0, 0, 0)
     scenario.wait_ns(100)
     scenario.op("rst", 0, 0, 1)
     scenario.wait_init()
     scenario.wait_until(scenario.t)
+    check_build(scenario)
     for address, value in registers:
         scenario.write(address, value)
         scenario.effect(-1.0, "register", address, value)
@@ -395,7 +409,7 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
     effects = sorted(scenario.effects, key=lambda e: (e[0], e[1]))
     pre = [e for e in effects if e[0] < 0]
     timed = [e for e in effects if e[0] >= 0]
-    state = {"held": None, "stopped": False, "init_until": None}
+    state = {"held": None, "stopped": False, "init_until": None, "hold": []}
 
     def cycles(ns):
         return ns / CORE_NS
@@ -403,7 +417,8 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
     def apply(action, args, time_ns):
         time = cycles(time_ns)
         if action == "register":
-            chip.regs.update(register_field(*args))
+            if args[0] not in [address for address, _ in state["hold"]]:
+                chip.regs.update(register_field(*args))
         elif action == "map":
             chip.set_enable_map(args[0])
         elif action == "unit":
@@ -437,8 +452,13 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
             state["held"] = None
         elif action == "chip_reset":
             chip.chip_reset(time)
+            for address, value in state["hold"]:
+                chip.regs.update(register_field(address, value))
             state["init_until"] = time_ns + INIT_NS
             state["held"] = "chip"
+        elif action == "hold":
+            state["hold"].append(args)
+            chip.regs.update(register_field(*args))
         else:
             raise RuntimeError(action)
 
@@ -453,6 +473,8 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
         if index in scenario.pauses and scenario.pauses[index] >= 64 * CORE_NS:
             state["stopped"] = True
         if state["held"] == "chip":
+            if frame and abs(capture - state["init_until"]) < 600:
+                raise dm.Ambiguity("a frame arrives as the initialization pass ends")
             if capture < state["init_until"]:
                 continue
             state["held"] = None
@@ -558,7 +580,7 @@ def emit(scenario, expected, outdir):
         script.append(op << 120 | address << 112 | flag << 96 | a << 64 | b << 32 | c)
     amplitude, low, high, seed = scenario.noise
     header = [0x44535053, int(scenario.adc_start), scenario.watchdog_us, amplitude, low, high,
-              seed, len(segments), len(overlay), len(script), len(expected)]
+              seed, len(segments), len(overlay), len(script), WINDOW_POSITIONS, len(expected)]
     header += [len(alternative) for alternative in expected]
     write_file(os.path.join(outdir, "case.hex"), 32, header)
     write_file(os.path.join(outdir, "stream.hex"), 32, segments)
@@ -569,7 +591,7 @@ def emit(scenario, expected, outdir):
         write_file(os.path.join(outdir, f"events{number}.hex"), 64, words or [0])
 
 
-# shapes shared by the runs
+# shapes common to the runs
 
 WAVE_A = [-60, -150, -90, 30, 45, 25, 10]
 WAVE_B = [-40, -90, -110, -50, 30, 40, 20, 8]
@@ -604,9 +626,25 @@ def other_basis():
     return [BASIS[1], BASIS[0], [-v for v in BASIS[2]], BASIS[3]]
 
 
-def burst_stimulus(scenario, first, last, top=216, preamble=True):
-    """Every channel below top fires every six sweeps, 36 a sweep at spacing six, so
-    that a sweep's records are released together early in the sweep."""
+def full_range_basis():
+    """Coefficients from -128 to 127 in every component, -128 and 127 among them, so that
+    every digit pattern of the array's multipliers is used."""
+    state = 0x2545F491
+    basis = []
+    for j in range(4):
+        row = []
+        for i in range(64):
+            state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+            row.append(((state >> 16) & 0xFF) - 128)
+        row[j] = -128
+        row[63 - j] = 127
+        basis.append(row)
+    return basis
+
+
+def burst_stimulus(scenario, first, last, top=6 * BURST_SPIKES, preamble=True):
+    """Every channel below top fires every six sweeps, BURST_SPIKES a sweep at spacing
+    six, so that a sweep's records are released together early in the sweep."""
     if preamble:
         for channel in range(dm.CHANNELS):
             scenario.spike(Neuron(channel, WAVE_A, {0: 1.0}), 0)
@@ -636,7 +674,8 @@ def check_counters(scenario, outcome):
     scenario.read_tally(DROP_GAP, low, slack=high - low)
     low, high = ranges["DROP_LATE"]
     scenario.read_tally(DROP_LATE, low, late=1, slack=high - low)
-    scenario.read_eq(DROP_FULL, 0, 0xFFFF)
+    low, high = ranges["DROP_FULL"]
+    scenario.read_range(DROP_FULL, 0xFFFF, low, high)
     low, high = ranges["EVENTS"]
     scenario.read_tally(EVENTS, low, late=-1, pause=-1, slack=high - low)
     scenario.read_tally(EVENT_DROPS, 0, pause=1)
@@ -647,21 +686,20 @@ def finish_run(scenario, outcome, expected, settle_ns=20000):
     last = len(scenario.samples) - 1
     scenario.wait_sample(last)
     scenario.wait_ns(settle_ns)
-    scenario.op("wait_events", 0, 0, len(expected), 200000)
+    required = max([k + 1 for k, (_, kind) in enumerate(expected) if kind == MUST], default=0)
+    scenario.op("wait_events", 0, 0, required, 200000)
     check_counters(scenario, outcome)
 
 
 def build_workload(name="workload", enabled=None, interleaved=False):
     description = {
-        "workload": "full load: all channels, 36 spikes a sweep released early in each sweep",
+        "workload": f"full load: all channels, {BURST_SPIKES} spikes a sweep released early in each sweep",
         "quarter_contiguous": "channels 0 to 95 enabled, workload stimulus",
         "quarter_interleaved": "every fourth channel enabled, workload stimulus",
     }[name]
     scenario = Scenario(name, description, 2000)
     scenario.noise = (3, 0, dm.CHANNELS - 1, 0x2468ACE1)
     standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
-    scenario.op("figure_positions")
-    scenario.t += READ_NS
     total = 30
     burst_stimulus(scenario, 4, total - 12)
     scenario.sweeps(total)
@@ -690,6 +728,8 @@ def build_workload(name="workload", enabled=None, interleaved=False):
         catches(scenario, expected, "stale_disabled", "disabled_candidates")
     finish_run(scenario, outcome, expected)
     if name == "workload":
+        scenario.op("check_build", 0, 1)
+        scenario.t += READ_NS
         scenario.op("figure_spike_cycles")
     return scenario, [expected]
 
@@ -766,9 +806,12 @@ def catches(scenario, expected, *faults):
             raise RuntimeError(f"{scenario.name}: the case does not catch {fault}")
 
 
-def run_model_with(scenario, refractory):
+def run_model_with(scenario, refractory=None, threshold=None):
+    """The model with a register held at another value for the whole run."""
     effects = list(scenario.effects)
-    scenario.effects = effects + [(-1.0, 10 ** 6, "register", (REFRACTORY, refractory))]
+    held = [(REFRACTORY, refractory), (THRESHOLD, threshold)]
+    scenario.effects = effects + [(-1.0, 10 ** 6, "hold", (address, value))
+                                  for address, value in held if value is not None]
     try:
         return run_model(scenario)
     finally:
@@ -817,12 +860,14 @@ def expected_with_late(scenario, outcome):
 
 def build_gaps():
     scenario = Scenario("gaps", "deadline drops under overload, then a port reset, a frame error, "
-                        "a stop and restart and an enable map change", 3000)
+                        "a stop and restart, an enable map change and a full queue", 5000)
     standard_setup(scenario, [(REFRACTORY, 0)])
     clean = {0: 1.0}
 
-    # overload: 127 records of one sweep whose windows and candidate sites do not meet
-    for channel in range(1, 380, 3):
+    # overload: records of one sweep whose windows and candidate sites do not meet, placed
+    # above the channels of the gaps below, so that the records that may miss their
+    # deadline touch no other record
+    for channel in range(133, 380, 3):
         scenario.spike(Neuron(channel, WAVE_CLEAN, clean), 5)
 
     # each gap: records queued across it and detections too close after it
@@ -831,11 +876,19 @@ def build_gaps():
     for sweep, channels in plan:
         for channel in channels:
             scenario.spike(Neuron(channel, WAVE_CLEAN, clean), sweep)
+
+    # a full queue: every enabled channel fires every fourth sweep, in turn with its
+    # neighbours, which gives more detections than the queue holds before the first of
+    # them is released
+    full = 77
+    for sweep in range(full, full + 9):
+        for channel in range(sweep % 4, 352, 4):
+            scenario.spike(Neuron(channel, [-300], clean), sweep)
     scenario.sweeps(30)
     scenario.extra(1)
     scenario.sweeps(7)
     scenario.pause(10000)
-    scenario.sweeps(24)
+    scenario.sweeps(full - 38 + 24)
     scenario.start_stream()
     scenario.load_basis(site_basis())
 
@@ -849,11 +902,29 @@ def build_gaps():
     enabled = [channel < 352 for channel in range(dm.CHANNELS)]
     scenario.at(43, 20)
     write_map(scenario, enabled)
+
+    # ahead of the full queue: features of zero from the cleared basis bank, and a unit
+    # of zero features on every third site, so that every record is accepted at distance
+    # zero by a unit that no other record creates, whichever of them miss their deadline
+    scenario.at(full - 16, 0)
+    scenario.write(THRESHOLD, 0, "register", THRESHOLD, 0)
+    scenario.write(COMMAND, BASIS_SWAP, "swap")
+    zero = ([0, 0, 0, 0], 1, 0)
+    packed = dm.pack_unit(zero)
+    scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, packed >> 32)
+    for site in list(range(1, 350, 3)) + [350]:
+        bank, word = dm.centroid_address(site, 0)
+        scenario.write(MEM_ADDR, bank << 12 | word)
+        scenario.write(COMMAND, MEM_WRITE, "unit", site, 0, zero)
     outcome = check_stable(scenario)
     expected, late = expected_with_late(scenario, outcome)
     if late < 10:
         raise RuntimeError("gaps: the overload must put records at risk")
-    scenario.notes.append(f"{late} records may be dropped at their deadline")
+    drops = outcome.expectation.ranges["DROP_FULL"]
+    if drops[0] < 20 or drops[0] != drops[1]:
+        raise RuntimeError(f"gaps: DROP_FULL {drops}")
+    scenario.notes.append(f"{late} records may be dropped at their deadline, {drops[0]} find the queue full")
     finish_run(scenario, outcome, expected)
     return scenario, [expected]
 
@@ -862,20 +933,24 @@ def build_event_pause():
     scenario = Scenario("event_pause", "evt_ready held low until the event FIFO overflows", 2500)
     scenario.noise = (3, 0, dm.CHANNELS - 1, 0x13579BDF)
     standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
-    total = 31
+
+    # the pause lasts long enough for 300 events, well past the 256 that the FIFO holds
+    paused = -(-300 // BURST_SPIKES) + 1
+    total = 31 + paused - 10
     burst_stimulus(scenario, 4, total - 12)
     scenario.sweeps(total)
     scenario.start_stream()
     scenario.load_basis(BASIS)
     scenario.at(16, 0)
     scenario.op("evt_ready", 0, 0, 0)
-    scenario.at(26, 0)
+    scenario.at(16 + paused, 0)
     scenario.op("evt_ready", 0, 0, 1)
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("event_pause: records at risk of their deadline")
     expected = expected_from(outcome, PAUSE)
-    produced = sum(1 for r in outcome.chip.records if r["fate"] == "sorted" and 16 <= r["sweep"] + 10 < 26)
+    produced = sum(1 for r in outcome.chip.records
+                   if r["fate"] == "sorted" and 16 <= r["sweep"] + 10 < 16 + paused)
     if produced < 300:
         raise RuntimeError(f"event_pause: only {produced} events while paused")
     finish_run(scenario, outcome, expected, settle_ns=40000)
@@ -903,11 +978,21 @@ def supervisor_sites():
     return first, second
 
 
+def chain_unit(features):
+    """A unit far from the target unit whose splits and merges by the supervisor halve
+    its spread on every second visit until it settles."""
+    return ([features[0], features[1] + 1000, features[2], features[3]], 4, 15)
+
+
 def build_supervisor():
-    scenario = Scenario("supervisor", "host centroid writes timed into classifications, and "
-                        "merges and splits by the supervisor", 4000)
+    scenario = Scenario("supervisor", "host centroid writes timed into classifications, merges "
+                        "and splits by the supervisor, and supervisor write pairs among "
+                        "classifications and host writes", 8000)
     targets = list(range(2, 194, 4))
     visited = sorted(supervisor_sites()[0])
+    pair_start = 62
+    pair_bursts = (66, 82)
+    pair_end = 120
     enabled = [c in targets or c in visited for c in range(dm.CHANNELS)]
     regs = dict(dm.REGISTER_DEFAULTS)
     standard_setup(scenario, enable_map=enabled)
@@ -922,26 +1007,24 @@ def build_supervisor():
         settled[site], changes = dm.supervisor_settle(regs, state[site])
         scenario.notes.append(f"site {site}: {changes} changes after the first setup")
     scenario.write(CONTROL, SUPERVISOR_ENABLE)
-    for sweep in (4, 20, 36):
-        for channel in targets:
-            scenario.spike(Neuron(channel, WAVE_CLEAN, {0: 1.0}), sweep)
-    scenario.sweeps(58)
+
+    # each burst fires the targets in groups of consecutive sweeps, no more in one sweep
+    # than the array sorts in time
+    size = -(-len(targets) // -(-len(targets) // BURST_SPIKES))
+    groups = [targets[k:k + size] for k in range(0, len(targets), size)]
+    bursts = (4, 20, 36) + pair_bursts
+    for sweep in bursts:
+        for g, group in enumerate(groups):
+            for channel in group:
+                scenario.spike(Neuron(channel, WAVE_CLEAN, {0: 1.0}), sweep + g)
+    scenario.sweeps(pair_end + 2)
     scenario.start_stream()
     scenario.load_basis(BASIS)
-    outcome = check_stable(scenario)
-    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
-    if len(records) != 3 * len(targets):
-        raise RuntimeError(f"supervisor: {len(records)} records")
-    features = records[0]["features"]
-    if any(r["features"] != features for r in records):
-        raise RuntimeError("supervisor: target spikes differ")
-    for r in records[len(targets):]:
-        e = dm.unpack_event(r["event"])
-        if e["seeded"] or e["unsorted"] or e["distance"] != 0:
-            raise RuntimeError("supervisor: a target spike is not accepted at distance zero")
+    probe = run_model(scenario)
+    features = probe.chip.records[0]["features"]
 
     # host writes timed into the classifications of the second and third bursts, each
-    # 2 to 65 cycles ahead of the event of the record that writes the same unit
+    # 2 to 68 cycles ahead of the event of the record that writes the same unit
     for burst, count in ((1, 100), (2, 150)):
         sweep = 4 + 16 * burst
         first_event = burst * len(targets)
@@ -949,9 +1032,15 @@ def build_supervisor():
         packed = dm.pack_unit((features, count, 0))
         scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
         scenario.write(MEM_WDATA_HI, packed >> 32)
-        for a in range(5):
-            lead = 2 + 7 * (2 * a + burst - 1)
-            scenario.op("host_attempt", 0, 0, first_event + 8 + 7 * a, lead, first_event + len(targets) - 1)
+        a = 0
+        group_first = first_event
+        for group in groups:
+            group_last = group_first + len(group) - 1
+            for sync in range(group_first + 4, group_last - 4, 6):
+                lead = 2 + 6 * (2 * a + burst - 1)
+                scenario.op("host_attempt", 0, 4, sync, lead, group_last)
+                a += 1
+            group_first = group_last + 1
         scenario.synced = False
         scenario.op("wait_events", 0, 0, first_event + len(targets), 100000)
         scenario.op("check_attempts", 0, 0, packed & 0xFFFFFFFF, packed >> 32, 1)
@@ -968,14 +1057,85 @@ def build_supervisor():
                 settled[site], changes = dm.supervisor_settle(regs, settled[site])
                 scenario.notes.append(f"site {site}: {changes} changes after the second setup")
 
-    scenario.at(56, 0)
-    scenario.write(CONTROL, 0)
-    expected = expected_from(outcome)
-    scenario.wait_sample(len(scenario.samples) - 1)
+    scenario.at(52, 0)
     for site in visited:
         for unit in range(4):
             if settled[site][unit][1] or state[site][unit][1] or site in second:
                 scenario.unit_read(site, unit, settled[site][unit])
+
+    # write pairs everywhere: every target site gets a second unit that the supervisor
+    # splits and merges eight times, while the targets keep being classified and the host
+    # writes a word of an unused site about once a visit, a cycle later each time
+    scenario.at(pair_start, 0)
+    limits = [(MERGE_LIMIT, 600), (SPLIT_LIMIT, 0)]
+    for address, value in limits:
+        scenario.write(address, value, "register", address, value)
+        regs.update(register_field(address, value))
+    write_map(scenario, [c in targets for c in range(dm.CHANNELS)], previous=enabled)
+    chain = chain_unit(features)
+    packed = dm.pack_unit(chain)
+    scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, packed >> 32)
+    for site in targets:
+        bank, word = dm.centroid_address(site, 1)
+        scenario.write(MEM_ADDR, bank << 12 | word)
+        scenario.write(COMMAND, MEM_WRITE, "unit", site, 1, chain)
+    _, changes = dm.supervisor_settle(regs, [(features, 1, 0), chain, ([0] * 4, 0, 0), ([0] * 4, 0, 0)])
+    scenario.notes.append(f"{changes} changes at each of {len(targets)} target sites")
+    spare = (381, 0x5A0F3C96A5F0C369)
+    spare_bank, spare_word = dm.centroid_address(spare[0], 0)
+    scenario.write(MEM_ADDR, spare_bank << 12 | spare_word)
+    scenario.write(MEM_WDATA_LO, spare[1] & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, spare[1] >> 32)
+    scenario.at(pair_bursts[0] + 8, 0)
+    scenario.op("host_stream", 0, 0, 256, int(257 * CORE_NS * 1000))
+    scenario.synced = False
+
+    # a disabled site is never visited: site 136 is given a change that a visit would
+    # make, with site 200 enabled 64 sites above it, and the visits start again from
+    # site 0 after a sorter reset
+    scenario.at(pair_end - 14, 0)
+    scenario.write(CONTROL, 0)
+    write_map(scenario, [c in targets or c == 200 for c in range(dm.CHANNELS)],
+              previous=[c in targets for c in range(dm.CHANNELS)])
+    scenario.write(CONTROL, SORT_RESET, "sorter_reset")
+    scenario.write(CONTROL, 0, "sorter_release")
+    units, _ = dm.supervisor_settle(regs, [(features, 1, 0), chain, ([0] * 4, 0, 0), ([0] * 4, 0, 0)])
+    packed = dm.pack_unit(units[1])
+    scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, packed >> 32)
+    disabled = 136
+    for unit in (0, 1):
+        bank, word = dm.centroid_address(disabled, unit)
+        scenario.write(MEM_ADDR, bank << 12 | word)
+        scenario.write(COMMAND, MEM_WRITE)
+    scenario.write(CONTROL, SUPERVISOR_ENABLE)
+    scenario.wait_ns(45000 * CORE_NS)
+    scenario.write(CONTROL, 0)
+    for unit in (0, 1):
+        scenario.unit_read(disabled, unit, units[1])
+
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError("supervisor: records at risk of their deadline")
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    if len(records) != len(bursts) * len(targets):
+        raise RuntimeError(f"supervisor: {len(records)} records")
+    if any(r["features"] != features for r in records):
+        raise RuntimeError("supervisor: target spikes differ")
+    for r in records[len(targets):]:
+        e = dm.unpack_event(r["event"])
+        if e["seeded"] or e["unsorted"] or e["distance"] != 0:
+            raise RuntimeError("supervisor: a target spike is not accepted at distance zero")
+    expected = expected_from(outcome)
+    scenario.wait_sample(len(scenario.samples) - 1)
+    scenario.op("wait_events", 0, 0, len(expected), 100000)
+
+    # the chains have settled, and the visits stop with the digitizer
+    for site in targets:
+        scenario.unit_read(site, 1, units[1])
+        scenario.unit_read(site, 2, units[2])
+    scenario.unit_read(spare[0], 0, dm.unpack_unit(spare[1]))
     check_counters(scenario, outcome)
     return scenario, [expected]
 
@@ -1034,9 +1194,11 @@ def build_registers():
 
     # the first swap may wait for the first record, from sweep 26, so the second basis and
     # the swap under test come late enough for either
+    probe_burst = 44
     burst_stimulus(scenario, 14, 20, preamble=False)
     burst_stimulus(scenario, 26, 32, preamble=False)
-    scenario.sweeps(45)
+    burst_stimulus(scenario, probe_burst, probe_burst + 4, preamble=False)
+    scenario.sweeps(probe_burst + 18)
     scenario.start_stream()
     scenario.load_basis(BASIS)
 
@@ -1092,11 +1254,22 @@ def build_registers():
     scenario.write(COMMAND, MEM_WRITE)
     scenario.read_eq(STATUS, MEM_ERROR, MEM_BUSY | MEM_ERROR | BASIS_BANK)
 
+    # swaps between two banks that hold the same basis change no event, so they are
+    # requested at eight phases of the records of the last burst, with STATUS read at once
+    scenario.load_basis(other_basis(), swap=False)
+    first_probe = sum(1 for r in run_model(scenario, swap_before=10 ** 9).chip.records
+                      if r["fate"] == "sorted" and r["sweep"] < probe_burst + 1)
+    for probe in range(8):
+        scenario.op("swap_probe", 0, 0, first_probe + 4 + 7 * (probe % 2) + 20 * (probe // 2),
+                    int(probe * 18 * CORE_NS))
+    scenario.op("swap_report")
+    scenario.synced = False
+
     # every record that may start either side of the request is a candidate for the first
     # record on the new bank
     probe = run_model(scenario, swap_before=10 ** 9)
     request_cycles = request / CORE_NS
-    margin = 2 * dm.Chip().margin
+    margin = 2 * dm.Chip(WINDOW_POSITIONS).margin
     candidates = [r["index"] for r in probe.chip.records if r.get("start")
                   and r["start"][1] >= request_cycles - margin and r["start"][0] <= request_cycles + margin + 100]
     first = min(candidates)
@@ -1117,7 +1290,13 @@ def build_registers():
 
 
 def build_resets():
-    scenario = Scenario("resets", "each reset alone in traffic, with an access right after it", 4000)
+    scenario = Scenario("resets", "each reset alone in traffic, with an access right after it", 9000)
+
+    # strong noise on the top channels, where the noise estimate lifts the threshold
+    # above its floor
+    noisy = (350, 383)
+    scenario.noise = (30, noisy[0], noisy[1], 0x0BADF00D)
+    trials = 32
 
     # SPI while the chip is in reset: the write is lost and the read gives zero
     scenario.op("rst", 0, 0, 0)
@@ -1132,8 +1311,22 @@ def build_resets():
     scenario.read_eq(MEM_WDATA_LO, 0x13572468)
     scenario.read_eq(THRESHOLD, 24)
 
+    # a read taken by the core in the last cycles of the initialization pass returns zero
+    # even though its data bits leave after the pass
+    scenario.reset_pulse(100)
+    scenario.wait_ns(500 * CORE_NS - 25 - 7 * SPI_NS)
+    scenario.read_eq(ID, 0)
+    scenario.wait_ns(8000)
+    scenario.read_eq(ID, 0x44535053)
+
+    # a write cut by a chip reset is ignored to its end, even when chip select stays low
+    # and a whole write follows the initialization pass
+    scenario.op("write_blocked", THRESHOLD, 12, 99, 8000)
+    scenario.t += 200 + 8000 + WRITE_NS + 12 * SPI_NS
+    scenario.read_eq(THRESHOLD, 24)
+
     # a chip reset, with a write in its first cycle that the initialization pass discards
-    scenario.sweeps(48)
+    scenario.sweeps(80 + 3 * trials)
     scenario.start_stream()
     scenario.at(1, 100)
     scenario.effect(scenario.t, "chip_reset")
@@ -1189,18 +1382,50 @@ def build_resets():
     scenario.read_range(SWEEP, 0xFFFF, 21, 22)
 
     for sweep in range(start + 26, start + 31):
-        for channel in range(220 + sweep % 6, dm.CHANNELS, 6):
+        for channel in range(220 + sweep % 6, 220 + 6 * BURST_SPIKES, 6):
             firing = (sweep - channel % 6) // 6
             neuron = Neuron(channel, WAVE_A, FOOT_A) if firing % 2 == 0 else Neuron(channel, WAVE_B, FOOT_B)
             scenario.spike(neuron, sweep)
+
+    # chip reset while those records are in the array; every register is then back at
+    # its reset value, so the adaptive threshold and the refractory count judge the
+    # spikes of several sizes that follow on the noisy channels
+    scenario.at(start + 41, 280)
+    scenario.effect(scenario.t, "chip_reset")
+    scenario.reset_pulse(200)
+    scenario.wait_ns(8000)
+    scenario.read_eq(THRESHOLD, 24)
+    scenario.read_eq(DETECTIONS, 0)
+    scenario.load_basis(BASIS)
+    for k, channel in enumerate(range(noisy[0] + 2, noisy[1] - 2, 3)):
+        gain = (0.45, 0.55, 0.7, 1.0)[k % 4]
+        scenario.spike(Neuron(channel, WAVE_A, FOOT_A), start + 56 + k % 3, gain)
+
+    # chip resets among the detections of a sweep, one cycle later each time, so that one
+    # of them lands in the cycle of a detection; DETECTIONS must read zero after each.
+    # The first sample of each spike comes before the frame and is not taken.
+    first = start + 74
+    for trial in range(trials):
+        sweep = first + 3 * trial
+        for channel in range(2, 242, 3):
+            scenario.spike(Neuron(channel, WAVE_A, {0: 1.0}), sweep - 1)
+        scenario.at(sweep + 2, 150)
+        scenario.wait_ns(trial * CORE_NS)
+        scenario.effect(scenario.t, "chip_reset")
+        scenario.reset_pulse(200)
+        scenario.wait_ns(6000)
+        scenario.read_eq(DETECTIONS, 0)
     scenario.layout()
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("resets: records at risk of their deadline")
     expected = expected_from(outcome)
     optional = sum(1 for _, kind in expected if kind == CUT)
-    scenario.notes.append(f"{optional} events may be cut by the sorter reset, "
+    scenario.notes.append(f"{optional} events may be cut by the sorter and chip resets, "
                           f"{outcome.chip.drop_gap_spread} records may or may not have started")
+    floor = run_model_with(scenario, threshold=0)
+    if len(floor.chip.records) == len(outcome.chip.records):
+        raise RuntimeError("resets: the adaptive threshold decides no spike")
     finish_run(scenario, outcome, expected)
     return scenario, [expected]
 
@@ -1225,11 +1450,18 @@ def build_bist():
     scenario.op("quiet", 0, 0)
     scenario.op("truncation", 0, 0)
     scenario.read_eq(STATUS, BIST_DONE | INIT_DONE, 0x03FF0007)
-    scenario.effect(scenario.rise(scenario.sample_index(25, 0)), "basis_active", BASIS)
+    # the basis loaded after BIST spans the whole coefficient range, with a feature shift
+    # that keeps the features of the second burst clear of saturation
+    basis = full_range_basis()
+    shifts = 0x46A
+    reload = scenario.rise(scenario.sample_index(25, 0))
+    scenario.effect(reload, "basis_active", basis)
+    scenario.effect(reload, "register", SHIFTS, shifts)
     scenario.op("bank_sync")
-    for w, word in enumerate(dm.basis_words(BASIS)):
+    for w, word in enumerate(dm.basis_words(basis)):
         scenario.op("basis_write", 0, 0, w, word & 0xFFFFFFFF, word >> 32)
     scenario.write(COMMAND, BASIS_SWAP)
+    scenario.write(SHIFTS, shifts)
 
     # the sweep count does not advance while BIST holds the front end, and the length of
     # the run is the design's own, so each number of frames it may cover is an alternative
@@ -1245,6 +1477,8 @@ def build_bist():
         expected = expected_from(outcome)
         if outcome.chip.check_deadlines():
             raise RuntimeError("bist: records at risk of their deadline")
+        if any(abs(f) >= 2047 for r in outcome.chip.records if r["fate"] == "sorted" for f in r["features"]):
+            raise RuntimeError("bist: a feature saturates")
         if alternatives and outcome.expectation.ranges != first_ranges:
             raise RuntimeError("bist: the counters depend on the length of the BIST run")
         first_ranges = outcome.expectation.ranges

@@ -118,12 +118,12 @@ module dursley_tb;
     $readmemh({folder, "stream.hex"}, segments);
     $readmemh({folder, "overlay.hex"}, overlay);
     $readmemh({folder, "script.hex"}, script);
-    alternatives = int'(header[10]);
+    alternatives = int'(header[11]);
     if (alternatives < 1 || alternatives > MAX_ALTERNATIVES) begin
       fail("bad number of alternatives");
     end
     for (int a = 0; a < alternatives; a++) begin
-      expected_count[a] = int'(header[11 + a]);
+      expected_count[a] = int'(header[12 + a]);
       $readmemh($sformatf("%sevents%0d.hex", folder, a), expected, a * MAX_EVENTS);
       alive[a] = 1'b1;
       pointer[a] = 0;
@@ -266,6 +266,32 @@ module dursley_tb;
     #100.0;
   endtask
 
+  // a write command cut by a chip reset, then a whole write clocked in after the
+  // initialization pass with chip select still low
+  task automatic spi_blocked_write(input logic [6:0] address, input logic [31:0] value,
+                                   input int cut, input real resume_ns);
+    logic [39:0] bits;
+    bits = {1'b1, address, value};
+    spi_cs_n = 1'b0;
+    for (int edge_number = 1; edge_number <= cut + 40; edge_number++) begin
+      if (edge_number == cut + 1) begin
+        rst_n = 1'b0;
+        #200.0;
+        rst_n = 1'b1;
+        #(resume_ns);
+      end
+      spi_mosi = edge_number <= cut ? bits[40 - edge_number] : bits[40 + cut - edge_number];
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    #100.0;
+  endtask
+
   task automatic spi_write(input logic [6:0] address, input logic [31:0] value);
     logic [31:0] ignored;
     spi_frame({1'b1, address, value, 8'h00}, 40, 0, 1'b0, 0, 0.0, ignored);
@@ -370,6 +396,7 @@ module dursley_tb;
       pointer[a]++;
       if (entry[47:0] == word) begin
         if (kind == CUT && cut_skipped[a]) alive[a] = 1'b0;
+        if (kind == MUST) cut_skipped[a] = 1'b0;
         if (kind == PAUSE && pause_state[a] == 1) pause_state[a] = 2;
         return;
       end
@@ -479,6 +506,7 @@ module dursley_tb;
         8'h12: spi_frame({1'b1, address, a, 8'h00}, 40, 0, 1'b1, 0, 0.0, value);
         8'h13: spi_frame({1'b1, address, a, 8'h00}, 40, 0, 1'b0, int'(flag), real'(b), value);
         8'h14: spi_frame({1'b1, address, a, 8'hFF}, 48, 0, 1'b0, 0, 0.0, value);
+        8'h15: spi_blocked_write(address, a, int'(flag), real'(b));
         8'h20: begin
           spi_read(address, value);
           if ((value & a) !== b) begin
@@ -497,7 +525,7 @@ module dursley_tb;
           alternative = chosen();
           low = int'(a);
           for (int k = 0; k < 3; k++) begin
-            low += int'($signed(flag[4 * k +: 4])) * missing[alternative][k + 1];
+            low += int'($signed(flag[4 * k +: 4])) * absent(alternative, k + 1);
           end
           high = low + int'(b);
           spi_read(address, value);
@@ -569,15 +597,24 @@ module dursley_tb;
           end
         end
         8'h46: begin
-          host_attempt(int'(a), real'(b) * core_period, int'(c));
+          host_attempt(int'(a), real'(b) * core_period, int'(c), int'(flag));
         end
         8'h47: begin
           check_attempts(a, b, int'(c));
         end
+        8'h48: host_stream(int'(a), real'(b) / 1000.0);
+        8'h49: swap_probe(int'(a), real'(b));
+        8'h4A: $display("SWAP_PENDING was seen set in %0d of %0d probes", swaps_pending, swap_probes);
         8'h50: begin
           spi_read(7'h17, value);
           window_positions = int'(value[1:0]);
-          $display("FIGURE window_positions %0d", window_positions);
+          if (flag[0]) begin
+            $display("FIGURE window_positions %0d", window_positions);
+          end
+          if (window_positions != int'(header[10])) begin
+            fail($sformatf("BUILD reads %0d window positions, the cases in %s are for %0d",
+                           window_positions, folder, header[10]));
+          end
         end
         8'h51: spike_figure();
         8'h52: $display("FIGURE %s %0.1f", marks[flag[1:0]], $realtime);
@@ -595,13 +632,13 @@ module dursley_tb;
   int attempt_sites [0:63];
   int attempts = 0;
 
-  task automatic host_attempt(input int sync, input real lead, input int last);
+  task automatic host_attempt(input int sync, input real lead, input int last, input int spacing_events);
     real spacing;
     real target;
     int ahead;
     int site;
     wait (received > sync);
-    spacing = (received_time[sync] - received_time[sync - 8]) / 8.0;
+    spacing = (received_time[sync] - received_time[sync - spacing_events]) / real'(spacing_events);
     ahead = 1;
     while (received_time[sync] + ahead * spacing - lead - 4200.0 < $realtime) ahead++;
     if (sync + ahead > last) begin
@@ -620,6 +657,10 @@ module dursley_tb;
   // each unit written by an attempt holds the written word, or that word counted once more
   task automatic check_attempts(input logic [31:0] low, input logic [31:0] high, input int slack);
     logic [31:0] value;
+    if (attempts == 0) begin
+      fail("no host write was placed among the classifications");
+    end
+    $display("%0d host writes placed among the classifications", attempts);
     for (int i = 0; i < attempts && i < 64; i++) begin
       spi_write(7'h11, {18'h0, 2'(attempt_sites[i] % 3), 3'h0, 9'(4 * (attempt_sites[i] / 3))});
       spi_write(7'h02, 32'h4);
@@ -635,6 +676,51 @@ module dursley_tb;
       end
     end
     attempts = 0;
+  endtask
+
+  // the same host write over and over, each at the start of its own period, so that a
+  // period just off the supervisor's visits moves the write through every cycle of them
+  task automatic host_stream(input int count, input real period);
+    real next;
+    for (int k = 0; k < count; k++) begin
+      next = $realtime + period;
+      spi_write(7'h02, 32'h8);
+      #(next - $realtime);
+    end
+  endtask
+
+  // optional events skipped so far, and those still expected at the end of the run, which
+  // have not come
+  function automatic int absent(input int a, input int kind);
+    int count;
+    count = missing[a][kind];
+    for (int i = pointer[a]; i < expected_count[a]; i++) begin
+      if (int'(expected[a * MAX_EVENTS + i][63:56]) == kind) count++;
+    end
+    return count;
+  endfunction
+
+  // a basis swap requested a given time after an event of a backlogged burst, with STATUS
+  // read at once: the swap is either still pending on the old bank or done
+  int swap_probes = 0;
+  int swaps_pending = 0;
+
+  task automatic swap_probe(input int sync, input real delay);
+    logic [31:0] previous;
+    logic [31:0] current;
+    wait (received > sync);
+    spi_read(7'h03, previous);
+    #(delay);
+    spi_write(7'h02, 32'h1);
+    spi_read(7'h03, current);
+    if (previous[6]) begin
+      fail($sformatf("STATUS reads %08h before a swap request", previous));
+    end
+    if (current[6] ? current[5] != previous[5] : current[5] == previous[5]) begin
+      fail($sformatf("STATUS reads %08h after a swap request, %08h before", current, previous));
+    end
+    swap_probes++;
+    swaps_pending += current[6];
   endtask
 
   function automatic int missing_total(input int a);
@@ -660,7 +746,7 @@ module dursley_tb;
       fail("an event is still on the bus");
     end
     $display("%s: %0d events, %0d late drops, %0d cut, %0d dropped at the event FIFO, %0d ended on the bus, list %0d",
-             test_name, received, missing[a][LATE], missing[a][CUT], missing[a][PAUSE], truncated, a);
+             test_name, received, absent(a, LATE), absent(a, CUT), absent(a, PAUSE), truncated, a);
     $display("BENCH PASS");
     $finish;
   endtask
