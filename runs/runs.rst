@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run that decided something, newest last. Times are at the slow corner
+(1.08 V, 125 C) for setup and at the fast corner (1.32 V, -40 C) for hold,
+with 5% OCV and 260 ps setup uncertainty, from the func constraints. Until
+the clock tree is built, clocks are ideal and parasitics come from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis, W = 2
+     - bd0121c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,337 logic cells
+     - `trial synthesis <trial_synthesis.rst>`_
+   * - synthesis at W = 1 and 3
+     - bd0121c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 36,579 and 48,039 logic cells
+     - `trial synthesis <trial_synthesis.rst>`_
+   * - trial placement, W = 1
+     - 8b4345c
+     - detailed placement
+     - +1.247
+     - 0.000
+     - -0.076
+     - not routed
+     - not routed
+     - core 3.60 mm2, die 6.96 mm2, cells 0.684 mm2
+     - `trial placement <trial_placement.rst>`_
