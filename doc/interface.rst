@@ -42,8 +42,10 @@ Digitizer bus
 One sample arrives in each ``adc_clk`` cycle, channel 0 first, with
 ``adc_frame`` high on channel 0 only. Samples are taken only after
 ``INIT_DONE`` and while the port is not in reset (``ADC_RESET`` low); the
-first sweep then starts at the next frame. The port counts as stopped after
-64 core cycles without a sample.
+first sweep then starts at the next frame. The port leaves reset two
+``adc_clk`` cycles after ``rst_n`` or ``ADC_RESET`` is released, and ignores
+samples until then. The port counts as stopped after 64 core cycles without a
+sample.
 
 SPI
 ---
@@ -129,9 +131,11 @@ The host reads and writes one 64-bit word of a centroid bank or of the basis
 at a time. It sets ``MEM_ADDR`` (and the write data), then writes
 ``MEM_READ`` or ``MEM_WRITE`` to ``COMMAND``. ``MEM_BUSY`` is set until the
 access is done, and a read's word is then in ``MEM_RDATA``. A basis address
-is 32*bank + word. A request is refused, with ``MEM_ERROR`` set until the
+is 32*bank + word, and ``MEM_ADDR`` bits [8:6] are ignored for it. A request is refused, with ``MEM_ERROR`` set until the
 next request, when it is made during the initialization pass or BIST, while
-``MEM_BUSY`` is set, or when it writes the active basis bank. A write to a
+``MEM_BUSY`` is set, when it writes the active basis bank, when
+``MEM_READ`` and ``MEM_WRITE`` are written together, or when it comes in the
+same write as ``BIST_START``. A write to a
 centroid unit of a live site changes the sorting at once, so the host
 normally loads centroids with ``SORT_RESET`` set.
 

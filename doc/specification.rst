@@ -116,8 +116,8 @@ Initialization
 ~~~~~~~~~~~~~~
 
 SRAM contents are undefined after power-up. After a chip reset an
-initialization pass writes zero to every word of the filter, history,
-centroid and basis macros in parallel, using the BIST address counter
+initialization pass writes zero to every word of the ten macros in
+parallel through their BIST ports, using the BIST address counter
 (512 cycles). Until it ends (``INIT_DONE``), the digitizer port and host SRAM
 access accept nothing. The first sweep then starts at the next
 ``adc_frame``.
@@ -133,11 +133,13 @@ Sample stream
 ~~~~~~~~~~~~~
 
 A sample with ``adc_frame`` high is channel 0 of a new sweep. The sweep
-number s counts frames from zero after a chip reset and wraps at 2\ :sup:`16`.
+number s counts the frames taken, from zero after a chip reset, and wraps at
+2\ :sup:`16`. Frames that arrive while the port or the sorter is in reset are
+not taken.
 A sample is taken into sweep s as channel k when k < 384 and the frame rule
 holds. A frame that does not come exactly 384 samples after the previous
 frame, or a 385th sample without a frame, is a frame error: samples are
-discarded until the next frame.
+discarded, the early frame's own sample included, until the next frame.
 
 A channel is enabled by its bit in the enable map. A disabled channel makes
 no SRAM access and moves no datapath register, but its slot still passes.
@@ -223,7 +225,8 @@ gap. These events are gaps:
 - a digitizer port reset,
 - a frame error,
 - a restart after the digitizer stopped: no sample for 64 core cycles,
-- a change of the enable map, which takes effect at the next frame.
+- a change of the enable map, which takes effect at the next frame (writing
+  a word with the value that it holds is no change).
 
 After a gap, the first sweep that starts at a frame is v. A detection
 (c, p) is admitted to the queue only if p-5 >= v, so that its window lies
@@ -407,6 +410,18 @@ test mode every register is clocked from ``clk_core`` through clock-mux
 wrappers, and asynchronous resets come straight from ``rst_n``. Chains are
 balanced within 5% and begin with the falling-edge digitizer registers. No
 chain ends on a synchronizer's first stage.
+
+Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) before
+the power grid is built, and the chains are stitched by position after
+global placement. Each chain starts on the core side of its ``adc_data``
+pad and runs west to east through a band of the core. Each ``evt_data`` pad
+is driven through a multiplexer that ``test_mode`` switches from the event
+register to the last flop of a chain. A falling-edge head takes its bit half
+a cycle after the tester drives it, so a chain that begins with one delivers
+a bit on its output one cycle less than its flop count after it was driven.
+Because no chain passes from a rising to a falling edge, no lockup latch is
+needed. The SPI blocking latch is on no chain. While shifting, ``rst_n`` is
+held high and ``scan_en`` and ``test_mode`` are held at 1.
 
 Memory BIST runs March C- on all ten macros in parallel through their BIST
 ports, with solid backgrounds of zeros and ones held in two registers per
