@@ -12,6 +12,7 @@ all: test
 
 include tb/bench.mk
 include flow/flow.mk
+include tb/four_state.mk
 
 # sign-off groups that need only the sources
 signoff-lock:
@@ -21,7 +22,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
 # what CI runs on every landing
-test: signoff-function flow-ci early check-floorplan
+test: signoff-function four-state flow-ci early check-floorplan check-gating
 
 ci: test
 
