@@ -49,6 +49,17 @@ if {$fault eq "rotate_macro"} {
       }
     }
   }
+} elseif {$fault eq "scan_link_cut"} {
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+    set driver [[$scan_input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+      $scan_input disconnect
+      puts "cut the scan link into [$inst getName]"
+      break
+    }
+  }
 } else {
   error "no fault $fault"
 }

@@ -54,11 +54,17 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/stamps/$(1)
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
-$(eval $(call flow_stage,grid,$(FLOW_OUT)/floorplan.odb))
+$(eval $(call flow_stage,scan,$(FLOW_OUT)/floorplan.odb))
+$(eval $(call flow_stage,grid,$(FLOW_OUT)/scan.odb))
 $(eval $(call flow_stage,global_place,$(FLOW_OUT)/grid.odb))
-$(eval $(call flow_stage,place,$(FLOW_OUT)/global_place.odb))
+$(eval $(call flow_stage,scan_stitch,$(FLOW_OUT)/global_place.odb))
+$(eval $(call flow_stage,place,$(FLOW_OUT)/scan_stitch.odb))
+$(eval $(call flow_stage,cts,$(FLOW_OUT)/place.odb))
+$(eval $(call flow_stage,global_route,$(FLOW_OUT)/cts.odb))
+$(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
+$(eval $(call flow_stage,finish,$(FLOW_OUT)/detailed_route.odb))
 
-.PHONY: flow-force synth floorplan grid global-place place flow-ci check-floorplan early flow-image flow-clean \
+.PHONY: flow-force synth floorplan grid global-place place cts global-route detailed-route finish clock-skew flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults
 flow-force:
 
@@ -67,11 +73,24 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 grid: $(FLOW_OUT)/grid.odb
 global-place: $(FLOW_OUT)/global_place.odb
 place: $(FLOW_OUT)/place.odb
+cts: $(FLOW_OUT)/cts.odb
+global-route: $(FLOW_OUT)/global_route.odb
+detailed-route: $(FLOW_OUT)/detailed_route.odb
+finish: $(FLOW_OUT)/finish.odb
 
-# CI: synthesis through global placement, failing on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply pin
-flow-ci: $(FLOW_OUT)/global_place.odb
-	$(call flow_run,check_ci,FLOW_CHECK_STAGE=global_place openroad -no_init -exit flow/check_ci.tcl)
+# skew and insertion delay of every clock at each corner, one corner a session
+CLOCK_STAGE ?= cts
+clock-skew: $(FLOW_OUT)/$(CLOCK_STAGE).odb
+	@for corner in slow fast; do \
+	  $(flow_env) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner openroad -no_init -exit scripts/clock_skew.tcl \
+	    > $(FLOW_OUT)/logs/clock_skew_$(CLOCK_STAGE)_$$corner.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/clock_skew_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(FLOW_OUT)/reports/$(CLOCK_STAGE).clock_skew.$$corner.txt; echo; \
+	done
+
+# CI: synthesis through global placement and scan stitching, failing on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply pin
+flow-ci: $(FLOW_OUT)/scan_stitch.odb
+	$(call flow_run,check_ci,FLOW_CHECK_STAGE=scan_stitch openroad -no_init -exit flow/check_ci.tcl)
 	@cat $(FLOW_OUT)/reports/ci.txt
 
 check-floorplan: $(FLOW_OUT)/place.odb
@@ -80,20 +99,32 @@ check-floorplan: $(FLOW_OUT)/place.odb
 early: $(FLOW_OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.odb --out $(EARLY_OUT) -j $(FLOW_THREADS)
 
-flow-image: $(FLOW_OUT)/place.odb
-	$(call flow_run,image,openroad -no_init -exit flow/image.tcl)
-	$(call flow_run,image_render,klayout -zz -r flow/image.py -rd layout=$(FLOW_OUT)/image/place.def \
-	  -rd lefs=$(FLOW_OUT)/image/lefs.txt -rd out=$(FLOW_OUT)/reports/place.png)
-	@echo $(FLOW_OUT)/reports/place.png
+IMAGE_STAGE ?= place
+flow-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
+	$(call flow_run,image,IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_init -exit flow/image.tcl)
+	$(call flow_run,image_render,klayout -zz -r flow/image.py -rd layout=$(FLOW_OUT)/image/$(IMAGE_STAGE).def \
+	  -rd lefs=$(FLOW_OUT)/image/lefs.txt -rd out=$(FLOW_OUT)/reports/$(IMAGE_STAGE).png)
+	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).png
 
 # the floorplan check on damaged copies of the placed database, each of which it must fail
 check-floorplan-faults: $(FLOW_OUT)/place.odb
-	@for fault in rotate_macro cell_in_keepout; do \
+	@for fault in rotate_macro cell_in_keepout scan_link_cut; do \
 	  $(flow_env) FLOW_FAULT=$$fault openroad -no_init -exit flow/fault.tcl > $(FLOW_OUT)/logs/fault_$$fault.log 2>&1 || exit 1; \
 	  if $(flow_env) CHECK_ODB=$(FLOW_OUT)/faults/$$fault.odb openroad -no_init -exit scripts/check_floorplan.tcl \
 	    > $(FLOW_OUT)/logs/check_$$fault.log 2>&1; then echo "$$fault: the check passed a damaged layout"; exit 1; fi; \
-	  echo "$$fault:"; grep "^FAIL" $(FLOW_OUT)/logs/check_$$fault.log | grep -v scan_chains; \
+	  echo "$$fault:"; grep "^FAIL" $(FLOW_OUT)/logs/check_$$fault.log; \
 	done
+
+# shift through every scan chain of the placed netlist, and once through a copy with one link cut, which must fail
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(FLOW_OUT)/place.odb
+	@$(flow_env) tclsh scripts/scan_shift.tcl $(FLOW_OUT)/place.odb $(FLOW_OUT)/scan_shift
+
+scan-shift-fault: $(FLOW_OUT)/place.odb
+	@$(flow_env) FLOW_FAULT=scan_link_cut openroad -no_init -exit flow/fault.tcl > $(FLOW_OUT)/logs/fault_scan_link_cut.log 2>&1
+	@grep "^cut" $(FLOW_OUT)/logs/fault_scan_link_cut.log
+	@if $(flow_env) tclsh scripts/scan_shift.tcl $(FLOW_OUT)/faults/scan_link_cut.odb $(FLOW_OUT)/faults/scan_shift; then \
+	  echo "scan_link_cut: the scan shift passed a cut chain"; exit 1; fi
 
 # the flow checks on a constraint that matches nothing, an input left without a delay, and damaged copies of the
 # placed database, each of which they must fail

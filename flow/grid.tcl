@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage floorplan
+load_stage scan
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage global_place
+load_stage scan_stitch
 
 estimate_parasitics -placement
 

@@ -50,3 +50,13 @@ placement.
      - not routed
      - core 3.60 mm2, die 6.96 mm2, cells 0.684 mm2
      - `trial placement <trial_placement.rst>`_
+   * - placement with scan, W = 1
+     - 8b4345c and scan
+     - detailed placement
+     - +0.133
+     - 0.000
+     - -0.011
+     - not routed
+     - not routed
+     - cells 0.812 mm2 (+15.4% from scan)
+     - `placement with scan <scan_placement.rst>`_

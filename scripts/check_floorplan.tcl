@@ -301,7 +301,7 @@ if {![llength $scan_flops]} {
     foreach iterm [[$bterm getNet] getITerms] {
       set pad [$iterm getInst]
       foreach output [$pad getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
           set pad_net [$output getNet]
         }
       }

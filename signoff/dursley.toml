@@ -61,6 +61,12 @@ reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a unit slip for the 0.0
 name = ["pad_evt_clk/pad", "pad_evt_frame/pad", "pad_evt_valid/pad", "g_evt_data*/pad", "pad_spi_miso/pad"]
 reason = "output pads drive the board's 10 pF, beyond their Liberty limit but inside their tables"
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["evt_data"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin and drives evt_data through a mux that test mode turns to the chain ends; functional mode holds scan_en and test_mode low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_csr.port_reset"]
