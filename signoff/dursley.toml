@@ -82,3 +82,69 @@ reason = "outside pin, and request toggles"
 scheme = "qualified"
 from = ["u_core.u_adc_rx.capture_data", "u_core.u_adc_rx.capture_frame", "u_core.u_spi_slave.address_hold", "u_core.u_spi_slave.data_hold"]
 reason = "held stable while their toggle crosses"
+
+# each serious review finding, its fix removed, must fail the bench
+# DR-1: a host or supervisor centroid write granted inside a classification
+[[fault]]
+patch = "tests/faults/host_write_inside_classification.patch"
+fails = "bench:run/test=supervisor"
+
+# DR-2: disabled window sites read from history, written with residue and counted for release
+[[fault]]
+patch = "tests/faults/window_sites_not_looked_up.patch"
+fails = "bench:run/test=quarter_contiguous"
+
+# DR-3: a queue of 512 records (the capacity part; throughput at three window positions is not run)
+[[fault]]
+patch = "tests/faults/queue_of_512_records.patch"
+fails = "bench:run/test=gaps"
+
+# DR-4: host registers open while the initialization pass runs
+[[fault]]
+patch = "tests/faults/host_open_during_initialization.patch"
+fails = "bench:run/test=resets"
+
+# DR-5: the array clock gated whenever no complete window is queued
+[[fault]]
+patch = "tests/faults/array_gated_on_window.patch"
+fails = "bench:run/test=idle"
+
+# DR-6: SPI registers released by a synchronizer on spi_sclk
+[[fault]]
+patch = "tests/faults/spi_reset_synchronizer.patch"
+fails = "bench:run/test=resets"
+
+# DR-7: a history gap that leaves the queued records in place
+[[fault]]
+patch = "tests/faults/gap_keeps_queue.patch"
+fails = "bench:run/test=gaps"
+
+# DR-14: a trough suppressed only by its own channel's refractory count
+[[fault]]
+patch = "tests/faults/own_refractory_only.patch"
+fails = "bench:run/test=overlap"
+
+# DR-15: write holding registers cleared by spi_cs_n
+[[fault]]
+patch = "tests/faults/holding_cleared_by_chip_select.patch"
+fails = "bench:run/test=registers"
+
+# DR-16: an enable map change that is not a history gap
+[[fault]]
+patch = "tests/faults/map_change_without_gap.patch"
+fails = "bench:run/test=gaps"
+
+# DR-17: no SPI blocking flag after a chip reset inside a transaction
+[[fault]]
+patch = "tests/faults/no_spi_blocking_flag.patch"
+fails = "bench:run/test=resets"
+
+# DR-8: the sorter reset not held during BIST
+[[fault]]
+patch = "tests/faults/bist_without_sorter_reset.patch"
+fails = "bench:run/test=bist"
+
+# DR-18: a host write granted between the two writes of a supervisor pair
+[[fault]]
+patch = "tests/faults/host_inside_supervisor_pair.patch"
+fails = "bench:run/test=supervisor"
