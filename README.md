@@ -21,25 +21,27 @@ The [specification](doc/specification.rst), the
 ## Status
 
 The RTL, the reference model, the self-checking testbench, the constraints
-by mode and the flow through detailed placement are in. The design is not
-signed off: no clock tree, routing or layout exists yet. Figures below come
-from commit 8bff19b (bench and mutants, with `signoff run
-signoff/dursley.toml --only lock,design,bench,mutants`) and commit 8b4345c
-(synthesis and placement, the same RTL).
+by mode and the flow through detailed placement with scan are in. The design
+is not signed off: no routed layout exists yet. Figures below come from
+commit 8bff19b (bench, coverage and mutants, with `signoff run
+signoff/dursley.toml --only lock,design,bench,coverage,mutants`), commit
+8b4345c (synthesis) and commit df7dfa4 (placement with scan, the same
+RTL).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz, slow corner with 5% OCV | placed setup WNS +1.247 ns, ideal clocks, no scan flops | [trial placement](runs/trial_placement.rst) |
+| core clock | 115.2 MHz, slow corner with 5% OCV | placed setup WNS +0.133 ns with scan flops, ideal clocks (target -0.43 ns) | [placement with scan](runs/scan_placement.rst) |
 | size | about 32,000 cells (sign-off bar 48,000) | 36,579 logic cells at W = 1 | [trial synthesis](runs/trial_synthesis.rst) |
 | throughput | at most 192 cycles per spike at W = 1 | 140.03 cycles (bench `workload`) | signoff bench |
 | core utilization | 53% at the start | 53.0%, core 1,896 um square, die 2,638 um | [trial placement](runs/trial_placement.rst) |
 | bench | twelve runs pass | 12 of 12 | signoff bench |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | signoff mutants |
 | keep-out, pad sides, macro orientation | as planned | pass | floorplan check |
-| scan | 8 chains balanced within 5% | not stitched | open |
-| coverage | 90% of lines and branches | not run | open |
+| scan | 8 chains balanced within 5% | 8 chains of 910 or 911 flops; shift simulation passes | [placement with scan](runs/scan_placement.rst) |
+| coverage | 90% of lines and branches | 98.4% of lines, 96.1% of branches | signoff coverage |
 | idle and quarter-load power | at most 15% and 45% of full load | not run | open |
-| clock gating | at least 90% of flops gated | not measured | open |
+| clock gating | at least 90% of flops gated | 95.6% (6,961 of 7,282), placed database | `make check-gating` |
+| unknown outputs after reset | none in four-state simulation | none in 5,117 cycles on RTL, synthesized and placed netlists | `make four-state` |
 | static IR drop | 1.6% at full-load power | not run | open |
 | timing, DRC, LVS, antennas | sign-off clean | not run (no layout) | open |
 
@@ -57,7 +59,9 @@ Open items also stand in `signoff/pending`. Known weaknesses:
   host write in the few cycles between a supervisor visit's read and its
   first write, which the pins cannot time exactly).
 - The bench is two-state (Verilator), so its check for unknown outputs after
-  reset cannot fire. No four-state or gate-level simulation has been run.
+  reset cannot fire. The four-state Icarus run covers reset and the
+  initialization pass only, before any event is sent. Sign-off's gate-level
+  runs have not been run.
 - A host write between the two writes of a supervisor pair is made very
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
@@ -72,11 +76,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: bench and mutants under `signoff`, the flow through global placement with its checks, an early sign-off run on the placed database, and the floorplan check |
+| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check and the clock-gating check |
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid global-place place` | the flow stages, each saved as `build/flow/STAGE.odb` |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
+| `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains of the placed netlist, and through a copy with one link cut |
+| `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth` or `place` for netlists) |
+| `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
