@@ -6,7 +6,11 @@ working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and the budgets. A second reading of the plan added the cases
 DR-14 to DR-18. Every fault below is fixed in the Dursley-SPS specification
 as it stands. The last column gives the result of the test or run named,
-with the commit of the design that it was run on.
+with the commit of the design that it was run on. Where it says that the
+run fails with its fix removed, a patch under ``tests/faults`` takes the fix
+out of the RTL and sign-off's faults check has seen the named run fail on
+that copy. DR-3 is shown there only for the queue's capacity, since the
+bench runs at one window position.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ with the commit of the design that it was run on.
        issued back to back and a classification waits for a started pair.
      - bench run ``supervisor`` (host writes and supervisor visits timed into
        classifications), assertions in the centroid arbiter
-     - ``supervisor`` passes at 8bff19b
+     - ``supervisor`` passes at 8bff19b; fails with its fix removed
    * - DR-2
      - With channels 0 to 95 enabled, a spike on channel 95 has window sites
        94 to 97 and candidate site 96, whose history and units are stale or
@@ -39,7 +43,7 @@ with the commit of the design that it was run on.
        gets no residue write and offers no candidates. Release and deadline
        count enabled sites only.
      - bench runs ``quarter_contiguous`` and ``quarter_interleaved``
-     - both pass at 8bff19b
+     - both pass at 8bff19b; fails with its fix removed
    * - DR-3
      - At three window positions 512 single records pass at most one spike
        per 67.5 cycles, against 65.
@@ -48,7 +52,7 @@ with the commit of the design that it was run on.
        counts records per sweep in a 16-entry table.
      - bench run ``workload`` at the chosen W, goal
        ``spike_cycles_over_plan``
-     - 140 cycles per spike against 192 at W = 1, 8bff19b
+     - 140 cycles per spike against 192 at W = 1, 8bff19b; fails with its fix removed
    * - DR-4
      - The SRAM model starts unknown. The filter state feeds back, so
        ``evt_valid`` stays unknown in netlist simulation, and random centroid
@@ -59,7 +63,9 @@ with the commit of the design that it was run on.
        access accept nothing until it ends.
      - every bench run starts from it; gate-level runs from random starts;
        four-state simulation of the netlist
-     - every run passes at 8bff19b; gate-level and four-state runs not run yet
+     - every run passes at 8bff19b; the four-state run passes on the RTL and
+       the synthesized and placed netlists at 94f77f5; gate-level runs from
+       random starts not run yet; fails with its fix removed
    * - DR-5
      - A lone spike finds no complete window in the queue at its release, so
        a gate that stops the array on that condition stops it mid-flight.
@@ -68,7 +74,7 @@ with the commit of the design that it was run on.
        complete window is queued and no record is in any of them. The front
        end runs until the last sample's history write.
      - bench run ``idle``
-     - ``idle`` passes at 8bff19b
+     - ``idle`` passes at 8bff19b; fails with its fix removed
    * - DR-6
      - SPI registers released by a synchronizer on ``spi_sclk`` stay in reset
        for the first two edges, because the clock idles low.
@@ -77,7 +83,7 @@ with the commit of the design that it was run on.
        high and released when ``spi_cs_n`` falls, timed as recovery.
      - bench run ``resets`` (an SPI write as the first transaction after each
        reset)
-     - ``resets`` passes at 8bff19b
+     - ``resets`` passes at 8bff19b; fails with its fix removed
    * - DR-7
      - A port reset at channel 200 leaves channels 200 to 383 without a
        sample, so a pending record completes with a sample 0.5 ms old.
@@ -86,7 +92,7 @@ with the commit of the design that it was run on.
        change drop every queued record, and nothing is admitted until 16
        full sweeps are written.
      - bench run ``gaps``
-     - ``gaps`` passes at 8bff19b
+     - ``gaps`` passes at 8bff19b; fails with its fix removed
    * - DR-8
      - BIST started while the digitizer runs changes A_BIST_EN under live
        traffic, and the datapath sorts BIST patterns.
@@ -95,7 +101,7 @@ with the commit of the design that it was run on.
        gate first and keeps every enable low for a cycle around the change
        of A_BIST_EN.
      - bench run ``bist``; final-netlist BIST run
-     - ``bist`` passes at 8bff19b; final netlist not run yet
+     - ``bist`` passes at 8bff19b; final netlist not run yet; fails with its fix removed
    * - DR-9
      - The basis and queue turned 90 degrees have their Metal4 supply bars
        parallel to the Metal5 straps, so their supply pins reach no grid.
@@ -143,7 +149,7 @@ with the commit of the design that it was run on.
        REFRACTORY sweeps. The filter word is written two slots late, so the
        count is set by the channel's own judgement.
      - bench run ``overlap`` (the two-site case gives one event)
-     - ``overlap`` passes at 8bff19b
+     - ``overlap`` passes at 8bff19b; fails with its fix removed
    * - DR-15
      - A host that raises ``spi_cs_n`` right after the last write edge
        clears the command before the core has captured it.
@@ -151,7 +157,7 @@ with the commit of the design that it was run on.
      - A completed write is copied into holding registers cleared by
        ``rst_n`` only, with a request toggle.
      - bench run ``registers``
-     - ``registers`` passes at 8bff19b
+     - ``registers`` passes at 8bff19b; fails with its fix removed
    * - DR-16
      - Site 101, disabled and stale, is enabled just before a spike on site
        100 whose window covers it.
@@ -159,14 +165,14 @@ with the commit of the design that it was run on.
      - An enable-map change takes effect at the next frame and is a history
        gap.
      - bench run ``gaps``
-     - ``gaps`` passes at 8bff19b
+     - ``gaps`` passes at 8bff19b; fails with its fix removed
    * - DR-17
      - ``rst_n`` pulses during an SPI write and rises while ``spi_cs_n`` is
        low. The remaining bits are taken as a new command.
      - serious
      - ``rst_n`` sets a blocking flag that only ``spi_cs_n`` high clears.
      - bench run ``resets``
-     - ``resets`` passes at 8bff19b
+     - ``resets`` passes at 8bff19b; fails with its fix removed
    * - DR-18
      - A host write to the visited site falls between the supervisor's two
        merge writes, so unit 1 stays live while its count is in unit 0.
@@ -175,7 +181,7 @@ with the commit of the design that it was run on.
        classification wait for the second. The discard rule applies only
        before the first write.
      - bench run ``supervisor``; assertion in the centroid arbiter
-     - ``supervisor`` passes at 8bff19b
+     - ``supervisor`` passes at 8bff19b; fails with its fix removed
 
 The review also found sound: the ten-cycle slot, the history and basis
 port loads at two positions, the deadline against filter writes, the

@@ -276,6 +276,7 @@ class Chip:
         self.uncertain_sites = set()
         self.drop_gap_spread = 0
         self.events_spread = 0
+        self.held_since = None
 
     # port
 
@@ -579,6 +580,29 @@ class Chip:
         self.started = []
         self.drop_queue()
         self.busy = (time, time)
+        if self.held_since is not None:
+            self.lose_held()
+
+    def hold_events(self, time):
+        """Events written after evt_ready falls wait in the FIFO."""
+        self.settle(time)
+        self.held_since = time
+
+    def release_events(self, time):
+        self.settle(time)
+        self.held_since = None
+
+    def lose_held(self):
+        """A sorter reset empties the FIFO while evt_ready is low. An event written after the fall
+        is lost, and one written close to it may have left first."""
+        held = self.held_since
+        for record in self.records:
+            if record["fate"] != "sorted" or record.get("lost"):
+                continue
+            if record["start"][0] > held + self.margin:
+                record["lost"] = True
+            elif record["finish"][1] + 100 > held - self.margin:
+                record["optional"] = True
 
     def clear_memories(self):
         """The end of BIST: every macro reads zero."""

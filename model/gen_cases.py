@@ -446,6 +446,10 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
             state["held"] = "sorter"
             timed.append((time_ns + bist_ns, 10 ** 6, "bist_end", ()))
             timed.sort(key=lambda e: (e[0], e[1]))
+        elif action == "hold_events":
+            chip.hold_events(time)
+        elif action == "release_events":
+            chip.release_events(time)
         elif action == "bist_end":
             chip.settle(time)
             chip.clear_memories()
@@ -502,7 +506,9 @@ class Expectation:
         for outcome in outcomes:
             for record in outcome.chip.records:
                 entry = records.setdefault(record["index"], [])
-                if record["fate"] == "sorted":
+                if record.get("lost"):
+                    entry.append((record["event"], "lost"))
+                elif record["fate"] == "sorted":
                     entry.append((record["event"], CUT if record.get("optional") else MUST))
                 else:
                     entry.append((None, record["fate"]))
@@ -515,6 +521,8 @@ class Expectation:
             if not values:
                 continue
             kinds = {kind for _, kind in seen}
+            if kinds == {"lost"}:
+                continue
             kind = MUST if kinds == {MUST} else CUT
             self.events.append((values.pop(), kind))
         self.ranges = {}
@@ -987,12 +995,14 @@ def chain_unit(features):
 def build_supervisor():
     scenario = Scenario("supervisor", "host centroid writes timed into classifications, merges "
                         "and splits by the supervisor, and supervisor write pairs among "
-                        "classifications and host writes", 8000)
+                        "classifications and host writes", 14000)
     targets = list(range(2, 194, 4))
     visited = sorted(supervisor_sites()[0])
     pair_start = 62
     pair_bursts = (66, 82)
     pair_end = 120
+    sweep_start = pair_end + 2
+    sweep_end = sweep_start + 84
     enabled = [c in targets or c in visited for c in range(dm.CHANNELS)]
     regs = dict(dm.REGISTER_DEFAULTS)
     standard_setup(scenario, enable_map=enabled)
@@ -1017,7 +1027,7 @@ def build_supervisor():
         for g, group in enumerate(groups):
             for channel in group:
                 scenario.spike(Neuron(channel, WAVE_CLEAN, {0: 1.0}), sweep + g)
-    scenario.sweeps(pair_end + 2)
+    scenario.sweeps(sweep_end)
     scenario.start_stream()
     scenario.load_basis(BASIS)
     probe = run_model(scenario)
@@ -1115,6 +1125,23 @@ def build_supervisor():
     for unit in (0, 1):
         scenario.unit_read(disabled, unit, units[1])
 
+    # a pair in every visit, all in bank 0, while the host rewrites unit 3 of one of the
+    # visited sites. The host period is half a cycle longer than a visit, so over the 1024
+    # visits that the chains last the write lands four times in every cycle of a visit,
+    # including the one that a pair's second write owns.
+    scenario.at(sweep_start, 0)
+    sweep_sites = sweep_setup(scenario, regs)
+    write_map(scenario, [c in sweep_sites for c in range(dm.CHANNELS)],
+              previous=[c in targets or c == 200 for c in range(dm.CHANNELS)])
+    scenario.write(CONTROL, SUPERVISOR_ENABLE)
+    host_writes = 1024
+    host_period_ns = 256.5 * CORE_NS
+    scenario.op("host_stream", 0, 0, host_writes, int(host_period_ns * 1000))
+    settled_by = scenario.t + host_writes * host_period_ns + 64 * 256 * CORE_NS
+    if settled_by > scenario.rise(scenario.sample_index(sweep_end - 1, 0)):
+        raise RuntimeError("supervisor: the digitizer stops before the sweep settles")
+    scenario.synced = False
+
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("supervisor: records at risk of their deadline")
@@ -1136,8 +1163,43 @@ def build_supervisor():
         scenario.unit_read(site, 1, units[1])
         scenario.unit_read(site, 2, units[2])
     scenario.unit_read(spare[0], 0, dm.unpack_unit(spare[1]))
+    for site, units in sweep_sites.items():
+        for unit in range(4):
+            scenario.unit_read(site, unit, units[unit])
     check_counters(scenario, outcome)
     return scenario, [expected]
+
+
+def sweep_setup(scenario, regs):
+    """Two chains of eight splits and eight merges at each of 32 sites, far apart in feature
+    1, and the host's word in unit 3 of one site, far from them all. Returns the settled
+    units by site."""
+    sites = list(range(0, dm.CHANNELS, 12))
+    host_site = sites[len(sites) // 2]
+    chains = [([0, -750 + 1500 * k, 0, 0], 4, 255) for k in range(2)]
+    host_word = ([0, 0, 1500, 0], 9, 0)
+    for k, chain in enumerate(chains):
+        packed = dm.pack_unit(chain)
+        scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+        scenario.write(MEM_WDATA_HI, packed >> 32)
+        for site in sites:
+            bank, word = dm.centroid_address(site, k)
+            scenario.write(MEM_ADDR, bank << 12 | word)
+            scenario.write(COMMAND, MEM_WRITE)
+    packed = dm.pack_unit(host_word)
+    scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, packed >> 32)
+    bank, word = dm.centroid_address(host_site, 3)
+    scenario.write(MEM_ADDR, bank << 12 | word)
+    scenario.write(COMMAND, MEM_WRITE)
+    free = ([0, 0, 0, 0], 0, 0)
+    settled = {}
+    for site in sites:
+        units = chains + [free, host_word if site == host_site else free]
+        settled[site], changes = dm.supervisor_settle(regs, units)
+        if changes != 32:
+            raise RuntimeError(f"supervisor: {changes} changes at sweep site {site}")
+    return settled
 
 
 RW_REGISTERS = [
@@ -1438,14 +1500,24 @@ def build_bist():
     scenario.sweeps(45)
     scenario.start_stream()
     scenario.load_basis(BASIS)
+
+    # events of the first burst wait in the FIFO from mid-sweep, and BIST starts while the
+    # rest of that sweep's records are sorted. evt_ready rises again during BIST, by which
+    # time the FIFO must be empty.
+    scenario.at(16, 150)
+    scenario.op("evt_ready", 0, 0, 0)
+    scenario.effect(scenario.t, "hold_events")
     scenario.at(16, 277)
     start = scenario.t + EFFECT_NS
     scenario.op("truncation", 0, 1)
     scenario.write(COMMAND, BIST_START, "bist")
     scenario.op("quiet", 0, 1)
+    scenario.t += 200
     scenario.write(COMMAND, BIST_START)
     scenario.write(COMMAND, MEM_READ)
     scenario.read_eq(STATUS, BIST_BUSY | MEM_ERROR, BIST_BUSY | BIST_DONE | MEM_ERROR)
+    scenario.op("evt_ready", 0, 0, 1)
+    scenario.effect(scenario.t, "release_events")
     scenario.poll(STATUS, BIST_BUSY | BIST_DONE, BIST_DONE, 3000)
     scenario.op("quiet", 0, 0)
     scenario.op("truncation", 0, 0)
@@ -1484,7 +1556,11 @@ def build_bist():
         first_ranges = outcome.expectation.ranges
         alternatives.append(expected)
         covered.append(frames)
-    scenario.notes.append(f"BIST may cover {covered[0]} to {covered[-1]} frames")
+    lost = sum(1 for r in outcome.chip.records if r.get("lost"))
+    if lost < 4:
+        raise RuntimeError(f"bist: only {lost} events wait in the FIFO when BIST starts")
+    scenario.notes.append(f"BIST may cover {covered[0]} to {covered[-1]} frames, "
+                          f"{lost} events wait in the FIFO")
     scenario.at(26, 100)
     scenario.read_range(SWEEP, 0xFFFF, 26 - covered[-1], 26 - covered[0])
     finish_run(scenario, outcome, alternatives[0])

@@ -6,7 +6,11 @@ module four_state_tb;
   localparam int RESET_CYCLES = 40;
   localparam int INITIALIZATION_CYCLES = 512;
   localparam int STREAM_SAMPLES = 400;
+  localparam logic [6:0] COMMAND = 7'h02;
   localparam logic [6:0] STATUS = 7'h03;
+  localparam logic [6:0] MEM_ADDR = 7'h11;
+  localparam logic [6:0] MEM_RDATA_LO = 7'h14;
+  localparam logic [6:0] MEM_RDATA_HI = 7'h15;
 
   // pins
   logic       clk_core;
@@ -113,6 +117,44 @@ module four_state_tb;
     #100.0;
   endtask
 
+  // SPI write in mode 0
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] value);
+    logic [39:0] command;
+    command = {1'b1, address, value};
+    spi_cs_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 40; edge_number++) begin
+      spi_mosi = command[40 - edge_number];
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    #100.0;
+  endtask
+
+  // one word through the host memory port, which the initialization pass must have cleared
+  task automatic check_cleared(input logic [13:0] location, input string name);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    spi_write(MEM_ADDR, {18'd0, location});
+    spi_write(COMMAND, 32'h4);
+    spi_read(STATUS, status);
+    spi_read(MEM_RDATA_LO, low);
+    spi_read(MEM_RDATA_HI, high);
+    $display("%s word %h reads %h_%h, STATUS %h", name, location, high, low, status);
+    if (status[4:3] !== 2'b00) begin
+      fail($sformatf("STATUS reads %h after a read of the %s word %h", status, name, location));
+    end
+    if ({high, low} !== 64'd0) begin
+      fail($sformatf("the %s word %h reads %h_%h after the initialization pass, expected zero",
+                     name, location, high, low));
+    end
+  endtask
+
   // digitizer samples
   int seed = 1;
 
@@ -162,6 +204,11 @@ module four_state_tb;
     if (^status === 1'bx || !status[0]) begin
       fail($sformatf("STATUS reads %h after the initialization pass, INIT_DONE must be set", status));
     end
+
+    // a centroid and a basis word read back as zero
+    phase = "memory";
+    check_cleared({2'd2, 3'd0, 9'd301}, "centroid");
+    check_cleared({2'd3, 3'd0, 9'd45}, "basis");
 
     phase = "digitizer";
     fork
