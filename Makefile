@@ -13,6 +13,7 @@ all: test
 include tb/bench.mk
 include flow/flow.mk
 include tb/four_state.mk
+include tb/netlist.mk
 
 # sign-off groups that need only the sources
 signoff-lock:
