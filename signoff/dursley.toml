@@ -67,9 +67,18 @@ ports = ["evt_data"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin and drives evt_data through a mux that test mode turns to the chain ends; functional mode holds scan_en and test_mode low"
 
+# spi_sclk idles low, so the SPI registers take rst_n directly: a synchronizer on that clock would hold
+# reset through the first bits of the first transaction
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func"]
+reason = "rst_n clears the SPI registers, holding registers and blocking latch directly; the latch then holds the shift register, bit counter and command in reset until spi_cs_n has been high, so nothing loads the holding registers in the transaction that rst_n cut, and the release at the falling edge of spi_cs_n is timed as recovery against spi_sclk"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_csr.port_reset"]
+from = ["rst_n", "u_core.port_reset"]
 modes = ["func"]
 reason = "outside pin, and the digitizer port reset, each released through a reset synchronizer"
 
@@ -82,6 +91,18 @@ reason = "outside pin, and request toggles"
 scheme = "qualified"
 from = ["u_core.u_adc_rx.capture_data", "u_core.u_adc_rx.capture_frame", "u_core.u_spi_slave.address_hold", "u_core.u_spi_slave.data_hold"]
 reason = "held stable while their toggle crosses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.host_read_data"]
+to = ["core_spi_miso", "u_core.u_spi_slave.shift"]
+reason = "the core loads the read word within a few cycles of the read request toggle at SPI edge 8 and holds it; the SPI domain takes it at edge 16, at least seven SPI periods later, and set_max_delay bounds the path"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_spi_slave.u_unblocked.u_cell"]
+to = ["core_spi_miso", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.command", "u_core.u_spi_slave.shift"]
+reason = "spi_cs_n high and the blocking latch clear the SPI registers asynchronously; their release on the falling edge of spi_cs_n comes half an SPI period before the first rising edge of spi_sclk and is timed as recovery"
 
 # each serious review finding, its fix removed, must fail the bench
 # DR-1: a host or supervisor centroid write granted inside a classification
