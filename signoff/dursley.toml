@@ -169,3 +169,8 @@ fails = "bench:run/test=bist"
 [[fault]]
 patch = "tests/faults/host_inside_supervisor_pair.patch"
 fails = "bench:run/test=supervisor"
+
+[[allow]]
+what = "latch"
+names = ["u_core.u_spi_slave.u_unblocked.u_cell"]
+reason = "the SPI blocking flag must be set by rst_n and cleared by spi_cs_n high, both asynchronously, so it is a reset latch that spi_cs_n opens"
