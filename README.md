@@ -39,17 +39,20 @@ RTL).
 | keep-out, pad sides, macro orientation | as planned | pass | floorplan check |
 | scan | 8 chains balanced within 5% | 8 chains of 910 or 911 flops; shift simulation passes | [placement with scan](runs/scan_placement.rst) |
 | coverage | 90% of lines and branches | 98.4% of lines, 96.1% of branches | signoff coverage |
-| idle and quarter-load power | at most 15% and 45% of full load | not run | open |
+| idle and quarter-load power | at most 15% and 45% of full load | 22.8% and 71.1% (estimate: clock-tree netlist, placement parasitics) | [power estimate](runs/power_estimate.rst), open |
 | clock gating | at least 90% of flops gated | 95.6% (6,961 of 7,282), placed database | `make check-gating` |
 | unknown outputs after reset | none in four-state simulation | none in 5,117 cycles on RTL, synthesized and placed netlists | `make four-state` |
-| static IR drop | 1.6% at full-load power | not run | open |
-| timing, DRC, LVS, antennas | sign-off clean | not run (no layout) | open |
+| SRAM enables | only in access cycles | no enable without an access on any of the ten macros (workload, clock-tree netlist) | `make sram-enables` |
+| memory BIST on the netlist | all ten macros pass | pass, and sorting resumes after it (clock-tree netlist) | `make netlist-bist` |
+| crossings, size, structure, macros, grid | sign-off clean | pass on the placed database (41,212 synthesized cells) | signoff `--only` runs |
+| timing, DRC, LVS, antennas, IR drop | sign-off clean | not run (no routed layout) | open |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000. Every setting is over the plan.
 
-Open items also stand in `signoff/pending`. Known weaknesses:
+Open items also stand in `signoff/pending`: today the idle and
+quarter-load power. Known weaknesses:
 
 - Three mutants survive in the main draw (a filter write flag without reset,
   which the initialization pass hides, a clock mux select and a reset
