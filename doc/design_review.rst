@@ -101,7 +101,8 @@ bench runs at one window position.
        gate first and keeps every enable low for a cycle around the change
        of A_BIST_EN.
      - bench run ``bist``; final-netlist BIST run
-     - ``bist`` passes at 8bff19b; final netlist not run yet; fails with its fix removed
+     - ``bist`` passes at 8bff19b and on the clock-tree netlist at 5bb90ec;
+       fails with its fix removed
    * - DR-9
      - The basis and queue turned 90 degrees have their Metal4 supply bars
        parallel to the Metal5 straps, so their supply pins reach no grid.
@@ -125,7 +126,9 @@ bench runs at one window position.
      - At most one visit every 256 cycles (a register), none while the
        digitizer is stopped.
      - idle and quarter-load power from final-netlist simulation
-     - not run yet
+     - missed at 5bb90ec: idle 22.8% and quarter load 71.1% of full load on
+       the clock-tree netlist (estimate without routed parasitics); 3.1 of the
+       5.3 mW at idle is the ungated clock trunk
    * - DR-12
      - A flop and one delay cell give 0.87 ns at a macro input that needs
        1.05 ns of hold at the slow corner.
