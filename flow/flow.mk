@@ -64,7 +64,7 @@ $(eval $(call flow_stage,global_route,$(FLOW_OUT)/cts.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 $(eval $(call flow_stage,finish,$(FLOW_OUT)/detailed_route.odb))
 
-.PHONY: flow-force synth floorplan grid global-place place cts global-route detailed-route finish clock-skew flow-ci check-floorplan early flow-image flow-clean \
+.PHONY: flow-force synth floorplan grid global-place place cts global-route detailed-route finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults
 flow-force:
 
@@ -105,6 +105,12 @@ flow-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
 	$(call flow_run,image_render,klayout -zz -r flow/image.py -rd layout=$(FLOW_OUT)/image/$(IMAGE_STAGE).def \
 	  -rd lefs=$(FLOW_OUT)/image/lefs.txt -rd out=$(FLOW_OUT)/reports/$(IMAGE_STAGE).png)
 	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).png
+
+# routing congestion at global route, from the GUI's heat map, which needs a display even when drawn off screen
+congestion-map: $(FLOW_OUT)/global_route.odb
+	$(call flow_run,congestion,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/congestion.tcl)
+	python3 flow/heatmap.py $(FLOW_OUT)/reports/global_route.congestion.csv $(FLOW_OUT)/reports/global_route.congestion.png
+	@echo $(FLOW_OUT)/reports/global_route.congestion.png
 
 # the floorplan check on damaged copies of the placed database, each of which it must fail
 check-floorplan-faults: $(FLOW_OUT)/place.odb

@@ -60,3 +60,33 @@ placement.
      - not routed
      - cells 0.812 mm2 (+15.4% from scan)
      - `placement with scan <scan_placement.rst>`_
+   * - clock tree, W = 1
+     - 7810f9f and the tree stage
+     - clock tree, repaired
+     - +0.134
+     - 0.000
+     - +0.050
+     - not routed
+     - not routed
+     - 1,273 hold buffers, 1,363 scan-enable buffers
+     - `clock tree and routing <clock_tree_and_routing.rst>`_
+   * - global route, W = 1
+     - same
+     - global route, antennas repaired
+     - -0.443
+     - -3.760
+     - -0.108
+     - 0
+     - not routed
+     - 4.73 m of wire
+     - `clock tree and routing <clock_tree_and_routing.rst>`_
+   * - detailed route, W = 1
+     - same
+     - detailed route, third pass, not finished
+     -
+     -
+     -
+     - 0
+     - 5,075 after the third pass
+     - 3.79 m of wire, 360,511 vias
+     - `clock tree and routing <clock_tree_and_routing.rst>`_

@@ -1,0 +1,20 @@
+source flow/setup.tcl
+load_stage global_route
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+utl::teeStringBegin
+detailed_route -output_drc $out/reports/detailed_route.drc.rpt -save_guide_updates -verbose 1
+set route_log [utl::teeStringEnd]
+set handle [open $out/reports/detailed_route.txt w]
+foreach line [regexp -all -inline -line {^.*(?:Number of violations|Total wire length|Total number of vias).*$} $route_log] {
+  puts $handle $line
+}
+close $handle
+check_antennas -report_file $out/reports/detailed_route.antenna.rpt
+save_stage detailed_route
+
+# The extractor drops the router's patches, so the database is written first.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_slack detailed_route
