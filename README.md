@@ -21,12 +21,13 @@ The [specification](doc/specification.rst), the
 ## Status
 
 The RTL, the reference model, the self-checking testbench, the constraints
-by mode and the flow through detailed placement with scan are in. The design
-is not signed off: no routed layout exists yet. Figures below come from
+by mode and the flow through scan, placement, clock tree and global route
+are in. The design is not signed off: detailed routing has not converged
+yet, so there is no routed layout, GDS or hand-off view. Figures below come from
 commit 8bff19b (bench, coverage and mutants, with `signoff run
 signoff/dursley.toml --only lock,design,bench,coverage,mutants`), commit
-8b4345c (synthesis) and commit df7dfa4 (placement with scan, the same
-RTL).
+8b4345c (synthesis), commit df7dfa4 (placement with scan, the same RTL)
+and commit 20e4b5b (clock tree and global route).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,6 +46,8 @@ RTL).
 | SRAM enables | only in access cycles | no enable without an access on any of the ten macros (workload, clock-tree netlist) | `make sram-enables` |
 | memory BIST on the netlist | all ten macros pass | pass, and sorting resumes after it (clock-tree netlist) | `make netlist-bist` |
 | crossings, size, structure, macros, grid | sign-off clean | pass on the placed database (41,212 synthesized cells) | signoff `--only` runs |
+| clock tree | fanout 8, skew measured over registers and macro pins | clk_core skew 1.81 ns at slow (2.44 to 4.25 ns insertion); two root buffers drive 16 | [clock tree and routing](runs/clock_tree_and_routing.rst), open |
+| routing | no overflow, signals on Metal1 to Metal5 | global route: 0 overflow, setup -0.443 ns after antenna repair; detailed route: 5,075 markers after three passes, not finished | [clock tree and routing](runs/clock_tree_and_routing.rst), open |
 | timing, DRC, LVS, antennas, IR drop | sign-off clean | not run (no routed layout) | open |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
