@@ -72,6 +72,12 @@ quarter-load power. Known weaknesses:
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
   SPI, so that rule is untested.
+- Port delays are written against the clocks' ideal edges (plain
+  `-clock`). The full sign-off run counts port budgets from the mean clock
+  arrival, with 1.7 to 3.4 ns of insertion delay, so the constraints must
+  move to `at_mean_arrival` before that run can pass.
+- The RTL is not frozen: the power misses may call for changes to the
+  front end's gating.
 
 ## Use
 
