@@ -51,7 +51,7 @@ BASIS_BANK, SWAP_PENDING, ADC_RUNNING = 32, 64, 128
 OPS = {
     "end": 0x00, "wait_ns": 0x01, "wait_until": 0x02, "wait_sample": 0x03, "rst": 0x04,
     "write": 0x10, "write_cut": 0x11, "write_late_cs": 0x12, "write_rst": 0x13, "write_long": 0x14,
-    "write_blocked": 0x15,
+    "write_blocked": 0x15, "test_write": 0x16,
     "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23,
     "bank_sync": 0x30, "basis_write": 0x31, "unit_write": 0x32,
     "evt_ready": 0x40, "wait_events": 0x41, "quiet": 0x43,
@@ -707,14 +707,18 @@ def build_workload(name="workload", enabled=None, interleaved=False):
     }[name]
     scenario = Scenario(name, description, 2000)
     scenario.noise = (3, 0, dm.CHANNELS - 1, 0x2468ACE1)
-    standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
+
+    # channel 0 starts disabled in the interleaved run, so that its first filter access
+    # after the chip reset comes with the map change, and it must find a cleared word
+    first_map = [c != 0 for c in range(dm.CHANNELS)] if name == "quarter_interleaved" else None
+    standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)], enable_map=first_map)
     total = 30
     burst_stimulus(scenario, 4, total - 12)
     scenario.sweeps(total)
     scenario.start_stream()
     if enabled is not None:
         scenario.at(2, 5)
-        write_map(scenario, enabled)
+        write_map(scenario, enabled, previous=first_map)
     scenario.load_basis(BASIS)
     if enabled is not None:
         # a live unit on a disabled candidate site, at the features of a later spike
@@ -1002,7 +1006,7 @@ def build_supervisor():
     pair_bursts = (66, 82)
     pair_end = 120
     sweep_start = pair_end + 2
-    sweep_end = sweep_start + 84
+    sweep_end = sweep_start + 104
     enabled = [c in targets or c in visited for c in range(dm.CHANNELS)]
     regs = dict(dm.REGISTER_DEFAULTS)
     standard_setup(scenario, enable_map=enabled)
@@ -1138,9 +1142,32 @@ def build_supervisor():
     host_period_ns = 256.5 * CORE_NS
     scenario.op("host_stream", 0, 0, host_writes, int(host_period_ns * 1000))
     settled_by = scenario.t + host_writes * host_period_ns + 64 * 256 * CORE_NS
-    if settled_by > scenario.rise(scenario.sample_index(sweep_end - 1, 0)):
-        raise RuntimeError("supervisor: the digitizer stops before the sweep settles")
     scenario.synced = False
+
+    # host writes to a site in the same bank that is never visited, while six other sites
+    # go through their chains, discard no visit. The host period is two cycles longer than
+    # a visit, so its writes cross every cycle of a visit at least once, and the supervisor
+    # is stopped three visits after the last change is due.
+    scenario.wait_until(settled_by)
+    scenario.write(CONTROL, 0)
+    quiet_sites = list(range(3, dm.CHANNELS, 66))
+    write_map(scenario, [c in quiet_sites for c in range(dm.CHANNELS)],
+              previous=[c in sweep_sites for c in range(dm.CHANNELS)])
+    quiet_units, changes = chain_setup(scenario, regs, quiet_sites)
+    spare_bank, spare_word = dm.centroid_address(spare[0], 0)
+    scenario.write(MEM_ADDR, spare_bank << 12 | spare_word)
+    scenario.write(MEM_WDATA_LO, spare[1] & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, spare[1] >> 32)
+    enabled_at = scenario.t + EFFECT_NS
+    scenario.write(CONTROL, SUPERVISOR_ENABLE)
+    host_writes = changes - 2
+    host_period_ns = 258 * CORE_NS
+    scenario.op("host_stream", 0, 0, host_writes, int(round(host_period_ns * 1000)))
+    scenario.t += host_writes * host_period_ns
+    scenario.wait_until(enabled_at + (changes + 2.5) * 256 * CORE_NS - EFFECT_NS)
+    scenario.write(CONTROL, 0)
+    if scenario.t > scenario.rise(scenario.sample_index(sweep_end - 1, 0)):
+        raise RuntimeError("supervisor: the digitizer stops before the chains are done")
 
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
@@ -1158,7 +1185,7 @@ def build_supervisor():
     scenario.wait_sample(len(scenario.samples) - 1)
     scenario.op("wait_events", 0, 0, len(expected), 100000)
 
-    # the chains have settled, and the visits stop with the digitizer
+    # the chains have settled
     for site in targets:
         scenario.unit_read(site, 1, units[1])
         scenario.unit_read(site, 2, units[2])
@@ -1166,8 +1193,32 @@ def build_supervisor():
     for site, units in sweep_sites.items():
         for unit in range(4):
             scenario.unit_read(site, unit, units[unit])
+    for site, units in quiet_units.items():
+        for unit in range(4):
+            scenario.unit_read(site, unit, units[unit])
     check_counters(scenario, outcome)
     return scenario, [expected]
+
+
+def chain_setup(scenario, regs, sites):
+    """The two chains of sweep_setup at each site, with units 2 and 3 free. Returns the
+    settled units by site and the number of changes."""
+    chains = [([0, -750 + 1500 * k, 0, 0], 4, 255) for k in range(2)]
+    free = ([0, 0, 0, 0], 0, 0)
+    for unit, value in enumerate(chains + [free, free]):
+        packed = dm.pack_unit(value)
+        scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+        scenario.write(MEM_WDATA_HI, packed >> 32)
+        for site in sites:
+            bank, word = dm.centroid_address(site, unit)
+            scenario.write(MEM_ADDR, bank << 12 | word)
+            scenario.write(COMMAND, MEM_WRITE)
+    settled = {}
+    total = 0
+    for site in sites:
+        settled[site], changes = dm.supervisor_settle(regs, chains + [free, free])
+        total += changes
+    return settled, total
 
 
 def sweep_setup(scenario, regs):
@@ -1348,6 +1399,16 @@ def build_registers():
         raise RuntimeError(f"registers: {len(alternatives)} swap alternatives")
     scenario.notes.append(f"the swap may come before record {first} to {last}")
     finish_run(scenario, outcome, alternatives[0])
+
+    # test mode with scan_en low: a write clocked into the SPI registers by clk_core, and
+    # frames taken by the digitizer port on clk_core while adc_frame is held high
+    frames = sum(count if kind == "sweeps" else 1 for kind, count in scenario.segments
+                 if kind in ("sweeps", "partial"))
+    scenario.read_eq(SWEEP, frames - 1, 0xFFFF)
+    scenario.op("test_write", THRESHOLD, 0, 0x5A, 200)
+    scenario.t += 250 * CORE_NS
+    scenario.read_eq(THRESHOLD, 0x5A)
+    scenario.read_range(SWEEP, 0xFFFF, frames, 0xFFFF)
     return scenario, alternatives
 
 

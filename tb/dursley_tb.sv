@@ -88,8 +88,13 @@ module dursley_tb;
   bit  trace = 1'b0;
   int  inactive_bank = 1;
 
+  // $finish ends the run only at the end of the time step, so a failure also stops the
+  // script from reaching its pass line
+  bit  failed = 1'b0;
+
   task automatic fail(input string reason);
-    if (finished) return;
+    if (finished || failed) return;
+    failed = 1'b1;
     $display("%0.1f ns: %s", $realtime, reason);
     $display("BENCH FAIL %s", test_name);
     $finish;
@@ -289,6 +294,33 @@ module dursley_tb;
     spi_mosi = 1'b0;
     #(SPI_HALF_NS);
     spi_cs_n = 1'b1;
+    #100.0;
+  endtask
+
+  // test mode: the SPI registers run on clk_core and count from the rising edge of
+  // test_mode, so the frame starts at once; adc_frame is held high so that the digitizer
+  // port, also on clk_core, takes frames
+  task automatic test_mode_write(input logic [6:0] address, input logic [31:0] value,
+                                 input int hold_cycles);
+    logic [39:0] bits;
+    bits = {1'b1, address, value};
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b1;
+    spi_cs_n = 1'b0;
+    adc_frame = 1'b1;
+    for (int edge_number = 1; edge_number <= 40; edge_number++) begin
+      spi_mosi = bits[40 - edge_number];
+      @(posedge clk_core);
+      @(negedge clk_core);
+      #1.0;
+    end
+    spi_mosi = 1'b0;
+    repeat (hold_cycles) @(negedge clk_core);
+    #1.0;
+    spi_cs_n = 1'b1;
+    adc_frame = 1'b0;
+    test_mode = 1'b0;
     #100.0;
   endtask
 
@@ -507,6 +539,7 @@ module dursley_tb;
         8'h13: spi_frame({1'b1, address, a, 8'h00}, 40, 0, 1'b0, int'(flag), real'(b), value);
         8'h14: spi_frame({1'b1, address, a, 8'hFF}, 48, 0, 1'b0, 0, 0.0, value);
         8'h15: spi_blocked_write(address, a, int'(flag), real'(b));
+        8'h16: test_mode_write(address, a, int'(b));
         8'h20: begin
           spi_read(address, value);
           if ((value & a) !== b) begin
@@ -730,6 +763,7 @@ module dursley_tb;
   task automatic finish_checks();
     int a;
     int left;
+    if (failed) return;
     a = chosen();
     if (!alive[a]) begin
       fail("no expected event list matches");
