@@ -392,11 +392,17 @@ Power
 -----
 
 Root-level clock gates stop the front end once no sample is pending and the
-last sample's history write is done; the array, overlap stage and classifier
+last sample's history write is done, and through a run of disabled channels
+from the fifth slot after the last enabled one (channel c is judged in the
+slot of c+2, where its filter word is also written, so at least two
+trailing slots are needed and four are kept); the array, overlap stage and
+classifier
 while no complete window is queued and no record is in any of them; the
 supervisor between its visits; and the BIST except in test. Synthesis adds
 fine-grain gates (sg13g2_slgcp_1 with the test enable on ``scan_en``) so that
-at least 90% of flops are gated. Power is reported for three workloads from
+at least 90% of flops are gated. Event counters, queue and FIFO occupancy
+load only in the cycles that change them, so those gates close at idle.
+Power is reported for three workloads from
 final-netlist simulation: full load (the testbench's sustained burst run,
 ``workload``), idle (digitizer stopped, at most 15% of full load), and a
 quarter of the channels enabled with the same stimulus (at most 45%).

@@ -117,6 +117,8 @@ module adc_rx (
   logic       live;
   logic [1:0] bubbles_owed;
   logic [3:0] slot_age;
+  logic [3:0] recent_enabled;
+  logic       launch_clocked;
   logic       map_differs;
   logic       map_load;
   logic [3:0] gap_delay;
@@ -175,6 +177,11 @@ module adc_rx (
     end
   end
 
+  // The front end sees a slot only when it or one of the four before it is enabled. Four trailing
+  // slots judge the last enabled channel and leave the detector window and the delayed filter write
+  // as a run of disabled slots would, so a longer run of disabled slots can go unclocked.
+  assign launch_clocked = launch_bubble | (launch_sample & (enabled_next | (|recent_enabled)));
+
   // channels 0 and 1 judge the sweep before last
   assign admissible_next = (channel_next < 9'd2) ? (sweeps_next >= 4'd7) : (sweeps_next >= 4'd6);
 
@@ -195,6 +202,7 @@ module adc_rx (
       live             <= 1'b0;
       bubbles_owed     <= '0;
       slot_age         <= '0;
+      recent_enabled   <= '0;
       map_differs      <= 1'b0;
       map_load         <= 1'b0;
       active_enable    <= '1;
@@ -210,7 +218,7 @@ module adc_rx (
       toggle_seen <= toggle_synced;
       hold_seen   <= hold;
       map_differs <= |(enable_map ^ active_enable);
-      slot_valid  <= launch_sample | launch_bubble;
+      slot_valid  <= launch_clocked;
 
       // the gap pulse waits 16 cycles, because a slot started before the gap reports its
       // detection up to 12 cycles later and the queue must drop that one too
@@ -241,7 +249,7 @@ module adc_rx (
       end
 
       // slot spacing
-      if (launch_sample | launch_bubble) begin
+      if (launch_clocked) begin
         slot_age <= 4'd15;
       end else if (slot_age != 4'd0) begin
         slot_age <= slot_age - 4'd1;
@@ -265,6 +273,12 @@ module adc_rx (
         in_sync <= 1'b0;
       end else if (launch_sample & start_sweep) begin
         in_sync <= 1'b1;
+      end
+
+      if (launch_bubble) begin
+        recent_enabled <= {recent_enabled[2:0], 1'b1};
+      end else if (launch_sample) begin
+        recent_enabled <= {recent_enabled[2:0], enabled_next};
       end
 
       if (launch_sample) begin

@@ -296,12 +296,25 @@ module csr #(
       events      <= 16'd0;
       event_drops <= 16'd0;
     end else begin
-      detections  <= detections + 16'(count_detection);
-      drop_gap    <= drop_gap + 16'(gap_drops) + 16'(count_drop_gap);
-      drop_late   <= drop_late + 16'(count_drop_late);
-      drop_full   <= drop_full + 16'(count_drop_full);
-      events      <= events + 16'(count_event);
-      event_drops <= event_drops + 16'(count_event_drop);
+      // each counter loads only on its own pulse, so synthesis gates its clock
+      if (count_detection) begin
+        detections <= detections + 16'd1;
+      end
+      if (gap_drop_valid || count_drop_gap) begin
+        drop_gap <= drop_gap + 16'(gap_drops) + 16'(count_drop_gap);
+      end
+      if (count_drop_late) begin
+        drop_late <= drop_late + 16'd1;
+      end
+      if (count_drop_full) begin
+        drop_full <= drop_full + 16'd1;
+      end
+      if (count_event) begin
+        events <= events + 16'd1;
+      end
+      if (count_event_drop) begin
+        event_drops <= event_drops + 16'd1;
+      end
     end
   end
 

@@ -78,8 +78,13 @@ module event_fifo (
         read_pointer <= read_pointer + 8'd1;
       end
 
-      occupancy <= occupancy + 9'(accept) - 9'(head_pop);
-      stored    <= stored + 9'(accept) - 9'(start_read);
+      if (accept != head_pop) begin
+        occupancy <= occupancy + 9'(accept) - 9'(head_pop);
+      end
+
+      if (accept != start_read) begin
+        stored <= stored + 9'(accept) - 9'(start_read);
+      end
 
       if (read_load) begin
         head_valid <= 1'b1;

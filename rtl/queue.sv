@@ -148,8 +148,13 @@ module queue #(
         end
       end
 
-      queued     <= queued + 10'(admit) - 10'(pop);
-      table_used <= table_used + 5'(admit_new) - 5'(pop && head_exhausted);
+      if (admit != pop) begin
+        queued <= queued + 10'(admit) - 10'(pop);
+      end
+
+      if (admit_new != (pop && head_exhausted)) begin
+        table_used <= table_used + 5'(admit_new) - 5'(pop && head_exhausted);
+      end
     end
   end
 
