@@ -22,6 +22,31 @@ signoff-lock:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the full signoff run in every mode,
+# then the project's own checks on the finished database and its netlist. Every step runs, and those that
+# fail are listed at the end.
+SIGNOFF_OUT := $(BUILD)/signoff/dursley
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew
+own_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
+  CHECK_ODB=$(FLOW_OUT)/finish.odb
+
+.PHONY: signoff signoff-run
+signoff:
+	@$(MAKE) --no-print-directory finish handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $(own_check_settings) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== open items (signoff/pending)"; cat signoff/pending; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+
 # what CI runs on every landing
 test: signoff-function four-state flow-ci early check-floorplan check-gating
 
@@ -30,8 +55,8 @@ ci: test
 # share of registers behind clock gates, on the placed database, and on a copy with every gate bypassed,
 # which it must fail
 .PHONY: check-gating check-gating-fault
-check-gating: $(FLOW_OUT)/place.odb
-	FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit scripts/clock_gating.tcl
+check-gating: $(CHECK_ODB)
+	FLOW_OUT=$(FLOW_OUT) CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/clock_gating.tcl
 
 check-gating-fault: $(FLOW_OUT)/place.odb
 	@if GATING_FAULT=bypass FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit scripts/clock_gating.tcl \

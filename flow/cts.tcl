@@ -19,6 +19,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints
 
+# fanout limit on the nets that repair leaves: hold delay pairs and buffers that drive only macro pins
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+    split_fanout $net sg13g2_buf_4
+  }
+}
+
 # root clock gates at the core centre, where the clock root sits
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -52,9 +59,19 @@ set ungated_root [[[$ungated_load getNet] getFirstOutput] getInst]
 detailed_placement
 
 # tree: the kit's fanout limit of 8 binds every clock net, leaves included
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Small buffers keep the clock's share of idle power down. The split buffer's cell (sg13g2_buf_2) must stay
+# out of the list, because the tree builder skips a net that already holds a buffer from its list.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# the tree builder roots some trees on 16 loads
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    split_fanout $net sg13g2_buf_8
+  }
+}
 
 # timing against the built tree
 set ::clock_tree_built 1

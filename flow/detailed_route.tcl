@@ -16,5 +16,5 @@ check_antennas -report_file $out/reports/detailed_route.antenna.rpt
 save_stage detailed_route
 
 # The extractor drops the router's patches, so the database is written first.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed detailed_route
 report_slack detailed_route

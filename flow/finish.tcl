@@ -7,6 +7,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# database and DEF before any parasitic extraction, which drops the router's patches
 write_def $out/finish.def
 save_stage finish
 
@@ -35,4 +36,22 @@ set env(PDK) ihp-sg13g2
 set env(KLAYOUT_PATH) $env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 exec klayout -n sg13g2 -zz -r $env(KLAYOUT_PATH)/tech/scripts/sealring.py \
   -rd width=[ord::dbu_to_microns [$die dx]] -rd height=[ord::dbu_to_microns [$die dy]] \
-  -rd input=$folder/$top.unsealed.gds -rd output=$out/$top.gds >@ stdout 2>@ stderr
+  -rd input=$folder/$top.unsealed.gds -rd output=$folder/$top.sealed.gds >@ stdout 2>@ stderr
+
+# the process monitor's corner, as the floorplan obstructed it on Metal1
+set core [$block getCoreArea]
+set monitor {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal1" && [$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+    set monitor [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+  }
+}
+if {![llength $monitor]} {
+  error "no keep-out obstruction at the core's northeast corner"
+}
+
+# metal, Activ and GatPoly fill in the top cell
+exec klayout -zz -r flow/fill.py -rd design=$folder/$top.sealed.gds -rd top_name=$top -rd threads=$::env(FLOW_THREADS) \
+  -rd keepout=$monitor -rd out=$out/$top.partial.gds >@ stdout 2>@ stderr
+file rename -force $out/$top.partial.gds $out/$top.gds

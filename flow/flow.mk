@@ -13,9 +13,9 @@ FLOW_SDC ?= $(SDC_FUNC)
 flow_design_files = $(shell python3 -c 'import json, pathlib, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(d["files"] + [str(f) for i in (d.get("inc") or []) for f in sorted(pathlib.Path(i).rglob("*")) if f.is_file()]))' \
   $(DESIGN_JSON))
-flow_setup := flow/kit.tcl flow/settings.tcl flow/setup.tcl
+flow_setup := flow/kit.tcl flow/settings.tcl flow/setup.tcl $(SDC_SHIFT)
 flow_env = FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) DESIGN_JSON=$(DESIGN_JSON) \
-  WINDOW_POSITIONS='$(WINDOW_POSITIONS)' FLOW_SDC='$(FLOW_SDC)' TMPDIR=/tmp
+  WINDOW_POSITIONS='$(WINDOW_POSITIONS)' FLOW_SDC='$(FLOW_SDC)' FLOW_SDC_SHIFT='$(SDC_SHIFT)' TMPDIR=/tmp
 
 # A stage reruns when the content of its inputs changes, whatever their dates: its stamp holds their hash
 # and is rewritten only when that hash differs.
@@ -60,11 +60,19 @@ $(eval $(call flow_stage,global_place,$(FLOW_OUT)/grid.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_OUT)/global_place.odb))
 $(eval $(call flow_stage,place,$(FLOW_OUT)/scan_stitch.odb))
 $(eval $(call flow_stage,cts,$(FLOW_OUT)/place.odb))
-$(eval $(call flow_stage,global_route,$(FLOW_OUT)/cts.odb))
+$(eval $(call flow_stage,shift_hold,$(FLOW_OUT)/cts.odb))
+$(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_hold.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
-$(eval $(call flow_stage,finish,$(FLOW_OUT)/detailed_route.odb))
+$(eval $(call flow_stage,eco,$(FLOW_OUT)/detailed_route.odb))
 
-.PHONY: flow-force synth floorplan grid global-place place cts global-route detailed-route finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
+# finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/detailed_route.odb flow-force
+	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/finish.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
+
+$(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
+	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
+
+.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults
 flow-force:
 
@@ -74,9 +82,11 @@ grid: $(FLOW_OUT)/grid.odb
 global-place: $(FLOW_OUT)/global_place.odb
 place: $(FLOW_OUT)/place.odb
 cts: $(FLOW_OUT)/cts.odb
+shift-hold: $(FLOW_OUT)/shift_hold.odb
 global-route: $(FLOW_OUT)/global_route.odb
 detailed-route: $(FLOW_OUT)/detailed_route.odb
-finish: $(FLOW_OUT)/finish.odb
+eco: $(FLOW_OUT)/eco.odb
+finish: $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds
 
 # skew and insertion delay of every clock at each corner, one corner a session
 CLOCK_STAGE ?= cts
@@ -93,7 +103,7 @@ flow-ci: $(FLOW_OUT)/scan_stitch.odb
 	$(call flow_run,check_ci,FLOW_CHECK_STAGE=scan_stitch openroad -no_init -exit flow/check_ci.tcl)
 	@cat $(FLOW_OUT)/reports/ci.txt
 
-check-floorplan: $(FLOW_OUT)/place.odb
+check-floorplan: $(CHECK_ODB)
 	@$(flow_env) CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 early: $(FLOW_OUT)/place.odb
@@ -123,8 +133,9 @@ check-floorplan-faults: $(FLOW_OUT)/place.odb
 
 # shift through every scan chain of the placed netlist, and once through a copy with one link cut, which must fail
 .PHONY: scan-shift scan-shift-fault
-scan-shift: $(FLOW_OUT)/place.odb
-	@$(flow_env) tclsh scripts/scan_shift.tcl $(FLOW_OUT)/place.odb $(FLOW_OUT)/scan_shift
+SCAN_STAGE ?= place
+scan-shift: $(FLOW_OUT)/$(SCAN_STAGE).odb
+	@$(flow_env) tclsh scripts/scan_shift.tcl $(FLOW_OUT)/$(SCAN_STAGE).odb $(FLOW_OUT)/scan_shift_$(SCAN_STAGE)
 
 scan-shift-fault: $(FLOW_OUT)/place.odb
 	@$(flow_env) FLOW_FAULT=scan_link_cut openroad -no_init -exit flow/fault.tcl > $(FLOW_OUT)/logs/fault_scan_link_cut.log 2>&1
@@ -151,3 +162,23 @@ flow-ci-faults: $(FLOW_OUT)/place.odb
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# hand-off views of the finished chip: GDS, abstract, netlist, parasitics and timing model at each corner,
+# and each mode's constraints in one file
+HANDOFF_OUT ?= $(FLOW_OUT)/handoff
+.PHONY: handoff
+handoff: $(FLOW_OUT)/finish.odb
+	@mkdir -p $(HANDOFF_OUT)
+	@for corner in typical slow fast; do \
+	  $(flow_env) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner openroad -no_init -exit flow/handoff.tcl \
+	    > $(FLOW_OUT)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cat $(SDC_FUNC) > $(HANDOFF_OUT)/dursley_chip.func.sdc
+	cat $(SDC_SHIFT) > $(HANDOFF_OUT)/dursley_chip.shift.sdc
+	cp $(FLOW_OUT)/dursley_chip.gds $(HANDOFF_OUT)/
+	@for corner in typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C; do \
+	  for view in spef lib; do \
+	    test -s $(HANDOFF_OUT)/dursley_chip_$$corner.$$view || { echo "handoff: no $$view at $$corner"; exit 1; }; \
+	  done; \
+	done
+	@ls -l $(HANDOFF_OUT)

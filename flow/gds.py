@@ -27,6 +27,17 @@ for name in [line.strip() for line in open(gds_files) if line.strip()]:
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(top)
+
+# The map puts port names on datatype 25, which the kit's LVS reads. Magic takes a port only from a label on the
+# pin layer itself (datatype 2), so each name is copied there too.
+chip = result.top_cell()
+for index in list(result.layer_indexes()):
+    info = result.get_info(index)
+    if info.datatype == 25:
+        pin_layer = result.layer(info.layer, 2)
+        for shape in chip.shapes(index).each(db.Shapes.STexts):
+            chip.shapes(pin_layer).insert(shape.text)
+
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
 if empty:
     raise RuntimeError(f"cells without layout: {' '.join(sorted(empty)[:20])}")

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage cts
+load_stage shift_hold
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -95,3 +95,63 @@ proc connect_supplies {} {
   add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
   global_connect
 }
+
+# Splits the loads of a net that drives more than the kit's fanout limit of 8 into groups by position, each
+# behind a buffer of its own, so that every load gets the same one buffer more. repair_design leaves such nets
+# where every load is a macro pin, and the tree builder roots some clock trees on 16 loads.
+set split_count 0
+proc split_fanout {net buffer_cell} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $pin]
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    return 0
+  }
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  for {set start 0} {$start < $count} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $group {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+      lappend pins [lindex $load 2]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+    insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location $location \
+      -buffer_name fanout_split_$::split_count -net_name fanout_split_$::split_count
+    incr ::split_count
+  }
+  if {$groups > 8} {
+    split_fanout $net $buffer_cell
+  }
+  return $groups
+}
+
+# Parasitics of the routed wires, written as SPEF and read back for each corner. Without a process corner
+# the extractor annotates no corner of the timer, which then sees no wire at all. The slow corner takes the
+# capacitance 12% high and the fast one 12% low, as the sign-off's RC corners do.
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $::out/$name.spef
+  foreach corner $::corners {
+    set handle [open $::out/$name.spef]
+    set text [read $handle]
+    close $handle
+    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::rc_scale($corner) PF" text
+    set handle [open $::out/$name.$corner.spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef -corner $corner $::out/$name.$corner.spef
+  }
+}

@@ -10,9 +10,20 @@ foreach file $::env(POWER_SDC) {
   read_sdc $file
 }
 
-# parasitics estimated from placement, since the database has no routing yet
+# parasitics extracted from a routed database, else estimated from placement
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 if {[llength [get_cells -quiet clkbuf_*]] > 0} {
   set_propagated_clock [all_clocks]
 }
@@ -21,6 +32,7 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 
 set handle [open $report w]
 puts $handle "database $database"
+puts $handle "parasitics [expr {$routed ? "extracted" : "estimated from placement"}]"
 puts $handle "corner typical ([file tail [lindex [corner_libs typical] 0]])"
 close $handle
 report_activity_annotation >> $report

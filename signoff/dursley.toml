@@ -1,9 +1,13 @@
 include = "signoff/dursley.limits.toml"
 design = "design.json"
 
+# the full chip takes the tools several times their usual time
+patience = 3
+
 [files]
 synth = "build/flow/synth/dursley_chip.v"
-odb = "build/flow/place.odb"
+odb = "build/flow/finish.odb"
+gds = "build/flow/dursley_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -32,6 +36,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# full-load power over the sustained burst, without the initialization pass ahead of it
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 # the specification plans about 32,000 cells, so the synthesized netlist is
 # held to 1.5 times that (0.75 of the locked figure)

@@ -8,7 +8,9 @@ NETLIST_SEED ?= 1
 NETLIST_THREADS ?= 3
 RUN ?= workload
 
-POWER_RUNS := workload idle quarter_contiguous
+# The quarter-load limit is held on quarter_contiguous. quarter_interleaved is reported beside it, because
+# the burst fires only channels 0 to 119, so the contiguous quarter (0 to 95) carries 80% of the spikes.
+POWER_RUNS := workload idle quarter_contiguous quarter_interleaved
 POWER_SDC := $(SDC_FUNC)
 POWER_LIMITS := idle=0.15 quarter_contiguous=0.45
 

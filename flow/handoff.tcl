@@ -1,0 +1,43 @@
+source flow/kit.tcl
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+set folder $::env(HANDOFF_OUT)
+set corner $::env(HANDOFF_CORNER)
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $folder
+
+# One corner a session, because a timing model written with several corners loaded takes the slow
+# corner's delays into the fast one.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $pad_lefs {
+  read_lef $lef
+}
+foreach master $sram_masters {
+  read_lef [kit_view $master lef]
+}
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+read_db $out/finish.odb
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# parasitics from the routed wires
+set spef $folder/${top}_$corner_name($corner).spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+write_timing_model -library_name ${top}_$corner_name($corner) -cell_name $top $folder/${top}_$corner_name($corner).lib
+
+# netlist and abstract, once
+if {$corner eq "typical"} {
+  write_verilog $folder/$top.v
+  write_verilog -include_pwr_gnd $folder/$top.pg.v
+  write_abstract_lef -bloat_occupied_layers $folder/$top.lef
+}
