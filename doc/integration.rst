@@ -64,6 +64,24 @@ over SPI in functional mode.
 Hand-off views
 --------------
 
-The GDS with seal ring and fill, the final netlist, LEF, Liberty, SPEF and
-SDC are built by the flow's later stages, which are not complete yet. The
-README lists what is open.
+``make handoff`` writes the views of the finished chip to
+``build/flow/handoff``, and ``make signoff`` builds them on its way.
+
+==============================================  ==================================================
+file                                            content
+==============================================  ==================================================
+``dursley_chip.gds``                            layout with seal ring and density fill
+``dursley_chip.v``, ``dursley_chip.pg.v``       final netlist, without and with supply pins
+``dursley_chip.lef``                            abstract of the die
+``dursley_chip_<corner>.lib``                   timing model at the slow, typical and fast corners
+``dursley_chip_<corner>.spef``                  extracted parasitics, one file a corner
+``dursley_chip.func.sdc``, ``.shift.sdc``       constraints of each mode
+==============================================  ==================================================
+
+Each timing model is written in a session that loads only its own corner.
+
+Design freeze
+-------------
+
+The RTL is frozen from commit 7e53f91. A later RTL change needs a reason
+from a report, a review or a failing test.

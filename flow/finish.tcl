@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage detailed_route
+load_stage eco
 set block [ord::get_db_block]
 
 # plain fill cells: the kit's decap cells break Metal1 spacing (M1.b)

@@ -66,8 +66,8 @@ $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 $(eval $(call flow_stage,eco,$(FLOW_OUT)/detailed_route.odb))
 
 # finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
-$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/detailed_route.odb flow-force
-	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/finish.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
+$(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
+	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
 
 $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
