@@ -27,11 +27,18 @@ foreach file $::env(FLOW_SDC) {
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# parasitics from the routed wires
+# parasitics from the routed wires, with the capacitance 12% high at slow and 12% low at fast
 set spef $folder/${top}_$corner_name($corner).spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $spef
+set handle [open $spef]
+set text [read $handle]
+close $handle
+regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get {typical 1 slow 1.12 fast 0.88} $corner] PF" text
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
 read_spef $spef
 write_timing_model -library_name ${top}_$corner_name($corner) -cell_name $top $folder/${top}_$corner_name($corner).lib
 

@@ -26,8 +26,21 @@ foreach file $::env(FLOW_SDC) {
 }
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# Routed wires are extracted with a process corner, or the timer takes none of them, and read back with the
+# capacitance 12% high at slow and 12% low at fast, as at sign-off.
 if {[[ord::get_db_block] designIsRouted 0]} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set spef $out/reports/$stage.clock_skew.$corner.spef
+  write_spef $spef
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF" text
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,9 +1,9 @@
 read_db $::env(FOUR_STATE_ODB)
 set block [ord::get_db_block]
 
-# pad fillers, corners and bond pads carry no logic and have no Liberty function
+# core and pad fillers, corners and bond pads carry no logic
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {PAD_SPACER COVER}} {
+  if {[[$inst getMaster] getType] in {PAD_SPACER COVER CORE_SPACER}} {
     odb::dbInst_destroy $inst
   }
 }

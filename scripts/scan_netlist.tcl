@@ -1,9 +1,9 @@
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
-# filler, corner and bond pad cells carry no logic
+# core and pad fillers, corners and bond pads carry no logic
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {PAD_SPACER COVER}} {
+  if {[[$inst getMaster] getType] in {PAD_SPACER COVER CORE_SPACER}} {
     odb::dbInst_destroy $inst
   }
 }
