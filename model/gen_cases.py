@@ -50,6 +50,7 @@ BASIS_BANK, SWAP_PENDING, ADC_RUNNING = 32, 64, 128
 # script operations, one 128-bit word each: op, address, flag, then three arguments
 OPS = {
     "end": 0x00, "wait_ns": 0x01, "wait_until": 0x02, "wait_sample": 0x03, "rst": 0x04,
+    "test_power_up": 0x05,
     "write": 0x10, "write_cut": 0x11, "write_late_cs": 0x12, "write_rst": 0x13, "write_long": 0x14,
     "write_blocked": 0x15, "test_write": 0x16,
     "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23,
@@ -1278,6 +1279,18 @@ def register_walk(scenario, registers):
 def build_registers():
     scenario = Scenario("registers", "register reset values, writes and reads, host memory access "
                         "and a basis swap in the middle of a record", 4000)
+
+    # power-up in test mode with a reset pulse that no clock edge reaches, then the
+    # counters, which nothing has counted. In functional mode the reset synchronizer gives
+    # every register at least two clock edges in reset, and those edges would hide a
+    # register that lost its reset but loads zero during it.
+    pulse_ns = 1
+    test_cycles = 16
+    scenario.op("test_power_up", 0, 0, pulse_ns, test_cycles)
+    scenario.t += 2 * pulse_ns + test_cycles * CORE_NS + 1
+    scenario.wait_init()
+    for address in (DETECTIONS, DROP_GAP, DROP_LATE, DROP_FULL, EVENTS, EVENT_DROPS):
+        scenario.read_eq(address, 0)
     standard_setup(scenario)
 
     # reset values, with the digitizer not yet running

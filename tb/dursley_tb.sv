@@ -324,6 +324,23 @@ module dursley_tb;
     #100.0;
   endtask
 
+  // test mode takes resets straight from rst_n, and this pulse ends before the first rising
+  // edge of clk_core, so no register sees a clock edge while it is in reset
+  task automatic test_mode_power_up(input real low_ns, input int hold_cycles);
+    if ($realtime + 2.0 * low_ns >= core_period / 2.0) begin
+      fail("the test-mode reset pulse does not end before the first clock edge");
+    end
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    #(low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    repeat (hold_cycles) @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic spi_write(input logic [6:0] address, input logic [31:0] value);
     logic [31:0] ignored;
     spi_frame({1'b1, address, value, 8'h00}, 40, 0, 1'b0, 0, 0.0, ignored);
@@ -533,6 +550,7 @@ module dursley_tb;
         8'h02: if ($realtime < real'(a)) #(real'(a) - $realtime);
         8'h03: wait (adc_index > int'(a));
         8'h04: rst_n = a[0];
+        8'h05: test_mode_power_up(real'(a), int'(b));
         8'h10: spi_write(address, a);
         8'h11: spi_frame({1'b1, address, a, 8'h00}, 40, int'(flag), 1'b0, 0, 0.0, value);
         8'h12: spi_frame({1'b1, address, a, 8'h00}, 40, 0, 1'b1, 0, 0.0, value);
