@@ -39,7 +39,9 @@ report_slack global_route_initial
 # reaching repair_timing, so the repair works on the estimate and the design is routed again after it.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer,clone,split" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+
+# Hold is left to the repair on the extracted wires after routing. Here it legalized after every buffer and
+# had fixed 60 of 199 endpoints after 20 minutes on one thread.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route.congestion.rpt -verbose
