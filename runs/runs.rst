@@ -90,3 +90,23 @@ placement.
      - 5,075 after the third pass
      - 3.79 m of wire, 360,511 vias
      - `clock tree and routing <clock_tree_and_routing.rst>`_
+   * - detailed route of the same database, W = 1
+     - 20e4b5b
+     - detailed route, fifth pass
+     - -2.710 (sign-off)
+     - -71.77
+     - -0.127
+     - 0
+     - 0 router markers, 49 antenna nets
+     - 3.78 m of wire, 361,312 vias
+     - `first full pass <first_full_pass.rst>`_
+   * - power reduction study, W = 1
+     - 727cfce and copies
+     - clock tree, power from netlist simulation
+     -
+     -
+     -
+     -
+     -
+     - idle 22.8% to 14.0%, quarter 71.1% to 64.8% (estimates)
+     - `power reduction <power_reduction.rst>`_
