@@ -20,7 +20,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $report.spef
+  read_spef $report.spef
+  file delete $report.spef
 } else {
   estimate_parasitics -placement
 }

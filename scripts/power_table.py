@@ -70,8 +70,12 @@ for name in limits:
     if name not in [row[0] for row in rows]:
         problems.append(f"{name}: no power figure")
 
+parasitics = "parasitics not stated"
+for line in open(arguments.full).read().splitlines():
+    if line.startswith("parasitics "):
+        parasitics = line
 print(f"power from netlist simulation, {arguments.stage} database at commit {arguments.commit}, typical corner, "
-      "parasitics estimated from placement")
+      f"{parasitics}")
 print(f"{'run':<20} {'total':>8} {'clock':>8} {'seq':>8} {'comb':>8} {'macro':>8} {'pad':>8} {'cells':>8}"
       f" {'of full':>8} {'bar':>6} {'annotated':>10}")
 for name, figures, ratio in rows:

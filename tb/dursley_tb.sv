@@ -359,8 +359,9 @@ module dursley_tb;
 
   always @(posedge rst_n) reset_rise = $realtime;
 
+  // evt_data carries the scan chain ends while test_mode is high, so the bus is not judged then
   always @(negedge evt_clk) begin
-    if (!rst_n || $realtime - reset_rise < 200.0) begin
+    if (!rst_n || test_mode || $realtime - reset_rise < 200.0) begin
       byte_count = 0;
     end else if (started) begin
       if (!evt_valid && (evt_frame || evt_data != 8'h00)) begin
