@@ -110,7 +110,8 @@ bench runs at one window position.
      - No macro is rotated.
      - floorplan check of macro orientation; sign-off checks ``grid`` and
        ``macros`` of the first full layout
-     - floorplan check passes (R0 and mirrored only) at 8b4345c; layout not run yet
+     - floorplan check passes (R0 and mirrored only); sign-off ``grid`` and
+       ``macros`` pass on the finished layout (``make signoff`` at 4856d0b)
    * - DR-10
      - The east strip beside the macro rows leaves 43 um for the centre
        channel and too little logic beside the rotated basis and queue.
@@ -118,7 +119,8 @@ bench runs at one window position.
      - The strip is dropped. Queue and basis stand unrotated as a middle row
        of band 1, pins down.
      - placement and global route of the first floorplan
-     - placed at 8b4345c with macro channels of 100 um; global route not run yet
+     - global route with 0 overflow and detailed route with 0 router markers
+       (``make signoff`` at 4856d0b)
    * - DR-11
      - A supervisor that visits a site every eight idle cycles costs 27% of
        full-load power with the digitizer stopped.
@@ -126,23 +128,27 @@ bench runs at one window position.
      - At most one visit every 256 cycles (a register), none while the
        digitizer is stopped.
      - idle and quarter-load power from final-netlist simulation
-     - missed at 5bb90ec: idle 22.8% and quarter load 71.1% of full load on
-       the clock-tree netlist (estimate without routed parasitics); 3.1 of the
-       5.3 mW at idle is the ungated clock trunk
+     - missed on the final netlist at 4d82f6c: idle 18.0% and quarter load
+       66.9% of full load, with extracted wires; the ungated clock trunk and
+       the flops without a gate are most of the idle figure
    * - DR-12
      - A flop and one delay cell give 0.87 ns at a macro input that needs
        1.05 ns of hold at the slow corner.
      - minor
      - Two delay cells on each driven data and address pin.
      - hold at the slow corner in the first timed layout
-     - not run yet
+     - hold misses by at most 0.264 ns at slow on 10 endpoints, the worst on
+       scan paths into SCD pins (``make signoff`` at 4856d0b)
    * - DR-13
      - Falling-edge capture needs half a period of 36.3 ns, so a digitizer
        25% fast violates setup.
      - minor
      - The headroom is stated as 15%.
      - digitizer port budget in sign-off timing; the specification's range
-     - not run yet
+     - the digitizer inputs meet setup with at least 8.218 ns to spare at
+       slow against the 35 ns input delay (``make signoff`` at 4856d0b), so
+       a digitizer 25% fast (8.68 ns less of the half period) still misses, and
+       one 15% fast (5.66 ns less) passes, as the specification states
    * - DR-14
      - Site 100 reaches its trough at sweep p and site 101 at p+1 (-300 and
        -260). Each is the only flagged channel of its sweep, so one spike is

@@ -110,3 +110,13 @@ placement.
      -
      - idle 22.8% to 14.0%, quarter 71.1% to 64.8% (estimates)
      - `power reduction <power_reduction.rst>`_
+   * - make signoff from a clean checkout, W = 1
+     - 6af292a, 7027c60, 4856d0b
+     - finished, GDS with seal ring and fill, full sign-off run
+     - -3.717 (sign-off)
+     - -109.1
+     - -0.066 (-0.264 at slow)
+     - 0
+     - 0 router markers, 0 antenna nets; LVS pass; DRC running
+     - 41,271 cells synthesized, 3.91 m of wire, 368,984 vias
+     - `first full pass <first_full_pass.rst>`_

@@ -12,90 +12,121 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/place_trial.png" width="320" alt="trial placement: pad ring, ten macros in four rows, cells in the centre channel, northeast keep-out">
+<img src="runs/first_full_pass.png" width="320" alt="finished layout: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
-[interface](doc/interface.rst) (ports, registers, SPI, events) and the
-[design review](doc/design_review.rst) are in `doc/`.
+[interface](doc/interface.rst) (ports, registers, SPI, events), the
+[design review](doc/design_review.rst) and the
+[integration notes](doc/integration.rst) are in `doc/`.
 
 ## Status
 
-The RTL, the reference model, the self-checking testbench, the constraints
-by mode and the flow through scan, placement, clock tree and global route
-are in. The design is not signed off: detailed routing has not converged
-yet, so there is no routed layout, GDS or hand-off view. Figures below come from
-commit 8bff19b (bench, coverage and mutants, with `signoff run
-signoff/dursley.toml --only lock,design,bench,coverage,mutants`), commit
-8b4345c (synthesis), commit df7dfa4 (placement with scan, the same RTL)
-and commit 20e4b5b (clock tree and global route).
+The design is **not signed off**. `make signoff` ran from a clean checkout
+of commit 6af292a, resumed at commits 7027c60 and 4856d0b (flow scripts
+only, see the [first full pass](runs/first_full_pass.rst)), through
+synthesis, scan, placement, clock tree, routing, the repair stage,
+finishing and hand-off views to `signoff run` in both modes. Its verdict
+was SIGNOFF FAIL. The figures below come from that run unless the table
+says otherwise. The RTL is frozen from commit 7e53f91.
 
-| target | specification | measured | run |
+| target | specification | measured | status |
 |---|---|---|---|
-| core clock | 115.2 MHz, slow corner with 5% OCV | placed setup WNS +0.133 ns with scan flops, ideal clocks (target -0.43 ns) | [placement with scan](runs/scan_placement.rst) |
-| size | about 32,000 cells (sign-off bar 48,000) | 36,579 logic cells at W = 1 | [trial synthesis](runs/trial_synthesis.rst) |
-| throughput | at most 192 cycles per spike at W = 1 | 140.03 cycles (bench `workload`) | signoff bench |
-| core utilization | 53% at the start | 53.0%, core 1,896 um square, die 2,638 um | [trial placement](runs/trial_placement.rst) |
-| bench | twelve runs pass | 12 of 12 | signoff bench |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | signoff mutants |
-| keep-out, pad sides, macro orientation | as planned | pass | floorplan check |
-| scan | 8 chains balanced within 5% | 8 chains of 910 or 911 flops; shift simulation passes | [placement with scan](runs/scan_placement.rst) |
-| coverage | 90% of lines and branches | 98.4% of lines, 96.1% of branches | signoff coverage |
-| idle and quarter-load power | at most 15% and 45% of full load | 22.8% and 71.1% (estimate: clock-tree netlist, placement parasitics) | [power estimate](runs/power_estimate.rst), open |
-| clock gating | at least 90% of flops gated | 95.6% (6,961 of 7,282), placed database | `make check-gating` |
-| unknown outputs after reset | none in four-state simulation | none in 5,117 cycles on RTL, synthesized and placed netlists | `make four-state` |
-| SRAM enables | only in access cycles | no enable without an access on any of the ten macros (workload, clock-tree netlist) | `make sram-enables` |
-| memory BIST on the netlist | all ten macros pass | pass, and sorting resumes after it (clock-tree netlist) | `make netlist-bist` |
-| crossings, size, structure, macros, grid | sign-off clean | pass on the placed database (41,212 synthesized cells) | signoff `--only` runs |
-| clock tree | fanout 8, skew measured over registers and macro pins | clk_core skew 1.81 ns at slow (2.44 to 4.25 ns insertion); two root buffers drive 16 | [clock tree and routing](runs/clock_tree_and_routing.rst), open |
-| routing | no overflow, signals on Metal1 to Metal5 | global route: 0 overflow, setup -0.443 ns after antenna repair; detailed route: 5,075 markers after three passes, not finished | [clock tree and routing](runs/clock_tree_and_routing.rst), open |
-| timing, DRC, LVS, antennas, IR drop | sign-off clean | not run (no routed layout) | open |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS -3.717 ns, 153 of 16,382 endpoints, TNS -109.1 ns | open |
+| hold | every corner, both modes | WNS -0.264 ns at slow, -0.066 ns at fast, 6 to 10 endpoints a corner | open |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | fanout passes; 13 clock pins up to 226.8 ps; one scan-out register 1.312 ns late in shift mode (bar 1.2) | open |
+| slew and capacitance | the kit's limits | 222 pins over slew and 109 over capacitance at slow | open |
+| size | about 32,000 cells (sign-off bar 48,000) | 36,608 logic cells, 41,271 in all, at W = 1 | pass |
+| throughput | at most 192 cycles per spike at W = 1 | 140.03 cycles (bench `workload`) | pass |
+| die | 53% starting utilization | 53.0%; die 2,638 x 2,638 um (6,959,044 um2), core 1,896.48 x 1,897.56 um (3,598,690 um2) | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | chains of 910 and 911 flops, 7,286 of 7,286 flops; shift simulation passes | pass |
+| clock skew | measured over registers and macro clock pins | `clk_core` 3.43 ns at slow (3.19 to 6.61 ns insertion), 1.29 ns at fast | measured |
+| unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
+| bench, equivalence, RTL comparison | pass | 12 of 12 runs; `equiv` and `rtl` pass in functional mode | pass |
+| gate-level runs | every run on both netlists | 23 of 24; `registers` failed on the final netlist (a bench fault); 24 of 24 with the bench of 4d82f6c | open |
+| coverage | 90% of lines and branches | 98.5% of lines, 96.7% of branches | pass |
+| mutants | 85% of the main draw, 70% of control logic | 29 of 30, 18 of 20 | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | pass | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` fails on the 32 ports at their TopMetal2 bond pads | open (limit) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.24% on VDD, 0.16% on VSS | pass |
+| idle power | at most 15% of full load | 18.0% (final netlist, extracted wires, typical) | open |
+| quarter-load power | at most 45% of full load | 66.9% (`quarter_contiguous`); 38.3% with every fourth channel | open |
+| clock gating | at least 90% of flops | 97.4% (7,097 of 7,286) | pass |
+| SRAM enables | only in access cycles | none without an access on any macro (`workload`, final netlist) | pass |
+| memory BIST | all ten macros, final netlist | pass, and sorting resumes after it | pass |
+| LVS | no error | pass, 26 of 26 items (the kit's macros and pads as black boxes) | pass |
+| DRC | no marker, density after fill | the sign-off run's DRC had not finished when this table was written | open |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000. Every setting is over the plan.
 
-Open items also stand in `signoff/pending`: today the idle and
-quarter-load power. Known weaknesses:
+Every miss stands in `signoff/pending` with its figure. The next work, by
+class:
 
-- Three mutants survive in the main draw (a filter write flag without reset,
-  which the initialization pass hides, a clock mux select and a reset
-  bypass that act only in test mode, a clock gate's test enable that only
-  changes power), and three in control logic (two symmetric entries
-  swapped, a BIST start flag whose clock is stopped where it would act, a
-  host write in the few cycles between a supervisor visit's read and its
-  first write, which the pins cannot time exactly).
+- Timing and electrical: the repair after routing works on the first
+  route's wires and the second route then detours other nets, so setup,
+  slew and capacitance come out worse than before it. The router's
+  incremental mode refused its own wires (DRT-1010), which is why the stage
+  routes again from scratch. Next: limit wire length at placement
+  (`repair_design -max_wire_length`), and repair the final route
+  incrementally once the router takes it, or run a second repair round.
+- Clock tree: the launch registers behind large fine-grain gate trees
+  arrive up to 2.3 ns after their captures; the gates' subtrees are not
+  balanced against each other, and a gate cell can sit far from its
+  registers. Registers on upper tree nets need their buffers after the
+  final route.
+- Power: idle misses by 3 points (the ungated clock trunk and about 260
+  flops without a gate), and quarter load is held on a run that carries 80%
+  of the spikes.
+- Density fill: the own count gives 34.8% of Metal2 against 35% and
+  weaker 800 um windows; see the DRC result below.
+- The locked routing limit counts the bond-pad ports, which the kit draws
+  on TopMetal2.
+
+Known weaknesses:
+
+- One mutant survives in the main draw (a clock gate's test enable that only
+  changes power) and two in control logic (two symmetric entries swapped,
+  a BIST start flag whose clock is stopped where it would act).
 - The bench is two-state (Verilator), so its check for unknown outputs after
   reset cannot fire. The four-state Icarus run covers reset and the
-  initialization pass only, before any event is sent. Sign-off's gate-level
-  runs have not been run.
+  initialization pass only, before any event is sent.
 - A host write between the two writes of a supervisor pair is made very
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
   SPI, so that rule is untested.
-- Port delays are written against the clocks' ideal edges (plain
-  `-clock`). The full sign-off run counts port budgets from the mean clock
-  arrival, with 1.7 to 3.4 ns of insertion delay, so the constraints must
-  move to `at_mean_arrival` before that run can pass.
-- The RTL is not frozen: the power misses may call for changes to the
-  front end's gating.
+- With every flop starting at all ones, the RTL with assertions fails the
+  arbiter assertion at 4 ns in every run but `registers`, because Verilator
+  sees no falling edge of `rst_n` at time 0. Sign-off's runs do not compile
+  the assertions.
+- The burst of the `workload` run fires channels 0 to 119 only, so
+  `quarter_contiguous` (channels 0 to 95) carries 80% of its spikes. The
+  quarter-load limit is held on that run.
+- `make signoff` runs the own checks after `signoff run`; the lock check is
+  N/A in a checkout that has no locked copy beside it.
 
 ## Use
 
 The project needs the installed tools: Yosys with `read_slang`, OpenROAD,
-Verilator, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`, and the
-`signoff` command, which is the project's sign-off. Only SIGNOFF PASS is
-signed off.
+Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in
+`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
+Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check and the clock-gating check |
+| `make signoff` | the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan and clock skew |
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
-| `make synth floorplan grid global-place place` | the flow stages, each saved as `build/flow/STAGE.odb` |
+| `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `finish` also writes `build/flow/dursley_chip.gds` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC in `build/flow/handoff` |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
-| `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains of the placed netlist, and through a copy with one link cut |
-| `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth` or `place` for netlists) |
+| `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
+| `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists) |
+| `make power`, `make netlist-bist`, `make sram-enables` | netlist runs of a flow database (`NETLIST_STAGE=finish` for the final one) |
 | `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
+| `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
