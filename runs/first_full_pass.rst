@@ -173,8 +173,15 @@ the RTL (functional mode), bench, coverage, mutants (29 of 30 and 18 of
 20), placement, macros, grid, antennas, parasitics, corners, SDC,
 constraints, exceptions, power, IR drop (0.24% on VDD, 0.16% on VSS,
 against 1.6%) and LVS (26 of 26 items, 2,615 s, with the kit's macros and
-pads as black boxes) pass. DRC, with the kit's main, extra and density
-rules, was still running when this record was written.
+pads as black boxes) pass. DRC with the kit's rules read, after 55
+minutes: density fails on Metal2 (34.62% against 35%, M2.j, and some 800
+um windows under 25%, M2Fil.h), with Activ 36.97%, GatPoly 16.61% and
+Metal1, Metal3 to TopMetal2 between 42% and 48%; the front-end and well
+rules found nothing; the back-end rules found only Pad.fR where each bond
+pad meets its I/O cell (1,112 markers), which sign-off notes and does not
+count; three of the six parts of the extra rules found nothing. The tiled
+main deck and the other three extra parts were still running when this
+record was written.
 
 The gate-level ``registers`` run failed on the final netlist because the
 bench judged ``evt_data`` during its test-mode step, where the inserted

@@ -55,7 +55,7 @@ says otherwise. The RTL is frozen from commit 7e53f91.
 | SRAM enables | only in access cycles | none without an access on any macro (`workload`, final netlist) | pass |
 | memory BIST | all ten macros, final netlist | pass, and sorting resumes after it | pass |
 | LVS | no error | pass, 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | density: Metal2 34.62% against 35% (M2.j) and some 800 um windows under 25% (M2Fil.h), every other layer passes; back-end rules: only Pad.fR at the bond pads, which sign-off does not count; main and extra rules had not finished when this table was written | open |
+| DRC | no marker, density after fill | density: Metal2 34.62% against 35% (M2.j) and some 800 um windows under 25% (M2Fil.h), every other layer passes; front-end, well and back-end rules: no marker but Pad.fR at the bond pads, which sign-off does not count; extra rules: none in three of six parts, the rest and the tiled main deck had not finished when this table was written | open |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
