@@ -103,16 +103,54 @@ print(f"fill: {counts} ({time.time() - start:.0f} s)", flush=True)
 metals = [
     # name, layer, keep off own shapes, blocked by macros, stages of box, step x and step y
     ("Metal1", 8, 0.6, True, [((0.3, 0.3, 4.7, 4.7), 5.0, 5.0), ((0.25, 0.84, 2.55, 2.94), 2.8, 3.78)]),
-    ("Metal2", 10, 0.5, False, [((0.3, 0.3, 3.3, 3.3), 3.6, 3.6), ((0.225, 0.225, 1.325, 1.325), 1.55, 1.55)]),
+    ("Metal2", 10, 0.44, False, "gaps"),
     ("Metal3", 30, 0.5, False, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6), ((0.225, 0.225, 1.325, 1.325), 1.55, 1.55)]),
     ("Metal4", 50, 0.6, True, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6)]),
     ("Metal5", 67, 0.6, False, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6)]),
     ("TopMetal1", 126, 3.5, False, [((1.5, 1.5, 7.5, 7.5), 9.0, 9.0)]),
     ("TopMetal2", 134, 3.5, False, [((1.5, 1.5, 7.5, 7.5), 9.0, 9.0)]),
 ]
-blocked_common = db.Region(top.bbox()) - inside + outlines["pad"] + outlines["bond"].sized(um(3))
+def gaps(room, number):
+    """Metal2 fill fitted to each gap between the routes. A square on one grid for the whole chip takes a gap
+    only where a grid square happens to fit, and left Metal2 under its global density limit. Here each piece
+    of room (0.44 um off every Metal2 shape, 0.23 um inside its tile, and only where a 1 um square fits) gets
+    its own pattern origin: upright bars 2 x 5 um first (70% of an empty area, under the 75% local limit),
+    then 1 x 4 um bars, then 1 um squares, 0.46 um apart. Each square is then moved down and left onto the
+    5 nm grid (at most 4 nm, so at least 0.436 um stays to any route, against 0.42), and the few squares that
+    pieces touching at a corner brought within 0.45 um of each other are dropped."""
+    holder = layout.create_cell("fill_gaps")
+    stages = [((0, 0, 2.0, 5.0), 2.6, 5.46), ((0, 0, 1.0, 4.0), 1.46, 4.46), ((0, 0, 1.0, 1.0), 1.46, 1.46)]
+    for number_stage, (box, step_x, step_y) in enumerate(stages):
+        cell = layout.create_cell(f"fill_gaps_{number_stage}")
+        footprint = db.DBox(*box).to_itype(layout.dbu)
+        cell.shapes(layout.layer(number, 22)).insert(footprint)
+        left = db.Region()
+        untouched = db.Region()
+        holder.fill_region(room, cell.cell_index(), footprint, db.Vector(um(step_x), 0), db.Vector(0, um(step_y)),
+                           None, left, db.Vector(um(0.46), um(0.46)), untouched, db.Box())
+        room = left + untouched
+    fill = db.Region()
+    grid = um(0.005)
+    for shape in holder.begin_shapes_rec(layout.layer(number, 22)):
+        box = shape.shape().box.transformed(shape.trans())
+        fill.insert(box.moved(-(box.left % grid), -(box.bottom % grid)))
+    holder.prune_cell()
+    fill.merged_semantics = False
+    crowded = fill.space_check(um(0.45)).polygons(1)
+    kept = fill.not_interacting(crowded)
+    top.shapes(layout.layer(number, 22)).insert(kept)
+    return {f"{number}/22": kept.count(), "dropped": fill.count() - kept.count()}
+
+
+blocked_common = db.Region(top.bbox()) - inside + outlines["bond"].sized(um(3))
 for name, number, spacing, under_macros, stages in metals:
     blocked = blocked_common.dup()
+    # The I/O cells carry no Metal2 in their fillers and corners and about a tenth in their pads, so the
+    # 800 um windows over the ring stayed under 25% of Metal2; Metal2 fill goes over them as over the rest
+    # of the die, at the same spacing to their own Metal2, as the kit's own fill script does. Other layers
+    # keep off the I/O cells.
+    if name != "Metal2":
+        blocked += outlines["pad"]
     if under_macros:
         blocked += outlines["macro"]
     # the process monitor's corner takes nothing below TopMetal2
@@ -126,7 +164,7 @@ for name, number, spacing, under_macros, stages in metals:
     processor.frame = top.dbbox()
     # tiles on whole steps of every stage, so no square is cut at a tile edge
     tile = [1, 1]
-    for box, step_x, step_y in stages:
+    for box, step_x, step_y in (stages if stages != "gaps" else []):
         tile = [math.lcm(tile[0], um(step_x)), math.lcm(tile[1], um(step_y))]
     processor.tile_size(*[layout.dbu * size * max(1, round(um(200) / size)) for size in tile])
     processor.tile_origin(0, 0)
@@ -146,10 +184,21 @@ for name, number, spacing, under_macros, stages in metals:
     room = db.Region()
     processor.output("room", room)
     taken = " + ".join(terms)
-    processor.queue(f"_output(room, (_tile & _frame) - ({taken}).sized(spacing) - blocked)")
+    if stages == "gaps":
+        # each tile's room stays 0.23 um inside the tile, so that fill placed tile by tile keeps its spacing
+        # across tile edges, and loses every part narrower than a 1 um fill square
+        processor.var("band", um(0.23))
+        processor.var("half", um(0.5))
+        processor.queue(f"_output(room, ((_tile.sized(-band) & _frame) - ({taken}).sized(spacing) - blocked)"
+                        ".sized(-half).sized(half))")
+    else:
+        processor.queue(f"_output(room, (_tile & _frame) - ({taken}).sized(spacing) - blocked)")
     processor.execute(f"{name} fill room")
-    counts = place(room, "fill_" + name.lower(), [([((number, 22), box)], step_x, step_y) for box, step_x, step_y in stages],
-                   spacing)
+    if stages == "gaps":
+        counts = gaps(room, number)
+    else:
+        counts = place(room, "fill_" + name.lower(), [([((number, 22), box)], step_x, step_y) for box, step_x, step_y in stages],
+                       spacing)
     print(f"fill: {counts} ({time.time() - start:.0f} s)", flush=True)
 
 layout.write(out)
