@@ -65,6 +65,16 @@ $(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_hold.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 $(eval $(call flow_stage,eco,$(FLOW_OUT)/detailed_route.odb))
 
+# Trial, not in the chain to finish: repair on the final route with an incremental route (flow/route_eco.tcl)
+$(FLOW_OUT)/stamps/route_eco: $(FLOW_OUT)/eco.odb flow-force
+	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/route_eco.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
+
+$(FLOW_OUT)/route_eco.odb: $(FLOW_OUT)/stamps/route_eco
+	$(call flow_run,route_eco,openroad -no_init -exit flow/route_eco.tcl)
+	@cat $(FLOW_OUT)/reports/route_eco.txt $(FLOW_OUT)/reports/route_eco.timing.txt
+
+route-eco: $(FLOW_OUT)/route_eco.odb
+
 # finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
 $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
 	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
@@ -72,7 +82,7 @@ $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
 $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
 
-.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
+.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco route-eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults
 flow-force:
 
