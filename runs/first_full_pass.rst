@@ -217,3 +217,186 @@ The first power table of this database read 15.3% and 65.6%, because the
 power script extracted the wires without a process corner, so the timer
 took none of them. With the corner defined (4d82f6c), full load rose from
 14.4 to 18.9 mW of standard cells and idle from 2.2 to 3.4 mW.
+
+``make signoff`` from a clean checkout of bffe0c9
+-------------------------------------------------
+
+The build folder of the first clean run was lost with its machine, and
+with it the last parts of that run's DRC. ``make signoff`` ran again in a
+new clone, on 8 threads, with an empty ``build/``. It was cloned at edde2ea
+and pulled to bffe0c9 while the repair stage ran, ahead of ``finish``:
+bffe0c9 changes ``flow/fill.py`` alone, so every stage ran on the inputs of
+bffe0c9, as a clone of bffe0c9 would have. The RTL is that of 7e53f91.
+
+Every stage gave the same figures as the first clean run wherever that
+run recorded them, to the last digit:
+
+=================  ==========  =======================================================
+stage              time (s)    result
+=================  ==========  =======================================================
+synthesis          43          36,608 logic cells, 41,271 in all, 7,286 registers
+floorplan, scan    22          die 2,638 x 2,638 um, core 1,896.48 x 1,897.56 um, 53.0%
+global placement   221
+placement          40          +0.460 ns setup (placement parasitics)
+clock tree         270         +0.087 ns setup, +0.045 ns hold at fast
+shift hold         24
+global route       299         -0.816 / -6.75 ns, 0 overflow
+detailed route     1,281       -2.813 / -173.6 ns (extracted), 0 router markers
+repair and route   2,359       -3.717 / -109.1 ns, hold -0.066 ns fast, -0.264 ns slow;
+                               0 router markers, 0 antenna nets
+finishing          428         GDS with seal ring and fill; Metal2 fill 339,644 shapes
+=================  ==========  =======================================================
+
+The Metal2 fill of bffe0c9 fits each piece of room between the routes with
+its own pattern origin (2 x 5 um bars, then 1 x 4 um bars, then 1 um
+squares, 0.44 um off every Metal2 shape), and also covers the I/O cells,
+whose fillers and corners carry no Metal2, as the kit's own fill script
+does. On a GDS finished the same way from this run's detailed-route
+database, the kit's density deck (``run_drc.py --density_only``) and its
+``metaln`` and ``metalnfiller`` tables found nothing, and an own count gave
+49.78% of Metal2 with fill over the die, 28.6% in the lowest 800 um window
+and 58.2% in the highest.
+
+``signoff run`` (as ``make signoff`` starts it, 8 threads) gave::
+
+    PASS  design, size, structure, bench, placement, antenna, grid, crossings, coverage,
+          equiv, parasitics, corners, macros, constrained, sdc, exceptions, power, ir,
+          mutants (survivors 25, 99 and 107, as before), rtl, goals, faults (13 of 13)
+    PASS  lvs          26 of 26 items passed, 1950 s
+    OPEN  electrical   7 of 19 items passed: slew 222 pins at slow, capacitance 109
+    OPEN  slack        32 of 39 items passed: setup -3.7167 ns, hold -0.26367 ns slow, -0.065913 ns fast
+    OPEN  clocks       13 of 16 items passed: 13 clock pins up to 226.83 ps, port skew 1.312 ns in shift
+    OPEN  routing      5 of 6 items passed: top_layer, the 32 bond-pad ports on TopMetal2
+    FAIL  gatesim      24 of 25 items passed
+            fail pending/final/test=registers: nothing fails under the pending row
+            dursley:gatesim:final/test=registers: remove the row
+    FAIL  drc          3 of 5 items passed, 6520 s
+            fail pending/rule/M2.j: nothing fails under the pending row dursley:drc:rule/M2.j: remove the row
+            fail pending/rule/M2Fil.h: nothing fails under the pending row dursley:drc:rule/M2Fil.h: remove the row
+            note: not counted: 1112 markers inside black boxes, where a bond pad meets its I/O cell
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for dursley: run once with --record, and commit it
+    SIGNOFF FAIL dursley (not signed off): 23 passed; failed: gatesim, drc, record; open: routing,
+          slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels
+
+The deck item reads "ran 863 KLayout rules, density", with no marker
+counted: the main deck, the six parts of the extra rules and the density
+rules are all clean, Metal2 density included. Every gate-level run passed on
+both netlists with the bench of 4d82f6c. The ``gatesim`` and ``drc``
+failures are the three pending rows that had nothing left under them, which
+are removed from ``signoff/pending`` at 3dfae11. The ``record`` check is
+new in this version of ``signoff`` (1.6d): it compares the run's main
+figures with ``runs/signoff.csv``, which the project did not yet have; the
+file is written by a ``--record`` run and committed with this record (see
+below).
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/dursley.toml
+--record --only bench,size,power,slack,exceptions,routing,placement,structure``
+wrote it from the finished database of this run (18 figures, the same
+values as the full run's: setup -3.71675 ns, hold -0.263686 ns, 25.875 mW,
+41,221 synthesized cells, 3.59868 mm2 of core). A run with ``--only
+size,bench,structure,placement,slack,record`` then read ``record`` as 14
+of 14 items passed.
+
+The project's own checks ran twice, beside ``signoff run`` in the same
+clone and again as the last step of ``make signoff``, with the same
+figures, which repeat the first clean run's: scan shift through all eight
+chains, four-state (7,847 cycles), netlist BIST (``BIST_FAIL`` 000), SRAM
+enables, clock gating (97.4%), floorplan, clock skew (``clk_core`` 3.427 ns
+at slow over 7,184 registers, 1.290 ns at fast), and power (idle 18.0%,
+quarter load 66.9%, ``quarter_interleaved`` 38.3%), which fails as listed
+in ``signoff/pending``. ``make signoff`` ended with "failed: signoff-run
+power" after 3 h 28 min (03:10 to 06:37 on the clone's clock).
+
+Pictures of this run: ``first_full_pass.png`` is the finished layout
+(``make flow-image IMAGE_STAGE=finish``; the fill lies in the GDS alone,
+so it is the same picture, byte for byte, as the first clean run's), and
+``first_full_pass_congestion.png`` is the global route's usage by tile
+(``make congestion-map``), with 0 overflow: demand is highest in the centre
+channel and in the rows between the macro rows; macros and the pad ring
+show as full because they block the routing layers.
+
+Repair on the final route, routed incrementally (trial)
+-------------------------------------------------------
+
+The repair stage routes the whole design again after its repair, and the
+second route detours other nets. A trial stage (``flow/route_eco.tcl``,
+``make route-eco``, not in the chain to ``finish``) repairs on the
+extracted wires of a routed database and routes only the nets that the
+repair touched. It was run on 6 threads on the detailed-route database of
+the clean run of commit bffe0c9 (below), copied as its input.
+
+The extraction runs in an openroad session of its own, which writes the
+SPEF; the repair session reads it with ``read_spef``, so its database keeps
+the router's patches. With that, the router took the database in its
+incremental mode without DRT-1010. The earlier attempt had extracted in the
+same session, and the flow's own notes record that the extractor drops the
+router's patches, which is the likely cause of its DRT-1010 and of the
+596,597 markers that followed.
+
+The trial's lines::
+
+    slow  setup worst   -2.813 ns  total   -173.613 ns     (extracted, before)
+    repair_design: 83 slew, 23 fanout, 91 capacitance violations; 57 buffers in 175 nets
+    repair_timing -setup: WNS -2.813 -> -2.009 ns on its estimate, 182 cells sized up, 94 pin swaps
+    repair_timing -hold: 331 endpoints, 284 hold buffers, WNS +0.050 ns
+    route_eco: 27 clock buffers, 540 new or resized cells, 1205 nets routed again
+    detailed route: 9,589 -> 884 -> 723 -> 4 -> 0 markers, then two rounds of antenna repair, 0 markers
+    slow  setup worst   -4.093 ns  total   -198.963 ns     (extracted, after)
+    fast  hold  worst   -1.296 ns  total     -7.586 ns
+    slow  hold  worst   -2.028 ns  total     -7.530 ns
+
+The repair helped on its estimate, and the route took it back. The nets
+that were routed again took long detours: the net of one clock buffer,
+whose four registers lie within 33 by 480 um, was routed with 2,725 um of
+wire, and its register missed hold at fast by 1.296 ns; a buffer that
+repair_design added on a BIST address net (``sg13g2_buf_1``) drove
+3,507 um. The incremental global route reported the demand of the
+rerouted nets alone (1.8% of the resources), and the repair saw no wire on
+the nets that it made (EST-0027, wire load models, of which the kit has
+none), so it sized such buffers as if unloaded.
+
+A second variant set placement estimates for the nets that the repair
+changes (``estimate_parasitics -placement`` ahead of ``read_spef``), left
+out the clock buffers, and ran a full global route ahead of the incremental
+one. Hold then came out at -0.013 ns (fast) and -0.163 ns (slow), but setup
+fell to -5.508 ns (TNS -350.4 ns): ``repair_timing`` had strung 40
+``rebuffer`` cells (``sg13g2_buf_1``) on one path into
+``accumulator[3][8]``. Neither variant feeds ``finish``. The incremental
+route works now; what it needs next is guides that see the routed demand,
+and a repair that sees wire on the nets it makes.
+
+Wire length limit and clock gates at their sinks (trial)
+--------------------------------------------------------
+
+Two changes that the first pass's paths suggested were tried on a copy of
+this run's databases from global placement on (8 threads, judged at
+detailed route), and neither was kept:
+
+- ``repair_design -max_wire_length 500`` at placement, against the nets
+  that the router detoured (0.09 pF at placement, 0.3 to 0.4 pF routed);
+- each clock gate below the four root gates moved to the centre of the
+  sinks that it clocks before the tree is built (177 gates), since the
+  basis output registers' gate drove 0.23 pF to its subtree (1.2 ns at
+  slow).
+
+=================  ==============================  ==============================
+stage              this run                        trial
+=================  ==============================  ==============================
+placement          +0.460 ns; 10 buffers           +1.329 ns; 1,317 buffers in
+                                                   1,010 nets, +1.2% cell area
+clock tree         +0.087 ns, hold +0.045 ns       +0.134 ns, hold +0.023 ns
+global route       -0.816 / -6.75 ns, 0 overflow   -1.374 / -12.78 ns, 0 overflow
+detailed route     -2.813 / -173.6 ns              -3.986 / -182.0 ns
+=================  ==============================  ==============================
+
+The trial's worst path at detailed route runs from
+``component_rows[228]``, behind a fine-grain gate of the projection array
+(``_64483_``), to ``template_sum[0][20]``, which hangs directly on the
+array clock: the launch clock arrives at 5.927 ns and the capture at
+3.658 ns, so 2.27 ns of the period go to skew, and an ``sg13g2_xor2_1``
+still drives 0.372 pF of routed wire (3.54 ns). The same two causes, the
+skew between a gate's subtree and the leaves beside the gate, and nets
+that the detailed router lengthens, stand behind the worst paths of the
+clean run. ``clock_tree_synthesis -balance_levels`` on the same placement
+built the same tree, to the same slack.

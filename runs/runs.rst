@@ -120,3 +120,33 @@ placement.
      - 0 router markers, 0 antenna nets; LVS pass; DRC running
      - 41,271 cells synthesized, 3.91 m of wire, 368,984 vias
      - `first full pass <first_full_pass.rst>`_
+   * - make signoff from a clean checkout, W = 1
+     - bffe0c9 (cloned at edde2ea)
+     - finished, GDS with seal ring and fill, full sign-off run, own checks
+     - -3.717 (sign-off)
+     - -109.1
+     - -0.066 (-0.264 at slow)
+     - 0
+     - 0 router markers, 0 antenna nets; LVS pass; DRC: no marker in 863 rules
+     - 41,271 cells synthesized, 3.90 m of wire, 368,984 vias
+     - `first full pass <first_full_pass.rst>`_
+   * - repair on the final route, incremental route (trial)
+     - bffe0c9 with ``flow/route_eco.tcl``
+     - detailed route of the same run, repaired and rerouted in part
+     - -4.093
+     - -199.0
+     - -1.296 (-2.028 at slow)
+     - not run
+     - 0 router markers
+     - 540 new or resized cells, 1,205 nets routed again
+     - `first full pass <first_full_pass.rst>`_
+   * - wire limit at placement, gates at their sinks (trial)
+     - bffe0c9 with two flow edits
+     - detailed route
+     - -3.986
+     - -182.0
+     - -6.232 (two-corner event-clock artefact, as before repair)
+     - 0
+     - 0 router markers
+     - 1,317 more buffers at placement, +1.2% cell area
+     - `first full pass <first_full_pass.rst>`_

@@ -21,13 +21,22 @@ The [specification](doc/specification.rst), the
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran from a clean checkout
-of commit 6af292a, resumed at commits 7027c60 and 4856d0b (flow scripts
-only, see the [first full pass](runs/first_full_pass.rst)), through
-synthesis, scan, placement, clock tree, routing, the repair stage,
-finishing and hand-off views to `signoff run` in both modes. Its verdict
-was SIGNOFF FAIL. The figures below come from that run unless the table
-says otherwise. The RTL is frozen from commit 7e53f91.
+The design is **not signed off**. `make signoff` ran end to end from a clean
+checkout of commit bffe0c9 (cloned at edde2ea and pulled to bffe0c9, which
+changes only the density fill, before the finishing stage; see the
+[first full pass](runs/first_full_pass.rst)): synthesis, scan, placement,
+clock tree, routing, the repair stage, finishing and hand-off views,
+`signoff run` in both modes, and the project's own checks. Its verdict was
+SIGNOFF FAIL. Every failed item is in `signoff/pending` but four: three
+pending rows (the gate-level runs and two Metal2 density rules) under which
+nothing failed any more, which `signoff` asks to remove and which are
+removed since, and the `record` check, new in this version of `signoff`,
+for want of `runs/signoff.csv`, which a `--record` run has written since
+from the same database (see the record). LVS and DRC (863 rules, density
+included) are clean. The figures
+below come from that run unless the table says otherwise; an earlier clean
+run (commits 6af292a to 4856d0b) gave the same figures up to the fill. The
+RTL is frozen from commit 7e53f91.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -43,7 +52,7 @@ says otherwise. The RTL is frozen from commit 7e53f91.
 | clock skew | measured over registers and macro clock pins | `clk_core` 3.43 ns at slow (3.19 to 6.61 ns insertion), 1.29 ns at fast | measured |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
 | bench, equivalence, RTL comparison | pass | 12 of 12 runs; `equiv` and `rtl` pass in functional mode | pass |
-| gate-level runs | every run on both netlists | 23 of 24; `registers` failed on the final netlist (a bench fault); 24 of 24 with the bench of 4d82f6c | open |
+| gate-level runs | every run on both netlists | 24 of 24 on both netlists; the group failed only on the stale pending row of the earlier bench fault, now removed | pass |
 | coverage | 90% of lines and branches | 98.5% of lines, 96.7% of branches | pass |
 | mutants | 85% of the main draw, 70% of control logic | 29 of 30, 18 of 20 | pass |
 | crossings, structure, placement, macros, grid, antennas | sign-off clean | pass | pass |
@@ -55,7 +64,7 @@ says otherwise. The RTL is frozen from commit 7e53f91.
 | SRAM enables | only in access cycles | none without an access on any macro (`workload`, final netlist) | pass |
 | memory BIST | all ten macros, final netlist | pass, and sorting resumes after it | pass |
 | LVS | no error | pass, 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | density: Metal2 34.62% against 35% (M2.j) and some 800 um windows under 25% (M2Fil.h), every other layer passes; front-end, well and back-end rules: no marker but Pad.fR at the bond pads, which sign-off does not count; extra rules: none in three of six parts, the rest and the tiled main deck had not finished when this table was written | open |
+| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck (main, extra and density rules), Metal2 included after the new fill; the 1,112 Pad.fR markers where each bond pad meets its I/O cell are noted and not counted by sign-off; the group failed only on the two Metal2 density rows that `signoff/pending` still held, now removed | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
@@ -64,24 +73,27 @@ the planned 32,000. Every setting is over the plan.
 Every miss stands in `signoff/pending` with its figure. The next work, by
 class:
 
-- Timing and electrical: the repair after routing works on the first
-  route's wires and the second route then detours other nets, so setup,
-  slew and capacitance come out worse than before it. The router's
-  incremental mode refused its own wires (DRT-1010), which is why the stage
-  routes again from scratch. Next: limit wire length at placement
-  (`repair_design -max_wire_length`), and repair the final route
-  incrementally once the router takes it, or run a second repair round.
-- Clock tree: the launch registers behind large fine-grain gate trees
-  arrive up to 2.3 ns after their captures; the gates' subtrees are not
-  balanced against each other, and a gate cell can sit far from its
-  registers. Registers on upper tree nets need their buffers after the
-  final route.
+- Timing and electrical: two causes stand behind the worst paths. The
+  registers behind a fine-grain gate of the projection array are clocked
+  up to 2.3 ns after the registers that hang on the array clock beside
+  that gate, and the detailed router lengthens some nets to 0.3 to 0.4 pF,
+  driven by single-strength cells. The repair stage then works on the
+  first route's wires and routes everything again, which detours other
+  nets. Tried and not kept (records in the first full pass): a 500 um wire
+  limit at placement and gates moved to their sinks (-3.99 ns at detailed
+  route against -2.81), `-balance_levels` (the same tree), and a repair on
+  the final route with an incremental route (`make route-eco`), which the
+  router now takes without DRT-1010 but whose rerouted nets took detours
+  of up to 4.5 times their span (-4.09 ns). Next: balance each gate's
+  subtree against the leaves beside it, guides for the incremental route
+  that see the routed demand, and a repair that sees wire on the nets it
+  makes.
+- Clock tree: registers on upper tree nets need their buffers after the
+  final route, placed by cluster rather than at the centre of all the
+  net's registers.
 - Power: idle misses by 3 points (the ungated clock trunk and about 260
   flops without a gate), and quarter load is held on a run that carries 80%
   of the spikes.
-- Density fill: Metal2 reaches 34.62% against 35%, and some 800 um
-  windows stay under 25%. Thin bars along the routing direction in place of
-  squares roughly doubled the Metal2 fill between routes on a trial clip.
 - The locked routing limit counts the bond-pad ports, which the kit draws
   on TopMetal2.
 
@@ -121,6 +133,7 @@ Only SIGNOFF PASS is signed off.
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `finish` also writes `build/flow/dursley_chip.gds` |
+| `make route-eco` | a trial stage, not in the chain to `finish`: repair on the final route with an incremental route (setup came out worse) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC in `build/flow/handoff` |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
