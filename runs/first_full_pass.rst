@@ -316,6 +316,16 @@ so it is the same picture, byte for byte, as the first clean run's), and
 channel and in the rows between the macro rows; macros and the pad ring
 show as full because they block the routing layers.
 
+A probe, not part of the flow: a stricter copy of the kit's antenna deck,
+in which a protection diode does not count, made by the ``sed`` line of
+the sign-off tool's notes on closing (IHP section) and run with KLayout on this run's
+GDS (23 minutes), marked 20 items on two gates, the input of
+``u_core.u_event_mem.g_din_delay[34].g_driven.u_din.u_first``
+(``sg13g2_dlygate4sd3_1``, ratio 0 in its own report, on Metal2 to
+TopMetal2) and ``u_core.host_write_data[27]`` (ratio 30.4, on Metal4 to
+TopMetal2), all under ``Ant.b`` with a limit of 200. Why it marks them was not settled,
+and the kit's unchanged antenna deck was not run.
+
 Repair on the final route, routed incrementally (trial)
 -------------------------------------------------------
 

@@ -118,6 +118,13 @@ Known weaknesses:
   quarter-load limit is held on that run.
 - `make signoff` runs the own checks after `signoff run`; the lock check is
   N/A in a checkout that has no locked copy beside it.
+- A stricter copy of the kit's antenna deck, in which protection diodes do
+  not count, was run once as a probe on the GDS of the clean run of
+  bffe0c9: it marked two gates (the first hold delay cell on the event
+  macro's `din[34]` and the register `host_write_data[27]`), with ratios
+  of 0 and 30.4 in its report against a limit of 200. What makes it mark
+  them was not settled. Sign-off's antenna check passes; the kit's
+  unchanged antenna deck was not run.
 
 ## Use
 
