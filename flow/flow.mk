@@ -107,6 +107,17 @@ clock-skew: $(FLOW_OUT)/$(CLOCK_STAGE).odb
 	  cat $(FLOW_OUT)/reports/$(CLOCK_STAGE).clock_skew.$$corner.txt; echo; \
 	done
 
+# how much of each failing setup path at the slow corner is clock skew, on a stage's database and the hand-off's
+# slow-corner SPEF (make handoff first); reads what is built and builds nothing
+SKEW_STAGE ?= finish
+CORE_PERIOD ?= 8.68
+.PHONY: setup-skew
+setup-skew:
+	@$(flow_env) SKEW_STAGE=$(SKEW_STAGE) SKEW_SPEF=$(HANDOFF_OUT)/dursley_chip_slow_1p08V_125C.spef \
+	  SKEW_REPORT=$(FLOW_OUT)/reports/setup_skew.rpt openroad -no_init -exit scripts/setup_skew.tcl \
+	  > $(FLOW_OUT)/logs/setup_skew.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/setup_skew.log; exit 1; }
+	python3 scripts/setup_skew.py $(FLOW_OUT)/reports/setup_skew.rpt $(CORE_PERIOD)
+
 # CI: synthesis through global placement and scan stitching, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply pin
 flow-ci: $(FLOW_OUT)/scan_stitch.odb

@@ -308,6 +308,18 @@ quarter load 66.9%, ``quarter_interleaved`` 38.3%), which fails as listed
 in ``signoff/pending``. ``make signoff`` ended with "failed: signoff-run
 power" after 3 h 28 min (03:10 to 06:37 on the clone's clock).
 
+How much of the setup miss is clock skew (``make setup-skew``, on this
+run's finished database with the hand-off's slow-corner SPEF, one corner
+loaded)::
+
+    153 failing endpoints; launch clock later than capture on 139; 111 would meet setup with launch and capture clocks equal
+    launch minus capture clock arrival (ns): min -2.23, median 1.12, max 2.81
+
+On the worst path (-3.717 ns) the launch clock of ``product_first``, behind
+the array gate and the fine-grain gate ``_64483_``, arrives at 5.852 ns and
+the capture clock of ``accumulator[3][27]`` at 4.733 ns, and an
+``sg13g2_xnor2_1`` on the path takes 3.560 ns to drive its routed net.
+
 Pictures of this run: ``first_full_pass.png`` is the finished layout
 (``make flow-image IMAGE_STAGE=finish``; the fill lies in the GDS alone,
 so it is the same picture, byte for byte, as the first clean run's), and

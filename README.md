@@ -73,11 +73,14 @@ the planned 32,000. Every setting is over the plan.
 Every miss stands in `signoff/pending` with its figure. The next work, by
 class:
 
-- Timing and electrical: two causes stand behind the worst paths. The
-  registers behind a fine-grain gate of the projection array are clocked
-  up to 2.3 ns after the registers that hang on the array clock beside
-  that gate, and the detailed router lengthens some nets to 0.3 to 0.4 pF,
-  driven by single-strength cells. The repair stage then works on the
+- Timing and electrical: two causes stand behind the worst paths. Clock
+  skew: on 139 of the 153 failing endpoints the launch clock arrives after
+  the capture clock (median 1.12 ns, at most 2.81 ns), and 111 of them
+  would meet setup with the two arriving together (`make setup-skew` on
+  the clean run of bffe0c9); the registers behind a fine-grain gate of the
+  projection array are clocked up to 2.3 ns after the registers that hang
+  on the array clock beside that gate. And the detailed router lengthens
+  some nets to 0.3 to 0.4 pF, driven by single-strength cells. The repair stage then works on the
   first route's wires and routes everything again, which detours other
   nets. Tried and not kept (records in the first full pass): a 500 um wire
   limit at placement and gates moved to their sinks (-3.99 ns at detailed
@@ -148,6 +151,7 @@ Only SIGNOFF PASS is signed off.
 | `make power`, `make netlist-bist`, `make sram-enables` | netlist runs of a flow database (`NETLIST_STAGE=finish` for the final one) |
 | `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
 | `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session |
+| `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
