@@ -42,28 +42,8 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# registers on the tree's upper nets, whose trunk slew reaches them (0.2 ns at slow is about 0.13 ns at
-# typical, against 150 ps): a local buffer for each such net's registers
-set slow_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > 0.2} {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set clock_buffers 0
-dict for {net pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
-  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
-    -buffer_name route_eco_clock_$clock_buffers -net_name route_eco_clock_$clock_buffers
-  incr clock_buffers
-}
+# registers on the tree's upper nets get a local buffer (setup.tcl)
+lassign [buffer_slow_clock_pins route_eco_clock] clock_buffers clock_pins
 
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
 repair_design
@@ -120,36 +100,9 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $out/reports/route_eco.congestion.rpt -verbose
 puts "route_eco: $clock_buffers clock buffers, [llength $moved_cells] new or resized cells, $touched nets routed again"
 
-set fixed_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend fixed_nets $net
-  }
-}
+set fixed_nets [release_fixed_nets]
 set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-utl::teeStringBegin
-detailed_route -output_drc $out/reports/route_eco.drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $out/reports/route_eco.drc.rpt -verbose 1
-}
-set route_log [utl::teeStringEnd]
-foreach net $fixed_nets {
-  $net setDoNotTouch 1
-}
-set handle [open $out/reports/route_eco.txt w]
-puts $handle "route_eco: $clock_buffers clock buffers, [llength $moved_cells] new or resized cells, $touched nets routed again,\
-  $round rounds of antenna repair"
-foreach line [regexp -all -inline -line {^.*(?:Number of violations|Total wire length|Total number of vias).*$} $route_log] {
-  puts $handle $line
-}
-close $handle
-check_antennas -report_file $out/reports/route_eco.antenna.rpt
-save_stage route_eco
-
-# The extractor drops the router's patches, so the database is written first.
-extract_routed route_eco
-report_slack route_eco
-report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/route_eco.electrical.rpt
+set round [route_with_antenna_repair route_eco "route_eco: $clock_buffers clock buffers, [llength $moved_cells] new or\
+  resized cells, $touched nets routed again, ROUNDS rounds of antenna repair"]
+fix_nets $fixed_nets
+save_routed_stage route_eco

@@ -155,3 +155,82 @@ proc extract_routed {name} {
     read_spef -corner $corner $::out/$name.$corner.spef
   }
 }
+
+# A register on one of the tree's upper nets sees the slew of a trunk wire, over the 150 ps that clock pins
+# may have at the typical corner. The registers on each such net get a buffer of their own beside them, named
+# PREFIX_N. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the typical one. Returns the
+# number of buffers and of clock pins.
+proc buffer_slow_clock_pins {prefix} {
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.2} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $slow_pins {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+    incr count
+  }
+  return [list $count [llength [concat {*}[dict values $slow_pins]]]]
+}
+
+# Nets fixed against the resizer (the hold delay cells' nets) are released for antenna diodes and fixed again
+# after routing.
+proc release_fixed_nets {} {
+  set fixed_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend fixed_nets $net
+    }
+  }
+  return $fixed_nets
+}
+
+proc fix_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
+# Detailed routing, then up to two rounds of antenna repair, each routed again. Writes the router's marker
+# report and STAGE.txt (the header line, the marker counts, wire lengths and vias) in the reports, and returns
+# the number of antenna rounds.
+proc route_with_antenna_repair {stage header} {
+  utl::teeStringBegin
+  detailed_route -output_drc $::out/reports/$stage.drc.rpt -verbose 1
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $::out/reports/$stage.drc.rpt -verbose 1
+  }
+  set route_log [utl::teeStringEnd]
+  set handle [open $::out/reports/$stage.txt w]
+  puts $handle [string map [list ROUNDS $round] $header]
+  foreach line [regexp -all -inline -line {^.*(?:Number of violations|Total wire length|Total number of vias).*$} $route_log] {
+    puts $handle $line
+  }
+  close $handle
+  return $round
+}
+
+# The end of a routed stage: the antenna report, the database, then timing and electrical reports on the
+# extracted wires. The extractor drops the router's patches, so the database is written first.
+proc save_routed_stage {stage} {
+  check_antennas -report_file $::out/reports/$stage.antenna.rpt
+  save_stage $stage
+  extract_routed $stage
+  report_slack $stage
+  report_check_types -max_fanout -max_slew -max_capacitance -violators > $::out/reports/$stage.electrical.rpt
+}

@@ -80,9 +80,9 @@ class:
   the clean run of bffe0c9); the registers behind a fine-grain gate of the
   projection array are clocked up to 2.3 ns after the registers that hang
   on the array clock beside that gate. And the detailed router lengthens
-  some nets to 0.3 to 0.4 pF, driven by single-strength cells. The repair stage then works on the
-  first route's wires and routes everything again, which detours other
-  nets. Tried and not kept (records in the first full pass): a 500 um wire
+  some nets to 0.3 to 0.4 pF, driven by single-strength cells. The repair
+  stage then works on the first route's wires and routes everything
+  again, which detours other nets. Tried and not kept (records in the first full pass): a 500 um wire
   limit at placement and gates moved to their sinks (-3.99 ns at detailed
   route against -2.81), `-balance_levels` (the same tree), and a repair on
   the final route with an incremental route (`make route-eco`), which the
