@@ -1,9 +1,10 @@
 # Trial, not in the chain to finish: repair on the final route, routed incrementally. The repair stage
 # before this one works on the first route's wires and then routes the whole design again, which detours
 # other nets; this stage reads the extracted wires of that second route, repairs slew, capacitance, setup and
-# hold, and the clock pins on upper tree nets, and routes only the nets that the repair touched. Tried on
-# the first route of a clean run, it routed incrementally without DRT-1010, but the nets it routed again took
-# detours of up to 4.5 times their span and setup came out worse (first full pass record, in runs/).
+# hold, and the clock pins on upper tree nets, and routes only the nets that the repair touched. On the repair
+# stage's database of a clean run it took setup from -3.717 to -2.644 ns but total setup and fast hold came
+# out slightly worse; on the first route it made setup worse, its rerouted nets taking long detours (first
+# full pass record, in runs/).
 source flow/setup.tcl
 
 # parasitics from a separate session, so that this database keeps the router's patches

@@ -384,9 +384,23 @@ out the clock buffers, and ran a full global route ahead of the incremental
 one. Hold then came out at -0.013 ns (fast) and -0.163 ns (slow), but setup
 fell to -5.508 ns (TNS -350.4 ns): ``repair_timing`` had strung 40
 ``rebuffer`` cells (``sg13g2_buf_1``) on one path into
-``accumulator[3][8]``. Neither variant feeds ``finish``. The incremental
-route works now; what it needs next is guides that see the routed demand,
-and a repair that sees wire on the nets it makes.
+``accumulator[3][8]``. The same stage, with the shared procedures of 50addb7, was then run on
+its real input, the repair stage's database (the same run's, 6 threads)::
+
+    slow  setup worst   -3.717 ns  total   -109.124 ns     (before)
+    route_eco: 10 clock buffers, 206 new or resized cells, 523 nets routed again, 2 rounds of antenna repair
+    detailed route: 6,020 -> 644 -> 502 -> 1 -> 1 -> 0 markers, then two antenna rounds, 0 markers
+    slow  setup worst   -2.644 ns  total   -114.710 ns     (after)
+    fast  hold  worst   -0.111 ns  total     -0.262 ns     (-0.066 before)
+    slow  hold  worst   -0.254 ns  total     -0.395 ns     (-0.264 before)
+
+The flow's electrical report went from 234 slew, 121 capacitance and 21
+fanout items to 207, 95 and 5 (with the 12 board-facing pad pins in each),
+with no antenna net. The worst slack improved by 1.07 ns, but total setup
+and fast-corner hold came out slightly worse, and no sign-off run has read
+the result, so the stage does not feed ``finish`` yet. What it needs next
+is guides that see the routed demand, and a repair that sees wire on the
+nets it makes.
 
 Wire length limit and clock gates at their sinks (trial)
 --------------------------------------------------------

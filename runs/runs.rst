@@ -150,3 +150,13 @@ placement.
      - 0 router markers
      - 1,317 more buffers at placement, +1.2% cell area
      - `first full pass <first_full_pass.rst>`_
+   * - repair on the final route, on the repair stage's database (trial)
+     - 50addb7
+     - repair stage's database, repaired and rerouted in part
+     - -2.644
+     - -114.7
+     - -0.111 (-0.254 at slow)
+     - not run
+     - 0 router markers, 0 antenna nets
+     - 206 new or resized cells, 523 nets routed again
+     - `first full pass <first_full_pass.rst>`_

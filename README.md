@@ -86,8 +86,11 @@ class:
   limit at placement and gates moved to their sinks (-3.99 ns at detailed
   route against -2.81), `-balance_levels` (the same tree), and a repair on
   the final route with an incremental route (`make route-eco`), which the
-  router now takes without DRT-1010 but whose rerouted nets took detours
-  of up to 4.5 times their span (-4.09 ns). Next: balance each gate's
+  router now takes without DRT-1010: on the first route its rerouted nets
+  took detours of up to 4.5 times their span (-4.09 ns); on the repair
+  stage's database it took setup from -3.717 to -2.644 ns, with total
+  setup and fast hold slightly worse (-114.7 ns, -0.111 ns), and no
+  sign-off run has read it yet. Next: balance each gate's
   subtree against the leaves beside it, guides for the incremental route
   that see the routed demand, and a repair that sees wire on the nets it
   makes.
@@ -143,7 +146,7 @@ Only SIGNOFF PASS is signed off.
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `finish` also writes `build/flow/dursley_chip.gds` |
-| `make route-eco` | a trial stage, not in the chain to `finish`: repair on the final route with an incremental route (setup came out worse) |
+| `make route-eco` | a trial stage, not in the chain to `finish`: repair on the final route with an incremental route (see the first full pass record) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC in `build/flow/handoff` |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
