@@ -298,6 +298,23 @@ values as the full run's: setup -3.71675 ns, hold -0.263686 ns, 25.875 mW,
 size,bench,structure,placement,slack,record`` then read ``record`` as 14
 of 14 items passed.
 
+A second full ``signoff run`` on the same database, from commit 7d166c7
+(the stale rows removed, ``runs/signoff.csv`` in place, 12 threads) gave::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          26 of 26 items passed, 1796 s
+    PASS  drc          3 of 3 items passed, 5890 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): spike_cycles_over_plan, timed_endpoints
+    SIGNOFF FAIL dursley (not signed off): 25 passed; failed: record; open: routing, slack, clocks,
+          electrical; not applicable: lock, frozen, rebuilt, levels
+
+Those two figures come from ``goals`` and ``constrained``, which the first
+``--record`` run had left out. ``--record --only bench,constrained,goals``
+added them (36,712 timed endpoints, -51.97 cycles against the plan), and
+``--only bench,constrained,goals,size,record`` then read ``record`` as 10
+of 10 items passed. No full run has read the completed file.
+
 The project's own checks ran twice, beside ``signoff run`` in the same
 clone and again as the last step of ``make signoff``, with the same
 figures, which repeat the first clean run's: scan shift through all eight

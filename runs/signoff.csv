@@ -15,5 +15,7 @@ dursley,max_delays_ns,8.68
 dursley,period_ns,8.68
 dursley,power_mw,25.875
 dursley,setup_slack_ns,-3.71675
+dursley,spike_cycles_over_plan,-51.97
 dursley,synth_cells,41221
+dursley,timed_endpoints,36712
 dursley,wire_length_um,3.89683e+06

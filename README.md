@@ -33,7 +33,13 @@ nothing failed any more, which `signoff` asks to remove and which are
 removed since, and the `record` check, new in this version of `signoff`,
 for want of `runs/signoff.csv`, which a `--record` run has written since
 from the same database (see the record). LVS and DRC (863 rules, density
-included) are clean. The figures
+included) are clean. A second full `signoff run` on the same database at
+commit 7d166c7, with those rows removed and that file in place, passed 25
+checks, left routing, slack, clocks and electrical open as listed, and
+failed only `record`, because two figures (`timed_endpoints`,
+`spike_cycles_over_plan`) come from groups that the `--record` run had left
+out; a further `--record` run of those groups added them, and `record` then
+passed 10 of 10 items. The figures
 below come from that run unless the table says otherwise; an earlier clean
 run (commits 6af292a to 4856d0b) gave the same figures up to the fill. The
 RTL is frozen from commit 7e53f91.
