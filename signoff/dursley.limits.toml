@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling on the synthesized size; the planned size is about 32,000 cells
+# synthesized size: twice the planned 32,000 cells, since synthesis settings alone move the count by half
 cells = 64000
 
 [limits]
@@ -123,3 +123,9 @@ density = true
 figure = "spike_cycles_over_plan"
 value = "bench_spike_cycles - max(192 / bench_window_positions, 65)"
 max = 0.0
+
+# outline fixed at RTL freeze: a square core at 53% starting utilization (1,896.48 x 1,897.56 um)
+# inside the 72-pad ring gives a die of 2,638 x 2,638 um
+[[goal]]
+figure = "die_area_um2"
+max = 6959044.0
