@@ -1,7 +1,8 @@
 source flow/kit.tcl
 source flow/settings.tcl
 set fault $::env(FLOW_FAULT)
-read_db $::env(FLOW_OUT)/place.odb
+set stage [expr {[info exists ::env(FLOW_FAULT_STAGE)] ? $::env(FLOW_FAULT_STAGE) : "place"}]
+read_db $::env(FLOW_OUT)/$stage.odb
 set block [ord::get_db_block]
 
 # deliberate test faults for the floorplan and flow checks, written beside the placed database
@@ -59,6 +60,21 @@ if {$fault eq "rotate_macro"} {
       puts "cut the scan link into [$inst getName]"
       break
     }
+  }
+} elseif {$fault eq "signal_on_topmetal1"} {
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set box [[lindex [$net getITerms] 0] getBBox]
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint [$box xMin] [$box yMin]
+    $encoder addPoint [expr {[$box xMin] + 20000}] [$box yMin]
+    $encoder end
+    puts "signal net [$net getName] rewired on TopMetal1"
+    break
   }
 } else {
   error "no fault $fault"

@@ -83,7 +83,7 @@ $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
 
 .PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco route-eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
-  check-floorplan-faults flow-ci-faults
+  check-floorplan-faults flow-ci-faults check-floorplan-routed-fault
 flow-force:
 
 synth: $(FLOW_OUT)/synth/dursley_chip.v
@@ -151,6 +151,16 @@ check-floorplan-faults: $(FLOW_OUT)/place.odb
 	    > $(FLOW_OUT)/logs/check_$$fault.log 2>&1; then echo "$$fault: the check passed a damaged layout"; exit 1; fi; \
 	  echo "$$fault:"; grep "^FAIL" $(FLOW_OUT)/logs/check_$$fault.log; \
 	done
+
+# the routing-layer test of the floorplan check on a routed copy with one signal wire on TopMetal1
+FAULT_ROUTED_STAGE ?= finish
+check-floorplan-routed-fault: $(FLOW_OUT)/$(FAULT_ROUTED_STAGE).odb
+	@$(flow_env) FLOW_FAULT=signal_on_topmetal1 FLOW_FAULT_STAGE=$(FAULT_ROUTED_STAGE) openroad -no_init -exit flow/fault.tcl \
+	  > $(FLOW_OUT)/logs/fault_signal_on_topmetal1.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/fault_signal_on_topmetal1.log; exit 1; }
+	@grep "^signal net" $(FLOW_OUT)/logs/fault_signal_on_topmetal1.log
+	@if $(flow_env) CHECK_ODB=$(FLOW_OUT)/faults/signal_on_topmetal1.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_OUT)/logs/check_signal_on_topmetal1.log 2>&1; then echo "signal_on_topmetal1: the check passed a damaged layout"; exit 1; fi
+	@grep "^FAIL" $(FLOW_OUT)/logs/check_signal_on_topmetal1.log
 
 # shift through every scan chain of the placed netlist, and once through a copy with one link cut, which must fail
 .PHONY: scan-shift scan-shift-fault
