@@ -212,4 +212,58 @@ handoff: $(FLOW_OUT)/finish.odb
 	    test -s $(HANDOFF_OUT)/dursley_chip_$$corner.$$view || { echo "handoff: no $$view at $$corner"; exit 1; }; \
 	  done; \
 	done
+	@for view in v fill.v pg.v lef; do \
+	  test -s $(HANDOFF_OUT)/dursley_chip.$$view || { echo "handoff: no dursley_chip.$$view"; exit 1; }; \
+	done
 	@ls -l $(HANDOFF_OUT)
+
+# The hand-off views read back: the netlists link against the kit, the abstract and the GDS agree on the
+# top cell's size and pins, each Liberty view is of its own corner, and each mode's SDC reads on the final
+# netlist. Reads what is built and builds nothing.
+.PHONY: handoff-readback handoff-readback-fault
+handoff-readback:
+	@$(flow_env) HANDOFF_OUT=$(HANDOFF_OUT) python3 scripts/handoff_readback.py $(HANDOFF_OUT) $(FLOW_OUT)/readback
+
+# the same on a copy of the views whose abstract has lost a pin, which it must fail
+handoff-readback-fault:
+	@rm -rf $(FLOW_OUT)/faults/handoff && mkdir -p $(FLOW_OUT)/faults/handoff
+	@for file in $(HANDOFF_OUT)/*; do ln -s $$(realpath $$file) $(FLOW_OUT)/faults/handoff/; done
+	@rm $(FLOW_OUT)/faults/handoff/dursley_chip.lef
+	@sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF_OUT)/dursley_chip.lef > $(FLOW_OUT)/faults/handoff/dursley_chip.lef
+	@test "$$(diff $(HANDOFF_OUT)/dursley_chip.lef $(FLOW_OUT)/faults/handoff/dursley_chip.lef | grep -c '^<')" -gt 5 || \
+	  { echo "handoff-readback-fault: the pin was not removed"; exit 1; }
+	@if $(flow_env) python3 scripts/handoff_readback.py $(FLOW_OUT)/faults/handoff $(FLOW_OUT)/faults/readback; then \
+	  echo "handoff-readback-fault: the read-back passed an abstract without spi_miso"; exit 1; fi
+
+# Power of each netlist run of the final netlist split by clock branch, tree level and unit, on the
+# hand-off's typical SPEF. Needs make power NETLIST_STAGE=finish and make handoff; builds nothing.
+POWER_GROUPS_DIR ?= $(BUILD)/netlist/finish
+.PHONY: power-groups
+power-groups:
+	@for run in $(POWER_RUNS); do \
+	  test -f $(POWER_GROUPS_DIR)/$$run.saif || { echo "no $(POWER_GROUPS_DIR)/$$run.saif"; exit 1; }; \
+	  $(flow_env) POWER_ODB=$(FLOW_OUT)/finish.odb POWER_SDC='$(POWER_SDC)' \
+	    POWER_SPEF=$(HANDOFF_OUT)/dursley_chip_typ_1p20V_25C.spef POWER_SAIF=$(POWER_GROUPS_DIR)/$$run.saif \
+	    POWER_SCOPE=netlist_tb/bench/dut POWER_GROUPS_REPORT=$(POWER_GROUPS_DIR)/$$run.groups.txt \
+	    openroad -no_init -exit scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/$$run.groups.log 2>&1 || \
+	    { tail -20 $(POWER_GROUPS_DIR)/$$run.groups.log; exit 1; }; \
+	  echo "$(POWER_GROUPS_DIR)/$$run.groups.txt"; \
+	done
+
+# pad list of the finished database, held to the floorplan's pad order; rewrites doc/pads.rst
+.PHONY: pad-list pad-list-fault
+PAD_LIST ?= doc/pads.rst
+pad-list:
+	@test -f $(FLOW_OUT)/finish.odb || { echo "no $(FLOW_OUT)/finish.odb"; exit 1; }
+	@$(flow_env) PAD_ODB=$(FLOW_OUT)/finish.odb PAD_SETTINGS=flow/settings.tcl PAD_LIST=$(PAD_LIST) \
+	  openroad -no_init -exit scripts/pad_list.tcl
+
+# the same against a pad order with spi_sclk and spi_cs_n swapped, which it must fail
+pad-list-fault:
+	@test -f $(FLOW_OUT)/finish.odb || { echo "no $(FLOW_OUT)/finish.odb"; exit 1; }
+	@mkdir -p $(FLOW_OUT)/faults
+	@sed 's/spi_sclk spi_cs_n/spi_cs_n spi_sclk/' flow/settings.tcl > $(FLOW_OUT)/faults/pad_swap_settings.tcl
+	@! cmp -s flow/settings.tcl $(FLOW_OUT)/faults/pad_swap_settings.tcl || { echo "pad-list-fault: nothing swapped"; exit 1; }
+	@if $(flow_env) PAD_ODB=$(FLOW_OUT)/finish.odb PAD_SETTINGS=$(FLOW_OUT)/faults/pad_swap_settings.tcl \
+	  PAD_LIST=$(FLOW_OUT)/faults/pads.rst openroad -no_init -exit scripts/pad_list.tcl; then \
+	  echo "pad-list-fault: the pad list passed a swapped pad order"; exit 1; fi

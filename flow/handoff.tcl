@@ -42,9 +42,18 @@ close $handle
 read_spef $spef
 write_timing_model -library_name ${top}_$corner_name($corner) -cell_name $top $folder/${top}_$corner_name($corner).lib
 
-# netlist and abstract, once
+# netlists with and without the fill cells, and the abstract, once
 if {$corner eq "typical"} {
-  write_verilog $folder/$top.v
+  set fill_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_Filler* [$master getName]]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill_masters $folder/$top.v
+  write_verilog $folder/$top.fill.v
   write_verilog -include_pwr_gnd $folder/$top.pg.v
   write_abstract_lef -bloat_occupied_layers $folder/$top.lef
 }
