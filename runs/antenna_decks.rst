@@ -1,0 +1,46 @@
+Antenna decks on the clean run's GDS
+====================================
+
+Both decks read the GDS of the clean ``make signoff`` run of commit bffe0c9
+(RTL of 7e53f91), top cell ``dursley_chip``, in KLayout 0.30.8 in deep
+mode on one thread. Sign-off's own antenna check passes on that database.
+
+The kit's deck
+--------------
+
+The kit's ``antenna.drc``, unchanged, ran all 31 of its rules (``Ant.a`` to
+``Ant.i``, the per-layer metal and via rules included) in 26 minutes and
+reported no marker.
+
+The stricter probe
+------------------
+
+The probe is a copy of the same deck in which a net's diffusion counts for
+nothing, so a gate is judged as if its driver's junction did not protect
+it. It marked two gates. ``Ant.b`` is the cumulative rule: the ratio of the
+metal area joined to a gate, summed from Metal1 up to the layer judged,
+against 200. The ratios that the earlier reading quoted (0 and 30.4) were
+the Metal3 column of each marker, not the ratio judged.
+
+=================================================  ===========  ===========================  ============  =====
+gate                                               net layers   ratio by layer               cumulative    limit
+=================================================  ===========  ===========================  ============  =====
+input of ``u_core.u_event_mem.g_din_delay[34]``    Metal1,      Metal1 3.87, Metal2 198.55   202.42 from   200
+first hold delay cell (``sg13g2_dlygate4sd3_1``)   Metal2                                    Metal2 up
+input of the register ``host_write_data[27]``      Metal1 to    Metal1 2.45, Metal2 59.91,   200.15 from   200
+(``sg13g2_sdfrbpq_1``)                             Metal4       Metal3 30.41, Metal4 107.38  Metal4 up
+=================================================  ===========  ===========================  ============  =====
+
+Each gate is marked twice a layer (two poly fingers) on every layer from
+the one where the sum first passes 200. The first net lies on Metal1 and
+Metal2 alone, so its driver (a scan flop's ``Q``) is joined to it by the
+time Metal2 is etched, and the kit's deck counts that junction. For the
+second net the probe cannot tell at which layer the driver is joined. Both
+sums lie within 1.2% of the limit.
+
+Not run
+-------
+
+The decks were not run on a later GDS. The flow's antenna repair works to
+OpenROAD's own antenna model with a ratio margin of 10%, and the two nets
+show that this margin and the probe's reading differ by a few percent.

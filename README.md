@@ -62,7 +62,7 @@ RTL is frozen from commit 7e53f91.
 | coverage | 90% of lines and branches | 98.5% of lines, 96.7% of branches | pass |
 | mutants | 85% of the main draw, 70% of control logic | 29 of 30, 18 of 20 | pass |
 | crossings, structure, placement, macros, grid, antennas | sign-off clean | pass | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` fails on the 32 ports at their TopMetal2 bond pads | open (limit) |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` reads the 32 ports at their TopMetal2 bond pads, so the command cannot judge this chip (a `tool:` row); the floorplan check's routing-layer test stands in: every signal shape on Metal1 to Metal5, and it fails on a copy with a signal wire on TopMetal1 (`make check-floorplan-routed-fault`) | open (tool) |
 | IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.24% on VDD, 0.16% on VSS | pass |
 | idle power | at most 15% of full load | 18.0% (final netlist, extracted wires, typical) | open |
 | quarter-load power | at most 45% of full load | 66.9% (`quarter_contiguous`); 38.3% with every fourth channel | open |
@@ -106,8 +106,10 @@ class:
 - Power: idle misses by 3 points (the ungated clock trunk and about 260
   flops without a gate), and quarter load is held on a run that carries 80%
   of the spikes.
-- The locked routing limit counts the bond-pad ports, which the kit draws
-  on TopMetal2.
+- The routing check counts the bond-pad ports, which the kit draws on
+  TopMetal2, so `signoff` cannot judge this chip's signal layers. The row
+  stays open as a `tool:` row, and the floorplan check's routing-layer test
+  stands in.
 
 Known weaknesses:
 
@@ -130,13 +132,13 @@ Known weaknesses:
   quarter-load limit is held on that run.
 - `make signoff` runs the own checks after `signoff run`; the lock check is
   N/A in a checkout that has no locked copy beside it.
-- A stricter copy of the kit's antenna deck, in which protection diodes do
-  not count, was run once as a probe on the GDS of the clean run of
-  bffe0c9: it marked two gates (the first hold delay cell on the event
-  macro's `din[34]` and the register `host_write_data[27]`), with ratios
-  of 0 and 30.4 in its report against a limit of 200. What makes it mark
-  them was not settled. Sign-off's antenna check passes; the kit's
-  unchanged antenna deck was not run.
+- A stricter copy of the kit's antenna deck, in which no diffusion counts as
+  protection, marks two gates on the GDS of the clean run of bffe0c9, at
+  cumulative ratios of 202.42 (the first hold delay cell on the event
+  macro's `din[34]`, a net on Metal1 and Metal2 only) and 200.15 (the
+  register `host_write_data[27]`, Metal1 to Metal4) against 200. The kit's
+  unchanged deck passes all 31 of its rules on that GDS, and so does
+  sign-off's antenna check (see the [antenna record](runs/antenna_decks.rst)).
 
 ## Use
 
