@@ -405,7 +405,15 @@ load only in the cycles that change them, so those gates close at idle.
 Power is reported for three workloads from
 final-netlist simulation: full load (the testbench's sustained burst run,
 ``workload``), idle (digitizer stopped, at most 15% of full load), and a
-quarter of the channels enabled with the same stimulus (at most 45%).
+quarter of the channels enabled with the same stimulus (channels 0 to 95 or
+every fourth channel, at most 45%).
+
+The burst fires 20 spikes a sweep for 24 sweeps, on channels six apart
+within a block of 120 channels, so that each sweep's records are released
+together and queue for the array. The channels move up by one from sweep to
+sweep and the block moves up the array every six sweeps (blocks from
+channels 0, 120, 240 and 264), so every channel fires at least once and 96
+fire twice.
 
 Test
 ----

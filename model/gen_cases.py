@@ -29,7 +29,6 @@ WRITE_NS = 25 + 39 * SPI_NS + 50 + 100
 READ_NS = 25 + 47 * SPI_NS + 50 + 100
 EDGE40_NS = 25 + 39 * SPI_NS
 EFFECT_NS = EDGE40_NS + 35
-CAPTURE_NS = ADC_NS / 2 + 30
 INIT_NS = 512 * CORE_NS + 100
 
 # register addresses
@@ -133,6 +132,7 @@ class Scenario:
         self.name = name
         self.description = description
         self.watchdog_us = watchdog_us
+        self.adc_ns = ADC_NS
         # the digitizer clock runs a few samples ahead of the first frame, so that the
         # reset synchronizer of its domain has released when that frame arrives
         self.segments = [("extra", 8)]
@@ -189,7 +189,7 @@ class Scenario:
             value = max(-512, min(511, value))
             samples.append((n, sweep, channel, frame, value, t))
             n += 1
-            t += ADC_NS
+            t += self.adc_ns
 
         for kind, count in self.segments:
             if kind == "sweeps":
@@ -404,7 +404,7 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
     effect, in ns, to show that the expected results do not depend on it, and bist_ns
     is the length of a BIST run."""
     chip = dm.Chip(WINDOW_POSITIONS)
-    chip.slot_cycles = ADC_NS / CORE_NS
+    chip.slot_cycles = scenario.adc_ns / CORE_NS
     chip.late = set(late)
     chip.faults = set(faults)
     effects = sorted(scenario.effects, key=lambda e: (e[0], e[1]))
@@ -471,7 +471,7 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
         apply(action, args, -1.0)
 
     for index, sweep, channel, frame, value, rise in scenario.samples:
-        capture = rise + CAPTURE_NS
+        capture = rise + scenario.adc_ns / 2 + 30
         while timed and timed[0][0] + (jitter if timed[0][2] != "bist_end" else 0) <= capture:
             at, _, action, args = timed.pop(0)
             apply(action, args, at + (jitter if action != "bist_end" else 0))
@@ -591,6 +591,8 @@ def emit(scenario, expected, outdir):
     header = [0x44535053, int(scenario.adc_start), scenario.watchdog_us, amplitude, low, high,
               seed, len(segments), len(overlay), len(script), WINDOW_POSITIONS, len(expected)]
     header += [len(alternative) for alternative in expected]
+    if scenario.adc_ns != ADC_NS:
+        header += [0] * (20 - len(header)) + [rounded(scenario.adc_ns * 1000)]
     write_file(os.path.join(outdir, "case.hex"), 32, header)
     write_file(os.path.join(outdir, "stream.hex"), 32, segments)
     write_file(os.path.join(outdir, "overlay.hex"), 64, overlay or [0])
@@ -667,6 +669,30 @@ def burst_stimulus(scenario, first, last, top=6 * BURST_SPIKES, preamble=True):
                 scenario.spike(Neuron(channel, WAVE_B, FOOT_B), sweep, 1.0)
 
 
+def array_burst(scenario, first, last):
+    """BURST_SPIKES channels six apart fire in each sweep, so that a sweep's records are
+    released together and queue for the array. Burst sweep j fires residue j mod 6, in
+    block (j div 6) mod 4 of that residue's 64 channels, the blocks starting at 0, 20, 40
+    and 44, so 24 sweeps reach every channel. The block only moves up the sweep: at a
+    spike every 192 cycles the array is fully loaded, and a block that came earlier in
+    the sweep than the one before would miss deadlines."""
+    per_residue = dm.CHANNELS // 6
+    blocks = -(-per_residue // BURST_SPIKES)
+    for channel in range(dm.CHANNELS):
+        scenario.spike(Neuron(channel, WAVE_A, {0: 1.0}), 0)
+    for sweep in range(first, last):
+        j = sweep - first
+        block = (j // 6) % blocks
+        start = min(block * BURST_SPIKES, per_residue - BURST_SPIKES)
+        for index in range(start, start + BURST_SPIKES):
+            channel = j % 6 + 6 * index
+            if block % 2 == 0:
+                gain = 1.0 + 0.05 * ((channel * 7) % 5)
+                scenario.spike(Neuron(channel, WAVE_A, FOOT_A), sweep, gain)
+            else:
+                scenario.spike(Neuron(channel, WAVE_B, FOOT_B), sweep, 1.0)
+
+
 def expected_from(outcome, kind=MUST):
     expectation = getattr(outcome, "expectation", None)
     if expectation is None:
@@ -702,7 +728,7 @@ def finish_run(scenario, outcome, expected, settle_ns=20000):
 
 def build_workload(name="workload", enabled=None, interleaved=False):
     description = {
-        "workload": f"full load: all channels, {BURST_SPIKES} spikes a sweep released early in each sweep",
+        "workload": f"full load: all channels, {BURST_SPIKES} spikes a sweep, each sweep's released together",
         "quarter_contiguous": "channels 0 to 95 enabled, workload stimulus",
         "quarter_interleaved": "every fourth channel enabled, workload stimulus",
     }[name]
@@ -713,8 +739,8 @@ def build_workload(name="workload", enabled=None, interleaved=False):
     # after the chip reset comes with the map change, and it must find a cleared word
     first_map = [c != 0 for c in range(dm.CHANNELS)] if name == "quarter_interleaved" else None
     standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)], enable_map=first_map)
-    total = 30
-    burst_stimulus(scenario, 4, total - 12)
+    total = 42
+    array_burst(scenario, 6, total - 12)
     scenario.sweeps(total)
     scenario.start_stream()
     if enabled is not None:
@@ -729,7 +755,7 @@ def build_workload(name="workload", enabled=None, interleaved=False):
         scenario.notes.append(f"site {channel + 1} holds the features of ({channel}, {record['sweep']})")
         scenario.at(12, 100)
         scenario.unit_write(channel + 1, 0, (record["features"], 9, 0))
-    scenario.at(16, 0)
+    scenario.at(18, 0)
     scenario.mark("load_start_ns")
     scenario.at(total - 1, 380)
     scenario.mark("load_end_ns")
@@ -776,7 +802,15 @@ def build_idle():
 def build_overlap():
     scenario = Scenario("overlap", "overlapping spikes and a trough on adjacent sites one sample "
                         "apart", 2000)
+    # The digitizer runs 5% fast, so sample slots come 9 or 10 cycles apart. The filter's
+    # delayed writes must still alternate between their two entries, or a detection's
+    # refractory count lands on a neighbouring site: the probes three sites either side of
+    # the detection at 232 are judged while its count stands, and must be detected.
+    scenario.adc_ns = ADC_NS / 1.05
     standard_setup(scenario, [(THRESHOLD, 8)])
+    scenario.spike(Neuron(235, WAVE_A, {0: 1.0}), 5)
+    scenario.spike(Neuron(229, WAVE_A, {0: 1.0}), 6)
+
     # each unit first alone, then inside the window of another
     scenario.spike(Neuron(60, WAVE_A, FOOT_A), 4)
     scenario.spike(Neuron(143, WAVE_B, FOOT_B), 4)
@@ -796,6 +830,9 @@ def build_overlap():
     scenario.start_stream()
     scenario.load_basis(BASIS)
     outcome = check_stable(scenario)
+    probes = [r for r in outcome.chip.records if r["channel"] in (229, 235)]
+    if len(probes) != 2:
+        raise RuntimeError(f"overlap: probes give {[(r['channel'], r['sweep']) for r in probes]}")
     pairs = [r for r in outcome.chip.records if r["channel"] in (100, 101)]
     if len(pairs) != 2 or any(r["channel"] != 100 for r in pairs):
         raise RuntimeError(f"overlap: adjacent troughs give {[(r['channel'], r['sweep']) for r in pairs]}")

@@ -10,17 +10,21 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_SRAMS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,512x64 64x64 256x32 256x48,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sign-off's bench may not reach inside the design, so the centroid loop monitor, which is bound
+# to the arbiter, is compiled only here.
+BENCH_FILES = tb/centroid_loop.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BINARY := $(BENCH_DIR)/obj/bench
+BENCH_JOBS ?= 4
 
 .PHONY: bench bench-build model-cases $(addprefix bench-,$(BENCH_RUNS))
 
 # kit cells come from tb/cells here; the sign-off bench takes them from the PDK
-$(BENCH_BINARY): design.json tb/dursley_tb.sv $(wildcard tb/cells/*.v) $(wildcard rtl/*.sv)
+$(BENCH_BINARY): design.json $(BENCH_FILES) $(wildcard tb/cells/*.v) $(wildcard rtl/*.sv)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
-		--top-module dursley_tb --Mdir $(BENCH_DIR)/obj -o bench -j 4 \
-		$(BENCH_SRAMS) $(wildcard tb/cells/*.v) $(BENCH_RTL) tb/dursley_tb.sv \
+		--top-module dursley_tb --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) \
+		$(BENCH_SRAMS) $(wildcard tb/cells/*.v) $(BENCH_RTL) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: $(BENCH_BINARY)

@@ -5,7 +5,6 @@ module dursley_tb;
   localparam int MAX_EVENTS = 1024;
   localparam int MAX_ALTERNATIVES = 8;
   localparam int MAX_RECEIVED = 4096;
-  localparam real ADC_NS = 86.85;
   localparam real SPI_HALF_NS = 25.0;
 
   localparam int MUST = 0;
@@ -15,7 +14,9 @@ module dursley_tb;
 
   // pins
   logic       clk_core = 1'b0;
-  logic       rst_n = 1'b0;
+  // rst_n starts high and the first script step lowers it 1 ns in, so every asynchronous reset
+  // sees a falling edge before the first clock edge, whatever state the flops came up in
+  logic       rst_n = 1'b1;
   logic       adc_clk = 1'b0;
   logic       adc_frame = 1'b0;
   logic [9:0] adc_data = '0;
@@ -62,6 +63,7 @@ module dursley_tb;
   int           alternatives;
   int           expected_count [0:MAX_ALTERNATIVES-1];
   real          adc_start;
+  real          adc_period;
 
   // digitizer and event state
   int  adc_index = 0;
@@ -138,6 +140,8 @@ module dursley_tb;
       for (int k = 0; k < 4; k++) missing[a][k] = 0;
     end
     adc_start = real'(header[1]);
+    // a case may run the digitizer off its nominal period, given in ps
+    adc_period = header[20] != 0 ? real'(header[20]) / 1000.0 : 86.85;
     started = 1'b1;
   end
 
@@ -180,9 +184,9 @@ module dursley_tb;
     #3.0;
     adc_frame = frame;
     adc_data = value[9:0];
-    #(ADC_NS / 2.0 - 3.0);
+    #(adc_period / 2.0 - 3.0);
     adc_clk = 1'b0;
-    #(ADC_NS / 2.0);
+    #(adc_period / 2.0);
   endtask
 
   initial begin
@@ -534,6 +538,7 @@ module dursley_tb;
     marks[2] = "idle_start_ns";
     marks[3] = "idle_end_ns";
     wait (started);
+    #1.0;
     for (int step = 0; step < int'(header[9]); step++) begin
       op = script[step];
       code = op[127:120];
