@@ -459,6 +459,15 @@ the west gap, the centre channel and the east gap. Stacked vertically, four
 512x64 macros and the queue take 884 um, which leaves about 900 um for the
 two logic bands.
 
+The band heights follow the logic that each band holds. Band 2 holds the
+classifier, the supervisor, the event path and the centroid wrappers, about
+a fifth of the cell area, so it takes 25% of the height that the rows leave.
+Band 1 takes 47% below the middle row and 28% above it. Once placed, with
+their padding, cells then fill about half of each band's rows. With 35% for
+band 2, as first laid out, band 1 needed 57% of its rows, close to the
+placer's target density of 0.6, and the projection array spread across
+rows B and C.
+
 All signal pins of a macro lie on its bottom edge, and its Metal4 supply bars
 run up from that edge. No macro is rotated: a macro with its pins facing
 north is mirrored about its horizontal axis. Horizontal Metal5 straps
@@ -486,8 +495,11 @@ row D, north edge      centroid 2, then events, pins down           band 2
 =====================  ===========================================  =========================
 
 History 1 and 2 reach the array through the gaps beside the queue and the
-basis. The northeast 300 x 300 um of the core holds no rows, cells or metal
-below TopMetal2, for the process monitor, so row D ends before it. South pads
+basis. Every net between the two bands passes the centre channel of
+rows B and C. The placer puts the supervisor, which works on the centroid
+banks and takes its settings from band 1, into that channel. The northeast
+300 x 300 um of the core holds no rows, cells or metal below TopMetal2, for
+the process monitor, so row D ends before it. South pads
 enter through the channel between the filter and history 0, and the clock
 root sits at the core's centre.
 

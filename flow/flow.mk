@@ -137,6 +137,16 @@ flow-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
 	  -rd lefs=$(FLOW_OUT)/image/lefs.txt -rd out=$(FLOW_OUT)/reports/$(IMAGE_STAGE).png)
 	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).png
 
+# placement coloured by unit, with the nets that cross each macro row counted by the unit that drives them
+.PHONY: unit-image
+unit-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
+	$(call flow_run,unit_image,IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_init -exit flow/unit_image.tcl)
+	$(call flow_run,unit_image_render,klayout -zz -r flow/unit_image.py -rd prefix=$(FLOW_OUT)/image/$(IMAGE_STAGE) \
+	  -rd report=$(FLOW_OUT)/reports/$(IMAGE_STAGE).units.txt -rd out=$(FLOW_OUT)/reports/$(IMAGE_STAGE).units.png \
+	  -rd title="$(IMAGE_STAGE) stage of $(FLOW_OUT)")
+	@cat $(FLOW_OUT)/reports/$(IMAGE_STAGE).units.txt
+	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).units.png
+
 # routing congestion at global route, from the GUI's heat map, which needs a display even when drawn off screen
 congestion-map: $(FLOW_OUT)/global_route.odb
 	$(call flow_run,congestion,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/congestion.tcl)

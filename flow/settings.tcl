@@ -50,7 +50,7 @@ set macro_plan {
 set macro_row_order {A M B C D}
 
 # height of the logic bands (below M, between M and B, between C and D) as shares of what the rows leave
-set band_share {0.45 0.2 0.35}
+set band_share {0.47 0.28 0.25}
 set back_to_back_gap 7.56
 set macro_halo 10
 set channel_min 100
