@@ -122,6 +122,88 @@ parallel through their BIST ports, using the BIST address counter
 access accept nothing. The first sweep then starts at the next
 ``adc_frame``.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on its pad on the south side, below the centre channel
+between the filter and history 0. A trunk of four sg13g2_buf_16 climbs that
+channel to the core centre, about 313 um apart (940 um from the core edge
+to the centre, in steps of at most 320 um). Each trunk stage takes about
+0.16 ns at the slow corner and keeps the edge under 50 ps.
+
+The last trunk buffer, at the core centre, drives the four root gates and
+the root buffer of the ungated branch. Each root gate is a single-strength
+cell and drives a sg13g2_buf_16 beside it, so the five branches start
+alike. Below each branch root the tree builder places a tree with a
+sg13g2_buf_8 at its root, sg13g2_buf_4 elsewhere, at most 100 um between
+buffers, and leaf clusters of at most eight sinks within 60 um. A
+fine-grain gate from synthesis or a macro output gate is a sink of the tree
+above it and roots a tree of its own. ``adc_clk``, ``spi_sclk``,
+``spi_cs_n`` and the event clock get their trees from the same builder.
+
+=================  ==============================  ===================================  ===========
+level              cells                           placement                            fanout
+=================  ==============================  ===================================  ===========
+trunk              four sg13g2_buf_16              centre channel of row A, the last    1, and 5 at
+                                                   at the core centre                   the centre
+root gates         ``u_frontend_gate``,            core centre, 6 um apart              1
+                   ``u_array_gate``,
+                   ``u_supervisor_gate``,
+                   ``u_bist_gate``
+branch roots       five sg13g2_buf_16              beside the root gates                up to 8
+trees              sg13g2_buf_8 at the root,       by the tree builder                  up to 8
+                   sg13g2_buf_4
+balance cells      sg13g2_dlygate4sd3_1,           behind clock gates, ahead of leaf    1
+                   sg13g2_dlygate4sd1_1,           buffers
+                   sg13g2_buf_1
+=================  ==============================  ===================================  ===========
+
+Each tree is balanced only within itself, so a register behind a
+fine-grain gate would be clocked one gate and one subtree later than its
+neighbour on the tree above. Once the trees are built, every leaf (a net
+that drives register clock pins) is delayed to the latest leaf's mean
+arrival at the slow corner, with placement parasitics. Delay that every
+leaf below a branch, a tree or a gate needs is placed once at its top,
+behind the gate, so that it stops with the gate and few delay cells run at
+idle. The leaves take the rest. At the slow corner the delay cells give
+about 0.61 ns (sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and
+0.1 ns (sg13g2_buf_1) ahead of a buffer input.
+No share exceeds what the earliest leaf below it needs, because a leaf that
+arrives late cannot be made earlier. Note that a gate's enable is captured
+at the gate's own clock pin, which the delay behind the gate leaves earlier
+than the gate's registers, so the enable paths lose that time and are
+repaired with the rest.
+
+=============================  ===================  ==================================================
+sinks                          arrival              reason
+=============================  ===================  ==================================================
+``clk_core`` registers         the common target    setup paths between neighbours keep the period
+macro ``A_CLK``,               0.3 ns ahead of the  the 6.56 ns read leaves about 1.2 ns of the
+``A_BIST_CLK``                 target               period, and the lead goes to it. Macro inputs
+                                                    gain hold and have about 5 ns of setup to spare.
+port registers, both modes     the common target    port budgets count from the mean arrival, and
+(scan-out registers included)                       shift mode allows 1.2 ns (3% of 40 ns)
+event registers                behind the divider   timed against ``evt_clk`` at its pad, not against
+                                                    ``clk_core``
+=============================  ===================  ==================================================
+
+The spread of ``clk_core`` register arrivals should be about 0.5 ns at the
+slow corner, as ``make clock-skew`` reports it. Every clock net keeps the
+kit's fanout limit of 8, and clock pins see at most 150 ps of slew at the
+typical corner.
+
+The trunk and the first net of each branch carry the non-default rule
+``clock_trunk``, at twice the minimum spacing (0.42 um on Metal2 to Metal5),
+against coupling on the longest clock wires. Clock nets are to be routed
+ahead of signal nets and not rerouted after the tree, so that the balanced
+arrivals hold through routing and repair.
+
+The trunk, the five branch roots and the ungated branch run at idle. The
+ungated branch carries the clock pins of the fine-grain and macro output
+gates, the macro ``A_CLK`` pins and 131 registers without a gate. Its
+balance delay therefore sits at the roots of its trees and not at each
+leaf.
+
 Data path
 ---------
 

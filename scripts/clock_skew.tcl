@@ -93,6 +93,8 @@ foreach {pin kind} $sinks {
     dict lappend latency $clock $time
     dict lappend latency "$clock $kind" $time
     set at([get_full_name $pin]) $time
+    dict set pin_clocks [get_full_name $pin] $clock $time
+    dict set clock_pin_of [string map {\\ ""} [get_full_name [$pin instance]]] [get_full_name $pin]
   }
 }
 
@@ -140,6 +142,94 @@ foreach macro [lsort $macros] {
   set bist [expr {[info exists at($macro/A_BIST_CLK)] ? [format %10.3f $at($macro/A_BIST_CLK)] : [format %10s -]}]
   lappend lines [format "%-22s %8.3f %s %8.3f %8.3f %8.3f" [string map {u_core. ""} $wrapper] $at($macro/A_CLK) $bist \
     $low $high [expr {$low - $at($macro/A_CLK)}]]
+}
+
+# Registers on port paths, against the mean of their clock over all registers: those that a data input
+# reaches and those that drive an output, through logic of a few cells. Reset, scan enable and test mode
+# fan out to every register and are left out.
+proc sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match *gcp* [[$inst getMaster] getName]]}]
+}
+proc registers_from {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match *IOPad* [[$inst getMaster] getName]]} continue
+    if {[sequential $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_from [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc registers_to {net depth} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [string match *IOPad* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  if {[sequential $inst]} {
+    return [list [$inst getName]]
+  }
+  set found {}
+  if {$depth > 0} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[registers_to [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || [$inst findITerm pad] eq "NULL"} continue
+  set port [[$inst findITerm pad] getNet]
+  if {$port eq "NULL"} continue
+  set port [$port getName]
+  if {$port in {rst_n scan_en test_mode} || [llength [get_clocks -quiet $port]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    switch [[$iterm getMTerm] getName] {
+      p2c {lappend port_registers {*}[registers_from [$iterm getNet] 4]}
+      c2p {lappend port_registers {*}[registers_to [$iterm getNet] 4]}
+    }
+  }
+}
+set port_times {}
+foreach name [lsort -unique $port_registers] {
+  set name [string map {\\ ""} $name]
+  if {![dict exists $clock_pin_of $name]} continue
+  set pin [dict get $clock_pin_of $name]
+  dict for {clock time} [dict get $pin_clocks $pin] {
+    dict set port_times $clock $pin $time
+  }
+}
+lappend lines ""
+lappend lines [format "%-22s %6s %8s %8s %8s %8s  %s" "port registers" sinks min max mean worst "worst register"]
+foreach clock [lsort [dict keys $port_times]] {
+  set all [dict get $latency "$clock register"]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set times [dict values [dict get $port_times $clock]]
+  set worst 0.0
+  set worst_name -
+  dict for {name time} [dict get $port_times $clock] {
+    if {abs($time - $mean) > abs($worst)} {
+      set worst [expr {$time - $mean}]
+      set worst_name $name
+    }
+  }
+  lappend lines [format "%-22s %6d %8.3f %8.3f %8.3f %+8.3f  %s" $clock [llength $times] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] $mean $worst $worst_name]
 }
 
 # slack with this corner alone, where the forwarded event clock takes no latency from the other
