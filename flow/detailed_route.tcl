@@ -18,3 +18,5 @@ save_stage detailed_route
 # The extractor drops the router's patches, so the database is written first.
 extract_routed detailed_route
 report_slack detailed_route
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/detailed_route.electrical.rpt
+report_corner_slack detailed_route detailed_route

@@ -3,45 +3,113 @@ load_stage detailed_route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set_routing_rc
 
-# timing on the routed wires
-extract_routed eco_initial
+# The repair reads the SPEF that the detailed-route stage wrote, because extracting here would drop the
+# router's patches from this database. Nets that the repair makes or changes fall back to a placement
+# estimate. Without one they would carry no wire at all (EST-0027), and a new buffer would be sized as if
+# unloaded.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/detailed_route.$corner.spef
+}
 report_slack eco_initial
 
-# registers on the tree's upper nets get a local buffer (setup.tcl)
-lassign [buffer_slow_clock_pins clock_slew] clock_buffers clock_pins
-puts "eco: $clock_buffers clock buffers for $clock_pins clock pins"
+# what each cell and net was before the repair
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
 
-# setup and hold repair against the extracted wires, with the event clocks' hold left to the fixed delay
-# cells as in the tree stage
+# In incremental mode the global router counts the routed wires as obstructions, so the usual adjustments
+# would take the same tracks twice and send the rerouted nets around full regions. They keep a tenth of each
+# layer for the detailed router.
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
+global_route -start_incremental
+
+# Setup repair here only sizes cells and swaps pins. Buffering on this estimate strung rebuffer chains of up to
+# 40 cells on one path.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
 repair_design
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Only new and resized cells move: the others are locked while they are legalized.
+set locked {}
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend moved_cells $name
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-# The router's incremental mode failed on this database (DRT-1010 on its own wires at macro pins, then
-# 596,597 markers after the first pass once those were removed), so every signal wire is removed and the
-# design is routed again from a new global route.
+# nets whose pins changed, or whose cells changed or moved, lose their wires and are routed again
+set touched 0
+set touched_clocks 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set was [dict get $before_cells [$inst getName]]
+      if {[lindex $was 1] ne [$inst getLocation] || [lindex $was 2] ne [$inst getOrient]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+    if {[$net getSigType] eq "CLOCK"} {
+      incr touched_clocks
+    }
   }
 }
-set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco.congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $out/reports/eco.congestion.rpt -verbose
+set summary "eco: [llength $moved_cells] new or resized cells, $touched nets routed again ($touched_clocks clock nets)"
+puts $summary
 
-# antenna diodes, with the fixed nets of the hold delay cells released for them
 set fixed_nets [release_fixed_nets]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-global_connect
-set round [route_with_antenna_repair eco "eco: $clock_buffers clock buffers, ROUNDS rounds of antenna repair after routing"]
+set round [route_with_antenna_repair eco "$summary, ROUNDS rounds of antenna repair"]
 fix_nets $fixed_nets
 save_routed_stage eco
+report_corner_slack eco eco

@@ -63,17 +63,25 @@ $(eval $(call flow_stage,cts,$(FLOW_OUT)/place.odb))
 $(eval $(call flow_stage,shift_hold,$(FLOW_OUT)/cts.odb))
 $(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_hold.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
-$(eval $(call flow_stage,eco,$(FLOW_OUT)/detailed_route.odb))
 
-# Trial, not in the chain to finish: repair on the final route with an incremental route (flow/route_eco.tcl)
-$(FLOW_OUT)/stamps/route_eco: $(FLOW_OUT)/eco.odb flow-force
-	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/route_eco.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
+# repair on the extracted wires of the detailed route, and an incremental route of the nets it touched
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
+	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
 
-$(FLOW_OUT)/route_eco.odb: $(FLOW_OUT)/stamps/route_eco
-	$(call flow_run,route_eco,openroad -no_init -exit flow/route_eco.tcl)
-	@cat $(FLOW_OUT)/reports/route_eco.txt $(FLOW_OUT)/reports/route_eco.timing.txt
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
+	$(call flow_run,eco,openroad -no_init -exit flow/eco.tcl)
+	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.timing.txt
 
-route-eco: $(FLOW_OUT)/route_eco.odb
+# the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst
+# nets by slack and by capacitance; reads what is built and builds nothing
+CORRELATION_COUNT ?= 300
+.PHONY: wire-correlation
+wire-correlation:
+	@$(flow_env) CORRELATION_STAGE=global_route CORRELATION_COUNT=$(CORRELATION_COUNT) \
+	  CORRELATION_REPORT=$(FLOW_OUT)/reports/global_route.correlation.txt openroad -no_init -exit scripts/wire_correlation.tcl \
+	  > $(FLOW_OUT)/logs/wire_correlation.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/wire_correlation.log; exit 1; }
+	python3 scripts/wire_correlation.py $(FLOW_OUT)/reports/global_route.correlation.txt \
+	  --spef slow=$(FLOW_OUT)/detailed_route.slow.spef --spef fast=$(FLOW_OUT)/detailed_route.fast.spef
 
 # finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
 $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
@@ -82,7 +90,7 @@ $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
 $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
 
-.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco route-eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
+.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults check-floorplan-routed-fault
 flow-force:
 

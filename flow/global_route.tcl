@@ -1,8 +1,32 @@
 source flow/setup.tcl
-load_stage shift_hold
+
+# The timer holds one mode a session. Hold in the shift mode is repaired first, by this script in a session of
+# its own with GLOBAL_ROUTE_MODE=shift, which hands on global_route_shift.odb.
+set mode [expr {[info exists ::env(GLOBAL_ROUTE_MODE)] ? $::env(GLOBAL_ROUTE_MODE) : "func"}]
+if {$mode eq "shift"} {
+  set ::env(FLOW_SDC) $::env(FLOW_SDC_SHIFT)
+  load_stage shift_hold
+} else {
+  exec env GLOBAL_ROUTE_MODE=shift openroad -no_init -exit flow/global_route.tcl > $out/logs/global_route_shift.log \
+    2>@ stderr
+  load_stage global_route_shift
+}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set_routing_rc
+
+# Registers on the tree's upper nets get a local buffer before routing, on the placement estimate, so that the
+# clock nets are routed once with the rest. On a routed estimate each buffer took minutes, and insert_buffer
+# stops on SIGFPE in the placer unless a legalization has set it up.
+if {$mode eq "func"} {
+  estimate_parasitics -placement
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  lassign [buffer_slow_clock_pins clock_slew] clock_buffers clock_pins
+  puts "global_route: $clock_buffers clock buffers for $clock_pins clock pins"
+  detailed_placement
+}
 
 # layers and capacity
 # Every net between the two logic bands crosses rows B and C through the centre channel, and only Metal2 and
@@ -14,10 +38,53 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_$mode.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# shift mode: hold only, at both corners
+if {$mode eq "shift"} {
+  report_slack global_route_shift_initial
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  report_slack global_route_shift
+  save_stage global_route_shift
+  exit
+}
+report_slack global_route_initial
+
+# Every repair is made on the routed estimate: slew, capacitance and fanout, then setup with margin, then hold
+# at both corners. The estimate is written out and read back, and a net that a repair makes or changes takes a
+# placement estimate. On the live estimate every repair was legalized and routed again, and repair_design
+# covered 1,000 of 53,000 nets in five minutes.
+estimate_parasitics -global_routing -spef_file $out/global_route_estimate.spef
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/global_route_estimate_$corner.spef
+}
+
+# The event clocks' hold is left to their fixed delay cells, as in the clock tree stage, because with two
+# corners loaded their divider takes the slow latency at the fast corner too.
+set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
+repair_design -verbose
+
+# Setup repair leaves out rebuffering, which strung 41 sg13g2_buf_1 on the worst path here, 6.3 ns of delay
+# once routed.
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+report_slack global_route_repaired
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
 utl::teeStringBegin
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route.congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 set handle [open $out/reports/global_route.txt w]
+puts $handle "global_route: $clock_buffers clock buffers for $clock_pins clock pins"
 set table 0
 foreach line [split $route_log "\n"] {
   if {[string match *GRT-0096* $line]} {
@@ -31,33 +98,11 @@ foreach line [split $route_log "\n"] {
   }
 }
 close $handle
-estimate_parasitics -global_routing
-report_slack global_route_initial
 
-# Timing repair on the routed estimate, with the event clock's hold left out as in the clock tree stage. Run
-# incrementally, repair_design legalized and rerouted after every few buffers and took over 13 minutes without
-# reaching repair_timing, so the repair works on the estimate and the design is routed again after it.
-set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer,clone,split" -verbose
-
-# Hold is left to the repair on the extracted wires after routing. Here it legalized after every buffer and
-# had fixed 60 of 199 endpoints after 20 minutes on one thread.
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route.congestion.rpt -verbose
-
-# Antenna diodes may go on the nets of the hold delay cells too, which are fixed only against the resizer.
-set fixed_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend fixed_nets $net
-  }
-}
+# antenna diodes, with the fixed nets of the hold delay cells released for them
+set fixed_nets [release_fixed_nets]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-foreach net $fixed_nets {
-  $net setDoNotTouch 1
-}
+fix_nets $fixed_nets
 check_antennas -report_file $out/reports/global_route.antenna.rpt
 global_connect
 

@@ -62,3 +62,19 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # routing
 set signal_layers {Metal1 Metal5}
 set global_route_layers {Metal2 Metal5}
+
+# Wire resistance (kohm/um) and capacitance (pF/um) of the global-route estimate, at the nominal corner. They
+# are a least-squares fit of the extracted totals of every net over 20 um to its routed length per layer, on
+# the clean detailed route. The platform's figures put Metal5 at 0.086 fF/um, where the extractor gives
+# 0.19, and its resistance is 1.4 to 5.8 times the extracted one.
+set layer_rc {
+  Metal2 0.44e-3 1.486e-4
+  Metal3 0.44e-3 1.747e-4
+  Metal4 0.44e-3 1.834e-4
+  Metal5 0.44e-3 1.893e-4
+}
+
+# corner factors on wire capacitance, as in sign-off's SPEF
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+set rc_scale(typical) 1.0

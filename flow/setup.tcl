@@ -31,6 +31,10 @@ proc restated_view {lib} {
   return $copy
 }
 
+# FLOW_CORNER loads one corner alone, for the judging sessions of a routed stage
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corners $::env(FLOW_CORNER)
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [corner_libs $corner] {
@@ -60,6 +64,21 @@ proc load_stage {name} {
   set_dont_use $::dont_use_cells
 }
 
+# Estimates from the routing stages on take the fitted RC of settings.tcl, capacitance at each corner's factor: the layers
+# for the global route, and Metal3's figures for a placement estimate of a net that a repair makes. The
+# stages up to the clock tree keep the platform's figures.
+proc set_routing_rc {} {
+  foreach corner $::corners {
+    set scale $::rc_scale($corner)
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    set index [lsearch -exact $::layer_rc Metal3]
+    lassign [lrange $::layer_rc $index+1 $index+2] resistance capacitance
+    set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
 proc save_stage {name} {
   write_db $::out/$name.odb.partial
   file rename -force $::out/$name.odb.partial $::out/$name.odb
@@ -68,6 +87,9 @@ proc save_stage {name} {
 proc report_slack {stage} {
   set handle [open $::out/reports/$stage.timing.txt w]
   foreach {corner side} {slow max fast min slow min} {
+    if {$corner ni $::corners} {
+      continue
+    }
     set worst [sta::worst_slack -$side -corner $corner]
     set total [sta::total_negative_slack -$side -corner $corner]
     set line [format "%-5s %-5s worst %8.3f ns  total %10.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
@@ -76,10 +98,12 @@ proc report_slack {stage} {
     puts $handle $line
   }
   close $handle
-  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 > $::out/reports/$stage.setup.rpt
-  report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
-    > $::out/reports/$stage.hold.rpt
+  set setup_corner [expr {"slow" in $::corners ? "slow" : "fast"}]
+  set hold_corner [expr {"fast" in $::corners ? "fast" : "slow"}]
+  report_checks -path_delay max -corner $setup_corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::out/reports/$stage.setup.rpt
+  report_checks -path_delay min -corner $hold_corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 3 > $::out/reports/$stage.hold.rpt
 }
 
 # supply pins of cells, macros and pads; VDDARRAY! is the macros' array supply, on VDD here
@@ -136,10 +160,8 @@ proc split_fanout {net buffer_cell} {
 }
 
 # Parasitics of the routed wires, written as SPEF and read back for each corner. Without a process corner
-# the extractor annotates no corner of the timer, which then sees no wire at all. The slow corner takes the
-# capacitance 12% high and the fast one 12% low, as the sign-off's RC corners do.
-set rc_scale(slow) 1.12
-set rc_scale(fast) 0.88
+# the extractor annotates no corner of the timer, which then sees no wire at all. Each corner takes its
+# capacitance factor through the file's units, as sign-off's SPEF does; resistance stays as extracted.
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
@@ -183,6 +205,19 @@ proc buffer_slow_clock_pins {prefix} {
     incr count
   }
   return [list $count [llength [concat {*}[dict values $slow_pins]]]]
+}
+
+# Hold at the fast corner is judged in a session with that corner alone, as at sign-off: with both loaded, a
+# divided clock takes the slow latency up to its divider at the fast corner too. Each corner's session reads
+# the SPEF that extract_routed wrote under NAME and writes NAME.CORNER.timing.txt.
+proc report_corner_slack {stage name} {
+  foreach corner $::corners {
+    exec env FLOW_CORNER=$corner EXTRACT_STAGE=$stage EXTRACT_NAME=$name openroad -no_init -exit flow/extract.tcl \
+      > $::out/logs/$name.$corner.log 2>@ stderr
+    set handle [open $::out/reports/$name.$corner.timing.txt]
+    puts -nonewline [read $handle]
+    close $handle
+  }
 }
 
 # Nets fixed against the resizer (the hold delay cells' nets) are released for antenna diodes and fixed again

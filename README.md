@@ -16,8 +16,9 @@ the record queue and the event FIFO, inside a 72-pad ring.
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
-[design review](doc/design_review.rst) and the
-[integration notes](doc/integration.rst) are in `doc/`.
+[design review](doc/design_review.rst), the
+[integration notes](doc/integration.rst), the [power note](doc/power.rst)
+and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
@@ -154,8 +155,13 @@ Only SIGNOFF PASS is signed off.
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `finish` also writes `build/flow/dursley_chip.gds` |
-| `make route-eco` | a trial stage, not in the chain to `finish`: repair on the final route with an incremental route (see the first full pass record) |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC in `build/flow/handoff` |
+| `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
+| `make handoff-readback`, `make handoff-readback-fault` | reads the hand-off views back: the netlists link against the kit, LEF and GDS agree on the top cell's size and pins, each Liberty view is of its own corner, each mode's SDC reads on the final netlist; and the same on a copy whose abstract lost a pin, which it must fail |
+| `make pad-list`, `make pad-list-fault` | writes the [pad list](doc/pads.rst) from the finished database and holds it to the floorplan's pad order; and the same against a swapped order, which it must fail |
+| `make power-groups` | the power of each netlist run split by clock branch, tree level and unit (after `make power NETLIST_STAGE=finish` and `make handoff`) |
+| `make unit-image` | placement coloured by unit, with the nets across each macro row counted by driving unit |
+| `make wire-correlation` | the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst nets |
+| `make check-floorplan-routed-fault` | the floorplan check on a routed copy with a signal wire on TopMetal1, which it must fail |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
 | `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists) |
