@@ -171,8 +171,9 @@ about 0.61 ns (sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and
 No share exceeds what the earliest leaf below it needs, because a leaf that
 arrives late cannot be made earlier. Note that a gate's enable is captured
 at the gate's own clock pin, which the delay behind the gate leaves earlier
-than the gate's registers, so the enable paths lose that time and are
-repaired with the rest.
+than the gate's registers, so the enable paths lose that time. They are
+timed as clock-gating setup checks and repaired by the setup repair with
+every other path.
 
 =============================  ===================  ==================================================
 sinks                          arrival              reason
@@ -182,27 +183,53 @@ macro ``A_CLK``,               0.3 ns ahead of the  the 6.56 ns read leaves abou
 ``A_BIST_CLK``                 target               period, and the lead goes to it. Macro inputs
                                                     gain hold and have about 5 ns of setup to spare.
 port registers, both modes     the common target    port budgets count from the mean arrival, and
-(scan-out registers included)                       shift mode allows 1.2 ns (3% of 40 ns)
+(scan-out registers included)                       sign-off holds port registers of a design with
+                                                    macros within 3% of the period or 500 ps of
+                                                    it, 500 ps in functional mode and 1.2 ns of
+                                                    the 40 ns shift clock
 event registers                behind the divider   timed against ``evt_clk`` at its pad, not against
                                                     ``clk_core``
 =============================  ===================  ==================================================
 
 The spread of ``clk_core`` register arrivals should be about 0.5 ns at the
-slow corner, as ``make clock-skew`` reports it. Every clock net keeps the
+slow corner. ``make clock-skew`` reports it at the slow and the fast corner,
+one corner a session, from the tree stage on and on the finished database
+with extracted wires. Every clock net keeps the
 kit's fanout limit of 8, and clock pins see at most 150 ps of slew at the
 typical corner.
 
 The trunk and the first net of each branch carry the non-default rule
 ``clock_trunk``, at twice the minimum spacing (0.42 um on Metal2 to Metal5),
-against coupling on the longest clock wires. Clock nets are to be routed
-ahead of signal nets and not rerouted after the tree, so that the balanced
-arrivals hold through routing and repair.
+against coupling on the longest clock wires. The router takes no clock
+net ahead of the others, so every clock buffer, the clock-pin buffers that
+repair adds included, is placed before global routing. Each clock net is
+then routed once with the design, and the ECO stage reroutes a clock net
+only where a repaired cell on it has moved.
 
-The trunk, the five branch roots and the ungated branch run at idle. The
-ungated branch carries the clock pins of the fine-grain and macro output
-gates, the macro ``A_CLK`` pins and 131 registers without a gate. Its
-balance delay therefore sits at the roots of its trees and not at each
-leaf.
+=====================  ==========================================================================
+branch                 logic
+=====================  ==========================================================================
+front end              biquad and detector
+array                  projection array, overlap stage and classifier
+supervisor             supervisor, which keeps its visit timer on the free clock
+BIST                   the March C- sequencer's test registers
+ungated                digitizer receiver and its FIFO, history and queue control, centroid
+                       arbiter, event FIFO and transmitter with the event clock divider, SPI core
+                       side, control and status registers, BIST start logic and the ten macro
+                       wrappers (``A_CLK``, ``A_BIST_CLK``, enables and output gates)
+=====================  ==========================================================================
+
+The ungated branch holds every unit that wakes a gated one or serves the
+host while the units are stopped, and the macro wrappers, which all units
+share. A wrapper's enable registers are clocked in every cycle, so
+``A_MEN`` and ``A_BIST_MEN`` load 0 in the cycle after an access whatever
+the root gates do. The array and supervisor gates are held open while the
+sorter reset is asserted, so their units take the reset on their own
+clocks. In the clean run of commit bffe0c9 the ungated branch reached 114
+fine-grain gates and 189 registers without a gate. The trunk, the ungated
+branch root and its trees run at idle, and the four gated branch roots stop
+with their gates. The ungated branch's balance delay therefore sits at the
+roots of its trees and not at each leaf.
 
 Data path
 ---------
@@ -480,7 +507,9 @@ slot of c+2, where its filter word is also written, so at least two
 trailing slots are needed and four are kept); the array, overlap stage and
 classifier
 while no complete window is queued and no record is in any of them; the
-supervisor between its visits; and the BIST except in test. Synthesis adds
+supervisor between its visits; and the BIST sequencer outside a BIST run
+and the initialization pass, which a chip reset requests on the free
+clock. Synthesis adds
 fine-grain gates (sg13g2_slgcp_1 with the test enable on ``scan_en``) so that
 at least 90% of flops are gated. Event counters, queue and FIFO occupancy
 load only in the cycles that change them, so those gates close at idle.

@@ -160,3 +160,53 @@ placement.
      - 0 router markers, 0 antenna nets
      - 206 new or resized cells, 523 nets routed again
      - `first full pass <first_full_pass.rst>`_
+   * - band shares 0.47/0.28/0.25 (variant D), old tree
+     - 6e8c91f with the band change
+     - global route, 4 threads
+     - -0.371
+     - -0.535
+     - -0.256 (-0.338 at slow)
+     - 0
+     - not routed
+     - 4.453 m of wire; 169 nets across rows B and C (308 before)
+     - `placement density <placement_density.rst>`_
+   * - channel blockage, density 0.5 (variant A), and bands with mouth blockages (B, E)
+     - 6e8c91f with placement edits
+     - global route (A stopped in its first route)
+     - -0.936 (B), -0.404 (E)
+     - -4.116 (B), -1.268 (E)
+     - -0.204 (B), -0.164 (E)
+     - 0 (B, E)
+     - not routed
+     - A split the array over both bands; B 370 and E 186 nets across rows B and C
+     - `placement density <placement_density.rst>`_
+   * - clock tree rebuilt: trunk, matched branches, leaves padded to a common arrival
+     - 6e8c91f with the new tree
+     - global route, 4 threads
+     - -0.603
+     - -1.598
+     - -0.423 (-0.426 at slow)
+     - 0
+     - not routed
+     - register spread 0.632 ns at slow, 0.270 at fast at the tree stage (2.626 and 1.230 before); 811 balance cells
+     - `clock tree rebuild <clock_tree_rebuild.rst>`_
+   * - repairs at global route, detailed route once, ECO on the routed database, fitted layer RC
+     - bffe0c9's clock-tree database with the new route order
+     - ECO, 4 threads
+     - -4.468
+     - -125.7
+     - +0.035 (+0.056 at slow)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 195 slew, 72 capacitance pins over at slow; old bands and tree; wire resistance also scaled by the corner factor, since taken out
+     - `route order <route_order.rst>`_
+   * - new bands and new tree together, old route order
+     - 46b948e
+     - global route, 4 threads
+     - -0.026
+     - -0.026
+     - -0.241 (-0.390 at slow)
+     - 0
+     - not routed
+     - 4.475 m of wire
+     - this table
