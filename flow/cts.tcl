@@ -39,7 +39,8 @@ set trunk_buffer sg13g2_buf_16
 set trunk_pitch [ord::microns_to_dbu 320]
 
 # Each buffer goes between the net's driver and the net, so the net that holds the loads keeps its name and
-# the chain grows from the pad up.
+# the chain grows from the pad up. Nets and buffers take different names, because a net named like a cell
+# stops the netlist readers.
 set trunk_net [[[$block findInst pad_clk_core] findITerm p2c] getNet]
 set trunk_y [expr {[$core yMin] + [ord::microns_to_dbu 10]}]
 set stops [expr {int(ceil(double($centre_y - $trunk_y) / $trunk_pitch))}]
@@ -48,7 +49,7 @@ for {set stop 0} {$stop <= $stops} {incr stop} {
   set y [expr {$trunk_y + ($centre_y - $trunk_y) * $stop / $stops}]
   set x [expr {$stop == $stops ? $centre_x : $trunk_x}]
   insert_buffer -net [get_nets [$trunk_net getName]] -buffer_cell $trunk_buffer \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_trunk -net_name clock_trunk
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_trunk -net_name clock_trunk_net
   set buffer [[$trunk_net getFirstOutput] getInst]
   $buffer setPlacementStatus PLACED
   lappend trunk_nets [[$buffer findITerm A] getNet]
@@ -404,12 +405,12 @@ report_slack cts_tree
 # The event clock takes the slow latency up to its divider at the fast corner too in a two-corner session,
 # which shows hold misses of several nanoseconds at the event registers and pads. Those endpoints are left out
 # of hold repair and get fixed delay cells instead. At each corner alone the event registers trail their
-# clk_core sources by the divider and the clock mux (0.8 ns fast, 1.6 ns slow), which four delay cells cover
-# on D and SCD (1 ns and 2.3 ns, against about 9 ns of setup slack). The pads miss by 0.1 ns, and one cell
-# covers them.
+# clk_core sources by the divider and the clock mux (0.8 ns fast, 1.6 ns slow). Five delay cells on D and SCD
+# cover that (about 1.25 ns and 2.9 ns, against about 9 ns of setup slack). Four left hold 0.2 ns short at slow
+# on the balanced tree (make signoff at 0576ea9). The pads miss by 0.1 ns, and one cell covers them.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
 set event_count 0
-foreach {pins cells} [list [get_pins -of_objects [get_cells core_evt_*] -filter "lib_pin_name =~ *D"] 4 \
+foreach {pins cells} [list [get_pins -of_objects [get_cells core_evt_*] -filter "lib_pin_name =~ *D"] 5 \
   [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] 1] {
   foreach pin $pins {
     for {set count 0} {$count < $cells} {incr count} {

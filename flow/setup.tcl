@@ -245,7 +245,7 @@ proc fix_nets {nets} {
 proc route_with_antenna_repair {stage header} {
   utl::teeStringBegin
   detailed_route -output_drc $::out/reports/$stage.drc.rpt -verbose 1
-  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
     detailed_route -output_drc $::out/reports/$stage.drc.rpt -verbose 1
