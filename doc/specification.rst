@@ -136,9 +136,11 @@ the root buffer of the ungated branch. Each root gate is a single-strength
 cell and drives a sg13g2_buf_16 beside it, so the five branches start
 alike. Below each branch root the tree builder places a tree with a
 sg13g2_buf_8 at its root, sg13g2_buf_4 elsewhere, at most 100 um between
-buffers, and leaf clusters of at most eight sinks within 60 um. A
+buffers, and leaf clusters of at most eight registers within 60 um. A
 fine-grain gate from synthesis or a macro output gate is a sink of the tree
-above it and roots a tree of its own. ``adc_clk``, ``spi_sclk``,
+above it and roots a tree of its own. Gates and macro clock pins are
+clustered by eight within 300 um, where the builder would take four across
+the die. ``adc_clk``, ``spi_sclk``,
 ``spi_cs_n`` and the event clock get their trees from the same builder.
 
 =================  ==============================  ===================================  ===========
@@ -152,7 +154,9 @@ root gates         ``u_frontend_gate``,            core centre, 6 um apart      
                    ``u_bist_gate``
 branch roots       five sg13g2_buf_16              beside the root gates                up to 8
 trees              sg13g2_buf_8 at the root,       by the tree builder                  up to 8
-                   sg13g2_buf_4
+                   sg13g2_buf_4, and sg13g2_buf_2
+                   between buffers of the ungated
+                   tree
 balance cells      sg13g2_dlygate4sd3_1,           behind clock gates, ahead of leaf    1
                    sg13g2_dlygate4sd1_1,           buffers
                    sg13g2_buf_1
@@ -230,6 +234,10 @@ fine-grain gates and 189 registers without a gate. The trunk, the ungated
 branch root and its trees run at idle, and the four gated branch roots stop
 with their gates. The ungated branch's balance delay therefore sits at the
 roots of its trees and not at each leaf.
+
+A buffer of the ungated tree that drives at most two buffers within 120 um
+is a sg13g2_buf_2, because that tree runs at idle. Leaf buffers keep
+sg13g2_buf_4 for the slew at the clock pins.
 
 Data path
 ---------
@@ -518,6 +526,13 @@ final-netlist simulation: full load (the testbench's sustained burst run,
 ``workload``), idle (digitizer stopped, at most 15% of full load), and a
 quarter of the channels enabled with the same stimulus (channels 0 to 95 or
 every fourth channel, at most 45%).
+
+At idle the trunk, the ungated branch with its balance cells, the clock
+pins of the root gates and of the fine-grain gates on the ungated branch,
+and the registers without a gate keep switching. An estimate before routing
+must propagate the clocks before it estimates the wires, because the
+estimator gives an ideal clock net no wire. At the tree stage that omission
+takes about 0.9 mW from idle and 2 mW from full load.
 
 The burst fires 20 spikes a sweep for 24 sweeps, on channels six apart
 within a block of 120 channels, so that each sweep's records are released

@@ -85,6 +85,7 @@ insert_buffer -net [get_nets [$trunk_net getName]] -load_pins $ungated_pins -buf
   -buffer_name clock_ungated_root -net_name clock_ungated
 set ungated_root [[[[sta::sta_to_db_pin [lindex $ungated_pins 0]] getNet] getFirstOutput] getInst]
 $ungated_root setPlacementStatus PLACED
+set ungated_net [[$ungated_root findITerm X] getNet]
 
 # A root gate is a single-strength cell, so each drives one strong buffer beside it, and its branch then
 # starts as the ungated one does.
@@ -127,9 +128,13 @@ set tree_nets [lsort -unique $tree_nets]
 puts "clock tree: [llength $tree_nets] nets below the trunk and the other clocks' pads"
 
 # tree: the kit's fanout limit of 8 binds every clock net, leaves included
+# Clock gates and macro pins are clustered by eight within 300 um, in place of the builder's four across the
+# die, so the ungated tree that runs at idle has fewer and fuller leaves. A second call of the builder in one
+# session stops on its delay tables (CTS-0065), so every tree takes these settings.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 \
   -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
 # the tree builder roots some trees on 16 loads
@@ -141,6 +146,35 @@ foreach net [get_nets *] {
 
 # The tree builder moves clock gates, some onto macros, and legalizing them later moved one gate 190 um
 # after its subtree had been balanced. They are legalized here, ahead of the balance.
+detailed_placement
+
+# smaller repeaters on the ungated tree
+# It runs at idle, so an sg13g2_buf_4 there that drives no more than two buffers within 120 um becomes an
+# sg13g2_buf_2. Leaf buffers keep their size for the slew at the clock pins, and the balance below takes
+# the new delays.
+set small_buffers 0
+set queue [list $ungated_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    lappend queue $output
+    set loads [lsearch -all -inline -not [lmap load [$output getITerms] {
+      expr {[$load isInputSignal] ? [[[$load getInst] getMaster] getName] : ""}
+    }] {}]
+    set box [$output getTermBBox]
+    set span [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_4" && [llength $loads] <= 2 &&
+        [llength [lsearch -all -not $loads sg13g2_buf_*]] == 0 && $span <= [ord::microns_to_dbu 120]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+      incr small_buffers
+    }
+  }
+}
+puts "ungated tree: $small_buffers buffers made sg13g2_buf_2"
 detailed_placement
 
 # timing against the built tree

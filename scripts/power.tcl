@@ -19,6 +19,9 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+  set_propagated_clock [all_clocks]
+}
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -26,10 +29,8 @@ if {$routed} {
   read_spef $report.spef
   file delete $report.spef
 } else {
+  # Clocks are propagated first, or the placement estimate leaves every clock net without wire.
   estimate_parasitics -placement
-}
-if {[llength [get_cells -quiet clkbuf_*]] > 0} {
-  set_propagated_clock [all_clocks]
 }
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
