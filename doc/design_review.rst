@@ -197,3 +197,123 @@ port loads at two positions, the deadline against filter writes, the
 centroid bank mapping and the 12-cycle loop, the event bus rate, the port
 budgets, the SRAM read slack of about 1 ns, macro area, pad count per side
 and IR drop at the estimated load.
+
+Clock plan review
+-----------------
+
+The clock-tree plan in the specification's Clocks and resets section was
+reviewed once more against the requirements and the specification alone,
+after the tree was rebuilt, by taking full load, idle, test mode and scan
+shift, BIST, resets, the event clock, both corners, gate enables, macro
+reads and the port registers through it. The findings below are fixed in
+the specification as it stands where the fix column says so. The result
+column names the run and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - CR-1
+     - The plan did not say what the root gates stop. Read as written, the
+       ungated branch carried every fine-grain gate, so a tree over the
+       whole die would run at idle, and it said that all five branch roots
+       run at idle.
+     - serious
+     - The specification names the branch of each unit, the count of
+       fine-grain gates and ungated registers on the ungated branch, and
+       that only the trunk, the ungated root and its trees run at idle.
+     - idle power run on the final netlist, against 15% of full load
+     - open: idle 17.1% of full load at the tree stage of e871ec5 (placement parasitics), 18.0% on the final netlist of bffe0c9
+   * - CR-2
+     - The initialization pass writes the macros through the BIST ports,
+       but the BIST gate was said to open in test only, so no pass would
+       run after a chip reset.
+     - serious
+     - The chip reset requests the pass on the free clock and the BIST
+       gate opens for it. The Power section now says so.
+     - every bench run, which starts with the initialization pass; the
+       four-state run from reset on the final netlist
+     - every bench run passes at d68f3dc; four-state run passes on the final netlist of bffe0c9
+   * - CR-3
+     - A gate that closes while a macro's enable register still holds 1
+       would leave the macro enabled in every idle cycle.
+     - serious
+     - The enable registers sit in the macro wrappers on the ungated
+       branch and load 0 in the cycle after each access. The specification
+       says so.
+     - own SRAM-enable check on the final netlist (``workload`` and idle)
+     - no enable without an access on any macro, final netlist of bffe0c9
+   * - CR-4
+     - Shared wrappers and the logic that wakes a gated unit had no branch.
+       Behind a closed gate a queued record would never be released and a
+       host access at idle would get no clock.
+     - serious
+     - The specification gives each unit's branch. Every wake-up source,
+       the host side and the macro wrappers are on the ungated branch.
+     - bench runs ``idle`` (a lone spike with every gate closed),
+       ``quarter_contiguous``, ``quarter_interleaved`` and ``registers``
+     - the four runs pass at d68f3dc
+   * - CR-5
+     - In test mode the digitizer, SPI and event trees are fed from
+       ``clk_core`` through muxes, and their arrivals were not set, so a
+       chain crossing from one tree to another could miss hold. The 1.2 ns
+       shift-mode allowance had no stated source.
+     - serious
+     - Shift-mode hold is repaired at both corners in a session of its own
+       at global route. The allowance is sign-off's rule for port
+       registers (3% of the 40 ns shift period), now given as such.
+     - sign-off hold in shift mode at the fast and slow corners; own scan
+       shift simulation on the final netlist
+     - shift-mode hold passes at both corners in make signoff at 0576ea9
+   * - CR-6
+     - The spread target was set at the slow corner with placement
+       parasitics only, and "not rerouted" could not be checked.
+     - moderate
+     - ``make clock-skew`` reports the spread at both corners on the
+       finished database with extracted wires. Clock buffers are placed
+       before global routing, and the ECO reroutes a clock net only where a
+       repaired cell on it moved.
+     - own clock-skew script at slow and fast on the finished database;
+       sign-off setup at slow and hold at fast
+     - spread of register arrivals 1.047 ns at slow and 0.395 ns at fast on the repaired routed database of 0576ea9 (3.43 and 1.29 ns at bffe0c9)
+   * - CR-7
+     - Delay behind a gate makes its clock pin early, so its enable path
+       loses that time, which hold repair cannot give back.
+     - moderate
+     - Enable paths are clock-gating setup checks, repaired by the setup
+       repair with every other path. The specification says so.
+     - sign-off setup at slow, which times clock-gating checks
+     - one root-gate enable 0.141 ns short at slow in make signoff at 0576ea9; open
+   * - CR-8
+     - Event registers are clocked behind the divider, about 1 ns after
+       their ``clk_core`` sources, which races at the fast corner.
+     - moderate
+     - The flow puts fixed delay cells on the event registers' data and
+       scan inputs and one at each event pad, from the tree stage on, and
+       sign-off times the crossing at each corner alone.
+     - sign-off hold in functional mode at the fast corner
+     - four cells left 0.203 ns of hold at slow in make signoff at 0576ea9; five cells from afe6b54
+   * - CR-9
+     - A sorter reset issued at idle would not reach state behind closed
+       gates.
+     - moderate
+     - The array and supervisor gates are held open while the sorter reset
+       is asserted. The front end takes no sorter reset.
+     - bench run ``resets`` (sorter reset inside a burst)
+     - ``resets`` passes at d68f3dc; a sorter reset at idle with every gate closed is not run
+   * - CR-10
+     - Minor: the ungated root does not sit behind a gate cell as the
+       others do, the trunk's edge has no corner, and the macro lead and
+       the second delay cell at the macro inputs both give hold.
+     - minor
+     - Left as planned. The ungated branch is balanced to the others by
+       delay at its tree roots, and the trunk's edge is given at the slow
+       corner.
+     - own clock-skew script; sign-off hold at macro inputs
+     - not changed
