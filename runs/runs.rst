@@ -210,3 +210,43 @@ placement.
      - not routed
      - 4.475 m of wire
      - this table
+   * - gates and macro pins clustered by eight within 300 um, short ungated repeaters as sg13g2_buf_2
+     - 46b948e with the tree change, c78d3ee placement
+     - clock tree, 4 threads
+     - +0.089
+     - 0
+     - +0.045 (+0.061 at slow)
+     - not run
+     - not routed
+     - idle 17.1% of full load (18.3% before), register spread 0.540 ns at slow, 0.219 at fast
+     - `idle power <idle_power.rst>`_
+   * - make signoff from a clean checkout, new bands, tree and route order
+     - 0576ea9
+     - finished, full sign-off run (own checks not judged)
+     - -1.080 (sign-off)
+     - -1.645
+     - -0.076 at typical (-0.203 at slow)
+     - 0
+     - 0 router markers; 3 antenna nets over; netlist readers stopped on a trunk net named like its buffer
+     - 3.54 m of wire, 355,432 vias after detailed route
+     - `second full pass <second_full_pass.rst>`_
+   * - second repair round on the routed estimate (trial)
+     - 0576ea9's global route
+     - global route again, 4 threads
+     - -1.233
+     - -5.751
+     - +0.040 (+0.058 at slow)
+     - 0
+     - not routed
+     - the repair read -0.326 ns on the estimate, the new route undid it
+     - `second full pass <second_full_pass.rst>`_
+   * - second round with an 800 um wire limit (trial)
+     - 0576ea9's global route
+     - global route again, 4 threads
+     - -1.480
+     - -3.176
+     - +0.042
+     - 0
+     - not routed
+     - 404 buffers on 400 nets; the repair read -0.246 ns on the estimate
+     - `second full pass <second_full_pass.rst>`_
