@@ -8,11 +8,11 @@ NETLIST_SEED ?= 1
 NETLIST_THREADS ?= 3
 RUN ?= workload
 
-# The quarter-load limit is held on quarter_contiguous. quarter_interleaved is reported beside it, because
-# the burst fires only channels 0 to 119, so the contiguous quarter (0 to 95) carries 80% of the spikes.
+# The quarter-load limit is held on both quarter runs, each with the full-load burst and 96 channels enabled
+# (channels 0 to 95, and every fourth channel), as the specification's Power section states.
 POWER_RUNS := workload idle quarter_contiguous quarter_interleaved
 POWER_SDC := $(SDC_FUNC)
-POWER_LIMITS := idle=0.15 quarter_contiguous=0.45
+POWER_LIMITS := idle=0.15 quarter_contiguous=0.45 quarter_interleaved=0.45
 
 .PHONY: netlist-bench netlist-bist power sram-enables sram-enables-fault netlist-force
 .PRECIOUS: $(NETLIST_DIR)/%.log $(NETLIST_DIR)/%.saif
