@@ -157,8 +157,8 @@ trees              sg13g2_buf_8 at the root,       by the tree builder          
                    sg13g2_buf_4, and sg13g2_buf_2
                    between buffers of the ungated
                    tree
-balance cells      sg13g2_dlygate4sd3_1,           behind clock gates, ahead of leaf    1
-                   sg13g2_dlygate4sd1_1,           buffers
+balance cells      sg13g2_dlygate4sd3_1,           ahead of root gates, behind other    1
+                   sg13g2_dlygate4sd1_1,           clock gates, ahead of leaf buffers
                    sg13g2_buf_1
 =================  ==============================  ===================================  ===========
 
@@ -167,15 +167,23 @@ fine-grain gate would be clocked one gate and one subtree later than its
 neighbour on the tree above. Once the trees are built, every leaf (a net
 that drives register clock pins) is delayed to the latest leaf's mean
 arrival at the slow corner, with placement parasitics. Delay that every
-leaf below a branch, a tree or a gate needs is placed once at its top,
-behind the gate, so that it stops with the gate and few delay cells run at
-idle. The leaves take the rest. At the slow corner the delay cells give
+leaf below a branch, a tree or a gate needs is placed once at its top.
+Behind a fine-grain gate it stops with the gate, so few delay cells run at
+idle. At a root gate it goes ahead of the gate's clock pin, because the
+root gates' enables are launched by leaves near the common target. Placed
+behind a root gate, that delay left the gate's clock pin about 3.7 ns ahead
+of the enable's launch, and the supervisor gate's enable (the visit pacing
+compare) missed its gating check by 0.655 ns at global route. The cells
+ahead of the root gates run at idle (12 of them ahead of three gates at the
+tree stage of the run that introduced this, none at the array gate, whose
+branch sets the target). The leaves take the rest. At the slow corner the delay cells give
 about 0.61 ns (sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and
 0.1 ns (sg13g2_buf_1) ahead of a buffer input.
 No share exceeds what the earliest leaf below it needs, because a leaf that
-arrives late cannot be made earlier. Note that a gate's enable is captured
-at the gate's own clock pin, which the delay behind the gate leaves earlier
-than the gate's registers, so the enable paths lose that time. They are
+arrives late cannot be made earlier. Note that a fine-grain gate's enable
+is captured at the gate's own clock pin, which the delay behind the gate
+leaves earlier than the gate's registers, so the enable paths lose that
+time. They are
 timed as clock-gating setup checks and repaired by the setup repair with
 every other path.
 

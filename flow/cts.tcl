@@ -287,10 +287,16 @@ proc padding_point {net cell} {
   return [[[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst] findITerm A]
 }
 
-# where delay for a whole branch, tree or gate goes: ahead of its root buffer, or behind the gate
+# where delay for a whole branch, tree or gate goes: ahead of its root buffer, ahead of a root gate, or behind
+# any other gate
+# A root gate's enable is launched from leaves about 4 ns down the tree, so its own clock pin takes the branch's
+# delay to leave that time to the enable logic. Those few cells run at idle.
 proc node_point {node} {
   if {[$node findITerm GCLK] eq "NULL"} {
     return [$node findITerm A]
+  }
+  if {$node in $::root_gates} {
+    return [$node findITerm CLK]
   }
   return [padding_point [[$node findITerm GCLK] getNet] sg13g2_buf_8]
 }
