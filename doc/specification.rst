@@ -220,20 +220,75 @@ BIST                   the March C- sequencer's test registers
 ungated                digitizer receiver and its FIFO, history and queue control, centroid
                        arbiter, event FIFO and transmitter with the event clock divider, SPI core
                        side, control and status registers, BIST start logic and the ten macro
-                       wrappers (``A_CLK``, ``A_BIST_CLK``, enables and output gates)
+                       wrappers (``A_CLK``, ``A_BIST_CLK``, read flags and output gates), each
+                       unit's control registers behind a fine-grain gate of its own
 =====================  ==========================================================================
 
 The ungated branch holds every unit that wakes a gated one or serves the
 host while the units are stopped, and the macro wrappers, which all units
-share. A wrapper's enable registers are clocked in every cycle, so
-``A_MEN`` and ``A_BIST_MEN`` load 0 in the cycle after an access whatever
-the root gates do. The array and supervisor gates are held open while the
-sorter reset is asserted, so their units take the reset on their own
-clocks. In the clean run of commit bffe0c9 the ungated branch reached 114
-fine-grain gates and 189 registers without a gate. The trunk, the ungated
-branch root and its trees run at idle, and the four gated branch roots stop
-with their gates. The ungated branch's balance delay therefore sits at the
-roots of its trees and not at each leaf.
+share. The control registers of these units load in most cycles, so
+synthesis cannot gate them, and they carry gates in the RTL instead. Each
+gate's enable is high in every cycle in which a register behind it would
+change, so the registers hold exactly the values that an ungated clock would
+give them. Where the cover is not evident from the enable, the unit asserts
+that no register behind the gate would change while it is closed. A macro
+enable is behind such a gate and the gate stays open while the enable is
+high, so ``A_MEN`` and ``A_BIST_MEN`` load 0 in the cycle after an access
+whatever the root gates do.
+
+==========================================  ==========================================  ==========================================
+gate                                        registers                                   enabled by
+==========================================  ==========================================  ==========================================
+``u_adc_rx.u_stream_gate``                  FIFO pointers, ``in_sync``, ``live``,       an arrival, a sample in the FIFO, a
+                                            ``bubbles_owed``, ``sweep_started``,        bubble owed, a live or synchronized
+                                            ``sweep_advance``, ``map_load``,            stream, a gap pulse on its way, or one
+                                            ``slot_valid``, ``history_gap``,            of the listed pulses set
+                                            ``history_valid``
+``u_history.u_control_gate``                ``filter_valid``, bank enables, read        a filter write, an array read or write
+                                            return bank                                 request, a bank enabled, or return bank
+                                                                                        stages that differ
+``u_queue.u_control_gate``                  head state with ``fetch_wait`` and          a detection, a restart, a queued record,
+                                            ``site_count``, ``tail_lane``,              a head past ``HEAD_EMPTY``, or a pending
+                                            ``write_pending``, queue enables, drop      write or pulse
+                                            and gap pulses
+``u_centroid_arbiter.u_control_gate``       ``host_pending``, ``pair_pending``,         a classification, a host or supervisor
+                                            ``visit_dirty``, bank enables, return       request or visit, a pending write or
+                                            pipelines                                   return, or a return bank that differs
+                                                                                        from the supervisor's bank
+``u_event_fifo.u_control_gate``             event enables, ``read_load``,               a push, a clear, a head read or pop, or
+                                            ``head_valid``, count pulses                a pending access
+``u_csr.u_command_gate``                    control bits, command pulses, memory        a host write or a memory request in
+                                            request state                               progress
+``u_done_gate`` in each macro wrapper       ``read_done``                               a read and the cycle after it
+==========================================  ==========================================  ==========================================
+
+After synthesis 30 ``clk_core`` registers have no gate, against 131 before
+the gates above. They run at idle, together with 130 fine-grain gates and
+the ten ``A_CLK`` pins on the ungated branch.
+
+===================  =============================================  ==================================================
+unit                 registers without a gate                       reason
+===================  =============================================  ==================================================
+``adc_rx``           toggle synchronizer and ``toggle_seen``        see the first sample after a stop
+``adc_rx``           ``idle_count`` top bit (stopped),              follow the port hold and the enable map while the
+                     ``hold_seen``, ``map_differs``                 front end is stopped
+``spi_slave``        toggle synchronizers, ``write_toggle_seen``,   host transfers arrive at any time
+                     ``read_toggle_seen``, ``write_valid``,
+                     ``read_valid``
+``event_tx``         ready synchronizer                             ``evt_ready`` is asynchronous
+``event_tx``         ``divider``                                    the event clock runs at idle
+``u_core_reset``     both synchronizer stages                       reset release
+``csr``              ``sort_clear``, ``port_reset``,                follow the control bits and the BIST in every
+                     ``accept_samples``                             cycle and feed the root gate enables
+``mbist``            ``start_pending``                              requests the BIST clock
+``queue``            ``released``, ``late``                         follow the history write position in every cycle,
+                                                                    and their cover would lengthen the release path
+``history``          byte-lane masks of bank 2                      synthesis leaves this enable group without a gate
+===================  =============================================  ==================================================
+
+The trunk, the ungated branch root and its trees run at idle, and the four
+gated branch roots stop with their gates. The ungated branch's balance delay
+therefore sits at the roots of its trees and not at each leaf.
 
 A buffer of the ungated tree that drives at most two buffers within 120 um
 is a sg13g2_buf_2, because that tree runs at idle. Leaf buffers keep
@@ -529,7 +584,7 @@ every fourth channel, at most 45%).
 
 At idle the trunk, the ungated branch with its balance cells, the clock
 pins of the root gates and of the fine-grain gates on the ungated branch,
-and the registers without a gate keep switching. An estimate before routing
+the macro clock pins and the 30 registers without a gate keep switching. An estimate before routing
 must propagate the clocks before it estimates the wires, because the
 estimator gives an ideal clock net no wire. At the tree stage that omission
 takes about 0.9 mW from idle and 2 mW from full load.

@@ -1,6 +1,7 @@
 module adc_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         adc_clk,
   input  logic         adc_rst_n,
@@ -185,31 +186,37 @@ module adc_rx (
   // channels 0 and 1 judge the sweep before last
   assign admissible_next = (channel_next < 9'd2) ? (sweeps_next >= 4'd7) : (sweeps_next >= 4'd6);
 
+  // stream clock
+  // The fifo pointers, the stream state and the slot and gap pulses move only with a new arrival, a
+  // sample waiting in the fifo, a bubble owed, a live stream or a gap pulse on its way, so this gate
+  // is closed while the digitizer is stopped and opens on the first arrival.
+  logic stream_clock_enable;
+  logic stream_clock;
+
+  assign stream_clock_enable = arrival | ~fifo_empty | (bubbles_owed != 2'd0) | live | in_sync | slot_valid
+                             | sweep_advance | map_load | history_valid | history_gap | (gap_delay != 4'd0);
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stream_clock)
+  );
+
   // control registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen      <= 1'b0;
       hold_seen        <= 1'b1;
       idle_count       <= 7'd64;
-      write_pointer    <= '0;
-      read_pointer     <= '0;
-      in_sync          <= 1'b0;
       next_channel     <= '0;
-      sweep_started    <= 1'b0;
-      sweep_advance    <= 1'b0;
       sweep            <= '0;
       sweeps_after_gap <= '0;
-      live             <= 1'b0;
-      bubbles_owed     <= '0;
       slot_age         <= '0;
       recent_enabled   <= '0;
       map_differs      <= 1'b0;
-      map_load         <= 1'b0;
       active_enable    <= '1;
       gap_delay        <= '0;
-      history_gap      <= 1'b0;
-      history_valid    <= 1'b0;
-      slot_valid       <= 1'b0;
       slot_bubble      <= 1'b0;
       slot_enabled     <= 1'b0;
       slot_admissible  <= 1'b0;
@@ -218,7 +225,6 @@ module adc_rx (
       toggle_seen <= toggle_synced;
       hold_seen   <= hold;
       map_differs <= |(enable_map ^ active_enable);
-      slot_valid  <= launch_clocked;
 
       // the gap pulse waits 16 cycles, because a slot started before the gap reports its
       // detection up to 12 cycles later and the queue must drop that one too
@@ -228,24 +234,11 @@ module adc_rx (
         gap_delay <= gap_delay - 4'd1;
       end
 
-      history_gap <= gap_delay == 4'd1;
-
       // idle counter
       if (counted_arrival) begin
         idle_count <= '0;
       end else if (!stopped) begin
         idle_count <= idle_count + 7'd1;
-      end
-
-      // fifo pointers
-      if (hold) begin
-        read_pointer <= write_pointer;
-      end else if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
       end
 
       // slot spacing
@@ -255,59 +248,24 @@ module adc_rx (
         slot_age <= slot_age - 4'd1;
       end
 
-      // flush bubbles
-      if (flush & (live | launch_sample)) begin
-        bubbles_owed <= 2'd2;
-      end else if (launch_bubble) begin
-        bubbles_owed <= bubbles_owed - 2'd1;
-      end
-
-      if (flush) begin
-        live <= 1'b0;
-      end else if (launch_sample) begin
-        live <= 1'b1;
-      end
-
-      // sweep and channel
-      if (flush) begin
-        in_sync <= 1'b0;
-      end else if (launch_sample & start_sweep) begin
-        in_sync <= 1'b1;
-      end
-
       if (launch_bubble) begin
         recent_enabled <= {recent_enabled[2:0], 1'b1};
       end else if (launch_sample) begin
         recent_enabled <= {recent_enabled[2:0], enabled_next};
       end
 
+      // sweep and channel
       if (launch_sample) begin
         next_channel     <= channel_next + 9'd1;
         sweeps_after_gap <= sweeps_next;
-      end
-
-      // the sweep number steps one cycle after its frame, off the decision path
-      sweep_advance <= launch_sample & start_sweep & sweep_started;
-
-      if (launch_sample & start_sweep) begin
-        sweep_started <= 1'b1;
       end
 
       if (sweep_advance) begin
         sweep <= sweep + 16'd1;
       end
 
-      // the wide map load follows its frame by a cycle, channel 0 has read the new bit already
-      map_load <= launch_sample & start_sweep & map_differs;
-
       if (map_load) begin
         active_enable <= enable_map;
-      end
-
-      if (flush) begin
-        history_valid <= 1'b0;
-      end else if (launch_sample & take_sample & (next_channel == CHANNELS - 9'd1) & (sweeps_after_gap == 4'd15)) begin
-        history_valid <= 1'b1;
       end
 
       // slot outputs
@@ -323,6 +281,80 @@ module adc_rx (
       end
     end
   end
+
+  // stream registers
+  always_ff @(posedge stream_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      in_sync       <= 1'b0;
+      sweep_started <= 1'b0;
+      sweep_advance <= 1'b0;
+      live          <= 1'b0;
+      bubbles_owed  <= '0;
+      map_load      <= 1'b0;
+      history_gap   <= 1'b0;
+      history_valid <= 1'b0;
+      slot_valid    <= 1'b0;
+    end else begin
+      slot_valid  <= launch_clocked;
+      history_gap <= gap_delay == 4'd1;
+
+      // fifo pointers
+      if (hold) begin
+        read_pointer <= write_pointer;
+      end else if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+
+      // flush bubbles
+      if (flush & (live | launch_sample)) begin
+        bubbles_owed <= 2'd2;
+      end else if (launch_bubble) begin
+        bubbles_owed <= bubbles_owed - 2'd1;
+      end
+
+      if (flush) begin
+        live <= 1'b0;
+      end else if (launch_sample) begin
+        live <= 1'b1;
+      end
+
+      if (flush) begin
+        in_sync <= 1'b0;
+      end else if (launch_sample & start_sweep) begin
+        in_sync <= 1'b1;
+      end
+
+      // the sweep number steps one cycle after its frame, off the decision path
+      sweep_advance <= launch_sample & start_sweep & sweep_started;
+
+      if (launch_sample & start_sweep) begin
+        sweep_started <= 1'b1;
+      end
+
+      // the wide map load follows its frame by a cycle, channel 0 has read the new bit already
+      map_load <= launch_sample & start_sweep & map_differs;
+
+      if (flush) begin
+        history_valid <= 1'b0;
+      end else if (launch_sample & take_sample & (next_channel == CHANNELS - 9'd1) & (sweeps_after_gap == 4'd15)) begin
+        history_valid <= 1'b1;
+      end
+    end
+  end
+
+  // the stream gate closes only where no stream register would change
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) stream_clock_enable
+    || (!push && !pop && !launch_clocked && !launch_sample && !launch_bubble && read_pointer == write_pointer
+        && {slot_valid, live, in_sync, sweep_advance, map_load, history_valid, history_gap} == 7'd0
+        && gap_delay != 4'd1));
+  // verilator lint_on SYNCASYNCNET
 
   always_ff @(posedge clk) begin
     if (launch_sample & enabled_next) begin

@@ -1,6 +1,7 @@
 module centroid_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             classify_lock,
   input  logic [2:0]       classify_men,
   input  logic [2:0]       classify_wen,
@@ -71,6 +72,8 @@ module centroid_arbiter (
   logic [2:0]      return_supervisor;
   logic [2:0][1:0] return_bank;
   logic [63:0]     return_data;
+  logic            control_clock_enable;
+  logic            control_clock;
 
   assign centroid_rdata = {centroid2_dout, centroid1_dout, centroid0_dout};
 
@@ -83,7 +86,23 @@ module centroid_arbiter (
   assign supervisor_open  = !classify_lock && !host_waiting && !(supervisor_write && visit_dirty);
   assign supervisor_grant = supervisor_request && (pair_pending || supervisor_open);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // control registers
+  // Every one of them is zero or holds while no request, pending write or return is under way, and
+  // the return bank pipeline moves only while its stages differ from the supervisor bank.
+  assign control_clock_enable = host_centroid_request || host_pending || classify_lock || supervisor_request
+                             || supervisor_visit || pair_pending || visit_dirty || |bank_men
+                             || |return_host || |return_supervisor
+                             || return_bank[0] != supervisor_bank || return_bank[1] != return_bank[0]
+                             || return_bank[2] != return_bank[1];
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
       pair_pending <= 1'b0;
@@ -101,7 +120,7 @@ module centroid_arbiter (
   assign host_conflict = host_centroid_write && host_centroid_bank == supervisor_bank && host_centroid_addr[8:2] == supervisor_addr[8:2];
   assign conflict      = (classify_grant && |classify_conflict) || (host_grant && host_conflict);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       visit_dirty <= 1'b0;
     end else begin
@@ -122,7 +141,7 @@ module centroid_arbiter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       bank_men <= 3'b000;
       bank_wen <= 3'b000;
@@ -170,7 +189,7 @@ module centroid_arbiter (
   assign centroid2_din  = bank_din;
 
   // read data returns three cycles after the grant
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       return_host       <= 3'b000;
       return_supervisor <= 3'b000;
@@ -211,6 +230,15 @@ module centroid_arbiter (
   assert property (@(posedge clk) disable iff (!rst_n) !(classify_grant && (host_grant || supervisor_grant)));
   assert property (@(posedge clk) disable iff (!rst_n) !(classify_lock && classify_active && pair_pending));
   assert property (@(posedge clk) disable iff (!rst_n) !pair_pending || (supervisor_grant && supervisor_write && !host_grant && !classify_grant));
+
+  // the control gate closes only where no control register would change
+  assert property (@(posedge clk) disable iff (!rst_n) control_clock_enable
+    || ({host_waiting && !host_grant, supervisor_grant && supervisor_write && !pair_pending,
+         supervisor_visit && (visit_dirty || conflict), access, write, access & ~write,
+         return_host[1:0], host_grant, return_supervisor[1:0], supervisor_grant && !supervisor_write,
+         return_bank[1:0], host_grant ? host_centroid_bank : supervisor_bank}
+     == {host_pending, pair_pending, visit_dirty, bank_men, bank_wen, bank_ren,
+         return_host, return_supervisor, return_bank}));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

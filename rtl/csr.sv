@@ -3,6 +3,7 @@ module csr #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         write_valid,
   input  logic [6:0]   write_address,
   input  logic [31:0]  write_data,
@@ -131,12 +132,38 @@ module csr #(
   assign write_enable = write_valid & init_done;
   assign read_enable  = read_valid & init_done;
 
+  // command clock
+  // The control bits and the command and memory request registers change only on a host write or
+  // while a request is out, so their gate is closed between host transfers.
+  logic command_clock_enable;
+  logic command_clock;
+
+  assign command_clock_enable = write_enable | memory_busy | basis_swap_request | bist_start
+                              | host_basis_request | host_centroid_request;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (command_clock)
+  );
+
+  // control bits
+  always_ff @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      control_sort_reset <= 1'b0;
+      control_adc_reset  <= 1'b0;
+      supervisor_enable  <= 1'b0;
+    end else if (write_enable && write_address == ADDRESS_CONTROL) begin
+      control_sort_reset <= write_data[0];
+      control_adc_reset  <= write_data[1];
+      supervisor_enable  <= write_data[2];
+    end
+  end
+
   // configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_sort_reset  <= 1'b0;
-      control_adc_reset   <= 1'b0;
-      supervisor_enable   <= 1'b0;
       threshold           <= 8'd24;
       threshold_min       <= 16'd256;
       refractory          <= 4'd2;
@@ -157,11 +184,6 @@ module csr #(
       memory_wdata        <= 64'd0;
     end else if (write_enable) begin
       case (write_address)
-        ADDRESS_CONTROL: begin
-          control_sort_reset <= write_data[0];
-          control_adc_reset  <= write_data[1];
-          supervisor_enable  <= write_data[2];
-        end
         ADDRESS_THRESHOLD:           threshold           <= write_data[7:0];
         ADDRESS_THRESHOLD_MIN:       threshold_min       <= write_data[15:0];
         ADDRESS_REFRACTORY:          refractory          <= write_data[3:0];
@@ -228,7 +250,7 @@ module csr #(
   assign memory_to_basis = memory_target == 2'd3;
   assign memory_done     = host_basis_done | host_centroid_done | host_basis_refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clock or negedge rst_n) begin
     if (!rst_n) begin
       basis_swap_request    <= 1'b0;
       bist_start            <= 1'b0;

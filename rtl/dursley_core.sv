@@ -343,6 +343,7 @@ module dursley_core #(
   adc_rx u_adc_rx (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_en),
     .adc_clk               (adc_clock),
     .adc_rst_n             (adc_rst_n),
     .adc_frame             (adc_frame),
@@ -432,6 +433,7 @@ module dursley_core #(
   history u_history (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .clear               (sort_clear),
     .hist_wr_valid       (hist_wr_valid),
     .hist_wr_channel     (hist_wr_channel),
@@ -479,6 +481,7 @@ module dursley_core #(
   ) u_queue (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .clear           (sort_clear),
     .det_valid       (det_valid),
     .det_channel     (det_channel),
@@ -637,6 +640,7 @@ module dursley_core #(
   centroid_arbiter u_centroid_arbiter (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_en),
     .classify_lock         (classify_lock),
     .classify_men          (classify_men),
     .classify_wen          (classify_wen),
@@ -685,6 +689,7 @@ module dursley_core #(
   event_fifo u_event_fifo (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .clear            (sort_clear),
     .event_push       (event_push),
     .event_word       (event_word),
@@ -739,6 +744,7 @@ module dursley_core #(
   ) u_csr (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_en),
     .write_valid           (host_write_valid),
     .write_address         (host_write_address),
     .write_data            (host_write_data),

@@ -1,6 +1,7 @@
 module event_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        event_push,
   input  logic [47:0] event_word,
@@ -36,16 +37,24 @@ module event_fifo (
   assign drop       = event_push & ~clear & full;
   assign start_read = ~clear & ~accept & ~head_valid & ~event_ren & ~read_load & (stored != 9'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // port and head control on their own clock, which runs only with a push, a read, a pop or a clear
+  logic control_clock_enable;
+  logic control_clock;
+
+  assign control_clock_enable = event_push | clear | start_read | head_pop | event_men | read_load | count_event_drop;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       event_men        <= 1'b0;
       event_wen        <= 1'b0;
       event_ren        <= 1'b0;
-      event_addr       <= 8'd0;
-      write_pointer    <= 8'd0;
-      read_pointer     <= 8'd0;
-      occupancy        <= 9'd0;
-      stored           <= 9'd0;
       read_load        <= 1'b0;
       head_valid       <= 1'b0;
       count_event      <= 1'b0;
@@ -54,10 +63,6 @@ module event_fifo (
       event_men        <= 1'b0;
       event_wen        <= 1'b0;
       event_ren        <= 1'b0;
-      write_pointer    <= 8'd0;
-      read_pointer     <= 8'd0;
-      occupancy        <= 9'd0;
-      stored           <= 9'd0;
       read_load        <= 1'b0;
       head_valid       <= 1'b0;
       count_event      <= 1'b0;
@@ -70,6 +75,28 @@ module event_fifo (
       count_event_drop <= drop;
       read_load        <= event_ren;
 
+      if (read_load) begin
+        head_valid <= 1'b1;
+      end else if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // pointers and counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_addr    <= 8'd0;
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      occupancy     <= 9'd0;
+      stored        <= 9'd0;
+    end else if (clear) begin
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      occupancy     <= 9'd0;
+      stored        <= 9'd0;
+    end else begin
       if (accept) begin
         event_addr    <= write_pointer;
         write_pointer <= write_pointer + 8'd1;
@@ -85,14 +112,15 @@ module event_fifo (
       if (accept != start_read) begin
         stored <= stored + 9'(accept) - 9'(start_read);
       end
-
-      if (read_load) begin
-        head_valid <= 1'b1;
-      end else if (head_pop) begin
-        head_valid <= 1'b0;
-      end
     end
   end
+
+  // the control gate closes only where no control register would change
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) control_clock_enable
+    || ({event_men, event_wen, event_ren, count_event, count_event_drop, read_load} == 6'd0
+        && !accept && !drop && !start_read && !head_pop && !clear));
+  // verilator lint_on SYNCASYNCNET
 
   always_ff @(posedge clk) begin
     if (accept) begin

@@ -1,6 +1,7 @@
 module history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
 
   input  logic        hist_wr_valid,
@@ -65,8 +66,30 @@ module history (
   assign slot_offset  = hist_wr_slot - sweep[3:0];
   assign sample_sweep = sweep + {{12{slot_offset[3]}}, slot_offset};
 
+  // port control clock
+  // The port enables and the read return pipeline move only with a write or read on its way to
+  // the banks, or while a returned bank still shifts through.
+  logic       control_clock_enable;
+  logic       control_clock;
+  logic [1:0] return_bank [3];
+  logic       return_moving;
+  logic [2:0] port_men;
+  logic [2:0] port_wen;
+  logic [2:0] port_ren;
+  logic       filter_valid;
+
+  assign return_moving        = return_bank[1] != return_bank[0] || return_bank[2] != return_bank[1];
+  assign control_clock_enable = hist_wr_valid || filter_valid || array_read_request || array_write_request
+                             || |port_men || return_moving;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
   // filter write, registered once before the banks
-  logic        filter_valid;
   logic [1:0]  filter_bank;
   logic [8:0]  filter_address;
   logic [1:0]  filter_lane;
@@ -74,7 +97,7 @@ module history (
   logic [8:0]  filter_channel;
   logic [15:0] filter_sweep;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       filter_valid <= 1'b0;
     end else begin
@@ -114,14 +137,11 @@ module history (
   end
 
   // bank ports
-  logic [2:0]      port_men;
-  logic [2:0]      port_wen;
-  logic [2:0]      port_ren;
   logic [8:0]      port_address [3];
   logic [63:0]     port_data [3];
   logic [3:0]      port_lanes [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       port_men <= '0;
       port_wen <= '0;
@@ -171,9 +191,7 @@ module history (
   assign history2_bm   = {{16{port_lanes[2][3]}}, {16{port_lanes[2][2]}}, {16{port_lanes[2][1]}}, {16{port_lanes[2][0]}}};
 
   // read data returns three cycles after the grant
-  logic [1:0] return_bank [3];
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (array_read_grant) begin
       return_bank[0] <= array_read_bank;
     end
@@ -205,6 +223,14 @@ module history (
       written_cycles <= written_cycles + 12'd1;
     end
   end
+
+  // the control gate closes only where no control register would change
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) control_clock_enable
+    || ({hist_wr_valid, filter_hit | read_hit | write_hit, filter_hit | write_hit, read_hit}
+     == {filter_valid, port_men, port_wen, port_ren}
+     && !return_moving && !array_read_grant));
+  // verilator lint_on SYNCASYNCNET
 
   // a slot lasts at least eight cycles, so this never undercounts the slots passed
   assign written_age = written_cycles[11:3];

@@ -3,6 +3,7 @@ module queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         clear,
 
   input  logic         det_valid,
@@ -86,6 +87,22 @@ module queue #(
   assign restart = clear || history_gap;
   assign pop     = record_start || drop_late;
 
+  // control clock
+  // The head state, the port enables, the lane and the counter pulses move only with a detection,
+  // a restart, a queued record or a head record on its way, so the gate is closed on an empty queue.
+  logic control_clock_enable;
+  logic control_clock;
+
+  assign control_clock_enable = det_valid || restart || write_pending || queue_men || queued != 10'd0
+                             || head_state != HEAD_EMPTY || count_drop_late || count_drop_full || gap_drop_valid;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
   // admission
   logic same_sweep;
   logic memory_full;
@@ -109,10 +126,19 @@ module queue #(
   assign head_exhausted = (table_used == 5'd1) ? (queued == 10'd1 && !(admit && same_sweep))
                                                : ({next_head_word, next_head_lane} == table_start[table_head + 4'd1]);
 
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_lane <= '0;
+    end else if (restart) begin
+      tail_lane <= '0;
+    end else if (admit) begin
+      tail_lane <= (tail_lane == 2'd2) ? 2'd0 : tail_lane + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_word  <= '0;
-      tail_lane  <= '0;
       head_word  <= '0;
       head_lane  <= '0;
       queued     <= '0;
@@ -121,7 +147,6 @@ module queue #(
       table_used <= '0;
     end else if (restart) begin
       tail_word  <= '0;
-      tail_lane  <= '0;
       head_word  <= '0;
       head_lane  <= '0;
       queued     <= '0;
@@ -129,11 +154,8 @@ module queue #(
       table_tail <= '0;
       table_used <= '0;
     end else begin
-      if (admit) begin
-        tail_lane <= (tail_lane == 2'd2) ? 2'd0 : tail_lane + 2'd1;
-        if (tail_lane == 2'd2) begin
-          tail_word <= tail_word + 8'd1;
-        end
+      if (admit && tail_lane == 2'd2) begin
+        tail_word <= tail_word + 8'd1;
       end
 
       if (admit_new) begin
@@ -167,7 +189,7 @@ module queue #(
   end
 
   // record memory writes go out one cycle after admission and take the port first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
     end else begin
@@ -187,7 +209,7 @@ module queue #(
 
   assign fetch = head_state == HEAD_EMPTY && queued != 10'd0 && !write_pending && !restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_men <= 1'b0;
       queue_wen <= 1'b0;
@@ -232,7 +254,7 @@ module queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       head_state <= HEAD_EMPTY;
       fetch_wait <= '0;
@@ -371,20 +393,31 @@ module queue #(
   assign drop_late    = head_state == HEAD_READY && late;
 
   // counter pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       count_drop_late <= 1'b0;
       count_drop_full <= 1'b0;
       gap_drop_valid  <= 1'b0;
-      gap_drop_count  <= '0;
     end else begin
       count_drop_late <= drop_late && !restart;
       count_drop_full <= det_valid && !restart && !admit;
       gap_drop_valid  <= restart;
-      if (restart) begin
-        gap_drop_count <= queued + 10'(det_valid);
-      end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_drop_count <= '0;
+    end else if (restart) begin
+      gap_drop_count <= queued + 10'(det_valid);
+    end
+  end
+
+  // the control gate closes only on an empty queue with nothing to load
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) control_clock_enable
+    || (!admit && !fetch && !pop && head_state == HEAD_EMPTY
+        && {write_pending, queue_men, queue_wen, queue_ren, count_drop_late, count_drop_full, gap_drop_valid} == 7'd0));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

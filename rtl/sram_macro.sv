@@ -42,6 +42,8 @@ module sram_macro #(
   logic [1:0]              delayed_background;
   logic [BITS-1:0]         macro_bist_din;
   logic                    read_done;
+  logic                    read_access;
+  logic                    done_clock;
   logic                    dout_clock;
 
   // functional access is shut off around and during a test run
@@ -184,17 +186,27 @@ module sram_macro #(
     );
   end
 
-  // output register at the macro pins
-  // It loads through a clock gate rather than an enable mux, so the register
-  // is the first cell that the macro output meets.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read flag, on a gate that opens for a read and the cycle after it
+  assign read_access = (macro_men & ren) | (bist_men & bist_ren);
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (read_access | read_done),
+    .test_enable (test_enable),
+    .gated_clk   (done_clock)
+  );
+
+  always_ff @(posedge done_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= (macro_men & ren) | (bist_men & bist_ren);
+      read_done <= read_access;
     end
   end
 
+  // output register at the macro pins
+  // It loads through a clock gate rather than an enable mux, so the register
+  // is the first cell that the macro output meets.
   clock_gate u_dout_gate (
     .clk         (clk),
     .enable      (read_done),
