@@ -229,7 +229,7 @@ column names the run and commit.
        fine-grain gates and ungated registers on the ungated branch, and
        that only the trunk, the ungated root and its trees run at idle.
      - idle power run on the final netlist, against 15% of full load
-     - open: idle 17.1% of full load at the tree stage of e871ec5 (placement parasitics), 18.0% on the final netlist of bffe0c9
+     - open: idle 12.9% of full load at the tree stage of 3e81065 (placement parasitics) after the RTL gates, 18.0% on the final netlist of bffe0c9 before them
    * - CR-2
      - The initialization pass writes the macros through the BIST ports,
        but the BIST gate was said to open in test only, so no pass would
@@ -244,9 +244,9 @@ column names the run and commit.
      - A gate that closes while a macro's enable register still holds 1
        would leave the macro enabled in every idle cycle.
      - serious
-     - The enable registers sit in the macro wrappers on the ungated
-       branch and load 0 in the cycle after each access. The specification
-       says so.
+     - The enable registers load 0 in the cycle after each access, on the
+       ungated branch or behind a fine-grain gate that stays open while an
+       enable is high. The specification says so.
      - own SRAM-enable check on the final netlist (``workload`` and idle)
      - no enable without an access on any macro, final netlist of bffe0c9
    * - CR-4

@@ -250,3 +250,13 @@ placement.
      - not routed
      - 404 buffers on 400 nets; the repair read -0.246 ns on the estimate
      - `second full pass <second_full_pass.rst>`_
+   * - clock gates in the RTL for 98 of the 131 ungated registers
+     - 3e81065
+     - clock tree, placement on 2 threads, tree on 4
+     - +0.116
+     - 0
+     - +0.044 (+0.066 at slow)
+     - not run
+     - not routed
+     - idle 12.9% of full load (17.1% before), 30 registers without a gate, register spread 0.640 ns at slow
+     - `idle gating <idle_gating.rst>`_

@@ -65,7 +65,7 @@ RTL is frozen from commit 7e53f91.
 | crossings, structure, placement, macros, grid, antennas | sign-off clean | pass | pass |
 | routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` reads the 32 ports at their TopMetal2 bond pads, so the command cannot judge this chip (a `tool:` row); the floorplan check's routing-layer test stands in: every signal shape on Metal1 to Metal5, and it fails on a copy with a signal wire on TopMetal1 (`make check-floorplan-routed-fault`) | open (tool) |
 | IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.24% on VDD, 0.16% on VSS | pass |
-| idle power | at most 15% of full load | 18.0% (final netlist, extracted wires, typical) | open |
+| idle power | at most 15% of full load | 18.0% (final netlist, extracted wires, typical); 12.9% at the tree stage after the RTL clock gates, final netlist not yet measured | open |
 | quarter-load power | at most 45% of full load | 66.9% (`quarter_contiguous`); 38.3% with every fourth channel | open |
 | clock gating | at least 90% of flops | 97.4% (7,097 of 7,286) | pass |
 | SRAM enables | only in access cycles | none without an access on any macro (`workload`, final netlist) | pass |
@@ -104,9 +104,11 @@ class:
 - Clock tree: registers on upper tree nets need their buffers after the
   final route, placed by cluster rather than at the centre of all the
   net's registers.
-- Power: idle misses by 3 points (the ungated clock trunk and about 260
-  flops without a gate), and quarter load is held on a run that carries 80%
-  of the spikes.
+- Power: idle missed by 3 points on the last final netlist. The RTL now
+  gates all but 30 of the `clk_core` registers that ran at idle, which
+  gives 12.9% at the tree stage with placement parasitics, and the routed
+  figure is still to be measured. Quarter load is held on a run that
+  carries 80% of the spikes.
 - The routing check counts the bond-pad ports, which the kit draws on
   TopMetal2, so `signoff` cannot judge this chip's signal layers. The row
   stays open as a `tool:` row, and the floorplan check's routing-layer test
