@@ -631,8 +631,14 @@ ports, with solid backgrounds of zeros and ones held in two registers per
 macro, and reports pass or fail per macro. It holds the sorter reset and
 refuses host SRAM access for the whole run, opens its clock gate first, and
 keeps every A_MEN and A_BIST_MEN low for one cycle on each side of a change
-of A_BIST_EN. Its last element reads zeros, so a passing run leaves every
-macro cleared, as the initialization pass does. The basis must be loaded
+of A_BIST_EN. Read data is compared two cycles after each read, at the
+macro's output register, and the result is registered once more before it
+joins the failure flags, because the reduction of 64 bits and the wire
+across the die to the flags were the worst setup paths of every full run
+up to commit cb50e95 (-1.080 ns after the ECO at 0576ea9, -2.395 ns at
+global route at cb50e95). The run ends a cycle later for it, so the last read's result is in
+the flags when BIST_DONE is set. Its last element reads zeros, so a passing
+run leaves every macro cleared, as the initialization pass does. The basis must be loaded
 again after BIST.
 
 Floorplan

@@ -34,6 +34,7 @@ module mbist (
     STATE_SETTLE,
     STATE_RUN,
     STATE_LEAVE,
+    STATE_DRAIN,
     STATE_EXIT
   } state_t;
 
@@ -59,6 +60,7 @@ module mbist (
   logic        expected_access;
   logic        expected_load;
   logic [9:0]  mismatch;
+  logic [9:0]  mismatch_seen;
 
   // start request and clock enable, on the free clock
   assign running = state != STATE_IDLE;
@@ -145,8 +147,13 @@ module mbist (
         end
 
         STATE_LEAVE: begin
-          state   <= STATE_EXIT;
+          state   <= STATE_DRAIN;
           bist_en <= 1'b0;
+        end
+
+        // the last read's compare result reaches the failure flags
+        STATE_DRAIN: begin
+          state <= STATE_EXIT;
         end
 
         default: begin
@@ -197,6 +204,9 @@ module mbist (
   end
 
   // compare, two cycles after each read
+  // The result is registered before it joins the failure flags, because the
+  // reduction from a macro's output register and the wire across the die to
+  // the flags do not fit in one cycle. The drain state waits for the last one.
   assign mismatch[0] = expected_load ? ~&filter_dout    : |filter_dout;
   assign mismatch[1] = expected_load ? ~&history0_dout  : |history0_dout;
   assign mismatch[2] = expected_load ? ~&history1_dout  : |history1_dout;
@@ -214,17 +224,19 @@ module mbist (
       check_load      <= 10'd0;
       expected_access <= 1'b0;
       expected_load   <= 1'b0;
+      mismatch_seen   <= 10'd0;
       bist_fail       <= 10'd0;
     end else begin
       check_access    <= bist_ren ? bist_men : 10'd0;
       check_load      <= check_access;
       expected_access <= read_value;
       expected_load   <= expected_access;
+      mismatch_seen   <= check_load & mismatch;
 
       if (state == STATE_IDLE && start_pending) begin
         bist_fail <= 10'd0;
       end else begin
-        bist_fail <= bist_fail | (check_load & mismatch);
+        bist_fail <= bist_fail | mismatch_seen;
       end
     end
   end
