@@ -30,6 +30,7 @@ READ_NS = 25 + 47 * SPI_NS + 50 + 100
 EDGE40_NS = 25 + 39 * SPI_NS
 EFFECT_NS = EDGE40_NS + 35
 INIT_NS = 512 * CORE_NS + 100
+VALID_SAMPLES = 16
 
 # register addresses
 ID, CONTROL, COMMAND, STATUS = 0x00, 0x01, 0x02, 0x03
@@ -44,7 +45,7 @@ ENABLE_MAP = 0x20
 SORT_RESET, ADC_RESET, SUPERVISOR_ENABLE = 1, 2, 4
 BASIS_SWAP, BIST_START, MEM_READ, MEM_WRITE = 1, 2, 4, 8
 INIT_DONE, BIST_BUSY, BIST_DONE, MEM_BUSY, MEM_ERROR = 1, 2, 4, 8, 16
-BASIS_BANK, SWAP_PENDING, ADC_RUNNING = 32, 64, 128
+BASIS_BANK, SWAP_PENDING, ADC_RUNNING, HISTORY_VALID = 32, 64, 128, 256
 
 # script operations, one 128-bit word each: op, address, flag, then three arguments
 OPS = {
@@ -52,7 +53,7 @@ OPS = {
     "test_power_up": 0x05,
     "write": 0x10, "write_cut": 0x11, "write_late_cs": 0x12, "write_rst": 0x13, "write_long": 0x14,
     "write_blocked": 0x15, "test_write": 0x16,
-    "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23,
+    "read_eq": 0x20, "read_range": 0x21, "read_tally": 0x22, "poll": 0x23, "history_probe": 0x24,
     "bank_sync": 0x30, "basis_write": 0x31, "unit_write": 0x32,
     "evt_ready": 0x40, "wait_events": 0x41, "quiet": 0x43,
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
@@ -333,6 +334,15 @@ class Scenario:
 
     def mark(self, name):
         self.op("mark", 0, MARKS.index(name))
+
+    def history_probe(self, first):
+        """Reads STATUS back to back from sweep first+14 on. HISTORY_VALID must stay clear
+        until sweep first+15, the 16th after the gap, is complete, and be set within
+        VALID_SAMPLES samples after that."""
+        complete = self.sample_index(first + 15, dm.CHANNELS - 1)
+        self.at(first + 14, 256)
+        self.op("history_probe", STATUS, 0, HISTORY_VALID, complete, VALID_SAMPLES)
+        self.synced = False
 
     def start_stream(self, gap_ns=1000):
         """Places the stream start after the script so far."""
@@ -755,6 +765,8 @@ def build_workload(name="workload", enabled=None, interleaved=False):
         scenario.notes.append(f"site {channel + 1} holds the features of ({channel}, {record['sweep']})")
         scenario.at(12, 100)
         scenario.unit_write(channel + 1, 0, (record["features"], 9, 0))
+    if name == "workload":
+        scenario.history_probe(0)
     scenario.at(18, 0)
     scenario.mark("load_start_ns")
     scenario.at(total - 1, 380)

@@ -601,6 +601,7 @@ module dursley_tb;
             end
           end
         end
+        8'h24: history_probe(address, a, int'(b), int'(c));
         8'h30: begin
           spi_read(7'h03, value);
           inactive_bank = value[5] ? 0 : 1;
@@ -778,6 +779,38 @@ module dursley_tb;
     end
     swap_probes++;
     swaps_pending += current[6];
+  endtask
+
+  // the flag reads clear while the sample that completes the sweep is still to come, and set
+  // from the allowed number of samples after it, which covers the port's crossing
+  task automatic history_probe(input logic [6:0] address, input logic [31:0] mask,
+                               input int complete, input int allowed);
+    logic [31:0] value;
+    int first_sample;
+    int clear_reads;
+    clear_reads = 0;
+    forever begin
+      first_sample = adc_index;
+      spi_read(address, value);
+      if (adc_index <= complete) begin
+        if ((value & mask) != 0) begin
+          fail($sformatf("register %02h reads %08h under mask %08h, %0d samples before sample %0d completes the sweep",
+                         address, value, mask, complete + 1 - adc_index, complete));
+        end
+        clear_reads++;
+      end else if (first_sample > complete + allowed) begin
+        if ((value & mask) == 0) begin
+          fail($sformatf("register %02h reads %08h under mask %08h, %0d samples after sample %0d completed the sweep",
+                         address, value, mask, first_sample - complete, complete));
+        end
+        break;
+      end
+    end
+    if (clear_reads == 0) begin
+      fail($sformatf("register %02h was first read after sample %0d", address, complete));
+    end
+    $display("register %02h read clear %0d times before sample %0d and set %0d samples after it",
+             address, clear_reads, complete, first_sample - complete);
   endtask
 
   function automatic int missing_total(input int a);
