@@ -953,17 +953,22 @@ def build_gaps():
     scenario.sweeps(full - 38 + 24)
     scenario.start_stream()
     scenario.load_basis(site_basis())
+    scenario.at(21, 0)
+    scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
 
     # port reset in sweep 22, on quiet channels
     scenario.at(22, 227)
     scenario.write(CONTROL, ADC_RESET, "port_reset")
     scenario.write(CONTROL, 0, "port_release")
     scenario.read_eq(CONTROL, 0)
+    scenario.at(23, 100)
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
 
-    # enable map change in sweep 43
+    # enable map change in sweep 43, the last gap
     enabled = [channel < 352 for channel in range(dm.CHANNELS)]
     scenario.at(43, 20)
     write_map(scenario, enabled)
+    scenario.history_probe(44)
 
     # ahead of the full queue: features of zero from the cleared basis bank, and a unit
     # of zero features on every third site, so that every record is accepted at distance
@@ -980,6 +985,8 @@ def build_gaps():
         scenario.write(MEM_ADDR, bank << 12 | word)
         scenario.write(COMMAND, MEM_WRITE, "unit", site, 0, zero)
     outcome = check_stable(scenario)
+    if outcome.chip.valid_from != 44:
+        raise RuntimeError(f"gaps: the last gap starts sweep {outcome.chip.valid_from}, the probe expects 44")
     expected, late = expected_with_late(scenario, outcome)
     if late < 10:
         raise RuntimeError("gaps: the overload must put records at risk")
