@@ -1,5 +1,10 @@
 source flow/setup.tcl
-load_stage detailed_route
+# The ECO runs in two rounds, each a session of its own, from the routed stage ECO_FROM to ECO_NAME. A net
+# that a round changes is repaired on a placement estimate, which read -0.128 ns where the rerouted wires gave
+# -1.080 ns at 0576ea9, so the second round repairs on the first round's extracted wires.
+set from $::env(ECO_FROM)
+set stage_name $::env(ECO_NAME)
+load_stage $from
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -11,9 +16,9 @@ set_routing_rc
 # unloaded.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/detailed_route.$corner.spef
+  read_spef -corner $corner $out/$from.$corner.spef
 }
-report_slack eco_initial
+report_slack ${stage_name}_initial
 
 # what each cell and net was before the repair
 set before_cells [dict create]
@@ -104,12 +109,12 @@ foreach net [$block getNets] {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/eco.congestion.rpt -verbose
-set summary "eco: [llength $moved_cells] new or resized cells, $touched nets routed again ($touched_clocks clock nets)"
+global_route -end_incremental -congestion_report_file $out/reports/$stage_name.congestion.rpt -verbose
+set summary "$stage_name: [llength $moved_cells] new or resized cells, $touched nets routed again ($touched_clocks clock nets)"
 puts $summary
 
 set fixed_nets [release_fixed_nets]
-set round [route_with_antenna_repair eco "$summary, ROUNDS rounds of antenna repair"]
+set round [route_with_antenna_repair $stage_name "$summary, ROUNDS rounds of antenna repair"]
 fix_nets $fixed_nets
-save_routed_stage eco
-report_corner_slack eco eco
+save_routed_stage $stage_name
+report_corner_slack $stage_name $stage_name

@@ -64,13 +64,15 @@ $(eval $(call flow_stage,shift_hold,$(FLOW_OUT)/cts.odb))
 $(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_hold.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 
-# repair on the extracted wires of the detailed route, and an incremental route of the nets it touched
+# repair on the extracted wires of the detailed route, and an incremental route of the nets it touched, twice
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
 	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
-	$(call flow_run,eco,openroad -no_init -exit flow/eco.tcl)
-	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.timing.txt
+	$(call flow_run,eco_first,env ECO_FROM=detailed_route ECO_NAME=eco_first openroad -no_init -exit flow/eco.tcl)
+	@cat $(FLOW_OUT)/reports/eco_first.txt $(FLOW_OUT)/reports/eco_first.*.timing.txt
+	$(call flow_run,eco,env ECO_FROM=eco_first ECO_NAME=eco openroad -no_init -exit flow/eco.tcl)
+	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.*.timing.txt
 
 # the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst
 # nets by slack and by capacitance; reads what is built and builds nothing
