@@ -51,6 +51,30 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
+# event registers at the slow corner
+# The event clock leaves its divider and mux about 3 ns after the core registers' clock, and hold into its
+# registers is left out of the repair below, because with two corners loaded the divided clock takes the slow
+# latency at the fast corner too. A reset, data or scan pin that misses removal or hold at slow, with 0.05 ns of
+# margin, takes one delay cell here where its setup allows.
+set event_cells 0
+foreach pin [get_pins -of_objects [get_cells core_evt_*] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {D SCD RESET_B}} continue
+  set paths [find_timing_paths -to $pin -path_delay min -corner slow]
+  set hold [expr {[llength $paths] ? [get_property $paths slack] : ""}]
+  if {$hold eq "" || $hold >= 0.05} continue
+  set paths [find_timing_paths -to $pin -path_delay max -corner slow]
+  set setup [expr {[llength $paths] ? [get_property $paths slack] : ""}]
+  set cell [expr {0.05 - $hold > 0.18 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  if {$setup ne "" && $setup < 1.0} {
+    puts "$stage_name: [get_full_name $pin] misses hold at slow by [expr {-$hold}] ns and has $setup ns of setup"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${stage_name}_event_hold_$event_cells -net_name ${stage_name}_event_hold_$event_cells
+  incr event_cells
+}
+
 # Setup repair here only sizes cells and swaps pins. Buffering on this estimate strung rebuffer chains of up to
 # 40 cells on one path.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
@@ -110,7 +134,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $out/reports/$stage_name.congestion.rpt -verbose
-set summary "$stage_name: [llength $moved_cells] new or resized cells, $touched nets routed again ($touched_clocks clock nets)"
+set summary "$stage_name: [llength $moved_cells] new or resized cells ($event_cells delay cells at event register pins), $touched nets routed again ($touched_clocks clock nets)"
 puts $summary
 
 set fixed_nets [release_fixed_nets]
