@@ -1,28 +1,32 @@
 Dursley-SPS power note
 ======================
 
-The core clock reaches the logic through four root-level clock gates and,
-below them, 177 fine-grain gates (``sg13g2_slgcp_1``) that synthesis added
-per register enable. The front-end gate closes once no sample is pending and
-the last history write is done, the array gate while no complete window is
-queued and no record is in flight, the supervisor gate between its visits,
-and the BIST gate outside test. The trunk from the ``clk_core`` pad to these
-gates, the fine-grain gates hung directly on it and about 190 registers
+The core clock reaches the logic through four root-level clock gates and
+193 fine-grain gates (``sg13g2_slgcp_1``). Synthesis added 167 of the
+fine-grain gates per register enable. The RTL places the other 26: one on
+the output registers and one on the read flag of each macro, and one on the
+control registers of each of six units on the ungated branch. The
+front-end gate closes once no sample is pending and the last history write
+is done, and through runs of disabled channels. The array gate closes while
+no complete window is queued and no record is in flight, the supervisor
+gate between its visits, and the BIST gate outside test. The trunk from the
+``clk_core`` pad to these gates, the ungated branch with its balance cells,
+the 130 fine-grain gates hung on it and the 30 ``clk_core`` registers
 without a gate keep running whatever the load. Each macro's ``A_MEN`` is
 high only in a cycle that reads or writes it.
 
 The limits apply to the standard cells alone (total less macros and pads):
-idle at most 15% and quarter load at most 45% of full load. Static drop must
-stay within 2% per rail at 1.25 times full load, fed from the six VDD and
-six VSS core pads.
+idle at most 15% and quarter load at most 45% of full load, on both quarter
+runs. Static drop must stay within 2% per rail at 1.25 times full load, fed
+from the six VDD and six VSS core pads.
 
-Every figure in this note comes from one run, the clean run of
-``make signoff`` from a checkout of commit bffe0c9 (RTL of 7e53f91,
-``WINDOW_POSITIONS`` = 1), on its finished database. The activity comes
-from the testbench stimulus of that commit, in which the sustained burst of
-the ``workload`` run fires channels 0 to 119 only. A stimulus spread over
-all 384 channels will change every figure here, and above all the
-quarter-load ratio, so the tables must be refreshed from the next full run.
+Every figure in this note comes from the build of one run, the third full
+pass (``make signoff`` from a checkout of commit bc6e2c7, RTL of 238d150,
+``WINDOW_POSITIONS`` = 1), and from the checks named below on its finished
+database. The one exception is the clock-gating share, whose source is
+given with it. The activity comes from the testbench stimulus of that
+commit, in which the sustained burst of the ``workload`` run fires every
+one of the 384 channels.
 
 Method
 ------
@@ -34,7 +38,7 @@ netlist             final netlist written from ``finish.odb`` (``make power NETL
 simulation          Verilator, zero delay, seed 1, the kit's cell functions from Liberty, the
                     kit's behavioural macro models
 activity            SAIF over each run's window (below), read with scope
-                    ``netlist_tb/bench/dut``; 168,041 pins annotated, 32 bond-pad pins not
+                    ``netlist_tb/bench/dut``; 166,652 pins annotated, 32 bond-pad pins not
                     (99.98%)
 corner              typical, 1.20 V, 25 C (``sg13g2_stdcell_typ_1p20V_25C``)
 wires               extracted from the routed database, no corner scaling
@@ -44,11 +48,11 @@ constraints         functional mode, clocks propagated
 =========================  ==========================================  ====================  ======
 run                        stimulus                                    window (us)           events
 =========================  ==========================================  ====================  ======
-``workload``               sustained burst on channels 0 to 119, all   554.3 to 1,020.9      256
+``workload``               sustained burst over all 384 channels, all  621.0 to 1,421.1      440
                            channels enabled
 ``idle``                   digitizer stopped                           606.1 to 646.1        1
-``quarter_contiguous``     same burst, channels 0 to 95 enabled        554.3 to 1,020.9      173
-``quarter_interleaved``    same burst, every fourth channel enabled    579.8 to 1,046.4      53
+``quarter_contiguous``     same burst, channels 0 to 95 enabled        621.0 to 1,421.1      80
+``quarter_interleaved``    same burst, every fourth channel enabled    646.5 to 1,446.6      120
 =========================  ==========================================  ====================  ======
 
 The one event of the idle run is a lone spike that must still be sorted
@@ -57,41 +61,46 @@ with the gates closed.
 Workloads
 ---------
 
-Figures in mW. Macro figures are estimates, because they rest on the
-macros' abstract Liberty power tables and their behavioural models.
+Figures in mW. Macro figures, and the totals that include them, are
+estimates, because they rest on the macros' abstract Liberty power tables
+and their behavioural models.
 
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
 run                        total   clock  registers  combinational  macros            pads   standard cells   of full  limit
                                                                     (estimate)
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
-``workload``               25.845  7.303  8.437      3.179          2.457             4.469  18.919           100%     \-
-``idle``                   7.024   2.647  0.740      0.027          0.008             3.601  3.414            18.0%    15%
-``quarter_contiguous``     17.766  5.416  5.444      1.793          0.940             4.173  12.653           66.9%    45%
-``quarter_interleaved``    11.167  3.910  2.589      0.746          0.141             3.780  7.245            38.3%    45%
+``workload``               23.817  6.531  7.853      2.560          2.358             4.515  16.944           100%     \-
+``idle``                   5.914   2.061  0.243      0.018          0.008             3.583  2.322            13.7%    15%
+``quarter_contiguous``     9.642   3.113  2.051      0.593          0.140             3.745  5.757            34.0%    45%
+``quarter_interleaved``    11.101  3.689  2.611      0.745          0.197             3.859  7.045            41.6%    45%
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
 
 The groups are the timer's (``report_power``), exactly as ``make power``
 prints them.
 
-Idle misses its limit by 3.0 points (0.576 mW), and quarter load on
-``quarter_contiguous`` misses by 21.9 points. Both misses stand in
-``signoff/pending``. The contiguous quarter (channels 0 to 95) carries 173
-of the 256 events, 80% of the firing channels of this stimulus, so its
-ratio measures the stimulus more than the gating. ``quarter_interleaved``
-fires 30 of the 120 channels and meets the limit. The limit is held on
-``quarter_contiguous``.
+Idle meets its limit by 1.3 points (0.220 mW). The limit is held on both
+quarter runs, by 11.0 points on ``quarter_contiguous`` and by 3.4 points
+(0.580 mW) on ``quarter_interleaved``. The interleaved map is the harder
+case. It carries 120 of the 440 events against 80 for channels 0 to 95, and
+its front-end gate stays open as at full load, because every fourth channel
+leaves runs of only three disabled channels and the gate closes only from
+the fifth slot after an enabled one.
 
-Sign-off's own power check read 25.87 mW in all on the same database and
-window (7.29 clock, 8.48 sequential, 3.18 combinational, 2.46 macros, 4.46
-pads), from its own simulation of the final netlist.
+Sign-off's own power check in the third full pass read 23.85 mW in all on
+the same database and window (6.52 clock, 7.89 sequential, 2.56
+combinational, 2.36 macros, 4.51 pads), from its own simulation of the
+final netlist. A ``signoff run --release`` on the same build read the same
+figures.
 
 Split by group
 --------------
 
-The clock network is traced from the clock pads through buffers, clock
-balancing delay cells, gates and the three clock muxes. It comes within
-0.009 mW of the timer's clock group in every run. Registers are every flip-flop
-and latch, combinational cells are the rest.
+The tables in this section and under Macros come from ``make power-groups``
+on the build of the third full pass. The clock network is traced from the
+clock pads through buffers, clock balancing delay cells, gates and the three
+clock muxes. It comes within 0.009 mW of the timer's clock group in every
+run. Registers are every flip-flop and latch, combinational cells are the
+rest.
 
 Clock network by root gate, in mW ("below fine gates" counts the
 fine-grain gates and the buffers under them):
@@ -100,26 +109,29 @@ fine-grain gates and the buffers under them):
 branch                           cells  workload  idle   quarter     quarter
                                                          contiguous  interleaved
 ===============================  =====  ========  =====  ==========  ===========
-trunk, ungated                   230    2.367     2.367  2.367       2.367
-trunk, below fine gates          1,266  0.775     0.239  0.561       0.423
-front end                        18     0.226     0.002  0.060       0.226
-front end, below fine gates      254    0.583     0.000  0.147       0.169
-array, overlap and classifier    56     0.602     0.002  0.408       0.126
-array, below fine gates          1,121  2.709     0.001  1.830       0.556
-supervisor                       8      0.002     0.002  0.002       0.002
-supervisor, below fine gates     137    0.000     0.000  0.000       0.000
-BIST                             61     0.002     0.002  0.002       0.002
-BIST, below fine gates           25     0.000     0.000  0.000       0.000
-event clock (mux and buffers)    7      0.025     0.025  0.025       0.025
-digitizer clock                  5      0.006     0.000  0.006       0.006
+trunk, ungated                   166    1.743     1.743  1.743       1.743
+trunk, below fine gates          1,760  1.085     0.275  0.582       0.701
+front end                        20     0.241     0.002  0.065       0.241
+front end, below fine gates      276    0.576     0.000  0.145       0.170
+array, overlap and classifier    61     0.512     0.002  0.097       0.145
+array, below fine gates          1,229  2.327     0.001  0.436       0.643
+supervisor                       11     0.002     0.002  0.002       0.002
+supervisor, below fine gates     144    0.000     0.000  0.000       0.000
+BIST                             74     0.002     0.002  0.002       0.002
+BIST, below fine gates           30     0.000     0.000  0.000       0.000
+event clock (mux and buffers)    7      0.027     0.027  0.027       0.027
+digitizer clock                  6      0.007     0.000  0.007       0.007
 SPI clock                        50     0.000     0.000  0.000       0.000
 ===============================  =====  ========  =====  ==========  ===========
 
-The ungated trunk (180 buffers and 50 balancing delay cells) draws
-2.367 mW in every run, which is 12.5% of full load by itself. Together
-with the trunk's fine-grain gates and the buffers below them (0.239 mW at
-idle) and the 0.740 mW of registers that run at idle, that makes 3.35 mW
-against the 2.84 mW that 15% of this full load allows.
+The ungated trunk and branch (142 buffers and 24 balancing delay cells)
+draw 1.743 mW in every run, which is 10.3% of full load by itself. Twelve
+of those cells are the balance delay ahead of the clock pins of the
+front-end, supervisor and BIST gates, and none sits ahead of the array
+gate. Together with the trunk's fine-grain gates and the buffers below them
+(0.275 mW at idle, 0.224 mW of it in the 130 gates themselves) and the
+0.243 mW of registers that run at idle, that makes 2.26 mW of the 2.322 mW
+idle total, against the 2.542 mW that 15% of this full load allows.
 
 Clock network by tree level, counted in cells from the pad, in mW:
 
@@ -127,12 +139,13 @@ Clock network by tree level, counted in cells from the pad, in mW:
 levels    cells  workload  idle   quarter     quarter
                                   contiguous  interleaved
 ========  =====  ========  =====  ==========  ===========
-1 to 8    98     0.338     0.287  0.323       0.302
-9 to 12   185    1.119     0.611  0.941       0.744
-13 to 15  888    2.525     1.520  2.098       1.928
-16 to 17  954    0.901     0.196  0.609       0.398
-18 to 19  857    2.315     0.023  1.392       0.509
-20 to 21  256    0.097     0.000  0.045       0.022
+1 to 8    88     0.286     0.226  0.242       0.247
+9 to 12   130    0.498     0.161  0.230       0.318
+13 to 15  256    1.086     0.853  0.904       0.972
+16 to 17  545    0.898     0.384  0.497       0.563
+18 to 19  1,133  2.188     0.367  0.735       0.942
+20 to 21  900    1.040     0.034  0.277       0.392
+22 to 25  782    0.527     0.029  0.218       0.246
 ========  =====  ========  =====  ==========  ===========
 
 Registers and combinational cells by unit, in mW. Flat synthesis leaves
@@ -144,28 +157,29 @@ top level holds the macro output registers and the control between units.
 unit                      registers  registers   combinational  workload  idle   quarter     quarter
                                      (workload)  (workload)     total            contiguous  interleaved
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
-overlap                   1,263      3.815       0.087          3.902     0.007  2.732       0.768
-projection                802        1.430       1.497          2.927     0.003  1.994       0.551
-core top level            2,248      1.176       0.618          1.794     0.259  1.110       0.650
-biquad                    388        0.913       0.488          1.401     0.001  0.363       0.527
-macro wrappers            578        0.357       0.343          0.700     0.073  0.370       0.185
-digitizer receiver        108        0.197       0.017          0.214     0.095  0.187       0.215
-history                   98         0.159       0.013          0.172     0.084  0.113       0.119
-detector                  67         0.074       0.042          0.116     0.000  0.030       0.049
-classifier                669        0.071       0.014          0.085     0.002  0.054       0.015
-queue                     367        0.077       0.005          0.082     0.074  0.078       0.076
-registers and SPI         258        0.052       0.043          0.095     0.058  0.083       0.066
-centroid arbiter          11         0.054       0.000          0.054     0.054  0.054       0.054
-event FIFO and sender     52         0.044       0.011          0.055     0.050  0.054       0.051
-supervisor                357        0.002       0.003          0.005     0.001  0.003       0.001
-BIST, resets, ports       21         0.016       0.007          0.023     0.015  0.020       0.016
+overlap                   1,263      3.656       0.063          3.719     0.006  0.796       0.996
+projection                802        1.368       1.082          2.451     0.003  0.484       0.642
+core top level            2,248      0.988       0.463          1.450     0.051  0.418       0.510
+biquad                    388        0.911       0.461          1.371     0.001  0.356       0.518
+macro wrappers            578        0.301       0.310          0.611     0.023  0.144       0.145
+digitizer receiver        108        0.199       0.016          0.215     0.030  0.188       0.217
+history                   98         0.137       0.015          0.152     0.050  0.086       0.092
+registers and SPI         258        0.033       0.078          0.110     0.039  0.052       0.059
+detector                  67         0.070       0.035          0.105     0.000  0.027       0.044
+queue                     364        0.066       0.008          0.073     0.010  0.024       0.063
+classifier                669        0.063       0.010          0.073     0.002  0.015       0.019
+event FIFO and sender     52         0.040       0.003          0.043     0.038  0.039       0.040
+BIST, resets, ports       31         0.016       0.023          0.039     0.015  0.020       0.019
+supervisor                357        0.003       0.002          0.005     0.001  0.001       0.001
+centroid arbiter          11         0.003       0.000          0.003     0.000  0.001       0.001
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
 
 The overlap stage's window registers and the projection array take 59% of
 the registers' and combinational cells' power at full load. At idle the
-units draw 0.776 mW, mostly in registers without a clock gate: the core top
-level, the digitizer receiver, the history and queue counters, the centroid
-arbiter, the SPI registers and the event sender.
+units draw 0.269 mW. The largest shares are the core top level
+(0.051 mW), the history (0.050 mW), the SPI and control registers
+(0.039 mW), the event sender with the event clock divider (0.038 mW) and
+the digitizer receiver (0.030 mW).
 
 Macros
 ------
@@ -177,34 +191,43 @@ behavioural model).
 macro           workload  idle   quarter     quarter
                                  contiguous  interleaved
 ==============  ========  =====  ==========  ===========
-basis           1.684     0.001  0.773       0.075
-filter          0.390     0.001  0.036       0.038
-history 0       0.124     0.001  0.040       0.008
-history 1       0.123     0.001  0.040       0.008
-history 2       0.113     0.001  0.038       0.009
-centroid 0      0.006     0.001  0.003       0.001
-centroid 1      0.006     0.001  0.004       0.001
-centroid 2      0.007     0.001  0.004       0.001
-events          0.002     0.001  0.001       0.000
-queue           0.001     0.000  0.001       0.000
-all ten         2.457     0.008  0.940       0.141
+basis           1.599     0.001  0.059       0.130
+filter          0.389     0.001  0.037       0.037
+history 0       0.116     0.001  0.013       0.009
+history 1       0.114     0.001  0.013       0.009
+history 2       0.119     0.001  0.014       0.009
+centroid 0      0.006     0.001  0.001       0.001
+centroid 1      0.006     0.001  0.001       0.001
+centroid 2      0.006     0.001  0.001       0.001
+events          0.002     0.001  0.000       0.001
+queue           0.002     0.000  0.000       0.000
+all ten         2.358     0.008  0.140       0.197
 ==============  ========  =====  ==========  ===========
 
-The basis draws 69% of the macros' power at full load, and it follows the
-number of spikes sorted (173 events in ``quarter_contiguous``, 53 in
-``quarter_interleaved``).
+The basis draws 68% of the macros' power at full load, and it falls with
+the number of spikes sorted (440 events in ``workload``, 120 in
+``quarter_interleaved`` and 80 in ``quarter_contiguous``).
 
 Clock gating and SRAM enables
 -----------------------------
 
 ======================================  ================================================================
-check                                   result on the finished database of the clean run of bffe0c9
+check                                   result
 ======================================  ================================================================
-flops behind a clock gate               7,097 of 7,286 (97.4%, at least 90%), ``make check-gating``
+flops behind a clock gate               7,205 of 7,293 (98.8%, at least 90%), ``make check-gating`` on
+                                        the placed database of the CI run of 271be7e
 macro enabled without an access         none on any of the ten macros over the whole ``workload`` run
-                                        (121,981 ``A_CLK`` and 531 ``A_BIST_CLK`` edges each),
-                                        ``make sram-enables NETLIST_STAGE=finish``
+                                        of the third full pass (168,088 ``A_CLK`` and 532
+                                        ``A_BIST_CLK`` edges each), ``scripts/sram_enables.py``, the
+                                        check of ``make sram-enables NETLIST_STAGE=finish``
 ======================================  ================================================================
+
+``make signoff`` runs the gating check on its finished database but prints
+the share without keeping it in a log of the build, so the share given is
+that of the placed database of 271be7e. Commits 271be7e and bc6e2c7 differ
+only in the ECO script and the list of open items, so their RTL and their
+flow up to placement are the same, and the finished database holds the
+same 7,293 flip-flops.
 
 Each check has a target on a damaged input that it must fail:
 ``make check-gating-fault`` bypasses every gate, and
@@ -214,32 +237,37 @@ run on this database.
 Static IR drop
 --------------
 
-Sign-off's ``ir`` check solved each core rail of the finished database at
-full load, with the six VDD or six VSS bond pads on TopMetal2 as ideal
-sources and the macros' and standard cells' power of its own ``workload``
-simulation (21.4 mW, the pads' own current left out). Its limit of 1.6% at
+Sign-off's ``ir`` check in the third full pass solved each core rail of
+the finished database at full load, with the six VDD or six VSS bond pads
+on TopMetal2 as ideal sources and the macros' and standard cells' power of
+its own ``workload`` simulation (19.3 mW, the pads' own current left out). Its limit of 1.6% at
 full load is the specification's 2% at 1.25 times full load. A static
 solution scales with the current, so the drop at 1.25 times is 1.25 times
-the figure at full load. That scaling is derived and was not run.
+the figure at full load. That scaling is derived and was not run. The
+figures are estimates, because the macros' share of the current rests on
+their abstract Liberty power tables. A ``signoff run --release`` on the
+same build gave the same drops and worst spots.
 
-=====  ============================  ===================  ==============================================
+=====  ============================  ===================  ========================================================================
 rail   full load                     1.25 times full      worst spot
                                      load (derived)
-=====  ============================  ===================  ==============================================
-VDD    2.86 mV (0.238%)              3.57 mV (0.298%)     ``hold17406``, (1456.52, 1523.65) um
-VSS    1.96 mV (0.163%)              2.45 mV (0.204%)     ``clkbuf_3_5_0__32182_``, (1469.64, 1541.86) um
-=====  ============================  ===================  ==============================================
+=====  ============================  ===================  ========================================================================
+VDD    2.17 mV (0.181%)              2.72 mV (0.226%)     ``clkbuf_3_3_1_clock_ungated16291``, (1515.34, 1017.31) um
+VSS    1.62 mV (0.135%)              2.03 mV (0.169%)     ``clkbuf_4_7__f_u_core.u_basis_mem.dout_clock``, (1789.40, 1013.34) um
+=====  ============================  ===================  ========================================================================
 
-Both worst spots lie about 250 um northeast of the core's centre, in the
-part of the core farthest from the pads. The I/O supplies feed no logic
-cell and were not analysed.
+Both worst spots are clock buffers about 300 um south of the core's
+centre. The VDD spot is on the ungated tree about 200 um east of the
+centre, and the VSS spot is on the clock of the basis output registers
+about 470 um east of it. The I/O supplies feed no logic cell and were not
+analysed.
 
 Refreshing this note
 --------------------
 
 After a full run, ``make power NETLIST_STAGE=finish`` gives the workload
-table and the ratios. ``make power-groups`` then gives the branch, tree-level
-and unit tables, one report a run in ``build/netlist/finish``
+table and the ratios. ``make power-groups`` then gives the branch, tree-level,
+unit and macro tables, one report a run in ``build/netlist/finish``
 (``RUN.groups.txt``), from ``scripts/power_groups.tcl``. It reads the same
 SAIF files and the hand-off's typical SPEF, which is the extraction that
 ``make power`` makes, so its totals equal those of ``make power`` to the
@@ -257,5 +285,5 @@ Not checked
 - The static drop at 1.25 times full load as a run of its own, and any
   dynamic drop.
 - The macros' power beyond their Liberty tables.
-- A stimulus spread over all 384 channels, which the testbench does not
-  yet have at bffe0c9.
+- A recorded share of flops behind a clock gate on the finished database
+  of the third full pass.
