@@ -229,7 +229,7 @@ column names the run and commit.
        fine-grain gates and ungated registers on the ungated branch, and
        that only the trunk, the ungated root and its trees run at idle.
      - idle power run on the final netlist, against 15% of full load
-     - open: idle 12.9% of full load at the tree stage of 3e81065 (placement parasitics) after the RTL gates, 18.0% on the final netlist of bffe0c9 before them
+     - idle 13.7% of full load on the final netlist of make signoff at bc6e2c7, after the RTL gates of 3e81065 (18.0% on the final netlist of bffe0c9 before them); closed
    * - CR-2
      - The initialization pass writes the macros through the BIST ports,
        but the BIST gate was said to open in test only, so no pass would
@@ -258,7 +258,7 @@ column names the run and commit.
        the host side and the macro wrappers are on the ungated branch.
      - bench runs ``idle`` (a lone spike with every gate closed),
        ``quarter_contiguous``, ``quarter_interleaved`` and ``registers``
-     - the four runs pass at d68f3dc
+     - the four runs pass in make signoff at bc6e2c7
    * - CR-5
      - In test mode the digitizer, SPI and event trees are fed from
        ``clk_core`` through muxes, and their arrivals were not set, so a
@@ -289,7 +289,7 @@ column names the run and commit.
      - Enable paths are clock-gating setup checks, repaired by the setup
        repair with every other path. The specification says so.
      - sign-off setup at slow, which times clock-gating checks
-     - one root-gate enable 0.141 ns short at slow in make signoff at 0576ea9; open
+     - the supervisor gate's enable missed by 0.655 ns at global route at b6e4c55; from 42c44cc a root gate's balance delay stands ahead of its clock pin, and setup passes at every corner in make signoff at bc6e2c7 (+0.075 ns); closed
    * - CR-8
      - Event registers are clocked behind the divider, about 1 ns after
        their ``clk_core`` sources, which races at the fast corner.
@@ -298,7 +298,7 @@ column names the run and commit.
        scan inputs and one at each event pad, from the tree stage on, and
        sign-off times the crossing at each corner alone.
      - sign-off hold in functional mode at the fast corner
-     - four cells left 0.203 ns of hold at slow in make signoff at 0576ea9; five cells from afe6b54
+     - five cells left the core reset's removal at three event registers 0.379 ns short at slow after detailed route at 271be7e; the ECO adds a delay cell at each event register pin that misses at slow (f8c0c90), and hold passes at both corners in make signoff at bc6e2c7; closed
    * - CR-9
      - A sorter reset issued at idle would not reach state behind closed
        gates.
@@ -306,7 +306,7 @@ column names the run and commit.
      - The array and supervisor gates are held open while the sorter reset
        is asserted. The front end takes no sorter reset.
      - bench run ``resets`` (sorter reset inside a burst)
-     - ``resets`` passes at d68f3dc; a sorter reset at idle with every gate closed is not run
+     - ``resets`` passes in make signoff at bc6e2c7; a sorter reset at idle with every gate closed is not run
    * - CR-10
      - Minor: the ungated root does not sit behind a gate cell as the
        others do, the trunk's edge has no corner, and the macro lead and

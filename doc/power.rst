@@ -215,19 +215,16 @@ Clock gating and SRAM enables
 check                                   result
 ======================================  ================================================================
 flops behind a clock gate               7,205 of 7,293 (98.8%, at least 90%), ``make check-gating`` on
-                                        the placed database of the CI run of 271be7e
+                                        the finished database of the third full pass
 macro enabled without an access         none on any of the ten macros over the whole ``workload`` run
                                         of the third full pass (168,088 ``A_CLK`` and 532
                                         ``A_BIST_CLK`` edges each), ``scripts/sram_enables.py``, the
                                         check of ``make sram-enables NETLIST_STAGE=finish``
 ======================================  ================================================================
 
-``make signoff`` runs the gating check on its finished database but prints
-the share without keeping it in a log of the build, so the share given is
-that of the placed database of 271be7e. Commits 271be7e and bc6e2c7 differ
-only in the ECO script and the list of open items, so their RTL and their
-flow up to placement are the same, and the finished database holds the
-same 7,293 flip-flops.
+The gating share is the line that ``make signoff`` printed for its gating
+check on the finished database (``clock gating: 7205 of 7293 registers
+behind a clock gate``).
 
 Each check has a target on a damaged input that it must fail:
 ``make check-gating-fault`` bypasses every gate, and

@@ -38,9 +38,38 @@ time Metal2 is etched, and the kit's deck counts that junction. For the
 second net the probe cannot tell at which layer the driver is joined. Both
 sums lie within 1.2% of the limit.
 
+The third full pass
+-------------------
+
+The kit's ``antenna.drc``, unchanged, ran once more on the GDS of the third
+full pass (``make signoff`` of bc6e2c7, ``build/flow/dursley_chip.gds``, top
+cell ``dursley_chip``), in the same way. It ran all 31 rules in 23 minutes
+and reported no marker. Sign-off's own antenna check passed on that
+database too.
+
+The stricter probe ran on the same GDS in 21 minutes and marked three
+gates, each twice on every layer from Metal3 up (30 markers), all under the
+cumulative rule ``Ant.b``:
+
+======================================================  =====================  ============  =====
+gate at the marker                                      ratio by layer         cumulative    limit
+======================================================  =====================  ============  =====
+first hold delay cell of a queue macro data input,      Metal1 3.87, Metal2    201.63 from   200
+(447.5, 1013.6) um                                      9.79, Metal3 187.97    Metal3 up
+first hold delay cell of a queue macro data input,      Metal1 3.87, Metal2    203.47 from   200
+(609.3, 1013.6) um                                      11.63, Metal3 187.97   Metal3 up
+a gate at (577.3, 1051.0) um, beside the queue macro    Metal1 1.22, Metal2    207.29 from   200
+                                                        28.63, Metal3 177.44   Metal3 up
+======================================================  =====================  ============  =====
+
+The two gates of bffe0c9 are no longer marked. All three sums lie within
+3.7% of the limit, and the kit's deck, which counts the driver's junction,
+marks none of them.
+
 Not run
 -------
 
-The decks were not run on a later GDS. The flow's antenna repair works to
-OpenROAD's own antenna model with a ratio margin of 10%, and the two nets
-show that this margin and the probe's reading differ by a few percent.
+The flow's antenna repair works to OpenROAD's own antenna model with a
+ratio margin of 10%, and these nets show that this margin and the probe's
+reading differ by a few percent. The gate beside the queue macro was not
+traced to its instance.

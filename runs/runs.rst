@@ -260,3 +260,53 @@ placement.
      - not routed
      - idle 12.9% of full load (17.1% before), 30 registers without a gate, register spread 0.640 ns at slow
      - `idle gating <idle_gating.rst>`_
+   * - root gates' balance delay ahead of their clock pins (trial)
+     - 42c44cc's tree on the placement of b6e4c55
+     - global route, 6 threads
+     - -0.848
+     - -1.864
+     - -0.060 (-0.082 at slow)
+     - 0
+     - not routed
+     - tree stage +0.337 ns (+0.089 before); the supervisor gate's enable (-0.655 ns) meets
+     - `third full pass <third_full_pass.rst>`_
+   * - make signoff from a clean checkout, stopped after detailed route
+     - 42c44cc (cloned at b6e4c55)
+     - detailed route, 8 threads
+     - -0.906
+     - -1.129
+     - -0.021 (-0.031 at slow)
+     - 0
+     - 0 router markers
+     - 3.51 m of wire; the BIST compare paths are the three worst
+     - `third full pass <third_full_pass.rst>`_
+   * - make signoff from a clean checkout, stopped at global route
+     - cb50e95
+     - global route, 8 threads
+     - -2.395
+     - -5.882
+     - +0.043 (+0.036 at slow)
+     - 0
+     - not routed
+     - BIST compare of a history macro, then -0.638 ns into the classifier
+     - `third full pass <third_full_pass.rst>`_
+   * - ECO rounds without the event register step
+     - 271be7e (the run of this record, before f8c0c90)
+     - ECO, two rounds, 8 threads
+     - +0.075
+     - 0
+     - -0.091 at fast (-0.379 at slow), removal at three event registers
+     - 0
+     - 0 router markers
+     - 30 cells and 55 nets in the second round; the event misses unchanged
+     - `third full pass <third_full_pass.rst>`_
+   * - make signoff from a clean checkout, RTL gates, root-gate delay, BIST compare register, two ECO rounds, event delay cells
+     - bc6e2c7 (cloned at 238d150)
+     - finished, full sign-off run and own checks
+     - +0.075 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 3.52 m of wire, 357,790 vias; idle 13.7%, quarter loads 34.0% and 41.6% of full load
+     - `third full pass <third_full_pass.rst>`_
