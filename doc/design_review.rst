@@ -239,7 +239,7 @@ column names the run and commit.
        gate opens for it. The Power section now says so.
      - every bench run, which starts with the initialization pass; the
        four-state run from reset on the final netlist
-     - every bench run passes at d68f3dc; four-state run passes on the final netlist of bffe0c9
+     - every bench run passes and the four-state run passes on the final netlist in make signoff at bc6e2c7
    * - CR-3
      - A gate that closes while a macro's enable register still holds 1
        would leave the macro enabled in every idle cycle.
@@ -248,7 +248,7 @@ column names the run and commit.
        ungated branch or behind a fine-grain gate that stays open while an
        enable is high. The specification says so.
      - own SRAM-enable check on the final netlist (``workload`` and idle)
-     - no enable without an access on any macro, final netlist of bffe0c9
+     - no enable without an access on any macro, final netlist in make signoff at bc6e2c7
    * - CR-4
      - Shared wrappers and the logic that wakes a gated unit had no branch.
        Behind a closed gate a queued record would never be released and a
@@ -270,7 +270,7 @@ column names the run and commit.
        registers (3% of the 40 ns shift period), now given as such.
      - sign-off hold in shift mode at the fast and slow corners; own scan
        shift simulation on the final netlist
-     - shift-mode hold passes at both corners in make signoff at 0576ea9
+     - shift-mode hold passes at every corner (+0.028 ns at fast) and the scan shift passes on the final netlist in make signoff at bc6e2c7
    * - CR-6
      - The spread target was set at the slow corner with placement
        parasitics only, and "not rerouted" could not be checked.
@@ -281,7 +281,7 @@ column names the run and commit.
        repaired cell on it moved.
      - own clock-skew script at slow and fast on the finished database;
        sign-off setup at slow and hold at fast
-     - spread of register arrivals 1.047 ns at slow and 0.395 ns at fast on the repaired routed database of 0576ea9 (3.43 and 1.29 ns at bffe0c9)
+     - spread of register arrivals 0.856 ns at slow and 0.409 ns at fast on the finished database of bc6e2c7 (1.047 and 0.395 ns at 0576ea9, 3.43 and 1.29 ns at bffe0c9), over the plan's 0.5 ns at slow; setup and hold pass with it
    * - CR-7
      - Delay behind a gate makes its clock pin early, so its enable path
        loses that time, which hold repair cannot give back.
