@@ -5,10 +5,24 @@ Dursley-SPS is delivered as a complete chip, ``dursley_chip``, with its own
 pad ring of 72 pads, so integration is at the board and the package. The
 chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
-that of the whole chip. The position, cell and bond pad of every pad are
-in the Dursley-SPS pad list, which is generated from the finished database
-and checked against the floorplan's pad order. The function and the
-register map at the pads are in the Dursley-SPS interface specification.
+that of the whole chip. The position, cell and bond pad of every pad are in
+the Dursley-SPS pad list, which ``make pad-list`` generated from the
+finished database of the third full pass and checked against the
+floorplan's pad order. The function and the register map at the pads are in
+the Dursley-SPS interface specification.
+
+Every result in these notes comes from the third full pass, the build of
+commit bc6e2c7. It was not made by one ``make signoff`` from a clean
+checkout. Synthesis to global route ran at commit 238d150, the detailed
+route at 271be7e, and the ECO and finishing at f8c0c90. ``make signoff``
+was then started again at bc6e2c7 in the same build directory. Make reruns
+a stage whenever the content of its inputs changes, and at bc6e2c7 it
+rebuilt only the hand-off views ahead of the sign-off run and the
+project's own checks. Every stage of the finished database was therefore
+built from the RTL, constraints and scripts that bc6e2c7 holds. Its sign-off
+run ended SIGNOFF OPEN with the routing, clocks, electrical and record
+checks open, so the chip is not signed off. Every one of the project's own
+checks passed on it.
 
 Supplies
 --------
@@ -37,14 +51,14 @@ ring's own abutted rails. Signal inputs use ``sg13g2_IOPadIn`` and outputs
 Process-monitor keep-out
 ------------------------
 
-The northeast 300 x 300 um of the core, from (1966.56, 1968.00) to
-(2266.56, 2268.00) um measured from the die's southwest corner, is reserved
+The northeast 300 x 300 um of the core, from (1967.04, 1968.00) to
+(2267.04, 2268.00) um measured from the die's southwest corner, is reserved
 for the process monitor. It holds no row, cell, routing, grid metal or fill
 below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
-and every layer below TopMetal2), and it passed on the clean run of commit
-bffe0c9.
+and every layer below TopMetal2). It passed on the third full pass, with
+no row, instance, wire or via below TopMetal2 in the keep-out.
 
 Clocks and reset
 ----------------
@@ -81,6 +95,11 @@ low is ignored to its end, so the host starts the first transaction after a
 reset with a fresh falling edge of ``spi_cs_n``. ``spi_cs_n`` must stay high
 for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
+
+No control output is unknown after reset. The four-state simulation of the
+final netlist of the third full pass (``make four-state
+FOUR_STATE_DESIGN=finish``) found none unknown in 7,847 core cycles from
+reset.
 
 Board conditions
 ----------------
@@ -194,24 +213,26 @@ shifting.
 =====  ===============  ================  =====  =====================  ============
 chain  scan input       scan output       flops  falling-edge flops     shift cycles
 =====  ===============  ================  =====  =====================  ============
-0      ``adc_data[0]``  ``evt_data[0]``   911    1                      910
-1      ``adc_data[1]``  ``evt_data[1]``   911    2                      910
-2      ``adc_data[2]``  ``evt_data[2]``   911    2                      910
-3      ``adc_data[3]``  ``evt_data[3]``   911    2                      910
-4      ``adc_data[4]``  ``evt_data[4]``   911    1                      910
+0      ``adc_data[0]``  ``evt_data[0]``   912    1                      911
+1      ``adc_data[1]``  ``evt_data[1]``   912    2                      911
+2      ``adc_data[2]``  ``evt_data[2]``   912    2                      911
+3      ``adc_data[3]``  ``evt_data[3]``   912    2                      911
+4      ``adc_data[4]``  ``evt_data[4]``   912    1                      911
 5      ``adc_data[5]``  ``evt_data[5]``   911    2                      910
-6      ``adc_data[6]``  ``evt_data[6]``   910    2                      909
-7      ``adc_data[7]``  ``evt_data[7]``   910    2                      909
+6      ``adc_data[6]``  ``evt_data[6]``   911    2                      910
+7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
 =====  ===============  ================  =====  =====================  ============
 
-The table is the stitching report of the clean run of commit bffe0c9
-(``build/flow/reports/scan_stitch.txt``), and it must be taken from the report of the
-run that is delivered. Every chain begins with falling-edge digitizer
-registers, whose head takes its bit half a cycle after the tester drives
-it, so a bit leaves a chain one cycle less than its flop count after it
-was driven (the shift cycles above). A shift simulation through all eight
-chains of the final netlist (``make scan-shift SCAN_STAGE=finish``) passed
-on that run. No ATPG pattern set is delivered.
+The table is the stitching report of the third full pass
+(``build/flow/reports/scan_stitch.txt``), and it must be taken from the
+report of the run that is delivered. The eight chains hold all 7,293 flops.
+Every chain begins with falling-edge digitizer registers, whose head takes
+its bit half a cycle after the tester drives it, so a bit leaves a chain
+one cycle less than its flop count after it was driven (the shift cycles
+above). A shift simulation through all eight chains of the final netlist
+(``make scan-shift SCAN_STAGE=finish``) passed on that run, with every
+pattern leaving its chain after the shift cycles in the table. No ATPG
+pattern set is delivered.
 
 Memory BIST
 -----------
@@ -221,9 +242,12 @@ Memory BIST runs in functional mode and is started over SPI by writing
 parallel through their BIST ports, holds the sorter reset and refuses host
 SRAM access for the whole run. The host polls ``STATUS`` until
 ``BIST_DONE`` is set and reads ``BIST_FAIL``, one bit per macro. A passing
-run leaves every macro cleared, so the basis must be loaded again. The
-netlist BIST run on the final netlist of the clean run of commit bffe0c9
-read ``BIST_FAIL`` 000, and sorting resumed after it.
+run leaves every macro cleared, so the basis must be loaded again. Each
+macro's compare result is registered once before it joins ``BIST_FAIL``,
+and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
+is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
+netlist of the third full pass read ``BIST_FAIL`` 000, and sorting resumed
+after it (80 events).
 
 Hand-off views
 --------------
@@ -263,20 +287,25 @@ shape of it), each timing model is of its own corner and has the pins of
 the abstract, the clock insertion of the models runs fast < typical < slow,
 each SPEF annotates every driver that has wire, and each mode's SDC reads
 on the final netlist without a warning. On the views of the finished
-database of the clean run of commit bffe0c9 it read:
+database of the third full pass it read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 53,315 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 189,562 instances, of which 136,247 fill cells
+``dursley_chip.v``                links, 52,494 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 188,413 instances, of which 135,919 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 2.407, 3.805 and
-                                  6.299 ns at fast, typical and slow
-SPEF                              412 drivers unannotated at each corner, all without wire (the
-                                  clock tree's dummy loads and the pad pins)
+Liberty                           clock insertion of ``clk_core`` (latest) 1.948, 2.920 and
+                                  4.766 ns at fast, typical and slow
+SPEF                              387 drivers unannotated at each corner, all without wire (the
+                                  clock tree's 355 dummy loads, the 20 input ports and the pad
+                                  pins of the 12 output pads)
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
+
+``make signoff`` does not run the read-back, so it was run on its own on
+those views once they were written, and it ended with
+``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
 ``spi_miso``, which it must fail. ``make pad-list`` rewrites the pad list
@@ -287,5 +316,11 @@ with ``spi_sclk`` and ``spi_cs_n`` swapped, which it must fail.
 Design freeze
 -------------
 
-The RTL is frozen from commit 7e53f91. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit 7e53f91 and has changed twice since, each
+time for a reason from a run record. Commit 3e81065 put clock gates on the
+control registers of the ungated clock branch, because their clocks kept
+idle power above the specification's limit. Commit 238d150 registers each
+macro's BIST compare result before the failure flags, because that path was
+the worst setup path of every full run before it. The third full pass
+carries both. A later RTL change needs a reason from a report, a review or
+a failing test.
