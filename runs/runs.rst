@@ -291,7 +291,7 @@ placement.
      - BIST compare of a history macro, then -0.638 ns into the classifier
      - `third full pass <third_full_pass.rst>`_
    * - ECO rounds without the event register step
-     - 271be7e (the run of this record, before f8c0c90)
+     - 271be7e (the build of the third full pass, before f8c0c90)
      - ECO, two rounds, 8 threads
      - +0.075
      - 0
@@ -301,7 +301,7 @@ placement.
      - 30 cells and 55 nets in the second round; the event misses unchanged
      - `third full pass <third_full_pass.rst>`_
    * - make signoff from a clean checkout, RTL gates, root-gate delay, BIST compare register, two ECO rounds, event delay cells
-     - bc6e2c7 (cloned at 238d150)
+     - bc6e2c7 (stages run at 238d150, 271be7e and f8c0c90)
      - finished, full sign-off run and own checks
      - +0.075 (sign-off)
      - 0

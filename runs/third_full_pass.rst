@@ -1,13 +1,17 @@
 Third full pass
 ===============
 
-``make signoff`` ran from a clean checkout of commit 238d150 on 8 threads
-and was pulled twice before the ECO stage, to 271be7e before detailed
-routing and to f8c0c90 before the ECO. Neither pull changed an input of a
-stage that had run (the RTL, the constraints and every flow script up to
-detailed routing are the same at the three commits), so the database is the
-one that a clean checkout of f8c0c90 builds. The round brought five changes,
-each from a report of the runs below:
+The build of this pass is that of commit bc6e2c7, but it was not made by
+one uninterrupted ``make signoff`` from a clean checkout. A clean checkout
+of 238d150 ran synthesis to global route on 8 threads. It was pulled to
+271be7e for the detailed route and the ECO, and to f8c0c90 for the ECO
+again and finishing, each pull changing only inputs of stages still to
+run. ``make signoff`` at bc6e2c7 then rebuilt the hand-off views and ran
+the sign-off run and the own checks. Make reruns a stage whenever the
+content of its inputs changes, so every stage was built from the RTL,
+constraints and scripts that bc6e2c7 holds.
+
+The round brought five changes, each from a report of the runs below:
 
 - RTL clock gates for 98 of the 131 ``clk_core`` registers that ran at idle
   (3e81065, `idle gating <idle_gating.rst>`_), with the bench's
