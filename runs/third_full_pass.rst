@@ -178,7 +178,10 @@ The sign-off run of ``make signoff`` ended::
 
 Its DRC took 84 minutes with the kit's extra rules. The ``record`` row was
 closed afterwards by a ``--record`` run of the recording groups on the same
-build (commit 51623da).
+build (commit 51623da). A last full ``signoff run`` on the same build at
+51623da (6 threads, from a checkout beside the locked limits) ended::
+
+    SIGNOFF OPEN dursley (not signed off): 28 passed; open: routing, clocks, electrical; not applicable: frozen, rebuilt, levels
 
 Own checks
 ----------

@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/first_full_pass.png" width="320" alt="finished layout: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/third_full_pass.png" width="320" alt="finished layout of the third full pass: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,103 +22,111 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran end to end from a clean
-checkout of commit bffe0c9 (cloned at edde2ea and pulled to bffe0c9, which
-changes only the density fill, before the finishing stage; see the
-[first full pass](runs/first_full_pass.rst)): synthesis, scan, placement,
-clock tree, routing, the repair stage, finishing and hand-off views,
-`signoff run` in both modes, and the project's own checks. Its verdict was
-SIGNOFF FAIL. Every failed item is in `signoff/pending` but four: three
-pending rows (the gate-level runs and two Metal2 density rules) under which
-nothing failed any more, which `signoff` asks to remove and which are
-removed since, and the `record` check, new in this version of `signoff`,
-for want of `runs/signoff.csv`, which a `--record` run has written since
-from the same database (see the record). LVS and DRC (863 rules, density
-included) are clean. A second full `signoff run` on the same database at
-commit 7d166c7, with those rows removed and that file in place, passed 25
-checks, left routing, slack, clocks and electrical open as listed, and
-failed only `record`, because two figures (`timed_endpoints`,
-`spike_cycles_over_plan`) come from groups that the `--record` run had left
-out; a further `--record` run of those groups added them, and `record` then
-passed 10 of 10 items. The figures
-below come from that run unless the table says otherwise; an earlier clean
-run (commits 6af292a to 4856d0b) gave the same figures up to the fill. The
-RTL is frozen from commit 7e53f91.
+The design is **not signed off**. Its figures come from one build, the
+third full pass of commit bc6e2c7 (see the
+[third full pass](runs/third_full_pass.rst)). It was not one uninterrupted
+`make signoff` from a clean checkout: a clean checkout of 238d150 ran
+synthesis to global route, the detailed route ran at 271be7e and the ECO
+and finishing at f8c0c90, each pull changing only inputs of stages still to
+run, and `make signoff` at bc6e2c7 then rebuilt the hand-off views and ran
+`signoff run` in both modes and the project's own checks. Make reruns a
+stage whenever the content of its inputs changes, so every stage was built
+from what bc6e2c7 holds. The sign-off run of that `make signoff` read
+SIGNOFF OPEN, with 26 checks passed, routing, clocks, electrical and record
+open, and the lock check N/A in that checkout, and every own check passed. The release run
+(`signoff run --release` on the same build, see
+[release 1.0](runs/release_1_0.rst)) compared the lock and read SIGNOFF
+FAIL: 27 checks passed, and routing, clocks, electrical and record failed
+under the release bars, which allow nothing open. A last `signoff run` on the same build at
+commit 51623da, from a checkout beside the locked limits, with the pending
+list and the record as they stand now, read SIGNOFF OPEN: 28 checks passed,
+lock and record among them, and routing, clocks and electrical open as
+listed.
 
-| target | specification | measured | status |
+Closed in this round: setup and hold at every corner in both modes, the
+clock-port skew, idle and quarter-load power on the final netlist, and
+the record. What stays open is in
+`signoff/pending`, each row with its figure and cause:
+
+- **Slew and capacitance**: 49 pins over their slew limit and 25 over
+  their capacitance limit at slow, worst 3.13 ns against 2.507 ns. Most are
+  nets that the detailed router took around congestion (one net of two pins
+  125 um apart carries 0.24 pF of wire), which the ECO's design repair
+  cannot buffer because it places buffers on the Steiner estimate. Three
+  macro `A_BIST_MEN` pins are over the macros' 0.476 ns at typical.
+- **Clock-pin slew**: 5 of 7,294 clock pins over 150 ps at typical, worst
+  212.45 ps at a BIST background register on the tree's upper nets.
+- **Routing top layer** (`tool:`): the command counts the 32 signal ports,
+  which are bond pads that the kit draws on TopMetal2, so it cannot judge
+  this chip's signal routing. Tried again under `signoff` 1.6d with the same
+  result. The floorplan check's routing-layer test stands in: every routed
+  signal shape lies on Metal1 to Metal5, and the test fails on a copy with a
+  signal wire on TopMetal1 (`make check-floorplan-routed-fault`).
+
+Next work on the open rows: in the ECO, route the detoured nets again, or
+split them at their real wire, rather than repair them on the Steiner
+estimate; buffer the BIST enables at each macro row; and give the five slow
+register clock pins their local buffer in the ECO on extracted wires, as the
+global-route stage does on the estimate. The `tool:` row waits for a
+`signoff` that leaves bond-pad ports out of the routing layer count.
+
+The record was open in both runs, since their figures had moved from those
+of bffe0c9. A `--record` run of the groups that give the recorded figures
+renewed `runs/signoff.csv` from the same build afterwards (commit 51623da),
+and its row is gone.
+
+| target | specification | measured (third full pass, bc6e2c7) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS -3.717 ns, 153 of 16,382 endpoints, TNS -109.1 ns | open |
-| hold | every corner, both modes | WNS -0.264 ns at slow, -0.066 ns at fast, 6 to 10 endpoints a corner | open |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | fanout passes; 13 clock pins up to 226.8 ps; one scan-out register 1.312 ns late in shift mode (bar 1.2) | open |
-| slew and capacitance | the kit's limits | 222 pins over slew and 109 over capacitance at slow | open |
-| size | about 32,000 cells (sign-off bar 48,000) | 36,608 logic cells, 41,271 in all, at W = 1 | pass |
-| throughput | at most 192 cycles per spike at W = 1 | 140.03 cycles (bench `workload`) | pass |
-| die | 53% starting utilization | 53.0%; die 2,638 x 2,638 um (6,959,044 um2), core 1,896.48 x 1,897.56 um (3,598,690 um2) | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database | pass |
-| scan | 8 chains balanced within 5%, shifted on the final netlist | chains of 910 and 911 flops, 7,286 of 7,286 flops; shift simulation passes | pass |
-| clock skew | measured over registers and macro clock pins | `clk_core` 3.43 ns at slow (3.19 to 6.61 ns insertion), 1.29 ns at fast | measured |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.075 ns at slow | pass |
+| hold | every corner, both modes | WNS +0.028 ns | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | fanout and port registers pass; 5 clock pins up to 212.45 ps | open |
+| slew and capacitance | the kit's limits | 49 pins over slew and 25 over capacitance at slow, 3 and 8 at typical, 0 and 1 at fast | open |
+| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,260 synthesized cells by sign-off's count (36,644 logic cells without buffers or ties by the flow's), at W = 1 | pass |
+| throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
+| centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
+| die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,113 routed nets on Metal1 to Metal5 | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912; the shift simulation through all eight chains of the final netlist passes | pass |
+| clock skew | measured over registers and macro clock pins | `clk_core` registers 4.148 to 5.004 ns at slow (0.856 ns, 0.625 ns over 98%), 1.636 to 2.045 ns at fast (0.409 ns, 0.249 ns), extracted wires | measured |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
-| bench, equivalence, RTL comparison | pass | 12 of 12 runs; `equiv` and `rtl` pass in functional mode | pass |
-| gate-level runs | every run on both netlists | 24 of 24 on both netlists; the group failed only on the stale pending row of the earlier bench fault, now removed | pass |
-| coverage | 90% of lines and branches | 98.5% of lines, 96.7% of branches | pass |
-| mutants | 85% of the main draw, 70% of control logic | 29 of 30, 18 of 20 | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | pass | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` reads the 32 ports at their TopMetal2 bond pads, so the command cannot judge this chip (a `tool:` row); the floorplan check's routing-layer test stands in: every signal shape on Metal1 to Metal5, and it fails on a copy with a signal wire on TopMetal1 (`make check-floorplan-routed-fault`) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.24% on VDD, 0.16% on VSS | pass |
-| idle power | at most 15% of full load | 18.0% (final netlist, extracted wires, typical); 12.9% at the tree stage after the RTL clock gates, final netlist not yet measured | open |
-| quarter-load power | at most 45% of full load | 66.9% (`quarter_contiguous`); 38.3% with every fourth channel | open |
-| clock gating | at least 90% of flops | 97.4% (7,097 of 7,286) | pass |
-| SRAM enables | only in access cycles | none without an access on any macro (`workload`, final netlist) | pass |
-| memory BIST | all ten macros, final netlist | pass, and sorting resumes after it | pass |
-| LVS | no error | pass, 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck (main, extra and density rules), Metal2 included after the new fill; the 1,112 Pad.fR markers where each bond pad meets its I/O cell are noted and not counted by sign-off; the group failed only on the two Metal2 density rows that `signoff/pending` still held, now removed | pass |
+| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 | pass |
+| gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
+| coverage | 90% of lines and branches | 3 of 3 items | pass |
+| mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reports no marker in its 31 rules | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.181% on VDD and 0.135% on VSS at full load (23.85 mW in sign-off's own simulation), so 0.23% and 0.17% at 1.25 times by scaling | pass |
+| idle power | at most 15% of full load | 13.7% (final netlist, extracted wires, typical) | pass |
+| quarter-load power | at most 45% of full load, both quarter runs | 34.0% (channels 0 to 95) and 41.6% (every fourth channel) | pass |
+| clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
+| SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
+| memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
+| LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
+| DRC | no marker, density after fill | no marker in the kit's deck with its extra and density rules (3 of 3 items); the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
-the planned 32,000. Every setting is over the plan.
+the planned 32,000.
 
-Every miss stands in `signoff/pending` with its figure. The next work, by
-class:
-
-- Timing and electrical: two causes stand behind the worst paths. Clock
-  skew: on 139 of the 153 failing endpoints the launch clock arrives after
-  the capture clock (median 1.12 ns, at most 2.81 ns), and 111 of them
-  would meet setup with the two arriving together (`make setup-skew` on
-  the clean run of bffe0c9); the registers behind a fine-grain gate of the
-  projection array are clocked up to 2.3 ns after the registers that hang
-  on the array clock beside that gate. And the detailed router lengthens
-  some nets to 0.3 to 0.4 pF, driven by single-strength cells. The repair
-  stage then works on the first route's wires and routes everything
-  again, which detours other nets. Tried and not kept (records in the first full pass): a 500 um wire
-  limit at placement and gates moved to their sinks (-3.99 ns at detailed
-  route against -2.81), `-balance_levels` (the same tree), and a repair on
-  the final route with an incremental route (`make route-eco`), which the
-  router now takes without DRT-1010: on the first route its rerouted nets
-  took detours of up to 4.5 times their span (-4.09 ns); on the repair
-  stage's database it took setup from -3.717 to -2.644 ns, with total
-  setup and fast hold slightly worse (-114.7 ns, -0.111 ns), and no
-  sign-off run has read it yet. Next: balance each gate's
-  subtree against the leaves beside it, guides for the incremental route
-  that see the routed demand, and a repair that sees wire on the nets it
-  makes.
-- Clock tree: registers on upper tree nets need their buffers after the
-  final route, placed by cluster rather than at the centre of all the
-  net's registers.
-- Power: idle missed by 3 points on the last final netlist. The RTL now
-  gates all but 30 of the `clk_core` registers that ran at idle, which
-  gives 12.9% at the tree stage with placement parasitics, and the routed
-  figure is still to be measured. Quarter load is held on a run that
-  carries 80% of the spikes.
-- The routing check counts the bond-pad ports, which the kit draws on
-  TopMetal2, so `signoff` cannot judge this chip's signal layers. The row
-  stays open as a `tool:` row, and the floorplan check's routing-layer test
-  stands in.
+The changes of this round, each from a report of the runs before it, are in
+the record: clock gates in the RTL for 98 of the 131 core-clock registers
+that ran at idle, the root gates' balance delay ahead of their clock pins,
+the BIST compare result registered before the failure flags, the ECO in two
+rounds, and delay cells at event register pins that miss at slow.
 
 Known weaknesses:
 
-- One mutant survives in the main draw (a clock gate's test enable that only
-  changes power) and two in control logic (two symmetric entries swapped,
-  a BIST start flag whose clock is stopped where it would act).
+- Mutant 107 survives in the control draw and is argued equivalent in
+  `signoff/dursley.toml` (a BIST start flag whose clock is stopped where
+  the mutant would act). Mutant 109, which set `HISTORY_VALID` a sweep
+  early, survived until the bench's `HISTORY_VALID` probes. Those probes
+  check the flag at the end of the 16th sweep after start and after the
+  map change of the `gaps` run, and its clearing at a port reset; a sorter
+  reset, a frame error and a stop are not probed.
+- The centroid loop check is bound to the arbiter, and sign-off's bench
+  may not reach inside the design, so it runs in `make bench` only
+  (`make test` includes it). Its figure is 11 cycles at most, and it fails
+  at a limit of 3 when planted.
 - The bench is two-state (Verilator), so its check for unknown outputs after
   reset cannot fire. The four-state Icarus run covers reset and the
   initialization pass only, before any event is sent.
@@ -126,23 +134,23 @@ Known weaknesses:
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
   SPI, so that rule is untested.
-- With every flop starting at all ones, the RTL with assertions fails the
-  arbiter assertion at 4 ns in every run but `registers`, because Verilator
-  sees no falling edge of `rst_n` at time 0. Sign-off's runs do not compile
-  the assertions.
-- The burst of the `workload` run fires channels 0 to 119 only, so
-  `quarter_contiguous` (channels 0 to 95) carries 80% of its spikes. The
-  quarter-load limit is held on that run.
-- `make signoff` runs the own checks after `signoff run`; the lock check is
-  N/A in a checkout that has no locked copy beside it.
+- A sorter reset issued at idle, with every gate closed, is not run.
+- Power comes from seed 1 at the typical corner with zero-delay activity,
+  so glitches are not counted. The macros' figures are estimates from their
+  abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marks two gates on the GDS of the clean run of bffe0c9, at
-  cumulative ratios of 202.42 (the first hold delay cell on the event
-  macro's `din[34]`, a net on Metal1 and Metal2 only) and 200.15 (the
-  register `host_write_data[27]`, Metal1 to Metal4) against 200. The kit's
-  unchanged deck passes all 31 of its rules on that GDS, and so does
-  sign-off's antenna check (see the [antenna record](runs/antenna_decks.rst)).
-
+  protection, marks three gates on the GDS of this pass at cumulative
+  ratios of 201.63, 203.47 and 207.29 against 200, two of them the first
+  hold delay cells on queue macro data inputs. The kit's unchanged deck
+  (31 rules) and sign-off's antenna check report nothing there (see the
+  [antenna record](runs/antenna_decks.rst)).
+- The event clock reaches its registers about 3.2 ns after the core
+  registers that launch into them, 1.28 ns of it in the clock mux, and
+  hold there rests on delay cells (five from the tree stage and 21 from the
+  ECO on this pass).
+- `make signoff` runs in a checkout that has no locked copy beside it, where
+  the lock check is N/A; the release run was made from a checkout beside the
+  locked copy and compared it.
 ## Use
 
 The project needs the installed tools: Yosys with `read_slang`, OpenROAD,
@@ -156,7 +164,7 @@ Only SIGNOFF PASS is signed off.
 | `make signoff` | the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan and clock skew |
 | `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
-| `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `finish` also writes `build/flow/dursley_chip.gds` |
+| `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
 | `make handoff-readback`, `make handoff-readback-fault` | reads the hand-off views back: the netlists link against the kit, LEF and GDS agree on the top cell's size and pins, each Liberty view is of its own corner, each mode's SDC reads on the final netlist; and the same on a copy whose abstract lost a pin, which it must fail |
 | `make pad-list`, `make pad-list-fault` | writes the [pad list](doc/pads.rst) from the finished database and holds it to the floorplan's pad order; and the same against a swapped order, which it must fail |
