@@ -36,7 +36,13 @@ the groups that give the recorded figures renewed ``runs/signoff.csv`` from
 the same build (commit 51623da), so the figures that failed here (setup
 slack +0.075 ns where -3.717 ns was recorded, hold slack +0.028 ns, power
 23.85 mW, wire 3.52 m and three bench and endpoint figures) are now the
-recorded ones.
+recorded ones. A last full ``signoff run`` on the same build at 51623da,
+from a checkout beside the locked limits, then read::
+
+    SIGNOFF OPEN dursley (not signed off): 28 passed; open: routing, clocks, electrical; not applicable: frozen, rebuilt, levels
+
+A release run at that commit would still fail on those three rows, and
+none was made.
 
 Open items
 ----------
