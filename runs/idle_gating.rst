@@ -87,9 +87,10 @@ slack, and the six unit gates at least 2.770 ns. On the placed database
 (98.8%), and ``make sram-enables`` on the tree netlist finds no macro
 enabled without an access, in ``workload`` or in BIST.
 
-Sign-off groups on 3e81065 (``--only lock,design,bench,coverage,mutants``)::
+Sign-off groups on 3e81065 (``--only lock,design,bench,coverage,mutants``,
+in a checkout without the locked limits beside it, so the lock check was
+N/A)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  coverage     3 of 3 items passed, 52 s
     PASS  bench        17 of 17 items passed, 54 s
