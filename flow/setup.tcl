@@ -180,17 +180,41 @@ proc extract_routed {name} {
 
 # A register on one of the tree's upper nets sees the slew of a trunk wire, over the 150 ps that clock pins
 # may have at the typical corner. The registers on each such net get a buffer of their own beside them, named
-# PREFIX_N. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the typical one. Returns the
-# number of buffers and of clock pins.
-proc buffer_slow_clock_pins {prefix} {
+# PREFIX_N. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the typical one. With a
+# RADIUS (um), the registers of one net are grouped so that each buffer serves only those within that distance
+# of the group's first register. Returns the number of buffers and of clock pins.
+proc buffer_slow_clock_pins {prefix {radius ""}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > 0.2} {
       dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  set count 0
+  set groups {}
   dict for {net pins} $slow_pins {
+    if {$radius eq ""} {
+      lappend groups $pins
+      continue
+    }
+    set left $pins
+    while {[llength $left]} {
+      lassign [[sta::sta_to_db_pin [lindex $left 0]] getAvgXY] found first_x first_y
+      set group {}
+      set rest {}
+      foreach pin $left {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        if {abs($pin_x - $first_x) + abs($pin_y - $first_y) <= [ord::microns_to_dbu $radius]} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      lappend groups $group
+      set left $rest
+    }
+  }
+  set count 0
+  foreach pins $groups {
     set x 0
     set y 0
     foreach pin $pins {
@@ -205,6 +229,120 @@ proc buffer_slow_clock_pins {prefix} {
     incr count
   }
   return [list $count [llength [concat {*}[dict values $slow_pins]]]]
+}
+
+# Slew, capacitance and fanout violators on the parasitics in place (the extracted wires in an ECO), as
+# report_check_types lists them, repaired by net, each choice made on the parasitics in place: a driver with
+# a larger size in the kit is sized up by the factor that it misses by, with a fifth more; a driver without
+# one, or a macro, gets a buffer beside it that takes every load; a net over the fanout limit, antenna diodes
+# aside, is split by position; a macro input over 0.476 ns gets a buffer beside the pin. Nets that a port
+# drives or loads are left alone. Returns the four counts.
+proc repair_extracted_electrical {prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
+  set text [sta::redirect_string_end]
+  set factors [dict create]
+  set fanout_nets {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name limit value]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$section eq "fanout"} {
+      # antenna diodes are not counted against the limit
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength [get_cells -quiet -of_objects $loads -filter "ref_name != sg13g2_antennanp"]] > 8} {
+        lappend fanout_nets $net
+      }
+      continue
+    }
+    set factor [expr {$value / $limit}]
+    set key [get_full_name $net]
+    if {![dict exists $factors $key] || [lindex [dict get $factors $key] 1] < $factor} {
+      dict set factors $key [list $net $factor]
+    }
+  }
+  # Every choice is made before the first change, since a changed net loses its extracted parasitics.
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "A_CLK" && [get_property $pin slew_max] > 0.476} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+  set cells [dict create]
+  foreach cell [get_lib_cells -quiet */sg13g2_*] {
+    set name [get_name $cell]
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $name -> base size] && $name ni $::dont_use_cells} {
+      dict lappend cells $base $size
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {key entry} $factors {
+    lassign $entry net factor
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set choice ""
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] && [dict exists $cells $base]} {
+      foreach larger [lsort -integer [dict get $cells $base]] {
+        if {$larger >= $size * $factor * 1.2} {
+          set choice ${base}_$larger
+          break
+        }
+      }
+    }
+    if {$choice ne ""} {
+      set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+      replace_cell [get_cells -of_objects $driver_pin] [lindex [get_lib_cells */$choice] 0]
+      incr resized
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -load_pins $loads -buffer_cell [expr {$factor > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_electrical_$buffered -net_name ${prefix}_electrical_$buffered
+    incr buffered
+  }
+  set split 0
+  foreach net [lsort -unique $fanout_nets] {
+    if {[split_fanout $net sg13g2_buf_4]} {
+      incr split
+    }
+  }
+  set macro_buffered 0
+  foreach pin $macro_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_macro_input_$macro_buffered -net_name ${prefix}_macro_input_$macro_buffered
+    incr macro_buffered
+  }
+  return [list $resized $buffered $macro_buffered $split]
 }
 
 # Hold at the fast corner is judged in a session with that corner alone, as at sign-off: with both loaded, a
