@@ -215,8 +215,10 @@ The trunk and the first net of each branch carry the non-default rule
 against coupling on the longest clock wires. The router takes no clock
 net ahead of the others, so every clock buffer, the clock-pin buffers that
 repair adds included, is placed before global routing. Each clock net is
-then routed once with the design, and the ECO stage reroutes a clock net
-only where a repaired cell on it has moved.
+then routed once with the design. The ECO stage reroutes a clock net
+only where a repaired cell on it has moved, or where a register clock pin
+on it is over 0.2 ns at the slow corner on the extracted wires and gets a
+buffer beside it, one for the registers within 50 um of each other.
 
 =====================  ==========================================================================
 branch                 logic

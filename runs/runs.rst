@@ -310,3 +310,33 @@ placement.
      - 0 router markers; DRC and LVS clean
      - 3.52 m of wire, 357,790 vias; idle 13.7%, quarter loads 34.0% and 41.6% of full load
      - `third full pass <third_full_pass.rst>`_
+   * - ECO trial A: one round of repair on the extracted wires at a 2.0 ns slew margin, on the third pass's ECO database
+     - the build of bc6e2c7, with an uncommitted eco.tcl that led to 4b92997
+     - ECO, one round, 8 threads
+     - +0.075
+     - 0
+     - +0.028
+     - 0
+     - 0 router markers
+     - 81 cells, 219 nets routed again; at slow 3 items over the kit's limits, from 49 slew and 25 capacitance pins
+     - `electrical repair <electrical_eco.rst>`_
+   * - ECO trial B: two rounds at 1.75 ns from the third pass's detailed route, repair_design after, one clock buffer per net
+     - the build of bc6e2c7, with an uncommitted eco.tcl that led to 4b92997
+     - ECO, two rounds, 8 threads
+     - +0.081
+     - 0
+     - +0.022 at fast, -0.012 at slow
+     - 0
+     - 0 router markers
+     - at typical no slew pin, one capacitance pin on a repair_design buffer, two clock pins over 150 ps
+     - `electrical repair <electrical_eco.rst>`_
+   * - ECO trial C: two rounds at 1.75 ns, no repair_design, clock buffers per 50 um group
+     - the build of bc6e2c7 with eco.tcl of 4b92997
+     - ECO, two rounds, 6 threads
+     - +0.086
+     - 0
+     - +0.012 at fast, +0.064 at slow
+     - 0
+     - 0 router markers
+     - no slew or capacitance pin over the kit's limits and no clock pin over 150 ps at typical, at any corner (flow and scratch sessions)
+     - `electrical repair <electrical_eco.rst>`_
