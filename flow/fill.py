@@ -99,13 +99,15 @@ print(f"fill: {counts} ({time.time() - start:.0f} s)", flush=True)
 # Metal fill is worked out in tiles, against each layer's own shapes, pins, fill blockages and slits. Metal1
 # takes large squares where there is room, then squares on the row grid between the cells' rails. Metal2 and
 # Metal3 also take small squares between the routes, and go over the SRAM macros too, because the routed core
-# left them under the 25% window and 35% global limits without.
+# left them under the 25% window and 35% global limits without. Metal4 takes the small squares too: with the
+# large ones alone, the 800 um window over the centre channel and the macros of rows B and C, which Metal4 fill
+# keeps off, held 24.88% on the fourth full pass.
 metals = [
     # name, layer, keep off own shapes, blocked by macros, stages of box, step x and step y
     ("Metal1", 8, 0.6, True, [((0.3, 0.3, 4.7, 4.7), 5.0, 5.0), ((0.25, 0.84, 2.55, 2.94), 2.8, 3.78)]),
     ("Metal2", 10, 0.44, False, "gaps"),
     ("Metal3", 30, 0.5, False, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6), ((0.225, 0.225, 1.325, 1.325), 1.55, 1.55)]),
-    ("Metal4", 50, 0.6, True, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6)]),
+    ("Metal4", 50, 0.6, True, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6), ((0.225, 0.225, 1.325, 1.325), 1.55, 1.55)]),
     ("Metal5", 67, 0.6, False, [((0.6, 0.6, 3.0, 3.0), 3.6, 3.6)]),
     ("TopMetal1", 126, 3.5, False, [((1.5, 1.5, 7.5, 7.5), 9.0, 9.0)]),
     ("TopMetal2", 134, 3.5, False, [((1.5, 1.5, 7.5, 7.5), 9.0, 9.0)]),
