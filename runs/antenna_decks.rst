@@ -66,6 +66,18 @@ The two gates of bffe0c9 are no longer marked. All three sums lie within
 3.7% of the limit, and the kit's deck, which counts the driver's junction,
 marks none of them.
 
+The fourth full pass
+--------------------
+
+Both decks ran again, side by side on one thread each, on the GDS of the
+fourth full pass (``make signoff`` of 4b92997, ``build/flow/dursley_chip.gds``,
+top cell ``dursley_chip``). The kit's unchanged ``antenna.drc`` ran all 31
+rules in 24 minutes and reported no marker. The stricter probe ran in 23
+minutes and marked the same three gates as on the third pass, with the same
+sums (201.63, 203.47 and 207.29 against 200, under ``Ant.b`` from Metal3
+up, 30 markers): the ECO's new buffers and resized cells left those nets
+as they were. Sign-off's own antenna check passed on this database.
+
 Not run
 -------
 

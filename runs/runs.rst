@@ -340,3 +340,13 @@ placement.
      - 0 router markers
      - no slew or capacitance pin over the kit's limits and no clock pin over 150 ps at typical, at any corner (flow and scratch sessions)
      - `electrical repair <electrical_eco.rst>`_
+   * - make signoff from a clean checkout, ECO repair on the extracted wires
+     - 4b92997
+     - finished, full sign-off run and own checks
+     - +0.086 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 router markers; LVS clean; DRC one marker (M4Fil.h, 24.883% against 25%)
+     - 3.511 m of wire, 358,659 vias; no slew, capacitance or clock-slew pin over; idle 13.7%, quarter loads 34.0% and 41.6%
+     - `fourth full pass <fourth_full_pass.rst>`_
