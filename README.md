@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/third_full_pass.png" width="320" alt="finished layout of the third full pass: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/fourth_full_pass.png" width="320" alt="finished layout of the fourth full pass: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,96 +22,81 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. Its figures come from one build, the
-third full pass of commit bc6e2c7 (see the
-[third full pass](runs/third_full_pass.rst)). It was not one uninterrupted
-`make signoff` from a clean checkout: a clean checkout of 238d150 ran
-synthesis to global route, the detailed route ran at 271be7e and the ECO
-and finishing at f8c0c90, each pull changing only inputs of stages still to
-run, and `make signoff` at bc6e2c7 then rebuilt the hand-off views and ran
-`signoff run` in both modes and the project's own checks. Make reruns a
-stage whenever the content of its inputs changes, so every stage was built
-from what bc6e2c7 holds. The sign-off run of that `make signoff` read
-SIGNOFF OPEN, with 26 checks passed, routing, clocks, electrical and record
-open, and the lock check N/A in that checkout, and every own check passed. The release run
-(`signoff run --release` on the same build, see
-[release 1.0](runs/release_1_0.rst)) compared the lock and read SIGNOFF
-FAIL: 27 checks passed, and routing, clocks, electrical and record failed
-under the release bars, which allow nothing open. A last `signoff run` on the same build at
-commit 51623da, from a checkout beside the locked limits, with the pending
-list and the record as they stand now, read SIGNOFF OPEN: 28 checks passed,
-lock and record among them, and routing, clocks and electrical open as
-listed.
+The design is **not signed off**. No sign-off run has yet judged commit
+f1d2cf4, which carries the one fix that the last complete run called for.
 
-Closed in this round: setup and hold at every corner in both modes, the
-clock-port skew, idle and quarter-load power on the final netlist, and
-the record. What stays open is in
-`signoff/pending`, each row with its figure and cause:
+The figures below come from the fourth full pass, one uninterrupted
+`make signoff` from a clean checkout of commit 4b92997 (see the
+[fourth full pass](runs/fourth_full_pass.rst)). Its sign-off run compared
+the locked limits and read SIGNOFF FAIL: 27 checks passed; `drc` failed on
+one density marker (`M4Fil.h`: Metal4 with its fill at 24.883% against 25%
+in the 800 um window over the centre channel); `electrical` and `clocks`
+failed only because their pending rows had nothing left under them; and
+`routing` was open on its `tool:` row. Every own check passed. The pending
+rows went at bd916ef, and commit f1d2cf4 gives Metal4 the small fill
+squares that Metal3 takes, after which the kit's density deck, run by hand
+on that pass's GDS with the new fill, reported no marker.
 
-- **Slew and capacitance**: 49 pins over their slew limit and 25 over
-  their capacitance limit at slow, worst 3.13 ns against 2.507 ns. Most are
-  nets that the detailed router took around congestion (one net of two pins
-  125 um apart carries 0.24 pF of wire), which the ECO's design repair
-  cannot buffer because it places buffers on the Steiner estimate. Three
-  macro `A_BIST_MEN` pins are over the macros' 0.476 ns at typical.
-- **Clock-pin slew**: 5 of 7,294 clock pins over 150 ps at typical, worst
-  212.45 ps at a BIST background register on the tree's upper nets.
+Closed in this round: slew, capacitance and fanout at every corner in both
+modes, and clock-pin slew (worst 131.79 ps at typical against 150), by a
+repair on the extracted wires in each ECO round in place of repair_design
+on the estimate (4b92997, see the
+[electrical repair](runs/electrical_eco.rst)). What stays open is in
+`signoff/pending`:
+
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
-  this chip's signal routing. Tried again under `signoff` 1.6d with the same
-  result. The floorplan check's routing-layer test stands in: every routed
-  signal shape lies on Metal1 to Metal5, and the test fails on a copy with a
-  signal wire on TopMetal1 (`make check-floorplan-routed-fault`).
+  this chip's signal routing. Tried again under `signoff` 1.6d on the
+  finished database of 4b92997 with the same result. The floorplan check's
+  routing-layer test stands in: every routed signal shape lies on Metal1 to
+  Metal5, and the test fails on a copy with a signal wire on TopMetal1
+  (`make check-floorplan-routed-fault`).
 
-Next work on the open rows: in the ECO, route the detoured nets again, or
-split them at their real wire, rather than repair them on the Steiner
-estimate; buffer the BIST enables at each macro row; and give the five slow
-register clock pins their local buffer in the ECO on extracted wires, as the
-global-route stage does on the estimate. The `tool:` row waits for a
-`signoff` that leaves bond-pad ports out of the routing layer count.
+Under the release bars nothing may be open, so the `tool:` row alone keeps
+a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
+bond-pad ports out of the routing layer count.
 
-The record was open in both runs, since their figures had moved from those
-of bffe0c9. A `--record` run of the groups that give the recorded figures
-renewed `runs/signoff.csv` from the same build afterwards (commit 51623da),
-and its row is gone.
-
-| target | specification | measured (third full pass, bc6e2c7) | status |
+| target | specification | measured (fourth full pass, 4b92997) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.075 ns at slow | pass |
-| hold | every corner, both modes | WNS +0.028 ns | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | fanout and port registers pass; 5 clock pins up to 212.45 ps | open |
-| slew and capacitance | the kit's limits | 49 pins over slew and 25 over capacitance at slow, 3 and 8 at typical, 0 and 1 at fast | open |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.086 ns at slow | pass |
+| hold | every corner, both modes | WNS +0.012 ns (fast, a scan path into a history 0 data register) | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | pass; clock pins 131.79 ps at most at typical | pass |
+| slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
 | size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,260 synthesized cells by sign-off's count (36,644 logic cells without buffers or ties by the flow's), at W = 1 | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,113 routed nets on Metal1 to Metal5 | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,153 routed nets on Metal1 to Metal5 | pass |
 | scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912; the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | measured over registers and macro clock pins | `clk_core` registers 4.148 to 5.004 ns at slow (0.856 ns, 0.625 ns over 98%), 1.636 to 2.045 ns at fast (0.409 ns, 0.249 ns), extracted wires | measured |
+| clock skew | measured over registers and macro clock pins | `clk_core` registers 4.150 to 5.099 ns at slow (0.949 ns, 0.648 ns over 98%), 1.636 to 2.122 ns at fast (0.487 ns, 0.248 ns), extracted wires | measured |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
 | bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
 | coverage | 90% of lines and branches | 3 of 3 items | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
 | crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reports no marker in its 31 rules | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.181% on VDD and 0.135% on VSS at full load (23.85 mW in sign-off's own simulation), so 0.23% and 0.17% at 1.25 times by scaling | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.511 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.182% on VDD and 0.136% on VSS at full load (23.86 mW in sign-off's own simulation), so 0.23% and 0.17% at 1.25 times by scaling | pass |
 | idle power | at most 15% of full load | 13.7% (final netlist, extracted wires, typical) | pass |
 | quarter-load power | at most 45% of full load, both quarter runs | 34.0% (channels 0 to 95) and 41.6% (every fourth channel) | pass |
 | clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | no marker in the kit's deck with its extra and density rules (3 of 3 items); the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
+| DRC | no marker, density after fill | one density marker, `M4Fil.h` (24.883% against 25%), and none of the other 862 rules; the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | fail (fill fixed in f1d2cf4, see above) |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
 The changes of this round, each from a report of the runs before it, are in
-the record: clock gates in the RTL for 98 of the 131 core-clock registers
-that ran at idle, the root gates' balance delay ahead of their clock pins,
-the BIST compare result registered before the failure flags, the ECO in two
+the record: each ECO round repairs slew, capacitance and fanout on the
+extracted wires with margin, buffers macro inputs and slow register clock
+pins there, and no longer runs repair_design on the estimate (4b92997); and
+Metal4 takes small fill squares between routes (f1d2cf4). The rounds before
+brought clock gates in the RTL for 98 of the 131 core-clock registers that
+ran at idle, the root gates' balance delay ahead of their clock pins, the
+BIST compare result registered before the failure flags, the ECO in two
 rounds, and delay cells at event register pins that miss at slow.
 
 Known weaknesses:
@@ -139,7 +124,7 @@ Known weaknesses:
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marks three gates on the GDS of this pass at cumulative
+  protection, marks three gates on the GDS of the fourth pass at cumulative
   ratios of 201.63, 203.47 and 207.29 against 200, two of them the first
   hold delay cells on queue macro data inputs. The kit's unchanged deck
   (31 rules) and sign-off's antenna check report nothing there (see the
@@ -147,10 +132,16 @@ Known weaknesses:
 - The event clock reaches its registers about 3.2 ns after the core
   registers that launch into them, 1.28 ns of it in the clock mux, and
   hold there rests on delay cells (five from the tree stage and 21 from the
-  ECO on this pass).
-- `make signoff` runs in a checkout that has no locked copy beside it, where
-  the lock check is N/A; the release run was made from a checkout beside the
-  locked copy and compared it.
+  ECO on the fourth pass).
+- Hold at fast is met by 0.012 ns, on a scan path into the first data
+  register ahead of a history 0 macro input; the flow repairs hold with a
+  0.05 ns margin on the estimate, and the extracted wires took most of it.
+- The `clk_core` register arrivals spread 0.949 ns at slow (0.648 ns over
+  98%), against the plan's 0.5 ns; the ECO's clock-pin buffers made the
+  latest registers later than on the third pass. Setup and hold pass with it.
+- A checkout that has no locked copy beside it reads the lock check as N/A;
+  the runs of this round were made from checkouts beside the locked copy.
+
 ## Use
 
 The project needs the installed tools: Yosys with `read_slang`, OpenROAD,
