@@ -7,22 +7,27 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of the third full pass and checked against the
+finished database of the fourth full pass and checked against the
 floorplan's pad order. The function and the register map at the pads are in
 the Dursley-SPS interface specification.
 
-Every result in these notes comes from the third full pass, the build of
-commit bc6e2c7. It was not made by one ``make signoff`` from a clean
-checkout. Synthesis to global route ran at commit 238d150, the detailed
-route at 271be7e, and the ECO and finishing at f8c0c90. ``make signoff``
-was then started again at bc6e2c7 in the same build directory. Make reruns
-a stage whenever the content of its inputs changes, and at bc6e2c7 it
-rebuilt only the hand-off views ahead of the sign-off run and the
-project's own checks. Every stage of the finished database was therefore
-built from the RTL, constraints and scripts that bc6e2c7 holds. Its sign-off
-run ended SIGNOFF OPEN with the routing, clocks, electrical and record
-checks open, so the chip is not signed off. Every one of the project's own
-checks passed on it.
+Every result in these notes comes from the fourth full pass, one
+uninterrupted ``make signoff`` from a clean checkout of commit 4b92997. The
+release commit f1d2cf4 differs from it only in the Metal4 fill of the GDS
+and in documents, so its netlist, database, timing and power are those of
+the fourth pass.
+
+The sign-off run of the fourth pass ended SIGNOFF FAIL with 27 checks
+passed. Its ``drc`` check failed on one density marker (``M4Fil.h``,
+Metal4 with its fill at 24.883% against 25% in the 800 um window from
+(800, 800) to (1600, 1600) um), the ``electrical`` and ``clocks`` checks
+failed only because their pending rows had nothing left under them, and
+``routing`` stayed open on its ``tool:`` row. Every one of the project's
+own checks passed. Commit f1d2cf4 changes the Metal4 fill for that marker.
+One ``make signoff`` from a clean checkout of f1d2cf4 then read SIGNOFF
+OPEN, with 30 checks passed, no DRC marker, and only the ``tool:`` row of
+``routing`` open. The release run on that build read SIGNOFF FAIL on that
+row alone, so the chip is not signed off.
 
 Supplies
 --------
@@ -57,7 +62,7 @@ for the process monitor. It holds no row, cell, routing, grid metal or fill
 below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
-and every layer below TopMetal2). It passed on the third full pass, with
+and every layer below TopMetal2). It passed on the fourth full pass, with
 no row, instance, wire or via below TopMetal2 in the keep-out.
 
 Clocks and reset
@@ -97,7 +102,7 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist of the third full pass (``make four-state
+final netlist of the fourth full pass (``make four-state
 FOUR_STATE_DESIGN=finish``) found none unknown in 7,847 core cycles from
 reset.
 
@@ -223,7 +228,7 @@ chain  scan input       scan output       flops  falling-edge flops     shift cy
 7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
 =====  ===============  ================  =====  =====================  ============
 
-The table is the stitching report of the third full pass
+The table is the stitching report of the fourth full pass
 (``build/flow/reports/scan_stitch.txt``), and it must be taken from the
 report of the run that is delivered. The eight chains hold all 7,293 flops.
 Every chain begins with falling-edge digitizer registers, whose head takes
@@ -246,7 +251,7 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist of the third full pass read ``BIST_FAIL`` 000, and sorting resumed
+netlist of the fourth full pass read ``BIST_FAIL`` 000, and sorting resumed
 after it (80 events).
 
 Hand-off views
@@ -287,16 +292,16 @@ shape of it), each timing model is of its own corner and has the pins of
 the abstract, the clock insertion of the models runs fast < typical < slow,
 each SPEF annotates every driver that has wire, and each mode's SDC reads
 on the final netlist without a warning. On the views of the finished
-database of the third full pass it read:
+database of the fourth full pass it read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 52,494 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 188,413 instances, of which 135,919 fill cells
+``dursley_chip.v``                links, 52,584 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 188,473 instances, of which 135,889 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 1.948, 2.920 and
-                                  4.766 ns at fast, typical and slow
+Liberty                           clock insertion of ``clk_core`` (latest) 2.021, 3.023 and
+                                  4.856 ns at fast, typical and slow
 SPEF                              387 drivers unannotated at each corner, all without wire (the
                                   clock tree's 355 dummy loads, the 20 input ports and the pad
                                   pins of the 12 output pads)
@@ -305,7 +310,8 @@ SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warn
 
 ``make signoff`` does not run the read-back, so it was run on its own on
 those views once they were written, and it ended with
-``HANDOFF READBACK PASS``.
+``HANDOFF READBACK PASS``. The views of the release build of f1d2cf4, whose
+GDS carries the changed Metal4 fill, read back with the same figures.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
 ``spi_miso``, which it must fail. ``make pad-list`` rewrites the pad list
@@ -321,6 +327,6 @@ time for a reason from a run record. Commit 3e81065 put clock gates on the
 control registers of the ungated clock branch, because their clocks kept
 idle power above the specification's limit. Commit 238d150 registers each
 macro's BIST compare result before the failure flags, because that path was
-the worst setup path of every full run before it. The third full pass
-carries both. A later RTL change needs a reason from a report, a review or
-a failing test.
+the worst setup path of every full run before it. The fourth full pass
+carries both, and the RTL has not changed since 238d150. A later RTL change
+needs a reason from a report, a review or a failing test.

@@ -20,13 +20,14 @@ idle at most 15% and quarter load at most 45% of full load, on both quarter
 runs. Static drop must stay within 2% per rail at 1.25 times full load, fed
 from the six VDD and six VSS core pads.
 
-Every figure in this note comes from the build of one run, the third full
-pass (``make signoff`` from a checkout of commit bc6e2c7, RTL of 238d150,
-``WINDOW_POSITIONS`` = 1), and from the checks named below on its finished
-database. The one exception is the clock-gating share, whose source is
-given with it. The activity comes from the testbench stimulus of that
-commit, in which the sustained burst of the ``workload`` run fires every
-one of the 384 channels.
+Every figure in this note comes from the build of one run, the fourth full
+pass (``make signoff`` of commit 4b92997, one uninterrupted run from a clean
+checkout, ``WINDOW_POSITIONS`` = 1), and from the checks named below on its
+finished database. The release commit f1d2cf4 has the same database, netlist
+and activity, and differs only in the Metal4 fill of its GDS, so these
+figures are also those of the release. The activity comes from the
+testbench stimulus of 4b92997, in which the sustained burst of the
+``workload`` run fires every one of the 384 channels.
 
 Method
 ------
@@ -38,7 +39,7 @@ netlist             final netlist written from ``finish.odb`` (``make power NETL
 simulation          Verilator, zero delay, seed 1, the kit's cell functions from Liberty, the
                     kit's behavioural macro models
 activity            SAIF over each run's window (below), read with scope
-                    ``netlist_tb/bench/dut``; 166,652 pins annotated, 32 bond-pad pins not
+                    ``netlist_tb/bench/dut``; 166,782 pins annotated, 32 bond-pad pins not
                     (99.98%)
 corner              typical, 1.20 V, 25 C (``sg13g2_stdcell_typ_1p20V_25C``)
 wires               extracted from the routed database, no corner scaling
@@ -69,34 +70,34 @@ and their behavioural models.
 run                        total   clock  registers  combinational  macros            pads   standard cells   of full  limit
                                                                     (estimate)
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
-``workload``               23.817  6.531  7.853      2.560          2.358             4.515  16.944           100%     \-
-``idle``                   5.914   2.061  0.243      0.018          0.008             3.583  2.322            13.7%    15%
-``quarter_contiguous``     9.642   3.113  2.051      0.593          0.140             3.745  5.757            34.0%    45%
-``quarter_interleaved``    11.101  3.689  2.611      0.745          0.197             3.859  7.045            41.6%    45%
+``workload``               23.831  6.539  7.851      2.568          2.358             4.515  16.957           100%     \-
+``idle``                   5.921   2.068  0.243      0.018          0.008             3.583  2.330            13.7%    15%
+``quarter_contiguous``     9.650   3.120  2.051      0.595          0.140             3.745  5.766            34.0%    45%
+``quarter_interleaved``    11.110  3.697  2.611      0.746          0.197             3.859  7.054            41.6%    45%
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
 
 The groups are the timer's (``report_power``), exactly as ``make power``
 prints them.
 
-Idle meets its limit by 1.3 points (0.220 mW). The limit is held on both
+Idle meets its limit by 1.3 points (0.214 mW). The limit is held on both
 quarter runs, by 11.0 points on ``quarter_contiguous`` and by 3.4 points
-(0.580 mW) on ``quarter_interleaved``. The interleaved map is the harder
+(0.577 mW) on ``quarter_interleaved``. The interleaved map is the harder
 case. It carries 120 of the 440 events against 80 for channels 0 to 95, and
 its front-end gate stays open as at full load, because every fourth channel
 leaves runs of only three disabled channels and the gate closes only from
 the fifth slot after an enabled one.
 
-Sign-off's own power check in the third full pass read 23.85 mW in all on
-the same database and window (6.52 clock, 7.89 sequential, 2.56
+Sign-off's own power check in the fourth full pass read 23.86 mW in all on
+the same database and window (6.53 clock, 7.89 sequential, 2.57
 combinational, 2.36 macros, 4.51 pads), from its own simulation of the
-final netlist. A ``signoff run --release`` on the same build read the same
-figures.
+final netlist. The release run (``signoff run --release`` on the build of
+f1d2cf4, whose database is this one) read the same 23.86 mW.
 
 Split by group
 --------------
 
 The tables in this section and under Macros come from ``make power-groups``
-on the build of the third full pass. The clock network is traced from the
+on the build of the fourth full pass. The clock network is traced from the
 clock pads through buffers, clock balancing delay cells, gates and the three
 clock muxes. It comes within 0.009 mW of the timer's clock group in every
 run. Registers are every flip-flop and latch, combinational cells are the
@@ -109,29 +110,29 @@ fine-grain gates and the buffers under them):
 branch                           cells  workload  idle   quarter     quarter
                                                          contiguous  interleaved
 ===============================  =====  ========  =====  ==========  ===========
-trunk, ungated                   166    1.743     1.743  1.743       1.743
+trunk, ungated                   167    1.750     1.750  1.750       1.750
 trunk, below fine gates          1,760  1.085     0.275  0.582       0.701
 front end                        20     0.241     0.002  0.065       0.241
 front end, below fine gates      276    0.576     0.000  0.145       0.170
-array, overlap and classifier    61     0.512     0.002  0.097       0.145
-array, below fine gates          1,229  2.327     0.001  0.436       0.643
+array, overlap and classifier    61     0.514     0.002  0.097       0.145
+array, below fine gates          1,233  2.327     0.001  0.436       0.643
 supervisor                       11     0.002     0.002  0.002       0.002
 supervisor, below fine gates     144    0.000     0.000  0.000       0.000
 BIST                             74     0.002     0.002  0.002       0.002
-BIST, below fine gates           30     0.000     0.000  0.000       0.000
+BIST, below fine gates           39     0.000     0.000  0.000       0.000
 event clock (mux and buffers)    7      0.027     0.027  0.027       0.027
 digitizer clock                  6      0.007     0.000  0.007       0.007
 SPI clock                        50     0.000     0.000  0.000       0.000
 ===============================  =====  ========  =====  ==========  ===========
 
-The ungated trunk and branch (142 buffers and 24 balancing delay cells)
-draw 1.743 mW in every run, which is 10.3% of full load by itself. Twelve
+The ungated trunk and branch (143 buffers and 24 balancing delay cells)
+draw 1.750 mW in every run, which is 10.3% of full load by itself. Twelve
 of those cells are the balance delay ahead of the clock pins of the
 front-end, supervisor and BIST gates, and none sits ahead of the array
 gate. Together with the trunk's fine-grain gates and the buffers below them
 (0.275 mW at idle, 0.224 mW of it in the 130 gates themselves) and the
-0.243 mW of registers that run at idle, that makes 2.26 mW of the 2.322 mW
-idle total, against the 2.542 mW that 15% of this full load allows.
+0.243 mW of registers that run at idle, that makes 2.27 mW of the 2.330 mW
+idle total, against the 2.544 mW that 15% of this full load allows.
 
 Clock network by tree level, counted in cells from the pad, in mW:
 
@@ -139,13 +140,13 @@ Clock network by tree level, counted in cells from the pad, in mW:
 levels    cells  workload  idle   quarter     quarter
                                   contiguous  interleaved
 ========  =====  ========  =====  ==========  ===========
-1 to 8    88     0.286     0.226  0.242       0.247
+1 to 8    88     0.287     0.226  0.243       0.248
 9 to 12   130    0.498     0.161  0.230       0.318
-13 to 15  256    1.086     0.853  0.904       0.972
-16 to 17  545    0.898     0.384  0.497       0.563
-18 to 19  1,133  2.188     0.367  0.735       0.942
-20 to 21  900    1.040     0.034  0.277       0.392
-22 to 25  782    0.527     0.029  0.218       0.246
+13 to 15  256    1.084     0.852  0.903       0.970
+16 to 17  545    0.899     0.384  0.497       0.564
+18 to 19  1,133  2.187     0.365  0.733       0.941
+20 to 21  913    1.049     0.043  0.287       0.401
+22 to 25  783    0.527     0.029  0.219       0.246
 ========  =====  ========  =====  ==========  ===========
 
 Registers and combinational cells by unit, in mW. Flat synthesis leaves
@@ -158,13 +159,13 @@ unit                      registers  registers   combinational  workload  idle  
                                      (workload)  (workload)     total            contiguous  interleaved
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
 overlap                   1,263      3.656       0.063          3.719     0.006  0.796       0.996
-projection                802        1.368       1.082          2.451     0.003  0.484       0.642
-core top level            2,248      0.988       0.463          1.450     0.051  0.418       0.510
+projection                802        1.365       1.091          2.456     0.003  0.485       0.643
+core top level            2,248      0.988       0.462          1.450     0.051  0.418       0.509
 biquad                    388        0.911       0.461          1.371     0.001  0.356       0.518
-macro wrappers            578        0.301       0.310          0.611     0.023  0.144       0.145
+macro wrappers            578        0.301       0.309          0.611     0.023  0.144       0.145
 digitizer receiver        108        0.199       0.016          0.215     0.030  0.188       0.217
 history                   98         0.137       0.015          0.152     0.050  0.086       0.092
-registers and SPI         258        0.033       0.078          0.110     0.039  0.052       0.059
+registers and SPI         258        0.033       0.078          0.111     0.039  0.052       0.059
 detector                  67         0.070       0.035          0.105     0.000  0.027       0.044
 queue                     364        0.066       0.008          0.073     0.010  0.024       0.063
 classifier                669        0.063       0.010          0.073     0.002  0.015       0.019
@@ -215,9 +216,9 @@ Clock gating and SRAM enables
 check                                   result
 ======================================  ================================================================
 flops behind a clock gate               7,205 of 7,293 (98.8%, at least 90%), ``make check-gating`` on
-                                        the finished database of the third full pass
+                                        the finished database of the fourth full pass
 macro enabled without an access         none on any of the ten macros over the whole ``workload`` run
-                                        of the third full pass (168,088 ``A_CLK`` and 532
+                                        of the fourth full pass (168,088 ``A_CLK`` and 532
                                         ``A_BIST_CLK`` edges each), ``scripts/sram_enables.py``, the
                                         check of ``make sram-enables NETLIST_STAGE=finish``
 ======================================  ================================================================
@@ -234,30 +235,30 @@ run on this database.
 Static IR drop
 --------------
 
-Sign-off's ``ir`` check in the third full pass solved each core rail of
+Sign-off's ``ir`` check in the fourth full pass solved each core rail of
 the finished database at full load, with the six VDD or six VSS bond pads
 on TopMetal2 as ideal sources and the macros' and standard cells' power of
-its own ``workload`` simulation (19.3 mW, the pads' own current left out). Its limit of 1.6% at
+its own ``workload`` simulation (19.4 mW, the pads' own current left out). Its limit of 1.6% at
 full load is the specification's 2% at 1.25 times full load. A static
 solution scales with the current, so the drop at 1.25 times is 1.25 times
 the figure at full load. That scaling is derived and was not run. The
 figures are estimates, because the macros' share of the current rests on
-their abstract Liberty power tables. A ``signoff run --release`` on the
-same build gave the same drops and worst spots.
+their abstract Liberty power tables. The release run on the build of
+f1d2cf4 read the same drop on both rails.
 
 =====  ============================  ===================  ========================================================================
 rail   full load                     1.25 times full      worst spot
                                      load (derived)
 =====  ============================  ===================  ========================================================================
-VDD    2.17 mV (0.181%)              2.72 mV (0.226%)     ``clkbuf_3_3_1_clock_ungated16291``, (1515.34, 1017.31) um
-VSS    1.62 mV (0.135%)              2.03 mV (0.169%)     ``clkbuf_4_7__f_u_core.u_basis_mem.dout_clock``, (1789.40, 1013.34) um
+VDD    2.18 mV (0.182%)              2.72 mV (0.227%)     ``clkbuf_0_u_core.u_basis_mem.dout_clock``, (1880.60, 1016.37) um
+VSS    1.63 mV (0.136%)              2.04 mV (0.170%)     ``clkbuf_4_7__f_u_core.u_basis_mem.dout_clock``, (1789.40, 1013.34) um
 =====  ============================  ===================  ========================================================================
 
-Both worst spots are clock buffers about 300 um south of the core's
-centre. The VDD spot is on the ungated tree about 200 um east of the
-centre, and the VSS spot is on the clock of the basis output registers
-about 470 um east of it. The I/O supplies feed no logic cell and were not
-analysed.
+Both worst spots are buffers on the clock of the basis output registers,
+about 300 um south of the core's centre. The VDD spot is the root buffer
+of that clock, about 560 um east of the centre, and the VSS spot is a
+buffer further down the same tree, about 470 um east of it. The I/O
+supplies feed no logic cell and were not analysed.
 
 Refreshing this note
 --------------------
@@ -282,5 +283,3 @@ Not checked
 - The static drop at 1.25 times full load as a run of its own, and any
   dynamic drop.
 - The macros' power beyond their Liberty tables.
-- A recorded share of flops behind a clock gate on the finished database
-  of the third full pass.

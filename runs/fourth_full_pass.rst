@@ -152,5 +152,7 @@ squares between routes that Metal3 already takes. On this pass's sealed
 GDS the new fill placed 252,124 Metal4 squares in place of 163,195 in
 3 minutes 21 seconds, and the kit's ``density.drc``, run by hand on the
 result in deep mode on one thread (about 8 minutes), reported no marker.
-Sign-off's DRC was not run on that GDS here; a clean ``make signoff`` of
-f1d2cf4 judges it.
+Sign-off's DRC was not run on that GDS here. The clean ``make signoff`` of
+f1d2cf4 then ran 863 rules with the kit's extra rules and density on its
+own GDS with the new fill and found no marker (see
+`release 1.0 <release_1_0.rst>`_).

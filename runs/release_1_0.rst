@@ -1,48 +1,49 @@
 Release 1.0
 ===========
 
-The release commit is bc6e2c7. Its build is that of the third full pass,
-which was not one uninterrupted ``make signoff`` from a clean checkout: the
-stages ran at 238d150, 271be7e and f8c0c90 in one build folder as the
-checkout was pulled forward, each pull changing only inputs of stages still
-to run, and ``make signoff`` at bc6e2c7 rebuilt the hand-off views and ran
-the sign-off run and the own checks (the third full pass records each
-step). ``signoff run signoff/dursley.toml --release`` then judged that build, on 6
-threads, from a second checkout of bc6e2c7 that sits beside the locked
-limits, so that its lock check compared them. The two runs went side by
-side on the same finished database.
+The release commit is f1d2cf4. One uninterrupted ``make signoff`` ran from
+a clean checkout of it, beside the locked limits, on 8 flow threads, and
+``signoff run signoff/dursley.toml --release`` judged the same build on 6
+threads from a second checkout of f1d2cf4, side by side with the sign-off
+run of ``make signoff``. Both compared the locked limits.
+
+Against the fourth full pass (commit 4b92997, see the
+`fourth full pass <fourth_full_pass.rst>`_), f1d2cf4 changes the Metal4 fill
+of the GDS and nothing else that the flow reads. The pending list, the
+record and documents changed beside it. The flow repeated that pass
+exactly: every stage's slack equals the fourth pass's, its DEF
+(``finish.def``) is byte for byte the same, and only the GDS differs, with
+252,124 Metal4 fill squares in place of 163,195. The stages took 35
+minutes, and the whole ``make signoff`` 100.
 
 Verdicts
 --------
 
-The sign-off run of ``make signoff``::
+The sign-off run of ``make signoff`` (8 threads, 54 minutes, 53 of them
+for the DRC with the kit's extra rules)::
 
-    SIGNOFF OPEN dursley (not signed off): 26 passed; open: routing, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
 
 The release run::
 
-    SIGNOFF FAIL dursley (not signed off): 27 passed; failed: routing, clocks, electrical, record; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+The sign-off run passed every check but ``routing``, which is open on its
+``tool:`` row alone. Its DRC ran 863 rules of the kit's deck, the extra
+rules and density among them, and found no marker on the new fill, where
+the fourth pass had one (``M4Fil.h``). This is the first ``make signoff``
+from a clean checkout whose only open item is a ``tool:`` row.
 
 The chip is not signed off. ``--release`` applies the release bars, under
-which an open item fails, so each row that ``signoff/pending`` held at
-bc6e2c7 failed the release run. Every other check passed in it, the lock
-comparison, DRC (591 rules of the kit's deck with density, no marker) and
-LVS (26 of 26) among them. The release bars leave out the kit's extra DRC
-rules for a design of over 10,000 cells, which the sign-off run of
-``make signoff`` ran.
-
-The ``record`` row was closed after the release run: a ``--record`` run of
-the groups that give the recorded figures renewed ``runs/signoff.csv`` from
-the same build (commit 51623da), so the figures that failed here (setup
-slack +0.075 ns where -3.717 ns was recorded, hold slack +0.028 ns, power
-23.85 mW, wire 3.52 m and three bench and endpoint figures) are now the
-recorded ones. A last full ``signoff run`` on the same build at 51623da,
-from a checkout beside the locked limits, then read::
-
-    SIGNOFF OPEN dursley (not signed off): 28 passed; open: routing, clocks, electrical; not applicable: frozen, rebuilt, levels
-
-A release run at that commit would still fail on those three rows, and
-none was made.
+which an open item fails, so the one row that ``signoff/pending`` holds,
+the ``tool:`` row of ``routing``, failed the release run. Every other
+check passed in it: the lock comparison, slack (setup +0.086 ns at slow,
+hold +0.012 ns at fast), electrical and clocks at every corner in both
+modes, DRC (591 rules of the kit's deck with density, no marker; the
+release bars leave out the kit's extra rules for a design of over 10,000
+cells, which the sign-off run of ``make signoff`` ran), LVS (26 of 26),
+IR drop, power and the record among them. The release run took 20
+minutes in all.
 
 Open items
 ----------
@@ -50,28 +51,37 @@ Open items
 =================================  =============================================================
 row                                best figure and cause
 =================================  =============================================================
-``dursley:electrical:slew/*``      49 pins over slew at slow in both modes, worst 3.13 ns against
-                                   2.507 ns, and 3 macro ``A_BIST_MEN`` pins over 0.476 ns at
-                                   typical: nets detoured by the detailed router, which the ECO's
-                                   design repair cannot buffer on the Steiner estimate
-``dursley:electrical:capacitance   25 pins over capacitance at slow, 8 at typical and 1 at fast,
-/*``                               worst 439.7 fF against 300 fF, for the same cause
-``dursley:clocks:slew/*``          5 of 7,294 clock pins over 150 ps at typical, worst 212.45 ps
-                                   at a BIST background register on the tree's upper nets
 ``dursley:routing:top_layer``      ``tool:`` the check counts the 32 bond-pad ports, which the kit
-                                   draws on TopMetal2; the floorplan check's routing-layer test
-                                   stands in
+                                   draws on TopMetal2, and reads them as signal routing there
+                                   (32 nets above Metal5 on the finished database of 4b92997, as
+                                   at f8c0c90 and bffe0c9); the floorplan check's routing-layer
+                                   test stands in
 =================================  =============================================================
 
 Own checks
 ----------
 
-``make signoff`` printed ``make signoff: every step passed``: scan shift
-through all eight chains of the final netlist, the four-state run (7,847
-core cycles, no control output unknown), the netlist BIST (``BIST_FAIL``
-000), power (idle 13.7%, quarter loads 34.0% and 41.6% of full load), SRAM
-enables, clock gating (98.8%), the floorplan check and the clock-skew
-report. The third full pass gives each result.
+``make signoff`` printed ``make signoff: every step passed`` after the
+sign-off run. Each result equals the fourth pass's, as the database is the
+same.
+
+==================  ==============================================================
+check               result
+==================  ==============================================================
+scan shift          8 chains of 911 and 912 flops, the pattern out after 910 or 911
+                    cycles on every chain
+four-state          ``FOUR-STATE PASS: 7847 core cycles from reset, no control
+                    output unknown``
+netlist BIST        ``BIST_FAIL`` 000 with ``BIST_DONE`` set, events after it
+power               idle 13.7%, ``quarter_contiguous`` 34.0% and
+                    ``quarter_interleaved`` 41.6% of full load (16.957 mW of
+                    standard cells), ``POWER PASS``
+SRAM enables        no macro enabled without an access
+clock gating        7,205 of 7,293 registers behind a clock gate (98.8%)
+floorplan           every item passes, 52,153 routed nets on Metal1 to Metal5
+clock skew          ``clk_core`` registers 4.150 to 5.099 ns at slow (0.949 ns,
+                    0.648 ns over 98%), 1.636 to 2.122 ns at fast (0.487 ns)
+==================  ==============================================================
 
 Hand-off views
 --------------
@@ -80,10 +90,14 @@ Hand-off views
 Liberty views at slow, typical and fast (each corner in a session of its
 own), the final netlist with and without fill cells, the SPEF at each
 corner and the SDC of each mode into ``build/flow/handoff``. None is
-committed. ``make handoff-readback``, which ``make signoff`` does not
-run, was run by itself on those views and passed: the netlist holds 52,494
-instances and the netlist with fill 188,413, of which 135,919 are fill
-cells, and the ``clk_core`` insertion of the timing models is 1.948, 2.920
-and 4.766 ns at fast, typical and slow. ``make pad-list`` wrote a pad list
-equal to the committed one. Neither fault target (``handoff-readback-fault``,
-``pad-list-fault``) was run on this build.
+committed. ``make handoff-readback``, which ``make signoff`` does not run,
+was run by itself on those views afterwards and passed: the netlist holds
+52,584 instances and the netlist with fill 188,473, of which 135,889 are
+fill cells, LEF and GDS agree at 2,638 x 2,638 um with 36 pins, and the
+``clk_core`` insertion of the timing models is 2.021, 3.023 and 4.856 ns at
+fast, typical and slow. ``make handoff-readback-fault`` failed as it must
+(the three Liberty views differ from the damaged abstract at
+``spi_miso``). ``make pad-list``, written into the build folder, passed
+with 72 pads in the floorplan's order and gave a list equal to the
+committed one, and ``make pad-list-fault`` failed as it must on the
+swapped south side.

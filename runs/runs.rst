@@ -350,3 +350,13 @@ placement.
      - 0 router markers; LVS clean; DRC one marker (M4Fil.h, 24.883% against 25%)
      - 3.511 m of wire, 358,659 vias; no slew, capacitance or clock-slew pin over; idle 13.7%, quarter loads 34.0% and 41.6%
      - `fourth full pass <fourth_full_pass.rst>`_
+   * - make signoff from a clean checkout with the Metal4 fill, and the release run on its build
+     - f1d2cf4
+     - finished, full sign-off run, release run and own checks
+     - +0.086 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - the fourth pass's database repeated exactly; SIGNOFF OPEN on the routing tool row alone, release run SIGNOFF FAIL on it
+     - `release 1.0 <release_1_0.rst>`_

@@ -22,32 +22,34 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. No sign-off run has yet judged commit
-f1d2cf4, which carries the one fix that the last complete run called for.
+The design is **not signed off**. One uninterrupted `make signoff` from a
+clean checkout of commit f1d2cf4 read SIGNOFF OPEN: 30 checks passed, and
+`routing` alone was open, on its `tool:` row. Every own check passed on
+that run's database. The release run (`signoff run --release` on the same
+build, see [release 1.0](runs/release_1_0.rst)) read SIGNOFF FAIL on that
+row alone, because the release bars allow nothing open. Both runs compared
+the locked limits. The figures below are from that build.
 
-The figures below come from the fourth full pass, one uninterrupted
-`make signoff` from a clean checkout of commit 4b92997 (see the
-[fourth full pass](runs/fourth_full_pass.rst)). Its sign-off run compared
-the locked limits and read SIGNOFF FAIL: 27 checks passed; `drc` failed on
-one density marker (`M4Fil.h`: Metal4 with its fill at 24.883% against 25%
-in the 800 um window over the centre channel); `electrical` and `clocks`
-failed only because their pending rows had nothing left under them; and
-`routing` was open on its `tool:` row. Every own check passed. The pending
-rows went at bd916ef, and commit f1d2cf4 gives Metal4 the small fill
-squares that Metal3 takes, after which the kit's density deck, run by hand
-on that pass's GDS with the new fill, reported no marker.
+Its database is that of the fourth full pass, `make signoff` of commit
+4b92997 (see the [fourth full pass](runs/fourth_full_pass.rst)), which the
+flow repeated exactly; f1d2cf4 changes only the Metal4 fill of the GDS.
+That pass read SIGNOFF FAIL: its DRC had one density marker (`M4Fil.h`,
+Metal4 with its fill at 24.883% against 25% in the 800 um window over the
+centre channel), and the pending rows for slew, capacitance and clock-pin
+slew had nothing left under them. Those rows went at bd916ef, and f1d2cf4
+gives Metal4 the small fill squares that Metal3 takes.
 
 Closed in this round: slew, capacitance and fanout at every corner in both
 modes, and clock-pin slew (worst 131.79 ps at typical against 150), by a
 repair on the extracted wires in each ECO round in place of repair_design
 on the estimate (4b92997, see the
-[electrical repair](runs/electrical_eco.rst)). What stays open is in
-`signoff/pending`:
+[electrical repair](runs/electrical_eco.rst)), and the Metal4 density
+(f1d2cf4). What stays open is in `signoff/pending`:
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished database of 4b92997 with the same result. The floorplan check's
+  finished databases of 4b92997 and f1d2cf4 with the same result. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -56,7 +58,7 @@ Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (fourth full pass, 4b92997) | status |
+| target | specification | measured (`make signoff` of f1d2cf4, the fourth pass's database) | status |
 |---|---|---|---|
 | core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.086 ns at slow | pass |
 | hold | every corner, both modes | WNS +0.012 ns (fast, a scan path into a history 0 data register) | pass |
@@ -83,7 +85,7 @@ bond-pad ports out of the routing layer count.
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | one density marker, `M4Fil.h` (24.883% against 25%), and none of the other 862 rules; the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | fail (fill fixed in f1d2cf4, see above) |
+| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck with its extra and density rules (the fourth pass's GDS had one, `M4Fil.h`, before the Metal4 fill of f1d2cf4); the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
@@ -141,6 +143,10 @@ Known weaknesses:
   latest registers later than on the third pass. Setup and hold pass with it.
 - A checkout that has no locked copy beside it reads the lock check as N/A;
   the runs of this round were made from checkouts beside the locked copy.
+- The power note and the integration notes were refreshed on the build of
+  the fourth pass (4b92997), whose database the release build repeats; on
+  the release build itself only the hand-off read-back and the pad list
+  were run again beside `make signoff`.
 
 ## Use
 
