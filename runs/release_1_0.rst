@@ -14,7 +14,10 @@ record and documents changed beside it. The flow repeated that pass
 exactly: every stage's slack equals the fourth pass's, its DEF
 (``finish.def``) is byte for byte the same, and only the GDS differs, with
 252,124 Metal4 fill squares in place of 163,195. The stages took 35
-minutes, and the whole ``make signoff`` 100.
+minutes, and the whole ``make signoff`` 100. The layout picture rendered
+from the release build (``make flow-image IMAGE_STAGE=finish``'s scripts)
+is the same file, byte for byte, as the fourth pass's
+(``fourth_full_pass.png``).
 
 Verdicts
 --------
