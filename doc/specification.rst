@@ -128,20 +128,42 @@ Clock tree
 ``clk_core`` enters on its pad on the south side, below the centre channel
 between the filter and history 0. A trunk of four sg13g2_buf_16 climbs that
 channel to the core centre, about 313 um apart (940 um from the core edge
-to the centre, in steps of at most 320 um). Each trunk stage takes about
+to the centre, in steps of at most 320 um). The flow sets the number of
+trunk buffers from the core's size, so a larger core gets more of them.
+Each trunk stage takes about
 0.16 ns at the slow corner and keeps the edge under 50 ps.
 
 The last trunk buffer, at the core centre, drives the four root gates and
 the root buffer of the ungated branch. Each root gate is a single-strength
-cell and drives a sg13g2_buf_16 beside it, so the five branches start
-alike. Below each branch root the tree builder places a tree with a
-sg13g2_buf_8 at its root, sg13g2_buf_4 elsewhere, at most 100 um between
+cell and drives a sg13g2_buf_16 beside it. A gated branch is later than
+the ungated one by its gate, and the balance below takes that up. Below each branch root the tree builder places a tree with a
+sg13g2_buf_8 at its root, sg13g2_buf_4 elsewhere, at most 250 um between
 buffers, and leaf clusters of at most eight registers within 60 um. A
 fine-grain gate from synthesis or a macro output gate is a sink of the tree
 above it and roots a tree of its own. Gates and macro clock pins are
 clustered by eight within 300 um, where the builder would take four across
-the die. ``adc_clk``, ``spi_sclk``,
+the die. The builder adds no dummy loads. ``adc_clk``, ``spi_sclk``,
 ``spi_cs_n`` and the event clock get their trees from the same builder.
+
+With buffers at most 100 um apart, as in release 1.0, the ungated tree took
+ten repeater levels from the core centre to its gates, about 2 ns of an
+insertion delay of 4.5 ns at the slow corner. At 250 um a sg13g2_buf_4
+still drives its wire with a clean edge, and the tree is about four levels
+shallower.
+
+Every buffer of the built trees is then sized by the capacitance that it
+drives on the placement estimate at the slow corner: sg13g2_buf_2 up to
+45 fF, sg13g2_buf_4 up to 90 fF and sg13g2_buf_8 above. A leaf of eight
+registers within 60 um is about 36 fF, so most leaves take sg13g2_buf_2, and
+its edge at the clock pins stays near 0.1 ns at the typical corner. The
+reason is power. A buffer's own switching energy and the input capacitance
+that the level above must drive both grow with its size (0.0095, 0.0177
+and 0.036 pJ a rising edge and 2.5, 3.5 and 8.0 fF for sg13g2_buf_2, _4 and
+_8 at the typical corner), and every leaf buffer switches on every edge
+that its gate lets through. In release 1.0 the tree buffers drew 5.1 of the
+6.5 mW of the clock network at full load, and the builder had left
+sg13g2_buf_8 on 905 leaves of 4.35 registers on average. The balance cells
+drew 0.52 mW.
 
 =================  ==============================  ===================================  ===========
 level              cells                           placement                            fanout
@@ -153,39 +175,62 @@ root gates         ``u_frontend_gate``,            core centre, 6 um apart      
                    ``u_supervisor_gate``,
                    ``u_bist_gate``
 branch roots       five sg13g2_buf_16              beside the root gates                up to 8
-trees              sg13g2_buf_8 at the root,       by the tree builder                  up to 8
-                   sg13g2_buf_4, and sg13g2_buf_2
-                   between buffers of the ungated
-                   tree
+trees              sg13g2_buf_2, sg13g2_buf_4 and  by the tree builder, at most         up to 8
+                   sg13g2_buf_8, each by its load  250 um apart
 balance cells      sg13g2_dlygate4sd3_1,           ahead of root gates, behind other    1
                    sg13g2_dlygate4sd1_1,           clock gates, ahead of leaf buffers
                    sg13g2_buf_1
+event tap          sg13g2_buf_4, with delay cells  beside the event clock divider       1
+                   ahead of it where needed
 =================  ==============================  ===================================  ===========
 
 Each tree is balanced only within itself, so a register behind a
 fine-grain gate would be clocked one gate and one subtree later than its
-neighbour on the tree above. Once the trees are built, every leaf (a net
-that drives register clock pins) is delayed to the latest leaf's mean
-arrival at the slow corner, with placement parasitics. Delay that every
+neighbour on the tree above. Once the trees are built and sized, every leaf
+(a net that drives register clock pins) is delayed to the latest leaf's
+mean arrival at the slow corner, with placement parasitics. Delay that every
 leaf below a branch, a tree or a gate needs is placed once at its top.
 Behind a fine-grain gate it stops with the gate, so few delay cells run at
 idle. At a root gate it goes ahead of the gate's clock pin, because the
 root gates' enables are launched by leaves near the common target. Placed
 behind a root gate, that delay left the gate's clock pin about 3.7 ns ahead
 of the enable's launch, and the supervisor gate's enable (the visit pacing
-compare) missed its gating check by 0.655 ns at global route. The cells
-ahead of the root gates run at idle (12 of them ahead of three gates at the
-tree stage of the run that introduced this, none at the array gate, whose
-branch sets the target). The leaves take the rest. At the slow corner the delay cells give
-about 0.61 ns (sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and
-0.1 ns (sg13g2_buf_1) ahead of a buffer input.
-No share exceeds what the earliest leaf below it needs, because a leaf that
-arrives late cannot be made earlier. Note that a fine-grain gate's enable
-is captured at the gate's own clock pin, which the delay behind the gate
-leaves earlier than the gate's registers, so the enable paths lose that
-time. They are
-timed as clock-gating setup checks and repaired by the setup repair with
-every other path.
+compare) missed its gating check by 0.655 ns at global route. The leaves
+take the rest. At the slow corner the delay cells give about 0.61 ns
+(sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and 0.1 ns
+(sg13g2_buf_1) ahead of a buffer input. No share exceeds the delay that
+the latest leaf below it needs, because a leaf that arrives late cannot be
+made earlier. Each macro clock pin is a leaf of its own, aimed 0.3 ns ahead
+of the target, and takes its own delay cells ahead of a buffer beside the
+pin. Once the cells are legalized, a delay cell is taken out again where
+every leaf below it is more than 0.05 ns late and none would be more than
+0.05 ns early without it. Note that a fine-grain gate's enable is captured at the gate's own
+clock pin, which the delay behind the gate leaves earlier than the gate's
+registers, so the enable paths lose that time. They are timed as
+clock-gating setup checks and repaired by the setup repair with every other
+path.
+
+The event clock is the ``divider`` register's output through the event
+clock mux. The mux drives the ``evt_clk`` pad through a sg13g2_buf_8 beside
+it and the event tree's root, and the divider drives the mux and one buffer
+for its other loads, so that neither carries a long wire. In release 1.0 the
+mux drove the pad's wire (0.22 pF, 1.28 ns at the slow corner), the divider
+sat on a leaf at the common target, and the event registers were clocked
+about 3 ns after the core registers that launch into them, which took 26
+delay cells on their data for hold. Once the tree is balanced, the
+divider's clock pin therefore moves to a tap of the ungated tree. A
+sg13g2_buf_4 beside the divider takes its clock from the tap, through a
+sg13g2_buf_8 every 250 um where the tap is farther away, each stage
+counted at 0.2 ns. The tap is the ungated tree's net with a free fanout
+slot whose arrival at the slow corner, with that chain, comes latest
+without passing the target less the divider's own lead to the event
+registers and a margin of 0.15 ns. Delay cells ahead of the chain make up
+what the tap leaves. The event registers are then clocked a
+little ahead of the core registers that feed them, and their hold and the
+hold at the event pads rest on those registers' clock-to-output, with no
+delay cell on the data. The ``divider`` register's other loads are core
+logic, which sees it launch early; hold there is repaired as on any other
+core path.
 
 =============================  ===================  ==================================================
 sinks                          arrival              reason
@@ -199,8 +244,12 @@ port registers, both modes     the common target    port budgets count from the 
                                                     macros within 3% of the period or 500 ps of
                                                     it, 500 ps in functional mode and 1.2 ns of
                                                     the 40 ns shift clock
-event registers                behind the divider   timed against ``evt_clk`` at its pad, not against
-                                                    ``clk_core``
+event registers                0.15 ns ahead of     timed against ``evt_clk`` at its pad; clocked
+                               the target, through  ahead of the core registers that feed them, so
+                               the divider's tap    that hold needs no delay cell on the data
+``divider``                    the event lead       the divided clock leaves it, so it is clocked
+                               ahead of the event   early by the delay of the divider, the mux and
+                               registers            the event tree
 =============================  ===================  ==================================================
 
 The spread of ``clk_core`` register arrivals should be about 0.5 ns at the
@@ -217,8 +266,14 @@ net ahead of the others, so every clock buffer, the clock-pin buffers that
 repair adds included, is placed before global routing. Each clock net is
 then routed once with the design. The ECO stage reroutes a clock net
 only where a repaired cell on it has moved, or where a register clock pin
-on it is over 0.2 ns at the slow corner on the extracted wires and gets a
-buffer beside it, one for the registers within 50 um of each other.
+on it is over 0.2 ns at the slow corner on the extracted wires. A leaf
+driven by a tree buffer smaller than sg13g2_buf_8 then has that buffer
+sized up a step, which makes its registers earlier, not later. Only a
+register on a net without such a driver gets a buffer beside it, one for
+the registers within 50 um of each other. In release 1.0 every such pin got
+a buffer, and the latest register went from 4.762 ns at the tree stage to
+5.099 ns on the finished database, at the slow corner. Each ECO round
+reports the register spread at the slow corner before its repair.
 
 =====================  ==========================================================================
 branch                 logic
@@ -286,7 +341,9 @@ unit                 registers without a gate                       reason
                      ``read_toggle_seen``, ``write_valid``,
                      ``read_valid``
 ``event_tx``         ready synchronizer                             ``evt_ready`` is asynchronous
-``event_tx``         ``divider``                                    the event clock runs at idle
+``event_tx``         ``divider``                                    the event clock runs at idle; only the chip
+                                                                    reset clears it, so ``evt_clk`` keeps its
+                                                                    period through sorter resets and BIST
 ``u_core_reset``     both synchronizer stages                       reset release
 ``csr``              ``sort_clear``, ``port_reset``,                follow the control bits and the BIST in every
                      ``accept_samples``                             cycle and feed the root gate enables
@@ -299,10 +356,6 @@ unit                 registers without a gate                       reason
 The trunk, the ungated branch root and its trees run at idle, and the four
 gated branch roots stop with their gates. The ungated branch's balance delay
 therefore sits at the roots of its trees and not at each leaf.
-
-A buffer of the ungated tree that drives at most two buffers within 120 um
-is a sg13g2_buf_2, because that tree runs at idle. Leaf buffers keep
-sg13g2_buf_4 for the slew at the clock pins.
 
 Data path
 ---------
@@ -590,11 +643,17 @@ Power is reported for three workloads from
 final-netlist simulation: full load (the testbench's sustained burst run,
 ``workload``), idle (digitizer stopped, at most 15% of full load), and a
 quarter of the channels enabled with the same stimulus (channels 0 to 95 or
-every fourth channel, at most 45%).
+every fourth channel, at most 45%). Both quarter maps are run and each is
+held to the limit. With every fourth channel enabled the front-end gate
+stays open, because every run of disabled channels is shorter than the four
+trailing slots, so that map is the harder one.
 
-At idle the trunk, the ungated branch with its balance cells, the clock
-pins of the root gates and of the fine-grain gates on the ungated branch,
-the macro clock pins and the 30 registers without a gate keep switching. An estimate before routing
+At idle the trunk, the ungated branch with its balance cells, the delay
+cells ahead of the root gates, the clock pins of the root gates and of the
+fine-grain gates on the ungated branch, the macro clock pins (``A_CLK`` and
+``A_BIST_CLK``), the event divider with its tap, the event clock mux, its
+pad buffer and the event tree, and the 30 registers without a gate keep
+switching. An estimate before routing
 must propagate the clocks before it estimates the wires, because the
 estimator gives an ideal clock net no wire. At the tree stage that omission
 takes about 0.9 mW from idle and 2 mW from full load.
@@ -612,7 +671,10 @@ Test
 Eight scan chains use ``adc_data[7:0]`` as scan inputs and ``evt_data[7:0]``
 as scan outputs, with ``scan_en`` and ``test_mode`` on their own pads. In
 test mode every register is clocked from ``clk_core`` through clock-mux
-wrappers, and asynchronous resets come straight from ``rst_n``. Chains are
+wrappers, and asynchronous resets come straight from ``rst_n``. Every clock
+gate, the four root gates and the gates in the RTL included, takes
+``scan_en`` as its test enable, so every register gets the shift clock
+whatever the enables hold. Chains are
 balanced within 5% and begin with the falling-edge digitizer registers. No
 chain ends on a synchronizer's first stage.
 

@@ -102,6 +102,26 @@ foreach gate $root_gates {
 }
 detailed_placement
 
+# The event clock: the clock mux drives the evt_clk pad through a buffer beside it, so that the long wire to
+# the east pad is not the mux's load, and the divider register drives the mux and one buffer for its other
+# loads. The divider's own clock pin is moved to an early tap once the tree is balanced (below).
+set event_mux [$block findInst u_core.u_event_clock_mux.u_cell]
+lassign [[$event_mux findITerm X] getAvgXY] found x y
+insert_buffer -load_pins [get_pins pad_evt_clk/c2p] -buffer_cell sg13g2_buf_8 \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_event_pad -net_name clock_event_pad
+set divider_net [[$event_mux findITerm A0] getNet]
+set divider [[$divider_net getFirstOutput] getInst]
+set divider_loads {}
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $event_mux} {
+    lappend divider_loads [get_pins [$iterm getName]]
+  }
+}
+lassign [[$divider findITerm Q] getAvgXY] found x y
+insert_buffer -load_pins $divider_loads -buffer_cell sg13g2_buf_2 \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name event_divider_logic \
+  -net_name event_divider_logic
+
 # nets that get a tree: every clock net below the trunk, through clock gates and clock muxes
 proc clock_nets_below {net} {
   set nets [list [$net getName]]
@@ -129,13 +149,15 @@ puts "clock tree: [llength $tree_nets] nets below the trunk and the other clocks
 
 # tree: the kit's fanout limit of 8 binds every clock net, leaves included
 # Clock gates and macro pins are clustered by eight within 300 um, in place of the builder's four across the
-# die, so the ungated tree that runs at idle has fewer and fuller leaves. A second call of the builder in one
-# session stops on its delay tables (CTS-0065), so every tree takes these settings.
+# die. Buffers stand up to 250 um apart: at 100 um the ungated tree took ten repeater levels from the core
+# centre to its gates, 2 ns of the insertion delay. The builder's dummy loads are left out, since the balance
+# below sets every leaf's delay. A second call of the builder in one session stops on its delay tables
+# (CTS-0065), so every tree takes these settings.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 \
   -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 250 -dont_use_dummy_load -apply_ndr none -repair_clock_nets
 
 # the tree builder roots some trees on 16 loads
 foreach net [get_nets *] {
@@ -148,33 +170,36 @@ foreach net [get_nets *] {
 # after its subtree had been balanced. They are legalized here, ahead of the balance.
 detailed_placement
 
-# smaller repeaters on the ungated tree
-# It runs at idle, so an sg13g2_buf_4 there that drives no more than two buffers within 120 um becomes an
-# sg13g2_buf_2. Leaf buffers keep their size for the slew at the clock pins, and the balance below takes
-# the new delays.
-set small_buffers 0
-set queue [list $ungated_net]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL"} continue
-    lappend queue $output
-    set loads [lsearch -all -inline -not [lmap load [$output getITerms] {
-      expr {[$load isInputSignal] ? [[[$load getInst] getMaster] getName] : ""}
-    }] {}]
-    set box [$output getTermBBox]
-    set span [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_4" && [llength $loads] <= 2 &&
-        [llength [lsearch -all -not $loads sg13g2_buf_*]] == 0 && $span <= [ord::microns_to_dbu 120]} {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
-      incr small_buffers
-    }
+# Tree buffers sized by their load, on the placement estimate at the slow corner: sg13g2_buf_2 up to 45 fF,
+# sg13g2_buf_4 up to 90 fF and sg13g2_buf_8 above, which keeps the edge at a clock pin under about 0.1 ns at
+# the typical corner and 0.16 ns at the slow one. The builder took
+# sg13g2_buf_8 for 905 leaves of 4.35 registers on average in the fourth full pass, and a leaf buffer's
+# own switching energy rises with its size (0.0095, 0.0177 and 0.036 pJ a rising edge for sg13g2_buf_2,
+# _4 and _8 at the typical corner), as does the input capacitance that the level above drives (2.5, 3.5
+# and 8.0 fF). The trunk, branch roots and event clock buffers keep their cells.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sizes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* $name] || ![regexp {^sg13g2_buf_(2|4|8)$} $master]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets [$net getName]]]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low range high]} {
+    utl::error FLW 21 "no load capacitance for [$net getName]: $text"
   }
+  set load [expr {$range eq "" ? $low : $high}]
+  set cell [expr {$load <= 0.045 ? "sg13g2_buf_2" : ($load <= 0.09 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]
+  if {$cell ne $master} {
+    replace_cell [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] [lindex [get_lib_cells */$cell] 0]
+  }
+  dict incr sizes "$master>$cell"
 }
-puts "ungated tree: $small_buffers buffers made sg13g2_buf_2"
+puts "tree buffer sizes by load: $sizes"
 detailed_placement
 
 # timing against the built tree
@@ -209,7 +234,7 @@ proc clock_leaves {} {
     if {[string match *gcp* [[$cell cell] name]]} continue
     set drives_clock 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
+      if {[sta::is_clock $output] || [llength [get_cells -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "full_name =~ *clock_mux*"]]} {
         set drives_clock 1
       }
     }
@@ -349,6 +374,20 @@ set edge_loss 0.15
 set least_step 0.12
 set leaves [clock_leaves]
 puts "balance before: [leaf_summary $leaves]"
+# the latest groups of leaves, by the nearest gate or tree root above them
+set groups {}
+dict for {leaf times} $leaves {
+  lassign $leaf kind object
+  set node [lindex [gates_above [expr {$kind eq "net" ? $object : [$object getNet]}]] 0]
+  dict lappend groups [expr {$node eq "" ? "none" : [$node getName]}] {*}$times
+}
+set rows {}
+dict for {node times} $groups {
+  lappend rows [list $node [llength $times] [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 11] {
+  puts [format "  latest group: %-40s %5d pins, mean %.3f ns, latest %.3f ns" {*}$row]
+}
 set target 0.0
 dict for {leaf times} $leaves {
   if {[lindex $leaf 0] eq "net"} {
@@ -440,29 +479,189 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 puts "balance after legalization: [leaf_summary [clock_leaves]]"
+
+# Delay cells whose leaves all came out late are taken out again, nearest the leaves first. A cell goes where
+# every register and macro clock pin below it is later than its aim by more than a tolerance, and stays no
+# earlier than its aim less the tolerance without the cell. Behind some gates the shares of the first two
+# rounds overshot by up to 0.35 ns once the trees were sized by load.
+set trim_tolerance 0.05
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {sdf|dff|dfr|dll|dlh} [$master getName]]} {
+      lappend sinks $iterm
+    } elseif {[regexp {buf|dlygate|gcp} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+sta::worst_slack_cmd max
+set excess {}
+set delay_cells_by_depth {}
+foreach inst [$block getInsts] {
+  if {![string match clock_balance_delay_* [$inst getName]]} continue
+  set input_time [clock_arrival [get_pins [[$inst findITerm A] getName]]]
+  set output_time [clock_arrival [get_pins [[$inst findITerm X] getName]]]
+  if {$input_time eq "" || $output_time eq ""} continue
+  set sinks [sinks_below [[$inst findITerm X] getNet]]
+  foreach iterm $sinks {
+    if {![dict exists $excess $iterm]} {
+      set time [clock_arrival [get_pins [$iterm getName]]]
+      set aim [expr {[[[$iterm getInst] getMaster] isBlock] ? $target - $macro_lead : $target}]
+      dict set excess $iterm [expr {$time eq "" ? 0.0 : $time - $aim}]
+    }
+  }
+  lappend delay_cells_by_depth [list [llength $sinks] $inst [expr {$output_time - $input_time}] $sinks]
+}
+set trimmed 0
+foreach item [lsort -integer -index 0 $delay_cells_by_depth] {
+  lassign $item count inst delay sinks
+  set values [lmap iterm $sinks {dict get $excess $iterm}]
+  if {![llength $values] || [tcl::mathfunc::min {*}$values] <= $trim_tolerance ||
+      [tcl::mathfunc::min {*}$values] - $delay < -$trim_tolerance} continue
+  set name [$inst getName]
+  set input_net [get_nets -of_objects [get_pins [[$inst findITerm A] getName]]]
+  set output_net [get_nets -of_objects [get_pins [[$inst findITerm X] getName]]]
+  foreach pin [get_pins -of_objects $output_net -filter "direction == input"] {
+    disconnect_pin $output_net $pin
+    connect_pin $input_net $pin
+  }
+  delete_instance [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]]
+  delete_net $output_net
+  foreach iterm $sinks {
+    dict set excess $iterm [expr {[dict get $excess $iterm] - $delay}]
+  }
+  incr trimmed
+}
+estimate_parasitics -placement
+puts "balance trim: $trimmed delay cells taken out; [leaf_summary [clock_leaves]]"
 report_slack cts_tree
+
+# The event divider takes its clock from a tap of the ungated tree early enough that the divided clock, through
+# the divider, the clock mux and the event tree, reaches the event registers a set margin ahead of the core
+# target at the slow corner. Their data come from core registers at the target, so hold at the event registers
+# and pads then rests on the clock-to-output of those registers, with no delay cell on the data. A sg13g2_buf_4
+# beside the divider takes the clock, through a sg13g2_buf_8 every 250 um from the tap, each counted at
+# 0.2 ns; the tap is the ungated tree's net with a free fanout slot whose arrival comes latest without passing
+# the wanted time with that chain, and delay cells ahead of the chain make up the rest.
+proc event_arrival {} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins -of_objects [get_cells core_evt_*] -filter "lib_pin_name == CLK"] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow \S+ evt_clk \^ \(clock prop\)} [$path tag]]} continue
+      set time [expr {([$path arrival] - [[sta::find_clock evt_clk] time rise]) * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      lappend times $latest
+    }
+  }
+  return [mean $times]
+}
+set event_margin 0.15
+set stage_delay 0.2
+set repeater_pitch [ord::microns_to_dbu 250]
+set divider_clock [$divider findITerm CLK]
+set event_lead [expr {[event_arrival] - [clock_arrival [get_pins [$divider_clock getName]]]}]
+set event_want [expr {$target - $event_margin - $event_lead}]
+lassign [$divider_clock getAvgXY] found divider_x divider_y
+set tap ""
+set tap_time ""
+set queue [list $ungated_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $loads >= 8} continue
+  lassign [$driver getAvgXY] found x y
+  set repeaters [expr {(abs($x - $divider_x) + abs($y - $divider_y)) / $repeater_pitch}]
+  set time [clock_arrival [get_pins [$driver getName]]]
+  if {$time eq ""} continue
+  set reach [expr {$time + $stage_delay * ($repeaters + 1)}]
+  if {$reach <= $event_want && ($tap_time eq "" || $reach > $tap_reach)} {
+    set tap $net
+    set tap_time $time
+    set tap_reach $reach
+    set tap_xy [list $x $y]
+    set tap_repeaters $repeaters
+  }
+}
+if {$tap eq ""} {
+  utl::error FLW 20 "no tap of the ungated tree reaches the event divider by $event_want ns"
+}
+disconnect_pin [get_full_name [get_nets [[$divider_clock getNet] getName]]] [get_pins [$divider_clock getName]]
+connect_pin [get_full_name [get_nets [$tap getName]]] [get_pins [$divider_clock getName]]
+estimate_parasitics -placement
+set chain_pin [get_pins [$divider_clock getName]]
+lassign $tap_xy tap_x tap_y
+for {set stage 0} {$stage <= $tap_repeaters} {incr stage} {
+  set share [expr {double($tap_repeaters - $stage + 1) / ($tap_repeaters + 1)}]
+  set x [expr {int($tap_x + ($divider_x - $tap_x) * $share)}]
+  set y [expr {int($tap_y + ($divider_y - $tap_y) * $share)}]
+  insert_buffer -load_pins $chain_pin -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_event_tap -net_name clock_event_tap
+  set chain_buffer [[[[sta::sta_to_db_pin $chain_pin] getNet] getFirstOutput] getInst]
+  set chain_pin [get_pins [[$chain_buffer findITerm A] getName]]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+set event_early [expr {$target - $event_margin - [event_arrival]}]
+set cells [delay_cells [expr {$event_early - $edge_loss}] 0.5]
+if {[llength $cells]} {
+  delay_ahead [$chain_buffer findITerm A] $cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "event clock: divider tap %s at %.3f ns, %d repeaters, %d delay cells; event registers at %.3f ns against the target %.3f ns" \
+  [$tap getName] $tap_time $tap_repeaters [llength $cells] [event_arrival] $target]
 
 # The event clock takes the slow latency up to its divider at the fast corner too in a two-corner session,
 # which shows hold misses of several nanoseconds at the event registers and pads. Those endpoints are left out
-# of hold repair and get fixed delay cells instead. At each corner alone the event registers trail their
-# clk_core sources by the divider and the clock mux (0.8 ns fast, 1.6 ns slow). Five delay cells on D and SCD
-# cover that (about 1.25 ns and 2.9 ns, against about 9 ns of setup slack). Four left hold 0.2 ns short at slow
-# on the balanced tree (make signoff at 0576ea9). The pads miss by 0.1 ns, and one cell covers them.
+# of hold repair, which would pad them for a fault of the session; sign-off and the clock skew report time
+# them one corner a session.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
-set event_count 0
-foreach {pins cells} [list [get_pins -of_objects [get_cells core_evt_*] -filter "lib_pin_name =~ *D"] 5 \
-  [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] 1] {
-  foreach pin $pins {
-    for {set count 0} {$count < $cells} {incr count} {
-      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name event_hold_$event_count \
-        -net_name event_hold_$event_count
-      incr event_count
-    }
+
+# event pads
+# An output pad's rising edge into the board's 10 pF is about 0.77 ns slower than its falling edge at the fast
+# corner, so an event output that falls at its pad beats the forwarded clock's rising edge at evt_clk. On the
+# tree stage, each corner alone, the pads missed hold by up to 0.60 ns at fast and 0.35 ns at slow. Three delay
+# cells at each event pad's input give about 0.9 and 1.8 ns, against 19 ns of output budget.
+set pad_cells 0
+foreach pin [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] {
+  for {set count 0} {$count < 3} {incr count} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name event_pad_hold_$pad_cells \
+      -net_name event_pad_hold_$pad_cells
+    incr pad_cells
   }
 }
 
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer,clone,split" -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 
 detailed_placement
 check_placement -verbose

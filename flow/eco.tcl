@@ -19,6 +19,11 @@ foreach corner $corners {
   read_spef -corner $corner $out/$from.$corner.spef
 }
 report_slack ${stage_name}_initial
+sta::worst_slack_cmd max
+lassign [register_spread] spread_min spread_mean spread_max
+set spread_line [format "clk_core registers at slow before this round: %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+  $spread_min $spread_max $spread_mean [expr {$spread_max - $spread_min}]]
+puts "$stage_name: $spread_line"
 
 # what each cell and net was before the repair
 set before_cells [dict create]
@@ -75,13 +80,14 @@ foreach pin [get_pins -of_objects [get_cells core_evt_*] -filter "direction == i
   incr event_cells
 }
 
-# Register clock pins that a trunk wire reaches, over 0.2 ns at slow on the extracted wires, get a buffer of
-# their own beside them, as before global routing, one for the registers within 50 um of each other. In a
-# trial that gave one buffer to all of a net's registers, a buffer served BIST background registers up to
-# 630 um apart, the second round buffered that buffer's output again, two of its registers kept over 150 ps at
-# typical, and a scan path into one of them missed hold at slow by 0.012 ns.
-lassign [buffer_slow_clock_pins ${stage_name}_clock_pin 50] clock_buffers clock_pins
-puts "$stage_name: $clock_buffers clock buffers for $clock_pins clock pins over 0.2 ns at slow"
+# Register clock pins over 0.2 ns at slow on the extracted wires: a leaf driven by a small tree buffer has it
+# sized up, and other registers get a buffer of their own beside them, as before global routing, one for the
+# registers within 50 um of each other. In a trial that gave one buffer to all of a net's registers, a buffer
+# served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
+# two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
+# 0.012 ns.
+lassign [buffer_slow_clock_pins ${stage_name}_clock_pin 50] clock_buffers clock_pins clock_upsized
+puts "$stage_name: $clock_pins clock pins over 0.2 ns at slow, $clock_upsized tree buffers sized up, $clock_buffers clock buffers added"
 
 # Slew, capacitance and fanout on the extracted wires, with margin. repair_design sees each net on its
 # Steiner estimate, which for a long or detoured wire is short of what the router laid: at f8c0c90 a buffer
@@ -99,10 +105,11 @@ $macro_buffered macro inputs buffered, $split nets split by fanout"
 # sign-off does not, and in a trial second round it split 13 such nets behind sg13g2_buf_1 fanout buffers, one
 # of which then drove 0.44 pF of routed wire.
 # Setup repair here only sizes cells and swaps pins. Buffering on this estimate strung rebuffer chains of up to
-# 40 cells on one path.
+# 40 cells on one path. With margins of 0.05 ns here, sign-off read 0.086 ns of setup at slow and 0.012 ns of
+# hold at fast on release 1.0, so the margins are 0.2 and 0.12 ns.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
 
 # Only new and resized cells move: the others are locked while they are legalized.
 set locked {}
@@ -157,7 +164,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $out/reports/$stage_name.congestion.rpt -verbose
-set summary "$stage_name: [llength $moved_cells] new or resized cells ($event_cells delay cells at event register pins), $touched nets routed again ($touched_clocks clock nets)"
+set summary "$stage_name: [llength $moved_cells] new or resized cells ($event_cells delay cells at event register pins), $touched nets routed again ($touched_clocks clock nets); $spread_line"
 puts $summary
 
 set fixed_nets [release_fixed_nets]

@@ -23,8 +23,8 @@ if {$mode eq "func"} {
   estimate_parasitics -placement
   set_placement_padding -global -left 1 -right 1
   detailed_placement
-  lassign [buffer_slow_clock_pins clock_slew] clock_buffers clock_pins
-  puts "global_route: $clock_buffers clock buffers for $clock_pins clock pins"
+  lassign [buffer_slow_clock_pins clock_slew] clock_buffers clock_pins clock_upsized
+  puts "global_route: $clock_pins clock pins over 0.2 ns at slow, $clock_upsized tree buffers sized up, $clock_buffers clock buffers added"
   detailed_placement
 }
 
@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 # shift mode: hold only, at both corners
 if {$mode eq "shift"} {
   report_slack global_route_shift_initial
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.1 -verbose
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   check_placement -verbose
@@ -71,8 +71,8 @@ repair_design -verbose
 
 # Setup repair leaves out rebuffering, which strung 41 sg13g2_buf_1 on the worst path here, 6.3 ns of delay
 # once routed.
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,clone,split" -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 report_slack global_route_repaired
 
 set_placement_padding -global -left 1 -right 1
@@ -84,7 +84,7 @@ utl::teeStringBegin
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route.congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 set handle [open $out/reports/global_route.txt w]
-puts $handle "global_route: $clock_buffers clock buffers for $clock_pins clock pins"
+puts $handle "global_route: $clock_pins clock pins over 0.2 ns at slow, $clock_upsized tree buffers sized up, $clock_buffers clock buffers added"
 set table 0
 foreach line [split $route_log "\n"] {
   if {[string match *GRT-0096* $line]} {

@@ -94,6 +94,11 @@ proc report_slack {stage} {
     set total [sta::total_negative_slack -$side -corner $corner]
     set line [format "%-5s %-5s worst %8.3f ns  total %10.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
       $worst $total]
+    # With both corners in one session a divided clock takes the slow latency up to its divider at the fast
+    # corner too, so such figures are marked as an estimate.
+    if {[llength $::corners] > 1} {
+      append line "  (estimate: both corners in one session)"
+    }
     puts $line
     puts $handle $line
   }
@@ -179,15 +184,31 @@ proc extract_routed {name} {
 }
 
 # A register on one of the tree's upper nets sees the slew of a trunk wire, over the 150 ps that clock pins
-# may have at the typical corner. The registers on each such net get a buffer of their own beside them, named
-# PREFIX_N. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the typical one. With a
+# may have at the typical corner. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the
+# typical one. Where such a net is driven by a tree buffer smaller than sg13g2_buf_8, that buffer is sized up
+# a step (sg13g2_buf_1 and sg13g2_buf_2 to sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8), which makes its
+# registers earlier and not later. The registers on every other such net get a buffer of their own beside
+# them, named PREFIX_N; a buffer added there made the latest registers of the fourth full pass later. With a
 # RADIUS (um), the registers of one net are grouped so that each buffer serves only those within that distance
-# of the group's first register. Returns the number of buffers and of clock pins.
+# of the group's first register. Returns the number of buffers, of clock pins and of buffers sized up.
 proc buffer_slow_clock_pins {prefix {radius ""}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > 0.2} {
       dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set pin_count [llength [concat {*}[dict values $slow_pins]]]
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set upsize {}
+  dict for {net pins} $slow_pins {
+    set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master] && ![string match clock_trunk* [$inst getName]]} {
+      lappend upsize [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] [dict get $larger $master]
+      dict unset slow_pins $net
     }
   }
   set groups {}
@@ -228,7 +249,12 @@ proc buffer_slow_clock_pins {prefix {radius ""}} {
       -buffer_name ${prefix}_$count -net_name ${prefix}_$count
     incr count
   }
-  return [list $count [llength [concat {*}[dict values $slow_pins]]]]
+  # sized after the buffers are in, since insert_buffer after replace_cell stops on the placement estimate
+  # (EST-0104)
+  foreach {cell master} $upsize {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+  return [list $count $pin_count [expr {[llength $upsize] / 2}]]
 }
 
 # Slew, capacitance and fanout violators on the parasitics in place (the extracted wires in an ECO), as
@@ -348,14 +374,56 @@ proc repair_extracted_electrical {prefix} {
 # Hold at the fast corner is judged in a session with that corner alone, as at sign-off: with both loaded, a
 # divided clock takes the slow latency up to its divider at the fast corner too. Each corner's session reads
 # the SPEF that extract_routed wrote under NAME and writes NAME.CORNER.timing.txt.
+# Late arrival of clk_core's rising edge at the register clock pins at the slow corner, leaving out clock gates
+# and registers that drive a clock, as in the clock skew report: the earliest, the mean and the latest, in ns.
+proc register_spread {} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [$pin instance]
+    if {[string match *gcp* [[$cell cell] name]]} continue
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output] || [llength [get_cells -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "full_name =~ *clock_mux*"]]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} continue
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} continue
+      set time [expr {([$path arrival] - [[sta::find_clock clk_core] time rise]) * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      lappend times $latest
+    }
+  }
+  set times [lsort -real $times]
+  return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+}
+
+# Slack of a routed stage one corner a session, as sign-off reads it, printed and written as the stage's
+# summary (NAME.timing.txt) in place of the figures from the session with both corners.
 proc report_corner_slack {stage name} {
+  set summary ""
   foreach corner $::corners {
     exec env FLOW_CORNER=$corner EXTRACT_STAGE=$stage EXTRACT_NAME=$name openroad -no_init -exit flow/extract.tcl \
       > $::out/logs/$name.$corner.log 2>@ stderr
     set handle [open $::out/reports/$name.$corner.timing.txt]
-    puts -nonewline [read $handle]
+    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+      append summary "$line  (one corner a session)\n"
+    }
     close $handle
   }
+  puts -nonewline $summary
+  set handle [open $::out/reports/$name.timing.txt w]
+  puts -nonewline $handle $summary
+  close $handle
 }
 
 # Nets fixed against the resizer (the hold delay cells' nets) are released for antenna diodes and fixed again

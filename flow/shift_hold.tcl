@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack shift_hold_initial
 
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

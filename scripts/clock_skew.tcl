@@ -71,7 +71,7 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[string match *gcp* [[[$pin instance] cell] name]]} continue
   set drives_clock 0
   foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-    if {[sta::is_clock $output]} {
+    if {[sta::is_clock $output] || [llength [get_cells -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "full_name =~ *clock_mux*"]]} {
       set drives_clock 1
     }
   }
