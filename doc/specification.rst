@@ -200,8 +200,8 @@ take the rest. At the slow corner the delay cells give about 0.61 ns
 (sg13g2_dlygate4sd3_1), 0.21 ns (sg13g2_dlygate4sd1_1) and 0.1 ns
 (sg13g2_buf_1) ahead of a buffer input. No share exceeds the delay that
 the latest leaf below it needs, because a leaf that arrives late cannot be
-made earlier. Each macro clock pin is a leaf of its own, aimed 0.3 ns ahead
-of the target, and takes its own delay cells ahead of a buffer beside the
+made earlier. Each macro clock pin is a leaf of its own, aimed 0.15 ns
+ahead of the target, and takes its own delay cells ahead of a buffer beside the
 pin. Once the cells are legalized, a delay cell is taken out again where
 every leaf below it is more than 0.05 ns late and none would be more than
 0.05 ns early without it. Note that a fine-grain gate's enable is captured at the gate's own
@@ -236,9 +236,12 @@ core path.
 sinks                          arrival              reason
 =============================  ===================  ==================================================
 ``clk_core`` registers         the common target    setup paths between neighbours keep the period
-macro ``A_CLK``,               0.3 ns ahead of the  the 6.56 ns read leaves about 1.2 ns of the
-``A_BIST_CLK``                 target               period, and the lead goes to it. Macro inputs
+macro ``A_CLK``,               0.15 ns ahead of     the 6.56 ns read leaves about 1.2 ns of the
+``A_BIST_CLK``                 the target           period, and the lead goes to it. Macro inputs
                                                     gain hold and have about 5 ns of setup to spare.
+                                                    Release 1.0 aimed 0.3 ns ahead. On the tree of
+                                                    release 1.1, a trial at 0.15 ns had no macro
+                                                    read path among the worst at global route.
 port registers, both modes     the common target    port budgets count from the mean arrival, and
 (scan-out registers included)                       sign-off holds port registers of a design with
                                                     macros within 3% of the period or 500 ps of

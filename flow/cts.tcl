@@ -176,16 +176,21 @@ detailed_placement
 # sg13g2_buf_8 for 905 leaves of 4.35 registers on average in the fourth full pass, and a leaf buffer's
 # own switching energy rises with its size (0.0095, 0.0177 and 0.036 pJ a rising edge for sg13g2_buf_2,
 # _4 and _8 at the typical corner), as does the input capacitance that the level above drives (2.5, 3.5
-# and 8.0 fF). The trunk, branch roots and event clock buffers keep their cells.
+# and 8.0 fF). The buffers that split the builder's 16-load roots are sized the same way. The trunk, branch
+# roots and event clock buffers keep their cells.
+# Every size is chosen before the first change, because a resized cell's nets lose their wire estimate: sized
+# one by one, a buffer driving 0.19 pF of wire across 950 um read as a small load and became a sg13g2_buf_2,
+# 0.59 ns at slow on the estimate and 0.89 ns once routed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sizes {}
+set changes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![string match clkbuf_* $name] || ![regexp {^sg13g2_buf_(2|4|8)$} $master]} continue
+  if {![regexp {^(clkbuf|fanout_split)_} $name] || ![regexp {^sg13g2_buf_(2|4|8)$} $master]} continue
   set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
   sta::redirect_string_begin
   report_net -digits 4 [get_full_name [get_nets [$net getName]]]
   set text [sta::redirect_string_end]
@@ -195,9 +200,12 @@ foreach inst [$block getInsts] {
   set load [expr {$range eq "" ? $low : $high}]
   set cell [expr {$load <= 0.045 ? "sg13g2_buf_2" : ($load <= 0.09 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]
   if {$cell ne $master} {
-    replace_cell [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] [lindex [get_lib_cells */$cell] 0]
+    lappend changes [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] $cell
   }
   dict incr sizes "$master>$cell"
+}
+foreach {cell master} $changes {
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
 }
 puts "tree buffer sizes by load: $sizes"
 detailed_placement
@@ -369,7 +377,7 @@ proc leaf_summary {leaves} {
 # branches, trees and gates, and the third the leaves, after the shares are legalized. A fourth round at the
 # leaves raised the latest leaf by 0.12 ns for 0.02 ns at the earliest. The first delay cell at a point
 # costs the buffer after it about 0.15 ns more, for its slow edge.
-set macro_lead 0.3
+set macro_lead 0.15
 set edge_loss 0.15
 set least_step 0.12
 set leaves [clock_leaves]

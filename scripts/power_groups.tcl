@@ -138,6 +138,18 @@ foreach inst [sta::network_leaf_instances] {
     incr clock_count($key)
     set level_by($level) [expr {[info exists level_by($level)] ? $level_by($level) + $power : $power}]
     incr level_count($level)
+    foreach {pattern role} {{^clock_balance} balance {^(clock_trunk|clock_branch_root|clock_ungated_root)} trunk
+        {^(clock_slew|\S*clock_pin)} {clock-pin repair} {^(clkbuf|clkload)} tree {^clock_event} event {} other} {
+      if {[regexp $pattern $name]} {
+        break
+      }
+    }
+    if {$kind in {"root gate" "fine gate"}} {
+      set role gate
+    }
+    set key "$role,$master"
+    set cell_by($key) [expr {[info exists cell_by($key)] ? $cell_by($key) + $power : $power}]
+    incr cell_count($key)
   } elseif {[string match RM_* $master]} {
     set group macros
     set unit [unit_of $name]
@@ -180,6 +192,11 @@ puts $handle "clock network by domain and cell (cells, mW)"
 foreach key [lsort [array names clock_by]] {
   lassign [split $key ,] domain kind
   puts $handle [format "  %-12s %-11s %6d %9.4f" $domain $kind $clock_count($key) [expr {1000 * $clock_by($key)}]]
+}
+puts $handle "clock network by role and cell (cells, mW)"
+foreach key [lsort [array names cell_by]] {
+  lassign [split $key ,] role master
+  puts $handle [format "  %-16s %-22s %6d %9.4f" $role $master $cell_count($key) [expr {1000 * $cell_by($key)}]]
 }
 puts $handle "clock network by level (cells, mW)"
 foreach level [lsort -integer [array names level_by]] {
