@@ -64,8 +64,10 @@ bench runs at one window position.
      - every bench run starts from it; gate-level runs from random starts;
        four-state simulation of the netlist
      - every run passes at 8bff19b; the four-state run passes on the RTL and
-       the synthesized and placed netlists at 94f77f5; gate-level runs from
-       random starts not run yet; fails with its fix removed
+       the synthesized and placed netlists at 94f77f5; sign-off's gate-level
+       runs (the twelve bench runs on the synthesized and the final netlist,
+       each from three random starting states and from all ones) pass in
+       make signoff of f1d2cf4; fails with its fix removed
    * - DR-5
      - A lone spike finds no complete window in the queue at its release, so
        a gate that stops the array on that condition stops it mid-flight.
@@ -281,7 +283,7 @@ column names the run and commit.
        repaired cell on it moved.
      - own clock-skew script at slow and fast on the finished database;
        sign-off setup at slow and hold at fast
-     - spread of register arrivals 0.856 ns at slow and 0.409 ns at fast on the finished database of bc6e2c7 (1.047 and 0.395 ns at 0576ea9, 3.43 and 1.29 ns at bffe0c9), over the plan's 0.5 ns at slow; setup and hold pass with it
+     - spread of register arrivals 0.856 ns at slow and 0.409 ns at fast on the finished database of bc6e2c7 (1.047 and 0.395 ns at 0576ea9, 3.43 and 1.29 ns at bffe0c9), over the plan's 0.5 ns at slow; setup and hold pass with it. Release 1.1 (make signoff of 7a1ab48): 1.013 ns at slow and 0.435 ns at fast, 0.419 ns at slow at its tree stage; still over the plan
    * - CR-7
      - Delay behind a gate makes its clock pin early, so its enable path
        loses that time, which hold repair cannot give back.
@@ -298,7 +300,7 @@ column names the run and commit.
        scan inputs and one at each event pad, from the tree stage on, and
        sign-off times the crossing at each corner alone.
      - sign-off hold in functional mode at the fast corner
-     - five cells left the core reset's removal at three event registers 0.379 ns short at slow after detailed route at 271be7e; the ECO adds a delay cell at each event register pin that misses at slow (f8c0c90), and hold passes at both corners in make signoff at bc6e2c7; closed
+     - five cells left the core reset's removal at three event registers 0.379 ns short at slow after detailed route at 271be7e; the ECO adds a delay cell at each event register pin that misses at slow (f8c0c90), and hold passes at both corners in make signoff at bc6e2c7; closed. From release 1.1 the divider takes an early tap, the event registers sit 0.35 ns ahead of their sources at slow with no delay cell, and the ECO added none in make signoff of 7a1ab48
    * - CR-9
      - A sorter reset issued at idle would not reach state behind closed
        gates.
@@ -317,3 +319,175 @@ column names the run and commit.
        corner.
      - own clock-skew script; sign-off hold at macro inputs
      - not changed
+
+Clock tree review for release 1.1
+---------------------------------
+
+The clock-tree section of the specification, as changed for release 1.1
+(buffers 250 um apart, tree buffers sized by load, the event divider on an
+early tap, delay cells trimmed after legalization, and clock-pin repair by
+sizing up), was reviewed once before the tree was built into a full run.
+The reader had no part in the change and was given the requirements and
+the changed specification only. The findings below are listed as found.
+Where the fix column names a change, it is in the specification as it
+stands. The result column names the run and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - CT-1
+     - In scan shift the registers behind the root gates and the gates in
+       the RTL would get no clock, since only synthesis gates were said to
+       take ``scan_en`` as their test enable.
+     - serious as read
+     - None in the design: every gate, root and RTL gates included, is the
+       same clock-gate wrapper with its test enable on ``scan_en``. The
+       Test section now says so.
+     - own scan shift through every chain on the final netlist
+     - the scan shift passes on all eight chains of the final netlist in make signoff of 7a1ab48
+   * - CT-2
+     - Nothing set or bounded the lead of the macro clock pins; they share
+       nets with gate clock pins and could lead by a gate and a subtree.
+     - moderate
+     - Each macro clock pin is a leaf of its own in the balance, aimed
+       0.3 ns ahead of the target with its own delay cells. The
+       specification now says so.
+     - own clock-skew script, macro table at both corners; sign-off hold
+       and setup at the macro pins and output registers
+     - macro clock pins 3.342 to 3.828 ns at slow and 1.388 to 1.544 ns at fast on the finished database of 7a1ab48; sign-off setup (+0.296 ns) and hold (+0.058 ns) pass, no macro path among the worst
+   * - CT-3
+     - The event registers' hold rests on a lead set at the slow corner;
+       at the fast corner with 5% OCV it may come to nothing.
+     - moderate
+     - Left as planned: the event registers are not padded, and hold repair
+       leaves their data alone only because the two-corner session times
+       the divided clock wrongly. Sign-off times each corner alone.
+     - sign-off hold in functional mode at the fast and slow corners; own
+       clock-skew script (``evt_clk`` row) at both corners
+     - event registers at 3.422 ns at slow and 1.368 ns at fast, against core means of 3.772 and 1.502 ns; sign-off hold passes at every corner in both modes (+0.058 ns worst, on a core scan path) in make signoff of 7a1ab48; the event pads take three delay cells each
+   * - CT-4
+     - A fine-grain gate's enable loses the delay behind the gate, with no
+       bound, which the setup repair may not recover on an enable from
+       another unit.
+     - moderate
+     - Left as planned. Gating checks are setup checks at sign-off.
+     - sign-off setup at slow, which times clock-gating checks
+     - sign-off setup +0.296 ns at slow in make signoff of 7a1ab48, set by a clock-gating check (a supervisor gate)
+   * - CT-5
+     - With every fourth channel enabled the front-end gate never closes,
+       and the plan did not say that both quarter maps are held to the
+       limit.
+     - moderate
+     - Both maps are run and each is held to 45%; the Power section now
+       says which is the harder one.
+     - ``make power`` (``quarter_contiguous`` and ``quarter_interleaved``)
+       on the final netlist
+     - 33.7% and 40.9% of full load on the final netlist in make signoff of 7a1ab48
+   * - CT-6
+     - The test-mode clock muxes' ``clk_core`` source and the falling-edge
+       chain heads' arrival in shift mode were not stated.
+     - moderate
+     - Left as built: each mux takes ``clk_core`` from a leaf of the
+       ungated tree.
+     - sign-off port-register skew and hold in shift mode at every corner;
+       own scan shift
+     - shift-mode hold +0.058 ns at fast and +0.262 ns at slow, the port and clock checks pass, and the scan shift passes, in make signoff of 7a1ab48
+   * - CT-7
+     - The plan did not say whether a sorter reset or BIST clears the event
+       divider, which would cut an ``evt_clk`` cycle short.
+     - moderate
+     - None in the design: only the chip reset clears the divider. The
+       specification now says so.
+     - bench runs ``resets`` and ``bist``
+     - ``resets`` and ``bist`` pass in sign-off's bench and on both netlists from four starting states in make signoff of 7a1ab48
+   * - CT-8
+     - The list of what runs at idle left out the delay cells ahead of the
+       root gates, the event divider's tap, mux, pad buffer and tree, and
+       the ``A_BIST_CLK`` pins.
+     - minor
+     - The Power section now lists them.
+     - ``make power`` (``idle``) on the final netlist
+     - idle 13.4% of full load on the final netlist in make signoff of 7a1ab48
+   * - CT-9
+     - The queue's control gate stays open at idle while records are
+       queued.
+     - minor
+     - Left as designed; the idle run starts from the stopped digitizer
+       that the testbench gives.
+     - ``make power`` (``idle``) on the final netlist
+     - idle 13.4% of full load on the final netlist in make signoff of 7a1ab48
+   * - CT-10
+     - The ECO's clock-pin repair reads slew at the slow corner (0.2 ns)
+       where the limit is 150 ps at the typical corner, leaves gate and
+       macro pins out, and reports the spread only before each round.
+     - moderate
+     - Left as planned: 0.2 ns at slow lies below 150 ps at typical on
+       this kit, and sign-off judges every clock pin. The spread after the
+       last round is the clock-skew report on the finished database.
+     - sign-off clock-pin slew at the typical corner; own clock-skew script
+       on the finished database
+     - sign-off clocks 16 of 16 and electrical 19 of 19 in make signoff of 7a1ab48; the register spread is 1.013 ns at slow, over the plan (see the register spread record)
+   * - CT-11
+     - The sizing bins leave no margin for routed load, so a weak leaf may
+       move more after routing.
+     - minor
+     - Left as planned, with the ECO's upsizing for a pin over 0.2 ns.
+     - sign-off clock-pin slew; own clock-skew script on the finished
+       database
+     - sign-off clocks 16 of 16 and electrical 19 of 19 in make signoff of 7a1ab48; the register spread is 1.013 ns at slow, over the plan (see the register spread record)
+   * - CT-12
+     - Insertion delay and OCV on paths between branches were not
+       budgeted, and "the five branches start alike" was wrong.
+     - minor
+     - The sentence is corrected. Paths between branches are judged by
+       sign-off setup with 5% OCV.
+     - sign-off setup at slow
+     - sign-off setup +0.296 ns at slow in make signoff of 7a1ab48, set by a clock-gating check (a supervisor gate)
+   * - CT-13
+     - The trunk of four buffers did not follow the core's size.
+     - minor
+     - None in the flow, which sets the trunk's stages from the core; the
+       specification now says so.
+     - own floorplan check; sign-off clock checks
+     - the floorplan check passes on the finished database in make signoff of 7a1ab48
+   * - CT-14
+     - Macro hold was stated at the slow corner only, and macro enables
+       take shifted data during scan shift.
+     - minor
+     - Left as planned; macro contents are not kept through scan test.
+     - sign-off hold at the macro inputs at the fast corner
+     - sign-off hold at fast +0.058 ns in both modes in make signoff of 7a1ab48
+   * - CT-15
+     - The BIST gate might close before the macro enables settle at the end
+       of a BIST run or the initialization pass.
+     - minor
+     - Left as designed; the enables load 0 in the cycle after each access,
+       behind a gate that stays open while an enable is high.
+     - bench run ``bist``; own SRAM-enable check
+     - ``bist`` passes, the netlist BIST reads ``BIST_FAIL`` 000, and the SRAM-enable check passes on the final netlist in make signoff of 7a1ab48
+   * - CT-16
+     - The gate enable table does not list the sorter and port resets.
+     - minor
+     - Left as designed; the gate covers are asserted in the RTL.
+     - bench run ``resets``
+     - ``resets`` and ``bist`` pass in sign-off's bench and on both netlists from four starting states in make signoff of 7a1ab48
+   * - CT-17
+     - The crossings' ``set_max_delay`` could count clock latency.
+     - minor
+     - None: every crossing's constraint ignores clock latency
+       (``-ignore_clock_latency``).
+     - sign-off crossings and exceptions checks
+     - crossings 8 of 8 and exceptions 3 of 3 in make signoff of 7a1ab48
+   * - CT-18
+     - The rule for a balance share was worded backwards.
+     - minor
+     - Reworded: no share exceeds what the latest leaf below it needs.
+     - \-
+     - reworded
