@@ -7,27 +7,48 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of the fourth full pass and checked against the
-floorplan's pad order. The function and the register map at the pads are in
-the Dursley-SPS interface specification.
+finished database of release 1.1 and checked against the floorplan's pad
+order. The function and the register map at the pads are in the
+Dursley-SPS interface specification.
 
-Every result in these notes comes from the fourth full pass, one
-uninterrupted ``make signoff`` from a clean checkout of commit 4b92997. The
-release commit f1d2cf4 differs from it only in the Metal4 fill of the GDS
-and in documents, so its netlist, database, timing and power are those of
-the fourth pass.
+Every result in these notes comes from the build of release 1.1, one
+uninterrupted ``make signoff`` from a clean checkout of commit 7a1ab48 on 8
+flow threads, or from the commands named below on that build. Release 1.1
+has the RTL, constraints, floorplan and pads of release 1.0 (f1d2cf4) and
+a new clock tree. The pads, port budgets and board conditions below are
+therefore unchanged, and the clock arrivals, the timing models and the
+event clock are new.
 
-The sign-off run of the fourth pass ended SIGNOFF FAIL with 27 checks
-passed. Its ``drc`` check failed on one density marker (``M4Fil.h``,
-Metal4 with its fill at 24.883% against 25% in the 800 um window from
-(800, 800) to (1600, 1600) um), the ``electrical`` and ``clocks`` checks
-failed only because their pending rows had nothing left under them, and
-``routing`` stayed open on its ``tool:`` row. Every one of the project's
-own checks passed. Commit f1d2cf4 changes the Metal4 fill for that marker.
-One ``make signoff`` from a clean checkout of f1d2cf4 then read SIGNOFF
-OPEN, with 30 checks passed, no DRC marker, and only the ``tool:`` row of
-``routing`` open. The release run on that build read SIGNOFF FAIL on that
-row alone, so the chip is not signed off.
+The sign-off run of that ``make signoff`` ended::
+
+    SIGNOFF FAIL dursley (not signed off): 29 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels
+
+``routing`` is open on its ``tool:`` row alone, as in release 1.0, because
+the command counts the 32 bond-pad ports on TopMetal2 as signal routing.
+``record`` failed on four figures that moved further from those recorded
+for release 1.0 than the record allows: cell area 886,182 um\ :sup:`2`
+against 904,680, excepted endpoints 4,552 against 4,550, power 22.013 mW
+against 23.86 and setup slack +0.296 ns against +0.086 ns. Commit 7577579
+renews the record with the figures of this build and changes nothing that
+the flow reads. The full sign-off run from a clean checkout of 7577579 on
+the same build then read::
+
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+
+and the release run (``signoff run --release``) on it::
+
+    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+Every other check passed, among them setup at slow (+0.296 ns, into a
+clock-gate enable in the supervisor), hold at fast (+0.058 ns, on a scan
+path into a history 2 bit-mask register), DRC (863 rules of the kit's
+deck with its extra and density rules, no marker) and LVS (26 of 26). The
+chip is not signed off.
+
+Every one of the project's own checks that ``make signoff`` runs on the
+finished database passed (scan shift, four-state, netlist BIST, power,
+SRAM enables, clock gating, floorplan and clock skew). The run ended with
+``make signoff: failed: signoff-run`` because of the sign-off verdict.
 
 Supplies
 --------
@@ -62,8 +83,9 @@ for the process monitor. It holds no row, cell, routing, grid metal or fill
 below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
-and every layer below TopMetal2). It passed on the fourth full pass, with
-no row, instance, wire or via below TopMetal2 in the keep-out.
+and every layer below TopMetal2). It passed on the finished database of
+release 1.1 in its ``make signoff``, with no row, instance, wire or via
+below TopMetal2 in the keep-out.
 
 Clocks and reset
 ----------------
@@ -102,9 +124,51 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist of the fourth full pass (``make four-state
+final netlist in the ``make signoff`` of release 1.1 (``make four-state
 FOUR_STATE_DESIGN=finish``) found none unknown in 7,847 core cycles from
 reset.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are built as the specification's Clock tree section
+describes, and the event registers take their clock from the event clock
+divider. The table gives the late arrival of the rising edge at the clock
+pins, counted from the clock's pad, on the finished database with
+extracted wires and the 5% late derate, one corner a session. It is the
+report of ``make clock-skew CLOCK_STAGE=finish`` in the ``make signoff``
+of release 1.1.
+
+=======================  =====  ===============================  ===============================
+sinks                    count  slow (ns)                        fast (ns)
+=======================  =====  ===============================  ===============================
+``clk_core`` registers   7,190  3.442 to 4.455, mean 3.772       1.364 to 1.799, mean 1.502
+``clk_core`` macro pins  20     3.342 to 3.828, mean 3.626       1.388 to 1.544, mean 1.467
+``evt_clk`` registers    10     3.403 to 3.441, mean 3.422       1.360 to 1.376, mean 1.368
+``adc_clk`` registers    14     2.407 to 2.434, mean 2.423       1.378 to 1.395, mean 1.388
+``spi_sclk`` registers   88     0.998 to 1.461, mean 1.259       0.392 to 0.570, mean 0.492
+=======================  =====  ===============================  ===============================
+
+The ``clk_core`` registers spread over 1.013 ns at slow, and 98% of them
+over 0.539 ns, against the specification's aim of about 0.5 ns. At fast
+the figures are 0.435 ns and 0.214 ns. Release 1.0 had its ``clk_core``
+registers from 4.150 to 5.099 ns at slow (0.949 ns, 0.648 ns over 98%)
+and from 1.636 to 2.122 ns at fast, so the latest register arrives
+0.644 ns earlier at slow. The ECO rounds report the spread at slow before
+each repair, 3.444 to 4.128 ns before the first and 3.443 to 4.410 ns
+before the second, so the latest registers became late in the ECO. The
+five ``clk_core`` port registers lie within 0.389 ns of the mean at slow,
+the latest being the first stage of the ``evt_ready`` synchronizer. The
+macro clock pins are aimed 0.15 ns ahead of the register target.
+
+The event registers are clocked from the event clock divider, whose own
+clock pin is fed from an early tap of the ungated tree. They are reached
+0.350 ns ahead of the mean ``clk_core`` register at slow and 0.134 ns
+ahead at fast, and at slow the latest of them is ahead of the earliest
+``clk_core`` register. In release 1.0 they were clocked about 3.2 ns after
+the core registers that launch into them. Hold into the event registers
+therefore needs no delay cell on their data, and the ECO rounds of
+release 1.1 added none there.
 
 Board conditions
 ----------------
@@ -206,6 +270,21 @@ need no hold time beyond zero at the chip's pins. ``evt_ready`` is
 synchronized into the core and may change at any time. At most one event
 begins after it falls.
 
+The event registers are clocked a little ahead of the core registers (see
+Clock insertion and skew), so the outputs follow the edge that leaves on
+``evt_clk`` by the registers' clock-to-output and the pad. The output pad's
+rising edge into 10 pF is about 0.77 ns slower than its falling edge at the
+fast corner, so an output that falls would reach its pad ahead of the
+rising edge of ``evt_clk``. Three ``sg13g2_dlygate4sd3_1`` ahead of each of
+the ten event output pads hold it back, by about 0.9 ns at fast and 1.8 ns
+at slow out of the 19.1 ns budget. The flow leaves the event clocks out of
+its own hold repair, so the hold at the event registers and pads is judged
+by sign-off alone, one corner a session. In the sign-off run of release
+1.1 the hold at the event pads was met by 0.407 ns at fast and 1.719 ns at
+slow (``evt_frame``), setup there by 14.903 ns at slow (``evt_valid``),
+and the ten event port registers lay within 0.019 ns of their mean at
+slow.
+
 Test mode and scan
 ------------------
 
@@ -228,16 +307,17 @@ chain  scan input       scan output       flops  falling-edge flops     shift cy
 7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
 =====  ===============  ================  =====  =====================  ============
 
-The table is the stitching report of the fourth full pass
-(``build/flow/reports/scan_stitch.txt``), and it must be taken from the
-report of the run that is delivered. The eight chains hold all 7,293 flops.
-Every chain begins with falling-edge digitizer registers, whose head takes
-its bit half a cycle after the tester drives it, so a bit leaves a chain
-one cycle less than its flop count after it was driven (the shift cycles
-above). A shift simulation through all eight chains of the final netlist
-(``make scan-shift SCAN_STAGE=finish``) passed on that run, with every
-pattern leaving its chain after the shift cycles in the table. No ATPG
-pattern set is delivered.
+The table is the stitching report of release 1.1
+(``build/flow/reports/scan_stitch.txt``), which equals release 1.0's, and
+it must be taken from the report of the run that is delivered. The eight
+chains hold all 7,293 flops. Every chain begins with falling-edge
+digitizer registers, whose head takes its bit half a cycle after the
+tester drives it, so a bit leaves a chain one cycle less than its flop
+count after it was driven (the shift cycles above). A shift simulation
+through all eight chains of the final netlist (``make scan-shift
+SCAN_STAGE=finish``) passed in the ``make signoff`` of release 1.1, with
+every pattern leaving its chain after the shift cycles in the table. No
+ATPG pattern set is delivered.
 
 Memory BIST
 -----------
@@ -251,8 +331,8 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist of the fourth full pass read ``BIST_FAIL`` 000, and sorting resumed
-after it (80 events).
+netlist in the ``make signoff`` of release 1.1 read ``BIST_FAIL`` 000, and
+sorting resumed after it (80 events).
 
 Hand-off views
 --------------
@@ -283,7 +363,9 @@ loads only that corner, because with several corners loaded the fast
 model takes the slow corner's delays. The event outputs carry no arc in the
 timing models, since they are timed against a clock generated on the
 ``evt_clk`` port, so the event bus is judged from the functional SDC and
-the budget above.
+the budget above. The latest ``clk_core`` insertion of each model is the
+latest register arrival of the clock skew report without the 5% late
+derate (4.243 ns at slow against 4.455 ns).
 
 ``make handoff-readback`` reads the views back: both netlists link against
 the kit's LEF and Liberty, the LEF and the GDS agree on the top cell's
@@ -291,33 +373,42 @@ outline and on each pin (a label of its name on its layer inside every
 shape of it), each timing model is of its own corner and has the pins of
 the abstract, the clock insertion of the models runs fast < typical < slow,
 each SPEF annotates every driver that has wire, and each mode's SDC reads
-on the final netlist without a warning. On the views of the finished
-database of the fourth full pass it read:
+on the final netlist without a warning. On the views that the
+``make signoff`` of release 1.1 wrote it read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 52,584 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 188,473 instances, of which 135,889 fill cells
+``dursley_chip.v``                links, 52,272 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 189,341 instances, of which 137,069 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 2.021, 3.023 and
-                                  4.856 ns at fast, typical and slow
-SPEF                              387 drivers unannotated at each corner, all without wire (the
-                                  clock tree's 355 dummy loads, the 20 input ports and the pad
-                                  pins of the 12 output pads)
+Liberty                           clock insertion of ``clk_core`` (latest) 1.714, 2.629 and
+                                  4.243 ns at fast, typical and slow (release 1.0: 2.021,
+                                  3.023 and 4.856 ns)
+SPEF                              32 drivers unannotated at each corner, all without wire (the
+                                  20 input ports and the pad pins of the 12 output pads; the
+                                  clock tree has no dummy loads)
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
 
-``make signoff`` does not run the read-back, so it was run on its own on
-those views once they were written, and it ended with
-``HANDOFF READBACK PASS``. The views of the release build of f1d2cf4, whose
-GDS carries the changed Metal4 fill, read back with the same figures.
+``make signoff`` does not run the read-back, so ``make handoff-readback``
+was run on its own on those views once they were written, while the
+sign-off run of that ``make signoff`` was still going, and it ended with
+``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
-``spi_miso``, which it must fail. ``make pad-list`` rewrites the pad list
-from the finished database and fails when a pad stands elsewhere than the
-pad order puts it, and ``make pad-list-fault`` runs it against a pad order
-with ``spi_sclk`` and ``spi_cs_n`` swapped, which it must fail.
+``spi_miso``, which it must fail. On the same views it ended with
+``HANDOFF READBACK FAIL``, on the two netlists, the GDS and the three
+Liberty views, each of which differs from the damaged abstract at
+``spi_miso``.
+
+``make pad-list`` rewrites the pad list from the finished database and
+fails when a pad stands elsewhere than the pad order puts it, and
+``make pad-list-fault`` runs it against a pad order with ``spi_sclk`` and
+``spi_cs_n`` swapped, which it must fail. On the finished database of
+release 1.1 ``make pad-list`` passed with 72 pads in the floorplan's order
+and wrote a pad list equal to that of release 1.0, and
+``make pad-list-fault`` failed on the swapped south side as it must.
 
 Design freeze
 -------------
@@ -327,6 +418,9 @@ time for a reason from a run record. Commit 3e81065 put clock gates on the
 control registers of the ungated clock branch, because their clocks kept
 idle power above the specification's limit. Commit 238d150 registers each
 macro's BIST compare result before the failure flags, because that path was
-the worst setup path of every full run before it. The fourth full pass
-carries both, and the RTL has not changed since 238d150. A later RTL change
-needs a reason from a report, a review or a failing test.
+the worst setup path of every full run before it. Release 1.1 carries
+both, and the RTL has not changed since 238d150. Release 1.1 changes the
+clock tree stage and the repair settings of the later stages (commits
+d0e7107 and 7a1ab48), and leaves the constraints, the floorplan and the
+placement of release 1.0 as they were. A later RTL change needs a reason
+from a report, a review or a failing test.

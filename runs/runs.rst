@@ -360,3 +360,73 @@ placement.
      - 0 router markers; DRC (863 rules) and LVS clean
      - the fourth pass's database repeated exactly; SIGNOFF OPEN on the routing tool row alone, release run SIGNOFF FAIL on it
      - `release 1.0 <release_1_0.rst>`_
+   * - clock tree variants for release 1.1 (buffer spacing, own trees below gates, sizing by load, event tap, trim)
+     - f42f6a1 and trials up to d0e7107
+     - clock tree, 4 threads
+     - +0.576 (kept variant, tree stage)
+     - 0
+     - +0.067 at fast (estimate)
+     - not routed
+     - not routed
+     - standard cells 14.782 mW at full load against 16.518 (tree stage, estimated wires); registers 3.458 to 4.002 ns at slow against 4.063 to 4.762
+     - `clock tree for release 1.1 <clock_tree_power.rst>`_
+   * - kept tree variant at global route
+     - d0e7107 (without the event pad cells)
+     - global route, 8 threads
+     - -0.127 (routed again)
+     - -0.283
+     - +0.086 at fast (estimate)
+     - 0
+     - not routed
+     - 4.435 m of global route; 13 clock pins over 0.2 ns, 4 leaf buffers sized up and 2 added
+     - `clock tree for release 1.1 <clock_tree_power.rst>`_
+   * - make signoff from a clean checkout, clock tree sized one buffer at a time
+     - d0e7107
+     - finished, full sign-off run and own checks
+     - +0.485 (flow, one corner a session)
+     - 0
+     - +0.100 at fast (flow)
+     - 0
+     - 0 router markers
+     - SIGNOFF FAIL on capacitance (a sg13g2_buf_2 clock buffer drove 723 fF against 600); register spread 0.897 ns at slow
+     - `register spread <register_spread.rst>`_
+   * - ECO trial: clock leaves rebalanced on the extracted wires
+     - d0e7107's detailed route, trial scripts
+     - ECO, two rounds, 4 threads
+     -
+     -
+     -
+     - 0
+     -
+     - register spread 0.962 ns at slow against 0.897 without it; not kept
+     - `register spread <register_spread.rst>`_
+   * - make signoff from a clean checkout, tree buffers sized together (release 1.1)
+     - 7a1ab48
+     - finished, full sign-off run, release run and own checks
+     - +0.296 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 router markers; 3.488 m of wire, 356,144 vias
+     - standard cells 15.105 mW at full load, idle 13.4%, quarter loads 33.7% and 40.9%; register spread 1.013 ns at slow
+     - `release 1.1 <release_1_1.rst>`_
+   * - ECO trial: sg13g2_buf_8 clock drivers sized up to sg13g2_buf_16
+     - 7a1ab48's detailed route, trial scripts
+     - ECO, two rounds, 4 threads
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - register spread 0.723 ns at slow against 1.013 on the release build
+     - `register spread <register_spread.rst>`_
+   * - sign-off record renewed, full sign-off run and release run on the build of 7a1ab48
+     - 7577579
+     - full sign-off run and release run from clean checkouts
+     - +0.296 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 30 passed, routing open on its tool row; release run SIGNOFF FAIL on the routing tool row alone
+     - `release 1.1 <release_1_1.rst>`_

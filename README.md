@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/fourth_full_pass.png" width="320" alt="finished layout of the release build of f1d2cf4, the same picture as the fourth full pass: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_1_1.png" width="320" alt="finished layout of release 1.1, make signoff of 7a1ab48: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,34 +22,62 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. One uninterrupted `make signoff` from a
-clean checkout of commit f1d2cf4 read SIGNOFF OPEN: 30 checks passed, and
-`routing` alone was open, on its `tool:` row. Every own check passed on
-that run's database. The release run (`signoff run --release` on the same
-build, see [release 1.0](runs/release_1_0.rst)) read SIGNOFF FAIL on that
-row alone, because the release bars allow nothing open. Both runs compared
-the locked limits. The figures below are from that build.
+The design is **not signed off**. Release 1.1 is commit 7a1ab48, the
+design, with its sign-off record renewed at 7577579. One uninterrupted
+`make signoff` from a clean checkout of 7a1ab48 built the chip and passed
+every own check, and its sign-off run read SIGNOFF FAIL on the `record`
+check alone (its `runs/signoff.csv` held release 1.0's figures), with
+`routing` open on its `tool:` row. 7577579 changes only that record, so
+its flow builds the same database. The full sign-off run from a clean
+checkout of 7577579 on that build read SIGNOFF OPEN with 30 checks passed and only `routing` open, on its `tool:` row, and the release run
+(`signoff run --release`) SIGNOFF FAIL with 30 checks passed and `routing` failed on that row, because the release bars allow nothing open. Both compared the locked
+limits. The figures below are from that build, and the
+[release 1.1](runs/release_1_1.rst) record holds the verdicts and the aims
+of the release. Release 1.0 is commit f1d2cf4
+([release 1.0](runs/release_1_0.rst)) and stays buildable from that commit.
 
-Its database is that of the fourth full pass, `make signoff` of commit
-4b92997 (see the [fourth full pass](runs/fourth_full_pass.rst)), which the
-flow repeated exactly; f1d2cf4 changes only the Metal4 fill of the GDS.
-That pass read SIGNOFF FAIL: its DRC had one density marker (`M4Fil.h`,
-Metal4 with its fill at 24.883% against 25% in the 800 um window over the
-centre channel), and the pending rows for slew, capacitance and clock-pin
-slew had nothing left under them. Those rows went at bd916ef, and f1d2cf4
-gives Metal4 the small fill squares that Metal3 takes.
+Release 1.1 changed the clock tree on the same RTL, floorplan, placement
+and pads. Its buffers stand up to 250 um apart, each is sized by the load
+that it drives (most leaves now a sg13g2_buf_2), delay cells whose leaves
+all came out late are taken out again, the event clock divider takes its
+clock from an early tap so that the event registers sit 0.35 ns ahead of
+the core registers that feed them, and the repair margins are higher. The
+standard cells draw 15.105 mW at full load against 16.957 mW, and the clock
+network 4.716 mW against 6.539 mW (see the
+[clock tree record](runs/clock_tree_power.rst)).
 
-Closed in this round: slew, capacitance and fanout at every corner in both
-modes, and clock-pin slew (worst 131.79 ps at typical against 150), by a
-repair on the extracted wires in each ECO round in place of repair_design
-on the estimate (4b92997, see the
-[electrical repair](runs/electrical_eco.rst)), and the Metal4 density
-(f1d2cf4). What stays open is in `signoff/pending`:
+| aim of release 1.1 | release 1.0 (f1d2cf4) | release 1.1 (7a1ab48) | aim | status |
+|---|---|---|---|---|
+| standard-cell power at full load (`make power`, typical, extracted) | 16.957 mW | 15.105 mW (-10.9%) | at most 15.26 mW | met |
+| clock network at full load (`make power-groups`) | 6.539 mW, 3,848 cells, 25 levels | 4.716 mW, 2,997 cells, 20 levels | carries most of the saving | met: 1.823 of the 1.852 mW |
+| idle, `quarter_contiguous`, `quarter_interleaved` | 13.7%, 34.0%, 41.6% | 13.4%, 33.7%, 40.9% | no higher than 1.0 | met |
+| `clk_core` register spread at slow, extracted (`make clock-skew`) | 0.949 ns, 4.150 to 5.099 ns | 1.013 ns, 3.442 to 4.455 ns (0.539 ns over 98%) | at most 0.5 ns, less insertion | spread missed, insertion met (see below) |
+| event registers against the core registers that feed them, at slow | about 3.2 ns later, 26 delay cells | 0.35 ns earlier (3.42 against 3.77 ns), no delay cell on their inputs | within 0.5 ns, no delay cells | met; the event pads take three delay cells each (below) |
+| setup at slow, both modes (sign-off) | +0.086 ns | +0.296 ns (func), +4.874 ns (shift) | at least +0.15 ns | met |
+| hold at fast and slow, both modes (sign-off) | +0.012 ns | +0.058 ns at fast, +0.262 ns at slow (both modes) | at least +0.05 ns | met |
+| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | make signoff of 7a1ab48 failed only the stale `record`; the sign-off run of 7577579 on that build SIGNOFF OPEN on the tool row alone; every own check passes | the same or better | met, except that no `make signoff` of 7577579 itself was run |
+
+The spread aim was missed by three attempts, and a fourth came nearest:
+0.897 ns on the finished database of d0e7107 (whose tree failed sign-off's
+capacitance check), 1.013 ns on the release's, 0.962 ns with the leaves
+rebalanced in the ECO, and 0.723 ns with the ECO sizing sg13g2_buf_8 leaf
+drivers up, each with the macro clock pins. The tree stage of the release
+met it (3.512 to 3.931 ns, 0.419 ns). The balance is computed on
+the placement estimate, and the routed wires move whole subtrees by -0.18
+to +0.26 ns; the ECO's clock-pin repair then put a sg13g2_buf_8 after
+twelve sg13g2_buf_8 leaf drivers it could not size up, which made the latest
+registers later (4.128 to 4.455 ns). Sizing those drivers up to
+sg13g2_buf_16 instead kept the latest registers earlier in that trial on
+the release's routed database, and no full run of that change had been
+judged when this release landed, so the flow does not carry it. See the
+[register spread record](runs/register_spread.rst).
+
+What stays open is in `signoff/pending`:
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished databases of 4b92997 and f1d2cf4 with the same result. The floorplan check's
+  finished database of 7a1ab48 with the same result. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -58,48 +86,52 @@ Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (`make signoff` of f1d2cf4, the fourth pass's database) | status |
+| target | specification | measured (`make signoff` of 7a1ab48) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.086 ns at slow | pass |
-| hold | every corner, both modes | WNS +0.012 ns (fast, a scan path into a history 0 data register) | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | pass; clock pins 131.79 ps at most at typical | pass |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.296 ns at slow (a clock-gating check), +4.874 ns in shift mode | pass |
+| hold | every corner, both modes | WNS +0.058 ns at fast in both modes (a scan path between two history 2 input registers), +0.262 ns at slow | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | pass; clock pins 129 ps at most at typical; port registers within 0.23 ns of their mean in functional mode and 0.78 ns in shift mode | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
 | size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,260 synthesized cells by sign-off's count (36,644 logic cells without buffers or ties by the flow's), at W = 1 | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,153 routed nets on Metal1 to Metal5 | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,174 routed nets on Metal1 to Metal5 | pass |
 | scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912; the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | measured over registers and macro clock pins | `clk_core` registers 4.150 to 5.099 ns at slow (0.949 ns, 0.648 ns over 98%), 1.636 to 2.122 ns at fast (0.487 ns, 0.248 ns), extracted wires | measured |
+| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.442 to 4.455 ns at slow (1.013 ns, 0.539 ns over 98%), 1.364 to 1.799 ns at fast (0.435 ns, 0.214 ns), extracted wires | over the plan (see Status) |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
 | bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
 | coverage | 90% of lines and branches | 3 of 3 items | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reports no marker in its 31 rules | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.511 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.182% on VDD and 0.136% on VSS at full load (23.86 mW in sign-off's own simulation), so 0.23% and 0.17% at 1.25 times by scaling | pass |
-| idle power | at most 15% of full load | 13.7% (final netlist, extracted wires, typical) | pass |
-| quarter-load power | at most 45% of full load, both quarter runs | 34.0% (channels 0 to 95) and 41.6% (every fourth channel) | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker in its 31 rules on release 1.0's GDS and was not run on release 1.1's | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.488 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.163% on VDD and 0.125% on VSS at full load (22.01 mW in sign-off's own simulation), so 0.20% and 0.16% at 1.25 times by scaling | pass |
+| idle power | at most 15% of full load | 13.4% (final netlist, extracted wires, typical) | pass |
+| quarter-load power | at most 45% of full load, both quarter runs | 33.7% (channels 0 to 95) and 40.9% (every fourth channel) | pass |
 | clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck with its extra and density rules (the fourth pass's GDS had one, `M4Fil.h`, before the Metal4 fill of f1d2cf4); the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
+| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck with its extra and density rules; the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
-The changes of this round, each from a report of the runs before it, are in
-the record: each ECO round repairs slew, capacitance and fanout on the
-extracted wires with margin, buffers macro inputs and slow register clock
-pins there, and no longer runs repair_design on the estimate (4b92997); and
-Metal4 takes small fill squares between routes (f1d2cf4). The rounds before
-brought clock gates in the RTL for 98 of the 131 core-clock registers that
-ran at idle, the root gates' balance delay ahead of their clock pins, the
-BIST compare result registered before the failure flags, the ECO in two
-rounds, and delay cells at event register pins that miss at slow.
+The changes of this release, each from a report of the runs before it,
+are in the records: the clock tree's buffers 250 um apart and sized by
+load, all sizes chosen before the first change, delay cells trimmed where
+their leaves came out late, macro clock pins aimed 0.15 ns ahead, the event
+divider on an early tap with the event mux and divider buffered, three
+delay cells at each event pad, clock-pin repair that sizes a small leaf
+driver up before it adds a buffer, higher repair margins, and stage
+summaries timed one corner a session (d0e7107, 7a1ab48). The rounds before
+brought the ECO repair on the extracted wires (4b92997), the Metal4 fill
+(f1d2cf4), clock gates in the RTL for 98 of the 131 core-clock registers
+that ran at idle, the root gates' balance delay ahead of their clock pins,
+the BIST compare result registered before the failure flags, and the ECO
+in two rounds.
 
 Known weaknesses:
 
@@ -126,27 +158,33 @@ Known weaknesses:
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marks three gates on the GDS of the fourth pass at cumulative
-  ratios of 201.63, 203.47 and 207.29 against 200, two of them the first
-  hold delay cells on queue macro data inputs. The kit's unchanged deck
-  (31 rules) and sign-off's antenna check report nothing there (see the
-  [antenna record](runs/antenna_decks.rst)).
-- The event clock reaches its registers about 3.2 ns after the core
-  registers that launch into them, 1.28 ns of it in the clock mux, and
-  hold there rests on delay cells (five from the tree stage and 21 from the
-  ECO on the fourth pass).
-- Hold at fast is met by 0.012 ns, on a scan path into the first data
-  register ahead of a history 0 macro input; the flow repairs hold with a
-  0.05 ns margin on the estimate, and the extracted wires took most of it.
-- The `clk_core` register arrivals spread 0.949 ns at slow (0.648 ns over
-  98%), against the plan's 0.5 ns; the ECO's clock-pin buffers made the
-  latest registers later than on the third pass. Setup and hold pass with it.
+  protection, marked three gates on the GDS of release 1.0's database at
+  cumulative ratios of 201.63, 203.47 and 207.29 against 200 (see the
+  [antenna record](runs/antenna_decks.rst)). Neither that probe nor the
+  kit's unchanged deck was run on release 1.1's GDS; sign-off's antenna
+  check passes on it.
+- The `clk_core` register arrivals spread 1.013 ns at slow on the finished
+  database (0.539 ns over 98%), against the plan's 0.5 ns, though 0.419 ns
+  at the tree stage. The balance rests on the placement estimate, and the
+  ECO's clock-pin repair added a buffer after twelve sg13g2_buf_8 leaf
+  drivers, which made the latest registers later. Setup and hold pass with
+  it. Sizing such drivers up to sg13g2_buf_16 gave 0.723 ns in a trial ECO
+  and is not yet in the flow ([register spread](runs/register_spread.rst)).
+- The ECO stops with EST-0104 if it resizes a cell before its first buffer
+  goes in. The committed order (buffers first in the clock-pin repair) runs
+  in every round so far, but a round that only resizes there would stop.
+- Hold at fast is met by 0.058 ns in both modes, on a scan path between two
+  history 2 input registers.
+- The event pads carry three delay cells each for hold against the
+  forwarded clock, because the output pad's rising edge into the 10 pF load
+  is slower than its falling edge.
+- The make signoff of the release commit 7a1ab48 failed the sign-off
+  `record` check, because `runs/signoff.csv` still held release 1.0's
+  figures. 7577579 renews the record, and sign-off and the release run then
+  judged the same build from clean checkouts of 7577579. A `make signoff`
+  from a clean checkout of 7577579 was not run.
 - A checkout that has no locked copy beside it reads the lock check as N/A;
-  the runs of this round were made from checkouts beside the locked copy.
-- The power note and the integration notes were refreshed on the build of
-  the fourth pass (4b92997), whose database the release build repeats; on
-  the release build itself only the hand-off read-back and the pad list
-  were run again beside `make signoff`.
+  the runs of this release were made from checkouts beside the locked copy.
 
 ## Use
 
@@ -165,7 +203,7 @@ Only SIGNOFF PASS is signed off.
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
 | `make handoff-readback`, `make handoff-readback-fault` | reads the hand-off views back: the netlists link against the kit, LEF and GDS agree on the top cell's size and pins, each Liberty view is of its own corner, each mode's SDC reads on the final netlist; and the same on a copy whose abstract lost a pin, which it must fail |
 | `make pad-list`, `make pad-list-fault` | writes the [pad list](doc/pads.rst) from the finished database and holds it to the floorplan's pad order; and the same against a swapped order, which it must fail |
-| `make power-groups` | the power of each netlist run split by clock branch, tree level and unit (after `make power NETLIST_STAGE=finish` and `make handoff`) |
+| `make power-groups` | the power of each netlist run split by clock branch, clock role and cell, tree level and unit (after `make power NETLIST_STAGE=finish` and `make handoff`) |
 | `make unit-image` | placement coloured by unit, with the nets across each macro row counted by driving unit |
 | `make wire-correlation` | the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst nets |
 | `make check-floorplan-routed-fault` | the floorplan check on a routed copy with a signal wire on TopMetal1, which it must fail |
