@@ -1352,7 +1352,7 @@ def build_registers():
     # reset values, with the digitizer not yet running
     for address, value in RO_REGISTERS:
         scenario.read_eq(address, value)
-    scenario.read_range(BUILD, 0xFFFFFFFF, 1, 3)
+    check_build(scenario)
     for address, reset, mask in RW_REGISTERS:
         scenario.read_eq(address, reset)
     for address in UNLISTED:
