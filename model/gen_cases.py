@@ -58,7 +58,7 @@ OPS = {
     "evt_ready": 0x40, "wait_events": 0x41, "quiet": 0x43,
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
     "host_stream": 0x48, "swap_probe": 0x49, "swap_report": 0x4A,
-    "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52,
+    "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52, "gates_closed": 0x53,
 }
 MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -1027,6 +1027,99 @@ def build_event_pause():
     return scenario, [expected]
 
 
+# every clock_gate instance: the four root gates, the gates of the digitizer stream, the command
+# registers, the centroid arbiter, the history port, the queue and the event FIFO, and two at each
+# of the ten macros
+CLOCK_GATES = 4 + 6 + 2 * 10
+
+
+def build_sorter_idle_reset():
+    scenario = Scenario("sorter_idle_reset", "a sorter reset at idle with every clock gate closed, "
+                        "then sorting again", 3000)
+    standard_setup(scenario)
+
+    # the idle run's stream, then a stop long enough for the host steps below
+    scenario.spike(Neuron(200, WAVE_A, FOOT_A), 5)
+    scenario.sweeps(17)
+    scenario.partial(204)
+    scenario.pause(250000)
+    resumed = 18
+    scenario.sweeps(30)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+    scenario.at(16, 0)
+    scenario.read_eq(STATUS, ADC_RUNNING, ADC_RUNNING)
+    before = run_model(scenario).chip
+    seeded = before.units[200][0]
+    if seeded[1] != 1 or before.active_bank != 1:
+        raise RuntimeError("sorter_idle_reset: the lone spike must seed unit 0 of site 200 on bank 1")
+
+    # registers that sorting does not read, and a map word over channels that stay quiet
+    last = scenario.sample_index(17, 203)
+    scenario.wait_sample(last)
+    scenario.wait_ns(5000)
+    scenario.op("wait_events", 0, 0, 1, 10000)
+    scenario.wait_until(scenario.rise(last) + 30000)
+    scenario.read_eq(STATUS, 0, ADC_RUNNING)
+    kept = [(SUPERVISOR_INTERVAL, 0x1234), (MERGE_LIMIT, 321), (SPLIT_LIMIT, 77),
+            (MEM_WDATA_LO, 0xC0FFEE11), (MEM_WDATA_HI, 0x5EB0DA7A)]
+    for address, value in kept:
+        scenario.write(address, value)
+    enabled = [channel < 380 for channel in range(dm.CHANNELS)]
+    write_map(scenario, enabled)
+    kept.append((ENABLE_MAP + 11, 0x0FFFFFFF))
+
+    # every gate closed before the reset, and again after it
+    scenario.op("gates_closed", 0, 0, 20000, CLOCK_GATES)
+    scenario.t += 20000
+    scenario.write(CONTROL, SORT_RESET, "sorter_reset")
+    scenario.read_eq(CONTROL, SORT_RESET)
+    scenario.write(CONTROL, 0, "sorter_release")
+    scenario.write(MEM_ADDR, 0x1ABC)
+    scenario.read_eq(MEM_ADDR, 0x1ABC & 0x31FF)
+    scenario.read_eq(CONTROL, 0)
+    for address, value in kept:
+        scenario.read_eq(address, value)
+    scenario.read_eq(THRESHOLD, 24)
+    scenario.read_eq(STATUS, INIT_DONE | BASIS_BANK, 0xFFFF)
+    counters = before.counters
+    scenario.read_eq(DETECTIONS, counters["DETECTIONS"])
+    scenario.read_eq(DROP_GAP, counters["DROP_GAP"])
+    scenario.read_eq(DROP_LATE, counters["DROP_LATE"])
+    scenario.read_eq(DROP_FULL, counters["DROP_FULL"])
+    scenario.read_eq(EVENTS, counters["EVENTS"])
+    scenario.read_eq(EVENT_DROPS, 0)
+    scenario.op("gates_closed", 0, 0, 20000, CLOCK_GATES)
+    scenario.t += 20000
+    scenario.unit_read(200, 0, seeded)
+    if scenario.t > scenario.rise(scenario.sample_index(resumed, 0)) - 20000:
+        raise RuntimeError("sorter_idle_reset: the host steps run into the restart")
+
+    # after the restart: a spike inside the 16 sweeps after the gap, a burst, and the seeded site
+    # again, which must find its unit
+    scenario.spike(Neuron(300, WAVE_A, FOOT_A), resumed + 2)
+    burst_stimulus(scenario, resumed + 6, resumed + 12, preamble=False)
+    scenario.spike(Neuron(200, WAVE_A, FOOT_A), resumed + 13)
+    scenario.layout()
+    scenario.history_probe(resumed)
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError("sorter_idle_reset: records at risk of their deadline")
+    if outcome.chip.valid_from != resumed:
+        raise RuntimeError(f"sorter_idle_reset: sweeps are valid from {outcome.chip.valid_from}")
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    again = [dm.unpack_event(r["event"]) for r in records if r["channel"] == 200 and r["sweep"] > resumed]
+    if len(again) != 1 or again[0]["seeded"] or again[0]["unit"] != 0 or again[0]["site"] != 200:
+        raise RuntimeError(f"sorter_idle_reset: the second spike at site 200 gives {again}")
+    if outcome.expectation.ranges["DROP_GAP"][0] <= counters["DROP_GAP"]:
+        raise RuntimeError("sorter_idle_reset: no detection is dropped after the gap")
+    expected = expected_from(outcome)
+    scenario.notes.append(f"{len(records) - 1} events after the reset")
+    finish_run(scenario, outcome, expected)
+    scenario.read_range(SWEEP, 0xFFFF, resumed + 29, resumed + 29)
+    return scenario, [expected]
+
+
 def supervisor_sites():
     """Host setups of the visited sites: the first before the stream, the second in traffic,
     each unit write in the order given, the last one making the change possible."""
@@ -1710,6 +1803,7 @@ BUILDERS = {
     "resets": build_resets,
     "bist": build_bist,
     "event_pause": build_event_pause,
+    "sorter_idle_reset": build_sorter_idle_reset,
 }
 
 

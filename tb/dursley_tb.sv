@@ -93,6 +93,12 @@ module dursley_tb;
   bit  trace = 1'b0;
   int  inactive_bank = 1;
 
+  // clock gates as seen by tb/clock_gates.sv, which only make bench compiles, because sign-off's
+  // bench may not reach inside the design; without it the gate check fails
+  bit  gate_window = 1'b0;
+  int  gate_monitors = 0;
+  int  gate_edges = 0;
+
   // $finish ends the run only at the end of the time step, so a failure also stops the
   // script from reaching its pass line
   bit  failed = 1'b0;
@@ -682,6 +688,20 @@ module dursley_tb;
           end
         end
         8'h51: spike_figure();
+        8'h53: begin
+          gate_edges = 0;
+          gate_window = 1'b1;
+          #(real'(a));
+          gate_window = 1'b0;
+          #1.0;
+          if (gate_monitors != int'(b)) begin
+            fail($sformatf("%0d clock gates are watched, expected %0d (step %0d)", gate_monitors, b, step));
+          end else if (gate_edges != 0) begin
+            fail($sformatf("gated clocks rose %0d times in %0d ns with the chip idle (step %0d)", gate_edges, a, step));
+          end else begin
+            $display("%0d clock gates stayed closed for %0d ns", gate_monitors, a);
+          end
+        end
         8'h52: $display("FIGURE %s %0.1f", marks[flag[1:0]], $realtime);
         default: fail($sformatf("unknown script step %02h", code));
       endcase
