@@ -25,6 +25,7 @@
     "rtl/supervisor.sv",
     "rtl/centroid_arbiter.sv",
     "rtl/spi_slave.sv",
+    "rtl/metal_revision.sv",
     "rtl/csr.sv",
     "rtl/event_fifo.sv",
     "rtl/event_tx.sv",

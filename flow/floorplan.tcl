@@ -32,6 +32,10 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*" *] {
 # the mapper's buffers go, and repair puts back what the layout needs
 remove_buffers
 
+# The revision field's ties are cells of their own, each with its opposite beside it, so none is shared.
+set_dont_touch [get_cells *u_metal_revision*]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells *u_metal_revision*] -filter "direction == output"]]
+
 # constants from one tie cell each way, one tie for each load
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO

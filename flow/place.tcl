@@ -50,6 +50,54 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Each revision tie stays where the placer put it, on the nearest free sites, with its opposite tie two sites
+# east of it, and both are fixed.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+proc free_sites {x1 y1 x2 y2} {
+  foreach box $::fixed_boxes {
+    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+set site_dbu [ord::microns_to_dbu $site_width]
+foreach tie [$block getInsts] {
+  if {![string match *u_metal_revision*u_tie [$tie getName]]} continue
+  set opposite [$block findInst [string map {u_tie u_opposite} [$tie getName]]]
+  set width [expr {[[$tie getMaster] getWidth] + 2 * $site_dbu + [[$opposite getMaster] getWidth]}]
+  lassign [$tie getLocation] tie_x tie_y
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [expr {[$box xMin] + (max(0, min($tie_x, [$box xMax] - $width) - [$box xMin]) / $site_dbu) * $site_dbu}]
+    for {set step 0} {$step < 200} {incr step} {
+      set left [expr {$x + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * 4 * $site_dbu}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+      if {[free_sites $left [$box yMin] [expr {$left + $width}] [$box yMax]]} {
+        set distance [expr {abs($left - $tie_x) + abs([$box yMin] - $tie_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  lassign $best distance x y orient
+  foreach inst [list $tie $opposite] {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend fixed_boxes [$inst getBBox]
+    set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_dbu}]
+  }
+}
+
 estimate_parasitics -placement
 
 # electrical repair

@@ -127,6 +127,11 @@ module csr #(
   logic [31:0]  map_read;
   logic [31:0]  status;
   logic [31:0]  read_value;
+  logic [3:0]   metal_revision;
+
+  metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
 
   // host access opens once initialization has ended
   assign write_enable = write_valid & init_done;
@@ -386,7 +391,7 @@ module csr #(
       ADDRESS_MEM_RDATA_LO:        read_value = memory_rdata[31:0];
       ADDRESS_MEM_RDATA_HI:        read_value = memory_rdata[63:32];
       ADDRESS_SWEEP:               read_value = {16'd0, sweep};
-      ADDRESS_BUILD:               read_value = 32'(WINDOW_POSITIONS);
+      ADDRESS_BUILD:               read_value = {20'd0, metal_revision, 6'd0, 2'(WINDOW_POSITIONS)};
       ADDRESS_DETECTIONS:          read_value = {16'd0, detections};
       ADDRESS_DROP_GAP:            read_value = {16'd0, drop_gap};
       ADDRESS_DROP_LATE:           read_value = {16'd0, drop_late};
