@@ -27,7 +27,7 @@ signoff-function:
 # fail are listed at the end.
 SIGNOFF_OUT := $(BUILD)/signoff/dursley
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew
+OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew spare-pool
 own_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
   CHECK_ODB=$(FLOW_OUT)/finish.odb
 
@@ -48,7 +48,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 # what CI runs on every landing
-test: signoff-function bench four-state flow-ci early check-floorplan check-gating
+test: signoff-function bench four-state flow-ci early check-floorplan check-gating spare-pool
 
 ci: test
 
@@ -62,3 +62,18 @@ check-gating-fault: $(FLOW_OUT)/place.odb
 	@if GATING_FAULT=bypass FLOW_OUT=$(FLOW_OUT) openroad -no_init -exit scripts/clock_gating.tcl \
 	  > $(FLOW_OUT)/logs/check_gating_fault.log 2>&1; then echo "the gating check passed a bypassed copy"; exit 1; fi
 	@grep "clock gating" $(FLOW_OUT)/logs/check_gating_fault.log
+
+# the spare pool by kind, and each standard cell's distance to its nearest cluster, on the placed database, and
+# on a copy with the cluster nearest to most cells removed, which it must fail
+.PHONY: spare-pool spare-pool-fault
+spare-pool: $(CHECK_ODB)
+	FLOW_OUT=$(FLOW_OUT) CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/spare_pool.tcl
+
+spare-pool-fault: $(FLOW_OUT)/place.odb
+	@mkdir -p $(FLOW_OUT)/faults $(FLOW_OUT)/logs
+	@SPARE_FAULT=$(FLOW_OUT)/faults/spare_cluster_removed.odb CHECK_ODB=$(FLOW_OUT)/place.odb \
+	  openroad -no_init -exit scripts/spare_pool.tcl > $(FLOW_OUT)/logs/fault_spare_cluster.log 2>&1
+	@grep "^removed" $(FLOW_OUT)/logs/fault_spare_cluster.log
+	@if CHECK_ODB=$(FLOW_OUT)/faults/spare_cluster_removed.odb openroad -no_init -exit scripts/spare_pool.tcl \
+	  > $(FLOW_OUT)/logs/check_spare_cluster.log 2>&1; then echo "the spare pool check passed a copy without a cluster"; exit 1; fi
+	@grep "^FAIL\|^spare pool" $(FLOW_OUT)/logs/check_spare_cluster.log

@@ -56,7 +56,8 @@ endef
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
 $(eval $(call flow_stage,scan,$(FLOW_OUT)/floorplan.odb))
 $(eval $(call flow_stage,grid,$(FLOW_OUT)/scan.odb))
-$(eval $(call flow_stage,global_place,$(FLOW_OUT)/grid.odb))
+$(eval $(call flow_stage,spares,$(FLOW_OUT)/grid.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_OUT)/spares.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_OUT)/global_place.odb))
 $(eval $(call flow_stage,place,$(FLOW_OUT)/scan_stitch.odb))
 $(eval $(call flow_stage,cts,$(FLOW_OUT)/place.odb))
@@ -92,13 +93,14 @@ $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
 $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
 
-.PHONY: flow-force synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
+.PHONY: flow-force synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults check-floorplan-routed-fault
 flow-force:
 
 synth: $(FLOW_OUT)/synth/dursley_chip.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 grid: $(FLOW_OUT)/grid.odb
+spares: $(FLOW_OUT)/spares.odb
 global-place: $(FLOW_OUT)/global_place.odb
 place: $(FLOW_OUT)/place.odb
 cts: $(FLOW_OUT)/cts.odb

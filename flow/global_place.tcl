@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage grid
+load_stage spares
 
 # The target stays at 0.6 although cells fill only about 40% of the free rows, because band 1 holds four fifths
 # of the logic, which fills about half of its rows once placed, padding included.
