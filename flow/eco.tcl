@@ -56,6 +56,27 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
+# Register clock pins over 0.2 ns at slow on the extracted wires: a leaf driven by a small tree buffer has it
+# sized up, and other registers get a buffer of their own beside them, as before global routing, one for the
+# registers within 50 um of each other. In a trial that gave one buffer to all of a net's registers, a buffer
+# served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
+# two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
+# 0.012 ns.
+lassign [slow_clock_pin_choices 50] clock_upsize clock_groups clock_pins
+
+# Slew, capacitance and fanout on the extracted wires, with margin. repair_design sees each net on its
+# Steiner estimate, which for a long or detoured wire is short of what the router laid: at f8c0c90 a buffer
+# sg13g2_buf_1 drove 0.44 pF of extracted wire that the estimate held under its 0.3 pF limit, and an
+# sg13g2_xor2_1 drove a two-pin net 125 um apart with 0.24 pF. Here the SPEF is still in place, so the
+# violators are found on the routed wires, with the slew limit at 1.75 ns where the cells' own is 2.507 ns at
+# slow; that margin also covers capacitance, whose limits lie near that slew. A trial round at 2.0 ns left
+# a register driving 0.32 pF against 0.3, on a net that the router had laid again around the repaired ones.
+set_max_transition 1.75 [current_design]
+lassign [electrical_choices] electrical_resizes electrical_buffers
+
+# sizes first, then every buffer
+resize_cells [concat $clock_upsize $electrical_resizes] $out/$from
+
 # event registers at the slow corner
 # The event clock leaves its divider and mux about 3 ns after the core registers' clock, and hold into its
 # registers is left out of the repair below, because with two corners loaded the divided clock takes the slow
@@ -80,26 +101,12 @@ foreach pin [get_pins -of_objects [get_cells core_evt_*] -filter "direction == i
   incr event_cells
 }
 
-# Register clock pins over 0.2 ns at slow on the extracted wires: a leaf driven by a small tree buffer has it
-# sized up, and other registers get a buffer of their own beside them, as before global routing, one for the
-# registers within 50 um of each other. In a trial that gave one buffer to all of a net's registers, a buffer
-# served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
-# two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
-# 0.012 ns.
-lassign [buffer_slow_clock_pins ${stage_name}_clock_pin 50] clock_buffers clock_pins clock_upsized
-puts "$stage_name: $clock_pins clock pins over 0.2 ns at slow, $clock_upsized tree buffers sized up, $clock_buffers clock buffers added"
-
-# Slew, capacitance and fanout on the extracted wires, with margin. repair_design sees each net on its
-# Steiner estimate, which for a long or detoured wire is short of what the router laid: at f8c0c90 a buffer
-# sg13g2_buf_1 drove 0.44 pF of extracted wire that the estimate held under its 0.3 pF limit, and an
-# sg13g2_xor2_1 drove a two-pin net 125 um apart with 0.24 pF. Here the SPEF is still in place, so the
-# violators are found on the routed wires, with the slew limit at 1.75 ns where the cells' own is 2.507 ns at
-# slow; that margin also covers capacitance, whose limits lie near that slew. A trial round at 2.0 ns left
-# a register driving 0.32 pF against 0.3, on a net that the router had laid again around the repaired ones.
-set_max_transition 1.75 [current_design]
-lassign [repair_extracted_electrical $stage_name] resized buffered macro_buffered split
-puts "$stage_name: on the extracted wires, $resized drivers sized up, $buffered nets buffered at the driver,\
-$macro_buffered macro inputs buffered, $split nets split by fanout"
+set clock_buffers [insert_clock_pin_buffers ${stage_name}_clock_pin $clock_groups]
+puts "$stage_name: $clock_pins clock pins over 0.2 ns at slow, [expr {[llength $clock_upsize] / 2}] tree buffers sized up,\
+$clock_buffers clock buffers added"
+lassign [insert_electrical_buffers $stage_name $electrical_buffers] buffered macro_buffered split
+puts "$stage_name: on the extracted wires, [expr {[llength $electrical_resizes] / 2}] drivers sized up, $buffered nets\
+buffered at the driver, $macro_buffered macro inputs buffered, $split nets split by fanout"
 
 # No repair_design follows on the estimate: it counts antenna diodes against the fanout limit of 8, which
 # sign-off does not, and in a trial second round it split 13 such nets behind sg13g2_buf_1 fanout buffers, one

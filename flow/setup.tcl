@@ -185,13 +185,14 @@ proc extract_routed {name} {
 
 # A register on one of the tree's upper nets sees the slew of a trunk wire, over the 150 ps that clock pins
 # may have at the typical corner. The bound here is 0.2 ns at the slow corner, which is about 0.13 ns at the
-# typical one. Where such a net is driven by a tree buffer smaller than sg13g2_buf_8, that buffer is sized up
-# a step (sg13g2_buf_1 and sg13g2_buf_2 to sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8), which makes its
-# registers earlier and not later. The registers on every other such net get a buffer of their own beside
-# them, named PREFIX_N; a buffer added there made the latest registers of the fourth full pass later. With a
-# RADIUS (um), the registers of one net are grouped so that each buffer serves only those within that distance
-# of the group's first register. Returns the number of buffers, of clock pins and of buffers sized up.
-proc buffer_slow_clock_pins {prefix {radius ""}} {
+# typical one. Where such a net is driven by a tree buffer smaller than sg13g2_buf_16, that buffer is sized
+# up a step (sg13g2_buf_1 and sg13g2_buf_2 to sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8, sg13g2_buf_8 to
+# sg13g2_buf_16), which makes its registers earlier and not later. The registers on every other such net get
+# a buffer of their own beside them; a buffer added there made the latest registers of the fourth full pass
+# later. With a RADIUS (um), the registers of one net are grouped so that each buffer serves only those within
+# that distance of the group's first register. Returns the drivers to size up as cell and master pairs, the
+# groups of clock pins to buffer, and the number of clock pins.
+proc slow_clock_pin_choices {{radius ""}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > 0.2} {
@@ -199,7 +200,7 @@ proc buffer_slow_clock_pins {prefix {radius ""}} {
     }
   }
   set pin_count [llength [concat {*}[dict values $slow_pins]]]
-  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set upsize {}
   dict for {net pins} $slow_pins {
     set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
@@ -234,6 +235,11 @@ proc buffer_slow_clock_pins {prefix {radius ""}} {
       set left $rest
     }
   }
+  return [list $upsize $groups $pin_count]
+}
+
+# one sg13g2_buf_8 beside each group of clock pins, named PREFIX_N
+proc insert_clock_pin_buffers {prefix groups} {
   set count 0
   foreach pins $groups {
     set x 0
@@ -249,12 +255,24 @@ proc buffer_slow_clock_pins {prefix {radius ""}} {
       -buffer_name ${prefix}_$count -net_name ${prefix}_$count
     incr count
   }
-  # sized after the buffers are in, since insert_buffer after replace_cell stops on the placement estimate
-  # (EST-0104)
-  foreach {cell master} $upsize {
+  return $count
+}
+
+# Every size of a round goes in before its first buffer. A resized cell's nets lose their parasitics, and the
+# resizer stops with EST-0104 at the next insert_buffer, repair or estimate unless they are estimated again
+# before any buffer is in. The SPEF, where a round has one, is then read again, since no net has changed.
+proc resize_cells {pairs {spef ""}} {
+  foreach {cell master} $pairs {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
   }
-  return [list $count $pin_count [expr {[llength $upsize] / 2}]]
+  if {[llength $pairs]} {
+    estimate_parasitics -placement
+    if {$spef ne ""} {
+      foreach corner $::corners {
+        read_spef -corner $corner $spef.$corner.spef
+      }
+    }
+  }
 }
 
 # Slew, capacitance and fanout violators on the parasitics in place (the extracted wires in an ECO), as
@@ -262,8 +280,9 @@ proc buffer_slow_clock_pins {prefix {radius ""}} {
 # a larger size in the kit is sized up by the factor that it misses by, with a fifth more; a driver without
 # one, or a macro, gets a buffer beside it that takes every load; a net over the fanout limit, antenna diodes
 # aside, is split by position; a macro input over 0.476 ns gets a buffer beside the pin. Nets that a port
-# drives or loads are left alone. Returns the four counts.
-proc repair_extracted_electrical {prefix} {
+# drives or loads are left alone. Returns the drivers to size up as cell and master pairs, and the rest of the
+# choices for insert_electrical_buffers.
+proc electrical_choices {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
   set text [sta::redirect_string_end]
@@ -322,8 +341,8 @@ proc repair_extracted_electrical {prefix} {
       dict lappend cells $base $size
     }
   }
-  set resized 0
-  set buffered 0
+  set resizes {}
+  set buffers {}
   dict for {key entry} $factors {
     lassign $entry net factor
     set driver [[sta::sta_to_db_net $net] getFirstOutput]
@@ -342,20 +361,29 @@ proc repair_extracted_electrical {prefix} {
       }
     }
     if {$choice ne ""} {
-      set driver_pin [get_pins -of_objects $net -filter "direction == output"]
-      replace_cell [get_cells -of_objects $driver_pin] [lindex [get_lib_cells */$choice] 0]
-      incr resized
+      lappend resizes [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] $choice
       continue
     }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [$driver getAvgXY] found x y
-    insert_buffer -load_pins $loads -buffer_cell [expr {$factor > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${prefix}_electrical_$buffered -net_name ${prefix}_electrical_$buffered
+    lappend buffers [list $net [expr {$factor > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return [list $resizes [list $buffers [lsort -unique $fanout_nets] $macro_pins]]
+}
+
+# the buffers that electrical_choices chose, named PREFIX_electrical_N and PREFIX_macro_input_N; returns the
+# number of nets buffered at the driver, of macro inputs buffered and of nets split by fanout
+proc insert_electrical_buffers {prefix choices} {
+  lassign $choices buffers fanout_nets macro_pins
+  set buffered 0
+  foreach entry $buffers {
+    lassign $entry net cell x y
+    insert_buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] -buffer_cell $cell \
+      -location [list $x $y] -buffer_name ${prefix}_electrical_$buffered -net_name ${prefix}_electrical_$buffered
     incr buffered
   }
   set split 0
-  foreach net [lsort -unique $fanout_nets] {
+  foreach net $fanout_nets {
     if {[split_fanout $net sg13g2_buf_4]} {
       incr split
     }
@@ -368,7 +396,7 @@ proc repair_extracted_electrical {prefix} {
       -buffer_name ${prefix}_macro_input_$macro_buffered -net_name ${prefix}_macro_input_$macro_buffered
     incr macro_buffered
   }
-  return [list $resized $buffered $macro_buffered $split]
+  return [list $buffered $macro_buffered $split]
 }
 
 # Hold at the fast corner is judged in a session with that corner alone, as at sign-off: with both loaded, a
