@@ -26,8 +26,9 @@ if {$mode eq "func"} {
   lassign [slow_clock_pin_choices] clock_upsize clock_groups clock_pins
   resize_cells $clock_upsize
   set clock_buffers [insert_clock_pin_buffers clock_slew $clock_groups]
-  puts "global_route: $clock_pins clock pins over 0.2 ns at slow, [expr {[llength $clock_upsize] / 2}] tree buffers\
-sized up, $clock_buffers clock buffers added"
+  set clock_upsized [expr {[llength $clock_upsize] / 2}]
+  puts "global_route: $clock_pins clock pins over 0.2 ns at slow, $clock_upsized tree buffers sized up,\
+$clock_buffers clock buffers added"
   detailed_placement
 }
 
