@@ -36,6 +36,22 @@ limits. The figures below are from that build, and the
 of the release. Release 1.0 is commit f1d2cf4
 ([release 1.0](runs/release_1_0.rst)) and stays buildable from that commit.
 
+Main has moved on from release 1.1 toward release 1.2, which keeps the chip
+and adds a spare-cell pool and a metal-programmable revision field
+(`BUILD` [11:8] `METAL_REVISION`, reading 0). The figures and verdicts in
+this section are still those of release 1.1. Nothing of release 1.2 is
+built or signed off yet. The first trial build of these inputs placed 132
+spare clusters of 13 cells (1,716 cells, 3.63% of the standard cells,
+utilization 56.50% without them and 57.15% with them), and the own spare
+pool check failed on it, because one register
+(`u_core.history2_dout[22]`) stands 106.5 um from its nearest cluster
+against the 100 um that the check allows (median 57.3 um, 99th percentile
+92.3 um). `make test` therefore fails on `spare-pool` until the cluster
+places are moved. The same trial stopped at global route on a report
+variable, fixed since. The bench gained the `sorter_idle_reset` run (a
+sorter reset at idle with every clock gate closed, passing on this RTL) and
+reads `BUILD` as a whole word.
+
 Release 1.1 changed the clock tree on the same RTL, floorplan, placement
 and pads. Its buffers stand up to 250 um apart, each is sized by the load
 that it drives (most leaves now a sg13g2_buf_2), delay cells whose leaves
