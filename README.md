@@ -48,7 +48,13 @@ pool check failed on it, because one register
 against the 100 um that the check allows (median 57.3 um, 99th percentile
 92.3 um). `make test` therefore fails on `spare-pool` until the cluster
 places are moved. The same trial stopped at global route on a report
-variable, fixed since. The bench gained the `sorter_idle_reset` run (a
+variable. Rerun from that stage with the fix, its sign-off run showed three
+more faults to fix before release 1.2: `parasitics` failed because 399
+nets, the spare clusters' tie nets among them, had no or partial
+parasitics, `power`, `ir` and `gatesim` could not read the final netlist
+because a clock buffer (`clock_event_tap17333`) took the name of a net,
+and `clocks` failed on 7 clock pins at 162.59 ps of slew at the typical
+corner against 150 ps (`u_core.sample_data[13]`). The bench gained the `sorter_idle_reset` run (a
 sorter reset at idle with every clock gate closed, passing on this RTL) and
 reads `BUILD` as a whole word.
 
