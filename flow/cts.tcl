@@ -108,7 +108,7 @@ detailed_placement
 set event_mux [$block findInst u_core.u_event_clock_mux.u_cell]
 lassign [[$event_mux findITerm X] getAvgXY] found x y
 insert_buffer -load_pins [get_pins pad_evt_clk/c2p] -buffer_cell sg13g2_buf_8 \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_event_pad -net_name clock_event_pad
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_event_pad -net_name clock_event_pad_net
 set divider_net [[$event_mux findITerm A0] getNet]
 set divider [[$divider_net getFirstOutput] getInst]
 set divider_loads {}
@@ -120,7 +120,7 @@ foreach iterm [$divider_net getITerms] {
 lassign [[$divider findITerm Q] getAvgXY] found x y
 insert_buffer -load_pins $divider_loads -buffer_cell sg13g2_buf_2 \
   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name event_divider_logic \
-  -net_name event_divider_logic
+  -net_name event_divider_logic_net
 
 # nets that get a tree: every clock net below the trunk, through clock gates and clock muxes
 proc clock_nets_below {net} {
@@ -631,7 +631,7 @@ for {set stage 0} {$stage <= $tap_repeaters} {incr stage} {
   set y [expr {int($tap_y + ($divider_y - $tap_y) * $share)}]
   insert_buffer -load_pins $chain_pin -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_event_tap -net_name clock_event_tap
+    -buffer_name clock_event_tap -net_name clock_event_tap_net
   set chain_buffer [[[[sta::sta_to_db_pin $chain_pin] getNet] getFirstOutput] getInst]
   set chain_pin [get_pins [[$chain_buffer findITerm A] getName]]
 }
@@ -663,7 +663,7 @@ set pad_cells 0
 foreach pin [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] {
   for {set count 0} {$count < 3} {incr count} {
     insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name event_pad_hold_$pad_cells \
-      -net_name event_pad_hold_$pad_cells
+      -net_name event_pad_hold_${pad_cells}_net
     incr pad_cells
   }
 }

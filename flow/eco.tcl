@@ -56,13 +56,15 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
-# Register clock pins over 0.2 ns at slow on the extracted wires: a leaf driven by a small tree buffer has it
+# Register clock pins over 0.17 ns at slow on the extracted wires: a leaf driven by a small tree buffer has it
 # sized up, and other registers get a buffer of their own beside them, as before global routing, one for the
-# registers within 50 um of each other. In a trial that gave one buffer to all of a net's registers, a buffer
+# registers within 50 um of each other. The bound is lower than the global route's 0.2 ns because on a long
+# routed leaf the wire, not the driver, sets the slew, and the typical corner gains little on it. With 0.2 ns
+# here, a trial build's sign-off read 162.59 ps at typical on 7 register clock pins. In a trial that gave one buffer to all of a net's registers, a buffer
 # served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
 # two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
 # 0.012 ns.
-lassign [slow_clock_pin_choices 50] clock_upsize clock_groups clock_pins
+lassign [slow_clock_pin_choices 50 0.17] clock_upsize clock_groups clock_pins
 
 # Slew, capacitance and fanout on the extracted wires, with margin. repair_design sees each net on its
 # Steiner estimate, which for a long or detoured wire is short of what the router laid: at f8c0c90 a buffer
@@ -97,12 +99,12 @@ foreach pin [get_pins -of_objects [get_cells core_evt_*] -filter "direction == i
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${stage_name}_event_hold_$event_cells -net_name ${stage_name}_event_hold_$event_cells
+    -buffer_name ${stage_name}_event_hold_$event_cells -net_name ${stage_name}_event_hold_${event_cells}_net
   incr event_cells
 }
 
 set clock_buffers [insert_clock_pin_buffers ${stage_name}_clock_pin $clock_groups]
-puts "$stage_name: $clock_pins clock pins over 0.2 ns at slow, [expr {[llength $clock_upsize] / 2}] tree buffers sized up,\
+puts "$stage_name: $clock_pins clock pins over 0.17 ns at slow, [expr {[llength $clock_upsize] / 2}] tree buffers sized up,\
 $clock_buffers clock buffers added"
 lassign [insert_electrical_buffers $stage_name $electrical_buffers] buffered macro_buffered split
 puts "$stage_name: on the extracted wires, [expr {[llength $electrical_resizes] / 2}] drivers sized up, $buffered nets\

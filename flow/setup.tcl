@@ -155,7 +155,7 @@ proc split_fanout {net buffer_cell} {
     }
     set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
     insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location $location \
-      -buffer_name fanout_split_$::split_count -net_name fanout_split_$::split_count
+      -buffer_name fanout_split_$::split_count -net_name fanout_split_${::split_count}_net
     incr ::split_count
   }
   if {$groups > 8} {
@@ -190,12 +190,12 @@ proc extract_routed {name} {
 # sg13g2_buf_16), which makes its registers earlier and not later. The registers on every other such net get
 # a buffer of their own beside them; a buffer added there made the latest registers of the fourth full pass
 # later. With a RADIUS (um), the registers of one net are grouped so that each buffer serves only those within
-# that distance of the group's first register. Returns the drivers to size up as cell and master pairs, the
-# groups of clock pins to buffer, and the number of clock pins.
-proc slow_clock_pin_choices {{radius ""}} {
+# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given. Returns the
+# drivers to size up as cell and master pairs, the groups of clock pins to buffer, and the number of clock pins.
+proc slow_clock_pin_choices {{radius ""} {bound 0.2}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.2} {
+    if {[get_property $pin slew_max] > $bound} {
       dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -252,7 +252,7 @@ proc insert_clock_pin_buffers {prefix groups} {
     set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
       [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
     insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
     incr count
   }
   return $count
@@ -379,7 +379,7 @@ proc insert_electrical_buffers {prefix choices} {
   foreach entry $buffers {
     lassign $entry net cell x y
     insert_buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] -buffer_cell $cell \
-      -location [list $x $y] -buffer_name ${prefix}_electrical_$buffered -net_name ${prefix}_electrical_$buffered
+      -location [list $x $y] -buffer_name ${prefix}_electrical_$buffered -net_name ${prefix}_electrical_${buffered}_net
     incr buffered
   }
   set split 0
@@ -393,7 +393,7 @@ proc insert_electrical_buffers {prefix choices} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${prefix}_macro_input_$macro_buffered -net_name ${prefix}_macro_input_$macro_buffered
+      -buffer_name ${prefix}_macro_input_$macro_buffered -net_name ${prefix}_macro_input_${macro_buffered}_net
     incr macro_buffered
   }
   return [list $buffered $macro_buffered $split]

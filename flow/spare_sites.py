@@ -112,7 +112,7 @@ def main():
             max(row[2] for row in rows), max(row[3] for row in rows))
     places = legal_places(rows, blocked, width, 20 * micron, 3)
     centres = np.array([(place[3], place[4]) for place in places], dtype=np.float32)
-    points = row_points(rows, 20 * micron, 1).astype(np.float32)
+    points = row_points(rows, settings["sample"], 1).astype(np.float32)
     covers = np.zeros((len(centres), len(points)), dtype=bool)
     for start in range(0, len(points), 1000):
         block = points[start:start + 1000]

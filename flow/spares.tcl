@@ -53,11 +53,13 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
 }
 
-# The rows and the blocked areas go to flow/spare_sites.py, which returns the clusters' places. The reach is
-# 98 um, since that script samples the rows 20 um apart and the cells are counted at their centres.
+# The rows and the blocked areas go to flow/spare_sites.py, which returns the clusters' places. It samples
+# every row each 10 um, so a cell's centre lies within 5 um of a sample on its own row, and a reach of 94.5 um
+# keeps every cell within 100 um of a cluster's centre. Sampled 20 um apart with a reach of 98 um, a trial
+# left a register 106.5 um away.
 file mkdir $out/spares
 set handle [open $out/spares/rows.txt w]
-puts $handle "dbu $dbu\ncluster_width $cluster_width\nreach [ord::microns_to_dbu 98]\npitch [ord::microns_to_dbu 170]"
+puts $handle "dbu $dbu\ncluster_width $cluster_width\nreach [ord::microns_to_dbu 94.5]\npitch [ord::microns_to_dbu 160]\nsample [ord::microns_to_dbu 10]"
 foreach row [$block getRows] {
   set box [$row getBBox]
   puts $handle "row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [$row getSpacing]"
@@ -87,12 +89,12 @@ foreach place $places {
     $inst setPlacementStatus FIRM
     incr x [expr {[[$inst getMaster] getWidth] + $gap}]
     if {[string match tie* $kind]} {
-      set net [odb::dbNet_create $block spare_${index}_$kind]
+      set net [odb::dbNet_create $block spare_${index}_${kind}_net]
       [$inst findITerm L_LO] connect $net
       continue
     }
     foreach {pin tie} $pins {
-      [$inst findITerm $pin] connect [$block findNet spare_${index}_$tie]
+      [$inst findITerm $pin] connect [$block findNet spare_${index}_${tie}_net]
     }
   }
   incr index

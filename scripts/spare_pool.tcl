@@ -74,13 +74,13 @@ dict for {index members} $clusters {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       if {[$iterm isOutputSignal]} {
         if {[string match tie* $kind]} {
-          if {$net eq "NULL" || [$net getName] ne "spare_${index}_$kind"} {
+          if {$net eq "NULL" || [$net getName] ne "spare_${index}_${kind}_net"} {
             lappend failures "[$inst getName] does not drive its tie net"
           }
         } elseif {$net ne "NULL"} {
           lappend failures "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
         }
-      } elseif {$net eq "NULL" || ![regexp "^spare_${index}_tie\\d$" [$net getName]]} {
+      } elseif {$net eq "NULL" || ![regexp "^spare_${index}_tie\\d_net$" [$net getName]]} {
         lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not on one of its cluster's ties"
       }
     }
@@ -180,6 +180,8 @@ foreach {kind master} $kinds {
 set spare_cells [expr {[llength [concat {*}[dict values $clusters]]]}]
 puts [format "spare cells                      %d (%.2f%% of %d standard cells with them)" $spare_cells \
   [expr {100.0 * $spare_cells / ($spare_cells + [llength $cells])}] [expr {$spare_cells + [llength $cells]}]]
+puts [format "spare cell area                  %.0f um2 (%.2f%% of the standard-cell area with them)" $spare_area \
+  [expr {100.0 * $spare_area / ($spare_area + $cell_area)}]]
 puts [format "utilization without spares (%%)   %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "utilization with spares (%%)      %.2f" [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 puts [format "distance to the nearest cluster  median %.1f um, 99%% %.1f um, worst %.1f um (%s)" \
