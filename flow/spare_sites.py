@@ -3,8 +3,8 @@
 The input lists the rows, the areas that clusters must keep clear of, the cluster width, the reach and the
 lattice pitch; the output gives each cluster's southwest corner and row orientation. Clusters stand on a
 triangular lattice, moved to the nearest legal place. Where a point of a row is farther than the reach from
-every cluster, clusters are added one at a time, each where it covers most such points, and clusters that
-others make redundant are then dropped. Of a few offsets of the lattice, the one that needs the fewest
+every cluster, clusters are added one at a time, each where it covers most such points and clear of those
+already chosen, and clusters that others make redundant are then dropped. Of a few offsets of the lattice, the one that needs the fewest
 clusters is kept.
 """
 import sys
@@ -61,22 +61,25 @@ def row_points(rows, step, row_step):
     return np.array(points, dtype=float)
 
 
-def choose(covers, centres, lattice, reach):
-    """Lattice places first, then the places that cover most of what is left."""
+def choose(covers, centres, lattice, reach, clashes):
+    """Lattice places first, then the places that cover most of what is left, none on top of another."""
     chosen = []
+    free = np.ones(len(centres), dtype=bool)
     for x, y in lattice:
         distance = np.hypot(centres[:, 0] - x, centres[:, 1] - y)
         nearest = int(distance.argmin())
-        if distance[nearest] <= reach / 2 and nearest not in chosen:
+        if distance[nearest] <= reach / 2 and free[nearest]:
             chosen.append(nearest)
+            free &= ~clashes(nearest)
     lattice_count = len(chosen)
     covered = covers[chosen].any(axis=0)
     while not covered.all():
-        counts = covers[:, ~covered].sum(axis=1)
+        counts = np.where(free, covers[:, ~covered].sum(axis=1), 0)
         best = int(counts.argmax())
         if counts[best] == 0:
             return None, lattice_count
         chosen.append(best)
+        free &= ~clashes(best)
         covered |= covers[best]
 
     # clusters whose points all lie within reach of others go, those that cover least first
@@ -118,6 +121,14 @@ def main():
         block = points[start:start + 1000]
         covers[:, start:start + 1000] = np.hypot(centres[:, None, 0] - block[None, :, 0],
                                                  centres[:, None, 1] - block[None, :, 1]) <= reach
+    # two clusters on one row keep a cluster's width and a gap apart
+    lefts = np.array([place[0] for place in places])
+    bottoms = np.array([place[1] for place in places])
+    spacing = width + settings["gap"]
+
+    def clashes(index):
+        return (bottoms == bottoms[index]) & (np.abs(lefts - lefts[index]) < spacing)
+
     lonely = ~covers.any(axis=0)
     if lonely.any():
         x, y = points[lonely][0]
@@ -125,10 +136,14 @@ def main():
     best = None
     for offset_x in np.arange(0, pitch, pitch / 4):
         for offset_y in np.arange(0, pitch * np.sqrt(3), pitch * np.sqrt(3) / 6):
-            chosen, lattice_count = choose(covers, centres, lattice_points(core, pitch, offset_x, offset_y), reach)
+            chosen, lattice_count = choose(covers, centres, lattice_points(core, pitch, offset_x, offset_y), reach,
+                                          clashes)
             if chosen is not None and (best is None or len(chosen) < len(best[0])):
                 best = (chosen, lattice_count, offset_x, offset_y)
     chosen, lattice_count, offset_x, offset_y = best
+    for index in chosen:
+        if (clashes(index)[chosen].sum()) != 1:
+            sys.exit(f"cluster at ({lefts[index]}, {bottoms[index]}) overlaps another")
     with open(sys.argv[2], "w") as handle:
         handle.write(f"{len(chosen)} clusters, lattice offset "
                      f"{offset_x / micron:.1f} {offset_y / micron:.1f} um\n")

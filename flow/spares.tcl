@@ -28,8 +28,8 @@ foreach {kind master pins} $cluster_cells {
   incr cluster_width [expr {[[$db findMaster $master] getWidth] + $gap}]
 }
 
-# Clusters stay clear of the macros by their halo and 20 um more, and of a pin edge by 50 um, where the
-# macro's output registers and input delay cells are placed.
+# Clusters stay clear of the macros by their halo and 10 um more, and of a pin edge by their halo and 25 um
+# more, where the macro's output registers and input delay cells are placed.
 set clear [ord::microns_to_dbu [expr {$macro_halo + 10}]]
 set clear_pins [ord::microns_to_dbu [expr {$macro_halo + 25}]]
 set blocked {}
@@ -59,7 +59,7 @@ foreach blockage [$block getBlockages] {
 # left a register 106.5 um away.
 file mkdir $out/spares
 set handle [open $out/spares/rows.txt w]
-puts $handle "dbu $dbu\ncluster_width $cluster_width\nreach [ord::microns_to_dbu 94.5]\npitch [ord::microns_to_dbu 160]\nsample [ord::microns_to_dbu 10]"
+puts $handle "dbu $dbu\ncluster_width $cluster_width\ngap $gap\nreach [ord::microns_to_dbu 94.5]\npitch [ord::microns_to_dbu 160]\nsample [ord::microns_to_dbu 10]"
 foreach row [$block getRows] {
   set box [$row getBBox]
   puts $handle "row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [$row getSpacing]"
