@@ -266,17 +266,40 @@ The trunk and the first net of each branch carry the non-default rule
 ``clock_trunk``, at twice the minimum spacing (0.42 um on Metal2 to Metal5),
 against coupling on the longest clock wires. The router takes no clock
 net ahead of the others, so every clock buffer, the clock-pin buffers that
-repair adds included, is placed before global routing. Each clock net is
-then routed once with the design. The ECO stage reroutes a clock net
-only where a repaired cell on it has moved, or where a register clock pin
-on it is over 0.2 ns at the slow corner on the extracted wires. A leaf
-driven by a tree buffer smaller than sg13g2_buf_8 then has that buffer
-sized up a step, which makes its registers earlier, not later. Only a
-register on a net without such a driver gets a buffer beside it, one for
-the registers within 50 um of each other. In release 1.0 every such pin got
-a buffer, and the latest register went from 4.762 ns at the tree stage to
-5.099 ns on the finished database, at the slow corner. Each ECO round
-reports the register spread at the slow corner before its repair.
+repair adds included, is placed before global routing, and each clock net
+is then routed once with the design. Just ahead of global routing, a
+register clock pin over 0.2 ns of slew at the slow corner on the placement
+estimate (about 0.13 ns at the typical corner) is repaired. Where its leaf
+is driven by a tree buffer smaller than sg13g2_buf_16, trunk buffers aside,
+that buffer is sized up a step (sg13g2_buf_1 and sg13g2_buf_2 to
+sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8, sg13g2_buf_8 to
+sg13g2_buf_16), which makes its registers earlier, not later. The slow
+registers of any other net get a sg13g2_buf_8 beside them.
+
+Each ECO round repeats that repair on the extracted wires with a bound of
+0.17 ns at the slow corner, and a buffer added there serves only the
+registers within 50 um of the first register of its group. In release 1.0
+every such pin got a buffer, and the latest register went from 4.762 ns at
+the tree stage to 5.099 ns on the finished database, at the slow corner.
+The bound is lower than before routing because on a long routed leaf the
+wire, not the driver, sets the slew, and the typical corner gains little on
+it. With 0.2 ns in the ECO, a trial build's sign-off read 162.59 ps at the
+typical corner on 7 register clock pins. An ECO round routes a clock net
+again only where its pins changed or a cell on it was resized or moved.
+Each round reports the register spread at the slow corner before its
+repair.
+
+The flow's own clock-pin and electrical repairs are made in rounds, one
+ahead of global routing (clock pins only) and one in each ECO round. A
+round chooses every change on the parasitics in place before it makes the
+first. All its resizes then go in, the leaf-driver upsizing from
+sg13g2_buf_8 to sg13g2_buf_16 among them. The parasitics are estimated
+again and, in an ECO round, the routed stage's extracted SPEF is read
+again, since no net has changed its pins. Only then come the insertions:
+delay cells at event register pins, clock-pin buffers and electrical
+buffers. A resized cell's nets lose their parasitics, and without the new
+estimate the next insertion, repair or estimate stops with EST-0104, in a
+round that only resizes as well.
 
 =====================  ==========================================================================
 branch                 logic
