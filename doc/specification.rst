@@ -15,7 +15,7 @@ The chip is one flat design on IHP SG13G2 with a 72-pad ring and ten
 single-port SRAM macros. Ports, registers, the SPI protocol and the event
 format are given in the Dursley-SPS interface specification. This document
 gives the function, the arithmetic that the reference model repeats bit for
-bit, the clocks, the memories and the floorplan.
+bit, the clocks, the memories, the floorplan and the spare cells.
 
 Names
 -----
@@ -809,6 +809,136 @@ supply bars, and only TopMetal2 crosses the keep-out. Signals route on
 Metal1 to Metal5. Static drop must stay within 2% per rail at 1.25 times the
 full-load power, which is 1.6% at the full-load power that sign-off
 simulates.
+
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.2 the core carries a pool of spare cells and a revision
+field that a change in metal alone can set, so that a later fix can be
+made on the same base layers. Release 1.1 has neither.
+
+Spare-cell pool
+~~~~~~~~~~~~~~~
+
+The pool is made of identical clusters of 13 cells. A cluster stands in one
+row, its cells west to east in the order of the table below, with two free
+sites between neighbours for their placement padding. It is 58.56 um wide
+and holds 177.8 um\ :sup:`2` of cells. Each cell is named
+``spare_N_KIND`` after its cluster index N and its kind.
+
+========  ======================  =========  ==============================================
+kind      kit cell                per        use
+                                  cluster
+========  ======================  =========  ==============================================
+tie0      sg13g2_tielo            1          holds the inputs of the NAND, NOR and
+                                             inverters low
+nand2     sg13g2_nand2_1          1          two-input logic
+nor2      sg13g2_nor2_1           1          two-input logic
+inv1      sg13g2_inv_1            1          inversion
+inv2      sg13g2_inv_2            1          inversion with twice the drive
+tie1      sg13g2_tielo            1          holds the inputs of the AND-OR and
+                                             multiplexer low
+andor     sg13g2_a21o_1           1          AND-OR, for an enable or a set term
+mux2      sg13g2_mux2_1           1          choice between two values, or a register
+                                             that holds its value
+tie2      sg13g2_tielo            1          holds the inputs of the XOR, buffer, delay
+                                             cell and flop low
+xor2      sg13g2_xor2_1           1          comparison, parity and counter bits
+buffer    sg13g2_buf_4            1          drive for a long net, setup repair
+delay     sg13g2_dlygate4sd3_1    1          hold repair
+flop      sg13g2_dfrbp_1          1          one bit of state, with asynchronous reset
+========  ======================  =========  ==============================================
+
+No spare is connected to the design. Each tie-low cell drives a net of its
+own (``spare_N_tie0_net`` to ``spare_N_tie2_net``), which holds low the
+inputs of the cells that follow it up to the next tie, and every other
+output is left open. The flop's data, clock and reset pins are tied low,
+so it is held in reset without a clock. A spare is free while its outputs
+are open and its inputs are on its cluster's tie nets.
+
+Every standard cell's centre must lie within 100 um of the centre of a
+cluster. The clusters are placed by a stage of their own between the power
+grid and global placement (``make spares``), so the placer works around
+them. Candidate places lie on every third row, every 20 um along it and on
+the site grid. A candidate must keep its whole cluster 20 um clear of every
+macro (the 10 um halo and 10 um more), 35 um clear of a macro's pin edge,
+where its output registers and input delay cells are placed, and 20 um
+clear of the northeast keep-out.
+
+The clusters start from a triangular lattice of 160 um pitch, each lattice
+point moved to the nearest candidate place within 47.25 um. Every row is
+then sampled every 10 um and at its end. Where a sample lies more than
+94.5 um from every cluster centre, a cluster is added at the candidate that
+covers most such samples, one at a time, until none is left. Clusters
+whose samples all lie within reach of others are then dropped, those that
+cover least first. Of 24 offsets of the lattice (four across its pitch and
+six across two of its rows), the one that needs the fewest clusters is
+kept. The stage stops with an error where a sample has no candidate place
+within reach.
+
+A cell's centre lies on its row within 5 um of a sample, so it is at most
+99.5 um from the nearest cluster centre. A full triangular lattice of
+160 um pitch leaves no point farther than 92.4 um (160/√3) from a node,
+which is inside the 94.5 um reach, so the added clusters only fill the
+gaps that the macros, the channels and the row ends leave. The size of the
+pool follows from the number of clusters.
+
+================================================  ==========================
+figure                                            release 1.2
+================================================  ==========================
+clusters                                          see the release record
+spare cells, share of all standard cells          see the release record
+spare cell area, share of the standard-cell area  see the release record
+utilization without and with the spares           see the release record
+================================================  ==========================
+
+The flow must not remove, size, buffer, move or chain a spare. The spares
+are placed FIRM, which global and detailed placement and the legalization
+of an ECO round leave in place. Every spare but the flop, and every tie
+net, is marked dont_touch, so repair does not size or remove a spare and
+puts no buffer on a tie net. The dont_touch of the tie nets, as of the
+other fixed nets, is lifted only while antenna diodes are inserted after
+global routing and in the ECO rounds, so a tie net can gain a diode.
+
+The flop carries no dont_touch, because the tree builder stops on a
+dont_touch register (ODB-0370). It is kept by its connections instead. The
+scan stage has already replaced every flop with its scan twin when the
+spares are made, and the chains are stitched from scan flops only, so the
+spare sg13g2_dfrbp_1 is on no chain. Its clock pin is on a tie net that no
+clock reaches, so the tree builder and the leaf balance find no sink there.
+With no clock and open outputs, no timed path starts or ends at it, and its
+inputs are on dont_touch nets, so repair finds nothing to change on it.
+A spare flop that a fix takes into use is on no scan chain either.
+
+Spare pool check
+~~~~~~~~~~~~~~~~
+
+``make spare-pool`` checks the pool on the placed database and is part of
+``make test``, and ``make signoff`` runs it on the finished database. It
+reports the count of each kind, the spare cells and their area with their
+shares of the standard cells, the utilization without and with the spares, and the median, 99th
+percentile and worst distance from a standard cell's centre to the nearest
+cluster centre, with the worst cell's name. Fill and decap cells are not
+counted. The check fails when:
+
+- a cluster lacks a kind or holds one more than once, or a spare is of
+  another kit cell,
+- a spare is not FIRM, or a spare other than the flop lacks dont_touch,
+- a tie does not drive its own net, another spare's output is connected,
+  or a spare input is not on one of its cluster's tie nets,
+- a standard cell's centre lies more than 100 um from every cluster centre,
+- the revision field does not hold four ties, each with the opposite tie
+  within 5 um.
+
+``make spare-pool-fault`` removes the cluster that is nearest to the most
+cells from a copy of the placed database, and fails unless the check fails
+on that copy.
+
+The check measures straight lines between centres. It does not see how
+long a new net's route will be, how full the tracks near a cluster are,
+or whether a fix needs two cells of one kind at one place, which takes the
+second from a farther cluster. The fault target shows only that a missing
+cluster is found.
 
 Timing budgets
 --------------
