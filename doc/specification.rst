@@ -940,6 +940,59 @@ or whether a fix needs two cells of one kind at one place, which takes the
 second from a farther cluster. The fault target shows only that a missing
 cluster is found.
 
+Metal revision field
+~~~~~~~~~~~~~~~~~~~~
+
+``BUILD`` [11:8] is ``METAL_REVISION``, given in the interface
+specification. Each bit is driven by a tie cell of its own in the
+``metal_revision`` wrapper of the control registers, and the opposite tie
+stands beside it with its output open.
+
+=======================================================  ============  ====================================
+instance (n = 0 to 3)                                    kit cell      output
+=======================================================  ============  ====================================
+``u_core.u_csr.u_metal_revision.g_bit[n].u_tie``         sg13g2_tielo  bit n, which reads 0 in release 1.2
+``u_core.u_csr.u_metal_revision.g_bit[n].u_opposite``    sg13g2_tiehi  open
+=======================================================  ============  ====================================
+
+Synthesis keeps both cells of every bit. The floorplan stage marks the
+eight cells and the nets that they drive dont_touch before it repairs tie
+fanout, so each bit keeps its own tie and shares it with no other
+constant. In the placement stage each tie-low moves to the nearest free
+sites from where the global placer put it, with its tie-high two sites
+east of it in the same row, and both are placed FIRM. A revision in metal
+alone moves a bit's net from the tie-low to the tie-high beside it, and
+the bit then reads 1.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is planned as a fix made in metal alone on release 1.2's
+finished database. The procedure below is a plan, and its ECO stage and
+mask comparison are not yet part of the flow.
+
+1. The change is written as an ordinary RTL change and proven by the
+   testbench. It is kept as a patch that make applies to a copy of the
+   sources, so that the RTL and scripts of release 1.2 still rebuild its
+   database.
+2. A Tcl ECO stage loads release 1.2's finished database and builds the
+   same logic from spare cells. Each spare is found by query as the
+   nearest free spare of its kind. The stage cuts and joins nets, routes
+   again only the nets that it touched, fills the changed metal layers
+   again, and writes the list of spares used and nets changed.
+3. No cell is added, moved, resized or removed, fill cells included, and
+   the power grid and pads stay as they are. Timing repair can therefore
+   use only spare buffers and delay cells. An antenna on a changed net must
+   be mended by its route, because a diode would be a new cell.
+4. Sign-off of release 1.3 has a configuration of its own with the same
+   limits. It compares the layout with release 1.2's finished database and
+   holds frozen every layer below Metal1, the pins, the outline, and
+   TopMetal1 and TopMetal2, which carry only the grid and the pads. It
+   also proves the final netlist equal to the changed RTL.
+5. A short script of the project compares the sealed and filled GDS files
+   of the two releases layer by layer. It lists the layers that differ and
+   fails if any layer below Metal1 differs, Cont included.
+
 Timing budgets
 --------------
 
