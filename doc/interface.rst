@@ -110,7 +110,8 @@ address    name                       access  reset       fields
 0x14       ``MEM_RDATA_LO``           RO      0x0         [31:0] bits 31 to 0 of the last word read
 0x15       ``MEM_RDATA_HI``           RO      0x0         [31:0] bits 63 to 32
 0x16       ``SWEEP``                  RO      0x0         [15:0] current sweep number
-0x17       ``BUILD``                  RO      W           [1:0] WINDOW_POSITIONS of this build
+0x17       ``BUILD``                  RO      W           [1:0] WINDOW_POSITIONS of this build, [11:8] METAL_REVISION, which
+                                                          reads 0 in release 1.2
 0x18       ``DETECTIONS``             RO      0x0         [15:0] detections, wrapping
 0x19       ``DROP_GAP``               RO      0x0         [15:0] records and detections dropped by a gap
 0x1A       ``DROP_LATE``              RO      0x0         [15:0] records dropped at the deadline
