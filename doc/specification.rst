@@ -869,7 +869,8 @@ The clusters start from a triangular lattice of 160 um pitch, each lattice
 point moved to the nearest candidate place within 47.25 um. Every row is
 then sampled every 10 um and at its end. Where a sample lies more than
 94.5 um from every cluster centre, a cluster is added at the candidate that
-covers most such samples, one at a time, until none is left. Clusters
+covers most such samples and keeps clear of the clusters already in its
+row, one at a time, until none is left. Clusters
 whose samples all lie within reach of others are then dropped, those that
 cover least first. Of 24 offsets of the lattice (four across its pitch and
 six across two of its rows), the one that needs the fewest clusters is
@@ -972,9 +973,8 @@ finished database. The procedure below is a plan, and its ECO stage and
 mask comparison are not yet part of the flow.
 
 1. The change is written as an ordinary RTL change and proven by the
-   testbench. It is kept as a patch that make applies to a copy of the
-   sources, so that the RTL and scripts of release 1.2 still rebuild its
-   database.
+   testbench. The base database is built from release 1.2's own commit,
+   so that its layers come from release 1.2's RTL and scripts.
 2. A Tcl ECO stage loads release 1.2's finished database and builds the
    same logic from spare cells. Each spare is found by query as the
    nearest free spare of its kind. The stage cuts and joins nets, routes
