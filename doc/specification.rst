@@ -973,8 +973,9 @@ finished database. The procedure below is a plan, and its ECO stage and
 mask comparison are not yet part of the flow.
 
 1. The change is written as an ordinary RTL change and proven by the
-   testbench. The base database is built from release 1.2's own commit,
-   so that its layers come from release 1.2's RTL and scripts.
+   testbench, and is kept as patches in ``eco/`` that make applies to a
+   copy of the sources. Release 1.2's RTL and scripts stay as they are, so
+   that make still rebuilds its database.
 2. A Tcl ECO stage loads release 1.2's finished database and builds the
    same logic from spare cells. Each spare is found by query as the
    nearest free spare of its kind. The stage cuts and joins nets, routes
