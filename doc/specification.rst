@@ -266,8 +266,10 @@ The trunk and the first net of each branch carry the non-default rule
 ``clock_trunk``, at twice the minimum spacing (0.42 um on Metal2 to Metal5),
 against coupling on the longest clock wires. The router takes no clock
 net ahead of the others, so every clock buffer, the clock-pin buffers that
-repair adds included, is placed before global routing, and each clock net
-is then routed once with the design. Just ahead of global routing, a
+repair adds ahead of global routing included, is placed before global
+routing, and each clock net is then routed with the design. The ECO rounds
+below are the exception, adding clock-pin buffers on the routed database
+and routing their nets again. Just ahead of global routing, a
 register clock pin over 0.2 ns of slew at the slow corner on the placement
 estimate (about 0.13 ns at the typical corner) is repaired. Where its leaf
 is driven by a tree buffer smaller than sg13g2_buf_16, trunk buffers aside,
@@ -296,7 +298,8 @@ first. All its resizes then go in, the leaf-driver upsizing from
 sg13g2_buf_8 to sg13g2_buf_16 among them. The parasitics are estimated
 again and, in an ECO round, the routed stage's extracted SPEF is read
 again, since no net has changed its pins. Only then come the insertions:
-delay cells at event register pins, clock-pin buffers and electrical
+delay cells at the data, reset and scan pins of event registers that
+miss hold at slow, clock-pin buffers and electrical
 buffers. A resized cell's nets lose their parasitics, and without the new
 estimate the next insertion, repair or estimate stops with EST-0104, in a
 round that only resizes as well.
@@ -990,7 +993,9 @@ mask comparison are not yet part of the flow.
    holds frozen every layer below Metal1, the pins, the outline, and
    TopMetal1 and TopMetal2, which carry only the grid and the pads. It
    also proves the final netlist equal to the changed RTL.
-5. A short script of the project compares the sealed and filled GDS files
+5. Release 1.3 moves bit 0 of ``METAL_REVISION`` from its tie-low to
+   the tie-high beside it, so that the field reads 1.
+6. A short script of the project compares the sealed and filled GDS files
    of the two releases layer by layer. It lists the layers that differ and
    fails if any layer below Metal1 differs, Cont included.
 

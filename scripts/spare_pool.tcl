@@ -141,8 +141,24 @@ if {[info exists ::env(SPARE_FAULT)]} {
   exit 0
 }
 
-# revision field: each tie with its opposite beside it
+# revision field: per bit a tie-low and a tie-high side by side, both FIRM and dont_touch, one driving the
+# bit's own net and the other open
+proc loads {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend found $other
+    }
+  }
+  return $found
+}
 set revision_bits 0
+set revision 0
+set revision_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {u_metal_revision\.g_bit\\?\[(\d)\\?\]\.u_tie$} [$inst getName] -> bit]} continue
   incr revision_bits
@@ -156,15 +172,36 @@ foreach inst [$block getInsts] {
   if {$masters ne {sg13g2_tiehi sg13g2_tielo} || $gap > 5} {
     lappend failures "revision bit $bit: $masters, [format %.2f $gap] um apart"
   }
+  set driving {}
+  foreach cell [list $inst $opposite] {
+    if {[$cell getPlacementStatus] ne "FIRM" || ![$cell isDoNotTouch]} {
+      lappend failures "revision bit $bit: [$cell getName] is [$cell getPlacementStatus], dont_touch [$cell isDoNotTouch]"
+    }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [llength [loads $iterm]]} {
+        lappend driving $cell
+        lappend revision_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $driving] != 1} {
+    lappend failures "revision bit $bit: [llength $driving] of its two ties drive a load"
+  } elseif {[[[lindex $driving 0] getMaster] getName] eq "sg13g2_tiehi"} {
+    set revision [expr {$revision | (1 << $bit)}]
+  }
 }
 if {$revision_bits != 4} {
   lappend failures "$revision_bits revision ties, not 4"
+}
+if {[llength [lsort -unique $revision_nets]] != [llength $revision_nets]} {
+  lappend failures "revision bits share a net: $revision_nets"
 }
 
 set distances [lsort -real $distances]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cluster_count [dict size $clusters]
+puts [format "metal revision in the ties       %d" $revision]
 puts [format "spare clusters                   %d" $cluster_count]
 foreach {kind master} $kinds {
   set count 0
