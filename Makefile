@@ -48,7 +48,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 # what CI runs on every landing
-test: signoff-function bench four-state flow-ci early check-floorplan check-gating spare-pool
+test: signoff-function bench four-state flow-ci early check-floorplan check-gating spare-pool spare-pool-fault
 
 ci: test
 

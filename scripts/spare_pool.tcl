@@ -128,13 +128,19 @@ if {[info exists ::env(SPARE_FAULT)]} {
       set most $index
     }
   }
-  foreach member [dict get $clusters $most] {
-    odb::dbInst_destroy [lindex $member 1]
-  }
+  set nets {}
   foreach net [$block getNets] {
     if {[string match spare_${most}_* [$net getName]]} {
-      odb::dbNet_destroy $net
+      $net setDoNotTouch 0
+      lappend nets $net
     }
+  }
+  foreach member [dict get $clusters $most] {
+    [lindex $member 1] setDoNotTouch 0
+    odb::dbInst_destroy [lindex $member 1]
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
   }
   puts "removed spare cluster $most, nearest to [dict get $nearest_count $most] cells"
   write_db $::env(SPARE_FAULT)
