@@ -491,3 +491,188 @@ stands. The result column names the run and commit.
      - Reworded: no share exceeds what the latest leaf below it needs.
      - \-
      - reworded
+
+Spare pool review for release 1.2
+----------------------------------
+
+The specification's section on spare cells and metal revisions, with the
+clock-pin repair and the order of a repair round, was reviewed once before
+release 1.2 was built in full. The reader had no part in the plan and was
+given the requirements and the changed specification only. The findings
+below are listed as found. Where the fix column names a change, it is in
+the specification or the scripts as they stand. The result column names the
+run and commit; a row that names release 1.3 is covered by that release's
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - SP-1
+     - A 100 um reach over about 1.9 mm² of rows needs at least about 85
+       clusters, about 3% of the cells, against the 1 to 2% planned; the
+       plan did not choose between the reach and the share.
+     - serious
+     - The reach is kept and the share follows from it. Every cluster keeps
+       every kind, so the pool is larger than planned; the release record
+       states both shares.
+     - own spare pool check (``make spare-pool``)
+     - not run yet (release 1.2 build)
+   * - SP-2
+     - The gaps beside the macros may be too narrow for a cluster, leaving
+       cells in the centre channel far from any cluster, and the stage may
+       stop.
+     - serious
+     - None in the plan: clusters stand wherever a candidate place is
+       clear, and the stage stops if a row sample has none within reach.
+     - ``make spares``; own spare pool check on the finished database
+     - not run yet (release 1.2 build)
+   * - SP-3
+     - Straight-line distance between centres is not route length, and the
+       second cell of a kind comes from a farther cluster.
+     - moderate
+     - Left as planned; the specification states what the check does not
+       see. Release 1.3's ECO reports each cluster used and its distance.
+     - release 1.3's ECO report
+     - not run yet (release 1.3)
+   * - SP-4
+     - Removing the cluster nearest to the most cells might leave every cell
+       within 100 um of another, so the fault copy could pass.
+     - moderate
+     - None needed as built: the check is seen to fail on that copy.
+     - ``make spare-pool-fault``
+     - fails at 146.1 um with cluster 68 removed, on the trial placement of 03c75c0
+   * - SP-5
+     - A spare flop taken into use has no clean way onto the clock tree,
+       and the plan did not say which reset it takes.
+     - serious as read
+     - Left as planned: release 1.3 uses no spare flop. A later change that
+       needs one must take a leaf with room and the chip reset.
+     - release 1.3's ECO, which uses none
+     - not run yet (release 1.3)
+   * - SP-6
+     - No worked case showed that a 16-bit change fits the pool, and the
+       query for the nearest spare did not say nearest to what.
+     - moderate
+     - Release 1.3's change covers four 16-bit counters; each spare is
+       taken from the cluster nearest to the cell that it serves.
+     - release 1.3's ECO report
+     - not run yet (release 1.3)
+   * - SP-7
+     - A fix rests on long nets driven by small spares.
+     - moderate
+     - Left as planned; setup and hold are judged after the change.
+     - sign-off setup and hold of release 1.3
+     - not run yet (release 1.3)
+   * - SP-8
+     - A new route may need an antenna diode, which a metal-only change
+       cannot add.
+     - moderate
+     - The specification says an antenna on a changed net is mended by its
+       route.
+     - sign-off antenna check of release 1.3
+     - not run yet (release 1.3)
+   * - SP-9
+     - The plan did not say whether the Activ and GatPoly fill is kept, and
+       new metal fill beside a new net is not in the extraction.
+     - moderate
+     - The same fill script runs again on the changed layout: device fill
+       follows the cell outlines, which do not change, and metal fill is
+       taken tile by tile from each layer's shapes.
+     - own mask comparison of release 1.3 against release 1.2
+     - not run yet (release 1.3)
+   * - SP-10
+     - A comparison that fails only below Metal1 lets a change to the grid
+       or the top metals pass.
+     - serious
+     - The mask comparison lists every layer that differs, and sign-off's
+       frozen check holds TopMetal1 and TopMetal2 with the pins and the
+       outline.
+     - own mask comparison; sign-off ``frozen`` on release 1.3
+     - not run yet (release 1.3)
+   * - SP-11
+     - Nothing named rechecks the northeast keep-out after a metal change.
+     - moderate
+     - The floorplan check runs on release 1.3's finished database, as on
+       every release.
+     - own floorplan check in make signoff of release 1.3
+     - not run yet (release 1.3)
+   * - SP-12
+     - The clock text said every clock net is routed once, while the ECO
+       rounds add clock-pin buffers and route clock nets again.
+     - minor
+     - Reworded in the specification.
+     - \-
+     - reworded
+   * - SP-13
+     - The routed SPEF read again in a round may be stale for nets that the
+       round made, and a wider cell may move its neighbours.
+     - moderate
+     - None in the flow: new and changed nets take a placement estimate,
+       and only new and resized cells move in legalization.
+     - sign-off parasitics and timing
+     - not run yet (release 1.2 build)
+   * - SP-14
+     - The 0.17 ns bound at slow leaves little room under 150 ps at typical
+       on a leaf whose wire sets the slew.
+     - minor
+     - Left as planned.
+     - sign-off ``clocks`` at the typical corner
+     - not run yet (release 1.2 build)
+   * - SP-15
+     - Delay cells "at event register pins" seemed to contradict the plan
+       that event data takes none.
+     - minor
+     - Reworded: data, reset and scan pins of event registers that miss
+       hold at slow.
+     - \-
+     - reworded
+   * - SP-16
+     - The RTL change was to be written in place, where an ECO keeps the
+       frozen design's sources and applies patches to a copy; the base
+       rebuild was not shown to be exact.
+     - serious
+     - The specification now keeps the change as patches in ``eco/``
+       applied to a copy, and the base is rebuilt from release 1.2's own
+       sources at the same thread count.
+     - sign-off ``frozen`` of release 1.3 against its rebuilt base; own mask
+       comparison
+     - not run yet (release 1.3)
+   * - SP-17
+     - The plan did not say what ``METAL_REVISION`` reads in release 1.3.
+     - moderate
+     - The specification now says that release 1.3 moves bit 0 to its
+       tie-high, so that the field reads 1.
+     - release 1.3's bench, which expects 1; own spare pool check, which
+       reports the revision that the ties set
+     - not run yet (release 1.3)
+   * - SP-18
+     - The revision check did not check that each tie drives exactly one
+       bit, that the cells are FIRM and dont_touch, or that the opposite
+       output is open.
+     - moderate
+     - The check now requires each pair FIRM and dont_touch, exactly one of
+       the two driving a load, and no two bits on one net.
+     - own spare pool check
+     - not run yet (release 1.2 build)
+   * - SP-19
+     - On release 1.3 the pool check fails by design on the spares in use.
+     - moderate
+     - Release 1.3's check takes the ECO's list of spares used and judges
+       the rest.
+     - own spare pool check of release 1.3
+     - not run yet (release 1.3)
+   * - SP-20
+     - ``tie1`` is a tie-low cell, and the pool has no tie-high, so a
+       constant 1 costs an inverter.
+     - minor
+     - Left as planned; the kinds ``tie0`` to ``tie2`` are the cluster's
+       three tie-low cells, as the specification's table says.
+     - \-
+     - left as planned
