@@ -64,7 +64,11 @@ global_route -start_incremental
 # served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
 # two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
 # 0.012 ns.
-lassign [slow_clock_pin_choices 50 0.17] clock_upsize clock_groups clock_pins
+# The last round buffers every slow leaf and sizes no driver up, since no round after it checks the result: a
+# trial's last round sized up a sg13g2_buf_8 on a leaf with 0.18 pF of wire, whose 6 registers kept 0.188 ns at
+# slow and read 152.8 ps at typical at sign-off.
+set last_round [expr {$stage_name eq "eco"}]
+lassign [slow_clock_pin_choices 50 0.17 [expr {!$last_round}]] clock_upsize clock_groups clock_pins
 
 # Slew, capacitance and fanout on the extracted wires, with margin. repair_design sees each net on its
 # Steiner estimate, which for a long or detoured wire is short of what the router laid: at f8c0c90 a buffer
@@ -73,8 +77,11 @@ lassign [slow_clock_pin_choices 50 0.17] clock_upsize clock_groups clock_pins
 # violators are found on the routed wires, with the slew limit at 1.75 ns where the cells' own is 2.507 ns at
 # slow; that margin also covers capacitance, whose limits lie near that slew. A trial round at 2.0 ns left
 # a register driving 0.32 pF against 0.3, on a net that the router had laid again around the repaired ones.
+# A gate on a setup path under the repair margin whose output takes over 1 ns at slow is repaired as a slew
+# violator as well, where sizing alone cannot gain: in a trial an sg13g2_a22oi_1, which has no larger size, drove
+# 0.096 pF to a clock gate's enable at 1.27 ns and set the worst setup slack, +0.143 ns.
 set_max_transition 1.75 [current_design]
-lassign [electrical_choices] electrical_resizes electrical_buffers
+lassign [electrical_choices 1.0] electrical_resizes electrical_buffers
 
 # sizes first, then every buffer
 resize_cells [concat $clock_upsize $electrical_resizes] $out/$from

@@ -190,9 +190,10 @@ proc extract_routed {name} {
 # sg13g2_buf_16), which makes its registers earlier and not later. The registers on every other such net get
 # a buffer of their own beside them; a buffer added there made the latest registers of the fourth full pass
 # later. With a RADIUS (um), the registers of one net are grouped so that each buffer serves only those within
-# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given. Returns the
-# drivers to size up as cell and master pairs, the groups of clock pins to buffer, and the number of clock pins.
-proc slow_clock_pin_choices {{radius ""} {bound 0.2}} {
+# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given, and with UPSIZE
+# 0 no driver is sized up and every net's registers are buffered. Returns the drivers to size up as cell and
+# master pairs, the groups of clock pins to buffer, and the number of clock pins.
+proc slow_clock_pin_choices {{radius ""} {bound 0.2} {upsize 1}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $bound} {
@@ -207,7 +208,7 @@ proc slow_clock_pin_choices {{radius ""} {bound 0.2}} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[dict exists $larger $master] && ![string match clock_trunk* [$inst getName]]} {
+    if {$upsize && [dict exists $larger $master] && ![string match clock_trunk* [$inst getName]]} {
       lappend upsize [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] [dict get $larger $master]
       dict unset slow_pins $net
     }
@@ -279,10 +280,11 @@ proc resize_cells {pairs {spef ""}} {
 # report_check_types lists them, repaired by net, each choice made on the parasitics in place: a driver with
 # a larger size in the kit is sized up by the factor that it misses by, with a fifth more; a driver without
 # one, or a macro, gets a buffer beside it that takes every load; a net over the fanout limit, antenna diodes
-# aside, is split by position; a macro input over 0.476 ns gets a buffer beside the pin. Nets that a port
-# drives or loads are left alone. Returns the drivers to size up as cell and master pairs, and the rest of the
-# choices for insert_electrical_buffers.
-proc electrical_choices {} {
+# aside, is split by position; a macro input over 0.476 ns gets a buffer beside the pin. With CRITICAL_SLEW,
+# an output on a setup path under 0.2 ns of slack whose slew exceeds it is taken as a slew violator of that
+# limit. Nets that a port drives or loads are left alone. Returns the drivers to size up as cell and master
+# pairs, and the rest of the choices for insert_electrical_buffers.
+proc electrical_choices {{critical_slew ""}} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
   set text [sta::redirect_string_end]
@@ -322,6 +324,30 @@ proc electrical_choices {} {
       dict set factors $key [list $net $factor]
     }
   }
+  if {$critical_slew ne ""} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.2] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $critical_slew} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} {
+          continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] in {POWER GROUND CLOCK} || [[[$db_net getFirstOutput] getInst] getMaster] isBlock} {
+          continue
+        }
+        set factor [expr {[get_property $pin slew_max] / $critical_slew}]
+        set key [get_full_name $net]
+        if {![dict exists $factors $key] || [lindex [dict get $factors $key] 1] < $factor} {
+          dict set factors $key [list $net $factor]
+        }
+      }
+    }
+  }
+
   # Every choice is made before the first change, since a changed net loses its extracted parasitics.
   set macro_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
