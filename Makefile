@@ -14,6 +14,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tb/four_state.mk
 include tb/netlist.mk
+include flow/masks.mk
 
 # sign-off groups that need only the sources
 signoff-lock:
