@@ -190,10 +190,10 @@ proc extract_routed {name} {
 # sg13g2_buf_16), which makes its registers earlier and not later. The registers on every other such net get
 # a buffer of their own beside them; a buffer added there made the latest registers of the fourth full pass
 # later. With a RADIUS (um), the registers of one net are grouped so that each buffer serves only those within
-# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given, and with UPSIZE
+# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given, and with SIZE_UP
 # 0 no driver is sized up and every net's registers are buffered. Returns the drivers to size up as cell and
 # master pairs, the groups of clock pins to buffer, and the number of clock pins.
-proc slow_clock_pin_choices {{radius ""} {bound 0.2} {upsize 1}} {
+proc slow_clock_pin_choices {{radius ""} {bound 0.2} {size_up 1}} {
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $bound} {
@@ -208,7 +208,7 @@ proc slow_clock_pin_choices {{radius ""} {bound 0.2} {upsize 1}} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$upsize && [dict exists $larger $master] && ![string match clock_trunk* [$inst getName]]} {
+    if {$size_up && [dict exists $larger $master] && ![string match clock_trunk* [$inst getName]]} {
       lappend upsize [get_cells -of_objects [get_pins [[$inst findITerm A] getName]]] [dict get $larger $master]
       dict unset slow_pins $net
     }

@@ -256,11 +256,17 @@ foreach net [$block getNets] {
 result routing_layers [expr {$route_low >= $lowest && $route_high <= $highest && !$outside}] \
   "signals on [join $signal_layers { to }], the router set to [join $global_route_layers { to }]; $routed nets routed, $outside shapes outside"
 
-# scan chains: from each scan input pad through scan flops' SCD pins to a scan output pad
+# scan chains: from each scan input pad through scan flops' SCD pins to a scan output pad; the spare pool's
+# flops stay off the chains
 set scan_flops {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp {^spare_\d+_flop$} [$inst getName]] && $master eq "sg13g2_dfrbp_1"} {
+    incr spare_flops
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
   }
@@ -319,7 +325,7 @@ if {![llength $scan_flops]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}]
   result scan_chains [expr {$shortest > 0 && $balanced && $in_chains == $flops}] \
-    "chain lengths $lengths, $in_chains of $flops flops in chains, balance within 5%: $balanced"
+    "chain lengths $lengths, $in_chains of $flops flops in chains ($spare_flops spare flops apart), balance within 5%: $balanced"
 }
 
 if {[llength $failed]} {
