@@ -1,0 +1,312 @@
+source flow/setup.tcl
+read_db $::env(METAL_BASE)
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_routing_rc
+
+# the base's cells and nets, to show that the change adds, moves and resizes nothing
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# spare bookkeeping
+set used {}
+set touched {}
+set changes {}
+
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp {^spare_\d+_tie\d_net$} [$net getName]])} {
+      return 0
+    }
+  }
+  return [expr {[lsearch -exact $::used [$inst getName]] < 0}]
+}
+
+# the free spares of every cluster, by kind, with the cluster's centre
+proc free_clusters {} {
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index kind] || [string match tie* $kind]} continue
+    if {![dict exists $clusters $index]} {
+      dict set clusters $index [dict create x 0 y 0 count 0 free {}]
+    }
+    set box [$inst getBBox]
+    dict with clusters $index {
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+      if {[spare_free $inst]} {
+        dict set free $kind $inst
+      }
+    }
+  }
+  return $clusters
+}
+
+# the nearest cluster to a point that has every kind asked for free; the cells come back by kind
+proc take_spares {kinds x y} {
+  set best ""
+  set best_distance inf
+  dict for {index cluster} [free_clusters] {
+    set missing 0
+    foreach kind $kinds {
+      if {![dict exists [dict get $cluster free] $kind]} {
+        set missing 1
+      }
+    }
+    if {$missing} continue
+    set count [dict get $cluster count]
+    set distance [expr {hypot([dict get $cluster x] / $count - $x, [dict get $cluster y] / $count - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no spare cluster with $kinds free"
+  }
+  set cells [dict create]
+  foreach kind $kinds {
+    set inst [[ord::get_db_block] findInst spare_${best}_$kind]
+    lappend ::used [$inst getName]
+    dict set cells $kind $inst
+  }
+  lappend ::changes [format "spares %-24s cluster %d, %.1f um from the point of use" $kinds $best \
+    [expr {$best_distance / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  return $cells
+}
+
+# A pin moves to another net. Tie nets, revision ties and spares are dont_touch, so the hold is lifted for
+# the move and put back after it.
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend ::touched [$old getName]
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    lappend ::touched [$net getName]
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::touched $name
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc counter_flop {counter bit} {
+  set inst [[ord::get_db_block] findInst "u_core.u_csr.$counter\\\[$bit\\\]\$_DFF_PN0_"]
+  if {$inst eq "NULL"} {
+    error "no register $counter\[$bit\]"
+  }
+  return $inst
+}
+
+# the clock gate of a register, through the tree's buffers below it
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      error "[$flop getName]: clock reaches [$driver getName] ($master) before any clock gate"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Overflow of a counter that adds less than 0x8000 at a time: the top bit falls from 1 to 0. A multiplexer
+# with its select on the next top bit and its 1 input left on the tie gives q[15] & !d[15].
+proc overflow {counter cells} {
+  set top [counter_flop $counter 15]
+  set mux [dict get $cells mux2]
+  set net [new_net metal_eco_${counter}_overflow]
+  move_pin $mux S [[$top findITerm D] getNet]
+  move_pin $mux A0 [[$top findITerm Q] getNet]
+  move_pin $mux X $net
+  return $net
+}
+
+# counters that add one: the clock gate's enable is held off at overflow, which keeps 0xFFFF
+proc hold_at_top {counter} {
+  set gate [clock_gate [counter_flop $counter 15]]
+  lassign [centre $gate] x y
+  set cells [take_spares {mux2 inv1 nor2} $x $y]
+  set overflow [overflow $counter $cells]
+  set enable [[$gate findITerm GATE] getNet]
+  set inverted [new_net metal_eco_${counter}_enable_n]
+  set held [new_net metal_eco_${counter}_enable]
+  move_pin [dict get $cells inv1] A $enable
+  move_pin [dict get $cells inv1] Y $inverted
+  move_pin [dict get $cells nor2] A $inverted
+  move_pin [dict get $cells nor2] B $overflow
+  move_pin [dict get $cells nor2] Y $held
+  move_pin $gate GATE $held
+  lappend ::changes "$counter: clock gate [$gate getName] enabled by [$held getName] in place of [$enable getName]"
+}
+
+# DROP_GAP adds up to 1,024 at once, so each next-state bit is ORed with the overflow
+proc set_at_overflow {counter} {
+  set top [counter_flop $counter 15]
+  lassign [centre $top] x y
+  set cells [take_spares {mux2} $x $y]
+  set overflow [overflow $counter $cells]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set flop [counter_flop $counter $bit]
+    set next [[$flop findITerm D] getNet]
+    set joined [new_net metal_eco_${counter}_next_$bit]
+    lassign [centre $flop] x y
+    set cells [take_spares_or $x $y]
+    switch [lindex $cells 0] {
+      andor {
+        set cell [lindex $cells 1]
+        move_pin $cell A1 $next
+        move_pin $cell A2 $next
+        move_pin $cell B1 $overflow
+        move_pin $cell X $joined
+      }
+      mux2 {
+        set cell [lindex $cells 1]
+        move_pin $cell S $overflow
+        move_pin $cell A0 $next
+        move_pin $cell A1 $overflow
+        move_pin $cell X $joined
+      }
+      nor2 {
+        lassign [lrange $cells 1 2] nor inverter
+        set either [new_net metal_eco_${counter}_next_${bit}_n]
+        move_pin $nor A $next
+        move_pin $nor B $overflow
+        move_pin $nor Y $either
+        move_pin $inverter A $either
+        move_pin $inverter Y $joined
+      }
+    }
+    move_pin $flop D $joined
+  }
+  lappend ::changes "$counter: each register's D is its next state ORed with [$overflow getName]"
+}
+
+# an OR from the nearest cluster that has one free: an AND-OR, a multiplexer, or a NOR with an inverter
+proc take_spares_or {x y} {
+  set best ""
+  set best_distance inf
+  dict for {index cluster} [free_clusters] {
+    set free [dict get $cluster free]
+    set choice ""
+    if {[dict exists $free andor]} {
+      set choice andor
+    } elseif {[dict exists $free mux2]} {
+      set choice mux2
+    } elseif {[dict exists $free nor2] && [dict exists $free inv1]} {
+      set choice {nor2 inv1}
+    }
+    if {$choice eq ""} continue
+    set count [dict get $cluster count]
+    set distance [expr {hypot([dict get $cluster x] / $count - $x, [dict get $cluster y] / $count - $y)}]
+    if {$distance < $best_distance} {
+      set best $choice
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no spare OR left"
+  }
+  set cells [take_spares $best $x $y]
+  return [concat [lindex $best 0] [lmap kind $best {dict get $cells $kind}]]
+}
+
+# The global router takes the routed wires as they stand before the change, and after it routes the nets that
+# lost their wires, keeping a tenth of each layer for the detailed router, as in the flow's ECO rounds.
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
+global_route -start_incremental
+
+# the change: the loss counters hold at 0xFFFF, and METAL_REVISION reads 1
+foreach counter {drop_late drop_full event_drops} {
+  hold_at_top $counter
+}
+set_at_overflow drop_gap
+
+set low [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_tie"]
+set high [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_opposite"]
+set revision [[$low findITerm L_LO] getNet]
+move_pin $low L_LO NULL
+move_pin $high L_HI $revision
+lappend changes "METAL_REVISION bit 0: [$revision getName] moved from [$low getName] to [$high getName]"
+
+# nothing added, moved or resized
+foreach inst [$block getInsts] {
+  set was [dict get $before_cells [$inst getName]]
+  if {$was ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    error "[$inst getName] changed: $was"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before_cells]} {
+  error "cell count changed"
+}
+
+# the touched nets lose their wires and are routed again
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/metal_eco.congestion.rpt -verbose
+set fixed_nets [release_fixed_nets]
+utl::teeStringBegin
+detailed_route -output_drc $out/reports/metal_eco.drc.rpt -verbose 1
+set route_log [utl::teeStringEnd]
+fix_nets $fixed_nets
+global_connect
+
+set handle [open $out/reports/metal_eco.txt w]
+puts $handle "spares used: [llength $used]"
+puts $handle "nets routed again: [llength $touched]"
+foreach line $changes {
+  puts $handle $line
+}
+foreach line [regexp -all -inline -line {^.*(?:Number of violations|Total wire length|Total number of vias).*$} $route_log] {
+  puts $handle $line
+}
+puts $handle "spares: [join [lsort -dictionary $used] { }]"
+puts $handle "nets: [join $touched { }]"
+close $handle
+save_routed_stage metal_eco
+report_corner_slack metal_eco metal_eco
