@@ -332,11 +332,12 @@ proc electrical_choices {{critical_slew ""}} {
           continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} {
+        set pin_db [sta::sta_to_db_pin $pin]
+        if {$net eq "" || $pin_db eq "NULL" || [get_ports -quiet -of_objects $net] ne ""} {
           continue
         }
         set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] in {POWER GROUND CLOCK} || [[[$db_net getFirstOutput] getInst] getMaster] isBlock} {
+        if {[$db_net getSigType] in {POWER GROUND CLOCK} || [[[$pin_db getInst] getMaster] isBlock]} {
           continue
         }
         set factor [expr {[get_property $pin slew_max] / $critical_slew}]
