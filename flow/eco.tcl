@@ -64,9 +64,10 @@ global_route -start_incremental
 # served BIST background registers up to 630 um apart, the second round buffered that buffer's output again,
 # two of its registers kept over 150 ps at typical, and a scan path into one of them missed hold at slow by
 # 0.012 ns.
-# The last round buffers every slow leaf and sizes no driver up, since no round after it checks the result: a
-# trial's last round sized up a sg13g2_buf_8 on a leaf with 0.18 pF of wire, whose 6 registers kept 0.188 ns at
-# slow and read 152.8 ps at typical at sign-off.
+# The last round sizes no driver up and buffers every register of a net with a slow one, since no round after
+# it checks the result. In trials, a last round that sized up a sg13g2_buf_8 on a leaf with 0.18 pF of wire
+# left its 6 registers at 0.188 ns at slow (152.8 ps at typical at sign-off), and one that buffered only the
+# slow registers of a BIST background leaf left 3 others on its rerouted wire at 0.212 ns (164.6 ps).
 set last_round [expr {$stage_name eq "eco"}]
 lassign [slow_clock_pin_choices 50 0.17 [expr {!$last_round}]] clock_upsize clock_groups clock_pins
 

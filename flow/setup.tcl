@@ -190,17 +190,26 @@ proc extract_routed {name} {
 # sg13g2_buf_16), which makes its registers earlier and not later. The registers on every other such net get
 # a buffer of their own beside them; a buffer added there made the latest registers of the fourth full pass
 # later. With a RADIUS (um), the registers of one net are grouped so that each buffer serves only those within
-# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given, and with SIZE_UP
-# 0 no driver is sized up and every net's registers are buffered. Returns the drivers to size up as cell and
-# master pairs, the groups of clock pins to buffer, and the number of clock pins.
+# that distance of the group's first register. A BOUND other than 0.2 ns at slow may be given. With SIZE_UP 0
+# no driver is sized up, and every register on a net with a slow one is buffered, not only the slow ones.
+# Returns the drivers to size up as cell and master pairs, the groups of clock pins to buffer, and the number
+# of clock pins.
 proc slow_clock_pin_choices {{radius ""} {bound 0.2} {size_up 1}} {
   set slow_pins {}
+  set net_pins {}
   foreach pin [all_registers -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend net_pins $net $pin
     if {[get_property $pin slew_max] > $bound} {
-      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+      dict lappend slow_pins $net $pin
     }
   }
   set pin_count [llength [concat {*}[dict values $slow_pins]]]
+  if {!$size_up} {
+    dict for {net pins} $slow_pins {
+      dict set slow_pins $net [dict get $net_pins $net]
+    }
+  }
   set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set upsize {}
   dict for {net pins} $slow_pins {

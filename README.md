@@ -36,27 +36,56 @@ limits. The figures below are from that build, and the
 of the release. Release 1.0 is commit f1d2cf4
 ([release 1.0](runs/release_1_0.rst)) and stays buildable from that commit.
 
-Main has moved on from release 1.1 toward release 1.2, which keeps the chip
-and adds a spare-cell pool and a metal-programmable revision field
-(`BUILD` [11:8] `METAL_REVISION`, reading 0). The figures and verdicts in
-this section are still those of release 1.1. Nothing of release 1.2 is
-built or signed off yet. The first trial build of these inputs placed 132
-spare clusters of 13 cells (1,716 cells, 3.63% of the standard cells,
-utilization 56.50% without them and 57.15% with them), and the own spare
-pool check failed on it, because one register
-(`u_core.history2_dout[22]`) stands 106.5 um from its nearest cluster
-against the 100 um that the check allows (median 57.3 um, 99th percentile
-92.3 um). `make test` therefore fails on `spare-pool` until the cluster
-places are moved. The same trial stopped at global route on a report
-variable. Rerun from that stage with the fix, its sign-off run showed three
-more faults to fix before release 1.2: `parasitics` failed because 399
-nets, the spare clusters' tie nets among them, had no or partial
-parasitics, `power`, `ir` and `gatesim` could not read the final netlist
-because a clock buffer (`clock_event_tap17333`) took the name of a net,
-and `clocks` failed on 7 clock pins at 162.59 ps of slew at the typical
-corner against 150 ps (`u_core.sample_data[13]`). The bench gained the `sorter_idle_reset` run (a
-sorter reset at idle with every clock gate closed, passing on this RTL) and
-reads `BUILD` as a whole word.
+Main is on its way to release 1.2, which keeps the chip and adds a
+spare-cell pool and a metal-programmable revision field (`BUILD` [11:8]
+`METAL_REVISION`, reading 0), with a leaf-driver upsizing and a fixed
+resize order in the ECO rounds. The figures and verdicts above and in the
+tables below are still those of release 1.1. Release 1.2 itself is not yet
+built from its own commit: no `make signoff` of a release 1.2 commit and no
+release run has been made.
+
+The design inputs of release 1.2 were last changed at e598e7a. A trial
+build of them on 8 flow threads took its stages up to the detailed route
+from the trial build of 03c75c0, whose scripts differ only in procedures
+that those stages call with their defaults; the clock tree and global
+route databases rebuilt with the later scripts were bit-identical. It gave
+TRIAL_FIGURES
+Its sign-off run renewed `runs/signoff.csv`. TRIAL_VERDICT
+
+The pool holds 143 clusters of 13 cells (1,859 cells, 3.92% of the
+standard cells by count and 3.03% of their area; utilization 56.51%
+without the spares and 57.22% with them, on the trial placement), and
+every standard cell lies within 94.6 um of a cluster's centre (median
+54.8 um). The pool is larger than the 1 to 2% first planned, because every
+cluster holds every kind and the 100 um reach sets the count of clusters
+(finding SP-1 of the [design review](doc/design_review.rst)).
+`make spare-pool-fault` fails the check at 146.1 um on a copy with the
+cluster nearest to most cells removed.
+
+The trial builds before it failed, and each fault was fixed in the inputs:
+a register 106.5 um from its nearest cluster (the rows are now sampled
+every 10 um with a 94.5 um reach), two pairs of overlapping clusters, 399
+nets without parasitics and a final netlist that could not be read, both
+because a tie cell and a clock tap shared their names with nets, 162.59 ps
+and then 152.8 ps of clock slew at typical on 7 and 6 register clock pins
+(the ECO rounds now buffer clock pins over 0.17 ns at slow, and the last
+round sizes no tree driver up), the floorplan check counting the spare
+flops as flops missing from the scan chains, and a setup path at
++0.143 ns through an sg13g2_a22oi_1 at 1.27 ns of slew into a clock-gate
+enable (now buffered as a slew violator).
+
+Release 1.3's change is prepared in `eco/` and not built by make: patches
+of the RTL (`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at
+0xFFFF, `METAL_REVISION` reads 1), of the bench (a `loss_counters` run in
+`make bench`, which starts the counters near their top by deposit and
+fails on release 1.2's RTL) and of the documents, and the metal ECO and
+its GDS stage. On a trial 1.2 database the ECO took 30 spares from 9
+clusters, routed 72 nets again with no router marker, and left setup at
++0.144 ns and hold at +0.091 ns (fast) and +0.250 ns (slow) in the flow's
+own timing, and the mask comparison of its GDS with the base's found
+Metal1 to Metal5, their vias and metal fill changed and no layer below
+Metal1. Its sign-off configuration, the base rebuild in make and the
+release are still to come.
 
 Release 1.1 changed the clock tree on the same RTL, floorplan, placement
 and pads. Its buffers stand up to 250 um apart, each is sized by the load
@@ -175,7 +204,8 @@ Known weaknesses:
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
   SPI, so that rule is untested.
-- A sorter reset issued at idle, with every gate closed, is not run.
+- A sorter reset issued at idle, with every gate closed, runs in `make bench`
+  only (`sorter_idle_reset`), because sign-off's bench takes twelve runs.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
@@ -192,9 +222,6 @@ Known weaknesses:
   drivers, which made the latest registers later. Setup and hold pass with
   it. Sizing such drivers up to sg13g2_buf_16 gave 0.723 ns in a trial ECO
   and is not yet in the flow ([register spread](runs/register_spread.rst)).
-- The ECO stops with EST-0104 if it resizes a cell before its first buffer
-  goes in. The committed order (buffers first in the clock-pin repair) runs
-  in every round so far, but a round that only resizes there would stop.
 - Hold at fast is met by 0.058 ns in both modes, on a scan path between two
   history 2 input registers.
 - The event pads carry three delay cells each for hold against the
@@ -217,11 +244,11 @@ Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check and the clock-gating check |
-| `make signoff` | the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan and clock skew |
-| `make bench` | the twelve bench runs on the RTL, with the project's own cell models |
+| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
+| `make signoff` | the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew and spare pool |
+| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve and the sorter reset at idle, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
-| `make synth floorplan grid global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
+| `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
 | `make handoff-readback`, `make handoff-readback-fault` | reads the hand-off views back: the netlists link against the kit, LEF and GDS agree on the top cell's size and pins, each Liberty view is of its own corner, each mode's SDC reads on the final netlist; and the same on a copy whose abstract lost a pin, which it must fail |
 | `make pad-list`, `make pad-list-fault` | writes the [pad list](doc/pads.rst) from the finished database and holds it to the floorplan's pad order; and the same against a swapped order, which it must fail |
@@ -233,6 +260,9 @@ Only SIGNOFF PASS is signed off.
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
 | `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists) |
 | `make power`, `make netlist-bist`, `make sram-enables` | netlist runs of a flow database (`NETLIST_STAGE=finish` for the final one) |
+| `make spares` | places the spare-cell clusters after the power grid (`build/flow/spares.odb`) |
+| `make spare-pool`, `make spare-pool-fault` | counts the spare pool by kind, reports utilization with and without it, each standard cell's distance to its nearest cluster and the revision ties, on `CHECK_ODB`; and the same on a copy with one cluster removed, which it must fail |
+| `make mask-compare MASK_BASE=A.gds MASK_NEW=B.gds`, `make mask-compare-fault MASK_BASE=A.gds` | compares two finished GDS files layer by layer and fails if a layer below Metal1 differs; and the same against a copy with one cell moved, which it must fail, and one with a Metal2 rectangle added, which it must pass |
 | `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
 | `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session |
 | `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
