@@ -523,7 +523,7 @@ build.
        every kind, so the pool is larger than planned; the release record
        states both shares.
      - own spare pool check (``make spare-pool``)
-     - not run yet (release 1.2 build)
+     - 143 clusters, 1,859 cells: 3.42% of the standard cells and 2.77% of their area on the finished database of the trial build of e598e7a
    * - SP-2
      - The gaps beside the macros may be too narrow for a cluster, leaving
        cells in the centre channel far from any cluster, and the stage may
@@ -532,7 +532,7 @@ build.
      - None in the plan: clusters stand wherever a candidate place is
        clear, and the stage stops if a row sample has none within reach.
      - ``make spares``; own spare pool check on the finished database
-     - not run yet (release 1.2 build)
+     - 143 clusters placed; every standard cell within 94.6 um of a cluster's centre (median 54.8 um) on the finished database of the trial build of e598e7a
    * - SP-3
      - Straight-line distance between centres is not route length, and the
        second cell of a kind comes from a farther cluster.
@@ -617,14 +617,16 @@ build.
      - None in the flow: new and changed nets take a placement estimate,
        and only new and resized cells move in legalization.
      - sign-off parasitics and timing
-     - not run yet (release 1.2 build)
+     - ``parasitics`` 3 of 3 and setup +0.309 ns at slow in the trial build of e598e7a
    * - SP-14
      - The 0.17 ns bound at slow leaves little room under 150 ps at typical
        on a leaf whose wire sets the slew.
-     - minor
-     - Left as planned.
+     - moderate, as found in trial builds
+     - The last ECO round sizes no leaf driver up and buffers every
+       register of a leaf that has a slow one, since nothing checks after
+       it.
      - sign-off ``clocks`` at the typical corner
-     - not run yet (release 1.2 build)
+     - missed in two trial builds (152.8 ps, then 164.6 ps at typical on a BIST background leaf whose other registers were left on the rerouted wire); the last round now sizes no driver up and buffers every register of a slow leaf (6cf93d5), not yet judged by a full sign-off run
    * - SP-15
      - Delay cells "at event register pins" seemed to contradict the plan
        that event data takes none.
@@ -660,7 +662,7 @@ build.
      - The check now requires each pair FIRM and dont_touch, exactly one of
        the two driving a load, and no two bits on one net.
      - own spare pool check
-     - not run yet (release 1.2 build)
+     - the check passes on the finished database of the trial build of e598e7a, reading revision 0
    * - SP-19
      - On release 1.3 the pool check fails by design on the spares in use.
      - moderate

@@ -44,13 +44,27 @@ tables below are still those of release 1.1. Release 1.2 itself is not yet
 built from its own commit: no `make signoff` of a release 1.2 commit and no
 release run has been made.
 
-The design inputs of release 1.2 were last changed at e598e7a. A trial
-build of them on 8 flow threads took its stages up to the detailed route
+A trial build of e598e7a's design inputs on 8 flow threads took its stages up to the detailed route
 from the trial build of 03c75c0, whose scripts differ only in procedures
 that those stages call with their defaults; the clock tree and global
 route databases rebuilt with the later scripts were bit-identical. It gave
-TRIAL_FIGURES
-Its sign-off run renewed `runs/signoff.csv`. TRIAL_VERDICT
+setup +0.309 ns at slow (+6.651 ns in shift mode) and hold +0.063 ns at
+fast and +0.237 ns at slow in both modes, in sign-off's timing, so the
+timing aims of release 1.2 are met on it. Every other check of its sign-off
+run that had finished passed, but for `routing` on its `tool:` row and
+`clocks`, which read 164.6 ps of slew at typical on 3 register clock pins
+of a BIST background leaf. Every own check passed. `make power` read
+15.445 mW for the standard cells at full load (clock network 4.945 mW),
+over the aim of 15.26 mW and 0.340 mW above release 1.1, and 13.9%, 34.0%
+and 41.2% for idle and the quarter runs, against 13.4%, 33.7% and 40.9%.
+The spare cells are tied off and add leakage only; the rise comes mostly
+from the clock network (+0.229 mW against release 1.1's 4.716 mW) and the
+combinational cells (+0.100 mW), and the ECO rounds size leaf drivers up to
+sg13g2_buf_16 and add clock-pin buffers. Its sign-off record was not
+renewed, since the inputs must change again. The last ECO round now
+buffers every register of a leaf with a slow one (6cf93d5). The power aim
+is open, and the leaf-driver upsizing, which release 1.1 did not carry, is
+the first thing to try.
 
 The pool holds 143 clusters of 13 cells (1,859 cells, 3.92% of the
 standard cells by count and 3.03% of their area; utilization 56.51%
