@@ -60,11 +60,15 @@ and 41.2% for idle and the quarter runs, against 13.4%, 33.7% and 40.9%.
 The spare cells are tied off and add leakage only; the rise comes mostly
 from the clock network (+0.229 mW against release 1.1's 4.716 mW) and the
 combinational cells (+0.100 mW), and the ECO rounds size leaf drivers up to
-sg13g2_buf_16 and add clock-pin buffers. Its sign-off record was not
+sg13g2_buf_16 and add clock-pin buffers. By `make power-groups` on that
+build at full load, the tree's sg13g2_buf_4 draw 1.181 mW (327 cells)
+against 1.000 mW (309) in release 1.1, and its ten sg13g2_buf_16 leaf
+drivers 0.141 mW, while its sg13g2_buf_8 draw 0.097 mW less. Its sign-off record was not
 renewed, since the inputs must change again. The last ECO round now
 buffers every register of a leaf with a slow one (6cf93d5). The power aim
-is open, and the leaf-driver upsizing, which release 1.1 did not carry, is
-the first thing to try.
+is open. The leaf-driver upsizing and the lower clock-pin bound of the ECO
+rounds, which add those buffers, are the first things to weigh against the
+slew limit at typical.
 
 The pool holds 143 clusters of 13 cells (1,859 cells, 3.92% of the
 standard cells by count and 3.03% of their area; utilization 56.51%
