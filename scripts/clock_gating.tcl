@@ -55,7 +55,7 @@ set registers 0
 set behind_gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_s?df} $master]} continue
+  if {![regexp {^sg13g2_s?df} $master] || [regexp {^spare_\d+_flop$} [$inst getName]]} continue
   incr registers
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin ne "NULL" && [gated [$clock_pin getNet] 0]} {
