@@ -626,7 +626,7 @@ build.
        register of a leaf that has a slow one, since nothing checks after
        it.
      - sign-off ``clocks`` at the typical corner
-     - missed in two trial builds (152.8 ps, then 164.6 ps at typical on a BIST background leaf whose other registers were left on the rerouted wire); the last round now sizes no driver up and buffers every register of a slow leaf (6cf93d5), not yet judged by a full sign-off run
+     - missed in two trial builds (152.8 ps, then 164.6 ps at typical on a BIST background leaf whose other registers were left on the rerouted wire); with the last round sizing no driver up and buffering every register of a slow leaf (6cf93d5), ``clocks`` passes 16 of 16 items on a trial build; no full sign-off run of it yet
    * - SP-15
      - Delay cells "at event register pins" seemed to contradict the plan
        that event data takes none.

@@ -65,7 +65,12 @@ build at full load, the tree's sg13g2_buf_4 draw 1.181 mW (327 cells)
 against 1.000 mW (309) in release 1.1, and its ten sg13g2_buf_16 leaf
 drivers 0.141 mW, while its sg13g2_buf_8 draw 0.097 mW less. Its sign-off record was not
 renewed, since the inputs must change again. The last ECO round now
-buffers every register of a leaf with a slow one (6cf93d5). The power aim
+buffers every register of a leaf with a slow one (6cf93d5). With that
+round run again on the same first round, the flow read setup +0.307 ns
+and hold +0.096 ns at fast, and sign-off's `clocks` check passed 16 of 16
+items; the full sign-off run and `make power` of that build had not
+finished when this was written. `make -k test`, CI's command, passed on a
+clean clone of 576219c. The power aim
 is open. The leaf-driver upsizing and the lower clock-pin bound of the ECO
 rounds, which add those buffers, are the first things to weigh against the
 slew limit at typical.
