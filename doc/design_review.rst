@@ -666,10 +666,11 @@ build.
    * - SP-19
      - On release 1.3 the pool check fails by design on the spares in use.
      - moderate
-     - Release 1.3's check takes the ECO's list of spares used and judges
-       the rest.
+     - The check takes the ECO's list of spares used (``SPARES_USED``),
+       requires each of them to drive a net, and judges the rest as free
+       spares.
      - own spare pool check of release 1.3
-     - not run yet (release 1.3)
+     - on a trial ECO database of release 1.3's change, the check with the ECO's list passes (30 spares in use, revision 1) and fails without it; not yet run in a release 1.3 build
    * - SP-20
      - ``tie1`` is a tie-low cell, and the pool has no tie-high, so a
        constant 1 costs an inverter.

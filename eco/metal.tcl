@@ -308,5 +308,8 @@ foreach line [regexp -all -inline -line {^.*(?:Number of violations|Total wire l
 puts $handle "spares: [join [lsort -dictionary $used] { }]"
 puts $handle "nets: [join $touched { }]"
 close $handle
+set handle [open $out/reports/metal_eco.spares.txt w]
+puts $handle [join [lsort -dictionary $used] "\n"]
+close $handle
 save_routed_stage metal_eco
 report_corner_slack metal_eco metal_eco

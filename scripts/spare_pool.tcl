@@ -12,6 +12,16 @@ set kinds {
   flop sg13g2_dfrbp_1  tie0 sg13g2_tielo  tie1 sg13g2_tielo  tie2 sg13g2_tielo
 }
 
+# spares that a metal change has taken into use, one name a line, as the ECO lists them
+set in_use [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set handle [open $::env(SPARES_USED)]
+  foreach name [split [string trim [read $handle]]] {
+    dict set in_use $name 0
+  }
+  close $handle
+}
+
 # a copy for the check's own test: the cluster that is nearest to most cells removed
 if {[info exists ::env(SPARE_FAULT)]} {
   set nearest_count [dict create]
@@ -69,6 +79,19 @@ dict for {index members} $clusters {
     if {$kind ne "flop" && ![$inst isDoNotTouch]} {
       lappend failures "[$inst getName] is not dont_touch"
     }
+    if {[dict exists $in_use [$inst getName]]} {
+      dict set in_use [$inst getName] 1
+      set driving 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set driving 1
+        }
+      }
+      if {!$driving} {
+        lappend failures "[$inst getName] is listed in use but drives nothing"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -91,6 +114,12 @@ dict for {index members} $clusters {
     }
   }
   lappend centres [list $index [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+}
+
+dict for {name seen} $in_use {
+  if {!$seen} {
+    lappend failures "$name is listed in use but is no spare"
+  }
 }
 
 # every standard cell's distance to the nearest cluster centre
@@ -221,6 +250,7 @@ foreach {kind master} $kinds {
   puts [format "  %-8s %-22s %5d" $kind $master $count]
 }
 set spare_cells [expr {[llength [concat {*}[dict values $clusters]]]}]
+puts [format "spares in use                    %d, as listed by the metal change" [dict size $in_use]]
 puts [format "spare cells                      %d (%.2f%% of %d standard cells with them)" $spare_cells \
   [expr {100.0 * $spare_cells / ($spare_cells + [llength $cells])}] [expr {$spare_cells + [llength $cells]}]]
 puts [format "spare cell area                  %.0f um2 (%.2f%% of the standard-cell area with them)" $spare_area \
