@@ -540,7 +540,7 @@ build.
      - Left as planned; the specification states what the check does not
        see. Release 1.3's ECO reports each cluster used and its distance.
      - release 1.3's ECO report
-     - not run yet (release 1.3)
+     - on a trial ECO database of release 1.3's change (base: the trial build of 03c75c0), each spare stood 55 to 197 um from its point of use; not yet run in a release 1.3 build
    * - SP-4
      - Removing the cluster nearest to the most cells might leave every cell
        within 100 um of another, so the fault copy could pass.
@@ -563,13 +563,13 @@ build.
      - Release 1.3's change covers four 16-bit counters; each spare is
        taken from the cluster nearest to the cell that it serves.
      - release 1.3's ECO report
-     - not run yet (release 1.3)
+     - on that trial ECO database the change took 30 spares from 9 clusters; not yet run in a release 1.3 build
    * - SP-7
      - A fix rests on long nets driven by small spares.
      - moderate
      - Left as planned; setup and hold are judged after the change.
      - sign-off setup and hold of release 1.3
-     - not run yet (release 1.3)
+     - on that trial ECO database the flow's own timing read setup +0.144 ns at slow and hold +0.091 ns at fast and +0.250 ns at slow; no sign-off run yet
    * - SP-8
      - A new route may need an antenna diode, which a metal-only change
        cannot add.
@@ -577,7 +577,7 @@ build.
      - The specification says an antenna on a changed net is mended by its
        route.
      - sign-off antenna check of release 1.3
-     - not run yet (release 1.3)
+     - on that trial ECO database the router's antenna check found no net or pin violation; no sign-off run yet
    * - SP-9
      - The plan did not say whether the Activ and GatPoly fill is kept, and
        new metal fill beside a new net is not in the extraction.
@@ -586,7 +586,7 @@ build.
        follows the cell outlines, which do not change, and metal fill is
        taken tile by tile from each layer's shapes.
      - own mask comparison of release 1.3 against release 1.2
-     - not run yet (release 1.3)
+     - the mask comparison of that trial ECO's GDS with its base found Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 changed, and no layer below Metal1
    * - SP-10
      - A comparison that fails only below Metal1 lets a change to the grid
        or the top metals pass.
@@ -595,7 +595,7 @@ build.
        frozen check holds TopMetal1 and TopMetal2 with the pins and the
        outline.
      - own mask comparison; sign-off ``frozen`` on release 1.3
-     - not run yet (release 1.3)
+     - in the same comparison TopMetal1, TopMetal2 and their vias were unchanged; sign-off's ``frozen`` not yet run
    * - SP-11
      - Nothing named rechecks the northeast keep-out after a metal change.
      - moderate
