@@ -68,8 +68,12 @@ renewed, since the inputs must change again. The last ECO round now
 buffers every register of a leaf with a slow one (6cf93d5). With that
 round run again on the same first round, the flow read setup +0.307 ns
 and hold +0.096 ns at fast, and sign-off's `clocks` check passed 16 of 16
-items; the full sign-off run and `make power` of that build had not
-finished when this was written. `make -k test`, CI's command, passed on a
+items, but its `antenna` check failed on one net (`net16392` on Metal2 at
+`fanout16195/A`, ratio 381.92 against 200) that the last round's five
+rounds of diode repair left. `make power` on that build read 15.469 mW at
+full load and 14.0%, 34.1% and 41.2% for idle and the quarter runs, so
+idle moved 0.6 points from release 1.1's 13.4%, against the half point
+allowed. The power and idle aims and the antenna net are open. `make -k test`, CI's command, passed on a
 clean clone of 576219c. The power aim
 is open. The leaf-driver upsizing and the lower clock-pin bound of the ECO
 rounds, which add those buffers, are the first things to weigh against the
