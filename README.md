@@ -73,11 +73,14 @@ items, but its `antenna` check failed on one net (`net16392` on Metal2 at
 rounds of diode repair left. `make power` on that build read 15.469 mW at
 full load and 14.0%, 34.1% and 41.2% for idle and the quarter runs, so
 idle moved 0.6 points from release 1.1's 13.4%, against the half point
-allowed. The power and idle aims and the antenna net are open. `make -k test`, CI's command, passed on a
+allowed. The power and idle aims and the antenna net are open. A first attempt
+at the power aim, a trial of e13cc4d's inputs with both ECO rounds sizing
+no tree driver up and buffering every register of a slow leaf instead (48
+and 5 clock buffers added), read 15.473 mW at full load and 13.9%, 33.9%
+and 41.2%, so the upsizing is not what costs the power; setup +0.302 ns
+and hold +0.087 ns at fast in the flow's timing. `make -k test`, CI's command, passed on a
 clean clone of 576219c. The power aim
-is open. The leaf-driver upsizing and the lower clock-pin bound of the ECO
-rounds, which add those buffers, are the first things to weigh against the
-slew limit at typical.
+is open.
 
 The pool holds 143 clusters of 13 cells (1,859 cells, 3.92% of the
 standard cells by count and 3.03% of their area; utilization 56.51%
