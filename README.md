@@ -44,48 +44,40 @@ tables below are still those of release 1.1. Release 1.2 itself is not yet
 built from its own commit: no `make signoff` of a release 1.2 commit and no
 release run has been made.
 
-A trial build of e598e7a's design inputs on 8 flow threads took its stages up to the detailed route
-from the trial build of 03c75c0, whose scripts differ only in procedures
-that those stages call with their defaults; the clock tree and global
-route databases rebuilt with the later scripts were bit-identical. It gave
-setup +0.309 ns at slow (+6.651 ns in shift mode) and hold +0.063 ns at
-fast and +0.237 ns at slow in both modes, in sign-off's timing, so the
-timing aims of release 1.2 are met on it. Every other check of its sign-off
-run that had finished passed, but for `routing` on its `tool:` row and
-`clocks`, which read 164.6 ps of slew at typical on 3 register clock pins
-of a BIST background leaf. Every own check passed. `make power` read
-15.445 mW for the standard cells at full load (clock network 4.945 mW),
-over the aim of 15.26 mW and 0.340 mW above release 1.1, and 13.9%, 34.0%
-and 41.2% for idle and the quarter runs, against 13.4%, 33.7% and 40.9%.
-The spare cells are tied off and add leakage only; the rise comes mostly
-from the clock network (+0.229 mW against release 1.1's 4.716 mW) and the
-combinational cells (+0.100 mW), and the ECO rounds size leaf drivers up to
-sg13g2_buf_16 and add clock-pin buffers. By `make power-groups` on that
-build at full load, the tree's sg13g2_buf_4 draw 1.181 mW (327 cells)
-against 1.000 mW (309) in release 1.1, and its ten sg13g2_buf_16 leaf
-drivers 0.141 mW, while its sg13g2_buf_8 draw 0.097 mW less. Its sign-off record was not
-renewed, since the inputs must change again. The last ECO round now
-buffers every register of a leaf with a slow one (6cf93d5). With that
-round run again on the same first round, the flow read setup +0.307 ns
-and hold +0.096 ns at fast, and sign-off's `clocks` check passed 16 of 16
-items, but its `antenna` check failed on one net (`net16392` on Metal2 at
-`fanout16195/A`, ratio 381.92 against 200) that the last round's five
-rounds of diode repair left. `make power` on that build read 15.469 mW at
-full load and 14.0%, 34.1% and 41.2% for idle and the quarter runs, so
-idle moved 0.6 points from release 1.1's 13.4%, against the half point
-allowed. The power and idle aims and the antenna net are open. A first attempt
-at the power aim, a trial of e13cc4d's inputs with both ECO rounds sizing
-no tree driver up and buffering every register of a slow leaf instead (48
-and 5 clock buffers added), read 15.473 mW at full load and 13.9%, 33.9%
-and 41.2%, so the upsizing is not what costs the power; setup +0.302 ns
-and hold +0.087 ns at fast in the flow's timing. `make -k test`, CI's command, passed on a
-clean clone of 576219c. The power aim
-is open.
+Three trial builds on 8 flow threads judge the release 1.2 inputs so far.
+Each took its stages up to the detailed route from the trial build of
+03c75c0, whose scripts differ only in procedures that those stages call
+with their defaults; the clock tree and global route databases rebuilt
+with the later scripts were bit-identical. The third is a variant of
+e13cc4d's inputs with both ECO rounds sizing no tree driver up, to find
+the cost of the upsizing. Timing is sign-off's for e598e7a and the flow's
+for the others.
 
-The pool holds 143 clusters of 13 cells (1,859 cells, 3.92% of the
-standard cells by count and 3.03% of their area; utilization 56.51%
-without the spares and 57.22% with them, on the trial placement), and
-every standard cell lies within 94.6 um of a cluster's centre (median
+| trial | setup at slow | hold at fast | `clocks` | `antenna` | full load (`make power`) | idle, quarters |
+|---|---|---|---|---|---|---|
+| e598e7a | +0.309 ns | +0.063 ns | fail, 164.6 ps at typical on 3 pins of a BIST background leaf | pass | 15.445 mW | 13.9%, 34.0%, 41.2% |
+| 6cf93d5, last ECO round run again | +0.307 ns | +0.096 ns | pass, 16 of 16 | fail, `net16392` at `fanout16195/A`, ratio 381.92 against 200 | 15.469 mW | 14.0%, 34.1%, 41.2% |
+| e13cc4d, no upsizing in either round | +0.302 ns | +0.087 ns | not run | not run | 15.473 mW | 13.9%, 33.9%, 41.2% |
+
+On e598e7a every other check of the sign-off run that finished passed,
+but for `routing` on its `tool:` row, and every own check passed. The
+setup and hold aims are met in all three. The power aim (15.26 mW) and the
+idle aim (within half a point of release 1.1's 13.4%) are not, and the
+antenna net that the last round's five rounds of diode repair left on
+6cf93d5 is open. Against release 1.1 the clock network draws 0.229 mW
+more and the combinational cells 0.100 mW more at full load. By `make
+power-groups` on e598e7a, the tree's sg13g2_buf_4 draw 1.181 mW (327
+cells) against 1.000 mW (309), and its ten sg13g2_buf_16 leaf drivers
+0.141 mW, while its sg13g2_buf_8 draw 0.097 mW less. The variant without
+upsizing draws as much, so the upsizing is not the cause. The spare cells
+are tied off and add leakage only. No sign-off record was renewed, since
+the inputs must change again. `make -k test`, CI's command, passed on a
+clean clone of 576219c.
+
+The pool holds 143 clusters of 13 cells (1,859 cells, 3.42% of the
+standard cells by count and 2.77% of their area on the finished database
+of e598e7a; utilization 58.72% without the spares and 59.43% with them),
+and every standard cell lies within 94.6 um of a cluster's centre (median
 54.8 um). The pool is larger than the 1 to 2% first planned, because every
 cluster holds every kind and the 100 um reach sets the count of clusters
 (finding SP-1 of the [design review](doc/design_review.rst)).
