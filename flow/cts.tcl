@@ -558,8 +558,10 @@ report_slack cts_tree
 # target at the slow corner. Their data come from core registers at the target, so hold at the event registers
 # and pads then rests on the clock-to-output of those registers, with no delay cell on the data. A sg13g2_buf_4
 # beside the divider takes the clock, through a sg13g2_buf_8 every 250 um from the tap, each counted at
-# 0.2 ns; the tap is the ungated tree's net with a free fanout slot whose arrival comes latest without passing
-# the wanted time with that chain, and delay cells ahead of the chain make up the rest.
+# 0.2 ns. The tap is the ungated tree's net with a free fanout slot that reaches the divider in time with the
+# fewest repeaters, the latest of those, and delay cells ahead of the chain make up the rest. The chain runs in
+# every cycle whatever the load: taking the latest net of any chain cost a trial build four sg13g2_buf_8
+# repeaters from the root of the ungated tree, 0.07 mW, where a net near the divider needed none.
 proc event_arrival {} {
   sta::worst_slack_cmd max
   set times {}
@@ -609,7 +611,8 @@ while {[llength $queue]} {
   set time [clock_arrival [get_pins [$driver getName]]]
   if {$time eq ""} continue
   set reach [expr {$time + $stage_delay * ($repeaters + 1)}]
-  if {$reach <= $event_want && ($tap_time eq "" || $reach > $tap_reach)} {
+  if {$reach <= $event_want && ($tap_time eq "" || $repeaters < $tap_repeaters ||
+      ($repeaters == $tap_repeaters && $reach > $tap_reach))} {
     set tap $net
     set tap_time $time
     set tap_reach $reach

@@ -186,6 +186,108 @@ puts $summary
 
 set fixed_nets [release_fixed_nets]
 set round [route_with_antenna_repair $stage_name "$summary, ROUNDS rounds of antenna repair"]
+
+# A gate that the diodes leave over the limit takes a larger cell of its kind, whose gate area brings the
+# ratio to 90% of the limit or less, and its nets are routed again. On a trial build the diode for one buffer
+# input was legalized 11 to 30 um from it, and the router joined it above the gate's Metal2 piece, which stayed
+# at 381.9 against 200 after five rounds.
+proc antenna_gate_areas {} {
+  set areas [dict create]
+  set handle [open $::cell_lef]
+  set master ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      if {![dict exists $areas $master/$pin] || $area > [dict get $areas $master/$pin]} {
+        dict set areas $master/$pin $area
+      }
+    }
+  }
+  close $handle
+  return $areas
+}
+
+proc antenna_violations {report} {
+  set factors [dict create]
+  set handle [open $report]
+  set pin ""
+  set ratio 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $required > 0} {
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $factors $pin] || $factor > [dict get $factors $pin]} {
+        dict set factors $pin $factor
+      }
+    }
+  }
+  close $handle
+  return $factors
+}
+
+check_antennas -report_file $out/reports/$stage_name.antenna_left.rpt
+set areas [antenna_gate_areas]
+set antenna_resizes {}
+dict for {pin factor} [antenna_violations $out/reports/$stage_name.antenna_left.rpt] {
+  set slash [string last / $pin]
+  set cell [string range $pin 0 [expr {$slash - 1}]]
+  set master [[[$block findInst $cell] getMaster] getName]
+  set term [string range $pin [expr {$slash + 1}] end]
+  set needed [expr {[dict get $areas $master/$term] * $factor / 0.9}]
+  regexp {^(.*)_\d+$} $master -> kind
+  set choice ""
+  foreach candidate [lsort -dictionary [dict keys $areas ${kind}_*/$term]] {
+    set candidate [lindex [split $candidate /] 0]
+    set usable [regexp "^${kind}_\\d+\$" $candidate]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $candidate]} {
+        set usable 0
+      }
+    }
+    if {$usable && [dict get $areas $candidate/$term] >= $needed} {
+      set choice $candidate
+      break
+    }
+  }
+  puts [format "%s: %s (%s) over the antenna limit by a factor of %.2f, sized to %s" $stage_name $pin $master $factor \
+    [expr {$choice eq "" ? "nothing: no larger cell of its kind" : $choice}]]
+  if {$choice ne ""} {
+    lappend antenna_resizes $cell $choice
+  }
+}
+if {[llength $antenna_resizes]} {
+  global_route -start_incremental
+  foreach {cell choice} $antenna_resizes {
+    replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $antenna_resizes [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach {cell choice} $antenna_resizes {
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -verbose
+  set round [route_with_antenna_repair $stage_name "$summary, ROUNDS rounds of antenna repair,\
+[expr {[llength $antenna_resizes] / 2}] gates sized up for antennas"]
+}
 fix_nets $fixed_nets
 save_routed_stage $stage_name
 report_corner_slack $stage_name $stage_name
