@@ -5,17 +5,17 @@ dursley,bench_load_end_ns,1.42106e+06
 dursley,bench_load_start_ns,621002
 dursley,bench_spike_cycles,140.1
 dursley,bench_window_positions,1
-dursley,cell_area_um2,886182
+dursley,cell_area_um2,919017
 dursley,core_area_um2,3.5996e+06
 dursley,die_area_um2,6.95904e+06
 dursley,excepted_endpoints,4552
 dursley,exceptions,22
-dursley,hold_slack_ns,0.057795
+dursley,hold_slack_ns,0.070832
 dursley,max_delays_ns,8.68
 dursley,period_ns,8.68
-dursley,power_mw,22.0134
-dursley,setup_slack_ns,0.295652
+dursley,power_mw,22.4003
+dursley,setup_slack_ns,0.229388
 dursley,spike_cycles_over_plan,-51.9
-dursley,synth_cells,41260
-dursley,timed_endpoints,36776
-dursley,wire_length_um,3.5113e+06
+dursley,synth_cells,41245
+dursley,timed_endpoints,36788
+dursley,wire_length_um,3.59939e+06
