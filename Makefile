@@ -15,6 +15,7 @@ include flow/flow.mk
 include tb/four_state.mk
 include tb/netlist.mk
 include flow/masks.mk
+include eco/eco.mk
 
 # sign-off groups that need only the sources
 signoff-lock:

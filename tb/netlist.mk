@@ -6,6 +6,7 @@ NETLIST_DIR = $(BUILD)/netlist/$(NETLIST_STAGE)$(if $(NETLIST_FAULT),-$(NETLIST_
 NETLIST_BINARY = $(NETLIST_DIR)/obj/netlist_tb
 NETLIST_SEED ?= 1
 NETLIST_THREADS ?= 3
+NETLIST_BENCH ?= tb/dursley_tb.sv
 RUN ?= workload
 
 # The quarter-load limit is held on both quarter runs, each with the full-load burst and 96 channels enabled
@@ -46,14 +47,14 @@ $(NETLIST_DIR)/netlist.v: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
 endif
 
 $(NETLIST_BINARY): $(NETLIST_DIR)/netlist.v $(BUILD)/netlist/cells.v tests/scan/gate_models.sv tests/netlist/netlist_tb.sv \
-		tb/dursley_tb.sv $(wildcard tb/cells/sg13g2_IOPad*.v)
+		$(NETLIST_BENCH) $(wildcard tb/cells/sg13g2_IOPad*.v)
 	@echo "building the $(NETLIST_STAGE) netlist bench"
 	@start=$$(date +%s); \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique --trace-saif --trace-underscore \
 		--top-module netlist_tb --Mdir $(NETLIST_DIR)/obj -o netlist_tb -j $(NETLIST_THREADS) \
 		$(BENCH_SRAMS) $(BUILD)/netlist/cells.v tests/scan/gate_models.sv $(wildcard tb/cells/sg13g2_IOPad*.v) \
-		$(NETLIST_DIR)/netlist.v tb/dursley_tb.sv tests/netlist/netlist_tb.sv \
+		$(NETLIST_DIR)/netlist.v $(NETLIST_BENCH) tests/netlist/netlist_tb.sv \
 		> $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }; \
 	echo "built in $$(( $$(date +%s) - start )) s"
 
