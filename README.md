@@ -288,6 +288,9 @@ Only SIGNOFF PASS is signed off.
 | `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
 | `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session |
 | `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
+| `make eco-src`, `make eco-bench`, `make eco-model-cases` | release 1.3's copy of the sources in `build/eco/src` with `eco/rtl.patch` and `eco/bench.patch` applied, its bench runs (those of `make bench` and `loss_counters`), and its cases checked against its model |
+| `make eco-synth eco-metal eco-finish eco-handoff` | release 1.3 in `build/eco/flow`: synthesis of the patched RTL, the metal change on `build/flow/finish.odb`, the GDS stage and the hand-off views |
+| `make signoff-eco` | sign-off of release 1.3: the base and the change built, `signoff run signoff/dursley_eco.toml`, then the own checks of `make signoff` on the 1.3 build and the mask comparison with the base |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
