@@ -182,6 +182,19 @@ for corner, name in corners.items():
 if len(latency) == 3 and not latency["fast"] < latency["typical"] < latency["slow"]:
     fail(f"clock insertion of the views is not ordered fast < typical < slow: {latency}")
 
+# pins that each instance of the plain netlist connects
+connected = {}
+if view(f"{top}.v") is not None:
+    netlist = open(view(f"{top}.v")).read()
+    for instance, pins in re.findall(r"^\s*\S+\s+(\S+)\s*\((.*?)\);", netlist, re.M | re.S):
+        connected[instance.replace("\\", "")] = set(re.findall(r"\.(\w+)\(\s*[^\s)]", pins))
+
+
+def open_output(driver):
+    instance, _, pin = driver.rpartition("/")
+    return instance in connected and pin not in connected[instance]
+
+
 # parasitics, each corner on the plain netlist
 for corner, name in corners.items():
     spef = f"{top}_{name}.spef"
@@ -193,15 +206,15 @@ for corner, name in corners.items():
     warnings = re.findall(r"^.*\[WARNING.*$", between(text, "spef") or "", re.M)
     if between(text, "spef") is None or warnings:
         fail(f"{spef}: {warnings[0].strip() if warnings else 'not read'}")
-    # Only drivers without wire may go without parasitics: the tree's dummy loads, and the pads and ports
-    # that join their bond pads by abutment.
+    # Only drivers without wire may go without parasitics: the tree's dummy loads, the pads and ports
+    # that join their bond pads by abutment, and outputs left open in the netlist (the spare cells').
     listed = re.search(r"^Found (\d+) unannotated drivers\.$(.*?)^Found \d+ partially", text, re.M | re.S)
     if not listed:
         fail(f"{spef}: no annotation report")
         continue
     drivers = [line.strip().replace("\\", "") for line in listed.group(2).splitlines() if line.strip()]
     wireless = [driver for driver in drivers if re.match(r"^clkload\d+/[XY]$", driver)
-                or driver.endswith("/pad") or driver in lef_pins]
+                or driver.endswith("/pad") or driver in lef_pins or open_output(driver)]
     print(f"{spef}: read, {len(drivers)} unannotated drivers, all without wire" if len(wireless) == len(drivers)
           else f"{spef}: read, {len(drivers) - len(wireless)} of {len(drivers)} unannotated drivers have wire")
     for driver in sorted(set(drivers) - set(wireless))[:5]:
