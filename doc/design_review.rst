@@ -523,7 +523,7 @@ build.
        every kind, so the pool is larger than planned; the release record
        states both shares.
      - own spare pool check (``make spare-pool``)
-     - 143 clusters, 1,859 cells: 3.42% of the standard cells and 2.77% of their area on the finished database of the trial build of e598e7a
+     - 143 clusters, 1,859 cells: 3.41% of the standard cells and 2.77% of their area on the finished database of the trial build of ac0be87, whose inputs are release 1.2's
    * - SP-2
      - The gaps beside the macros may be too narrow for a cluster, leaving
        cells in the centre channel far from any cluster, and the stage may
@@ -532,7 +532,7 @@ build.
      - None in the plan: clusters stand wherever a candidate place is
        clear, and the stage stops if a row sample has none within reach.
      - ``make spares``; own spare pool check on the finished database
-     - 143 clusters placed; every standard cell within 94.6 um of a cluster's centre (median 54.8 um) on the finished database of the trial build of e598e7a
+     - 143 clusters placed; every standard cell within 94.6 um of a cluster's centre (median 54.8 um) on the finished database of the trial build of ac0be87, whose inputs are release 1.2's
    * - SP-3
      - Straight-line distance between centres is not route length, and the
        second cell of a kind comes from a farther cluster.
@@ -540,7 +540,7 @@ build.
      - Left as planned; the specification states what the check does not
        see. Release 1.3's ECO reports each cluster used and its distance.
      - release 1.3's ECO report
-     - on a trial ECO database of release 1.3's change (base: the trial build of 03c75c0), each spare stood 55 to 197 um from its point of use; not yet run in a release 1.3 build
+     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, each spare stood 55.2 to 196.6 um from its point of use; not yet run in a release 1.3 build
    * - SP-4
      - Removing the cluster nearest to the most cells might leave every cell
        within 100 um of another, so the fault copy could pass.
@@ -563,13 +563,13 @@ build.
      - Release 1.3's change covers four 16-bit counters; each spare is
        taken from the cluster nearest to the cell that it serves.
      - release 1.3's ECO report
-     - on that trial ECO database the change took 30 spares from 9 clusters; not yet run in a release 1.3 build
+     - on the same trial the change took 30 spares from 8 clusters; not yet run in a release 1.3 build
    * - SP-7
      - A fix rests on long nets driven by small spares.
      - moderate
      - Left as planned; setup and hold are judged after the change.
      - sign-off setup and hold of release 1.3
-     - on that trial ECO database the flow's own timing read setup +0.144 ns at slow and hold +0.091 ns at fast and +0.250 ns at slow; no sign-off run yet
+     - on the same trial sign-off's ``slack`` passed with setup +0.229 ns and hold +0.069 ns; ``electrical`` failed: one spare multiplexer drives the drop-gap overflow into 20 loads against the fanout limit of 8 (open for release 1.3)
    * - SP-8
      - A new route may need an antenna diode, which a metal-only change
        cannot add.
@@ -577,7 +577,7 @@ build.
      - The specification says an antenna on a changed net is mended by its
        route.
      - sign-off antenna check of release 1.3
-     - on that trial ECO database the router's antenna check found no net or pin violation; no sign-off run yet
+     - failed on the same trial: sign-off's ``antenna`` read 306.61 against 200 on Metal4 at ``spare_42_inv1/A``, the event-drop enable's new load (open for release 1.3)
    * - SP-9
      - The plan did not say whether the Activ and GatPoly fill is kept, and
        new metal fill beside a new net is not in the extraction.
@@ -586,7 +586,7 @@ build.
        follows the cell outlines, which do not change, and metal fill is
        taken tile by tile from each layer's shapes.
      - own mask comparison of release 1.3 against release 1.2
-     - the mask comparison of that trial ECO's GDS with its base found Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 changed, and no layer below Metal1
+     - the mask comparison of the same trial's GDS with its base found Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 changed, and no layer below Metal1
    * - SP-10
      - A comparison that fails only below Metal1 lets a change to the grid
        or the top metals pass.
@@ -595,7 +595,7 @@ build.
        frozen check holds TopMetal1 and TopMetal2 with the pins and the
        outline.
      - own mask comparison; sign-off ``frozen`` on release 1.3
-     - in the same comparison TopMetal1, TopMetal2 and their vias were unchanged; sign-off's ``frozen`` not yet run
+     - in the same comparison TopMetal1, TopMetal2 and their vias were unchanged, and sign-off's ``frozen`` passed 5 of 5 items on the same trial
    * - SP-11
      - Nothing named rechecks the northeast keep-out after a metal change.
      - moderate
@@ -617,7 +617,7 @@ build.
      - None in the flow: new and changed nets take a placement estimate,
        and only new and resized cells move in legalization.
      - sign-off parasitics and timing
-     - ``parasitics`` 3 of 3 and setup +0.309 ns at slow in the trial build of e598e7a
+     - ``parasitics`` 3 of 3 and setup +0.229 ns at slow on the trial build of ac0be87, whose inputs are release 1.2's
    * - SP-14
      - The 0.17 ns bound at slow leaves little room under 150 ps at typical
        on a leaf whose wire sets the slew.
@@ -626,7 +626,7 @@ build.
        register of a leaf that has a slow one, since nothing checks after
        it.
      - sign-off ``clocks`` at the typical corner
-     - missed in two trial builds (152.8 ps, then 164.6 ps at typical on a BIST background leaf whose other registers were left on the rerouted wire); with the last round sizing no driver up and buffering every register of a slow leaf (6cf93d5), ``clocks`` passes 16 of 16 items on a trial build; no full sign-off run of it yet
+     - missed in two trial builds (152.8 ps, then 164.6 ps at typical on a BIST background leaf whose other registers were left on the rerouted wire); with the last round sizing no driver up and buffering every register of a slow leaf (6cf93d5), ``clocks`` passes 16 of 16 items (124.7 ps at most at typical) in the full sign-off run of the trial build of ac0be87, whose inputs are release 1.2's
    * - SP-15
      - Delay cells "at event register pins" seemed to contradict the plan
        that event data takes none.
@@ -662,7 +662,7 @@ build.
      - The check now requires each pair FIRM and dont_touch, exactly one of
        the two driving a load, and no two bits on one net.
      - own spare pool check
-     - the check passes on the finished database of the trial build of e598e7a, reading revision 0
+     - the check passes on the finished database of the trial build of ac0be87, whose inputs are release 1.2's, reading revision 0
    * - SP-19
      - On release 1.3 the pool check fails by design on the spares in use.
      - moderate
@@ -670,7 +670,7 @@ build.
        requires each of them to drive a net, and judges the rest as free
        spares.
      - own spare pool check of release 1.3
-     - on a trial ECO database of release 1.3's change, the check with the ECO's list passes (30 spares in use, revision 1) and fails without it; not yet run in a release 1.3 build
+     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, the check with the ECO's list passes (30 spares in use, revision 1), and it failed without the list on an earlier trial; not yet run in a release 1.3 build
    * - SP-20
      - ``tie1`` is a tie-low cell, and the pool has no tie-high, so a
        constant 1 costs an inverter.

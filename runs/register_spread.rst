@@ -83,6 +83,35 @@ The release build came before this trial, so release 1.1 does not carry
 the change, and the flow on main does not either until a full run has
 judged it.
 
+Release 1.2
+-----------
+
+Release 1.2 carries the fourth trial's leaf-driver upsizing in its first
+ECO round, with every resize of a round ahead of its first buffer (the
+EST-0104 order). It also repairs clock pins below 0.17 ns at slow, and
+its last round sizes no driver up and buffers every register of a slow
+leaf, because with 0.2 ns trial builds read up to 164.6 ps at typical in
+sign-off on this placement. The figures are from the trial build of
+ac0be87 on 8 flow threads, whose inputs are release 1.2's.
+
+===========================  ==============  ==============  ==============  ==============
+run                          tree stage      detailed route  after the       finished
+                             (estimate)      (extracted)     first ECO round
+===========================  ==============  ==============  ==============  ==============
+7a1ab48 (release 1.1)        3.512 to 3.931  3.444 to 4.128  3.443 to 4.410  3.442 to 4.455
+                             (0.419)         (0.683)         (0.967)         (1.013)
+ac0be87 (release 1.2)        3.555 to 3.926  3.429 to 4.770  3.432 to 4.772  3.427 to 4.774
+                             (0.371)         (1.341)         (1.341)         (1.348)
+===========================  ==============  ==============  ==============  ==============
+
+The tree stage met the plan's 0.5 ns, and the ECO rounds moved the latest
+register by 4 ps. The spread comes from the detailed route. Its latest
+registers are the 32 of one projection FIFO word (``u_projection.fifo[2]``,
+behind one fine-grain gate), at 4.74 to 4.77 ns on four leaves of a
+four-level subtree, 0.84 ns after the latest register of the tree stage's
+estimate. Where that subtree's wires went was not traced. Setup and hold
+pass with it in sign-off (+0.229 ns and +0.071 ns).
+
 Not run
 -------
 
