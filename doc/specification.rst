@@ -972,8 +972,8 @@ Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 is planned as a fix made in metal alone on release 1.2's
-finished database. The procedure below is a plan, and its ECO stage and
-mask comparison are not yet part of the flow.
+finished database. The ECO stage, its sign-off and the mask comparison
+are make targets (``make signoff-eco``).
 
 1. The change is written as an ordinary RTL change and proven by the
    testbench, and is kept as patches in ``eco/`` that make applies to a
@@ -986,8 +986,12 @@ mask comparison are not yet part of the flow.
    again, and writes the list of spares used and nets changed.
 3. No cell is added, moved, resized or removed, fill cells included, and
    the power grid and pads stay as they are. Timing repair can therefore
-   use only spare buffers and delay cells. An antenna on a changed net must
-   be mended by its route, because a diode would be a new cell.
+   use only spare buffers and delay cells, and a changed net over the
+   fanout limit of 8 is split by spare buffers. A diode would be a new
+   cell, so a spare input that its new wire leaves over the antenna limit
+   has the input of a free single-input spare of its own cluster joined to
+   its net, whose gate area lowers the ratio, and the net is routed again.
+   Such spares drive nothing, and the list of spares used marks them.
 4. Sign-off of release 1.3 has a configuration of its own with the same
    limits. It compares the layout with release 1.2's finished database and
    holds frozen every layer below Metal1, the pins, the outline, and

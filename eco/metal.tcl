@@ -262,6 +262,39 @@ foreach counter {drop_late drop_full event_drops} {
 }
 set_at_overflow drop_gap
 
+# A net over the fanout limit of 8 hands groups of 8 loads by position to spare buffers from their nearest
+# clusters, until it drives 8 pins at most, the buffers included. The drop-gap overflow drives 20 pins.
+proc limit_fanout {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    return
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set count [llength $loads]
+  set buffers [expr {($count - 8 + 6) / 7}]
+  for {set group 1} {$group <= $buffers} {incr group} {
+    set members [lrange $loads [expr {$count - 8 * $group}] [expr {$count - 8 * $group + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+    set buffer [dict get [take_spares {buffer} $x $y] buffer]
+    set branch [new_net [$net getName]_$group]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      move_pin [$iterm getInst] [[$iterm getMTerm] getName] $branch
+    }
+    move_pin $buffer A $net
+    move_pin $buffer X $branch
+  }
+  lappend ::changes "[$net getName]: $count loads, $buffers spare buffers"
+}
+limit_fanout [$block findNet metal_eco_drop_gap_overflow]
+
 set low [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_tie"]
 set high [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_opposite"]
 set revision [[$low findITerm L_LO] getNet]
@@ -294,6 +327,91 @@ utl::teeStringBegin
 detailed_route -output_drc $out/reports/metal_eco.drc.rpt -verbose 1
 set route_log [utl::teeStringEnd]
 fix_nets $fixed_nets
+
+# A spare input that its new wire leaves over the antenna limit has the input of a free single-input spare
+# of its own cluster joined to its net, whose gate area lowers the ratio, and the net is routed again. A
+# diode would be a new cell. On a trial the event-drop enable read 306.61 against 200 on Metal4 at the
+# inverter that it feeds, 66 um from its gate.
+proc gate_areas {} {
+  set areas [dict create]
+  set handle [open $::cell_lef]
+  set master ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      dict set areas $master/$pin $area
+    }
+  }
+  close $handle
+  return $areas
+}
+
+proc antenna_factors {report} {
+  set factors [dict create]
+  set handle [open $report]
+  set pin ""
+  set ratio 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $required > 0} {
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $factors $pin] || $factor > [dict get $factors $pin]} {
+        dict set factors $pin $factor
+      }
+    }
+  }
+  close $handle
+  return $factors
+}
+
+set areas [gate_areas]
+set relief_spares {}
+for {set round 0} {$round < 2} {incr round} {
+  check_antennas -report_file $out/reports/metal_eco.antenna_round$round.rpt
+  set factors [antenna_factors $out/reports/metal_eco.antenna_round$round.rpt]
+  if {![dict size $factors]} break
+  global_route -start_incremental
+  set first [llength $touched]
+  dict for {pin factor} $factors {
+    set slash [string last / $pin]
+    set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {![regexp {^spare_(\d+)_} [$gate getName] -> index]} {
+      lappend changes "antenna: $pin over the limit by a factor of [format %.2f $factor], not a spare input"
+      continue
+    }
+    set term [string range $pin [expr {$slash + 1}] end]
+    set net [[$gate findITerm $term] getNet]
+    set needed [expr {[dict get $areas [[$gate getMaster] getName]/$term] * ($factor / 0.9 - 1)}]
+    set added {}
+    foreach kind {buffer inv2 delay inv1} {
+      set spare [$block findInst spare_${index}_$kind]
+      if {$needed <= 0 || $spare eq "NULL" || ![spare_free $spare]} continue
+      move_pin $spare A $net
+      lappend used [$spare getName]
+      lappend relief_spares [$spare getName]
+      lappend added $kind
+      set needed [expr {$needed - [dict get $areas [[$spare getMaster] getName]/A]}]
+    }
+    lappend changes "antenna: $pin over the limit by a factor of [format %.2f $factor], inputs of cluster $index's\
+[join $added { and }] joined to [$net getName]"
+  }
+  foreach name [lsort -unique [lrange $touched $first end]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -verbose
+  set fixed_nets [release_fixed_nets]
+  utl::teeStringBegin
+  detailed_route -output_drc $out/reports/metal_eco.drc.rpt -verbose 1
+  append route_log [utl::teeStringEnd]
+  fix_nets $fixed_nets
+}
+set touched [lsort -unique $touched]
 global_connect
 
 set handle [open $out/reports/metal_eco.txt w]
@@ -309,7 +427,9 @@ puts $handle "spares: [join [lsort -dictionary $used] { }]"
 puts $handle "nets: [join $touched { }]"
 close $handle
 set handle [open $out/reports/metal_eco.spares.txt w]
-puts $handle [join [lsort -dictionary $used] "\n"]
+foreach name [lsort -dictionary $used] {
+  puts $handle [expr {$name in $relief_spares ? "$name antenna" : $name}]
+}
 close $handle
 save_routed_stage metal_eco
 report_corner_slack metal_eco metal_eco

@@ -12,12 +12,18 @@ set kinds {
   flop sg13g2_dfrbp_1  tie0 sg13g2_tielo  tie1 sg13g2_tielo  tie2 sg13g2_tielo
 }
 
-# spares that a metal change has taken into use, one name a line, as the ECO lists them
+# spares that a metal change has taken into use, one name a line, as the ECO lists them; a spare whose
+# input only adds gate area to a net against an antenna is marked 'antenna' after its name
 set in_use [dict create]
+set relief [dict create]
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
   set handle [open $::env(SPARES_USED)]
-  foreach name [split [string trim [read $handle]]] {
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name role
     dict set in_use $name 0
+    if {$role eq "antenna"} {
+      dict set relief $name 1
+    }
   }
   close $handle
 }
@@ -87,7 +93,13 @@ dict for {index members} $clusters {
           set driving 1
         }
       }
-      if {!$driving} {
+      if {[dict exists $relief [$inst getName]]} {
+        set input [$inst findITerm A]
+        if {$driving || $input eq "NULL" || [$input getNet] eq "NULL" ||
+            [regexp {^spare_\d+_tie\d_net$} [[$input getNet] getName]]} {
+          lappend failures "[$inst getName] is listed against an antenna but drives a net or has no input on one"
+        }
+      } elseif {!$driving} {
         lappend failures "[$inst getName] is listed in use but drives nothing"
       }
       continue
