@@ -569,7 +569,7 @@ build.
      - moderate
      - Left as planned; setup and hold are judged after the change.
      - sign-off setup and hold of release 1.3
-     - on the same trial sign-off's ``slack`` passed with setup +0.229 ns and hold +0.069 ns; ``electrical`` failed: one spare multiplexer drives the drop-gap overflow into 20 loads against the fanout limit of 8 (open for release 1.3)
+     - on the same trial sign-off's ``slack`` passed with setup +0.229 ns and hold +0.067 ns; ``electrical`` first failed on the drop-gap overflow, which one spare multiplexer drove into 20 loads against the fanout limit of 8, and passed once the change split it with two spare buffers (17b8119)
    * - SP-8
      - A new route may need an antenna diode, which a metal-only change
        cannot add.
@@ -577,7 +577,7 @@ build.
      - The specification says an antenna on a changed net is mended by its
        route.
      - sign-off antenna check of release 1.3
-     - failed on the same trial: sign-off's ``antenna`` read 306.61 against 200 on Metal4 at ``spare_42_inv1/A``, the event-drop enable's new load (open for release 1.3)
+     - on the same trial sign-off's ``antenna`` first read 306.61 against 200 on Metal4 at ``spare_42_inv1/A``, the event-drop enable's new load, and passed once the change joined a free spare buffer's input of the same cluster to that net for gate area (17b8119); the specification now says so
    * - SP-9
      - The plan did not say whether the Activ and GatPoly fill is kept, and
        new metal fill beside a new net is not in the extraction.
