@@ -563,7 +563,7 @@ build.
      - Release 1.3's change covers four 16-bit counters; each spare is
        taken from the cluster nearest to the cell that it serves.
      - release 1.3's ECO report
-     - on the same trial the change took 30 spares from 8 clusters; not yet run in a release 1.3 build
+     - on the same trial the change took 33 spares from 8 clusters (30 for the logic, two buffers for fanout and one against an antenna); not yet run in a release 1.3 build
    * - SP-7
      - A fix rests on long nets driven by small spares.
      - moderate
@@ -670,7 +670,7 @@ build.
        requires each of them to drive a net, and judges the rest as free
        spares.
      - own spare pool check of release 1.3
-     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, the check with the ECO's list passes (30 spares in use, revision 1), and it failed without the list on an earlier trial; not yet run in a release 1.3 build
+     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, the check with the ECO's list passes (33 spares in use, revision 1), and it failed without the list on an earlier trial; not yet run in a release 1.3 build
    * - SP-20
      - ``tie1`` is a tie-low cell, and the pool has no tie-high, so a
        constant 1 costs an inverter.

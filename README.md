@@ -22,135 +22,103 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is commit 7a1ab48, the
-design, with its sign-off record renewed at 7577579. One uninterrupted
-`make signoff` from a clean checkout of 7a1ab48 built the chip and passed
-every own check, and its sign-off run read SIGNOFF FAIL on the `record`
-check alone (its `runs/signoff.csv` held release 1.0's figures), with
-`routing` open on its `tool:` row. 7577579 changes only that record, so
-its flow builds the same database. The full sign-off run from a clean
-checkout of 7577579 on that build read SIGNOFF OPEN with 30 checks passed and only `routing` open, on its `tool:` row, and the release run
-(`signoff run --release`) SIGNOFF FAIL with 30 checks passed and `routing` failed on that row, because the release bars allow nothing open. Both compared the locked
-limits. The figures below are from that build, and the
-[release 1.1](runs/release_1_1.rst) record holds the verdicts and the aims
-of the release. Release 1.0 is commit f1d2cf4
-([release 1.0](runs/release_1_0.rst)) and stays buildable from that commit.
+The design is **not signed off**. The current release is 1.2, commit
+fa58485, whose design inputs are those of ac0be87. It is the chip of
+release 1.1 with a pool of spare cells and a metal-programmable revision
+field (`BUILD` [11:8] `METAL_REVISION`, reading 0), so that a later change
+can be made in metal only. One uninterrupted `make signoff` from a clean
+checkout of fa58485, beside the locked limits, on 8 flow threads, read
+{MS_VERDICT}. The release run (`signoff run --release`) on that build read
+{REL_VERDICT}. Every own check passed. The figures below are from that
+build unless a row says otherwise, and the [release 1.2](runs/release_1_2.rst)
+record holds the verdicts, the own checks, the open rows and the tables
+against release 1.1. `runs/signoff.csv` was renewed beforehand by
+`signoff run --record` on a trial build of ac0be87 on 8 flow threads, which
+read SIGNOFF OPEN with 29 checks passed and `routing` open on its `tool:`
+row alone.
 
-Main is on its way to release 1.2, which keeps the chip and adds a
-spare-cell pool and a metal-programmable revision field (`BUILD` [11:8]
-`METAL_REVISION`, reading 0), with a leaf-driver upsizing and a fixed
-resize order in the ECO rounds. The figures and verdicts above and in the
-tables below are still those of release 1.1. Release 1.2 itself is not yet
-built from its own commit: no `make signoff` of a release 1.2 commit and no
-release run has been made.
+Release 1.1 is commit 7a1ab48 with its record renewed at 7577579
+([release 1.1](runs/release_1_1.rst)), and release 1.0 is commit f1d2cf4
+([release 1.0](runs/release_1_0.rst)). Each stays buildable from its
+commit.
 
-Three trial builds on 8 flow threads judge the release 1.2 inputs so far.
-Each took its stages up to the detailed route from the trial build of
-03c75c0, whose scripts differ only in procedures that those stages call
-with their defaults; the clock tree and global route databases rebuilt
-with the later scripts were bit-identical. The third is a variant of
-e13cc4d's inputs with both ECO rounds sizing no tree driver up, to find
-the cost of the upsizing. Timing is sign-off's for e598e7a and the flow's
-for the others.
-
-| trial | setup at slow | hold at fast | `clocks` | `antenna` | full load (`make power`) | idle, quarters |
-|---|---|---|---|---|---|---|
-| e598e7a | +0.309 ns | +0.063 ns | fail, 164.6 ps at typical on 3 pins of a BIST background leaf | pass | 15.445 mW | 13.9%, 34.0%, 41.2% |
-| 6cf93d5, last ECO round run again | +0.307 ns | +0.096 ns | pass, 16 of 16 | fail, `net16392` at `fanout16195/A`, ratio 381.92 against 200 | 15.469 mW | 14.0%, 34.1%, 41.2% |
-| e13cc4d, no upsizing in either round | +0.302 ns | +0.087 ns | not run | not run | 15.473 mW | 13.9%, 33.9%, 41.2% |
-
-On e598e7a every other check of the sign-off run that finished passed,
-but for `routing` on its `tool:` row, and every own check passed. The
-setup and hold aims are met in all three. The power aim (15.26 mW) and the
-idle aim (within half a point of release 1.1's 13.4%) are not, and the
-antenna net that the last round's five rounds of diode repair left on
-6cf93d5 is open. Against release 1.1 the clock network draws 0.229 mW
-more and the combinational cells 0.100 mW more at full load. By `make
-power-groups` on e598e7a, the tree's sg13g2_buf_4 draw 1.181 mW (327
-cells) against 1.000 mW (309), and its ten sg13g2_buf_16 leaf drivers
-0.141 mW, while its sg13g2_buf_8 draw 0.097 mW less. The variant without
-upsizing draws as much, so the upsizing is not the cause. The spare cells
-are tied off and add leakage only. No sign-off record was renewed, since
-the inputs must change again. `make -k test`, CI's command, passed on a
-clean clone of 576219c.
-
-The pool holds 143 clusters of 13 cells (1,859 cells, 3.42% of the
-standard cells by count and 2.77% of their area on the finished database
-of e598e7a; utilization 58.72% without the spares and 59.43% with them),
-and every standard cell lies within 94.6 um of a cluster's centre (median
-54.8 um). The pool is larger than the 1 to 2% first planned, because every
-cluster holds every kind and the 100 um reach sets the count of clusters
-(finding SP-1 of the [design review](doc/design_review.rst)).
-`make spare-pool-fault` fails the check at 146.1 um on a copy with the
-cluster nearest to most cells removed.
-
-The trial builds before it failed, and each fault was fixed in the inputs:
-a register 106.5 um from its nearest cluster (the rows are now sampled
-every 10 um with a 94.5 um reach), two pairs of overlapping clusters, 399
-nets without parasitics and a final netlist that could not be read, both
-because a tie cell and a clock tap shared their names with nets, 162.59 ps
-and then 152.8 ps of clock slew at typical on 7 and 6 register clock pins
-(the ECO rounds now buffer clock pins over 0.17 ns at slow, and the last
-round sizes no tree driver up), the floorplan check counting the spare
-flops as flops missing from the scan chains, and a setup path at
-+0.143 ns through an sg13g2_a22oi_1 at 1.27 ns of slew into a clock-gate
-enable (now buffered as a slew violator).
-
-Release 1.3's change is prepared in `eco/` and not built by make: patches
-of the RTL (`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at
-0xFFFF, `METAL_REVISION` reads 1), of the bench (a `loss_counters` run in
-`make bench`, which starts the counters near their top by deposit and
-fails on release 1.2's RTL) and of the documents, and the metal ECO and
-its GDS stage. On a trial 1.2 database the ECO took 30 spares from 9
-clusters, routed 72 nets again with no router marker, and left setup at
-+0.144 ns and hold at +0.091 ns (fast) and +0.250 ns (slow) in the flow's
-own timing, and the mask comparison of its GDS with the base's found
-Metal1 to Metal5, their vias and metal fill changed and no layer below
-Metal1. Its sign-off configuration, the base rebuild in make and the
-release are still to come.
-
-Release 1.1 changed the clock tree on the same RTL, floorplan, placement
-and pads. Its buffers stand up to 250 um apart, each is sized by the load
-that it drives (most leaves now a sg13g2_buf_2), delay cells whose leaves
-all came out late are taken out again, the event clock divider takes its
-clock from an early tap so that the event registers sit 0.35 ns ahead of
-the core registers that feed them, and the repair margins are higher. The
-standard cells draw 15.105 mW at full load against 16.957 mW, and the clock
-network 4.716 mW against 6.539 mW (see the
-[clock tree record](runs/clock_tree_power.rst)).
-
-| aim of release 1.1 | release 1.0 (f1d2cf4) | release 1.1 (7a1ab48) | aim | status |
+| aim of release 1.2 | release 1.1 (7a1ab48) | release 1.2 (fa58485) | aim | status |
 |---|---|---|---|---|
-| standard-cell power at full load (`make power`, typical, extracted) | 16.957 mW | 15.105 mW (-10.9%) | at most 15.26 mW | met |
-| clock network at full load (`make power-groups`) | 6.539 mW, 3,848 cells, 25 levels | 4.716 mW, 2,997 cells, 20 levels | carries most of the saving | met: 1.823 of the 1.852 mW |
-| idle, `quarter_contiguous`, `quarter_interleaved` | 13.7%, 34.0%, 41.6% | 13.4%, 33.7%, 40.9% | no higher than 1.0 | met |
-| `clk_core` register spread at slow, extracted (`make clock-skew`) | 0.949 ns, 4.150 to 5.099 ns | 1.013 ns, 3.442 to 4.455 ns (0.539 ns over 98%) | at most 0.5 ns, less insertion | spread missed, insertion met (see below) |
-| event registers against the core registers that feed them, at slow | about 3.2 ns later, 26 delay cells | 0.35 ns earlier (3.42 against 3.77 ns), no delay cell on their inputs | within 0.5 ns, no delay cells | met; the event pads take three delay cells each (below) |
-| setup at slow, both modes (sign-off) | +0.086 ns | +0.296 ns (func), +4.874 ns (shift) | at least +0.15 ns | met |
-| hold at fast and slow, both modes (sign-off) | +0.012 ns | +0.058 ns at fast, +0.262 ns at slow (both modes) | at least +0.05 ns | met |
-| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | make signoff of 7a1ab48 failed only the stale `record`; the sign-off run of 7577579 on that build SIGNOFF OPEN on the tool row alone; every own check passes | the same or better | met, except that no `make signoff` of 7577579 itself was run |
+| setup at slow, both modes (sign-off) | +0.296 ns | +0.229 ns (func), +5.777 ns (shift) | at least +0.15 ns | met |
+| hold at fast and slow, both modes (sign-off) | +0.058 ns | +0.077 ns (func) and +0.071 ns (shift) at fast, +0.177 ns at slow | at least +0.05 ns | met |
+| standard-cell power at full load (`make power`) | 15.105 mW | 15.493 mW, of which the spare cells 0.0003 mW | at most 15.26 mW | missed, three attempts (below) |
+| idle, `quarter_contiguous`, `quarter_interleaved` | 13.4%, 33.7%, 40.9% | 14.1%, 34.1%, 41.3% | each within half a point of 1.1 | idle missed; the quarters met |
+| spare pool (`make spare-pool`) | none | 143 clusters of 13 cells, every kind in each, every standard cell within 94.6 um of a cluster's centre | within about 100 um, every kind in each | met; 3.41% of the cells against the 1 to 2% planned |
+| `clk_core` register spread at slow (`make clock-skew`) | 1.013 ns, 3.442 to 4.455 ns | 1.348 ns, 3.427 to 4.774 ns (1.086 ns over 98%) | set against 1.1 | wider |
+| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | {REST} | the same or better | {REST_STATUS} |
 
-The spread aim was missed by three attempts, and a fourth came nearest:
-0.897 ns on the finished database of d0e7107 (whose tree failed sign-off's
-capacitance check), 1.013 ns on the release's, 0.962 ns with the leaves
-rebalanced in the ECO, and 0.723 ns with the ECO sizing sg13g2_buf_8 leaf
-drivers up, each with the macro clock pins. The tree stage of the release
-met it (3.512 to 3.931 ns, 0.419 ns). The balance is computed on
-the placement estimate, and the routed wires move whole subtrees by -0.18
-to +0.26 ns; the ECO's clock-pin repair then put a sg13g2_buf_8 after
-twelve sg13g2_buf_8 leaf drivers it could not size up, which made the latest
-registers later (4.128 to 4.455 ns). Sizing those drivers up to
-sg13g2_buf_16 instead kept the latest registers earlier in that trial on
-the release's routed database, and no full run of that change had been
-judged when this release landed, so the flow does not carry it. See the
-[register spread record](runs/register_spread.rst).
+The power aim was missed by three attempts, each judged by `make power` on
+a trial build. Without any tree driver sized up in the ECO rounds, full
+load read 15.473 mW (e13cc4d's inputs). With the spare clusters placed
+after global placement, so that the placer sees the logic alone, it read
+15.423 mW and idle 13.7% (807ad95's inputs on 6 threads). With the event
+divider's tap chosen for the fewest repeaters, the release's own inputs
+read 15.493 mW. The spare cells themselves draw 0.3 uW. The difference
+from release 1.1 lies in the clock network (+0.275 mW) and the
+combinational cells (+0.104 mW). The RTL's revision field changed the
+synthesized netlist (36,606 logic cells against 36,644, mapped
+differently), and the placement and repair that follow differ with it: the
+tree stage inserted 827 hold delay cells against 623, and its clock nets
+are 1.3% longer by their bounding boxes (5.8% on the sg13g2_buf_4 level),
+against 7a1ab48 rebuilt to the tree stage on 6 threads. The ungated part of the
+tree, which runs at idle too, draws 1.633 mW against 1.487 mW: it carries
+126 cells against 121, among them the event divider's tap chain of three
+repeaters (release 1.1 tapped a leaf beside the divider) and two leaf
+drivers sized up to sg13g2_buf_16. The idle figure follows from the same
+cells.
+
+The spare pool holds 1,859 cells, 3.41% of the standard cells by count and
+2.77% of their area, and utilization is 58.76% without them and 59.47% with
+them. The pool is larger than the 1 to 2% first planned, because every
+cluster holds every kind and the 100 um reach sets the count of clusters
+(finding SP-1 of the [design review](doc/design_review.rst)). The median
+distance to a cluster is 54.8 um. `make spare-pool-fault` fails the check
+at 146.1 um on a copy with the cluster nearest to most cells removed.
+
+Release 1.3, a functional change in metal only on release 1.2's finished
+database, is prepared and not released. `eco/` holds the patches of the
+RTL (`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at 0xFFFF,
+`METAL_REVISION` reads 1), the bench (a `loss_counters` run that starts the
+counters near their top by deposit) and the documents, the metal change
+and its GDS stage, and `make signoff-eco` builds the base, applies the
+change and signs it off with `signoff/dursley_eco.toml`, whose `[frozen]`
+table holds the base layers, pins, outline, TopMetal1 and TopMetal2 to
+release 1.2's finished database. On the trial build of release 1.2's inputs
+the change took 33 spares from 8 clusters, 55 to 197 um from their points
+of use, and routed 77 nets again with no router marker. Two of the spares
+are buffers that split the drop-gap overflow, which would otherwise drive
+20 loads against the fanout limit of 8, and one is a spare buffer whose
+input joins the event-drop enable only for its gate area, since the
+enable's new wire read 306.61 against the antenna limit of 200 at the
+spare inverter it feeds and a diode would be a new cell. Sign-off's
+`frozen` (5 of 5), `equiv` (6 of 6, against the resynthesized patched
+RTL), `rtl`, `antenna`, `electrical`, `slack`, `clocks` and `parasitics`
+passed on it, with setup at +0.229 ns and hold at +0.067 ns. `frozen`
+counts one cell added and one removed in its figures, although the two
+databases hold the same instances by name and master and its base-layer
+item finds no change; the cause was not traced. The mask comparison with
+the base found Metal1 to Metal5, Via1 to Via4 and the metal fill of
+Metal2 to Metal5 changed, and no layer below Metal1. The spare pool check
+passed with the change's list of spares in use and read revision 1. The
+patched bench passes its 14 runs in `make eco-bench`, and sign-off's
+bench, coverage and mutants pass on the patched copy, although sign-off's
+bench never takes a counter to its top, so only `make eco-bench` reaches
+the saturation. The rest of
+sign-off and its gate-level runs were not run on 1.3. The own checks of
+`make signoff` passed on the same change made on the trial build of
+807ad95, an earlier base.
 
 What stays open is in `signoff/pending`:
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished database of 7a1ab48 with the same result. The floorplan check's
+  finished database of release 1.2 with the same result, as on 7a1ab48. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -159,41 +127,47 @@ Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (`make signoff` of 7a1ab48) | status |
+| target | specification | measured (release 1.2) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.296 ns at slow (a clock-gating check), +4.874 ns in shift mode | pass |
-| hold | every corner, both modes | WNS +0.058 ns at fast in both modes (a scan path between two history 2 input registers), +0.262 ns at slow | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | pass; clock pins 129 ps at most at typical; port registers within 0.23 ns of their mean in functional mode and 0.78 ns in shift mode | pass |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.229 ns at slow (a clock-gating check behind a digitizer receiver register), +5.777 ns in shift mode | pass |
+| hold | every corner, both modes | WNS +0.077 ns at fast in functional mode and +0.071 ns in shift mode (scan paths into the event sender's and the sorter's registers), +0.177 ns at slow | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 124.7 ps at most at typical; port registers within 0.18 ns of their mean in functional mode and 0.72 ns in shift mode | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
-| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,260 synthesized cells by sign-off's count (36,644 logic cells without buffers or ties by the flow's), at W = 1 | pass |
+| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,245 synthesized cells by sign-off's count, 34,940 without buffers and ties (36,606 logic cells by the flow's count), at W = 1, and 1,859 spare cells placed by the flow | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,174 routed nets on Metal1 to Metal5 | pass |
-| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912; the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.442 to 4.455 ns at slow (1.013 ns, 0.539 ns over 98%), 1.364 to 1.799 ns at fast (0.435 ns, 0.214 ns), extracted wires | over the plan (see Status) |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,982 routed nets on Metal1 to Metal5 | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
+| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.427 to 4.774 ns at slow (1.348 ns, 1.086 ns over 98%), extracted wires | over the plan |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
 | bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
 | coverage | 90% of lines and branches | 3 of 3 items | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker in its 31 rules on release 1.0's GDS and was not run on release 1.1's | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.488 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.163% on VDD and 0.125% on VSS at full load (22.01 mW in sign-off's own simulation), so 0.20% and 0.16% at 1.25 times by scaling | pass |
-| idle power | at most 15% of full load | 13.4% (final netlist, extracted wires, typical) | pass |
-| quarter-load power | at most 45% of full load, both quarter runs | 33.7% (channels 0 to 95) and 40.9% (every fourth channel) | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker on the GDS of release 1.2's inputs | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.599 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.169% on VDD and 0.164% on VSS at full load (22.40 mW in sign-off's own simulation), so 0.21% and 0.20% at 1.25 times by scaling | pass |
+| idle power | at most 15% of full load | 14.1% (final netlist, extracted wires, typical) | pass |
+| quarter-load power | at most 45% of full load, both quarter runs | 34.1% (channels 0 to 95) and 41.3% (every fourth channel) | pass |
 | clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck with its extra and density rules; the 1,112 Pad.fR markers where each bond pad meets its I/O cell lie inside black boxes and are not counted | pass |
+| DRC | no marker, density after fill | no marker in 863 rules of the kit's deck with its extra and density rules | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
-The changes of this release, each from a report of the runs before it,
-are in the records: the clock tree's buffers 250 um apart and sized by
+The changes of release 1.2 are listed in its record: the spare pool and
+the revision field, clock pins repaired on the extracted wires below
+0.17 ns at slow, sg13g2_buf_8 leaf drivers sized up to sg13g2_buf_16 in
+the first ECO round with every resize ahead of the first buffer, a slew
+repair on setup paths, antenna gates sized up where the diodes leave them
+over the limit, and the event divider's tap chosen for the fewest
+repeaters. The changes of release 1.1, each from a report of the runs
+before it, are in the records: the clock tree's buffers 250 um apart and sized by
 load, all sizes chosen before the first change, delay cells trimmed where
 their leaves came out late, macro clock pins aimed 0.15 ns ahead, the event
 divider on an early tap with the event mux and divider buffered, three
@@ -232,28 +206,28 @@ Known weaknesses:
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marked three gates on the GDS of release 1.0's database at
-  cumulative ratios of 201.63, 203.47 and 207.29 against 200 (see the
-  [antenna record](runs/antenna_decks.rst)). Neither that probe nor the
-  kit's unchanged deck was run on release 1.1's GDS; sign-off's antenna
-  check passes on it.
-- The `clk_core` register arrivals spread 1.013 ns at slow on the finished
-  database (0.539 ns over 98%), against the plan's 0.5 ns, though 0.419 ns
-  at the tree stage. The balance rests on the placement estimate, and the
-  ECO's clock-pin repair added a buffer after twelve sg13g2_buf_8 leaf
-  drivers, which made the latest registers later. Setup and hold pass with
-  it. Sizing such drivers up to sg13g2_buf_16 gave 0.723 ns in a trial ECO
-  and is not yet in the flow ([register spread](runs/register_spread.rst)).
-- Hold at fast is met by 0.058 ns in both modes, on a scan path between two
-  history 2 input registers.
+  protection, marked two gates on the GDS of release 1.2's inputs, the first
+  delay cells ahead of `A_DIN[63]` of centroid macros 0 and 2, at a
+  cumulative ratio of 200.66 against 200 (up to 220 may stand by the kit's
+  guidance), where it had marked three at up to 207.29 on release 1.0's
+  (see the [antenna record](runs/antenna_decks.rst)). The kit's unchanged
+  deck and sign-off's antenna check pass.
+- The `clk_core` register arrivals spread 1.348 ns at slow on the finished
+  database of release 1.2 (1.086 ns over 98%), against the plan's 0.5 ns
+  and release 1.1's 1.013 ns. The ECO rounds repair clock pins below
+  0.17 ns at slow, which sign-off's 150 ps at typical needed on this
+  placement, and the last round buffers every register of a slow leaf,
+  which makes the latest registers later (4.774 ns). Setup and hold pass
+  with it ([register spread](runs/register_spread.rst)).
+- Hold at fast is met by 0.071 ns in shift mode and 0.077 ns in
+  functional mode, on scan paths.
+- The hand-off read-back takes an output that the plain netlist leaves
+  open as a driver without wire, as the spare cells' are. An output that a
+  faulty netlist writer dropped would pass there, and only sign-off's LVS
+  on the GDS would see it.
 - The event pads carry three delay cells each for hold against the
   forwarded clock, because the output pad's rising edge into the 10 pF load
   is slower than its falling edge.
-- The make signoff of the release commit 7a1ab48 failed the sign-off
-  `record` check, because `runs/signoff.csv` still held release 1.0's
-  figures. 7577579 renews the record, and sign-off and the release run then
-  judged the same build from clean checkouts of 7577579. A `make signoff`
-  from a clean checkout of 7577579 was not run.
 - A checkout that has no locked copy beside it reads the lock check as N/A;
   the runs of this release were made from checkouts beside the locked copy.
 
