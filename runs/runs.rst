@@ -430,3 +430,43 @@ placement.
      - 0 router markers; DRC (863 rules) and LVS clean
      - SIGNOFF OPEN, 30 passed, routing open on its tool row; release run SIGNOFF FAIL on the routing tool row alone
      - `release 1.1 <release_1_1.rst>`_
+   * - trial build of release 1.2's inputs before the antenna fix
+     - 807ad95
+     - finish, 8 threads
+     - +0.305 (flow)
+     - 0
+     - +0.096 (flow)
+     - 0
+     - 0 router markers; one antenna net left after five diode rounds (381.92 against 200)
+     - standard cells 15.469 mW at full load, idle 14.0%
+     - `release 1.2 <release_1_2.rst>`_
+   * - power attempt: spare clusters placed after global placement
+     - 807ad95, trial scripts
+     - finish, 6 threads
+     - +0.054 (flow)
+     - 0
+     - +0.063 (flow)
+     - 0
+     - 0 router markers
+     - standard cells 15.423 mW at full load, idle 13.7%; not kept
+     - `release 1.2 <release_1_2.rst>`_
+   * - trial build of release 1.2's inputs, sign-off record renewed
+     - ac0be87
+     - full sign-off run with --record, 8 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 29 passed, routing open on its tool row; standard cells 15.493 mW, idle 14.1%; cell area 919,017 um2 with 1,859 spare cells
+     - `release 1.2 <release_1_2.rst>`_
+   * - release 1.3's metal change made on the trial build of ac0be87
+     - 17b8119
+     - metal ECO and GDS, sign-off frozen, equiv, rtl, antenna, electrical, slack, clocks and parasitics, 4 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0 router markers
+     - 33 spares used, 77 nets routed again; no layer below Metal1 changed; the 8 checks pass, the rest not run
+     - `release 1.2 <release_1_2.rst>`_

@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/release_1_1.png" width="320" alt="finished layout of release 1.1, make signoff of 7a1ab48: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_1_2.png" width="320" alt="finished layout of release 1.2, make signoff of fa58485: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
