@@ -85,8 +85,22 @@ with the kit's extra rules)::
 
     SIGNOFF OPEN dursley (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
-The ``make signoff`` of fa58485 and the release run on its build had not
-finished when this record was first written.
+The sign-off run of ``make signoff`` of fa58485 (8 threads, 65 minutes,
+most of them in the DRC)::
+
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+
+Its ``record`` check passed 22 of 22 items against the renewed record,
+and each of its 113 figures, run times aside, equals the trial's.
+
+The release run (``signoff run --release``, 6 threads, 25 minutes, on the
+same build, beside the sign-off run of ``make signoff``)::
+
+    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+The chip is not signed off. The one open row is the ``tool:`` row of
+``routing``, as at releases 1.0 and 1.1, and under the release bars an open
+row fails. Both runs compared the locked limits (``lock`` 2 of 2).
 
 Aims
 ----
@@ -117,9 +131,8 @@ spare pool (``make spare-pool``)            none                        143 clus
                                                                         centre (median 54.8 um)
 ``clk_core`` register spread at slow        1.013 ns, 3.442 to 4.455    1.348 ns, 3.427 to 4.774    set against 1.1      wider
 (extracted, ``make clock-skew``)            ns (0.539 ns over 98%)      ns (1.086 ns over 98%)
-the rest of sign-off and the own checks     SIGNOFF OPEN on the tool    trial build: SIGNOFF OPEN   the same or better   met on the
-                                            row alone; all pass         on the tool row alone; all                       trial build
-                                                                        own checks pass
+the rest of sign-off and the own checks     SIGNOFF OPEN on the tool    SIGNOFF OPEN on the tool    the same or better   met
+                                            row alone; all pass         row alone; all pass
 ==========================================  ==========================  ==========================  ===================  ==========
 
 The pool holds 1,859 cells, 3.41% of the 54,448 standard cells by count
@@ -212,7 +225,7 @@ row                                best figure and cause
 Own checks
 ----------
 
-The own checks below ran on the trial build of ac0be87.
+``make signoff`` of fa58485 printed ``make signoff: every step passed``, after 132 minutes.
 
 ==================  ==============================================================
 check               result
@@ -231,7 +244,8 @@ clock gating        7,205 of 7,293 registers behind a clock gate (98.8%), the 14
 floorplan           every item passes, 52,982 routed nets on Metal1 to Metal5,
                     7,293 of 7,293 flops in chains (143 spare flops apart)
 clock skew          ``clk_core`` registers 3.427 to 4.774 ns at slow (1.348 ns,
-                    1.086 ns over 98%); event registers 3.562 to 3.607 ns
+                    1.086 ns over 98%), 1.342 to 1.949 ns at fast;
+                    event registers 3.562 to 3.607 ns at slow
 spare pool          143 clusters, each kind 143 times; 1,859 cells (3.41%), 2.77%
                     of the area; worst distance 94.6 um, median 54.8 um, 99% within
                     86.9 um; revision ties read 0; no spare in use

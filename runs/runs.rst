@@ -470,3 +470,13 @@ placement.
      - 0 router markers
      - 33 spares used, 77 nets routed again; no layer below Metal1 changed; the 8 checks pass, the rest not run
      - `release 1.2 <release_1_2.rst>`_
+   * - release 1.2: make signoff from a clean checkout, and the release run on its build
+     - fa58485
+     - make signoff, 8 threads; release run, 6 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 30 passed, routing open on its tool row; every own check passes; release run SIGNOFF FAIL on the routing tool row alone; the same figures as the trial build of ac0be87
+     - `release 1.2 <release_1_2.rst>`_

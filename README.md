@@ -26,14 +26,17 @@ The design is **not signed off**. The current release is 1.2, commit
 fa58485, whose design inputs are those of ac0be87. It is the chip of
 release 1.1 with a pool of spare cells and a metal-programmable revision
 field (`BUILD` [11:8] `METAL_REVISION`, reading 0), so that a later change
-can be made in metal only. Its `make signoff` from a clean checkout of fa58485,
-beside the locked limits, on 8 flow threads, and the release run on that
-build had not finished when this was written. Until they are recorded
-here, the figures below are from the trial build of ac0be87 on 8 flow
-threads, with the same inputs, whose sign-off run read SIGNOFF OPEN with
-29 checks passed and `routing` open on its `tool:` row alone, and whose
-own checks all passed. The [release 1.2](runs/release_1_2.rst) record is to hold the verdicts, the own checks, the open rows and the tables
-against release 1.1. `runs/signoff.csv` was renewed beforehand by
+can be made in metal only. One uninterrupted `make signoff` from a clean
+checkout of fa58485, beside the locked limits, on 8 flow threads, built
+the chip, and its sign-off run read SIGNOFF OPEN with 30 checks passed and
+only `routing` open, on its `tool:` row. Every own check after it passed.
+The release run (`signoff run --release`) on that build read SIGNOFF FAIL
+with 30 checks passed and `routing` failed on that row, because the
+release bars allow nothing open. Both compared the locked limits. The
+figures below are from that build, and the
+[release 1.2](runs/release_1_2.rst) record holds the verdicts, the own
+checks, the open rows and the tables against release 1.1.
+`runs/signoff.csv` was renewed beforehand by
 `signoff run --record` on a trial build of ac0be87 on 8 flow threads, which
 read SIGNOFF OPEN with 29 checks passed and `routing` open on its `tool:`
 row alone.
@@ -51,7 +54,7 @@ commit.
 | idle, `quarter_contiguous`, `quarter_interleaved` | 13.4%, 33.7%, 40.9% | 14.1%, 34.1%, 41.3% | each within half a point of 1.1 | idle missed; the quarters met |
 | spare pool (`make spare-pool`) | none | 143 clusters of 13 cells, every kind in each, every standard cell within 94.6 um of a cluster's centre | within about 100 um, every kind in each | met; 3.41% of the cells against the 1 to 2% planned |
 | `clk_core` register spread at slow (`make clock-skew`) | 1.013 ns, 3.442 to 4.455 ns | 1.348 ns, 3.427 to 4.774 ns (1.086 ns over 98%) | set against 1.1 | wider |
-| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | trial build: SIGNOFF OPEN on the tool row alone; all own checks pass | the same or better | met on the trial build |
+| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | SIGNOFF OPEN on the tool row alone; every own check passes | the same or better | met |
 
 The power aim was missed by three attempts, each judged by `make power` on
 a trial build. Without any tree driver sized up in the ECO rounds, full
