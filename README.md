@@ -245,7 +245,7 @@ Only SIGNOFF PASS is signed off.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
-| `make signoff` | the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew and spare pool |
+| `make signoff` | release 1.2: the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew and spare pool |
 | `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve and the sorter reset at idle, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
@@ -268,7 +268,7 @@ Only SIGNOFF PASS is signed off.
 | `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
 | `make eco-src`, `make eco-bench`, `make eco-model-cases` | release 1.3's copy of the sources in `build/eco/src` with `eco/rtl.patch` and `eco/bench.patch` applied, its bench runs (those of `make bench` and `loss_counters`), and its cases checked against its model |
 | `make eco-synth eco-metal eco-finish eco-handoff` | release 1.3 in `build/eco/flow`: synthesis of the patched RTL, the metal change on `build/flow/finish.odb`, the GDS stage and the hand-off views |
-| `make signoff-eco` | sign-off of release 1.3: the base and the change built, `signoff run signoff/dursley_eco.toml`, then the own checks of `make signoff` on the 1.3 build and the mask comparison with the base |
+| `make signoff-eco` | release 1.3, not yet released: the base and the change built, `signoff run signoff/dursley_eco.toml`, then the own checks of `make signoff` on the 1.3 build and the mask comparison with the base |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
