@@ -24,33 +24,37 @@ signoff-lock:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
-# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the full signoff run in every mode,
-# then the project's own checks on the finished database and its netlist. Every step runs, and those that
-# fail are listed at the end.
+# Sign-off of release 1.2, the base: the flow to GDS and the hand-off views, the full signoff run in every
+# mode, then the project's own checks on the finished database and its netlist. Every step runs, and those
+# that fail are listed at the end. `make signoff` is release 1.3's, in eco/eco.mk, which builds this base
+# first.
 SIGNOFF_OUT := $(BUILD)/signoff/dursley
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew spare-pool
 own_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
   CHECK_ODB=$(FLOW_OUT)/finish.odb
 
-.PHONY: signoff signoff-run
-signoff:
+.PHONY: signoff signoff-base signoff-base-run
+signoff-base:
 	@$(MAKE) --no-print-directory finish handoff
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) --no-print-directory signoff-base-run || failed="$$failed signoff-base-run"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $(own_check_settings) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "== open items (signoff/pending)"; cat signoff/pending; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-base: every step passed"
 
-signoff-run:
+signoff-base-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
+# the current release, 1.3
+signoff: signoff-eco
+
 # what CI runs on every landing
-test: signoff-function bench four-state flow-ci early check-floorplan check-gating spare-pool spare-pool-fault
+test: signoff-function bench eco-bench four-state flow-ci early check-floorplan check-gating spare-pool spare-pool-fault
 
 ci: test
 

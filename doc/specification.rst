@@ -617,6 +617,17 @@ as six bytes on ``evt_clk``, most significant byte first, and starts an event
 only while the synchronized ``evt_ready`` is high. A sorter reset empties the
 FIFO and ends an event on the bus at once.
 
+Counters
+~~~~~~~~
+
+DETECTIONS counts every detection and EVENTS every event written to the
+event FIFO. Both wrap at 2\ :sup:`16`. The loss counters DROP_GAP,
+DROP_LATE, DROP_FULL and EVENT_DROPS hold at 0xFFFF instead, so that a host
+that polls slowly still sees that the losses passed the counter's range. A
+gap can drop every queued record at once, so DROP_GAP may add several
+hundred in one update, and that sum is also held at 0xFFFF. The loss
+counters wrapped in release 1.2. Only a chip reset clears the counters.
+
 Memories
 --------
 
@@ -955,7 +966,7 @@ stands beside it with its output open.
 =======================================================  ============  ====================================
 instance (n = 0 to 3)                                    kit cell      output
 =======================================================  ============  ====================================
-``u_core.u_csr.u_metal_revision.g_bit[n].u_tie``         sg13g2_tielo  bit n, which reads 0 in release 1.2
+``u_core.u_csr.u_metal_revision.g_bit[n].u_tie``         sg13g2_tielo  bit n in release 1.2
 ``u_core.u_csr.u_metal_revision.g_bit[n].u_opposite``    sg13g2_tiehi  open
 =======================================================  ============  ====================================
 
@@ -966,14 +977,19 @@ constant. In the placement stage each tie-low moves to the nearest free
 sites from where the global placer put it, with its tie-high two sites
 east of it in the same row, and both are placed FIRM. A revision in metal
 alone moves a bit's net from the tie-low to the tie-high beside it, and
-the bit then reads 1.
+the bit then reads 1. Release 1.2 reads 0; release 1.3 moves bit 0 and
+reads 1.
 
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is planned as a fix made in metal alone on release 1.2's
-finished database. The ECO stage, its sign-off and the mask comparison
-are make targets (``make signoff-eco``).
+Release 1.3 is a fix made in metal alone on release 1.2's finished
+database: the loss counters hold at 0xFFFF (see Counters) and
+``METAL_REVISION`` reads 1. ``make signoff`` builds release 1.2's
+database from the sources, makes the change on it, and signs off the
+result (``make signoff-eco`` is the same target, and ``make
+signoff-base`` signs off the base alone). The spares used, the nets
+routed again and the slack before and after are in the release record.
 
 1. The change is written as an ordinary RTL change and proven by the
    testbench, and is kept as patches in ``eco/`` that make applies to a

@@ -96,19 +96,28 @@ eco_make = $(MAKE) --no-print-directory -o $(ECO_FLOW)/finish.odb BUILD=$(ECO_DI
 eco-handoff: $(ECO_FLOW)/finish.odb
 	@$(eco_make) handoff
 
-# sign-off of release 1.3: the base and the ECO built, the sign-off run, then the own checks on the 1.3
-# build, whose netlist runs take the patched bench, and the mask comparison with the base
+# sign-off of release 1.3 (make signoff): the base and the ECO built, the sign-off run, then the own checks on
+# the 1.3 build, whose netlist runs take the patched bench, and the mask comparison with the base
 eco_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
   CHECK_ODB=$(ECO_FLOW)/finish.odb NETLIST_BENCH=$(ECO_SRC)/tb/dursley_tb.sv \
   SPARES_USED=$(ECO_FLOW)/reports/metal_eco.spares.txt \
   MASK_BASE=$(ECO_BASE)/dursley_chip.gds MASK_NEW=$(ECO_FLOW)/dursley_chip.gds
+
+# The sorter reset at idle is not among sign-off's twelve bench runs, so the 1.3 sign-off also runs it on the
+# final netlist. The hand-off views are read back, the pad list is written from the 1.3 build, and the mask
+# comparison is also run against copies of the base that it must fail and pass.
+ECO_CHECKS := $(OWN_CHECKS) netlist-idle-reset handoff-readback pad-list mask-compare mask-compare-fault
+
+.PHONY: netlist-idle-reset
+netlist-idle-reset:
+	@$(MAKE) --no-print-directory netlist-bench RUN=sorter_idle_reset
 
 signoff-eco:
 	@$(MAKE) --no-print-directory finish eco-synth eco-finish
 	@$(MAKE) --no-print-directory eco-handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-eco-run || failed="$$failed signoff-eco-run"; \
-	for check in $(OWN_CHECKS) mask-compare; do \
+	for check in $(ECO_CHECKS); do \
 	  echo "== $$check"; \
 	  $(eco_make) $(eco_check_settings) $$check || failed="$$failed $$check"; \
 	done; \
