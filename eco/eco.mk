@@ -106,11 +106,13 @@ eco_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=f
 # The sorter reset at idle is not among sign-off's twelve bench runs, so the 1.3 sign-off also runs it on the
 # final netlist. The hand-off views are read back, the pad list is written from the 1.3 build, and the mask
 # comparison is also run against copies of the base that it must fail and pass.
-ECO_CHECKS := $(OWN_CHECKS) netlist-idle-reset handoff-readback pad-list mask-compare mask-compare-fault
+ECO_CHECKS := $(OWN_CHECKS) netlist-idle-reset netlist-idle-reset-fault handoff-readback pad-list mask-compare \
+  mask-compare-fault
 
 .PHONY: netlist-idle-reset
 netlist-idle-reset:
-	@$(MAKE) --no-print-directory netlist-bench RUN=sorter_idle_reset
+	@$(MAKE) --no-print-directory netlist-gate-bench RUN=sorter_idle_reset
+	@grep "clock gates" $(NETLIST_GATE_DIR)/sorter_idle_reset.log
 
 signoff-eco:
 	@$(MAKE) --no-print-directory finish eco-synth eco-finish

@@ -182,17 +182,28 @@ for corner, name in corners.items():
 if len(latency) == 3 and not latency["fast"] < latency["typical"] < latency["slow"]:
     fail(f"clock insertion of the views is not ordered fast < typical < slow: {latency}")
 
-# pins that each instance of the plain netlist connects
+# the net on each pin of the plain netlist's instances, and the count of pins and ports on each net
 connected = {}
+net_pins = {}
 if view(f"{top}.v") is not None:
     netlist = open(view(f"{top}.v")).read()
     for instance, pins in re.findall(r"^\s*\S+\s+(\S+)\s*\((.*?)\);", netlist, re.M | re.S):
-        connected[instance.replace("\\", "")] = set(re.findall(r"\.(\w+)\(\s*[^\s)]", pins))
+        joined = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s)]+)", pins))
+        connected[instance.replace("\\", "")] = joined
+        for net in joined.values():
+            net_pins[net] = net_pins.get(net, 0) + 1
+    for net in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\S+);", netlist, re.M):
+        net_pins[net] = net_pins.get(net, 0) + 1
 
 
+# An output left open has no wire, and nor has one whose net reaches no other pin, as a tie net has once a
+# metal change took every spare input off it.
 def open_output(driver):
     instance, _, pin = driver.rpartition("/")
-    return instance in connected and pin not in connected[instance]
+    if instance not in connected:
+        return False
+    net = connected[instance].get(pin)
+    return net is None or net_pins.get(net) == 1
 
 
 # parasitics, each corner on the plain netlist

@@ -44,19 +44,35 @@ $(NETLIST_DIR)/netlist.v: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
 	sed '/u_basis_mem\.g_macro\.u_sram /,/;/ s/\.A_MEN([^)]*)/.A_MEN(1'"'"'b1)/' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "men_high: expected one changed line"; exit 1; }
 	@diff $< $@ | grep '^>'
+
+# the array's root clock gate held open, which the idle gate check must catch
+else ifeq ($(NETLIST_FAULT),gate_high)
+$(NETLIST_DIR)/netlist.v: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
+	@mkdir -p $(@D)
+	sed '/u_core\.u_array_gate\.u_cell /,/;/ s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "gate_high: expected one changed line"; exit 1; }
+	@diff $< $@ | grep '^>'
 endif
 
-$(NETLIST_BINARY): $(NETLIST_DIR)/netlist.v $(BUILD)/netlist/cells.v tests/scan/gate_models.sv tests/netlist/netlist_tb.sv \
-		$(NETLIST_BENCH) $(wildcard tb/cells/sg13g2_IOPad*.v)
+netlist_inputs = $(NETLIST_DIR)/netlist.v $(BUILD)/netlist/cells.v tests/scan/gate_models.sv tests/netlist/netlist_tb.sv \
+	$(NETLIST_BENCH) $(wildcard tb/cells/sg13g2_IOPad*.v)
+
+# the netlist bench in folder $(1) as binary $(2), with the extra files $(3)
+define netlist_build
+@mkdir -p $(1)
+@start=$$(date +%s); \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique --trace-saif --trace-underscore \
+	--top-module netlist_tb --Mdir $(1)/obj -o $(2) -j $(NETLIST_THREADS) \
+	$(BENCH_SRAMS) $(BUILD)/netlist/cells.v tests/scan/gate_models.sv $(wildcard tb/cells/sg13g2_IOPad*.v) \
+	$(NETLIST_DIR)/netlist.v $(NETLIST_BENCH) tests/netlist/netlist_tb.sv $(3) \
+	> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }; \
+echo "built in $$(( $$(date +%s) - start )) s"
+endef
+
+$(NETLIST_BINARY): $(netlist_inputs)
 	@echo "building the $(NETLIST_STAGE) netlist bench"
-	@start=$$(date +%s); \
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique --trace-saif --trace-underscore \
-		--top-module netlist_tb --Mdir $(NETLIST_DIR)/obj -o netlist_tb -j $(NETLIST_THREADS) \
-		$(BENCH_SRAMS) $(BUILD)/netlist/cells.v tests/scan/gate_models.sv $(wildcard tb/cells/sg13g2_IOPad*.v) \
-		$(NETLIST_DIR)/netlist.v $(NETLIST_BENCH) tests/netlist/netlist_tb.sv \
-		> $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }; \
-	echo "built in $$(( $$(date +%s) - start )) s"
+	$(call netlist_build,$(NETLIST_DIR),netlist_tb,)
 
 # A run's log is kept only when it passes, so the power and enable checks never read a failed run.
 define netlist_run
@@ -114,3 +130,26 @@ sram-enables-fault: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory NETLIST_STAGE=$(NETLIST_STAGE) NETLIST_FAULT=men_high $(BUILD)/netlist/$(NETLIST_STAGE)-men_high/workload.log
 	@if python3 scripts/sram_enables.py $(BUILD)/netlist/$(NETLIST_STAGE)-men_high/workload.log; then \
 	  echo "men_high: the enable check passed a macro with A_MEN tied high"; exit 1; fi
+
+# the clock gate monitor binds inside the netlist, so it goes into a binary of its own and the
+# power, bist and enable runs keep theirs
+NETLIST_GATE_DIR = $(NETLIST_DIR)/gates
+NETLIST_GATE_BINARY = $(NETLIST_GATE_DIR)/obj/netlist_gate_tb
+
+.PHONY: netlist-gate-bench netlist-idle-reset-fault
+
+$(NETLIST_GATE_BINARY): $(netlist_inputs) tests/netlist/clock_gates.sv
+	@echo "building the $(NETLIST_STAGE) netlist bench with the clock gate monitor"
+	$(call netlist_build,$(NETLIST_GATE_DIR),netlist_gate_tb,tests/netlist/clock_gates.sv)
+
+netlist-gate-bench: private NETLIST_BINARY = $(NETLIST_GATE_BINARY)
+netlist-gate-bench: $(NETLIST_GATE_BINARY)
+	@$(call netlist_run,$(RUN),$(NETLIST_GATE_DIR)/$(RUN).log)
+
+netlist-idle-reset-fault: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
+	@rm -f $(BUILD)/netlist/$(NETLIST_STAGE)-gate_high/gates/sorter_idle_reset.log.partial
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory NETLIST_STAGE=$(NETLIST_STAGE) NETLIST_FAULT=gate_high \
+	    netlist-gate-bench RUN=sorter_idle_reset; then \
+	  echo "gate_high: the idle run passed with a clock gate held open"; exit 1; fi
+	@grep "gated clocks rose" $(BUILD)/netlist/$(NETLIST_STAGE)-gate_high/gates/sorter_idle_reset.log.partial \
+	  || { echo "gate_high: the idle run failed, but not on the open gate"; exit 1; }
