@@ -10,12 +10,12 @@ dursley,core_area_um2,3.5996e+06
 dursley,die_area_um2,6.95904e+06
 dursley,excepted_endpoints,4552
 dursley,exceptions,22
-dursley,hold_slack_ns,0.070832
+dursley,hold_slack_ns,0.067154
 dursley,max_delays_ns,8.68
 dursley,period_ns,8.68
-dursley,power_mw,22.4003
-dursley,setup_slack_ns,0.229388
+dursley,power_mw,22.4016
+dursley,setup_slack_ns,0.22938
 dursley,spike_cycles_over_plan,-51.9
-dursley,synth_cells,41245
+dursley,synth_cells,41640
 dursley,timed_endpoints,36788
-dursley,wire_length_um,3.59939e+06
+dursley,wire_length_um,3.60631e+06
