@@ -105,8 +105,9 @@ eco_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=f
 
 # The sorter reset at idle is not among sign-off's twelve bench runs, so the 1.3 sign-off also runs it on the
 # final netlist. The hand-off views are read back, the pad list is written from the 1.3 build, and the mask
-# comparison is also run against copies of the base that it must fail and pass.
-ECO_CHECKS := $(OWN_CHECKS) netlist-idle-reset netlist-idle-reset-fault handoff-readback pad-list mask-compare \
+# comparison is also run against copies of the base that it must fail and pass. The list is expanded when
+# used, since the Makefile sets OWN_CHECKS after it includes this file.
+ECO_CHECKS = $(OWN_CHECKS) netlist-idle-reset netlist-idle-reset-fault handoff-readback pad-list mask-compare \
   mask-compare-fault
 
 .PHONY: netlist-idle-reset
@@ -117,6 +118,7 @@ netlist-idle-reset:
 signoff-eco:
 	@$(MAKE) --no-print-directory finish eco-synth eco-finish
 	@$(MAKE) --no-print-directory eco-handoff
+	@echo "checks after the sign-off run: $(ECO_CHECKS)"
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-eco-run || failed="$$failed signoff-eco-run"; \
 	for check in $(ECO_CHECKS); do \
