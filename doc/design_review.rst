@@ -307,8 +307,8 @@ column names the run and commit.
      - moderate
      - The array and supervisor gates are held open while the sorter reset
        is asserted. The front end takes no sorter reset.
-     - bench run ``resets`` (sorter reset inside a burst)
-     - ``resets`` passes in make signoff at bc6e2c7; a sorter reset at idle with every gate closed is not run
+     - bench run ``resets`` (sorter reset inside a burst); ``sorter_idle_reset`` in ``make bench`` and on the final netlist (sorter reset at idle, with the 30 RTL gates watched closed)
+     - ``resets`` passes in make signoff at bc6e2c7; ``sorter_idle_reset`` passes on the RTL and, in make signoff of 721ba5d (release 1.3), on the final netlist, and fails there with the array gate held open
    * - CR-10
      - Minor: the ungated root does not sit behind a gate cell as the
        others do, the trunk's edge has no corner, and the macro lead and
@@ -501,8 +501,7 @@ release 1.2 was built in full. The reader had no part in the plan and was
 given the requirements and the changed specification only. The findings
 below are listed as found. Where the fix column names a change, it is in
 the specification or the scripts as they stand. The result column names the
-run and commit; a row that names release 1.3 is covered by that release's
-build.
+run and commit.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +539,7 @@ build.
      - Left as planned; the specification states what the check does not
        see. Release 1.3's ECO reports each cluster used and its distance.
      - release 1.3's ECO report
-     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, each spare stood 55.2 to 196.6 um from its point of use; not yet run in a release 1.3 build
+     - each spare stood 19.1 to 196.6 um from its point of use in make signoff of 721ba5d (release 1.3)
    * - SP-4
      - Removing the cluster nearest to the most cells might leave every cell
        within 100 um of another, so the fault copy could pass.
@@ -555,7 +554,7 @@ build.
      - Left as planned: release 1.3 uses no spare flop. A later change that
        needs one must take a leaf with room and the chip reset.
      - release 1.3's ECO, which uses none
-     - not run yet (release 1.3)
+     - no spare flop in use in make signoff of 721ba5d (release 1.3); the 143 stay on no chain and no clock
    * - SP-6
      - No worked case showed that a 16-bit change fits the pool, and the
        query for the nearest spare did not say nearest to what.
@@ -563,13 +562,13 @@ build.
      - Release 1.3's change covers four 16-bit counters; each spare is
        taken from the cluster nearest to the cell that it serves.
      - release 1.3's ECO report
-     - on the same trial the change took 33 spares from 8 clusters (30 for the logic, two buffers for fanout and one against an antenna); not yet run in a release 1.3 build
+     - the change took 33 spares from 8 clusters (30 for the logic, two buffers for fanout and one against an antenna) in make signoff of 721ba5d (release 1.3)
    * - SP-7
      - A fix rests on long nets driven by small spares.
      - moderate
      - Left as planned; setup and hold are judged after the change.
      - sign-off setup and hold of release 1.3
-     - on the same trial sign-off's ``slack`` passed with setup +0.229 ns and hold +0.067 ns; ``electrical`` first failed on the drop-gap overflow, which one spare multiplexer drove into 20 loads against the fanout limit of 8, and passed once the change split it with two spare buffers (17b8119)
+     - on a trial ``electrical`` first failed on the drop-gap overflow, which one spare multiplexer drove into 20 loads against the fanout limit of 8, and passed once the change split it with two spare buffers (17b8119); in make signoff of 721ba5d (release 1.3) ``slack`` passed with setup +0.229 ns and hold +0.067 ns, and ``electrical`` 19 of 19
    * - SP-8
      - A new route may need an antenna diode, which a metal-only change
        cannot add.
@@ -577,7 +576,7 @@ build.
      - The specification says an antenna on a changed net is mended by its
        route.
      - sign-off antenna check of release 1.3
-     - on the same trial sign-off's ``antenna`` first read 306.61 against 200 on Metal4 at ``spare_42_inv1/A``, the event-drop enable's new load, and passed once the change joined a free spare buffer's input of the same cluster to that net for gate area (17b8119); the specification now says so
+     - on a trial sign-off's ``antenna`` first read 306.61 against 200 on Metal4 at ``spare_42_inv1/A``, the event-drop enable's new load, and passed once the change joined a free spare buffer's input of the same cluster to that net for gate area (17b8119); the specification now says so. ``antenna`` passed in make signoff of 721ba5d (release 1.3), and the kit's deck found no marker on its GDS
    * - SP-9
      - The plan did not say whether the Activ and GatPoly fill is kept, and
        new metal fill beside a new net is not in the extraction.
@@ -586,7 +585,7 @@ build.
        follows the cell outlines, which do not change, and metal fill is
        taken tile by tile from each layer's shapes.
      - own mask comparison of release 1.3 against release 1.2
-     - the mask comparison of the same trial's GDS with its base found Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 changed, and no layer below Metal1
+     - the mask comparison in make signoff of 721ba5d (release 1.3) found Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 changed, and no layer below Metal1
    * - SP-10
      - A comparison that fails only below Metal1 lets a change to the grid
        or the top metals pass.
@@ -595,14 +594,14 @@ build.
        frozen check holds TopMetal1 and TopMetal2 with the pins and the
        outline.
      - own mask comparison; sign-off ``frozen`` on release 1.3
-     - in the same comparison TopMetal1, TopMetal2 and their vias were unchanged, and sign-off's ``frozen`` passed 5 of 5 items on the same trial
+     - in the same comparison TopMetal1, TopMetal2 and their vias were unchanged, and sign-off's ``frozen`` passed 5 of 5 items in make signoff of 721ba5d (release 1.3)
    * - SP-11
      - Nothing named rechecks the northeast keep-out after a metal change.
      - moderate
      - The floorplan check runs on release 1.3's finished database, as on
        every release.
      - own floorplan check in make signoff of release 1.3
-     - not run yet (release 1.3)
+     - the floorplan check passed on the finished database in make signoff of 721ba5d (release 1.3), with no row, instance, wire or via below TopMetal2 in the keep-out
    * - SP-12
      - The clock text said every clock net is routed once, while the ECO
        rounds add clock-pin buffers and route clock nets again.
@@ -645,7 +644,7 @@ build.
        sources at the same thread count.
      - sign-off ``frozen`` of release 1.3 against its rebuilt base; own mask
        comparison
-     - not run yet (release 1.3)
+     - in make signoff of 721ba5d (release 1.3) the base was built from release 1.2's sources on 8 threads and its sign-off figures equal release 1.2's; ``frozen`` passed 5 of 5 against it and the mask comparison found no layer below Metal1 changed
    * - SP-17
      - The plan did not say what ``METAL_REVISION`` reads in release 1.3.
      - moderate
@@ -653,7 +652,7 @@ build.
        tie-high, so that the field reads 1.
      - release 1.3's bench, which expects 1; own spare pool check, which
        reports the revision that the ties set
-     - not run yet (release 1.3)
+     - sign-off's bench on the changed copy passes 12 of 12 runs reading revision 1, and the spare pool check reads revision 1 in make signoff of 721ba5d (release 1.3)
    * - SP-18
      - The revision check did not check that each tie drives exactly one
        bit, that the cells are FIRM and dont_touch, or that the opposite
@@ -670,7 +669,7 @@ build.
        requires each of them to drive a net, and judges the rest as free
        spares.
      - own spare pool check of release 1.3
-     - with the change made on the trial build of ac0be87, whose inputs are release 1.2's, the check with the ECO's list passes (33 spares in use, revision 1), and it failed without the list on an earlier trial; not yet run in a release 1.3 build
+     - the check with the ECO's list passes (33 spares in use, revision 1) in make signoff of 721ba5d (release 1.3), and it failed without the list on an earlier trial
    * - SP-20
      - ``tie1`` is a tie-low cell, and the pool has no tie-high, so a
        constant 1 costs an inverter.

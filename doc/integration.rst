@@ -7,48 +7,48 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of release 1.1 and checked against the floorplan's pad
+finished database of release 1.3 and checked against the floorplan's pad
 order. The function and the register map at the pads are in the
 Dursley-SPS interface specification.
 
-Every result in these notes comes from the build of release 1.1, one
-uninterrupted ``make signoff`` from a clean checkout of commit 7a1ab48 on 8
-flow threads, or from the commands named below on that build. Release 1.1
-has the RTL, constraints, floorplan and pads of release 1.0 (f1d2cf4) and
-a new clock tree. The pads, port budgets and board conditions below are
-therefore unchanged, and the clock arrivals, the timing models and the
-event clock are new.
+Every result in these notes comes from the build of release 1.3, one
+uninterrupted ``make signoff`` from a clean checkout of commit 721ba5d on 8
+flow threads, or from the commands named below on that build. That build
+makes release 1.2's database from its sources and then changes it in metal
+alone. Release 1.2 (fa58485) is the chip of release 1.1 (7a1ab48) with a
+pool of spare cells and a metal-programmable revision field, and release
+1.3 takes 33 of the spares into use so that the four loss counters hold at
+0xFFFF, and sets ``METAL_REVISION`` to 1. The pads, port budgets and board
+conditions below are those of release 1.0, and the clock tree and the
+placement are release 1.2's.
 
 The sign-off run of that ``make signoff`` ended::
 
-    SIGNOFF FAIL dursley (not signed off): 29 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels
+    SIGNOFF OPEN dursley (not signed off): 31 passed; open: routing; not applicable: rebuilt, levels
 
-``routing`` is open on its ``tool:`` row alone, as in release 1.0, because
-the command counts the 32 bond-pad ports on TopMetal2 as signal routing.
-``record`` failed on four figures that moved further from those recorded
-for release 1.0 than the record allows: cell area 886,182 um\ :sup:`2`
-against 904,680, excepted endpoints 4,552 against 4,550, power 22.013 mW
-against 23.86 and setup slack +0.296 ns against +0.086 ns. Commit 7577579
-renews the record with the figures of this build and changes nothing that
-the flow reads. The full sign-off run from a clean checkout of 7577579 on
-the same build then read::
+and the release run (``signoff run --release``) on the same build::
 
-    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL dursley (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
 
-and the release run (``signoff run --release``) on it::
-
-    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
-
-Every other check passed, among them setup at slow (+0.296 ns, into a
-clock-gate enable in the supervisor), hold at fast (+0.058 ns, on a scan
-path into a history 2 bit-mask register), DRC (863 rules of the kit's
-deck with its extra and density rules, no marker) and LVS (26 of 26). The
-chip is not signed off.
+``routing`` is open on its ``tool:`` row alone, as in every release,
+because the command counts the 32 bond-pad ports on TopMetal2 as signal
+routing, and under the release bars an open row fails. ``frozen`` held the
+layers below Metal1, the pins, the outline, TopMetal1 and TopMetal2 to
+release 1.2's finished database, and ``equiv`` and ``rtl`` compared the
+final netlist with the changed RTL. Every other check passed, among them
+setup at slow (+0.229 ns, into a clock-gate enable behind a digitizer
+receiver register), hold at fast (+0.067 ns in shift mode, on a scan path
+into ``sort_clear``, and +0.076 ns in functional mode), DRC (863 rules of
+the kit's deck with its extra and density rules, no marker) and LVS
+(26 of 26). The chip is not signed off.
 
 Every one of the project's own checks that ``make signoff`` runs on the
 finished database passed (scan shift, four-state, netlist BIST, power,
-SRAM enables, clock gating, floorplan and clock skew). The run ended with
-``make signoff: failed: signoff-run`` because of the sign-off verdict.
+SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter
+reset at idle on the final netlist, the hand-off read-back, the pad list
+and the mask comparison with release 1.2), and each fault copy among them
+gave the result that it must. The run ended with ``make signoff-eco:
+every step passed``.
 
 Supplies
 --------
@@ -84,7 +84,7 @@ below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
 and every layer below TopMetal2). It passed on the finished database of
-release 1.1 in its ``make signoff``, with no row, instance, wire or via
+release 1.3 in its ``make signoff``, with no row, instance, wire or via
 below TopMetal2 in the keep-out.
 
 Clocks and reset
@@ -124,9 +124,16 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist in the ``make signoff`` of release 1.1 (``make four-state
+final netlist in the ``make signoff`` of release 1.3 (``make four-state
 FOUR_STATE_DESIGN=finish``) found none unknown in 7,847 core cycles from
 reset.
+
+A sorter reset (``SORT_RESET``) may be issued while the chip is idle with
+every clock gate closed. The run ``sorter_idle_reset`` issues one with the
+30 gates of the RTL watched closed for 20 us before and after it, and then
+sorts again. It passed on the RTL (``make bench``) and on the final netlist
+of release 1.3 (``make netlist-idle-reset``), and it fails on a copy of that
+netlist with the array gate held open.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,38 +144,37 @@ divider. The table gives the late arrival of the rising edge at the clock
 pins, counted from the clock's pad, on the finished database with
 extracted wires and the 5% late derate, one corner a session. It is the
 report of ``make clock-skew CLOCK_STAGE=finish`` in the ``make signoff``
-of release 1.1.
+of release 1.3. The metal change touched no clock net, and the figures
+equal release 1.2's.
 
 =======================  =====  ===============================  ===============================
 sinks                    count  slow (ns)                        fast (ns)
 =======================  =====  ===============================  ===============================
-``clk_core`` registers   7,190  3.442 to 4.455, mean 3.772       1.364 to 1.799, mean 1.502
-``clk_core`` macro pins  20     3.342 to 3.828, mean 3.626       1.388 to 1.544, mean 1.467
-``evt_clk`` registers    10     3.403 to 3.441, mean 3.422       1.360 to 1.376, mean 1.368
-``adc_clk`` registers    14     2.407 to 2.434, mean 2.423       1.378 to 1.395, mean 1.388
-``spi_sclk`` registers   88     0.998 to 1.461, mean 1.259       0.392 to 0.570, mean 0.492
+``clk_core`` registers   7,190  3.427 to 4.774, mean 3.902       1.342 to 1.950, mean 1.547
+``clk_core`` macro pins  20     3.361 to 3.936, mean 3.679       1.382 to 1.594, mean 1.496
+``evt_clk`` registers    10     3.561 to 3.607, mean 3.584       1.417 to 1.434, mean 1.425
+``adc_clk`` registers    14     2.427 to 2.479, mean 2.452       1.391 to 1.409, mean 1.400
+``spi_sclk`` registers   88     1.028 to 1.422, mean 1.256       0.402 to 0.560, mean 0.491
 =======================  =====  ===============================  ===============================
 
-The ``clk_core`` registers spread over 1.013 ns at slow, and 98% of them
-over 0.539 ns, against the specification's aim of about 0.5 ns. At fast
-the figures are 0.435 ns and 0.214 ns. Release 1.0 had its ``clk_core``
-registers from 4.150 to 5.099 ns at slow (0.949 ns, 0.648 ns over 98%)
-and from 1.636 to 2.122 ns at fast, so the latest register arrives
-0.644 ns earlier at slow. The ECO rounds report the spread at slow before
-each repair, 3.444 to 4.128 ns before the first and 3.443 to 4.410 ns
-before the second, so the latest registers became late in the ECO. The
-five ``clk_core`` port registers lie within 0.389 ns of the mean at slow,
-the latest being the first stage of the ``evt_ready`` synchronizer. The
-macro clock pins are aimed 0.15 ns ahead of the register target.
+The ``clk_core`` registers spread over 1.348 ns at slow, and 98% of them
+over 1.085 ns, against the specification's aim of about 0.5 ns. At fast
+the figures are 0.608 ns and 0.369 ns. Release 1.1 spread over 1.013 ns
+at slow, from 3.442 to 4.455 ns. The ECO rounds of release 1.2 buffer
+every register of a leaf whose clock pin is slow, and the latest
+registers come out later with it. The register spread record follows the
+spread from release to release. The macro clock pins are aimed 0.15 ns
+ahead of the register target. The four ``clk_core`` port registers lie
+within 0.673 ns of the mean at slow, the latest being the first stage of
+the ``evt_ready`` synchronizer.
 
 The event registers are clocked from the event clock divider, whose own
-clock pin is fed from an early tap of the ungated tree. They are reached
-0.350 ns ahead of the mean ``clk_core`` register at slow and 0.134 ns
-ahead at fast, and at slow the latest of them is ahead of the earliest
-``clk_core`` register. In release 1.0 they were clocked about 3.2 ns after
-the core registers that launch into them. Hold into the event registers
-therefore needs no delay cell on their data, and the ECO rounds of
-release 1.1 added none there.
+clock pin is fed from a tap of the ungated tree. They are reached
+0.318 ns ahead of the mean ``clk_core`` register at slow and 0.122 ns
+ahead at fast. In release 1.0 they were clocked about 3.2 ns after the
+core registers that launch into them. Hold into the event registers
+therefore needs no delay cell on their data, and sign-off's hold passes
+at every corner in both modes.
 
 Board conditions
 ----------------
@@ -280,10 +286,9 @@ the ten event output pads hold it back, by about 0.9 ns at fast and 1.8 ns
 at slow out of the 19.1 ns budget. The flow leaves the event clocks out of
 its own hold repair, so the hold at the event registers and pads is judged
 by sign-off alone, one corner a session. In the sign-off run of release
-1.1 the hold at the event pads was met by 0.407 ns at fast and 1.719 ns at
-slow (``evt_frame``), setup there by 14.903 ns at slow (``evt_valid``),
-and the ten event port registers lay within 0.019 ns of their mean at
-slow.
+1.3 the hold at the event pads was met by 0.400 ns at fast and 1.703 ns at slow (``evt_frame``), setup there by
+15.008 ns at slow (``evt_data[3]``), and the ten event port registers lay within
+0.022 ns of their mean at slow.
 
 Test mode and scan
 ------------------
@@ -307,15 +312,17 @@ chain  scan input       scan output       flops  falling-edge flops     shift cy
 7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
 =====  ===============  ================  =====  =====================  ============
 
-The table is the stitching report of release 1.1
-(``build/flow/reports/scan_stitch.txt``), which equals release 1.0's, and
-it must be taken from the report of the run that is delivered. The eight
-chains hold all 7,293 flops. Every chain begins with falling-edge
+The table is the stitching report of release 1.2's base
+(``build/flow/reports/scan_stitch.txt``), which equals release 1.0's and
+holds for release 1.3, whose change adds no flop and leaves the chains as
+they are. It must be taken from the report of the run that is delivered.
+The eight chains hold all 7,293 flops of the design. The 143 spare flops
+are on no chain, and release 1.3 uses none. Every chain begins with falling-edge
 digitizer registers, whose head takes its bit half a cycle after the
 tester drives it, so a bit leaves a chain one cycle less than its flop
 count after it was driven (the shift cycles above). A shift simulation
 through all eight chains of the final netlist (``make scan-shift
-SCAN_STAGE=finish``) passed in the ``make signoff`` of release 1.1, with
+SCAN_STAGE=finish``) passed in the ``make signoff`` of release 1.3, with
 every pattern leaving its chain after the shift cycles in the table. No
 ATPG pattern set is delivered.
 
@@ -331,15 +338,16 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist in the ``make signoff`` of release 1.1 read ``BIST_FAIL`` 000, and
+netlist in the ``make signoff`` of release 1.3 read ``BIST_FAIL`` 000, and
 sorting resumed after it (80 events).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the finished chip to
-``build/flow/handoff``, and ``make signoff`` builds them on its way. None
-of them is committed.
+``build/flow/handoff``, and ``make eco-handoff`` writes those of release
+1.3 to ``build/eco/flow/handoff``, which ``make signoff`` builds on its
+way. None of them is committed.
 
 ===============================================  ===============================================================
 file                                             content
@@ -365,7 +373,7 @@ timing models, since they are timed against a clock generated on the
 ``evt_clk`` port, so the event bus is judged from the functional SDC and
 the budget above. The latest ``clk_core`` insertion of each model is the
 latest register arrival of the clock skew report without the 5% late
-derate (4.243 ns at slow against 4.455 ns).
+derate (4.547 ns at slow against 4.774 ns).
 
 ``make handoff-readback`` reads the views back: both netlists link against
 the kit's LEF and Liberty, the LEF and the GDS agree on the top cell's
@@ -373,28 +381,28 @@ outline and on each pin (a label of its name on its layer inside every
 shape of it), each timing model is of its own corner and has the pins of
 the abstract, the clock insertion of the models runs fast < typical < slow,
 each SPEF annotates every driver that has wire, and each mode's SDC reads
-on the final netlist without a warning. On the views that the
-``make signoff`` of release 1.1 wrote it read:
+on the final netlist without a warning. A driver may go without
+parasitics only where it has no wire: the tree's dummy loads, the pads
+and ports that join their bond pads by abutment, outputs that the netlist
+leaves open (the free spares'), and drivers whose net reaches no other pin
+(the four tie nets whose every spare input the metal change took). On the
+views that the ``make signoff`` of release 1.3 wrote it read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 52,272 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 189,341 instances, of which 137,069 fill cells
+``dursley_chip.v``                links, 54,606 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 191,201 instances, of which 136,595 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 1.714, 2.629 and
-                                  4.243 ns at fast, typical and slow (release 1.0: 2.021,
-                                  3.023 and 4.856 ns)
-SPEF                              32 drivers unannotated at each corner, all without wire (the
-                                  20 input ports and the pad pins of the 12 output pads; the
-                                  clock tree has no dummy loads)
+Liberty                           clock insertion of ``clk_core`` (latest) 1.857, 2.810 and
+                                  4.547 ns at fast, typical and slow (release 1.1: 1.714,
+                                  2.629 and 4.243 ns)
+SPEF                              1,581 drivers unannotated at each corner, all without wire
+                                  (release 1.2: 1,609, before the change took spares into use)
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
 
-``make signoff`` does not run the read-back, so ``make handoff-readback``
-was run on its own on those views once they were written, while the
-sign-off run of that ``make signoff`` was still going, and it ended with
-``HANDOFF READBACK PASS``.
+It ended with ``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
 ``spi_miso``, which it must fail. On the same views it ended with
@@ -406,21 +414,92 @@ Liberty views, each of which differs from the damaged abstract at
 fails when a pad stands elsewhere than the pad order puts it, and
 ``make pad-list-fault`` runs it against a pad order with ``spi_sclk`` and
 ``spi_cs_n`` swapped, which it must fail. On the finished database of
-release 1.1 ``make pad-list`` passed with 72 pads in the floorplan's order
+release 1.3 ``make pad-list`` passed with 72 pads in the floorplan's order
 and wrote a pad list equal to that of release 1.0, and
 ``make pad-list-fault`` failed on the swapped south side as it must.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the core carries 143 clusters of spare cells, placed
+before global placement on a lattice of about 160 um over the
+standard-cell rows, clear of the macros, their pin edges and the keep-out.
+Every standard cell lies within 94.6 um of a cluster's centre. Each
+cluster holds a two-input NAND and NOR, two inverters (sg13g2_inv_1 and
+sg13g2_inv_2), an AND-OR (sg13g2_a21o_1), a two-input multiplexer, an
+exclusive OR, a buffer (sg13g2_buf_4), a delay cell
+(sg13g2_dlygate4sd3_1), a flip-flop with reset (sg13g2_dfrbp_1) and three
+tie-low cells that hold the other inputs low. A free spare's outputs are
+open, and the flops are on no scan chain and no clock reaches them. In
+release 1.3, 33 spares drive the change and the other 1,826 are free. The specification's
+section on spare cells and metal revisions gives the rules, and
+``make spare-pool`` counts the pool and the distances on a database.
+
+``BUILD`` [11:8] ``METAL_REVISION`` is set by four pairs of tie cells, one
+pair a bit, whose tie-low drives the bit in release 1.2. Release 1.3
+moves bit 0 to its tie-high, so the field reads 1.
+
+Release 1.3 is release 1.2's database with a change in metal alone. Its
+changed masks are:
+
+======================================  ==================================================
+masks                                   release 1.3 against release 1.2
+======================================  ==================================================
+Metal1 to Metal5                        changed, drawn shapes
+Via1 to Via4                            changed
+Metal2 to Metal5 fill                   changed
+Activ, GatPoly, Cont, the implants,     unchanged
+NWell and every other layer below
+Metal1
+Metal1 fill, TopVia1, TopMetal1,        unchanged
+TopVia2, TopMetal2 and their fill
+======================================  ==================================================
+
+The table is the layer-by-layer comparison of the two sealed and filled
+GDS files (``make mask-compare``) in the release build, which also fails
+on a copy of the base with one standard cell moved and passes a copy with
+one Metal2 rectangle added.
+
+A later change in metal alone follows the same procedure:
+
+1. The change is made in the RTL and the bench as an ordinary design
+   change, kept as patches in ``eco/`` (``eco/rtl.patch`` and
+   ``eco/bench.patch``), which make applies to a copy of the sources
+   (``make eco-src``). The base's sources stay as they are, so make still
+   rebuilds the base database from them.
+2. ``eco/metal.tcl`` is the ECO stage. It loads the base's finished
+   database, takes each spare as the nearest free one of its kind, cuts
+   and joins nets, routes again only the nets it touched and writes the
+   list of spares used. It adds, moves, resizes and removes no cell.
+   Timing repair is made with spare buffers and delay cells alone, a net
+   over a fanout of 8 is split by spare buffers, and a spare input left
+   over the antenna limit takes the input of another free spare of its
+   cluster for gate area. ``eco/finish.tcl`` fills the changed metal again
+   and writes the GDS.
+3. ``make signoff`` builds the base, applies the change and signs the
+   result off with ``signoff/dursley_eco.toml``, whose ``[frozen]`` table
+   holds the layers below Metal1, the pins, the outline, TopMetal1 and
+   TopMetal2 to the base's finished database, and whose ``equiv`` and
+   ``rtl`` checks compare the final netlist with the patched RTL. The
+   project's own checks and the mask comparison follow on the same build.
+
+A fix that needs more cells of one kind than the nearest clusters hold
+takes them from farther ones, and the check of the pool measures straight
+lines only, so a larger change may find its nets longer than the distances
+suggest. Release 1.3 took 33 of the 1,859 spares.
 
 Design freeze
 -------------
 
-The RTL was frozen at commit 7e53f91 and has changed twice since, each
-time for a reason from a run record. Commit 3e81065 put clock gates on the
-control registers of the ungated clock branch, because their clocks kept
-idle power above the specification's limit. Commit 238d150 registers each
-macro's BIST compare result before the failure flags, because that path was
-the worst setup path of every full run before it. Release 1.1 carries
-both, and the RTL has not changed since 238d150. Release 1.1 changes the
-clock tree stage and the repair settings of the later stages (commits
-d0e7107 and 7a1ab48), and leaves the constraints, the floorplan and the
-placement of release 1.0 as they were. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit 7e53f91 and has changed four times since,
+each time for a reason from a run record or a release plan. Commit
+3e81065 put clock gates on the control registers of the ungated clock
+branch, because their clocks kept idle power above the specification's
+limit. Commit 238d150 registers each macro's BIST compare result before
+the failure flags, because that path was the worst setup path of every
+full run before it. Release 1.2 added the revision field's tie cells.
+Release 1.3 changes the loss counters and the revision in ``eco/rtl.patch``
+on a copy of the sources, and the sources of ``rtl/`` remain release
+1.2's, from which make rebuilds the base database. A later RTL change
+needs a reason from a report, a review or a failing test, and a change
+after tapeout is made in metal alone as above.

@@ -17,8 +17,8 @@ The ECO rounds print the spread before their repair; the last column is the
 clock skew report on the finished database.
 
 ===========================  ==============  ==============  ==============  ==============
-run                          tree stage      detailed route  after the       finished
-                             (estimate)      (extracted)     first ECO round
+run                          tree stage      detailed route  after ECO       finished
+                             (estimate)      (extracted)     round one
 ===========================  ==============  ==============  ==============  ==============
 d0e7107                      3.458 to 4.002  3.561 to 4.449  not printed     3.569 to 4.466
                              (0.544)         (0.889)                         (0.897)
@@ -95,8 +95,8 @@ sign-off on this placement. The figures are from the trial build of
 ac0be87 on 8 flow threads, whose inputs are release 1.2's.
 
 ===========================  ==============  ==============  ==============  ==============
-run                          tree stage      detailed route  after the       finished
-                             (estimate)      (extracted)     first ECO round
+run                          tree stage      detailed route  after ECO       finished
+                             (estimate)      (extracted)     round one
 ===========================  ==============  ==============  ==============  ==============
 7a1ab48 (release 1.1)        3.512 to 3.931  3.444 to 4.128  3.443 to 4.410  3.442 to 4.455
                              (0.419)         (0.683)         (0.967)         (1.013)
@@ -111,6 +111,19 @@ behind one fine-grain gate), at 4.74 to 4.77 ns on four leaves of a
 four-level subtree, 0.84 ns after the latest register of the tree stage's
 estimate. Where that subtree's wires went was not traced. Setup and hold
 pass with it in sign-off (+0.229 ns and +0.071 ns).
+
+Release 1.3
+-----------
+
+Release 1.3's change in metal alone touches no clock cell. The clock skew
+report of its ``make signoff`` (721ba5d) reads 3.427 to 4.774 ns at slow
+for the ``clk_core`` registers (1.348 ns, 1.085 ns over 98%) and 1.342 to
+1.950 ns at fast. ``make clock-skew`` on release 1.2's finished database
+of the same build read 1.086 ns over 98% at slow and 1.949 ns for the
+latest register at fast, the rest the same. The 1 ps was not traced: the
+change routed 77 nets again, and sign-off's ``frozen`` counts 95 nets
+whose wires changed, so the router may have moved wires beside clock
+nets.
 
 Not run
 -------

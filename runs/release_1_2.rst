@@ -273,7 +273,7 @@ Hand-off views
 Liberty views at slow, typical and fast (each corner in a session of its
 own), the final netlist with and without fill cells, the SPEF at each
 corner and the SDC of each mode into ``build/flow/handoff``. None is
-committed. The power note, the pad list and the hand-off notes are to be
+committed. The power note, the pad list and the integration notes are
 written from release 1.3's build, which leaves the pads and the base
 layers of this one as they are. ``make handoff-readback``, which ``make signoff`` does not run, first
 failed on the trial build's views, because the spare cells' open outputs
@@ -298,4 +298,6 @@ clusters, routed 77 nets again with no router marker, and sign-off's
 +0.067 ns). The first try failed ``antenna`` (306.61 against 200 at a spare
 inverter's input on Metal4) and ``electrical`` (a spare multiplexer on 20
 loads), which the change now mends with spare cells. The rest of its
-sign-off was not run, and release 1.3 is to have a record of its own.
+sign-off was not run on that trial. Release 1.3 was then built and signed
+off in full from its own commit (721ba5d), and its record is the release
+1.3 record.

@@ -480,3 +480,33 @@ placement.
      - 0 router markers; DRC (863 rules) and LVS clean
      - SIGNOFF OPEN, 30 passed, routing open on its tool row; every own check passes; release run SIGNOFF FAIL on the routing tool row alone; the same figures as the trial build of ac0be87
      - `release 1.2 <release_1_2.rst>`_
+   * - trial build of release 1.3's inputs, sign-off record renewed
+     - 762c73d
+     - release 1.2's base copied from its release build, the metal ECO and GDS, full sign-off run of signoff/dursley_eco.toml with --record, 8 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 30 passed, routing open on its tool row; 33 spares used, 77 nets routed again; frozen 5 of 5, equiv 6 of 6; standard cells 15.494 mW, idle 14.1%; the own checks pass once the hand-off read-back takes lone tie nets as without wire (8425e55)
+     - `release 1.3 <release_1_3.rst>`_
+   * - first make signoff of release 1.3 from a clean checkout, and the release run on its build
+     - e059cb5
+     - make signoff, 8 threads; release run, 6 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 31 passed, routing open on its tool row; release run SIGNOFF FAIL on that row alone; make signoff left out nine own checks (the list was taken before the Makefile set it), which passed when run by hand on the build
+     - `release 1.3 <release_1_3.rst>`_
+   * - release 1.3: make signoff from a clean checkout, and the release run on its build
+     - 721ba5d
+     - make signoff, 8 threads; release run, 6 threads
+     - +0.229 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 31 passed, routing open on its tool row; every own check passes (all fifteen in make signoff); release run SIGNOFF FAIL on the routing tool row alone; 33 spares used, 77 nets routed again; frozen 5 of 5, equiv 6 of 6, rtl 6 of 6; no mask below Metal1 changed; every sign-off figure equal to the build of e059cb5
+     - `release 1.3 <release_1_3.rst>`_

@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/release_1_2.png" width="320" alt="finished layout of release 1.2, make signoff of fa58485: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_1_3.png" width="320" alt="finished layout of release 1.3, make signoff of e059cb5: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,107 +22,106 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The current release is 1.2, commit
-fa58485, whose design inputs are those of ac0be87. It is the chip of
-release 1.1 with a pool of spare cells and a metal-programmable revision
-field (`BUILD` [11:8] `METAL_REVISION`, reading 0), so that a later change
-can be made in metal only. One uninterrupted `make signoff` from a clean
-checkout of fa58485, beside the locked limits, on 8 flow threads, built
-the chip, and its sign-off run read SIGNOFF OPEN with 30 checks passed and
-only `routing` open, on its `tool:` row. Every own check after it passed.
-The release run (`signoff run --release`) on that build read SIGNOFF FAIL
-with 30 checks passed and `routing` failed on that row, because the
-release bars allow nothing open. Both compared the locked limits. The
-figures below are from that build, and the
-[release 1.2](runs/release_1_2.rst) record holds the verdicts, the own
-checks, the open rows and the tables against release 1.1.
-`runs/signoff.csv` was renewed beforehand by
-`signoff run --record` on a trial build of ac0be87 on 8 flow threads, which
-read SIGNOFF OPEN with 29 checks passed and `routing` open on its `tool:`
-row alone.
+The design is **not signed off**. The current release is 1.3, commit
+721ba5d. It is release 1.2's finished database changed in metal alone:
+`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at 0xFFFF
+instead of wrapping, and `BUILD` [11:8] `METAL_REVISION` reads 1. Every
+layer below Metal1 is release 1.2's. One uninterrupted `make signoff` from
+a clean checkout of 721ba5d, beside the locked limits, on 8 flow threads,
+built release 1.2's database from its sources, made the change on it and
+signed the result off with `signoff/dursley_eco.toml`. Its sign-off run
+read SIGNOFF OPEN with 31 checks passed and only `routing` open, on
+its `tool:` row, and every own check after it passed. The release run
+(`signoff run signoff/dursley_eco.toml --release`) on that build read
+SIGNOFF FAIL with 31 checks passed and `routing` failed on that row, because the release bars allow nothing open. Both compared
+the locked limits. The figures below are from that build, and the
+[release 1.3](runs/release_1_3.rst) record holds the verdicts, the own
+checks, the open rows, the spares used, the nets routed again, the slack
+before and after and the tables against releases 1.1 and 1.2.
+`runs/signoff.csv` was renewed at e059cb5 by `signoff run --record` on a
+trial build of the same design inputs on 8 flow threads, which read
+SIGNOFF OPEN with 30 checks passed and `routing` open on its `tool:`
+row alone. 721ba5d adds to e059cb5 only the make rule that runs the own
+checks after the sign-off run: the `make signoff` of e059cb5 had run
+none of the nine checks of `make signoff-base` (scan shift to spare
+pool), because its list was taken before the Makefile set it.
 
-Release 1.1 is commit 7a1ab48 with its record renewed at 7577579
-([release 1.1](runs/release_1_1.rst)), and release 1.0 is commit f1d2cf4
-([release 1.0](runs/release_1_0.rst)). Each stays buildable from its
-commit.
+Release 1.2, the base of 1.3, is commit fa58485
+([release 1.2](runs/release_1_2.rst)), release 1.1 is commit 7a1ab48 with
+its record renewed at 7577579 ([release 1.1](runs/release_1_1.rst)), and
+release 1.0 is commit f1d2cf4 ([release 1.0](runs/release_1_0.rst)).
+Each stays buildable from its commit, and `make signoff-base` signs off
+release 1.2's base alone from the current sources.
 
-| aim of release 1.2 | release 1.1 (7a1ab48) | release 1.2 (fa58485) | aim | status |
+| aim of release 1.3 | release 1.2 (fa58485) | release 1.3 (721ba5d) | aim | status |
 |---|---|---|---|---|
-| setup at slow, both modes (sign-off) | +0.296 ns | +0.229 ns (func), +5.777 ns (shift) | at least +0.15 ns | met |
-| hold at fast and slow, both modes (sign-off) | +0.058 ns | +0.077 ns (func) and +0.071 ns (shift) at fast, +0.177 ns at slow | at least +0.05 ns | met |
-| standard-cell power at full load (`make power`) | 15.105 mW | 15.493 mW, of which the spare cells 0.0003 mW | at most 15.26 mW | missed, three attempts (below) |
-| idle, `quarter_contiguous`, `quarter_interleaved` | 13.4%, 33.7%, 40.9% | 14.1%, 34.1%, 41.3% | each within half a point of 1.1 | idle missed; the quarters met |
-| spare pool (`make spare-pool`) | none | 143 clusters of 13 cells, every kind in each, every standard cell within 94.6 um of a cluster's centre | within about 100 um, every kind in each | met; 3.41% of the cells against the 1 to 2% planned |
-| `clk_core` register spread at slow (`make clock-skew`) | 1.013 ns, 3.442 to 4.455 ns | 1.348 ns, 3.427 to 4.774 ns (1.086 ns over 98%) | set against 1.1 | wider |
-| the rest of sign-off and the own checks | SIGNOFF OPEN on the tool row alone; all pass | SIGNOFF OPEN on the tool row alone; every own check passes | the same or better | met |
+| layers below Metal1, pins, outline, TopMetal1 and TopMetal2 (sign-off `frozen`) | \- | 5 of 5 items, no change | unchanged against 1.2's finished database | met |
+| final netlist against the changed RTL (sign-off `equiv`, `rtl`) | \- | `equiv` 6 of 6 (7,295 registers, 4 outputs and 2,638 macro inputs proved equal), `rtl` 6 of 6 | pass | met |
+| masks (own comparison of the sealed, filled GDS files) | \- | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 differ; no layer below Metal1, and no top metal | no front-end layer changed | met |
+| setup at slow, both modes (sign-off) | +0.229 ns (func), +5.777 ns (shift) | +0.229 ns (func), +5.777 ns (shift) | at least +0.15 ns | met |
+| hold at fast and slow, both modes (sign-off) | +0.077 ns (func) and +0.071 ns (shift) at fast, +0.177 ns at slow | +0.076 ns (func) and +0.067 ns (shift) at fast, +0.176 ns at slow | at least +0.05 ns | met |
+| the loss counters at their top, `METAL_REVISION` | wrap; reads 0 | hold at 0xFFFF (`loss_counters` in `make bench`, from near the top by deposit); reads 1 | as the interface specification | met |
+| sorter reset at idle with every gate closed | `make bench` only | passes on the RTL and on the final netlist; fails with a gate held open | run | met |
+| the rest of sign-off, the own checks and the gate-level runs | SIGNOFF OPEN on the tool row alone; all pass | SIGNOFF OPEN on the tool row alone; every own check passes; 24 of 24 gate-level runs | the same or better | met |
+| kit's antenna deck on the GDS | no marker | no marker | no marker | met |
 
-The power aim was missed by three attempts, each judged by `make power` on
-a trial build. Without any tree driver sized up in the ECO rounds, full
-load read 15.473 mW (e13cc4d's inputs). With the spare clusters placed
-after global placement, so that the placer sees the logic alone, it read
-15.423 mW and idle 13.7% (807ad95's inputs on 6 threads). With the event
-divider's tap chosen for the fewest repeaters, the release's own inputs
-read 15.493 mW. The spare cells themselves draw 0.3 uW. The difference
-from release 1.1 lies in the clock network (+0.275 mW) and the
-combinational cells (+0.104 mW). The RTL's revision field changed the
-synthesized netlist (36,606 logic cells against 36,644, mapped
-differently), and the placement and repair that follow differ with it: the
-tree stage inserted 827 hold delay cells against 623, and its clock nets
-are 1.3% longer by their bounding boxes (5.8% on the sg13g2_buf_4 level),
-against 7a1ab48 rebuilt to the tree stage on 6 threads. The ungated part of the
-tree, which runs at idle too, draws 1.633 mW against 1.487 mW: it carries
-126 cells against 121, among them the event divider's tap chain of three
-repeaters (release 1.1 tapped a leaf beside the divider) and two leaf
-drivers sized up to sg13g2_buf_16. The idle figure follows from the same
-cells.
+The change took 33 of the 1,859 spare cells, from 8 clusters, each 19 to
+197 um from its point of use, and routed 77 nets again with no router
+marker. Thirty spares make the logic. For each counter that adds one, a
+multiplexer finds the overflow (the top bit would fall), and an inverter
+and a NOR close the counter's clock gate at it, so the count stays at
+0xFFFF. `DROP_GAP` can add up to 1,024 at once, so a multiplexer finds its
+overflow and an OR on each of the 16 next-state bits (an AND-OR, a
+multiplexer or a NOR with an inverter, whichever the nearest cluster has
+free) sets the count to 0xFFFF. Two spare buffers split the drop-gap
+overflow, which would otherwise drive 20 loads against the fanout limit of
+8. The event-drop enable's new wire read 306.61 against the antenna limit
+of 200 at the spare inverter it feeds, and a diode would be a new cell, so
+the input of a free spare buffer of the same cluster joins that net for
+gate area. Bit 0 of `METAL_REVISION` moved from its tie-low to the tie-high
+beside it. No cell was added, moved, resized or removed, and the flow's
+slack at slow, one corner a session, was +0.229 ns for setup before and
+after.
 
-The spare pool holds 1,859 cells, 3.41% of the standard cells by count and
-2.77% of their area, and utilization is 58.76% without them and 59.47% with
-them. The pool is larger than the 1 to 2% first planned, because every
-cluster holds every kind and the 100 um reach sets the count of clusters
-(finding SP-1 of the [design review](doc/design_review.rst)). The median
-distance to a cluster is 54.8 um. `make spare-pool-fault` fails the check
-at 146.1 um on a copy with the cluster nearest to most cells removed.
+The aims of release 1.2 on power stay missed in 1.3, whose change touches
+no clock cell: standard-cell power at full load is 15.494 mW against the
+aim of at most 15.26 mW (release 1.1: 15.105 mW), and idle is 14.1% of
+full load against the aim of at most 13.9% (release 1.1: 13.4%). The
+quarter runs read 34.1% and 41.3%. Three attempts on release 1.2 missed
+the power aim, each judged by `make power` on a trial build. Without any
+tree driver sized up in the ECO rounds, full load read 15.473 mW
+(e13cc4d's inputs). With the spare clusters placed after global
+placement, so that the placer sees the logic alone, it read 15.423 mW and
+idle 13.7% (807ad95's inputs on 6 threads), with setup at +0.054 ns. With
+the event divider's tap chosen for the fewest repeaters, release 1.2's own
+inputs read 15.493 mW. The spare cells draw 0.3 uW. The difference from
+release 1.1 lies in the clock network (+0.275 mW) and the combinational
+cells (+0.104 mW). The RTL's revision field changed the synthesized
+netlist (36,606 logic cells against 36,644, mapped differently), and the
+placement and repair that follow differ with it: the tree stage inserted
+827 hold delay cells against 623, and its clock nets are 1.3% longer by
+their bounding boxes, against 7a1ab48 rebuilt to the tree stage on 6
+threads. The ungated part of the tree, which runs at idle too, draws
+1.633 mW against 1.487 mW, with 126 cells against 121, among them the
+event divider's tap chain of three repeaters and two leaf drivers sized up
+to sg13g2_buf_16. The idle figure follows from the same cells.
 
-Release 1.3, a functional change in metal only on release 1.2's finished
-database, is prepared and not released. `eco/` holds the patches of the
-RTL (`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at 0xFFFF,
-`METAL_REVISION` reads 1), the bench (a `loss_counters` run that starts the
-counters near their top by deposit) and the documents, the metal change
-and its GDS stage, and `make signoff-eco` builds the base, applies the
-change and signs it off with `signoff/dursley_eco.toml`, whose `[frozen]`
-table holds the base layers, pins, outline, TopMetal1 and TopMetal2 to
-release 1.2's finished database. On the trial build of release 1.2's inputs
-the change took 33 spares from 8 clusters, 55 to 197 um from their points
-of use, and routed 77 nets again with no router marker. Two of the spares
-are buffers that split the drop-gap overflow, which would otherwise drive
-20 loads against the fanout limit of 8, and one is a spare buffer whose
-input joins the event-drop enable only for its gate area, since the
-enable's new wire read 306.61 against the antenna limit of 200 at the
-spare inverter it feeds and a diode would be a new cell. Sign-off's
-`frozen` (5 of 5), `equiv` (6 of 6, against the resynthesized patched
-RTL), `rtl`, `antenna`, `electrical`, `slack`, `clocks` and `parasitics`
-passed on it, with setup at +0.229 ns and hold at +0.067 ns. `frozen`
-counts one cell added and one removed in its figures, although the two
-databases hold the same instances by name and master and its base-layer
-item finds no change; the cause was not traced. The mask comparison with
-the base found Metal1 to Metal5, Via1 to Via4 and the metal fill of
-Metal2 to Metal5 changed, and no layer below Metal1. The spare pool check
-passed with the change's list of spares in use and read revision 1. The
-patched bench passes its 14 runs in `make eco-bench`, and sign-off's
-bench, coverage and mutants pass on the patched copy, although sign-off's
-bench never takes a counter to its top, so only `make eco-bench` reaches
-the saturation. The rest of
-sign-off and its gate-level runs were not run on 1.3. The own checks of
-`make signoff` passed on the same change made on the trial build of
-807ad95, an earlier base.
+The spare pool holds 1,859 cells in 143 clusters, 3.41% of the standard
+cells by count and 2.77% of their area, and utilization is 58.76% without
+them and 59.47% with them. The pool is larger than the 1 to 2% first
+planned, because every cluster holds every kind and the 100 um reach sets
+the count of clusters (finding SP-1 of the
+[design review](doc/design_review.rst)). Every standard cell lies within
+94.6 um of a cluster's centre (median 54.8 um). `make spare-pool-fault`
+fails the check at 146.1 um on a copy with the cluster nearest to most
+cells removed.
 
 What stays open is in `signoff/pending`:
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished database of release 1.2 with the same result, as on 7a1ab48. The floorplan check's
+  finished databases of releases 1.2 and 1.3 with the same result, as on 7a1ab48. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -131,27 +130,27 @@ Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (release 1.2) | status |
+| target | specification | measured (release 1.3) | status |
 |---|---|---|---|
 | core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.229 ns at slow (a clock-gating check behind a digitizer receiver register), +5.777 ns in shift mode | pass |
-| hold | every corner, both modes | WNS +0.077 ns at fast in functional mode and +0.071 ns in shift mode (scan paths into the event sender's and the sorter's registers), +0.177 ns at slow | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 124.7 ps at most at typical; port registers within 0.18 ns of their mean in functional mode and 0.72 ns in shift mode | pass |
+| hold | every corner, both modes | WNS +0.076 ns at fast in functional mode and +0.067 ns in shift mode (scan paths into the event sender's and the sorter's registers), +0.176 ns at slow | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 124.7 ps at most at typical; port registers within 0.18 ns of their mean in functional mode and 0.81 ns in shift mode | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
-| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,245 synthesized cells by sign-off's count, 34,940 without buffers and ties (36,606 logic cells by the flow's count), at W = 1, and 1,859 spare cells placed by the flow | pass |
+| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,640 cells in the synthesis of the changed RTL by sign-off's count, 35,228 without buffers and ties (36,894 logic cells by the flow's count), at W = 1; the layout is release 1.2's, with 1,859 spare cells placed by the flow and 33 of them in use | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,982 routed nets on Metal1 to Metal5 | pass |
-| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.427 to 4.774 ns at slow (1.348 ns, 1.086 ns over 98%), extracted wires | over the plan |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 53,010 routed nets on Metal1 to Metal5 | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, the 143 spare flops apart (none in use); the shift simulation through all eight chains of the final netlist passes | pass |
+| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.427 to 4.774 ns at slow (1.348 ns, 1.085 ns over 98%), extracted wires | over the plan |
 | unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
-| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 | pass |
+| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items) on the changed RTL; `equiv` 6 of 6 and `rtl` 6 of 6 against it; `frozen` 5 of 5 against release 1.2 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
 | coverage | 90% of lines and branches | 3 of 3 items | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker on the GDS of release 1.2's inputs | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.599 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.169% on VDD and 0.164% on VSS at full load (22.40 mW in sign-off's own simulation), so 0.21% and 0.20% at 1.25 times by scaling | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker on the GDS of release 1.3 | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.606 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.169% on VDD and 0.163% on VSS at full load (22.40 mW in sign-off's own simulation), so 0.21% and 0.20% at 1.25 times by scaling | pass |
 | idle power | at most 15% of full load | 14.1% (final netlist, extracted wires, typical) | pass |
 | quarter-load power | at most 45% of full load, both quarter runs | 34.1% (channels 0 to 95) and 41.3% (every fourth channel) | pass |
 | clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
@@ -164,7 +163,12 @@ bond-pad ports out of the routing layer count.
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
-The changes of release 1.2 are listed in its record: the spare pool and
+Release 1.3 changes only metal: the change on the database
+(`eco/metal.tcl`, `eco/finish.tcl`), the changed RTL and bench as patches
+(`eco/rtl.patch`, `eco/bench.patch`), the sign-off configuration with
+`[frozen]` (`signoff/dursley_eco.toml`), the sorter reset at idle on the
+final netlist, the hand-off read-back's rule for lone nets, and `make
+signoff` building it all. The changes of release 1.2 are listed in its record: the spare pool and
 the revision field, clock pins repaired on the extracted wires below
 0.17 ns at slow, sg13g2_buf_8 leaf drivers sized up to sg13g2_buf_16 in
 the first ECO round with every resize ahead of the first buffer, a slew
@@ -204,31 +208,46 @@ Known weaknesses:
   likely by a dense sweep of write times, not forced.
 - A memory request refused while `MEM_BUSY` is set cannot be reached over
   SPI, so that rule is untested.
-- A sorter reset issued at idle, with every gate closed, runs in `make bench`
-  only (`sorter_idle_reset`), because sign-off's bench takes twelve runs.
+- A sorter reset issued at idle, with every gate closed
+  (`sorter_idle_reset`), runs in `make bench` and on the final netlist in
+  `make signoff`, but not in sign-off's bench, which takes twelve runs, so
+  sign-off's coverage, mutants and gate-level runs do not see it.
+- Sign-off's bench never takes a loss counter to 0xFFFF, so its coverage
+  leaves the saturating arm of the counters' sum uncovered (one line of
+  `csr.sv` in the changed copy) and its mutant draw held no mutant there.
+  Only `loss_counters` in `make bench` reaches the top, starting the
+  counters near it by deposit into the RTL's registers, so it runs on the
+  RTL alone. On the final netlist the saturation rests on `equiv`.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marked two gates on the GDS of release 1.2's inputs, the first
+  protection, marked two gates on the GDS files of releases 1.2 and 1.3, the first
   delay cells ahead of `A_DIN[63]` of centroid macros 0 and 2, at a
   cumulative ratio of 200.66 against 200 (up to 220 may stand by the kit's
   guidance), where it had marked three at up to 207.29 on release 1.0's
   (see the [antenna record](runs/antenna_decks.rst)). The kit's unchanged
   deck and sign-off's antenna check pass.
 - The `clk_core` register arrivals spread 1.348 ns at slow on the finished
-  database of release 1.2 (1.086 ns over 98%), against the plan's 0.5 ns
+  databases of releases 1.2 and 1.3 (1.086 and 1.085 ns over 98%), against the plan's 0.5 ns
   and release 1.1's 1.013 ns. The ECO rounds repair clock pins below
   0.17 ns at slow, which sign-off's 150 ps at typical needed on this
   placement, and the last round buffers every register of a slow leaf,
   which makes the latest registers later (4.774 ns). Setup and hold pass
   with it ([register spread](runs/register_spread.rst)).
-- Hold at fast is met by 0.071 ns in shift mode and 0.077 ns in
+- Hold at fast is met by 0.067 ns in shift mode and 0.076 ns in
   functional mode, on scan paths.
 - The hand-off read-back takes an output that the plain netlist leaves
-  open as a driver without wire, as the spare cells' are. An output that a
-  faulty netlist writer dropped would pass there, and only sign-off's LVS
-  on the GDS would see it.
+  open, and a driver whose net reaches no other pin, as a driver without
+  wire, as the free spare cells' outputs and the four tie nets that the
+  metal change emptied are. An output that a faulty netlist writer dropped,
+  or a stray wire on such a net, would pass there, and only sign-off's LVS
+  and DRC on the GDS would see it.
+- Sign-off's `frozen` counts one cell added and one removed on release 1.3,
+  while its own listings of the two databases hold the same instances by
+  name, master, place and orientation. The cause was not traced.
+- `eco/metal.tcl` repeats the reading of the antenna report that
+  `flow/eco.tcl` has, because release 1.2's flow scripts stay as they are.
 - The event pads carry three delay cells each for hold against the
   forwarded clock, because the output pad's rising edge into the 10 pF load
   is slower than its falling edge.
@@ -244,8 +263,9 @@ Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
-| `make signoff` | release 1.2: the flow from synthesis to GDS and the hand-off views, the full `signoff run` in every mode, then the own checks on the finished database: scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew and spare pool |
+| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench of release 1.3's changed copy (`make eco-bench`), the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
+| `make signoff` | release 1.3, the same as `make signoff-eco`: release 1.2's flow from synthesis to GDS, the metal change on its finished database and the GDS stage, the hand-off views of 1.3, `signoff run signoff/dursley_eco.toml`, then on the 1.3 build the own checks (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool with the list of spares in use, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) and the mask comparison with release 1.2 and its fault copies |
+| `make signoff-base` | release 1.2's sign-off of the base alone: its flow and hand-off views, `signoff run signoff/dursley.toml` and the own checks on `build/flow/finish.odb` |
 | `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve and the sorter reset at idle, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
@@ -260,6 +280,7 @@ Only SIGNOFF PASS is signed off.
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
 | `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists) |
 | `make power`, `make netlist-bist`, `make sram-enables` | netlist runs of a flow database (`NETLIST_STAGE=finish` for the final one) |
+| `make netlist-idle-reset`, `make netlist-idle-reset-fault` | the sorter reset at idle on a netlist, in a bench binary of its own that watches the 30 RTL clock gates, and the same with the array gate held open, which it must fail |
 | `make spares` | places the spare-cell clusters after the power grid (`build/flow/spares.odb`) |
 | `make spare-pool`, `make spare-pool-fault` | counts the spare pool by kind, reports utilization with and without it, each standard cell's distance to its nearest cluster and the revision ties, on `CHECK_ODB`; and the same on a copy with one cluster removed, which it must fail |
 | `make mask-compare MASK_BASE=A.gds MASK_NEW=B.gds`, `make mask-compare-fault MASK_BASE=A.gds` | compares two finished GDS files layer by layer and fails if a layer below Metal1 differs; and the same against a copy with one cell moved, which it must fail, and one with a Metal2 rectangle added, which it must pass |
@@ -268,7 +289,6 @@ Only SIGNOFF PASS is signed off.
 | `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
 | `make eco-src`, `make eco-bench`, `make eco-model-cases` | release 1.3's copy of the sources in `build/eco/src` with `eco/rtl.patch` and `eco/bench.patch` applied, its bench runs (those of `make bench` and `loss_counters`), and its cases checked against its model |
 | `make eco-synth eco-metal eco-finish eco-handoff` | release 1.3 in `build/eco/flow`: synthesis of the patched RTL, the metal change on `build/flow/finish.odb`, the GDS stage and the hand-off views |
-| `make signoff-eco` | release 1.3, not yet released: the base and the change built, `signoff run signoff/dursley_eco.toml`, then the own checks of `make signoff` on the 1.3 build and the mask comparison with the base |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
