@@ -27,15 +27,15 @@ its ``A_DOUT`` pins, as the hold delay cells at the macro inputs assume.
 A ``sg13g2_dlygate4sd3_1`` (about 0.6 ns) overshot and the balance
 oscillated, so the step is a ``sg13g2_dlygate4sd1_1`` (about 0.27 ns).
 
-=====================================  ==============  =============  ==============
-``clk_core`` at the slow corner        stock tree      split at pad   split, balanced
-=====================================  ==============  =============  ==============
-earliest / mean / latest sink (ns)     1.94 / 3.64 /   2.40 / 3.32 /  2.44 / 3.39 /
-                                       5.23            4.46           4.25
-skew, all sinks (ns)                   3.29            2.06           1.81
-skew, 1% to 99% (ns)                                   1.26           1.46
-macro clock pins ahead of outputs (ns)                 0.75 to 1.30   0.07 to 0.34
-=====================================  ==============  =============  ==============
+======================================  ==============  =============  ==============
+``clk_core`` at the slow corner         stock tree      split at pad   split, balanced
+======================================  ==============  =============  ==============
+earliest / mean / latest sink (ns)      1.94 / 3.64 /   2.40 / 3.32 /  2.44 / 3.39 /
+                                        5.23            4.46           4.25
+skew, all sinks (ns)                    3.29            2.06           1.81
+skew, 1% to 99% (ns)                                    1.26           1.46
+macro clock pins ahead of outputs (ns)                  0.75 to 1.30   0.07 to 0.34
+======================================  ==============  =============  ==============
 
 At the fast corner the balanced tree reads 1.20 / 1.69 / 2.20 ns and a
 skew of 1.01 ns.

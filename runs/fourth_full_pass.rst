@@ -85,7 +85,8 @@ power, ir       pass: 23.86 mW at full load in sign-off's own simulation;
                 static drop 0.182% on VDD and 0.136% on VSS (limit 1.6%)
 lvs             pass, 26 of 26
 mutants,        pass
-gatesim, bench,
+gatesim,
+bench,
 coverage,
 design, size,
 structure,

@@ -93,8 +93,8 @@ idle, ``quarter_contiguous``,               13.7%, 34.0%, 41.6%       13.4%, 33.
 ``quarter_interleaved``
 ``clk_core`` register spread at slow        0.949 ns, 4.150 to        1.013 ns, 3.442 to 4.455    at most 0.5 ns,      spread
 (extracted, with macro ``A_CLK`` pins)      5.099 ns                  ns (0.539 ns over 98%)      less insertion       missed;
-                                                                                                                   insertion
-                                                                                                                   met
+                                                                                                                       insertion
+                                                                                                                       met
 event registers against the core            about 3.2 ns later, 26    0.35 ns earlier (3.42       within 0.5 ns, no    met
 registers that feed them, at slow           delay cells               against 3.77 ns), no delay  delay cells
                                                                       cell on their inputs

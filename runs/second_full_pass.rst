@@ -75,9 +75,11 @@ clocks          fail: 4 clock pins over 150 ps at typical (13 before); the
 antenna         fail: three nets over, the ECO's two antenna rounds had not
                 cleared them
 parasitics      fail: three trunk nets without parasitics
-rtl, structure, error: every netlist reader stopped on a trunk net that
-crossings,      shared its name with its buffer
-equiv, gatesim,
+rtl,            error: every netlist reader stopped on a trunk net that
+structure,      shared its name with its buffer
+crossings,
+equiv,
+gatesim,
 power, ir
 bench,          pass
 coverage,
