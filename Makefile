@@ -24,13 +24,15 @@ signoff-lock:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
-# Sign-off of release 1.2, the base: the flow to GDS and the hand-off views, the full signoff run in every
+# Sign-off of the sources' own build: the flow to GDS and the hand-off views, the full signoff run in every
 # mode, then the project's own checks on the finished database and its netlist. Every step runs, and those
-# that fail are listed at the end. `make signoff` is release 1.3's, in eco/eco.mk, which builds this base
-# first.
+# that fail are listed at the end. The sorter reset at idle is not among sign-off's twelve bench runs, so it
+# also runs here on the final netlist, with its fault copy. A metal-only change on this build is signed off by
+# make signoff-eco, in eco/eco.mk.
 SIGNOFF_OUT := $(BUILD)/signoff/dursley
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew spare-pool
+OWN_CHECKS := scan-shift four-state netlist-bist power sram-enables check-gating check-floorplan clock-skew spare-pool \
+  netlist-idle-reset netlist-idle-reset-fault handoff-readback pad-list
 own_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
   CHECK_ODB=$(FLOW_OUT)/finish.odb
 
@@ -50,11 +52,11 @@ signoff-base:
 signoff-base-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
-# the current release, 1.3
-signoff: signoff-eco
+# revision B's base; release 1.3 signs off from its own commit
+signoff: signoff-base
 
 # what CI runs on every landing
-test: signoff-function bench eco-bench four-state flow-ci early check-floorplan check-gating spare-pool spare-pool-fault
+test: signoff-function bench four-state flow-ci early check-floorplan check-gating spare-pool spare-pool-fault
 
 ci: test
 

@@ -110,7 +110,8 @@ address    name                       access  reset       fields
 0x14       ``MEM_RDATA_LO``           RO      0x0         [31:0] bits 31 to 0 of the last word read
 0x15       ``MEM_RDATA_HI``           RO      0x0         [31:0] bits 63 to 32
 0x16       ``SWEEP``                  RO      0x0         [15:0] current sweep number
-0x17       ``BUILD``                  RO      W, R        [1:0] WINDOW_POSITIONS of this build, [11:8] METAL_REVISION
+0x17       ``BUILD``                  RO      W, L, R     [1:0] WINDOW_POSITIONS of this build, [7:4] LAYER_REVISION,
+                                                          [11:8] METAL_REVISION
 0x18       ``DETECTIONS``             RO      0x0         [15:0] detections, wrapping
 0x19       ``DROP_GAP``               RO      0x0         [15:0] records and detections dropped by a gap, holding
 0x1A       ``DROP_LATE``              RO      0x0         [15:0] records dropped at the deadline, holding
@@ -125,11 +126,15 @@ counters (``DROP_GAP``, ``DROP_LATE``, ``DROP_FULL`` and ``EVENT_DROPS``)
 hold at 0xFFFF once their count reaches it, so that a host that polls slowly
 still sees that the losses passed the counter's range. ``DROP_GAP`` can add
 many records in one update, and such an update also stops at 0xFFFF. In
-release 1.2 the loss counters wrapped. A chip reset clears every counter,
+releases 1.0 to 1.2 the loss counters wrapped. A chip reset clears every counter,
 including one that holds at 0xFFFF, and nothing else clears them.
 
-METAL_REVISION (R) is set by tie cells that a change of metal alone can
-move. It reads 1 in release 1.3 and read 0 in release 1.2.
+``LAYER_REVISION`` (L) counts the revisions of the full mask set. It reads
+1 in revision B, the base of release 2.0, and 0 in releases 1.0 to 1.3.
+``METAL_REVISION`` (R) is set by tie cells that a change of metal alone can
+move, and starts again at 0 with each layer revision. It reads 0 in
+revision B and read 1 in release 1.3 and 0 in releases 1.0 to 1.2. A host
+identifies a die by the two fields together.
 
 ``SORT_RESET`` and ``ADC_RESET`` hold their reset while set. A change of
 ``ENABLE_MAP`` takes effect at the next frame and is a history gap.

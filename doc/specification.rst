@@ -626,7 +626,7 @@ DROP_LATE, DROP_FULL and EVENT_DROPS hold at 0xFFFF instead, so that a host
 that polls slowly still sees that the losses passed the counter's range. A
 gap can drop every queued record at once, so DROP_GAP may add several
 hundred in one update, and that sum is also held at 0xFFFF. The loss
-counters wrapped in release 1.2. Only a chip reset clears the counters.
+counters wrapped in releases 1.0 to 1.2. Only a chip reset clears the counters.
 
 Memories
 --------
@@ -955,19 +955,28 @@ or whether a fix needs two cells of one kind at one place, which takes the
 second from a farther cluster. The fault target shows only that a missing
 cluster is found.
 
-Metal revision field
-~~~~~~~~~~~~~~~~~~~~
+Revision fields
+~~~~~~~~~~~~~~~
 
-``BUILD`` [11:8] is ``METAL_REVISION``, given in the interface
-specification. Each bit is driven by a tie cell of its own in the
-``metal_revision`` wrapper of the control registers, and the opposite tie
-stands beside it with its output open.
+``BUILD`` [7:4] is ``LAYER_REVISION`` and ``BUILD`` [11:8] is
+``METAL_REVISION``, given in the interface specification. A die is named
+by its layer revision and its metal revision together.
+
+``LAYER_REVISION`` is a constant of the control registers' RTL, raised
+with each new full mask set. Revision B, the base of release 2.0, reads 1.
+Releases 1.0 to 1.3 share the base layers of revision A and read 0.
+
+Each bit of ``METAL_REVISION`` has a tie-low and a tie-high cell of its
+own in the ``metal_revision`` wrapper of the control registers. The
+wrapper's ``REVISION`` parameter picks the tie that drives the bit, and
+the other stands beside it with its output open. A new layer revision
+starts at 0, with every bit on its tie-low.
 
 =======================================================  ============  ====================================
 instance (n = 0 to 3)                                    kit cell      output
 =======================================================  ============  ====================================
-``u_core.u_csr.u_metal_revision.g_bit[n].u_tie``         sg13g2_tielo  bit n in release 1.2
-``u_core.u_csr.u_metal_revision.g_bit[n].u_opposite``    sg13g2_tiehi  open
+``u_core.u_csr.u_metal_revision.g_bit[n].u_tie``         sg13g2_tielo  bit n while it reads 0
+``u_core.u_csr.u_metal_revision.g_bit[n].u_opposite``    sg13g2_tiehi  bit n once it reads 1
 =======================================================  ============  ====================================
 
 Synthesis keeps both cells of every bit. The floorplan stage marks the
@@ -977,29 +986,29 @@ constant. In the placement stage each tie-low moves to the nearest free
 sites from where the global placer put it, with its tie-high two sites
 east of it in the same row, and both are placed FIRM. A revision in metal
 alone moves a bit's net from the tie-low to the tie-high beside it, and
-the bit then reads 1. Release 1.2 reads 0; release 1.3 moves bit 0 and
-reads 1.
+the bit then reads 1. The RTL of such a revision sets ``REVISION`` to the
+new value, so that ``equiv`` holds the changed layout to it. Release 1.3
+moved bit 0 of revision A's field and read 1.
 
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is a fix made in metal alone on release 1.2's finished
-database: the loss counters hold at 0xFFFF (see Counters) and
-``METAL_REVISION`` reads 1. ``make signoff`` builds release 1.2's
-database from the sources, makes the change on it, and signs off the
-result (``make signoff-eco`` is the same target, and ``make
-signoff-base`` signs off the base alone). The spares used, the nets
-routed again and the slack before and after are in the release record.
+A fix in metal alone is made on the finished database of the release that
+it changes, and every layer below Metal1 stays that release's. Release
+1.3 was such a fix on release 1.2 (its record gives the spares used, the
+nets routed again and the slack before and after). Its change is ordinary
+source in revision B, and release 1.3 builds from its own commit.
 
 1. The change is written as an ordinary RTL change and proven by the
    testbench, and is kept as patches in ``eco/`` that make applies to a
-   copy of the sources. Release 1.2's RTL and scripts stay as they are, so
-   that make still rebuilds its database.
-2. A Tcl ECO stage loads release 1.2's finished database and builds the
+   copy of the sources. The base release's RTL and scripts stay as they
+   are, so that make still rebuilds its database.
+2. A Tcl ECO stage loads the base's finished database and builds the
    same logic from spare cells. Each spare is found by query as the
    nearest free spare of its kind. The stage cuts and joins nets, routes
    again only the nets that it touched, fills the changed metal layers
-   again, and writes the list of spares used and nets changed.
+   again, and writes the list of spares used and nets changed. The change
+   itself is a script of its own in ``eco/``, which the stage sources.
 3. No cell is added, moved, resized or removed, fill cells included, and
    the power grid and pads stay as they are. Timing repair can therefore
    use only spare buffers and delay cells, and a changed net over the
@@ -1008,13 +1017,14 @@ routed again and the slack before and after are in the release record.
    has the input of a free single-input spare of its own cluster joined to
    its net, whose gate area lowers the ratio, and the net is routed again.
    Such spares drive nothing, and the list of spares used marks them.
-4. Sign-off of release 1.3 has a configuration of its own with the same
-   limits. It compares the layout with release 1.2's finished database and
-   holds frozen every layer below Metal1, the pins, the outline, and
-   TopMetal1 and TopMetal2, which carry only the grid and the pads. It
-   also proves the final netlist equal to the changed RTL.
-5. Release 1.3 moves bit 0 of ``METAL_REVISION`` from its tie-low to
-   the tie-high beside it, so that the field reads 1.
+4. Sign-off of the change has a configuration of its own with the same
+   limits (``signoff/dursley_eco.toml``). It compares the layout with the
+   base's finished database and holds frozen every layer below Metal1,
+   the pins, the outline, and TopMetal1 and TopMetal2, which carry only
+   the grid and the pads. It also proves the final netlist equal to the
+   changed RTL.
+5. The change raises ``METAL_REVISION`` by moving bits from their tie-low
+   to the tie-high beside them.
 6. A short script of the project compares the sealed and filled GDS files
    of the two releases layer by layer. It lists the layers that differ and
    fails if any layer below Metal1 differs, Cont included.

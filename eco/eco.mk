@@ -1,4 +1,4 @@
-# release 1.3 on release 1.2's finished database
+# a metal-only change on the finished database of the sources' own build
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -6,7 +6,7 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_BASE := $(FLOW_OUT)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CONFIG := signoff/dursley_eco.toml
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-src eco-synth eco-metal eco-finish eco-handoff eco-bench eco-model-cases signoff-eco signoff-eco-run
 
@@ -103,17 +103,9 @@ eco_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=f
   SPARES_USED=$(ECO_FLOW)/reports/metal_eco.spares.txt \
   MASK_BASE=$(ECO_BASE)/dursley_chip.gds MASK_NEW=$(ECO_FLOW)/dursley_chip.gds
 
-# The sorter reset at idle is not among sign-off's twelve bench runs, so the 1.3 sign-off also runs it on the
-# final netlist. The hand-off views are read back, the pad list is written from the 1.3 build, and the mask
-# comparison is also run against copies of the base that it must fail and pass. The list is expanded when
-# used, since the Makefile sets OWN_CHECKS after it includes this file.
-ECO_CHECKS = $(OWN_CHECKS) netlist-idle-reset netlist-idle-reset-fault handoff-readback pad-list mask-compare \
-  mask-compare-fault
-
-.PHONY: netlist-idle-reset
-netlist-idle-reset:
-	@$(MAKE) --no-print-directory netlist-gate-bench RUN=sorter_idle_reset
-	@grep "clock gates" $(NETLIST_GATE_DIR)/sorter_idle_reset.log
+# The mask comparison is also run against copies of the base that it must fail and pass. The list is
+# expanded when used, since the Makefile sets OWN_CHECKS after it includes this file.
+ECO_CHECKS = $(OWN_CHECKS) mask-compare mask-compare-fault
 
 signoff-eco:
 	@$(MAKE) --no-print-directory finish eco-synth eco-finish

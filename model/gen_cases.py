@@ -59,6 +59,7 @@ OPS = {
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
     "host_stream": 0x48, "swap_probe": 0x49, "swap_report": 0x4A,
     "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52, "gates_closed": 0x53,
+    "deposit": 0x54,
 }
 MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -252,8 +253,9 @@ class Scenario:
         self.op("read_range", address, 0, mask, low, high)
         self.t += READ_NS
 
-    def read_tally(self, address, base, late=0, cut=0, pause=0, slack=0):
-        coefficients = (late & 0xF) | (cut & 0xF) << 4 | (pause & 0xF) << 8
+    def read_tally(self, address, base, late=0, cut=0, pause=0, slack=0, holds=False, wraps=False, past=False):
+        coefficients = ((late & 0xF) | (cut & 0xF) << 4 | (pause & 0xF) << 8
+                        | int(holds) << 12 | int(wraps) << 13 | int(past) << 14)
         self.op("read_tally", address, coefficients, base, slack)
         self.t += READ_NS
 
@@ -1120,6 +1122,162 @@ def build_sorter_idle_reset():
     return scenario, [expected]
 
 
+COUNTER_ADDRESSES = {"DETECTIONS": DETECTIONS, "DROP_GAP": DROP_GAP, "DROP_LATE": DROP_LATE,
+                     "DROP_FULL": DROP_FULL, "EVENTS": EVENTS, "EVENT_DROPS": EVENT_DROPS}
+
+
+def counts_until(scenario, time_ns):
+    """The model's counter ranges over the samples and host effects before time_ns."""
+    samples, effects = scenario.samples, scenario.effects
+    scenario.samples = [sample for sample in samples if sample[5] < time_ns]
+    scenario.effects = [effect for effect in effects if effect[0] < time_ns]
+    try:
+        outcomes = [run_model(scenario, jitter) for jitter in (-120.0, 0.0, 120.0)]
+    finally:
+        scenario.samples, scenario.effects = samples, effects
+    return Expectation(outcomes).ranges
+
+
+def read_counter(scenario, name, start, counted, past=False, **tallies):
+    """A counter that started at `start` and has since counted within the range `counted`.
+    With past set, the run fails unless the count has gone beyond the top value."""
+    low, high = counted
+    scenario.read_tally(COUNTER_ADDRESSES[name], start + low, slack=high - low, past=past,
+                        holds=name in dm.LOSS_COUNTERS, wraps=name not in dm.LOSS_COUNTERS, **tallies)
+
+
+def build_loss_counters():
+    scenario = Scenario("loss_counters", "every loss counter past its top value, DETECTIONS and EVENTS "
+                        "past theirs, then a chip reset", 8000)
+    top = dm.COUNTER_TOP
+
+    # BUILD is read at the end rather than here, so that a design whose counters wrap fails on
+    # them first
+    scenario.op("rst", 0, 0, 0)
+    scenario.wait_ns(100)
+    scenario.op("rst", 0, 0, 1)
+    scenario.wait_init()
+    scenario.wait_until(scenario.t)
+    for address, value in ((REFRACTORY, 0), (THRESHOLD, 0)):
+        scenario.write(address, value)
+        scenario.effect(-1.0, "register", address, value)
+
+    # The basis stays cleared, so every feature is zero and a unit of zero features on every
+    # third site accepts every record at distance zero. Which records meet their deadline then
+    # changes no event.
+    zero = ([0, 0, 0, 0], 1, 0)
+    packed = dm.pack_unit(zero)
+    scenario.write(MEM_WDATA_LO, packed & 0xFFFFFFFF)
+    scenario.write(MEM_WDATA_HI, packed >> 32)
+    for site in range(1, dm.CHANNELS, 3):
+        bank, word = dm.centroid_address(site, 0)
+        scenario.write(MEM_ADDR, bank << 12 | word)
+        scenario.write(COMMAND, MEM_WRITE)
+        scenario.effect(-1.0, "unit", site, 0, zero)
+
+    # Detections lie at least three channels apart, so a sweep gives at most 128 losses and
+    # 65,535 take at least 512 sweeps (17 ms). Every counter therefore starts near its top value
+    # by a deposit from the testbench (tb/counter_deposit.sv, which only make bench compiles).
+    # The model counts from zero and each expected reading adds the deposit.
+    start = {"DETECTIONS": top - 60, "DROP_GAP": top - 26, "DROP_LATE": top - 10,
+             "DROP_FULL": top - 40, "EVENTS": top - 100, "EVENT_DROPS": top - 10}
+    for name, value in start.items():
+        scenario.op("deposit", COUNTER_ADDRESSES[name], 0, value)
+        scenario.t += 10
+    for name, value in start.items():
+        scenario.read_eq(COUNTER_ADDRESSES[name], value)
+
+    # two port resets drop the records queued across them, the second enough to take DROP_GAP
+    # past its top value in one drop, and detections follow each too close to be admitted
+    clean = {0: 1.0}
+    spikes = [(5, range(40, 384, 60)), (8, range(30, 384, 40)), (19, (50, 150, 250)),
+              (24, range(10, 370, 12)), (32, (60, 160, 260, 360))]
+    for sweep, channels in spikes:
+        for channel in channels:
+            scenario.spike(Neuron(channel, WAVE_CLEAN, clean), sweep)
+
+    # a full queue: every fourth channel in each of nine sweeps, 864 detections for 768
+    # records, then most of them dropped at their deadline
+    full = 37
+    for sweep in range(full, full + 9):
+        for channel in range(sweep % 4, dm.CHANNELS, 4):
+            scenario.spike(Neuron(channel, [-300], clean), sweep)
+
+    # a sustained burst while evt_ready is low for 16 sweeps
+    burst = 62
+    paused = (burst + 12, burst + 28)
+    burst_stimulus(scenario, burst, burst + 21, preamble=False)
+    scenario.sweeps(burst + 33)
+    scenario.start_stream()
+
+    for gap, read in ((17, 23), (30, 36)):
+        scenario.at(gap, 227)
+        scenario.write(CONTROL, ADC_RESET, "port_reset")
+        scenario.write(CONTROL, 0, "port_release")
+        scenario.at(read, 0)
+        ranges = counts_until(scenario, scenario.t)
+        for name in ("DETECTIONS", "DROP_GAP", "EVENTS"):
+            read_counter(scenario, name, start[name], ranges[name])
+    before = counts_until(scenario, scenario.rise(scenario.sample_index(30, 200)))["DROP_GAP"]
+    after = counts_until(scenario, scenario.rise(scenario.sample_index(31, 100)))["DROP_GAP"]
+    if start["DROP_GAP"] + before[1] >= top or start["DROP_GAP"] + after[0] <= top + 1:
+        raise RuntimeError(f"loss_counters: DROP_GAP {before} before the second gap, {after} after it")
+    scenario.notes.append(f"DROP_GAP counts {before[0]} before the second gap and {after[0]} after it")
+
+    scenario.at(60, 0)
+    ranges = counts_until(scenario, scenario.t)
+    for name in ("DETECTIONS", "DROP_GAP", "DROP_FULL"):
+        read_counter(scenario, name, start[name], ranges[name])
+    read_counter(scenario, "DROP_LATE", start["DROP_LATE"], ranges["DROP_LATE"], late=1)
+    read_counter(scenario, "EVENTS", start["EVENTS"], ranges["EVENTS"], late=-1)
+
+    scenario.at(paused[0], 0)
+    scenario.op("evt_ready", 0, 0, 0)
+    scenario.at(paused[1], 0)
+    scenario.op("evt_ready", 0, 0, 1)
+
+    outcome = check_stable(scenario)
+    expected, late = expected_with_late(scenario, outcome)
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    if any(kind == LATE for (_, kind), r in zip(expected, records) if r["sweep"] >= burst):
+        raise RuntimeError("loss_counters: burst records at risk of their deadline")
+    expected = [(event, PAUSE if r["sweep"] >= burst else kind) for (event, kind), r in zip(expected, records)]
+
+    # of the events made while evt_ready is low, at most 258 are held or still sent, as the
+    # event_pause run checks, and the rest are dropped
+    produced = sum(1 for r in records if paused[0] <= r["sweep"] + 10 < paused[1])
+    if start["EVENT_DROPS"] + produced - 258 <= top + 1:
+        raise RuntimeError(f"loss_counters: only {produced} events while evt_ready is low")
+    ranges = outcome.expectation.ranges
+    for name in ("DETECTIONS", "DROP_FULL"):
+        if start[name] + ranges[name][0] <= top + 1:
+            raise RuntimeError(f"loss_counters: {name} counts {ranges[name]}")
+    scenario.notes.append(f"{late} records may be dropped at their deadline, {produced} events while "
+                          f"evt_ready is low")
+
+    last = len(scenario.samples) - 1
+    scenario.wait_sample(last)
+    scenario.wait_ns(40000)
+    required = max(k + 1 for k, (_, kind) in enumerate(expected) if kind == MUST)
+    scenario.op("wait_events", 0, 0, required, 200000)
+    read_counter(scenario, "DETECTIONS", start["DETECTIONS"], ranges["DETECTIONS"], past=True)
+    read_counter(scenario, "DROP_GAP", start["DROP_GAP"], ranges["DROP_GAP"], past=True)
+    read_counter(scenario, "DROP_LATE", start["DROP_LATE"], ranges["DROP_LATE"], late=1, past=True)
+    read_counter(scenario, "DROP_FULL", start["DROP_FULL"], ranges["DROP_FULL"], past=True)
+    read_counter(scenario, "EVENTS", start["EVENTS"], ranges["EVENTS"], late=-1, pause=-1, past=True)
+    read_counter(scenario, "EVENT_DROPS", start["EVENT_DROPS"], (0, 0), pause=1, past=True)
+
+    scenario.read_eq(BUILD, dm.METAL_REVISION << 8, 0xF00)
+    check_build(scenario)
+
+    # a chip reset clears every counter, those held at the top value too
+    scenario.reset_pulse(200)
+    scenario.wait_init()
+    for address in COUNTER_ADDRESSES.values():
+        scenario.read_eq(address, 0)
+    return scenario, [expected]
+
+
 def supervisor_sites():
     """Host setups of the visited sites: the first before the stream, the second in traffic,
     each unit write in the order given, the last one making the change possible."""
@@ -1804,6 +1962,7 @@ BUILDERS = {
     "bist": build_bist,
     "event_pause": build_event_pause,
     "sorter_idle_reset": build_sorter_idle_reset,
+    "loss_counters": build_loss_counters,
 }
 
 

@@ -311,8 +311,12 @@ module csr #(
     end
   end
 
-  // event counters, cleared by the chip reset only
+  // event counters, cleared by the chip reset only; the loss counters hold at their top value
   assign gap_drops = gap_drop_valid ? gap_drop_count : 10'd0;
+
+  function automatic logic [15:0] saturate(input logic [16:0] sum);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -328,19 +332,19 @@ module csr #(
         detections <= detections + 16'd1;
       end
       if (gap_drop_valid || count_drop_gap) begin
-        drop_gap <= drop_gap + 16'(gap_drops) + 16'(count_drop_gap);
+        drop_gap <= saturate(17'(drop_gap) + 17'(gap_drops) + 17'(count_drop_gap));
       end
       if (count_drop_late) begin
-        drop_late <= drop_late + 16'd1;
+        drop_late <= saturate(17'(drop_late) + 17'd1);
       end
       if (count_drop_full) begin
-        drop_full <= drop_full + 16'd1;
+        drop_full <= saturate(17'(drop_full) + 17'd1);
       end
       if (count_event) begin
         events <= events + 16'd1;
       end
       if (count_event_drop) begin
-        event_drops <= event_drops + 16'd1;
+        event_drops <= saturate(17'(event_drops) + 17'd1);
       end
     end
   end

@@ -2,7 +2,7 @@ module dursley_tb;
 
   localparam int MAX_OVERLAY = 32768;
   localparam int MAX_SCRIPT = 4096;
-  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_EVENTS = 2048;
   localparam int MAX_ALTERNATIVES = 8;
   localparam int MAX_RECEIVED = 4096;
   localparam real SPI_HALF_NS = 25.0;
@@ -98,6 +98,13 @@ module dursley_tb;
   bit  gate_window = 1'b0;
   int  gate_monitors = 0;
   int  gate_edges = 0;
+
+  // counter deposits, made by tb/counter_deposit.sv, which only make bench compiles for the
+  // same reason
+  bit          deposit_present = 1'b0;
+  bit          deposit_request = 1'b0;
+  logic [6:0]  deposit_address = '0;
+  logic [15:0] deposit_value = '0;
 
   // $finish ends the run only at the end of the time step, so a failure also stops the
   // script from reaching its pass line
@@ -541,6 +548,8 @@ module dursley_tb;
     int alternative;
     int low;
     int high;
+    int offset;
+    int reached;
     string marks [0:3];
     marks[0] = "load_start_ns";
     marks[1] = "load_end_ns";
@@ -594,10 +603,27 @@ module dursley_tb;
             low += int'($signed(flag[4 * k +: 4])) * absent(alternative, k + 1);
           end
           high = low + int'(b);
+
+          // flag bit 14 asks for a count past the top value, bit 12 holds there and bit 13 wraps
+          reached = low;
+          if (flag[14] && low <= 65535) begin
+            fail($sformatf("counter %02h counted to %0d, not past its top value (step %0d)", address, low, step));
+          end
+          if (flag[12]) begin
+            low = low > 65535 ? 65535 : low;
+            high = high > 65535 ? 65535 : high;
+          end
+
           spi_read(address, value);
-          if (int'(value[15:0]) < low || int'(value[15:0]) > high) begin
+          offset = int'(value[15:0]) - low;
+          if (flag[13]) begin
+            offset = (offset % 65536 + 65536) % 65536;
+          end
+          if (offset < 0 || offset > high - low) begin
             fail($sformatf("counter %02h reads %0d, expected %0d to %0d (step %0d)",
-                           address, value[15:0], low, high, step));
+                           address, value[15:0], flag[13] ? low % 65536 : low, flag[13] ? high % 65536 : high, step));
+          end else if (flag[14]) begin
+            $display("counter %02h reads %0d after counting to %0d", address, value[15:0], reached);
           end
         end
         8'h23: begin
@@ -703,6 +729,17 @@ module dursley_tb;
           end
         end
         8'h52: $display("FIGURE %s %0.1f", marks[flag[1:0]], $realtime);
+        8'h54: begin
+          if (!deposit_present) begin
+            fail("a counter deposit needs tb/counter_deposit.sv, which only make bench compiles");
+          end
+          deposit_address = address;
+          deposit_value = a[15:0];
+          deposit_request = 1'b1;
+          wait (!deposit_request);
+          $display("%0.1f ns: counter %02h deposited at %0d by the testbench, not counted by the design",
+                   $realtime, address, a[15:0]);
+        end
         default: fail($sformatf("unknown script step %02h", code));
       endcase
       if (finished) break;

@@ -153,3 +153,8 @@ netlist-idle-reset-fault: $(BUILD)/netlist/$(NETLIST_STAGE)/netlist.v
 	  echo "gate_high: the idle run passed with a clock gate held open"; exit 1; fi
 	@grep "gated clocks rose" $(BUILD)/netlist/$(NETLIST_STAGE)-gate_high/gates/sorter_idle_reset.log.partial \
 	  || { echo "gate_high: the idle run failed, but not on the open gate"; exit 1; }
+
+.PHONY: netlist-idle-reset
+netlist-idle-reset:
+	@$(MAKE) --no-print-directory netlist-gate-bench RUN=sorter_idle_reset
+	@grep "clock gates" $(NETLIST_GATE_DIR)/sorter_idle_reset.log
