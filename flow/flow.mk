@@ -119,11 +119,18 @@ clock-skew: $(FLOW_OUT)/$(CLOCK_STAGE).odb
 	  cat $(FLOW_OUT)/reports/$(CLOCK_STAGE).clock_skew.$$corner.txt; echo; \
 	done
 
+# the clock network's power at typical with every gate open, on a stage's estimate or extracted wires, to
+# compare stages and trials
+clock-power: $(FLOW_OUT)/$(CLOCK_STAGE).odb
+	@$(flow_env) CLOCK_STAGE=$(CLOCK_STAGE) openroad -no_init -exit scripts/clock_power.tcl \
+	  > $(FLOW_OUT)/logs/clock_power_$(CLOCK_STAGE).log 2>&1 || { tail -20 $(FLOW_OUT)/logs/clock_power_$(CLOCK_STAGE).log; exit 1; }
+	@cat $(FLOW_OUT)/reports/$(CLOCK_STAGE).clock_power.txt
+
 # how much of each failing setup path at the slow corner is clock skew, on a stage's database and the hand-off's
 # slow-corner SPEF (make handoff first); reads what is built and builds nothing
 SKEW_STAGE ?= finish
 CORE_PERIOD ?= 8.68
-.PHONY: setup-skew
+.PHONY: setup-skew clock-power
 setup-skew:
 	@$(flow_env) SKEW_STAGE=$(SKEW_STAGE) SKEW_SPEF=$(HANDOFF_OUT)/dursley_chip_slow_1p08V_125C.spef \
 	  SKEW_REPORT=$(FLOW_OUT)/reports/setup_skew.rpt openroad -no_init -exit scripts/setup_skew.tcl \

@@ -41,6 +41,11 @@ if {[[ord::get_db_block] designIsRouted 0]} {
   puts -nonewline $handle $text
   close $handle
   read_spef $spef
+} elseif {$stage eq "global_route"} {
+  # The global route's own estimate, written ahead of its repairs, holds every clock net. A net that a repair
+  # made after it keeps the placement estimate.
+  estimate_parasitics -placement
+  read_spef $out/global_route_estimate_$corner.spef
 } else {
   estimate_parasitics -placement
 }
