@@ -158,12 +158,100 @@ Sign-off's ``frozen`` passed 5 of 5 items against release 1.2's finished
 database of the same build: the layers below Metal1, the pins, the
 outline, and TopMetal1 and TopMetal2, which carry only the grid and the
 pads. Its figures count 95 nets routed again, where the stage lists the 77
-that it routed (the other 18 were not traced), no cell moved or resized,
-and one cell added and one removed, while its own listings of the two databases hold
-the same instances by name, master, place and orientation; the cause of
-that count was not traced. ``equiv`` passed 6 of 6 (7,295 registers, 4
-outputs and 2,638 macro inputs proved equal to the changed RTL) and
-``rtl`` 6 of 6.
+that it routed, no cell moved or resized, and one cell added and one
+removed, although no cell was added or removed. Both figures are traced
+below. ``equiv`` passed 6 of 6 (7,295 registers, 4 outputs and 2,638
+macro inputs proved equal to the changed RTL) and ``rtl`` 6 of 6.
+
+The figures of ``frozen``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both figures were traced on the release build of 721ba5d. The two
+finished databases were read with OpenROAD's Python interface, the two
+GDS files with KLayout, and the listings, DEF and Verilog that ``frozen``
+wrote for each database were compared. The sign-off run of ``make
+signoff`` gives the figures alone, in its log and its ``report.json``::
+
+    PASS  frozen       5 of 5 items passed, 138 s
+    "cells_added": {"value": 1, ...}, "cells_removed": {"value": 1, ...}, "nets_rerouted": {"value": 95, ...}
+
+The two databases hold the same 191,201 instances, and none differs in
+name, master, location, orientation, placement status, source type,
+dont_touch, master type, region or group. The top cells of the two GDS
+files hold the same cell instances and differ only in via instances. The
+instance listings of ``frozen`` are equal byte for byte, as are the
+components of its two DEF files. What does change is that one instance
+gains its only signal connection and one loses it, the two ties of bit 0
+of ``METAL_REVISION``. In the Verilog that ``frozen`` writes, an instance
+without a connection has an empty port list, as every fill cell has::
+
+    start.v  sg13g2_tiehi \u_core.u_csr.u_metal_revision.g_bit[0].u_opposite  ();
+    start.v  sg13g2_tielo \u_core.u_csr.u_metal_revision.g_bit[0].u_tie  (.L_LO(\u_core.u_csr.metal_revision[0] ));
+    final.v  sg13g2_tiehi \u_core.u_csr.u_metal_revision.g_bit[0].u_opposite  (.L_HI(\u_core.u_csr.metal_revision[0] ));
+    final.v  sg13g2_tielo \u_core.u_csr.u_metal_revision.g_bit[0].u_tie  ();
+
+The command leaves a cell without connections out of its count, as it
+does the fill, so the tie-high that took the net counts as added and the
+tie-low that let it go as removed. That is the planned move of the
+revision bit, and no cell was added or removed. The count is a misreading
+by the command, not a fault of release 1.3. The rule is inferred from the
+command's outputs, since no other instance differs in any of them.
+
+Of the 95 nets, 32 are the stage's new nets and 45 are nets whose pins it
+changed, which together are exactly its list of 77. The other 18 keep
+their pins, and the stage's detailed routing changed their wires. Each
+was compared segment by segment with release 1.2's, and its changed
+segments were measured against the wires of the 77 (before and after the
+change) and against the changed segments of the other 17:
+
+==========================================================  ==============  ==============  ==========================================
+net                                                         wire before um  wire after um   nearest change
+==========================================================  ==============  ==============  ==========================================
+``_16889_``                                                 114.24          116.76          touches ``_00485_``
+``_22246_``                                                 139.14          142.14          touches ``net14854``
+``u_core.rec_features[28]``                                 866.88          864.96          touches ``net14854``
+``u_core.u_csr.detections[12]``                             64.74           64.74           touches ``_00507_``
+``u_core.u_history_mem_1.g_addr_delay[2].u_addr.in``        1,196.70        1,193.34        touches ``_00500_``, pin via moved 0.42
+``net12414``                                                582.60          586.44          touches ``_00498_``
+``net12926``                                                63.96           61.86           touches ``_00502_``
+``net14061``                                                67.32           65.64           touches ``_00497_``
+``net15310``                                                195.42          197.28          touches ``_00496_``
+``net15360``                                                95.64           99.00           touches ``_00497_``
+``net15364``                                                265.62          266.58          touches ``metal_eco_drop_gap_next_15``
+``clknet_3_4_0__32164_`` (clock)                            113.46          114.42          touches ``metal_eco_drop_gap_next_12``
+``_07581_``                                                 15.78           15.71           3.36 from ``metal_eco_drop_gap_next_13``,
+                                                                                            pin via moved 0.065
+``_17850_``                                                 1,179.90        1,179.90        touches ``_04472_``, 42.97 from
+                                                                                            ``net14854``
+``_04472_``                                                 12.48           14.58           touches ``_17850_``, pin via moved 1.26
+``clock_ungated16507`` (clock)                              242.75          244.01          23.94 from ``_22246_``, 41.28 from
+                                                                                            ``net14854``
+``core_clk_core`` (clock)                                   178.79          179.21          pin via moved 0.42, 107.10 from
+                                                                                            ``net14854``
+``clock_trunk_net16504`` (clock)                            318.72          319.14          pin via moved 0.42, 492.59 from
+                                                                                            ``metal_eco_drop_gap_next_15``
+==========================================================  ==============  ==============  ==========================================
+
+Distances are in um. Twelve of the nets touch a wire of the change and
+one lies 3.4 um from one, so the router moved them aside while it routed
+the change. ``_17850_`` and ``_04472_`` touch each other beside the
+event-drop enable (``net14854``), which was routed twice, and
+``clock_ungated16507`` lies 24 um from ``_22246_``. On five nets only the
+via onto a pin moved along that pin, by 0.065 to 1.26 um, among them the
+outputs of both clock trunk buffers (``clock_trunk16504`` and
+``clock_trunk16507``), which lie 107 and 493 um from any change. The
+router analyses pin access again over the whole design at each
+``detailed_route`` (its log reads ``Complete 54448 groups``), and there
+it took another access point on those pins. Four clock nets thus gained 0.42 to 1.26 um of wire each, and no
+clock cell changed. Every change lies on Metal1 to Metal5 and their vias,
+as the mask comparison found, and the sign-off timing of release 1.3 was
+run on these wires, so no net changed that the release did not judge.
+
+The pin access cause is inferred from the geometry. The metal stage was
+not run again to show it, and the code of ``frozen`` was not read. The
+stage checks that no cell changed, but it does not compare the wires of
+the nets that it did not touch, so its count of 77 is not the count of
+nets whose wires changed.
 
 Masks
 -----
