@@ -191,42 +191,7 @@ set round [route_with_antenna_repair $stage_name "$summary, ROUNDS rounds of ant
 # ratio to 90% of the limit or less, and its nets are routed again. On a trial build the diode for one buffer
 # input was legalized 11 to 30 um from it, and the router joined it above the gate's Metal2 piece, which stayed
 # at 381.9 against 200 after five rounds.
-proc antenna_gate_areas {} {
-  set areas [dict create]
-  set handle [open $::cell_lef]
-  set master ""
-  set pin ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^MACRO (\S+)} $line -> master]} continue
-    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
-    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
-      if {![dict exists $areas $master/$pin] || $area > [dict get $areas $master/$pin]} {
-        dict set areas $master/$pin $area
-      }
-    }
-  }
-  close $handle
-  return $areas
-}
-
-proc antenna_violations {report} {
-  set factors [dict create]
-  set handle [open $report]
-  set pin ""
-  set ratio 0
-  while {[gets $handle line] >= 0} {
-    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
-    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
-    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $required > 0} {
-      set factor [expr {$ratio / $required}]
-      if {![dict exists $factors $pin] || $factor > [dict get $factors $pin]} {
-        dict set factors $pin $factor
-      }
-    }
-  }
-  close $handle
-  return $factors
-}
+source flow/antenna.tcl
 
 check_antennas -report_file $out/reports/$stage_name.antenna_left.rpt
 set areas [antenna_gate_areas]

@@ -67,7 +67,7 @@ $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 
 # repair on the extracted wires of the detailed route, and an incremental route of the nets it touched, twice
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
-	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
+	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/antenna.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call flow_run,eco_first,env ECO_FROM=detailed_route ECO_NAME=eco_first openroad -no_init -exit flow/eco.tcl)
