@@ -66,12 +66,16 @@ $(ECO_FLOW)/synth/dursley_chip.v: $(ECO_DIR)/stamps/synth
 
 eco-synth: $(ECO_FLOW)/synth/dursley_chip.v
 
-# the metal change on the base's finished database
+# The metal change on the base's finished database. The stage sources the change script and stops without one.
+ECO_CHANGE ?= eco/change.tcl
+
 $(ECO_DIR)/stamps/metal: $(ECO_BASE)/finish.odb flow-force
-	$(call flow_stamp,$(ECO_BASE)/finish.odb eco/metal.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
+	$(call flow_stamp,$(ECO_BASE)/finish.odb $(ECO_CHANGE) eco/metal.tcl flow/antenna.tcl flow/extract.tcl \
+	  $(flow_setup) $(FLOW_SDC),)
 
 $(ECO_FLOW)/metal_eco.odb: $(ECO_DIR)/stamps/metal
-	$(call flow_run,metal_eco,env METAL_BASE=$(ECO_BASE)/finish.odb openroad -no_init -exit eco/metal.tcl)
+	$(call flow_run,metal_eco,env METAL_BASE=$(ECO_BASE)/finish.odb METAL_CHANGE=$(ECO_CHANGE) \
+	  openroad -no_init -exit eco/metal.tcl)
 	@cat $(ECO_FLOW)/reports/metal_eco.txt $(ECO_FLOW)/reports/metal_eco.timing.txt
 
 eco-metal: $(ECO_FLOW)/metal_eco.odb

@@ -1,4 +1,12 @@
 source flow/setup.tcl
+source flow/antenna.tcl
+
+# Without a change the stage would write the base again as if changed, so it stops before loading anything.
+set change [expr {[info exists ::env(METAL_CHANGE)] ? $::env(METAL_CHANGE) : ""}]
+if {$change eq "" || ![file isfile $change]} {
+  error "metal_eco: no change script at METAL_CHANGE '$change', so no database is written"
+}
+
 read_db $::env(METAL_BASE)
 read_constraints
 source $platform_dir/setRC.tcl
@@ -123,151 +131,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-proc counter_flop {counter bit} {
-  set inst [[ord::get_db_block] findInst "u_core.u_csr.$counter\\\[$bit\\\]\$_DFF_PN0_"]
-  if {$inst eq "NULL"} {
-    error "no register $counter\[$bit\]"
+# A revision bit reads 1 once its net moves from the tie-low to the tie-high beside it.
+proc raise_revision_bit {bit} {
+  set block [ord::get_db_block]
+  set low [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[$bit\\\].u_tie"]
+  set high [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[$bit\\\].u_opposite"]
+  set revision [[$low findITerm L_LO] getNet]
+  if {$revision eq "NULL"} {
+    error "METAL_REVISION bit $bit already reads 1"
   }
-  return $inst
+  move_pin $low L_LO NULL
+  move_pin $high L_HI $revision
+  lappend ::changes "METAL_REVISION bit $bit: [$revision getName] moved from [$low getName] to [$high getName]"
 }
-
-# the clock gate of a register, through the tree's buffers below it
-proc clock_gate {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      return $driver
-    }
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      error "[$flop getName]: clock reaches [$driver getName] ($master) before any clock gate"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Overflow of a counter that adds less than 0x8000 at a time: the top bit falls from 1 to 0. A multiplexer
-# with its select on the next top bit and its 1 input left on the tie gives q[15] & !d[15].
-proc overflow {counter cells} {
-  set top [counter_flop $counter 15]
-  set mux [dict get $cells mux2]
-  set net [new_net metal_eco_${counter}_overflow]
-  move_pin $mux S [[$top findITerm D] getNet]
-  move_pin $mux A0 [[$top findITerm Q] getNet]
-  move_pin $mux X $net
-  return $net
-}
-
-# counters that add one: the clock gate's enable is held off at overflow, which keeps 0xFFFF
-proc hold_at_top {counter} {
-  set gate [clock_gate [counter_flop $counter 15]]
-  lassign [centre $gate] x y
-  set cells [take_spares {mux2 inv1 nor2} $x $y]
-  set overflow [overflow $counter $cells]
-  set enable [[$gate findITerm GATE] getNet]
-  set inverted [new_net metal_eco_${counter}_enable_n]
-  set held [new_net metal_eco_${counter}_enable]
-  move_pin [dict get $cells inv1] A $enable
-  move_pin [dict get $cells inv1] Y $inverted
-  move_pin [dict get $cells nor2] A $inverted
-  move_pin [dict get $cells nor2] B $overflow
-  move_pin [dict get $cells nor2] Y $held
-  move_pin $gate GATE $held
-  lappend ::changes "$counter: clock gate [$gate getName] enabled by [$held getName] in place of [$enable getName]"
-}
-
-# DROP_GAP adds up to 1,024 at once, so each next-state bit is ORed with the overflow
-proc set_at_overflow {counter} {
-  set top [counter_flop $counter 15]
-  lassign [centre $top] x y
-  set cells [take_spares {mux2} $x $y]
-  set overflow [overflow $counter $cells]
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set flop [counter_flop $counter $bit]
-    set next [[$flop findITerm D] getNet]
-    set joined [new_net metal_eco_${counter}_next_$bit]
-    lassign [centre $flop] x y
-    set cells [take_spares_or $x $y]
-    switch [lindex $cells 0] {
-      andor {
-        set cell [lindex $cells 1]
-        move_pin $cell A1 $next
-        move_pin $cell A2 $next
-        move_pin $cell B1 $overflow
-        move_pin $cell X $joined
-      }
-      mux2 {
-        set cell [lindex $cells 1]
-        move_pin $cell S $overflow
-        move_pin $cell A0 $next
-        move_pin $cell A1 $overflow
-        move_pin $cell X $joined
-      }
-      nor2 {
-        lassign [lrange $cells 1 2] nor inverter
-        set either [new_net metal_eco_${counter}_next_${bit}_n]
-        move_pin $nor A $next
-        move_pin $nor B $overflow
-        move_pin $nor Y $either
-        move_pin $inverter A $either
-        move_pin $inverter Y $joined
-      }
-    }
-    move_pin $flop D $joined
-  }
-  lappend ::changes "$counter: each register's D is its next state ORed with [$overflow getName]"
-}
-
-# an OR from the nearest cluster that has one free: an AND-OR, a multiplexer, or a NOR with an inverter
-proc take_spares_or {x y} {
-  set best ""
-  set best_distance inf
-  dict for {index cluster} [free_clusters] {
-    set free [dict get $cluster free]
-    set choice ""
-    if {[dict exists $free andor]} {
-      set choice andor
-    } elseif {[dict exists $free mux2]} {
-      set choice mux2
-    } elseif {[dict exists $free nor2] && [dict exists $free inv1]} {
-      set choice {nor2 inv1}
-    }
-    if {$choice eq ""} continue
-    set count [dict get $cluster count]
-    set distance [expr {hypot([dict get $cluster x] / $count - $x, [dict get $cluster y] / $count - $y)}]
-    if {$distance < $best_distance} {
-      set best $choice
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no spare OR left"
-  }
-  set cells [take_spares $best $x $y]
-  return [concat [lindex $best 0] [lmap kind $best {dict get $cells $kind}]]
-}
-
-# The global router takes the routed wires as they stand before the change, and after it routes the nets that
-# lost their wires, keeping a tenth of each layer for the detailed router, as in the flow's ECO rounds.
-set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.1
-}
-global_route -start_incremental
-
-# the change: the loss counters hold at 0xFFFF, and METAL_REVISION reads 1
-foreach counter {drop_late drop_full event_drops} {
-  hold_at_top $counter
-}
-set_at_overflow drop_gap
 
 # A net over the fanout limit of 8 hands groups of 8 loads by position to spare buffers from their nearest
-# clusters, until it drives 8 pins at most, the buffers included. The drop-gap overflow drives 20 pins.
+# clusters, until it drives 8 pins at most, the buffers included. Antenna diodes are not counted, as sign-off
+# does not count them.
 proc limit_fanout {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y $iterm]
     }
@@ -293,14 +177,28 @@ proc limit_fanout {net} {
   }
   lappend ::changes "[$net getName]: $count loads, $buffers spare buffers"
 }
-limit_fanout [$block findNet metal_eco_drop_gap_overflow]
 
-set low [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_tie"]
-set high [$block findInst "u_core.u_csr.u_metal_revision.g_bit\\\[0\\\].u_opposite"]
-set revision [[$low findITerm L_LO] getNet]
-move_pin $low L_LO NULL
-move_pin $high L_HI $revision
-lappend changes "METAL_REVISION bit 0: [$revision getName] moved from [$low getName] to [$high getName]"
+# The global router takes the routed wires as they stand before the change, and after it routes the nets that
+# lost their wires, keeping a tenth of each layer for the detailed router, as in the flow's ECO rounds.
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
+global_route -start_incremental
+
+# the change, from spare cells
+source $change
+if {![llength $touched]} {
+  error "metal_eco: $change changed no net"
+}
+
+# every net of the change within the fanout limit
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    limit_fanout $net
+  }
+}
 
 # nothing added, moved or resized
 foreach inst [$block getInsts] {
@@ -330,48 +228,13 @@ fix_nets $fixed_nets
 
 # A spare input that its new wire leaves over the antenna limit has the input of a free single-input spare
 # of its own cluster joined to its net, whose gate area lowers the ratio, and the net is routed again. A
-# diode would be a new cell. On a trial the event-drop enable read 306.61 against 200 on Metal4 at the
-# inverter that it feeds, 66 um from its gate.
-proc gate_areas {} {
-  set areas [dict create]
-  set handle [open $::cell_lef]
-  set master ""
-  set pin ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^MACRO (\S+)} $line -> master]} continue
-    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
-    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
-      dict set areas $master/$pin $area
-    }
-  }
-  close $handle
-  return $areas
-}
-
-proc antenna_factors {report} {
-  set factors [dict create]
-  set handle [open $report]
-  set pin ""
-  set ratio 0
-  while {[gets $handle line] >= 0} {
-    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
-    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
-    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $required > 0} {
-      set factor [expr {$ratio / $required}]
-      if {![dict exists $factors $pin] || $factor > [dict get $factors $pin]} {
-        dict set factors $pin $factor
-      }
-    }
-  }
-  close $handle
-  return $factors
-}
-
-set areas [gate_areas]
+# diode would be a new cell. In release 1.3 the event-drop enable read 306.61 against 200 on Metal4 at the
+# spare inverter that it feeds, 66 um from its gate.
+set areas [antenna_gate_areas]
 set relief_spares {}
 for {set round 0} {$round < 2} {incr round} {
   check_antennas -report_file $out/reports/metal_eco.antenna_round$round.rpt
-  set factors [antenna_factors $out/reports/metal_eco.antenna_round$round.rpt]
+  set factors [antenna_violations $out/reports/metal_eco.antenna_round$round.rpt]
   if {![dict size $factors]} break
   global_route -start_incremental
   set first [llength $touched]
