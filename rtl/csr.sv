@@ -98,6 +98,7 @@ module csr #(
   localparam logic [6:0] ADDRESS_EVENT_DROPS         = 7'h1D;
 
   localparam logic [31:0] CHIP_ID = 32'h44535053;
+  localparam logic [3:0]  LAYER_REVISION = 4'd1;
 
   logic         write_enable;
   logic         read_enable;
@@ -395,7 +396,7 @@ module csr #(
       ADDRESS_MEM_RDATA_LO:        read_value = memory_rdata[31:0];
       ADDRESS_MEM_RDATA_HI:        read_value = memory_rdata[63:32];
       ADDRESS_SWEEP:               read_value = {16'd0, sweep};
-      ADDRESS_BUILD:               read_value = {20'd0, metal_revision, 6'd0, 2'(WINDOW_POSITIONS)};
+      ADDRESS_BUILD:               read_value = {20'd0, metal_revision, LAYER_REVISION, 2'd0, 2'(WINDOW_POSITIONS)};
       ADDRESS_DETECTIONS:          read_value = {16'd0, detections};
       ADDRESS_DROP_GAP:            read_value = {16'd0, drop_gap};
       ADDRESS_DROP_LATE:           read_value = {16'd0, drop_late};
