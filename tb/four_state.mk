@@ -2,7 +2,8 @@
 
 FOUR_STATE_DIR := $(BUILD)/four_state
 FOUR_STATE_DESIGN ?= rtl
-FOUR_STATE_FAULT := tests/faults/event_valid_without_reset.patch
+FOUR_STATE_FAULTS := tests/faults/event_valid_without_reset.patch tests/four_state/event_data_loaded_late.patch \
+	tests/four_state/event_start_on_ready_low.patch
 
 # rtl, synth, or a flow stage whose database is written out as a netlist (place, cts, finish)
 ifeq ($(FOUR_STATE_DESIGN),rtl)
@@ -39,14 +40,18 @@ endef
 four-state: $(four_state_inputs)
 	@$(call four_state_sim,$(FOUR_STATE_DESIGN),$(four_state_design))
 
-# the RTL with the reset of evt_valid removed, which must fail
+# RTL copies with a bug each: evt_valid without reset, event words written from an unknown register,
+# and no event started; each must fail
 four-state-fault:
-	@rm -rf $(FOUR_STATE_DIR)/fault
-	@mkdir -p $(FOUR_STATE_DIR)/fault
-	@cp -r design.json rtl $(FOUR_STATE_DIR)/fault/
-	@patch -s -p1 -d $(FOUR_STATE_DIR)/fault < $(FOUR_STATE_FAULT)
-	@if $(call four_state_sim,fault,$(wildcard tb/cells/*.v) $(addprefix $(FOUR_STATE_DIR)/fault/,$(BENCH_RTL))); then \
-	  echo "the four-state simulation passed $(FOUR_STATE_FAULT)"; exit 1; fi
+	@for fault in $(FOUR_STATE_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  rm -rf $(FOUR_STATE_DIR)/$$name; \
+	  mkdir -p $(FOUR_STATE_DIR)/$$name; \
+	  cp -r design.json rtl $(FOUR_STATE_DIR)/$$name/; \
+	  patch -s -p1 -d $(FOUR_STATE_DIR)/$$name < $$fault || exit 1; \
+	  if $(call four_state_sim,$$name,$(wildcard tb/cells/*.v) $(addprefix $(FOUR_STATE_DIR)/$$name/,$(BENCH_RTL))); then \
+	    echo "the four-state simulation passed $$fault"; exit 1; fi; \
+	done
 
 # Standard cells and pads come from the kit's Liberty. The clock gate is left out by the reader and the
 # latch is replaced, so both take the models in tb/cells.
