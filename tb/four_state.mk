@@ -40,8 +40,8 @@ endef
 four-state: $(four_state_inputs)
 	@$(call four_state_sim,$(FOUR_STATE_DESIGN),$(four_state_design))
 
-# RTL copies with a bug each: evt_valid without reset, event words written from an unknown register,
-# and no event started; each must fail
+# RTL copies with one bug each, which must all fail: evt_valid without reset, event words written from
+# an unknown register, and no event started
 four-state-fault:
 	@for fault in $(FOUR_STATE_FAULTS); do \
 	  name=$$(basename $$fault .patch); \
