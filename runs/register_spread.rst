@@ -105,7 +105,7 @@ ac0be87 (release 1.2)        3.555 to 3.926  3.429 to 4.770  3.432 to 4.772  3.4
 ===========================  ==============  ==============  ==============  ==============
 
 The tree stage met the plan's 0.5 ns, and the ECO rounds moved the latest
-register by 4 ps. The spread comes from the detailed route. Its latest
+register by 4 ps. The spread comes from the routing. Its latest
 registers are the 32 of one projection FIFO word (``u_projection.fifo[2]``,
 behind one fine-grain gate), at 4.74 to 4.77 ns on four leaves of a
 four-level subtree, 0.84 ns after the latest register of the tree stage's
