@@ -61,6 +61,23 @@ def array_cycles(window_positions):
     return 2 * -(-64 // window_positions)
 
 
+# The cycle counts below are the design's own, not the specification's. The first step of the
+# forward pass comes three cycles after a record starts, and two settle cycles at one window
+# position (three at more) separate the passes. A record released into an idle array starts 15
+# cycles after the release sample's capture, give or take a cycle for the digitizer crossing.
+FORWARD_LEAD = 3
+IDLE_START = 15
+
+
+def basis_passes(window_positions, start):
+    """First and last cycle of each pass of a record that starts at `start`. Every cycle of a
+    pass reads the basis, so a host access to it waits for the cycle after the pass."""
+    steps = -(-64 // window_positions)
+    forward = start + FORWARD_LEAD
+    reverse = forward + steps + (2 if window_positions == 1 else 3)
+    return [(forward, forward + steps - 1), (reverse, reverse + steps - 1)]
+
+
 def window_first_site(channel):
     return min(max(channel - 1, 0), CHANNELS - 4)
 

@@ -32,6 +32,15 @@ EFFECT_NS = EDGE40_NS + 35
 INIT_NS = 512 * CORE_NS + 100
 VALID_SAMPLES = 16
 
+# a test-mode write to COMMAND with no hold: core cycles from its script step to the cycle in
+# which the request reaches the basis port, and from one such write to the next
+REQUEST_CYCLES = 45
+TEST_WRITE_CYCLES = 52
+# a host read of the basis is in MEM_RDATA, and MEM_BUSY clear, four cycles after its grant
+READ_CYCLES = 4
+# the first of two requests comes this many cycles into a pass
+REFUSAL_STEP = 8
+
 # register addresses
 ID, CONTROL, COMMAND, STATUS = 0x00, 0x01, 0x02, 0x03
 THRESHOLD, THRESHOLD_MIN, REFRACTORY = 0x04, 0x05, 0x06
@@ -473,6 +482,8 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
                 chip.regs.update(register_field(address, value))
             state["init_until"] = time_ns + INIT_NS
             state["held"] = "chip"
+        elif action == "test_mode":
+            chip.restart(time)
         elif action == "hold":
             state["hold"].append(args)
             chip.regs.update(register_field(*args))
@@ -883,7 +894,8 @@ def run_model_with(scenario, refractory=None, threshold=None):
 
 
 def build_drift():
-    scenario = Scenario("drift", "two units whose shapes drift over seven spikes", 2000)
+    scenario = Scenario("drift", "two units whose shapes drift over seven spikes, then a memory "
+                        "request refused while MEM_BUSY is set", 2000)
     standard_setup(scenario, [(THRESHOLD, 0), (SHIFTS, 0x268)])
     for k in range(7):
         scenario.spike(Neuron(150, WAVE_A, FOOT_A), 4 + 5 * k, 1.0 + 0.12 * k)
@@ -902,8 +914,70 @@ def build_drift():
         if dm.distance(records[0]["features"], records[5]["features"]) <= dm.REGISTER_DEFAULTS["ACCEPT_LIMIT"]:
             raise RuntimeError(f"drift: channel {channel} drifts too little")
     expected = expected_from(outcome)
+
+    # the last record is alone in the array, so its passes are known to the cycle
+    refused_while_busy(scenario, outcome, 5)
+    outcome = check_stable(scenario)
+    if expected_from(outcome) != expected:
+        raise RuntimeError("drift: the test-mode writes change the events")
     finish_run(scenario, outcome, expected)
     return scenario, [expected]
+
+
+def refused_while_busy(scenario, outcome, word):
+    """Two MEM_READ requests to one word of the active basis bank, the first early in the reverse
+    pass of the run's last record, the second while the first still waits for that pass to end.
+    SPI writes take effect at least 230 cycles apart, longer than a pass, so both are test-mode
+    writes, which the SPI registers take on clk_core. Test mode also clocks the digitizer port
+    from clk_core, which is a gap, so this comes after the run's last release."""
+    sorted_records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    record = sorted_records[-1]
+    if len(sorted_records) > 1 and sorted_records[-2]["finish"][1] > record["release"]:
+        raise RuntimeError(f"{scenario.name}: the last record may not find the array idle")
+    key = (max(record["sites"]), record["sweep"] + 10)
+    index = scenario.sample_index(key[1], key[0])
+    capture = scenario.rise(index) + scenario.adc_ns / 2 + 30
+    start = capture / CORE_NS + dm.IDLE_START
+    first, last = dm.basis_passes(WINDOW_POSITIONS, start)[1]
+    request = first + REFUSAL_STEP
+
+    # the first request is served in the cycle after the pass, and MEM_BUSY falls when the word
+    # is in MEM_RDATA
+    served = last + 1 + READ_CYCLES
+    slack = rounded(served - (request + TEST_WRITE_CYCLES))
+    if slack < REFUSAL_STEP:
+        raise RuntimeError(f"{scenario.name}: the second request has {slack} cycles to spare")
+    bank = outcome.chip.active_bank
+    value = dm.basis_words(outcome.chip.basis_banks[bank])[word]
+    if value >> 32 == 0 or value & 0xFFFFFFFF == 0:
+        raise RuntimeError(f"{scenario.name}: basis word {word} does not show the read")
+
+    # the record's event is written during its reverse pass, and test mode would send it on the
+    # core clock unseen, so it is held in the event FIFO until test mode ends
+    scenario.write(MEM_ADDR, 3 << 12 | 32 * bank + word)
+    scenario.wait_sample(index)
+    scenario.op("evt_ready", 0, 0, 0)
+    scenario.effect(scenario.t, "hold_events")
+    scenario.wait_ns(rounded((request - REQUEST_CYCLES) * CORE_NS - scenario.t))
+    for _ in range(2):
+        scenario.op("test_write", COMMAND, 0, MEM_READ, 0)
+        scenario.t += TEST_WRITE_CYCLES * CORE_NS
+
+    # no record is released while test mode lasts, and the last one has certainly started by
+    # its end, so the model takes the gap there
+    scenario.effect(scenario.t, "test_mode")
+    scenario.op("evt_ready", 0, 0, 1)
+    scenario.effect(scenario.t, "release_events")
+    scenario.read_eq(STATUS, MEM_ERROR, MEM_BUSY | MEM_ERROR)
+    scenario.read_eq(MEM_RDATA_LO, value & 0xFFFFFFFF)
+    scenario.read_eq(MEM_RDATA_HI, value >> 32)
+    scenario.read_eq(STATUS, MEM_ERROR, MEM_BUSY | MEM_ERROR)
+    scenario.write(COMMAND, MEM_READ)
+    scenario.read_eq(STATUS, 0, MEM_BUSY | MEM_ERROR)
+    scenario.read_eq(MEM_RDATA_LO, value & 0xFFFFFFFF)
+    scenario.notes.append(f"the first request comes at reverse step {REFUSAL_STEP} of ({record['channel']}, "
+                          f"{record['sweep']}), {slack} cycles before the second would be served")
+    return record
 
 
 def expected_with_late(scenario, outcome):
