@@ -32,8 +32,8 @@ EFFECT_NS = EDGE40_NS + 35
 INIT_NS = 512 * CORE_NS + 100
 VALID_SAMPLES = 16
 
-# a test-mode write to COMMAND with no hold: core cycles from its script step to the cycle in
-# which the request reaches the basis port, and from one such write to the next
+# a test-mode write to COMMAND with no hold, in core cycles: from its script step to the request at
+# the basis port (the design's own figure), and from one such write to the next
 REQUEST_CYCLES = 45
 TEST_WRITE_CYCLES = 52
 # a host read of the basis is in MEM_RDATA, and MEM_BUSY clear, four cycles after its grant

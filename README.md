@@ -206,8 +206,18 @@ Known weaknesses:
   initialization pass only, before any event is sent.
 - A host write between the two writes of a supervisor pair is made very
   likely by a dense sweep of write times, not forced.
-- A memory request refused while `MEM_BUSY` is set cannot be reached over
-  SPI, so that rule is untested.
+- A memory request refused while `MEM_BUSY` is set cannot be reached in
+  functional mode, because SPI writes take effect at least 230 cycles apart
+  and a basis access waits at most one 64-cycle pass. The `drift` run
+  reaches it after its last release with two test-mode writes 52 cycles
+  apart, the first placed at step 8 of the reverse pass of a record alone
+  in the array. The placement rests on the design's own latencies (a
+  record starts 15 cycles after its release sample's capture, and a
+  test-mode write reaches the basis port 45 cycles after it begins), which
+  the specification does not give. The refusal holds for a first request
+  from one cycle before the pass to its step 16, which leaves 9 cycles of
+  slack on the early side and 8 on the late side. A larger change in those
+  latencies fails the run without a fault in the refusal.
 - A sorter reset issued at idle, with every gate closed
   (`sorter_idle_reset`), runs in `make bench` and on the final netlist in
   `make signoff`, but not in sign-off's bench, which takes twelve runs, so
