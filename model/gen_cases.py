@@ -68,7 +68,7 @@ OPS = {
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
     "host_stream": 0x48, "swap_probe": 0x49, "swap_report": 0x4A,
     "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52, "gates_closed": 0x53,
-    "deposit": 0x54,
+    "deposit": 0x54, "pair_probe": 0x55,
 }
 MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -1388,7 +1388,7 @@ def build_supervisor():
     pair_bursts = (66, 82)
     pair_end = 120
     sweep_start = pair_end + 2
-    sweep_end = sweep_start + 104
+    sweep_end = sweep_start + 104 + 24
     enabled = [c in targets or c in visited for c in range(dm.CHANNELS)]
     regs = dict(dm.REGISTER_DEFAULTS)
     standard_setup(scenario, enable_map=enabled)
@@ -1548,6 +1548,35 @@ def build_supervisor():
     scenario.t += host_writes * host_period_ns
     scenario.wait_until(enabled_at + (changes + 2.5) * 256 * CORE_NS - EFFECT_NS)
     scenario.write(CONTROL, 0)
+
+    # a host write forced between the two writes of a pair, at one enabled site whose every
+    # visit changes unit 0, with the host writing the free unit 3 as it stands
+    pair_site = 382
+    pair_interval = 4096
+    pair_width = 1024
+    pair_map = [c == pair_site for c in range(dm.CHANNELS)]
+    write_map(scenario, pair_map, previous=[c in quiet_sites for c in range(dm.CHANNELS)])
+    scenario.write(SUPERVISOR_INTERVAL, pair_interval)
+    pair_units = [([0, 0, 0, 0], 4, 255)] + [([0, 0, 0, 0], 0, 0)] * 3
+    scenario.unit_write(pair_site, 0, pair_units[0], timed=False)
+    scenario.write(MEM_WDATA_LO, 0)
+    scenario.write(MEM_WDATA_HI, 0)
+    pair_settled, changes = dm.supervisor_settle(regs, pair_units)
+    probe_visits = math.ceil(math.log2(pair_width)) + 2
+    if changes < probe_visits + 2:
+        raise RuntimeError(f"supervisor: {changes} changes at the pair site, the probe needs {probe_visits + 2}")
+    for c, n, spread in pair_settled[1:]:
+        if n:
+            raise RuntimeError("supervisor: the pair site must end with unit 3 free")
+    first_pair_sweep = next(sweep for sweep in range(sweep_end) if scenario.rise(scenario.sample_index(sweep, 0)) > scenario.t) + 2
+    scenario.at(first_pair_sweep, 0)
+    scenario.op("pair_probe", 0, 0, pair_site, pair_interval, pair_width)
+    scenario.synced = False
+    visits = changes + 3
+    done_sweep = first_pair_sweep + 2 + math.ceil(visits * pair_interval * CORE_NS / (dm.CHANNELS * ADC_NS))
+    scenario.at(done_sweep, 0)
+    scenario.write(CONTROL, 0)
+    scenario.notes.append(f"{changes} changes at the pair site, done by sweep {done_sweep}")
     if scenario.t > scenario.rise(scenario.sample_index(sweep_end - 1, 0)):
         raise RuntimeError("supervisor: the digitizer stops before the chains are done")
 
@@ -1578,6 +1607,8 @@ def build_supervisor():
     for site, units in quiet_units.items():
         for unit in range(4):
             scenario.unit_read(site, unit, units[unit])
+    for unit in range(4):
+        scenario.unit_read(pair_site, unit, pair_settled[unit])
     check_counters(scenario, outcome)
     return scenario, [expected]
 

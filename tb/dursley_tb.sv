@@ -740,6 +740,7 @@ module dursley_tb;
           $display("%0.1f ns: counter %02h deposited at %0d by the testbench, not counted by the design",
                    $realtime, address, a[15:0]);
         end
+        8'h55: pair_probe(int'(a), int'(b), int'(c));
         default: fail($sformatf("unknown script step %02h", code));
       endcase
       if (finished) break;
@@ -808,6 +809,100 @@ module dursley_tb;
       next = $realtime + period;
       spi_write(7'h02, 32'h8);
       #(next - $realtime);
+    end
+  endtask
+
+  // Visits to the one enabled site come exactly one interval apart, so host commands are timed in
+  // whole core cycles from the write that enables the supervisor, all at one phase of clk_core and
+  // so with one crossing delay.
+  localparam real SPI_EDGE40_NS = 79.0 * SPI_HALF_NS;
+
+  task automatic command_at(input logic [31:0] value, input real edge40);
+    real start;
+    start = edge40 - SPI_EDGE40_NS;
+    if (start < $realtime) begin
+      fail($sformatf("a timed command is due at %0.1f ns, past the script", start));
+    end
+    #(start - $realtime);
+    spi_write(7'h02, value);
+  endtask
+
+  task automatic unit_high(input logic [31:0] address, output logic [31:0] value);
+    spi_write(7'h11, address);
+    spi_write(7'h02, 32'h4);
+    spi_read(7'h15, value);
+  endtask
+
+  task automatic pair_probe(input int site, input int interval, input int width);
+    logic [31:0] unit0;
+    logic [31:0] unit3;
+    logic [31:0] previous;
+    logic [31:0] current;
+    logic [31:0] seen;
+    real reference;
+    int visit;
+    int low;
+    int high;
+    int middle;
+    unit0 = {18'h0, 2'(site % 3), 3'h0, 9'(4 * (site / 3))};
+    unit3 = unit0 + 3;
+
+    @(posedge clk_core);
+    #2.0;
+    reference = $realtime + SPI_EDGE40_NS;
+    spi_write(7'h01, 32'h4);
+    #(reference + width * core_period - $realtime);
+    unit_high(unit0, previous);
+
+    // first offset whose read sees the visit's write
+    low = 0;
+    high = width;
+    visit = 1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      command_at(32'h4, reference + real'(visit * interval + middle) * core_period);
+      spi_read(7'h15, seen);
+      #(reference + real'(visit * interval + width) * core_period - $realtime);
+      unit_high(unit0, current);
+      if (current == previous) begin
+        fail($sformatf("supervisor visit %0d left unit 0 of site %0d at %08h", visit, site, current));
+      end
+      if (seen == current) begin
+        high = middle;
+      end else if (seen == previous) begin
+        low = middle + 1;
+      end else begin
+        fail($sformatf("a read at offset %0d saw %08h, neither %08h nor %08h", middle, seen, previous, current));
+      end
+      previous = current;
+      visit++;
+    end
+    if (low == width) begin
+      fail($sformatf("no supervisor write to site %0d within %0d cycles of a visit", site, width));
+    end
+
+    // the write at that offset meets the second write of the pair
+    spi_write(7'h11, unit3);
+    command_at(32'h8, reference + real'(visit * interval + low) * core_period);
+    #(reference + real'(visit * interval + width) * core_period - $realtime);
+    unit_high(unit0, current);
+    if (current == previous) begin
+      fail($sformatf("a host write at offset %0d discarded the visit", low));
+    end
+    previous = current;
+    visit++;
+
+    // a cycle earlier it discards the visit
+    spi_write(7'h11, unit3);
+    command_at(32'h8, reference + real'(visit * interval + low - 1) * core_period);
+    #(reference + real'(visit * interval + width) * core_period - $realtime);
+    unit_high(unit0, current);
+    if (current != previous) begin
+      fail($sformatf("a host write at offset %0d did not discard the visit", low - 1));
+    end else begin
+      $display("FIGURE supervisor_pair_offset %0d", low);
+      $display("a host write %0d cycles into a visit waited for the pair's second write, one cycle earlier it discarded the visit",
+               low);
     end
   endtask
 
