@@ -256,6 +256,7 @@ class Chip:
         self.slot_cycles = 10.0
         self.records = []
         self.late = set()
+        self.flight = []
         self.faults = set()
         self.regs = None
         self.chip_reset()
@@ -421,8 +422,9 @@ class Chip:
         released record that may not have been taken yet counts as a maybe."""
         certain = list(self.queue)
         maybe = []
-        for record in self.records:
-            if record["fate"] in ("started", "late") and record["start"][1] + self.margin >= time:
+        self.flight = [r for r in self.flight if r["start"][1] + self.margin >= time]
+        for record in self.flight:
+            if record["fate"] in ("started", "late"):
                 if record["start"][0] > time + self.margin:
                     certain.append(record)
                 else:
@@ -461,6 +463,7 @@ class Chip:
             late = max(released + self.latency, self.busy[1])
             record["release"] = released
             record["deadline"] = deadline
+            self.flight.append(record)
             if early > latest + self.margin:
                 record["start"] = (early, late)
                 record["fate"] = "late"

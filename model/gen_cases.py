@@ -150,6 +150,7 @@ class Scenario:
         self.overlay = {}
         self.noise = (0, 0, 0, 1)
         self.adc_start = None
+        self.ripple = None
         self.script = []
         self.effects = []
         self.t = 0.0
@@ -166,6 +167,10 @@ class Scenario:
 
     def extra(self, samples):
         self.segments.append(("extra", samples))
+
+    def ripple_sweeps(self, count):
+        """Whole sweeps with ripple[(sweep + channel) mod 3] added to every sample."""
+        self.segments.append(("ripple", count))
 
     def pause(self, ns):
         self.segments.append(("pause", int(ns)))
@@ -189,7 +194,7 @@ class Scenario:
         amplitude, low, high, _ = self.noise
         pauses = {}
 
-        def emit(channel, frame):
+        def emit(channel, frame, ripple=False):
             nonlocal t, n, state
             state ^= (state << 13) & 0xFFFFFFFF
             state ^= state >> 17
@@ -197,17 +202,19 @@ class Scenario:
             value = self.overlay.get((sweep, channel), 0)
             if amplitude and low <= channel <= high:
                 value += ((state >> 16) % (2 * amplitude + 1)) - amplitude
+            if ripple:
+                value += self.ripple[(sweep + channel) % 3]
             value = max(-512, min(511, value))
             samples.append((n, sweep, channel, frame, value, t))
             n += 1
             t += self.adc_ns
 
         for kind, count in self.segments:
-            if kind == "sweeps":
+            if kind in ("sweeps", "ripple"):
                 for _ in range(count):
                     sweep += 1
                     for channel in range(dm.CHANNELS):
-                        emit(channel, channel == 0)
+                        emit(channel, channel == 0, kind == "ripple")
             elif kind == "partial":
                 sweep += 1
                 for channel in range(count):
@@ -599,7 +606,7 @@ def emit(scenario, expected, outdir):
         if name.endswith(".hex"):
             os.remove(os.path.join(outdir, name))
     segments = []
-    kinds = {"sweeps": 1, "partial": 2, "extra": 3, "pause": 4}
+    kinds = {"sweeps": 1, "partial": 2, "extra": 3, "pause": 4, "ripple": 5}
     for kind, count in scenario.segments:
         segments.append(kinds[kind] << 28 | count)
     segments.append(0)
@@ -614,8 +621,10 @@ def emit(scenario, expected, outdir):
     header = [0x44535053, int(scenario.adc_start), scenario.watchdog_us, amplitude, low, high,
               seed, len(segments), len(overlay), len(script), WINDOW_POSITIONS, len(expected)]
     header += [len(alternative) for alternative in expected]
-    if scenario.adc_ns != ADC_NS:
-        header += [0] * (20 - len(header)) + [rounded(scenario.adc_ns * 1000)]
+    if scenario.adc_ns != ADC_NS or scenario.ripple:
+        header += [0] * (20 - len(header)) + [rounded(scenario.adc_ns * 1000) if scenario.adc_ns != ADC_NS else 0]
+    if scenario.ripple:
+        header += [value & 0xFFFFFFFF for value in scenario.ripple]
     write_file(os.path.join(outdir, "case.hex"), 32, header)
     write_file(os.path.join(outdir, "stream.hex"), 32, segments)
     write_file(os.path.join(outdir, "overlay.hex"), 64, overlay or [0])
@@ -724,8 +733,8 @@ def expected_from(outcome, kind=MUST):
     return [(event, kind if k == MUST else k) for event, k in expectation.events]
 
 
-def check_counters(scenario, outcome):
-    ranges = outcome.expectation.ranges
+def check_counters(scenario, outcome, ranges=None):
+    ranges = ranges or outcome.expectation.ranges
     low, high = ranges["DETECTIONS"]
     scenario.read_range(DETECTIONS, 0xFFFF, low, high)
     low, high = ranges["DROP_GAP"]
@@ -996,9 +1005,17 @@ def expected_with_late(scenario, outcome):
     return expected, len(risky)
 
 
+# gaps: the sweep ripple, which the band-pass filter passes with its trough below the floor of
+# THRESHOLD_MIN, and the frame errors that take DROP_GAP past its top value
+RIPPLE = (300, -150, -150)
+GAP_CYCLE = 11
+GAP_CYCLES = 48
+CROSSING_CYCLE = 46
+
+
 def build_gaps():
     scenario = Scenario("gaps", "deadline drops under overload, then a port reset, a frame error, "
-                        "a stop and restart, an enable map change and a full queue", 5000)
+                        "a stop and restart, an enable map change and a full queue", 26000)
     standard_setup(scenario, [(REFRACTORY, 0)])
     clean = {0: 1.0}
 
@@ -1027,6 +1044,23 @@ def build_gaps():
     scenario.sweeps(7)
     scenario.pause(10000)
     scenario.sweeps(full - 38 + 24)
+    last = 30 + 7 + full - 38 + 24 - 1
+
+    # DROP_GAP past its top value by counting: a sweep ripple makes every third channel a
+    # detection in each sweep, and a frame error every GAP_CYCLE sweeps drops the detections of
+    # its first five sweeps one by one and the records queued from the rest at once
+    scenario.ripple = RIPPLE
+    scenario.pause(100000)
+    stop_valid = last + 1
+    scenario.sweeps(17)
+    scenario.extra(1)
+    frame_error = stop_valid + 17
+    for _ in range(GAP_CYCLES):
+        scenario.ripple_sweeps(GAP_CYCLE)
+        scenario.extra(1)
+    after_errors = frame_error + GAP_CYCLES * GAP_CYCLE
+    sorter_reset = after_errors + 17
+    scenario.sweeps(17 + 19)
     scenario.start_stream()
     scenario.load_basis(site_basis())
     scenario.at(21, 0)
@@ -1060,17 +1094,77 @@ def build_gaps():
         bank, word = dm.centroid_address(site, 0)
         scenario.write(MEM_ADDR, bank << 12 | word)
         scenario.write(COMMAND, MEM_WRITE, "unit", site, 0, zero)
+
+    # the counters once the traffic above is done, with the digitizer stopped
+    scenario.wait_sample(scenario.sample_index(last, dm.CHANNELS - 1))
+    scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
+    before_stop = outcomes_until(scenario, scenario.t)
+    if before_stop[1].chip.valid_from != 44:
+        raise RuntimeError(f"gaps: the last gap starts sweep {before_stop[1].chip.valid_from}, the probe expects 44")
+    scenario.wait_ns(20000)
+    existing = Expectation(before_stop)
+    wait_step = len(scenario.script)
+    scenario.op("wait_events", 0, 0, 0, 200000)
+    check_counters(scenario, None, existing.ranges)
+    write_map(scenario, [True] * dm.CHANNELS, previous=enabled)
+
+    # HISTORY_VALID after the restart, then after a frame error
+    scenario.at(stop_valid, 100)
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
+    scenario.history_probe(stop_valid)
+    scenario.at(frame_error - 1, 300)
+    scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
+    scenario.at(frame_error, 100)
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
+
+    # DROP_GAP below the top in the cycle that passes it, then held there
+    crossing = frame_error + CROSSING_CYCLE * GAP_CYCLE
+    scenario.at(crossing + GAP_CYCLE - 2, 0)
+    below = counts_until(scenario, scenario.t)
+    read_counter(scenario, "DROP_GAP", 0, below["DROP_GAP"])
+    scenario.at(crossing + GAP_CYCLE + 1, 0)
+    above = counts_until(scenario, scenario.t)
+    read_counter(scenario, "DROP_GAP", 0, above["DROP_GAP"], past=True)
+    low, high = below["DROP_GAP"][1], above["DROP_GAP"][0]
+    if high - low < 2 * GAP_CYCLE or low >= dm.COUNTER_TOP or high <= dm.COUNTER_TOP + 1:
+        raise RuntimeError(f"gaps: DROP_GAP {below['DROP_GAP']} before the crossing gap, {above['DROP_GAP']} after it")
+    scenario.notes.append(f"DROP_GAP counts {low} before the gap that passes the top and {high} after it")
+
+    # the frame error, the stop and a sorter reset, each probed again over the 16 sweeps after it
+    scenario.history_probe(after_errors)
+    scenario.at(sorter_reset, 100)
+    scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
+    scenario.write(CONTROL, SORT_RESET, "sorter_reset")
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
+    scenario.write(CONTROL, 0, "sorter_release")
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
+    scenario.history_probe(sorter_reset + 1)
+
     outcome = check_stable(scenario)
-    if outcome.chip.valid_from != 44:
-        raise RuntimeError(f"gaps: the last gap starts sweep {outcome.chip.valid_from}, the probe expects 44")
     expected, late = expected_with_late(scenario, outcome)
+    if len(expected) != len(existing.events):
+        raise RuntimeError(f"gaps: {len(expected) - len(existing.events)} events after the stop")
+    required = max([k + 1 for k, (_, kind) in enumerate(expected) if kind == MUST], default=0)
+    scenario.script[wait_step] = (OPS["wait_events"], 0, 0, required, 200000, 0)
     if late < 10:
         raise RuntimeError("gaps: the overload must put records at risk")
     drops = outcome.expectation.ranges["DROP_FULL"]
     if drops[0] < 20 or drops[0] != drops[1]:
         raise RuntimeError(f"gaps: DROP_FULL {drops}")
+    if drops != existing.ranges["DROP_FULL"]:
+        raise RuntimeError(f"gaps: DROP_FULL {drops} at the end, {existing.ranges['DROP_FULL']} before the stop")
     scenario.notes.append(f"{late} records may be dropped at their deadline, {drops[0]} find the queue full")
-    finish_run(scenario, outcome, expected)
+
+    # every counter at the end
+    scenario.wait_sample(len(scenario.samples) - 1)
+    scenario.wait_ns(20000)
+    ranges = outcome.expectation.ranges
+    read_counter(scenario, "DETECTIONS", 0, ranges["DETECTIONS"], past=True)
+    read_counter(scenario, "DROP_GAP", 0, ranges["DROP_GAP"], past=True)
+    read_counter(scenario, "DROP_LATE", 0, ranges["DROP_LATE"], late=1)
+    read_counter(scenario, "DROP_FULL", 0, ranges["DROP_FULL"])
+    read_counter(scenario, "EVENTS", 0, ranges["EVENTS"], late=-1, pause=-1)
+    read_counter(scenario, "EVENT_DROPS", 0, (0, 0), pause=1)
     return scenario, [expected]
 
 
@@ -1200,16 +1294,20 @@ COUNTER_ADDRESSES = {"DETECTIONS": DETECTIONS, "DROP_GAP": DROP_GAP, "DROP_LATE"
                      "DROP_FULL": DROP_FULL, "EVENTS": EVENTS, "EVENT_DROPS": EVENT_DROPS}
 
 
-def counts_until(scenario, time_ns):
-    """The model's counter ranges over the samples and host effects before time_ns."""
+def outcomes_until(scenario, time_ns):
+    """The model over the samples and host effects before time_ns, for each host timing."""
     samples, effects = scenario.samples, scenario.effects
     scenario.samples = [sample for sample in samples if sample[5] < time_ns]
     scenario.effects = [effect for effect in effects if effect[0] < time_ns]
     try:
-        outcomes = [run_model(scenario, jitter) for jitter in (-120.0, 0.0, 120.0)]
+        return [run_model(scenario, jitter) for jitter in (-120.0, 0.0, 120.0)]
     finally:
         scenario.samples, scenario.effects = samples, effects
-    return Expectation(outcomes).ranges
+
+
+def counts_until(scenario, time_ns):
+    """The model's counter ranges over the samples and host effects before time_ns."""
+    return Expectation(outcomes_until(scenario, time_ns)).ranges
 
 
 def read_counter(scenario, name, start, counted, past=False, **tallies):

@@ -169,7 +169,7 @@ module dursley_tb;
   end
 
   // digitizer: data changes 3 ns after the rising edge and is captured on the falling edge
-  task automatic send_sample(input int channel, input bit frame, input int sweep,
+  task automatic send_sample(input int channel, input bit frame, input int sweep, input bit ripple,
                              inout int overlay_index, inout logic [31:0] noise_state);
     int value;
     int amplitude;
@@ -192,6 +192,9 @@ module dursley_tb;
         && int'(overlay[overlay_index][25:16]) == channel) begin
       value += int'($signed(overlay[overlay_index][9:0]));
       overlay_index++;
+    end
+    if (ripple) begin
+      value += int'($signed(header[21 + (sweep + channel) % 3]));
     end
     if (value > 511) value = 511;
     if (value < -512) value = -512;
@@ -216,23 +219,23 @@ module dursley_tb;
     noise_state = header[6] != 0 ? header[6] : 32'd1;
     for (int s = 0; s < int'(header[7]); s++) begin
       case (segments[s][31:28])
-        4'd1: begin
+        4'd1, 4'd5: begin
           for (int n = 0; n < int'(segments[s][27:0]); n++) begin
             sweep++;
             for (int channel = 0; channel < 384; channel++) begin
-              send_sample(channel, channel == 0, sweep, overlay_index, noise_state);
+              send_sample(channel, channel == 0, sweep, segments[s][31:28] == 4'd5, overlay_index, noise_state);
             end
           end
         end
         4'd2: begin
           sweep++;
           for (int channel = 0; channel < int'(segments[s][27:0]); channel++) begin
-            send_sample(channel, channel == 0, sweep, overlay_index, noise_state);
+            send_sample(channel, channel == 0, sweep, 1'b0, overlay_index, noise_state);
           end
         end
         4'd3: begin
           for (int channel = 384; channel < 384 + int'(segments[s][27:0]); channel++) begin
-            send_sample(channel, 1'b0, sweep, overlay_index, noise_state);
+            send_sample(channel, 1'b0, sweep, 1'b0, overlay_index, noise_state);
           end
         end
         4'd4: #(real'(segments[s][27:0]));
