@@ -411,7 +411,7 @@ class Chip:
             self.counters["DROP_FULL"] += 1
             return
         w0 = window_first_site(c)
-        record = {"channel": c, "sweep": p, "index": len(self.records),
+        record = {"channel": c, "sweep": p, "index": len(self.records), "detected": time,
                   "sites": [site for site in range(w0, w0 + 4) if self.enabled[site]],
                   "enabled": list(self.enabled), "fate": "queued"}
         self.queue.append(record)

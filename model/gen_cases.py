@@ -533,10 +533,12 @@ class Expectation:
 
     def __init__(self, outcomes):
         self.outcome = outcomes[len(outcomes) // 2]
+        # a record is known by its detection, because host timing may add or remove records
+        # ahead of it
         records = {}
         for outcome in outcomes:
             for record in outcome.chip.records:
-                entry = records.setdefault(record["index"], [])
+                entry = records.setdefault((record["detected"], record["channel"], record["sweep"]), [])
                 if record.get("lost"):
                     entry.append((record["event"], "lost"))
                 elif record["fate"] == "sorted":
@@ -548,13 +550,13 @@ class Expectation:
             seen = records[index]
             values = {event for event, _ in seen if event is not None}
             if len(values) > 1:
-                raise RuntimeError(f"record {index} gives different events with host timing")
+                raise RuntimeError(f"record {index[1:]} gives different events with host timing")
             if not values:
                 continue
             kinds = {kind for _, kind in seen}
             if kinds == {"lost"}:
                 continue
-            kind = MUST if kinds == {MUST} else CUT
+            kind = MUST if kinds == {MUST} and len(seen) == len(outcomes) else CUT
             self.events.append((values.pop(), kind))
         self.ranges = {}
         for name in ("DETECTIONS", "DROP_GAP", "DROP_LATE", "DROP_FULL", "EVENTS"):
@@ -1203,32 +1205,34 @@ def build_event_pause():
 CLOCK_GATES = 4 + 6 + 2 * 10
 
 
-def build_sorter_idle_reset():
-    scenario = Scenario("sorter_idle_reset", "a sorter reset at idle with every clock gate closed, "
-                        "then sorting again", 3000)
-    standard_setup(scenario)
-
-    # the idle run's stream, then a stop long enough for the host steps below
-    scenario.spike(Neuron(200, WAVE_A, FOOT_A), 5)
+def idle_reset_stream(scenario, base):
+    """The idle run's stream from sweep base, then a stop long enough for the host steps of
+    idle_reset_script. Returns the sweep that starts the digitizer again."""
+    scenario.spike(Neuron(200, WAVE_A, FOOT_A), base + 5)
     scenario.sweeps(17)
     scenario.partial(204)
     scenario.pause(250000)
-    resumed = 18
     scenario.sweeps(30)
-    scenario.start_stream()
+    return base + 18
+
+
+def idle_reset_script(scenario, base, resumed, watch_gates):
+    """A sorter reset at idle, after a lone spike has seeded unit 0 of site 200, then sorting
+    again. Returns the counters at the reset."""
     scenario.load_basis(BASIS)
-    scenario.at(16, 0)
+    scenario.at(base + 16, 0)
     scenario.read_eq(STATUS, ADC_RUNNING, ADC_RUNNING)
     before = run_model(scenario).chip
     seeded = before.units[200][0]
     if seeded[1] != 1 or before.active_bank != 1:
-        raise RuntimeError("sorter_idle_reset: the lone spike must seed unit 0 of site 200 on bank 1")
+        raise RuntimeError(f"{scenario.name}: the lone spike must seed unit 0 of site 200 on bank 1")
 
     # registers that sorting does not read, and a map word over channels that stay quiet
-    last = scenario.sample_index(17, 203)
+    last = scenario.sample_index(base + 17, 203)
     scenario.wait_sample(last)
     scenario.wait_ns(5000)
-    scenario.op("wait_events", 0, 0, 1, 10000)
+    events = expected_from(run_model(scenario))
+    scenario.op("wait_events", 0, 0, max(k + 1 for k, (_, kind) in enumerate(events) if kind == MUST), 10000)
     scenario.wait_until(scenario.rise(last) + 30000)
     scenario.read_eq(STATUS, 0, ADC_RUNNING)
     kept = [(SUPERVISOR_INTERVAL, 0x1234), (MERGE_LIMIT, 321), (SPLIT_LIMIT, 77),
@@ -1239,9 +1243,16 @@ def build_sorter_idle_reset():
     write_map(scenario, enabled)
     kept.append((ENABLE_MAP + 11, 0x0FFFFFFF))
 
-    # every gate closed before the reset, and again after it
-    scenario.op("gates_closed", 0, 0, 20000, CLOCK_GATES)
-    scenario.t += 20000
+    # every gate closed before the reset, and again after it, where the gates are watched
+    def gates_closed():
+        if watch_gates:
+            scenario.op("gates_closed", 0, 0, 20000, CLOCK_GATES)
+            scenario.t += 20000
+        else:
+            scenario.wait_ns(20000)
+
+    gates_closed()
+    counters = counts_until(scenario, scenario.t)
     scenario.write(CONTROL, SORT_RESET, "sorter_reset")
     scenario.read_eq(CONTROL, SORT_RESET)
     scenario.write(CONTROL, 0, "sorter_release")
@@ -1252,18 +1263,16 @@ def build_sorter_idle_reset():
         scenario.read_eq(address, value)
     scenario.read_eq(THRESHOLD, 24)
     scenario.read_eq(STATUS, INIT_DONE | BASIS_BANK, 0xFFFF)
-    counters = before.counters
-    scenario.read_eq(DETECTIONS, counters["DETECTIONS"])
-    scenario.read_eq(DROP_GAP, counters["DROP_GAP"])
-    scenario.read_eq(DROP_LATE, counters["DROP_LATE"])
-    scenario.read_eq(DROP_FULL, counters["DROP_FULL"])
-    scenario.read_eq(EVENTS, counters["EVENTS"])
+    for name in ("DETECTIONS", "DROP_GAP", "DROP_LATE", "DROP_FULL", "EVENTS"):
+        low, high = counters[name]
+        if low != high:
+            raise RuntimeError(f"{scenario.name}: {name} reads {low} to {high} at the sorter reset")
+        scenario.read_eq(COUNTER_ADDRESSES[name], low)
     scenario.read_eq(EVENT_DROPS, 0)
-    scenario.op("gates_closed", 0, 0, 20000, CLOCK_GATES)
-    scenario.t += 20000
+    gates_closed()
     scenario.unit_read(200, 0, seeded)
     if scenario.t > scenario.rise(scenario.sample_index(resumed, 0)) - 20000:
-        raise RuntimeError("sorter_idle_reset: the host steps run into the restart")
+        raise RuntimeError(f"{scenario.name}: the host steps run into the restart")
 
     # after the restart: a spike inside the 16 sweeps after the gap, a burst, and the seeded site
     # again, which must find its unit
@@ -1272,19 +1281,38 @@ def build_sorter_idle_reset():
     scenario.spike(Neuron(200, WAVE_A, FOOT_A), resumed + 13)
     scenario.layout()
     scenario.history_probe(resumed)
+    return counters
+
+
+def check_idle_reset(scenario, outcome, counters):
+    """The seeded site is found again after the reset, and detections too close after the gap
+    are dropped."""
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    again = [dm.unpack_event(r["event"]) for r in records if r["channel"] == 200][-1:]
+    if len(again) != 1 or again[0]["seeded"] or again[0]["unit"] != 0 or again[0]["site"] != 200:
+        raise RuntimeError(f"{scenario.name}: the second spike at site 200 gives {again}")
+    if outcome.expectation.ranges["DROP_GAP"][0] <= counters["DROP_GAP"][1]:
+        raise RuntimeError(f"{scenario.name}: no detection is dropped after the gap")
+
+
+def build_sorter_idle_reset():
+    scenario = Scenario("sorter_idle_reset", "a sorter reset at idle with every clock gate closed, "
+                        "then sorting again", 3000)
+    standard_setup(scenario)
+    resumed = idle_reset_stream(scenario, 0)
+    scenario.start_stream()
+    counters = idle_reset_script(scenario, 0, resumed, watch_gates=True)
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("sorter_idle_reset: records at risk of their deadline")
     if outcome.chip.valid_from != resumed:
         raise RuntimeError(f"sorter_idle_reset: sweeps are valid from {outcome.chip.valid_from}")
-    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
-    again = [dm.unpack_event(r["event"]) for r in records if r["channel"] == 200 and r["sweep"] > resumed]
-    if len(again) != 1 or again[0]["seeded"] or again[0]["unit"] != 0 or again[0]["site"] != 200:
-        raise RuntimeError(f"sorter_idle_reset: the second spike at site 200 gives {again}")
-    if outcome.expectation.ranges["DROP_GAP"][0] <= counters["DROP_GAP"]:
-        raise RuntimeError("sorter_idle_reset: no detection is dropped after the gap")
+    check_idle_reset(scenario, outcome, counters)
     expected = expected_from(outcome)
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
     scenario.notes.append(f"{len(records) - 1} events after the reset")
+    if outcome.chip.sweep != resumed + 29:
+        raise RuntimeError(f"sorter_idle_reset: the last sweep is {outcome.chip.sweep}")
     finish_run(scenario, outcome, expected)
     scenario.read_range(SWEEP, 0xFFFF, resumed + 29, resumed + 29)
     return scenario, [expected]
@@ -1936,7 +1964,8 @@ def build_registers():
 
 
 def build_resets():
-    scenario = Scenario("resets", "each reset alone in traffic, with an access right after it", 9000)
+    scenario = Scenario("resets", "each reset alone in traffic, with an access right after it, and a "
+                        "sorter reset at idle", 11500)
 
     # strong noise on the top channels, where the noise estimate lifts the threshold
     # above its floor
@@ -1972,7 +2001,9 @@ def build_resets():
     scenario.read_eq(THRESHOLD, 24)
 
     # a chip reset, with a write in its first cycle that the initialization pass discards
-    scenario.sweeps(80 + 3 * trials)
+    scenario.sweeps(80 + 3 * trials + 8)
+    idle = 80 + 3 * trials + 8
+    resumed = idle_reset_stream(scenario, idle)
     scenario.start_stream()
     scenario.at(1, 100)
     scenario.effect(scenario.t, "chip_reset")
@@ -2007,9 +2038,12 @@ def build_resets():
     scenario.read_eq(THRESHOLD, 0)
 
     # sorter reset inside a burst
+    scenario.at(start + 17, 60)
+    scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
     scenario.at(start + 17, 150)
     scenario.op("truncation", 0, 1)
     scenario.write(CONTROL, SORT_RESET, "sorter_reset")
+    scenario.read_eq(STATUS, 0, HISTORY_VALID)
     scenario.write(MEM_WDATA_LO, 0x0D15EA5E)
     scenario.read_eq(MEM_WDATA_LO, 0x0D15EA5E)
     scenario.write(CONTROL, 0, "sorter_release")
@@ -2061,10 +2095,14 @@ def build_resets():
         scenario.reset_pulse(200)
         scenario.wait_ns(6000)
         scenario.read_eq(DETECTIONS, 0)
+
+    # the sorter reset at idle of the sorter_idle_reset run, without its watch on the clock gates
     scenario.layout()
+    counters = idle_reset_script(scenario, idle, resumed, watch_gates=False)
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("resets: records at risk of their deadline")
+    check_idle_reset(scenario, outcome, counters)
     expected = expected_from(outcome)
     optional = sum(1 for _, kind in expected if kind == CUT)
     scenario.notes.append(f"{optional} events may be cut by the sorter and chip resets, "
@@ -2073,6 +2111,7 @@ def build_resets():
     if len(floor.chip.records) == len(outcome.chip.records):
         raise RuntimeError("resets: the adaptive threshold decides no spike")
     finish_run(scenario, outcome, expected)
+    scenario.read_range(SWEEP, 0xFFFF, outcome.chip.sweep, outcome.chip.sweep)
     return scenario, [expected]
 
 
