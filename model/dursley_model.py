@@ -12,7 +12,8 @@ CHANNELS = 384
 QUEUE_RECORDS = 768
 QUEUE_SWEEPS = 16
 
-# BUILD[11:8] of the design
+# BUILD[7:4] and BUILD[11:8] of the design
+LAYER_REVISION = 1
 METAL_REVISION = 0
 
 # the loss counters hold at the top value, DETECTIONS and EVENTS wrap

@@ -1467,7 +1467,7 @@ def build_loss_counters():
     read_counter(scenario, "EVENTS", start["EVENTS"], ranges["EVENTS"], late=-1, pause=-1, past=True)
     read_counter(scenario, "EVENT_DROPS", start["EVENT_DROPS"], (0, 0), pause=1, past=True)
 
-    scenario.read_eq(BUILD, dm.METAL_REVISION << 8, 0xF00)
+    scenario.read_eq(BUILD, dm.METAL_REVISION << 8 | dm.LAYER_REVISION << 4, 0xFF0)
     check_build(scenario)
 
     # a chip reset clears every counter, those held at the top value too

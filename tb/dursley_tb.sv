@@ -7,7 +7,9 @@ module dursley_tb;
   localparam int MAX_RECEIVED = 4096;
   localparam real SPI_HALF_NS = 25.0;
 
-  // BUILD[11:8] of the design under test; a metal-only change raises it
+  // BUILD[7:4] and BUILD[11:8] of the design under test; a new mask set raises the first, a
+  // metal-only change the second
+  localparam int LAYER_REVISION = 1;
   localparam int METAL_REVISION = 0;
 
   localparam int MUST = 0;
@@ -711,9 +713,9 @@ module dursley_tb;
             fail($sformatf("BUILD reads %0d window positions, the cases in %s are for %0d",
                            window_positions, folder, header[10]));
           end
-          if (value !== {20'h0, 4'(METAL_REVISION), 6'h0, 2'(header[10])}) begin
-            fail($sformatf("BUILD reads %08h, expected METAL_REVISION %0d and %0d window positions with every other bit zero",
-                           value, METAL_REVISION, header[10]));
+          if (value !== {20'h0, 4'(METAL_REVISION), 4'(LAYER_REVISION), 2'h0, 2'(header[10])}) begin
+            fail($sformatf("BUILD reads %08h, expected LAYER_REVISION %0d, METAL_REVISION %0d and %0d window positions with every other bit zero",
+                           value, LAYER_REVISION, METAL_REVISION, header[10]));
           end
         end
         8'h51: spike_figure();
