@@ -1108,7 +1108,6 @@ def build_gaps():
     wait_step = len(scenario.script)
     scenario.op("wait_events", 0, 0, 0, 200000)
     check_counters(scenario, None, existing.ranges)
-    write_map(scenario, [True] * dm.CHANNELS, previous=enabled)
 
     # HISTORY_VALID after the restart, then after a frame error
     scenario.at(stop_valid, 100)
@@ -1118,6 +1117,10 @@ def build_gaps():
     scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
     scenario.at(frame_error, 100)
     scenario.read_eq(STATUS, 0, HISTORY_VALID)
+
+    # every channel enabled again for the ripple, which is one more gap among the frame errors
+    scenario.at(frame_error + 1, 0)
+    write_map(scenario, [True] * dm.CHANNELS, previous=enabled)
 
     # DROP_GAP below the top in the cycle that passes it, then held there
     crossing = frame_error + CROSSING_CYCLE * GAP_CYCLE
