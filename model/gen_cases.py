@@ -1135,7 +1135,7 @@ def build_gaps():
         raise RuntimeError(f"gaps: DROP_GAP {below['DROP_GAP']} before the crossing gap, {above['DROP_GAP']} after it")
     scenario.notes.append(f"DROP_GAP counts {low} before the gap that passes the top and {high} after it")
 
-    # the frame error, the stop and a sorter reset, each probed again over the 16 sweeps after it
+    # the last frame error, then a sorter reset in traffic, each probed over the 16 sweeps after it
     scenario.history_probe(after_errors)
     scenario.at(sorter_reset, 100)
     scenario.read_eq(STATUS, HISTORY_VALID, HISTORY_VALID)
