@@ -152,7 +152,8 @@ still drives its wire with a clean edge, and the tree is about four levels
 shallower.
 
 Every buffer of the built trees is then sized by the capacitance that it
-drives on the placement estimate at the slow corner: sg13g2_buf_2 up to
+drives at the slow corner, on the tree stage's own global route (see Clock
+routing below): sg13g2_buf_2 up to
 45 fF, sg13g2_buf_4 up to 90 fF and sg13g2_buf_8 above. A leaf of eight
 registers within 60 um is about 36 fF, so most leaves take sg13g2_buf_2, and
 its edge at the clock pins stays near 0.1 ns at the typical corner. The
@@ -188,7 +189,7 @@ Each tree is balanced only within itself, so a register behind a
 fine-grain gate would be clocked one gate and one subtree later than its
 neighbour on the tree above. Once the trees are built and sized, every leaf
 (a net that drives register clock pins) is delayed to the latest leaf's
-mean arrival at the slow corner, with placement parasitics. Delay that every
+mean arrival at the slow corner, on the tree stage's global route. Delay that every
 leaf below a branch, a tree or a gate needs is placed once at its top.
 Behind a fine-grain gate it stops with the gate, so few delay cells run at
 idle. At a root gate it goes ahead of the gate's clock pin, because the
@@ -262,21 +263,77 @@ with extracted wires. Every clock net keeps the
 kit's fanout limit of 8, and clock pins see at most 150 ps of slew at the
 typical corner.
 
-The trunk and the first net of each branch carry the non-default rule
-``clock_trunk``, at twice the minimum spacing (0.42 um on Metal2 to Metal5),
-against coupling on the longest clock wires. The router takes no clock
-net ahead of the others, so every clock buffer, the clock-pin buffers that
-repair adds ahead of global routing included, is placed before global
-routing, and each clock net is then routed with the design. The ECO rounds
-below are the exception, adding clock-pin buffers on the routed database
-and routing their nets again. Just ahead of global routing, a
+Clock routing
+^^^^^^^^^^^^^
+
+Release 1.2 balanced the tree on the placement estimate, which draws each
+clock net as a straight tree of wires. Its latest 64 registers, behind the
+gate of one projection FIFO word, hung from two sg13g2_buf_4 nets that
+crossed the basis macro. The macro blocks Metal1 to Metal4, and Metal2 and
+Metal4 are the only vertical layers, so the global router took both nets
+round the macro's east end at 2.5 and 3.2 times their half-perimeter
+(219 and 160 fF of wire at slow, against 50 and 51 fF on the estimate).
+The wire and the slow edges that it gave the gate and the single-strength
+balance cells below it made those registers 0.86 ns later than the
+estimate, and the ``clk_core`` registers spread 1.21 ns at global route and
+1.34 ns once extracted. The detailed route followed the global route's
+guides. The layers, the congestion and the non-default rules were not the
+cause (register spread record).
+
+The tree is therefore judged on routed wires:
+
+1. Once the tree builder has placed its buffers, the tree stage routes the
+   whole placed design globally, with the layers, adjustments and wire
+   figures of the global-route stage. The buffer sizes, the three balance
+   rounds and the trim of delay cells read that route's estimate. The nets
+   that a step changes are routed again incrementally before the next
+   estimate, and the estimate is written out and read back over a placement
+   estimate, because a buffer inserted on the live routed estimate stops
+   with EST-0104. A detoured net then reads its real load and gets a
+   larger driver, and a late subtree sets the target that the others are
+   padded to.
+2. The event tap is chosen on the placement estimate with the platform's
+   figures, against the target that the same estimate gives, as in
+   release 1.3. On the routed estimate the event tree's wires to the east
+   pads left no tap early enough.
+3. The tree stage's setup and hold repairs run on the routed estimate too,
+   so hold is judged on the clock wires that the balance saw. The delay
+   cells that the hold repair inserts at the tree stage are held to fewer
+   than 623, release 1.1's count.
+4. The global-route stage reports the register spread on its own estimate
+   (``make clock-skew CLOCK_STAGE=global_route``), and so does every later
+   stage on its extracted wires. Detailed routing starts only when the
+   global route shows the spread near 0.5 ns with no overflow.
+
+The clock nets are routed with the signal nets on Metal2 to Metal5, and no
+clock net is routed ahead of the others. The fitted wire figures give the
+four layers the same resistance (0.44 ohm/um) and capacitances within 25%,
+so a layer choice would change a clock net's delay little, and Metal4 and
+Metal5 are vertical and horizontal layers of which only Metal5 may pass
+over a macro. Release 1.2 laid 35% of its 328 mm of clock wire on Metal2.
+
+=====================================  =================  ==============================================
+level                                  rule               reason
+=====================================  =================  ==============================================
+trunk, and the first net of each       ``clock_trunk``    the longest and strongest clock wires, where
+branch                                 (0.2 um wide,      coupling would move the whole tree
+                                       0.42 um apart)
+tree nets above the leaf drivers       default            routed within 1.17 times their half-perimeter
+                                                          at the 90th percentile on release 1.2
+leaf-driver and leaf nets              default            short, and the leaves' tracks are shared with
+                                                          the registers' own signal pins
+=====================================  =================  ==============================================
+
+Just ahead of global routing, a
 register clock pin over 0.2 ns of slew at the slow corner on the placement
 estimate (about 0.13 ns at the typical corner) is repaired. Where its leaf
 is driven by a tree buffer smaller than sg13g2_buf_16, trunk buffers aside,
 that buffer is sized up a step (sg13g2_buf_1 and sg13g2_buf_2 to
 sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8, sg13g2_buf_8 to
 sg13g2_buf_16), which makes its registers earlier, not later. The slow
-registers of any other net get a sg13g2_buf_8 beside them.
+registers of any other net get a sg13g2_buf_8 beside them. The ECO rounds
+below add clock-pin buffers on the routed database and route their nets
+again.
 
 Each ECO round repeats that repair on the extracted wires with a bound of
 0.17 ns at the slow corner, and a buffer added there serves only the
@@ -289,7 +346,10 @@ it. With 0.2 ns in the ECO, a trial build's sign-off read 162.59 ps at the
 typical corner on 7 register clock pins. An ECO round routes a clock net
 again only where its pins changed or a cell on it was resized or moved.
 Each round reports the register spread at the slow corner before its
-repair.
+repair. The repair sizes a driver up before it adds a buffer, and a
+round's buffers must not make the latest ``clk_core`` register later by
+more than 0.05 ns at the slow corner. Release 1.2's rounds moved it by
+4 ps.
 
 The flow's own clock-pin and electrical repairs are made in rounds, one
 ahead of global routing (clock pins only) and one in each ECO round. A

@@ -170,6 +170,32 @@ foreach net [get_nets *] {
 # after its subtree had been balanced. They are legalized here, ahead of the balance.
 detailed_placement
 
+# The sizes and the balance below are judged on a global route of the placed design, with the layers and
+# figures of the global-route stage. The placement estimate draws a straight wire where the router must go
+# round a macro: on release 1.2 two sg13g2_buf_4 clock nets that crossed the basis macro were routed at 2.5 and
+# 3.2 times their half-perimeter, and their 64 registers came out 0.86 ns after the estimate. The nets that a
+# step changes are routed again before the next estimate.
+set_routing_rc
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 100
+global_route -start_incremental
+
+# The routed estimate is written out and read back over a placement estimate, as in the global-route stage,
+# because a buffer inserted on the live routed estimate stops with EST-0104.
+proc tree_estimate {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing -spef_file $::out/cts_estimate.spef
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::out/cts_estimate_$corner.spef
+  }
+  global_route -start_incremental
+}
+
 # Tree buffers sized by their load, on the placement estimate at the slow corner: sg13g2_buf_2 up to 45 fF,
 # sg13g2_buf_4 up to 90 fF and sg13g2_buf_8 above, which keeps the edge at a clock pin under about 0.1 ns at
 # the typical corner and 0.16 ns at the slow one. The builder took
@@ -182,7 +208,7 @@ detailed_placement
 # one by one, a buffer driving 0.19 pF of wire across 950 um read as a small load and became a sg13g2_buf_2,
 # 0.59 ns at slow on the estimate and 0.89 ns once routed.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+tree_estimate
 set sizes {}
 set changes {}
 foreach inst [$block getInsts] {
@@ -214,7 +240,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+tree_estimate
 
 # core clock arrival at a clock pin at the slow corner, from the edge that causes it, in ns
 proc clock_arrival {pin} {
@@ -477,7 +503,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$round == 1} {
     detailed_placement
   }
-  estimate_parasitics -placement
+  tree_estimate
   set leaves [clock_leaves]
   puts [format "balance round %d: target %.3f ns, %d cells at %d of %d levels of branches and gates, %d at leaves; %s" \
     $round $target $shared_cells $nodes $depth $leaf_cells [leaf_summary $leaves]]
@@ -485,7 +511,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
+tree_estimate
 puts "balance after legalization: [leaf_summary [clock_leaves]]"
 
 # Delay cells whose leaves all came out late are taken out again, nearest the leaves first. A cell goes where
@@ -549,9 +575,23 @@ foreach item [lsort -integer -index 0 $delay_cells_by_depth] {
   }
   incr trimmed
 }
-estimate_parasitics -placement
+tree_estimate
 puts "balance trim: $trimmed delay cells taken out; [leaf_summary [clock_leaves]]"
 report_slack cts_tree
+
+# The event tap is chosen on the placement estimate with the platform's figures, as in release 1.3, against
+# the target that the same estimate gives. On the routed estimate the event tree's long wires to the east pads
+# left no tap of the ungated tree early enough (FLW-0020).
+global_route -end_incremental
+global_route -start_incremental
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set target 0.0
+dict for {leaf times} [clock_leaves] {
+  if {[lindex $leaf 0] eq "net"} {
+    set target [expr {max($target, [mean $times])}]
+  }
+}
 
 # The event divider takes its clock from a tap of the ungated tree early enough that the divided clock, through
 # the divider, the clock mux and the event tree, reaches the event registers a set margin ahead of the core
@@ -671,6 +711,11 @@ foreach pin [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] {
   }
 }
 
+# Setup and hold are repaired on the routed estimate as well, so that hold is judged on the clock wires that
+# the balance saw. On the placement estimate the tree balanced on routed wires read as skewed, and the repair
+# inserted 1,066 hold cells against 779 on a tree balanced on that estimate.
+set_routing_rc
+tree_estimate
 repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer,clone,split" -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 
@@ -678,7 +723,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+tree_estimate
+global_route -end_incremental
 report_slack cts
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/cts.electrical.rpt
 report_design_area
