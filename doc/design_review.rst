@@ -678,3 +678,141 @@ run and commit.
        three tie-low cells, as the specification's table says.
      - \-
      - left as planned
+
+Clock routing review for revision B
+-----------------------------------
+
+The clock-routing plan of the specification's clock-tree section, as
+written for revision B (the tree judged on its own global route, the
+layers and rule of each level, no clock net routed first, the hold-cell
+budget and the ECO's bound on the latest register), was reviewed once
+after its first trials at global route. The reader had no part in the
+plan and was given the requirements and the changed specification only.
+The findings below are listed as found. The result column names the
+trial and what it showed, or says that the item is open for the release
+2.0 build. The trials are in the clock-routing record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - CK-1
+     - The tree builder still lays clock nets across macro rows, which block
+       every vertical layer. The routed balance then sees the detour and
+       pads every other branch to it, which costs delay cells that run at
+       idle and hold on paths between branches.
+     - serious
+     - Open. The routed estimate sizes a detoured net's driver by its real
+       load, which removed release 1.2's late subtree. Clustering sinks by
+       band, a trunk stage up the centre channel of rows B and C, and a
+       stage check on clock nets routed over 1.5 times their
+       half-perimeter were not tried.
+     - clock skew report at global route and on the finished database;
+       clock power estimate at the tree stage
+     - trial 2: 0.504 ns at global route against 0.805 ns; clock network
+       estimate +0.11 mW at global route
+   * - CK-2
+     - Nothing rebalances what changes after the tree stage's route (its
+       own repairs, the clock-pin repair ahead of global routing, a fresh
+       global route, extraction, the ECO), and "near 0.5 ns" at global route
+       is no figure.
+     - serious
+     - The global-route stage reports the spread on its own estimate.
+       A numeric gate and a balance round at global route are open.
+     - clock skew report at the tree stage, at global route and on the
+       finished database
+     - trial 2: see the clock-routing record for each stage
+   * - CK-3
+     - The clock-pin repair just ahead of global routing judges slew on the
+       placement estimate and moves arrivals without bound or rebalance.
+     - moderate
+     - Open. In trial 2 it sized up three tree buffers and added no
+       buffer, as in the baseline.
+     - global-route stage log; clock skew report at global route
+     - trial 2: 15 pins, 3 sizes, 0 buffers
+   * - CK-4
+     - The event tap is chosen on the placement estimate against that
+       estimate's target, while the tree is balanced on routed wires, so the
+       event registers may come out later than planned against the core
+       registers that feed them.
+     - serious
+     - Open. The tap stays on the placement estimate because no tap was
+       early enough on the routed one (FLW-0020). A tap from the ungated
+       root or the trunk, or a shorter event tree, were not tried.
+     - clock skew report (evt_clk against clk_core registers); sign-off
+       hold at fast on core to event paths
+     - see the clock-routing record
+   * - CK-5
+     - The balance is set at slow only, and delay cells shrink at fast where
+       wire delay does not, so a padded leaf can beat a detoured one at fast
+       and break hold. The 623 budget is not said to be a cap or a check.
+     - serious
+     - The tree stage's hold repair runs with the slow and fast corners
+       loaded, on the routed estimate, and the global-route stage repairs
+       hold in both modes. The budget is an aim that the trials report,
+       not a limit of the repair.
+     - hold cell counts per stage; sign-off hold at fast in both modes;
+       clock skew report at fast
+     - trial 2: 728 hold cells at the tree stage (aim under 623), missed
+   * - CK-6
+     - In shift mode the digitizer, SPI and event registers take clk_core
+       through their clock muxes at arrivals the plan does not give, and
+       chains stitched by position mix them with core registers.
+     - moderate
+     - None in the plan. Sign-off's shift-mode hold and the global-route
+       stage's shift-mode hold repair cover it.
+     - sign-off hold in shift mode; own scan shift on the final netlist
+     - release 1.3: +0.067 ns at fast in shift mode; open for 2.0
+   * - CK-7
+     - The ECO's clock-pin bound of 0.17 ns at slow leaves about 12 ps
+       against 150 ps at typical, and less on long routed leaves.
+     - moderate
+     - None in the plan. Sign-off's clock slew check at typical judges it.
+     - sign-off clocks check
+     - release 1.3: 124.7 ps at most; open for 2.0
+   * - CK-8
+     - The ECO bounds only the latest register. Upsizing makes registers
+       earlier without limit, partial-leaf buffers split a leaf, and the
+       spread is printed only before each round.
+     - moderate
+     - The specification bounds the latest register at +0.05 ns a round.
+       A bound in both directions and a report after each round are open.
+     - ECO round logs; clock skew report on the finished database
+     - see the clock-routing record
+   * - CK-9
+     - The size break points (45 and 90 fF) leave leaves near the ECO's slew
+       bound, which the ECO then sizes up after the balance.
+     - minor
+     - Open.
+     - count of clock resizes in each ECO round
+     - see the clock-routing record
+   * - CK-10
+     - The plan does not say which registers the spread counts, and the
+       event divider is early on purpose.
+     - minor
+     - The clock skew report counts register clock pins and leaves out
+       clock gates and every register that drives a clock, the divider
+       among them. The specification now says so.
+     - own clock skew script
+     - stated
+   * - CK-11
+     - No idle clock-power figure is planned, and padding the ungated
+       branch to a late gated subtree adds delay cells that run at idle.
+     - moderate
+     - The clock power estimate is read at the tree stage and at global
+       route. Idle power on the final netlist judges the result.
+     - own clock power estimate; own idle and quarter power runs
+     - see the clock-routing record
+   * - CK-12
+     - The slew repairs act on register clock pins only, not on clock gate,
+       macro and pad-buffer clock inputs.
+     - minor
+     - None in the plan. Sign-off's clock slew check covers every clock pin.
+     - sign-off clocks check
+     - release 1.3: pass; open for 2.0

@@ -20,7 +20,9 @@ pool of spare cells and a metal-programmable revision field, and release
 1.3 takes 33 of the spares into use so that the four loss counters hold at
 0xFFFF, and sets ``METAL_REVISION`` to 1. The pads, port budgets and board
 conditions below are those of release 1.0, and the clock tree and the
-placement are release 1.2's.
+placement are release 1.2's. Revision B, the sources of release 2.0, is
+not yet built. A host tells its dies by ``BUILD`` [7:4] ``LAYER_REVISION``,
+which reads 1 there and 0 on releases 1.0 to 1.3.
 
 The sign-off run of that ``make signoff`` ended::
 
@@ -463,11 +465,13 @@ one Metal2 rectangle added.
 A later change in metal alone follows the same procedure:
 
 1. The change is made in the RTL and the bench as an ordinary design
-   change, kept as patches in ``eco/`` (``eco/rtl.patch`` and
-   ``eco/bench.patch``), which make applies to a copy of the sources
+   change, kept as patches in ``eco/`` (release 1.3 had ``eco/rtl.patch``
+   and ``eco/bench.patch``), which make applies to a copy of the sources
    (``make eco-src``). The base's sources stay as they are, so make still
    rebuilds the base database from them.
-2. ``eco/metal.tcl`` is the ECO stage. It loads the base's finished
+2. ``eco/metal.tcl`` is the ECO stage, and the change itself is a script
+   of its own that the stage sources (``ECO_CHANGE``, by default
+   ``eco/change.tcl``). The stage loads the base's finished
    database, takes each spare as the nearest free one of its kind, cuts
    and joins nets, routes again only the nets it touched and writes the
    list of spares used. It adds, moves, resizes and removes no cell.
@@ -476,7 +480,7 @@ A later change in metal alone follows the same procedure:
    over the antenna limit takes the input of another free spare of its
    cluster for gate area. ``eco/finish.tcl`` fills the changed metal again
    and writes the GDS.
-3. ``make signoff`` builds the base, applies the change and signs the
+3. ``make signoff-eco`` builds the base, applies the change and signs the
    result off with ``signoff/dursley_eco.toml``, whose ``[frozen]`` table
    holds the layers below Metal1, the pins, the outline, TopMetal1 and
    TopMetal2 to the base's finished database, and whose ``equiv`` and
@@ -498,8 +502,9 @@ branch, because their clocks kept idle power above the specification's
 limit. Commit 238d150 registers each macro's BIST compare result before
 the failure flags, because that path was the worst setup path of every
 full run before it. Release 1.2 added the revision field's tie cells.
-Release 1.3 changes the loss counters and the revision in ``eco/rtl.patch``
-on a copy of the sources, and the sources of ``rtl/`` remain release
-1.2's, from which make rebuilds the base database. A later RTL change
-needs a reason from a report, a review or a failing test, and a change
-after tapeout is made in metal alone as above.
+Release 1.3 changed the loss counters and the revision in a patch on a
+copy of the sources, and its commit rebuilds it. Revision B, the sources
+of release 2.0, takes that change in as ordinary source and adds
+``LAYER_REVISION``, and its RTL is frozen at commit 892bd42. A later RTL
+change needs a reason from a report, a review or a failing test, and a
+change after tapeout is made in metal alone as above.

@@ -257,7 +257,9 @@ event registers                0.15 ns ahead of     timed against ``evt_clk`` at
 =============================  ===================  ==================================================
 
 The spread of ``clk_core`` register arrivals should be about 0.5 ns at the
-slow corner. ``make clock-skew`` reports it at the slow and the fast corner,
+slow corner. It counts the clock pins of registers and leaves out clock
+gates and every register that drives a clock, the event divider among
+them, which is early on purpose. ``make clock-skew`` reports it at the slow and the fast corner,
 one corner a session, from the tree stage on and on the finished database
 with extracted wires. Every clock net keeps the
 kit's fanout limit of 8, and clock pins see at most 150 ps of slew at the
@@ -297,9 +299,11 @@ The tree is therefore judged on routed wires:
    release 1.3. On the routed estimate the event tree's wires to the east
    pads left no tap early enough.
 3. The tree stage's setup and hold repairs run on the routed estimate too,
-   so hold is judged on the clock wires that the balance saw. The delay
-   cells that the hold repair inserts at the tree stage are held to fewer
-   than 623, release 1.1's count.
+   with the slow and fast corners loaded, so hold is judged on the clock
+   wires that the balance saw. The delay cells that the hold repair
+   inserts at the tree stage should number fewer than 623, release 1.1's
+   count. The budget is an aim that each build reports, not a limit of
+   the repair.
 4. The global-route stage reports the register spread on its own estimate
    (``make clock-skew CLOCK_STAGE=global_route``), and so does every later
    stage on its extracted wires. Detailed routing starts only when the

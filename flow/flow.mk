@@ -166,6 +166,15 @@ unit-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
 	@cat $(FLOW_OUT)/reports/$(IMAGE_STAGE).units.txt
 	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).units.png
 
+# routed clock nets over the macros, coloured by layer (IMAGE_STAGE=detailed_route or later), with the nets below
+# those named in IMAGE_NETS in red
+.PHONY: clock-image
+clock-image: $(FLOW_OUT)/$(IMAGE_STAGE).odb
+	$(call flow_run,clock_image,IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_NETS='$(IMAGE_NETS)' openroad -python -exit flow/clock_image_dump.py)
+	$(call flow_run,clock_image_render,klayout -zz -r flow/clock_image.py -rd prefix=$(FLOW_OUT)/image/$(IMAGE_STAGE) \
+	  -rd out=$(FLOW_OUT)/reports/$(IMAGE_STAGE).clock.png)
+	@echo $(FLOW_OUT)/reports/$(IMAGE_STAGE).clock.png
+
 # routing congestion at global route, from the GUI's heat map, which needs a display even when drawn off screen
 congestion-map: $(FLOW_OUT)/global_route.odb
 	$(call flow_run,congestion,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/congestion.tcl)

@@ -237,14 +237,17 @@ its slew, at each stage)::
     clknet_0__32050_                  L15 buf_4  hpwl 351  gr 878 [2:43 3:670 4:151 5:14]  dr 870 [2:43 3:658 4:155 5:14]  vias 15
       cts  50.8+11.8 fF 3.186->3.419 late 3.430 slew 0.122 | gr 173.8+11.8 fF 3.859->4.255 late 4.289 slew 0.310 | dr 159.6+11.8 fF 3.747->4.126 late 4.170 slew 0.295
 
-The picture shows the routed wires of the two subtrees over the placement
-(late subtree in warm colours, on-estimate subtree in blue and green,
-Metal5 in black, Metal4 in purple), from ``detailed_route.odb`` of the same
-build.
+The picture shows every routed clock net of ``detailed_route.odb`` of the
+same build over the macros (Metal2 green, Metal3 orange, Metal4 purple,
+Metal5 black), with the nets below ``clknet_leaf_4_u_core.array_clock``
+(the gates and trees of the four FIFO words) and below ``_32054_`` in
+red. It was drawn by ``make clock-image IMAGE_STAGE=detailed_route
+IMAGE_NETS="clknet_leaf_4_u_core.array_clock _32054_"`` on a copy of that
+database. The loop round the east end of the basis macro is the detour.
 
 .. image:: register_spread_subtrees.png
    :width: 600
-   :alt: routed clock wires of the fifo[2] subtree around the east end of the basis macro, and of the on-estimate subtree above history 0
+   :alt: routed clock nets of release 1.2 with the fifo subtrees in red, looping round the east end of the basis macro
 
 Clock network after detailed route
 ----------------------------------

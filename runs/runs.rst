@@ -510,3 +510,33 @@ placement.
      - 0 router markers; DRC (863 rules) and LVS clean
      - SIGNOFF OPEN, 31 passed, routing open on its tool row; every own check passes (all fifteen in make signoff); release run SIGNOFF FAIL on the routing tool row alone; 33 spares used, 77 nets routed again; frozen 5 of 5, equiv 6 of 6, rtl 6 of 6; no mask below Metal1 changed; every sign-off figure equal to the build of e059cb5
      - `release 1.3 <release_1_3.rst>`_
+   * - revision B, tree stage of main before the route-aware tree (baseline), to global route
+     - 8c5e196
+     - global route, 8 threads
+     - -0.197 (estimate)
+     - -0.197
+     - +0.076 (estimate)
+     - 0
+     - \-
+     - 2,125,086 um2 (59%); clk_core registers 0.805 ns at global route; 779 hold cells at the tree stage
+     - `clock-routing trials <clock_routing.rst>`_
+   * - revision B, trial 1: tree balanced on its own global route, repairs on the placement estimate
+     - 8c5e196 + cts.tcl change
+     - global route, 8 threads
+     - -0.091 (estimate)
+     - -0.116
+     - +0.098 (estimate)
+     - 0
+     - \-
+     - clk_core registers 0.507 ns at global route; 1,066 hold cells at the tree stage
+     - `clock-routing trials <clock_routing.rst>`_
+   * - revision B, trial 2: tree and its repairs on its own global route, full build
+     - ee8e06b
+     - finish, 8 threads
+     - +0.257 (flow, one corner a session)
+     - 0
+     - +0.046 (flow, func)
+     - 0
+     - 0 router markers
+     - 2,127,186 um2 (59%) at global route; clk_core registers 0.504 ns at global route, 0.817 ns finished; 728 hold cells at the tree stage; standard cells 15.344 mW, idle 13.5%; sign-off not run
+     - `clock-routing trials <clock_routing.rst>`_

@@ -1,0 +1,176 @@
+Clock routing trials for revision B
+===================================
+
+Release 1.2 and 1.3 spread their ``clk_core`` register arrivals over
+1.348 ns at slow on the finished database, against the specification's
+0.5 ns. The register spread record traces it to two sg13g2_buf_4 clock
+nets that crossed the basis macro: the global router took them round the
+macro's east end at 2.5 and 3.2 times their half-perimeter, and the
+balance, which worked on the placement estimate, never saw it. The
+spread was already 1.132 ns on the global route's own estimate (4.749 ns
+latest, against 4.770 ns once extracted), so the global route predicts
+the routed tree and the tree stage did not.
+
+The trials change the tree stage so that it judges the tree on a global
+route of the placed design, with the global-route stage's layers,
+adjustments and fitted wire figures. Each trial is judged at global route
+first. Every trial ran on 8 flow threads from a clean build folder of
+revision B's sources, the RTL of 892bd42, which the commits since leave
+unchanged. Trial 2's flow is that of ee8e06b, and its power run took the
+bench of ee8e06b. The figures are at slow, one corner a session, from ``make
+clock-skew`` (``clk_core register`` row, 98% in parentheses), the
+stage logs and ``make clock-power`` (typical, every gate open, an upper
+bound that only compares trials).
+
+Trials
+------
+
+Baseline
+  The tree stage of main before the change (8c5e196).
+Trial 1
+  Sizes, balance rounds and trim read the tree stage's global route; the
+  changed nets are routed again incrementally between steps. The first
+  attempt stopped with EST-0104 at the first delay cell inserted on the
+  live routed estimate, so the estimate is written out and read back over
+  a placement estimate, as the global-route stage does. The second stopped
+  with FLW-0020: on the routed estimate no tap of the ungated tree reached
+  the event divider in time, so the tap is chosen on the placement
+  estimate against that estimate's own target. The setup and hold repairs
+  stayed on the placement estimate.
+Trial 2
+  Trial 1 with the tree stage's setup and hold repairs on the routed
+  estimate too. On the placement estimate the tree that trial 1 balanced
+  on routed wires read as skewed, and its repair inserted 1,066 hold cells.
+
+One attempt of trial 1 also stopped on a syntax error in the routed
+estimate's SPEF file. Two tree-stage sessions had been writing it at once,
+because the trial's report targets rebuilt the failed stage beside the
+next attempt. The later trials run the reports only after the stage has
+passed.
+
+================================  ===========  ===========  ===========  ===========
+figure                            release 1.2  baseline     trial 1      trial 2
+                                  databases
+================================  ===========  ===========  ===========  ===========
+tree stage, own estimate          0.371        0.335        0.356        0.356
+hold cells, tree stage            827          779          1,066        728
+hold cells, global route          \-           59 + 237     13 + 105     4 + 21
+(func + shift)
+global route, spread              1.132        0.805        0.507        0.504
+                                  (1.012)      (0.711)      (0.433)      (0.431)
+global route, latest register     4.749        4.225        3.915        3.912
+setup at global route (estimate)  \-           -0.197       -0.091       -0.067
+clock power, tree stage (mW)      \-           5.787        5.894        5.891
+clock power, global route (mW)    \-           6.225        6.303        6.337
+tree stage run time (s)           126          142          398          924
+================================  ===========  ===========  ===========  ===========
+
+The release 1.2 column is read on the databases of the release 1.3 build
+of 721ba5d (its tree-stage figure from the stage log, its global route
+by ``make clock-skew`` on a copy). Trial 2 met the plan at global route
+with no overflow (14.58% of the tracks used), so it went on to a full
+build.
+
+Trial 2 to the finished database
+--------------------------------
+
+=============================  ==============  ==============  ==============  ==============
+run                            global route    detailed route  after ECO       finished
+                               (estimate)      (extracted)     round one
+=============================  ==============  ==============  ==============  ==============
+release 1.2 (ac0be87)          3.616 to 4.749  3.429 to 4.770  3.432 to 4.772  3.427 to 4.774
+                               (1.132)         (1.341)         (1.341)         (1.348)
+trial 2                        3.408 to 3.912  3.142 to 3.897  3.138 to 3.904  3.138 to 3.955
+                               (0.504)         (0.755)         (0.766)         (0.817)
+=============================  ==============  ==============  ==============  ==============
+
+The latest register now comes out where the global route put it, but the
+earliest moved. Against the global route's estimate, the extracted
+arrivals of the registers are 0.109 ns earlier at the median and 0.304 ns
+to 0.018 ns earlier in all, and whole subtrees move together: the front
+end's registers (``u_biquad.entry_word``, the filter macro's input
+registers) came out 0.30 ns early. The fitted wire figures of the
+global-route estimate come from the signal nets, and these clock wires
+read less capacitance once extracted. The first ECO round sized up 13 tree
+buffers and added 3 clock buffers for 56 slow clock pins, and the second
+added 14 buffers for 11 pins and made the latest register 0.051 ns later,
+over the specification's 0.05 ns a round. The 98% spread is 0.639 ns.
+
+The flow's own figures on the finished database, func mode, one corner a
+session, are setup +0.257 ns at slow, and hold +0.173 ns at slow and
++0.046 ns at fast. The worst hold path at fast runs from
+``u_projection.fifo[0][0]`` to ``fifo[1][0]``, between two FIFO words
+behind gates of their own. The ECO rounds repair hold at the event
+registers only, so a skew that extraction opens between two gates' leaves
+is left to the margin of the global-route stage's repair.
+
+Against the aims of release 2.0
+-------------------------------
+
+=================================================  ==============  ==============  ==============
+item                                               release 1.3     trial 2         aim for 2.0
+=================================================  ==============  ==============  ==============
+``clk_core`` register spread at slow, finished     1.348 ns        0.817 ns        at most 0.5 ns
+hold cells inserted by the tree stage              827             728             fewer than 623
+setup at slow, func (flow's figure)                +0.229 ns       +0.257 ns       at least +0.15
+hold at fast, func (flow's figure)                 +0.076 ns       +0.046 ns       at least +0.05
+standard-cell power at full load                   15.494 mW       15.344 mW       at most 15.105
+idle, share of full load                           14.1%           13.5%           at most 13.4%
+``quarter_contiguous``, ``quarter_interleaved``    34.1%, 41.3%    33.6%, 41.0%    at most 34.1%,
+                                                                                   41.3%
+=================================================  ==============  ==============  ==============
+
+The power figures are ``make power NETLIST_STAGE=finish`` on the trial's
+finished database (typical corner, extracted wires, seed 1), with the
+clock group at 4.887 mW against release 1.3's 4.995 mW. The trial meets
+the quarter-load aims and misses the spread, the hold-cell, full-load and
+idle aims, and its hold at fast reads under the aim in the flow's own
+report. Sign-off was not run on it.
+
+::
+
+    power from netlist simulation, finish database at commit ee8e06b, typical corner, parasitics extracted
+    run                     total    clock      seq     comb    macro      pad    cells  of full    bar  annotated
+    workload               22.217    4.887    7.780    2.678    2.358    4.515   15.344   100.0%      -     99.98%
+    idle                    5.658    1.799    0.242    0.026    0.008    3.583    2.067    13.5%    15%     99.98%
+    quarter_contiguous      9.047    2.505    2.033    0.625    0.140    3.744    5.163    33.6%    45%     99.98%
+    quarter_interleaved    10.343    2.923    2.587    0.778    0.197    3.859    6.288    41.0%    45%     99.98%
+
+Cause and next step
+-------------------
+
+The route-aware tree removed release 1.2's late subtree and cut the
+spread at global route from 0.805 to 0.504 ns, and the total of hold cells
+from 1,075 to 753. What is left comes from the difference between the
+global route's estimate and the extracted wires, which is not uniform, and
+from the last ECO round's clock-pin buffers. A balance round on the
+extracted wires at the level of branches and gates (delay ahead of the
+front end's root gate, for instance) in the first ECO round, and wire
+figures for clock nets fitted on clock wires alone, would address the
+first. A bound in both directions on each ECO round's clock changes
+(finding CK-8 of the design review) would address the second. Neither was
+tried.
+
+The tree stage's hold cells sit mostly on scan-data pins (649 of 827 on
+release 1.2's databases), between chain neighbours on different leaves.
+Stitching the chains again by leaf after the tree was not tried.
+
+Not run
+-------
+
+Sign-off, the hand-off views and the own checks were not run on trial 2;
+the figures above are the flow's and the own scripts'. The shift mode was
+judged only at global route (hold repair) and not on the finished
+database. Clock nets on Metal4 and Metal5 only, a non-default rule on the
+tree levels and routing the clock nets ahead of the signals were not
+tried, since the trace showed neither the layers nor the congestion as
+the cause.
+
+The picture shows trial 2's routed clock nets after detailed route
+(Metal2 green, Metal3 orange, Metal4 purple, Metal5 black, macros blue),
+drawn by ``make clock-image IMAGE_STAGE=detailed_route``. One net still
+goes round the east end of the basis macro, now with a larger driver.
+
+.. image:: clock_routing.png
+   :width: 600
+   :alt: routed clock nets of trial 2 over the macros of the floorplan

@@ -46,12 +46,53 @@ checks after the sign-off run: the `make signoff` of e059cb5 had run
 none of the nine checks of `make signoff-base` (scan shift to spare
 pool), because its list was taken before the Makefile set it.
 
+### Revision B
+
+Revision B is the next full mask set and will be release 2.0. Its sources
+are on main and are not yet built or signed off. It takes release 1.3's
+change in as ordinary source, so the loss counters hold at 0xFFFF in the
+RTL, and `BUILD` reads [7:4] `LAYER_REVISION` 1 and [11:8]
+`METAL_REVISION` 0 (releases 1.0 to 1.3 read `LAYER_REVISION` 0). The
+spare pool, the revision ties, the ECO stage, the `[frozen]`
+configuration and the mask comparison stay for a metal change of its own.
+Revision B's RTL is frozen at 892bd42, and `rtl/` has not changed since.
+A later RTL change needs a reason from a report, a review or a failing
+test. `make signoff` now builds revision B from the sources and signs it
+off with `signoff/dursley.toml`, then runs the own checks on it, the
+sorter reset at idle on the final netlist, the hand-off read-back and the
+pad list among them. Release 1.3 is built from its own commit, whose
+`make signoff` made it.
+
+The bench was widened for revision B and is held fixed for release 2.0.
+On main it passes `make bench` (14 runs) and sign-off's lock, design,
+bench, coverage and mutant groups at 2812ada: 17 of 17 bench items, lines
+98.63% and branches 96.92%, and 30 of 30 and 19 of 20 mutants (the
+survivor 107, argued equivalent). Sign-off's twelve runs took 19.9 s of
+simulation there, 8.3 s of it in `gaps`. `gaps` takes `DROP_GAP` past 0xFFFF by
+counting, `resets` holds the port-visible part of the sorter reset at
+idle, `HISTORY_VALID` is probed at a sorter reset, a frame error and a
+stop, the `supervisor` run forces a host write between a pair's two
+writes, `drift` reaches a memory request refused while `MEM_BUSY` is set,
+and the four-state run goes through the first six events.
+
+The clock tree of revision B is judged on routed wires. The tree stage
+routes the placed design globally and sizes, balances and repairs on that
+route, after release 1.2's late subtree was traced to two clock nets that
+the router took round the basis macro ([register
+spread](runs/register_spread.rst)). The plan is in the specification's
+clock-tree section and its review in the design review (CK-1 to CK-12).
+On revision B's sources the `clk_core` register spread at global route
+fell from 0.805 to 0.504 ns and the tree stage's hold cells from 779 to
+728. A full trial build on 8 flow threads read 0.817 ns on its finished
+database against the plan's 0.5 ns, and release 2.0's aims on the spread,
+the hold cells and hold at fast are not yet met there
+([clock-routing trials](runs/clock_routing.rst)).
+
 Release 1.2, the base of 1.3, is commit fa58485
 ([release 1.2](runs/release_1_2.rst)), release 1.1 is commit 7a1ab48 with
 its record renewed at 7577579 ([release 1.1](runs/release_1_1.rst)), and
 release 1.0 is commit f1d2cf4 ([release 1.0](runs/release_1_0.rst)).
-Each stays buildable from its commit, and `make signoff-base` signs off
-release 1.2's base alone from the current sources.
+Each stays buildable from its commit.
 
 | aim of release 1.3 | release 1.2 (fa58485) | release 1.3 (721ba5d) | aim | status |
 |---|---|---|---|---|
@@ -121,7 +162,9 @@ What stays open is in `signoff/pending`:
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished databases of releases 1.2 and 1.3 with the same result, as on 7a1ab48. The floorplan check's
+  finished databases of releases 1.2 and 1.3 with the same result, as on
+  7a1ab48, and once more on the release build of 721ba5d after revision B's
+  sources landed. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -163,12 +206,13 @@ bond-pad ports out of the routing layer count.
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
-Release 1.3 changes only metal: the change on the database
-(`eco/metal.tcl`, `eco/finish.tcl`), the changed RTL and bench as patches
-(`eco/rtl.patch`, `eco/bench.patch`), the sign-off configuration with
-`[frozen]` (`signoff/dursley_eco.toml`), the sorter reset at idle on the
-final netlist, the hand-off read-back's rule for lone nets, and `make
-signoff` building it all. The changes of release 1.2 are listed in its record: the spare pool and
+Release 1.3 changed only metal: the change on the database, the changed
+RTL and bench as patches, the sign-off configuration with `[frozen]`
+(`signoff/dursley_eco.toml`), the sorter reset at idle on the final
+netlist, the hand-off read-back's rule for lone nets, and `make signoff`
+building it all, as its commit holds them. Revision B keeps the stage
+(`eco/metal.tcl`, which sources a change script of its own) and the
+configuration, and has the patches in its sources. The changes of release 1.2 are listed in its record: the spare pool and
 the revision field, clock pins repaired on the extracted wires below
 0.17 ns at slow, sg13g2_buf_8 leaf drivers sized up to sg13g2_buf_16 in
 the first ECO round with every resize ahead of the first buffer, a slew
@@ -193,19 +237,39 @@ Known weaknesses:
 - Mutant 107 survives in the control draw and is argued equivalent in
   `signoff/dursley.toml` (a BIST start flag whose clock is stopped where
   the mutant would act). Mutant 109, which set `HISTORY_VALID` a sweep
-  early, survived until the bench's `HISTORY_VALID` probes. Those probes
-  check the flag at the end of the 16th sweep after start and after the
-  map change of the `gaps` run, and its clearing at a port reset; a sorter
-  reset, a frame error and a stop are not probed.
+  early, survived until the bench's `HISTORY_VALID` probes. The probes
+  read the flag set before and clear after each gap, and set again from
+  16 samples after the 16th sweep that follows it. This covers the start,
+  a port reset and a map change, and in `gaps` a stop (from the restart
+  on), a frame error and a sorter reset in traffic. `resets` also reads it
+  around its own sorter reset. The specification gives no value while the
+  digitizer is stopped, so the flag is not read between a stop and the
+  restart.
 - The centroid loop check is bound to the arbiter, and sign-off's bench
   may not reach inside the design, so it runs in `make bench` only
   (`make test` includes it). Its figure is 11 cycles at most, and it fails
   at a limit of 3 when planted.
 - The bench is two-state (Verilator), so its check for unknown outputs after
-  reset cannot fire. The four-state Icarus run covers reset and the
-  initialization pass only, before any event is sent.
-- A host write between the two writes of a supervisor pair is made very
-  likely by a dense sweep of write times, not forced.
+  reset cannot fire. The four-state Icarus run covers reset, the
+  initialization pass and 16 sweeps with six planted spikes, 70,428 core
+  cycles after reset, and checks the six events against the reference model
+  and against `DETECTIONS` and `EVENTS`. It does not reach a sorter, port or
+  BIST reset, a pause on `evt_ready`, the supervisor or a full queue, so an
+  unknown value raised only there would pass it. Its six expected event
+  words were worked out once with the model and are written into the
+  testbench, so a change of the model needs them worked out again. It ran
+  on the RTL and on the synthesized and placed netlists, not yet on a
+  finished netlist of revision B.
+- The `supervisor` run forces a host write between the two writes of a
+  supervisor pair. With site 382 alone enabled and `SUPERVISOR_INTERVAL`
+  at 4096, host commands are timed in whole core cycles from the write
+  that sets `SUPERVISOR_ENABLE`. Timed reads of unit 0 find the first
+  offset that sees a visit's write (405 cycles). A write to unit 3 at that
+  offset must leave the visit standing, and the same write a cycle earlier
+  must discard it (`FIGURE supervisor_pair_offset`). The timing assumes
+  that visits come exactly one interval apart while every visit makes a
+  change, which the interface specification does not state, and the run
+  fails if they do not.
 - A memory request refused while `MEM_BUSY` is set cannot be reached in
   functional mode, because SPI writes take effect at least 230 cycles apart
   and a basis access waits at most one 64-cycle pass. The `drift` run
@@ -218,16 +282,21 @@ Known weaknesses:
   from one cycle before the pass to its step 16, which leaves 9 cycles of
   slack on the early side and 8 on the late side. A larger change in those
   latencies fails the run without a fault in the refusal.
-- A sorter reset issued at idle, with every gate closed
-  (`sorter_idle_reset`), runs in `make bench` and on the final netlist in
-  `make signoff`, but not in sign-off's bench, which takes twelve runs, so
-  sign-off's coverage, mutants and gate-level runs do not see it.
-- Sign-off's bench never takes a loss counter to 0xFFFF, so its coverage
-  leaves the saturating arm of the counters' sum uncovered (one line of
-  `csr.sv` in the changed copy) and its mutant draw held no mutant there.
-  Only `loss_counters` in `make bench` reaches the top, starting the
-  counters near it by deposit into the RTL's registers, so it runs on the
-  RTL alone. On the final netlist the saturation rests on `equiv`.
+- The port-visible part of the sorter reset at idle runs at the end of
+  sign-off's `resets` run, so sign-off's coverage, mutants and gate-level
+  runs see it. The watch on the 30 clock gates needs monitors bound inside
+  the design, so it stays in `sorter_idle_reset` of `make bench` and in
+  `make netlist-idle-reset` on the final netlist.
+- Sign-off's `gaps` run takes `DROP_GAP` past 0xFFFF by counting. A sweep
+  ripple makes every third channel a detection in each sweep, and a frame
+  error every 11 sweeps drops 639 queued records in one update. `DROP_GAP`
+  reads 65,367 before the gap that passes the top and 0xFFFF after it and
+  at the end (67,670 counted). The counters that add one at a time
+  (`DROP_LATE`, `DROP_FULL`, `EVENT_DROPS`) reach the top only in
+  `loss_counters` of `make bench`, which starts them near it by deposit
+  into the RTL's registers, so on the final netlist their saturation rests
+  on `equiv`. The ripple makes `gaps` the longest run, and the gate-level
+  runs of revision B will take longer with it.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
@@ -239,12 +308,24 @@ Known weaknesses:
   (see the [antenna record](runs/antenna_decks.rst)). The kit's unchanged
   deck and sign-off's antenna check pass.
 - The `clk_core` register arrivals spread 1.348 ns at slow on the finished
-  databases of releases 1.2 and 1.3 (1.086 and 1.085 ns over 98%), against the plan's 0.5 ns
-  and release 1.1's 1.013 ns. The ECO rounds repair clock pins below
-  0.17 ns at slow, which sign-off's 150 ps at typical needed on this
-  placement, and the last round buffers every register of a slow leaf,
-  which makes the latest registers later (4.774 ns). Setup and hold pass
-  with it ([register spread](runs/register_spread.rst)).
+  databases of releases 1.2 and 1.3 (1.086 and 1.085 ns over 98%), against
+  the plan's 0.5 ns and release 1.1's 1.013 ns. The cause was traced to two
+  clock nets that the global router took round the basis macro, which the
+  tree stage's placement estimate did not see ([register
+  spread](runs/register_spread.rst)). Setup and hold pass with it.
+- Revision B's route-aware tree stage is tried on one full trial build
+  only. Its finished database read 0.817 ns of spread at slow, because the
+  extracted clock wires came out up to 0.30 ns earlier than the global
+  route's estimate by whole subtrees, and the last ECO round's clock
+  buffers made the latest register 0.051 ns later, over the
+  specification's 0.05 ns a round. The tree stage inserted 728 hold cells
+  against the aim of fewer than 623, hold at fast read +0.046 ns in the
+  flow's own report (a projection FIFO path between two gates' leaves),
+  and full load read 15.344 mW and idle 13.5% against 15.105 mW and 13.4%.
+  The event tap is still chosen on the placement estimate, and the tree
+  stage takes 15 minutes instead of 2
+  ([clock-routing trials](runs/clock_routing.rst), findings CK-1 to CK-12
+  of the design review).
 - Hold at fast is met by 0.067 ns in shift mode and 0.076 ns in
   functional mode, on scan paths.
 - The hand-off read-back takes an output that the plain netlist leaves
@@ -253,11 +334,27 @@ Known weaknesses:
   metal change emptied are. An output that a faulty netlist writer dropped,
   or a stray wire on such a net, would pass there, and only sign-off's LVS
   and DRC on the GDS would see it.
-- Sign-off's `frozen` counts one cell added and one removed on release 1.3,
-  while its own listings of the two databases hold the same instances by
-  name, master, place and orientation. The cause was not traced.
-- `eco/metal.tcl` repeats the reading of the antenna report that
-  `flow/eco.tcl` has, because release 1.2's flow scripts stay as they are.
+- Sign-off's `frozen` counts one cell added and one removed on release
+  1.3, where none was. It leaves a cell without a signal connection out of
+  its count, as it does the fill, so the revision tie-high that took bit 0
+  of `METAL_REVISION` reads as added and the tie-low that let it go as
+  removed. Its 95 nets with changed wires are the 77 that the metal stage
+  routed and 18 others whose wires its detailed route moved. Twelve of
+  those touch a wire of the change. On five only the via onto a pin moved,
+  among them the outputs of both clock trunk buffers. Four clock nets
+  gained 0.42 to 1.26 um of wire each ([release 1.3](runs/release_1_3.rst)).
+  The metal stage checks its cells but does not compare the wires of the
+  nets it did not touch.
+- The metal stage (`eco/metal.tcl`) has run only with release 1.3's
+  change, put back as a change script outside the sources, on release
+  1.3's base. There it gave the same spares, nets, router figures and
+  slack as that release, and the same DEF. Revision B has no change script
+  yet, so `make eco-metal` stops with an error and the stage has not run on
+  revision B's database. `flow/eco.tcl` and `eco/metal.tcl` share the
+  antenna reading in `flow/antenna.tcl`, and `flow/eco.tcl`'s two rounds
+  ran with it in the clock-routing trial build.
+- A testbench run can print `BENCH PASS` after a `BENCH FAIL` in its log.
+  Sign-off counts such a run as failed, but the log misleads.
 - The event pads carry three delay cells each for hold against the
   forwarded clock, because the output pad's rising edge into the 10 pF load
   is slower than its falling edge.
@@ -273,10 +370,10 @@ Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench of release 1.3's changed copy (`make eco-bench`), the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
-| `make signoff` | release 1.3, the same as `make signoff-eco`: release 1.2's flow from synthesis to GDS, the metal change on its finished database and the GDS stage, the hand-off views of 1.3, `signoff run signoff/dursley_eco.toml`, then on the 1.3 build the own checks (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool with the list of spares in use, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) and the mask comparison with release 1.2 and its fault copies |
-| `make signoff-base` | release 1.2's sign-off of the base alone: its flow and hand-off views, `signoff run signoff/dursley.toml` and the own checks on `build/flow/finish.odb` |
-| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve and the sorter reset at idle, which only make bench runs |
+| `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
+| `make signoff` | revision B, the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
+| `make signoff-eco` | a metal-only change on this build: the change made by the metal stage, its GDS and hand-off views, `signoff run signoff/dursley_eco.toml` with `[frozen]`, the own checks on the changed build and the mask comparison with the base and its fault copies |
+| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch and the loss counters from near their top by deposit, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
@@ -288,17 +385,19 @@ Only SIGNOFF PASS is signed off.
 | `make check-floorplan-routed-fault` | the floorplan check on a routed copy with a signal wire on TopMetal1, which it must fail |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
-| `make four-state`, `make four-state-fault` | four-state Icarus run of reset and initialization (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists) |
+| `make four-state`, `make four-state-fault` | four-state Icarus run of reset, initialization and 16 sweeps with six spikes (70,428 core cycles after reset), which must show no unknown control or event output and the six events of the reference model on the bus (`FOUR_STATE_DESIGN=synth`, `place` or `finish` for netlists); and the same on three RTL copies, with `evt_valid` unreset, event words written from an unknown register, and no event started, each of which it must fail |
 | `make power`, `make netlist-bist`, `make sram-enables` | netlist runs of a flow database (`NETLIST_STAGE=finish` for the final one) |
 | `make netlist-idle-reset`, `make netlist-idle-reset-fault` | the sorter reset at idle on a netlist, in a bench binary of its own that watches the 30 RTL clock gates, and the same with the array gate held open, which it must fail |
 | `make spares` | places the spare-cell clusters after the power grid (`build/flow/spares.odb`) |
 | `make spare-pool`, `make spare-pool-fault` | counts the spare pool by kind, reports utilization with and without it, each standard cell's distance to its nearest cluster and the revision ties, on `CHECK_ODB`; and the same on a copy with one cluster removed, which it must fail |
 | `make mask-compare MASK_BASE=A.gds MASK_NEW=B.gds`, `make mask-compare-fault MASK_BASE=A.gds` | compares two finished GDS files layer by layer and fails if a layer below Metal1 differs; and the same against a copy with one cell moved, which it must fail, and one with a Metal2 rectangle added, which it must pass |
 | `make check-gating`, `make check-gating-fault` | share of registers behind clock gates, and the same on a copy with the gates bypassed |
-| `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session |
+| `make clock-skew CLOCK_STAGE=finish` | skew and insertion delay of every clock over registers and macro clock pins, one corner a session, on a stage's extracted wires, the global route's own estimate (`CLOCK_STAGE=global_route`) or the placement estimate |
 | `make setup-skew` | how much of each failing setup path at slow is clock skew, on the finished database and the hand-off's slow SPEF (after `make handoff`) |
-| `make eco-src`, `make eco-bench`, `make eco-model-cases` | release 1.3's copy of the sources in `build/eco/src` with `eco/rtl.patch` and `eco/bench.patch` applied, its bench runs (those of `make bench` and `loss_counters`), and its cases checked against its model |
-| `make eco-synth eco-metal eco-finish eco-handoff` | release 1.3 in `build/eco/flow`: synthesis of the patched RTL, the metal change on `build/flow/finish.odb`, the GDS stage and the hand-off views |
+| `make clock-power CLOCK_STAGE=cts` | the clock network's power at typical with every gate open, on a stage's estimate or extracted wires, to compare stages and trials |
+| `make clock-image IMAGE_STAGE=detailed_route` | the routed clock nets over the macros, coloured by layer |
+| `make eco-src`, `make eco-bench`, `make eco-model-cases` | a copy of the sources in `build/eco/src` with the patches in `eco/` applied (none now), its bench runs, and its cases checked against its model |
+| `make eco-synth eco-metal eco-finish eco-handoff` | a metal-only change in `build/eco/flow`: synthesis of the patched RTL, the change script `ECO_CHANGE` (default `eco/change.tcl`) made by the metal stage on `build/flow/finish.odb`, the GDS stage and the hand-off views. Without a change script `eco-metal` stops with an error |
 
 `build/` holds every result and can be removed. Each stage reruns when the
 content of its inputs changes.
