@@ -45,13 +45,16 @@ $(FLOW_OUT)/synth/dursley_chip.v: $(FLOW_OUT)/stamps/synth
 # joins with $(eval $(call flow_stage,STAGE,PREVIOUS)) and its script flow/STAGE.tcl
 define flow_stage
 $(FLOW_OUT)/stamps/$(1): $(2) flow-force
-	$$(call flow_stamp,$(2) flow/$(1).tcl $$(flow_setup) $$(FLOW_SDC),)
+	$$(call flow_stamp,$(2) flow/$(1).tcl $$(flow_setup) $$(FLOW_SDC) $$(stage_inputs_$(1)),)
 
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/stamps/$(1)
 	$$(call flow_run,$(1),openroad -no_init -exit flow/$(1).tcl)
 	@if [ -f $(FLOW_OUT)/reports/$(1).txt ]; then cat $(FLOW_OUT)/reports/$(1).txt; fi
 	@if [ -f $(FLOW_OUT)/reports/$(1).timing.txt ]; then cat $(FLOW_OUT)/reports/$(1).timing.txt; fi
 endef
+
+# scripts that a stage sources besides its own
+stage_inputs_cts := flow/clock_balance.tcl
 
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
 $(eval $(call flow_stage,scan,$(FLOW_OUT)/floorplan.odb))
@@ -67,7 +70,7 @@ $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 
 # repair on the extracted wires of the detailed route, and an incremental route of the nets it touched, twice
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
-	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/antenna.tcl flow/extract.tcl $(flow_setup) $(FLOW_SDC),)
+	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/clock_balance.tcl $(flow_setup) $(FLOW_SDC),)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call flow_run,eco_first,env ECO_FROM=detailed_route ECO_NAME=eco_first openroad -no_init -exit flow/eco.tcl)
