@@ -45,7 +45,7 @@ signoff-base:
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $(own_check_settings) $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== open items (signoff/pending)"; cat signoff/pending; \
+	echo "== open items (tb/pending)"; cat tb/pending; \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-base: every step passed"
 

@@ -121,7 +121,7 @@ signoff-eco:
 	  echo "== $$check"; \
 	  $(eco_make) $(eco_check_settings) $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== open items (signoff/pending)"; cat signoff/pending; \
+	echo "== open items (tb/pending)"; cat tb/pending; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every step passed"
 
