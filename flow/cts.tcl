@@ -1,4 +1,34 @@
 source flow/setup.tcl
+
+# Hold from the core registers into the event clock, one corner a session on the stage's last routed estimate,
+# since with both corners loaded the divided clock takes the slow latency at the fast corner too. The stage
+# runs this on its finished database (CTS_EVENT_HOLD) in a session of its own before it saves it.
+if {[info exists ::env(CTS_EVENT_HOLD)]} {
+  read_db $::env(CTS_EVENT_HOLD)
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_rc
+  estimate_parasitics -placement
+  read_spef -corner $corners $out/cts_estimate_$corners.spef
+  set lines {}
+  foreach {from to} {clk_core evt_clk evt_clk evt_clk_forwarded} {
+    set ends [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] -sort_by_slack \
+      -group_path_count 1]
+    if {![llength $ends]} {
+      error "no hold path from $from to $to"
+    }
+    set end [lindex $ends 0]
+    lappend lines [format "%s hold %s -> %s: worst %.3f ns at %s" $corners $from $to [get_property $end slack] \
+      [get_full_name [get_property $end endpoint]]]
+    report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded \
+      -digits 3 >> $out/reports/cts.event_hold.$corners.rpt
+  }
+  set handle [open $out/reports/cts.event_hold.txt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  exit
+}
+
 load_stage place
 set block [ord::get_db_block]
 
@@ -427,13 +457,7 @@ tree_estimate
 puts "balance trim: $trimmed delay cells taken out; [leaf_summary [clock_leaves]]"
 report_slack cts_tree
 
-# The event tap is chosen on the placement estimate with the platform's figures, as in release 1.3, against
-# the target that the same estimate gives. On the routed estimate the event tree's long wires to the east pads
-# left no tap of the ungated tree early enough (FLW-0020).
-global_route -end_incremental
-global_route -start_incremental
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# event tap, on the routed estimate against its own target
 set target 0.0
 dict for {leaf times} [clock_leaves] {
   if {[lindex $leaf 0] eq "net"} {
@@ -478,39 +502,58 @@ set divider_clock [$divider findITerm CLK]
 set event_lead [expr {[event_arrival] - [clock_arrival [get_pins [$divider_clock getName]]]}]
 set event_want [expr {$target - $event_margin - $event_lead}]
 lassign [$divider_clock getAvgXY] found divider_x divider_y
-set tap ""
-set tap_time ""
+
+# the tap among NETS with a free fanout slot: fewest repeaters, then the latest reach; empty if none is in time
+proc event_tap {nets} {
+  set choice {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $loads >= 8} continue
+    lassign [$driver getAvgXY] found x y
+    set repeaters [expr {(abs($x - $::divider_x) + abs($y - $::divider_y)) / $::repeater_pitch}]
+    set time [clock_arrival [get_pins [$driver getName]]]
+    if {$time eq ""} continue
+    set reach [expr {$time + $::stage_delay * ($repeaters + 1)}]
+    if {$reach > $::event_want} continue
+    if {![llength $choice] || $repeaters < [lindex $choice 2] ||
+        ($repeaters == [lindex $choice 2] && $reach > [lindex $choice 3])} {
+      set choice [list $net $time $repeaters $reach [list $x $y]]
+    }
+  }
+  return $choice
+}
+set ungated_tree {}
 set queue [list $ungated_net]
 while {[llength $queue]} {
   set queue [lassign $queue net]
-  set loads 0
+  lappend ungated_tree $net
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] &&
+        [[$inst findITerm X] getNet] ne "NULL"} {
       lappend queue [[$inst findITerm X] getNet]
     }
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $loads >= 8} continue
-  lassign [$driver getAvgXY] found x y
-  set repeaters [expr {(abs($x - $divider_x) + abs($y - $divider_y)) / $repeater_pitch}]
-  set time [clock_arrival [get_pins [$driver getName]]]
-  if {$time eq ""} continue
-  set reach [expr {$time + $stage_delay * ($repeaters + 1)}]
-  if {$reach <= $event_want && ($tap_time eq "" || $repeaters < $tap_repeaters ||
-      ($repeaters == $tap_repeaters && $reach > $tap_reach))} {
-    set tap $net
-    set tap_time $time
-    set tap_reach $reach
-    set tap_xy [list $x $y]
-    set tap_repeaters $repeaters
-  }
 }
-if {$tap eq ""} {
-  utl::error FLW 20 "no tap of the ungated tree reaches the event divider by $event_want ns"
+
+# On the routed estimate the event tree's wires to the east pads can leave no net of the ungated tree early
+# enough, and the tap then moves up to the trunk, whose nets hold one load each but the last.
+set tap_source "ungated tree"
+set choice [event_tap $ungated_tree]
+if {![llength $choice]} {
+  set tap_source trunk
+  set choice [event_tap $trunk_nets]
 }
+if {![llength $choice]} {
+  utl::error FLW 20 "no tap of the ungated tree or the trunk reaches the event divider by $event_want ns"
+}
+lassign $choice tap tap_time tap_repeaters tap_reach tap_xy
 disconnect_pin [get_full_name [get_nets [[$divider_clock getNet] getName]]] [get_pins [$divider_clock getName]]
 connect_pin [get_full_name [get_nets [$tap getName]]] [get_pins [$divider_clock getName]]
 estimate_parasitics -placement
@@ -528,21 +571,21 @@ for {set stage 0} {$stage <= $tap_repeaters} {incr stage} {
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
+tree_estimate
 set event_early [expr {$target - $event_margin - [event_arrival]}]
 set cells [delay_cells [expr {$event_early - $edge_loss}] 0.5]
 if {[llength $cells]} {
   delay_ahead [$chain_buffer findITerm A] $cells
   detailed_placement
-  estimate_parasitics -placement
+  tree_estimate
 }
-puts [format "event clock: divider tap %s at %.3f ns, %d repeaters, %d delay cells; event registers at %.3f ns against the target %.3f ns" \
-  [$tap getName] $tap_time $tap_repeaters [llength $cells] [event_arrival] $target]
+puts [format "event clock: divider tap %s of the %s at %.3f ns, %d repeaters, %d delay cells; event registers at %.3f ns against the target %.3f ns" \
+  [$tap getName] $tap_source $tap_time $tap_repeaters [llength $cells] [event_arrival] $target]
 
 # The event clock takes the slow latency up to its divider at the fast corner too in a two-corner session,
 # which shows hold misses of several nanoseconds at the event registers and pads. Those endpoints are left out
-# of hold repair, which would pad them for a fault of the session; sign-off and the clock skew report time
-# them one corner a session.
+# of hold repair, which would pad them for a fault of the session; the stage's own hold session at the end,
+# sign-off and the clock skew report time them one corner a session.
 set_false_path -hold -to [get_clocks {evt_clk evt_clk_forwarded}]
 
 # event pads
@@ -588,4 +631,12 @@ foreach inst [concat $root_gates [list $ungated_root]] {
 foreach net $branch_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-save_stage cts
+
+write_db $out/cts.odb.partial
+file delete $out/reports/cts.event_hold.fast.rpt
+exec env FLOW_CORNER=fast CTS_EVENT_HOLD=$out/cts.odb.partial openroad -no_init -exit flow/cts.tcl \
+  > $out/logs/cts_event_hold.log 2>@ stderr
+set handle [open $out/reports/cts.event_hold.txt]
+puts [read $handle]
+close $handle
+file rename -force $out/cts.odb.partial $out/cts.odb
