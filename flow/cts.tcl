@@ -378,7 +378,9 @@ for {set round 0} {$round < 3} {incr round} {
     dict set padded [[$point getInst] getName] 1
     incr leaf_cells [llength $cells]
   }
-  if {$round == 1} {
+  # A leaf buffer for a macro clock pin stands on the macro until it is legalized, and the incremental route
+  # of the leaf round took 250 s without it.
+  if {$round >= 1} {
     detailed_placement
   }
   tree_estimate
@@ -604,7 +606,9 @@ foreach pin [get_pins {pad_evt_frame/c2p pad_evt_valid/c2p g_evt_data*/c2p}] {
 
 # Setup and hold are repaired on the routed estimate as well, so that hold is judged on the clock wires that
 # the balance saw. On the placement estimate the tree balanced on routed wires read as skewed, and the repair
-# inserted 1,066 hold cells against 779 on a tree balanced on that estimate.
+# inserted 1,066 hold cells against 779 on a tree balanced on that estimate. The event pads' delay cells are
+# legalized first, because the incremental route of their nets from the pad ring took 800 s.
+detailed_placement
 set_routing_rc
 tree_estimate
 repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer,clone,split" -verbose
