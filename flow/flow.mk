@@ -79,15 +79,20 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
 	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.*.timing.txt
 
 # the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst
-# nets by slack and by capacitance; reads what is built and builds nothing
+# nets by slack and by capacitance, or with CORRELATION_NETS=clock on every clock net and register clock pin
+# at slow, with the clock factors of settings.tcl and without; reads what is built and builds nothing
 CORRELATION_COUNT ?= 300
+CORRELATION_NETS ?= worst
+correlation_report = $(FLOW_OUT)/reports/global_route.correlation$(if $(filter clock,$(CORRELATION_NETS)),_clock).txt
 .PHONY: wire-correlation
 wire-correlation:
-	@$(flow_env) CORRELATION_STAGE=global_route CORRELATION_COUNT=$(CORRELATION_COUNT) \
-	  CORRELATION_REPORT=$(FLOW_OUT)/reports/global_route.correlation.txt openroad -no_init -exit scripts/wire_correlation.tcl \
+	@$(flow_env) CORRELATION_STAGE=global_route CORRELATION_COUNT=$(CORRELATION_COUNT) CORRELATION_NETS=$(CORRELATION_NETS) \
+	  CORRELATION_EXTRACTED=detailed_route CORRELATION_REPORT=$(correlation_report) \
+	  openroad -no_init -exit scripts/wire_correlation.tcl \
 	  > $(FLOW_OUT)/logs/wire_correlation.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/wire_correlation.log; exit 1; }
-	python3 scripts/wire_correlation.py $(FLOW_OUT)/reports/global_route.correlation.txt \
-	  --spef slow=$(FLOW_OUT)/detailed_route.slow.spef --spef fast=$(FLOW_OUT)/detailed_route.fast.spef
+	python3 scripts/wire_correlation.py $(correlation_report) \
+	  --spef slow=$(FLOW_OUT)/detailed_route.slow.spef --spef fast=$(FLOW_OUT)/detailed_route.fast.spef \
+	  $(if $(filter clock,$(CORRELATION_NETS)),--estimate slow=$(FLOW_OUT)/correlation_estimate_slow.spef)
 
 # finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
 $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force

@@ -74,6 +74,16 @@ set layer_rc {
   Metal5 0.44e-3 1.893e-4
 }
 
+# Resistance and capacitance factors on the clock nets of a routed estimate, by level. Each capacitance factor
+# is the extracted wire capacitance over the raw estimate, summed over every clock net of that level on a full
+# build of 19689bf at slow (make wire-correlation CORRELATION_NETS=clock). Trunk nets carry the clock_trunk
+# rule, whose double spacing the estimate does not see. Resistance keeps the layer figures: the extracted sum
+# is about three times the estimate on clock and signal nets alike, mostly vias and pin access, while the stage
+# delays of upper and leaf nets agreed within 2 ps at the median.
+set clock_rc_scale(trunk) {1.0 0.777}
+set clock_rc_scale(upper) {1.0 0.951}
+set clock_rc_scale(leaf) {1.0 0.968}
+
 # corner factors on wire capacitance, as in sign-off's SPEF
 set rc_scale(slow) 1.12
 set rc_scale(fast) 0.88

@@ -79,6 +79,113 @@ proc set_routing_rc {} {
   }
 }
 
+# Clock nets take their own factors on a routed estimate, by level: trunk nets carry the clock_trunk rule,
+# leaf nets drive register or macro clock pins, and upper nets are the rest of the clock network. The
+# estimate's SPEF files are rewritten in place, since the layer figures of the global-route estimate bind
+# every net alike and know no rule. Nets at the chip's ports have no routed wire and are left out.
+proc clock_net_levels {} {
+  set leaf_nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match *gcp* [[[$pin instance] cell] name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set leaf_nets [get_full_name $net] 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set leaf_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set levels {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {![sta::is_clock $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} continue
+    set name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getNonDefaultRule] ne "NULL"} {
+      set level trunk
+    } elseif {[dict exists $leaf_nets $name]} {
+      set level leaf
+    } else {
+      set level upper
+    }
+    dict set levels [string map {\\ ""} $name] $level
+  }
+  return $levels
+}
+
+proc scale_clock_spef {file levels} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+
+  # name map
+  set map_start [string first "\n*NAME_MAP" $text]
+  set map_end [string first "\n*D_NET" $text]
+  if {$map_end < 0} {
+    error "$file: no *D_NET"
+  }
+  set references {}
+  if {$map_start >= 0} {
+    foreach {line index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} [string range $text $map_start $map_end]] {
+      set name [string map {\\ ""} $name]
+      if {[dict exists $levels $name]} {
+        dict set references *$index [dict get $levels $name]
+      }
+    }
+  }
+
+  set pieces [list [string range $text 0 $map_end]]
+  set position [expr {$map_end + 1}]
+  set scaled 0
+  while {$position < [string length $text]} {
+    set next [string first "\n*D_NET" $text $position]
+    set block_end [expr {$next < 0 ? [string length $text] - 1 : $next}]
+    set block [string range $text $position $block_end]
+    set position [expr {$block_end + 1}]
+    if {![regexp {^\*D_NET\s+(\S+)} $block -> reference]} {
+      lappend pieces $block
+      continue
+    }
+    if {![dict exists $references $reference]} {
+      set name [string map {\\ ""} $reference]
+      if {![dict exists $levels $name]} {
+        lappend pieces $block
+        continue
+      }
+      set reference $name
+      dict set references $reference [dict get $levels $name]
+    }
+    lassign $::clock_rc_scale([dict get $references $reference]) resistance_scale capacitance_scale
+    set section ""
+    set lines {}
+    foreach line [split $block "\n"] {
+      if {[regexp {^\*(D_NET|CAP|RES|CONN|END)} $line -> section]} {
+        if {$section eq "D_NET" && [regexp {^(\S+\s+\S+\s+)(\S+)(.*)$} $line -> head value tail]} {
+          set line $head[format %.6g [expr {$value * $capacitance_scale}]]$tail
+        }
+      } elseif {$section eq "CAP" && [regexp {^(\d+\s.*\s)(\S+)\s*$} $line -> head value]} {
+        set line $head[format %.6g [expr {$value * $capacitance_scale}]]
+      } elseif {$section eq "RES" && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line -> head value]} {
+        set line $head[format %.6g [expr {$value * $resistance_scale}]]
+      }
+      lappend lines $line
+    }
+    lappend pieces [join $lines "\n"]
+    incr scaled
+  }
+
+  set handle [open $file w]
+  puts -nonewline $handle [join $pieces ""]
+  close $handle
+  return $scaled
+}
+
 proc save_stage {name} {
   write_db $::out/$name.odb.partial
   file rename -force $::out/$name.odb.partial $::out/$name.odb

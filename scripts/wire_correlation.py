@@ -8,6 +8,8 @@ parser.add_argument("report", help="estimate report of scripts/wire_correlation.
 parser.add_argument("--spef", action="append", required=True, metavar="CORNER=FILE")
 parser.add_argument("--scale", action="append", default=[], metavar="CORNER=FACTOR",
                     help="factor on the estimate, for a flow whose wire RC does not differ by corner")
+parser.add_argument("--estimate", action="append", default=[], metavar="CORNER=FILE",
+                    help="the raw estimate's SPEF, for the resistance of clock nets")
 arguments = parser.parse_args()
 
 
@@ -97,6 +99,145 @@ def corner_values(options, kind):
 def percentile(ordered, share):
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
 
+
+# Total resistance of every wanted net in ohm after the file's R_UNIT, names resolved through the name map.
+def read_spef_resistance(path, wanted):
+    unit = None
+    names = {}
+    totals = {}
+    current = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*R_UNIT"):
+                fields = line.split()
+                factor = {"OHM": 1.0, "KOHM": 1e3}.get(fields[2].upper()) if len(fields) == 3 else None
+                if factor is None:
+                    fail(f"{path}: cannot read {line.strip()}")
+                unit = float(fields[1]) * factor
+            elif line.startswith("*D_NET"):
+                reference = line.split()[1]
+                name = names.get(reference, reference).replace("\\", "")
+                current = name if name in wanted else None
+                section = None
+                if current is not None:
+                    totals[current] = 0.0
+            elif line.startswith("*RES"):
+                section = "RES"
+            elif line.startswith("*END"):
+                current = None
+            elif line.startswith("*") and line[1:2].isdigit() and current is None and section is None:
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+            elif current is not None and section == "RES":
+                fields = line.split()
+                if len(fields) == 4:
+                    totals[current] += float(fields[3])
+    if unit is None:
+        fail(f"{path}: no *R_UNIT line")
+    return {name: total * unit for name, total in totals.items()}
+
+
+def read_clock_report(path):
+    nets = []
+    registers = []
+    expected = {}
+    current = None
+    ended = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for line in lines[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "section":
+            current = fields[1]
+            expected[current] = int(fields[2])
+        elif fields[0] == "end":
+            ended = True
+        elif current == "clock" and len(fields) == 8:
+            values = [None if value == "-" else float(value) for value in fields[2:]]
+            nets.append((fields[0], fields[1], *values))
+        elif current == "register" and len(fields) == 4:
+            values = [None if value == "-" else float(value) for value in fields[1:]]
+            registers.append((fields[0], *values))
+        else:
+            fail(f"{path}: unexpected line: {line}")
+    if not ended:
+        fail(f"{path}: no end line, the report is cut short")
+    if not nets or expected.get("clock") != len(nets) or expected.get("register") != len(registers):
+        fail(f"{path}: {len(nets)} clock nets and {len(registers)} registers against {expected}")
+    return lines[0], nets, registers
+
+
+def spread(values):
+    ordered = sorted(values)
+    return ordered[-1] - ordered[0]
+
+
+def clock_correlation(path):
+    header, nets, registers = read_clock_report(path)
+    estimates = corner_values(arguments.estimate, "estimate")
+    extracted_files = corner_values(arguments.spef, "spef")
+    if "slow" not in estimates or "slow" not in extracted_files:
+        fail("the clock nets want --estimate slow=FILE and --spef slow=FILE")
+    wanted = {net[0] for net in nets}
+    raw_resistance = read_spef_resistance(estimates["slow"], wanted)
+    extracted_resistance = read_spef_resistance(extracted_files["slow"], wanted)
+    missing = sorted(wanted - set(raw_resistance)) + sorted(wanted - set(extracted_resistance))
+    if missing:
+        fail(f"{len(missing)} clock nets lack a *D_NET in a SPEF file, first {missing[0]}")
+
+    print(header)
+    print("clock nets at slow: capacitance and resistance as extracted / raw estimate; stage delay (driver input")
+    print("to its latest load) as extracted - estimate, ps, raw and with the clock factors")
+    print(f"{'level':6} {'nets':>5} {'C p10':>6} {'C med':>6} {'C p90':>6} {'C sum':>6} {'R med':>6} {'R sum':>6}"
+          f" {'raw p10':>7} {'med':>5} {'p90':>5} {'scaled p10':>10} {'med':>5} {'p90':>5}")
+    factors = {}
+    for level in ("trunk", "upper", "leaf"):
+        chosen = [net for net in nets if net[1] == level and net[2] and net[6] and raw_resistance[net[0]] > 0]
+        if not chosen:
+            continue
+        capacitance = sorted(net[6] / net[2] for net in chosen)
+        resistance = sorted(extracted_resistance[net[0]] / raw_resistance[net[0]] for net in chosen)
+        capacitance_sum = sum(net[6] for net in chosen) / sum(net[2] for net in chosen)
+        resistance_sum = (sum(extracted_resistance[net[0]] for net in chosen)
+                          / sum(raw_resistance[net[0]] for net in chosen))
+        raw_delay = sorted(1e3 * (net[7] - net[3]) for net in chosen if net[3] is not None and net[7] is not None)
+        scaled_delay = sorted(1e3 * (net[7] - net[5]) for net in chosen if net[5] is not None and net[7] is not None)
+        if not raw_delay or not scaled_delay:
+            fail(f"{level} nets: no stage delay on both sides")
+        factors[level] = (resistance_sum, capacitance_sum)
+        print(f"{level:6} {len(chosen):5} {percentile(capacitance, 0.1):6.3f} {statistics.median(capacitance):6.3f}"
+              f" {percentile(capacitance, 0.9):6.3f} {capacitance_sum:6.3f} {statistics.median(resistance):6.3f}"
+              f" {resistance_sum:6.3f} {percentile(raw_delay, 0.1):7.1f} {statistics.median(raw_delay):5.1f}"
+              f" {percentile(raw_delay, 0.9):5.1f} {percentile(scaled_delay, 0.1):10.1f}"
+              f" {statistics.median(scaled_delay):5.1f} {percentile(scaled_delay, 0.9):5.1f}")
+    print("capacitance factors, extracted over raw estimate summed by level: "
+          + ", ".join(f"{level} {capacitance:.3f}" for level, (resistance, capacitance) in factors.items()))
+
+    timed = [register for register in registers if None not in register[1:]]
+    if not timed:
+        fail("no register clock pin with an arrival on every side")
+    print(f"register clock pins at slow, {len(timed)} of {len(registers)} timed on every side, ns")
+    print(f"{'estimate':9} {'earliest':>8} {'latest':>8} {'spread':>7} {'error p10':>9} {'median':>7} {'p90':>7}"
+          f" {'min':>7} {'max':>7}")
+    for index, name in ((1, "raw"), (2, "scaled"), (3, "extracted")):
+        times = [register[index] for register in timed]
+        errors = sorted(register[3] - register[index] for register in timed)
+        print(f"{name:9} {min(times):8.3f} {max(times):8.3f} {spread(times):7.3f} {percentile(errors, 0.1):9.3f}"
+              f" {statistics.median(errors):7.3f} {percentile(errors, 0.9):7.3f} {errors[0]:7.3f} {errors[-1]:7.3f}")
+
+
+try:
+    with open(arguments.report) as handle:
+        first = handle.readline().split()
+except OSError as error:
+    fail(f"{arguments.report}: {error}")
+if first[-2:] == ["nets", "clock"]:
+    clock_correlation(arguments.report)
+    sys.exit(0)
 
 try:
     header, sections = read_report(arguments.report)

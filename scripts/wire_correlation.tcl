@@ -15,6 +15,134 @@ foreach net [$block getNets] {
 if {$guided == 0} {
   error "$::env(CORRELATION_STAGE): no global-route guides"
 }
+
+# Clock nets: each net's wire capacitance and its driver's stage delay (driver input to the latest load) at the
+# slow corner, and every register clock pin's arrival, on the raw estimate, on the estimate with the clock
+# factors and on the extracted wires of the detailed route, read over this stage's netlist.
+if {[info exists ::env(CORRELATION_NETS)] && $::env(CORRELATION_NETS) eq "clock"} {
+  set estimate $out/correlation_estimate
+  estimate_parasitics -global_routing -spef_file $estimate.spef
+  set levels [clock_net_levels]
+  set nets {}
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    if {![dict exists $levels $name]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set level [dict get $levels $name]
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+          [dict exists $levels [string map {\\ ""} [[$iterm getNet] getName]]]} {
+        set input [get_pins [$iterm getName]]
+        break
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+    lappend nets [list $name $level [get_nets [$net getName]] $input $loads]
+  }
+
+  # clk_core registers as the clock skew report counts them, without clock gates and registers that drive a clock
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [$pin instance]
+    if {[string match *gcp* [[$cell cell] name]]} continue
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output] || [llength [get_cells -quiet -of_objects [get_nets -quiet -of_objects $output] \
+          -filter "full_name =~ *clock_mux*"]]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend registers $pin
+    }
+  }
+
+  # latest arrival at slow of the first of CLOCKS that reaches the pin, in ns
+  proc arrival {pin {clocks {clk_core evt_clk}}} {
+    if {$pin eq ""} {
+      return ""
+    }
+    foreach clock $clocks {
+      set latest ""
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "^\\S+ slow \\S+ $clock (\[v^\]) \\(clock prop\\)" [$path tag] -> mark]} continue
+        set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+      $paths finish
+      if {$latest ne ""} {
+        return $latest
+      }
+    }
+    return ""
+  }
+  proc figures {nets registers} {
+    sta::worst_slack_cmd max
+    set slow [sta::find_scene slow]
+    set net_figures {}
+    foreach entry $nets {
+      lassign $entry name level net input loads
+      set start [arrival $input]
+      set latest ""
+      foreach load $loads {
+        set time [arrival $load]
+        if {$time ne "" && ($latest eq "" || $time > $latest)} {
+          set latest $time
+        }
+      }
+      set delay [expr {$start eq "" || $latest eq "" ? "-" : [format %.4f [expr {$latest - $start}]]}]
+      lappend net_figures [list [format %.6g [expr {[$net wire_capacitance $slow max] * 1e12}]] $delay]
+    }
+    set register_figures {}
+    foreach pin $registers {
+      set time [arrival $pin clk_core]
+      lappend register_figures [expr {$time eq "" ? "-" : [format %.4f $time]}]
+    }
+    return [list $net_figures $register_figures]
+  }
+
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner ${estimate}_$corner.spef
+  }
+  set raw [figures $nets $registers]
+  foreach corner $corners {
+    file copy -force ${estimate}_$corner.spef ${estimate}_scaled_$corner.spef
+    scale_clock_spef ${estimate}_scaled_$corner.spef $levels
+    read_spef -corner $corner ${estimate}_scaled_$corner.spef
+  }
+  set scaled [figures $nets $registers]
+  foreach corner $corners {
+    read_spef -corner $corner $out/$::env(CORRELATION_EXTRACTED).$corner.spef
+  }
+  set extracted [figures $nets $registers]
+
+  set handle [open $::env(CORRELATION_REPORT) w]
+  puts $handle "stage $::env(CORRELATION_STAGE) guided_nets $guided nets clock"
+  puts $handle "section clock [llength $nets]"
+  foreach entry $nets raw_net [lindex $raw 0] scaled_net [lindex $scaled 0] extracted_net [lindex $extracted 0] {
+    puts $handle [concat [lrange $entry 0 1] $raw_net $scaled_net $extracted_net]
+  }
+  puts $handle "section register [llength $registers]"
+  foreach pin $registers raw_time [lindex $raw 1] scaled_time [lindex $scaled 1] extracted_time [lindex $extracted 1] {
+    puts $handle "[string map {\\ ""} [get_full_name $pin]] $raw_time $scaled_time $extracted_time"
+  }
+  puts $handle "end"
+  close $handle
+  exit
+}
+
 estimate_parasitics -global_routing
 
 set count $::env(CORRELATION_COUNT)
