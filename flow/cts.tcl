@@ -200,6 +200,19 @@ foreach net [get_nets *] {
 # after its subtree had been balanced. They are legalized here, ahead of the balance.
 detailed_placement
 
+# The trunk and the first net of each branch are routed at double spacing, against coupling on the longest
+# clock wires. They take the rule ahead of the first global route, so that the estimate below sees them
+# routed as the global-route stage will route them and gives them the trunk's wire factors.
+create_ndr -name clock_trunk -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
+  -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+set branch_nets $trunk_nets
+foreach inst [concat $root_gates [list $ungated_root]] {
+  lappend branch_nets [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+}
+foreach net $branch_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # The sizes and the balance below are judged on a global route of the placed design, with the layers and
 # figures of the global-route stage. The placement estimate draws a straight wire where the router must go
 # round a macro: on release 1.2 two sg13g2_buf_4 clock nets that crossed the basis macro were routed at 2.5 and
@@ -214,15 +227,9 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 100
 global_route -start_incremental
 
-# The routed estimate is written out and read back over a placement estimate, as in the global-route stage,
-# because a buffer inserted on the live routed estimate stops with EST-0104.
 proc tree_estimate {} {
   global_route -end_incremental
-  estimate_parasitics -global_routing -spef_file $::out/cts_estimate.spef
-  estimate_parasitics -placement
-  foreach corner $::corners {
-    read_spef -corner $corner $::out/cts_estimate_$corner.spef
-  }
+  read_routed_estimate cts_estimate
   global_route -start_incremental
 }
 
@@ -623,18 +630,6 @@ global_route -end_incremental
 report_slack cts
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/cts.electrical.rpt
 report_design_area
-
-# The trunk and the first net of each branch are routed at double spacing, against coupling on the longest
-# clock wires.
-create_ndr -name clock_trunk -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
-  -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
-set branch_nets $trunk_nets
-foreach inst [concat $root_gates [list $ungated_root]] {
-  lappend branch_nets [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
-}
-foreach net $branch_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 write_db $out/cts.odb.partial
 file delete $out/reports/cts.event_hold.fast.rpt

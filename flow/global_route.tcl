@@ -59,14 +59,10 @@ if {$mode eq "shift"} {
 report_slack global_route_initial
 
 # Every repair is made on the routed estimate: slew, capacitance and fanout, then setup with margin, then hold
-# at both corners. The estimate is written out and read back, and a net that a repair makes or changes takes a
-# placement estimate. On the live estimate every repair was legalized and routed again, and repair_design
-# covered 1,000 of 53,000 nets in five minutes.
-estimate_parasitics -global_routing -spef_file $out/global_route_estimate.spef
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out/global_route_estimate_$corner.spef
-}
+# at both corners. The estimate is written out with the clock nets' own factors and read back, and a net that
+# a repair makes or changes takes a placement estimate. On the live estimate every repair was legalized and
+# routed again, and repair_design covered 1,000 of 53,000 nets in five minutes.
+read_routed_estimate global_route_estimate
 
 # The event clocks' hold is left to their fixed delay cells, as in the clock tree stage, because with two
 # corners loaded their divider takes the slow latency at the fast corner too.
@@ -110,7 +106,7 @@ fix_nets $fixed_nets
 check_antennas -report_file $out/reports/global_route.antenna.rpt
 global_connect
 
-estimate_parasitics -global_routing
+read_routed_estimate global_route_final
 report_slack global_route
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/global_route.electrical.rpt
 report_design_area

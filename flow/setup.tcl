@@ -186,6 +186,24 @@ proc scale_clock_spef {file levels} {
   return $scaled
 }
 
+# The routed estimate written as NAME_CORNER.spef, clock nets scaled, and read back over a placement estimate,
+# so that a net that a later repair makes or changes has an estimate too. A buffer inserted on the live routed
+# estimate stops with EST-0104.
+proc read_routed_estimate {name} {
+  estimate_parasitics -global_routing -spef_file $::out/$name.spef
+  set levels [clock_net_levels]
+  foreach corner $::corners {
+    set scaled [scale_clock_spef $::out/${name}_$corner.spef $levels]
+    if {$scaled != [dict size $levels]} {
+      error "$name: $scaled of [dict size $levels] clock nets found in the estimate at $corner"
+    }
+  }
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::out/${name}_$corner.spef
+  }
+}
+
 proc save_stage {name} {
   write_db $::out/$name.odb.partial
   file rename -force $::out/$name.odb.partial $::out/$name.odb
