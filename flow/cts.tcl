@@ -176,6 +176,8 @@ foreach clock {adc_clk spi_sclk spi_cs_n} {
 }
 set tree_nets [lsort -unique $tree_nets]
 puts "clock tree: [llength $tree_nets] nets below the trunk and the other clocks' pads"
+source flow/clock_bands.tcl
+set tree_nets [split_by_band $tree_nets $branch_roots]
 
 # tree: the kit's fanout limit of 8 binds every clock net, leaves included
 # Clock gates and macro pins are clustered by eight within 300 um, in place of the builder's four across the
@@ -225,6 +227,7 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 100
+clock_detours "first global route"
 global_route -start_incremental
 
 proc tree_estimate {} {

@@ -54,7 +54,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/stamps/$(1)
 endef
 
 # scripts that a stage sources besides its own
-stage_inputs_cts := flow/clock_balance.tcl
+stage_inputs_cts := flow/clock_balance.tcl flow/clock_bands.tcl
 
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
 $(eval $(call flow_stage,scan,$(FLOW_OUT)/floorplan.odb))
