@@ -55,3 +55,6 @@ if {![llength $monitor]} {
 exec klayout -zz -r flow/fill.py -rd design=$folder/$top.sealed.gds -rd top_name=$top -rd threads=$::env(FLOW_THREADS) \
   -rd keepout=$monitor -rd out=$out/$top.partial.gds >@ stdout 2>@ stderr
 file rename -force $out/$top.partial.gds $out/$top.gds
+
+# slack of the finished database in both modes, one corner a session, on the last ECO round's wires
+report_corner_slack finish finish {func shift} eco

@@ -74,9 +74,9 @@ $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call flow_run,eco_first,env ECO_FROM=detailed_route ECO_NAME=eco_first openroad -no_init -exit flow/eco.tcl)
-	@cat $(FLOW_OUT)/reports/eco_first.txt $(FLOW_OUT)/reports/eco_first.*.timing.txt
+	@cat $(FLOW_OUT)/reports/eco_first.txt $(FLOW_OUT)/reports/eco_first.timing.txt
 	$(call flow_run,eco,env ECO_FROM=eco_first ECO_NAME=eco openroad -no_init -exit flow/eco.tcl)
-	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.*.timing.txt
+	@cat $(FLOW_OUT)/reports/eco.txt $(FLOW_OUT)/reports/eco.timing.txt
 
 # the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst
 # nets by slack and by capacitance, or with CORRELATION_NETS=clock on every clock net and register clock pin
@@ -96,10 +96,11 @@ wire-correlation:
 
 # finishing: fill cells, the DEF, and the GDS with seal ring and density fill, all from one run
 $(FLOW_OUT)/stamps/finish: $(FLOW_OUT)/eco.odb flow-force
-	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
+	$(call flow_stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/extract.tcl flow/gds.py flow/fill.py $(flow_setup) $(FLOW_SDC),)
 
 $(FLOW_OUT)/finish.odb $(FLOW_OUT)/dursley_chip.gds &: $(FLOW_OUT)/stamps/finish
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
+	@cat $(FLOW_OUT)/reports/finish.timing.txt
 
 .PHONY: flow-force synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish clock-skew congestion-map flow-ci check-floorplan early flow-image flow-clean \
   check-floorplan-faults flow-ci-faults check-floorplan-routed-fault

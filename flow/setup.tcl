@@ -560,13 +560,12 @@ proc insert_electrical_buffers {prefix choices} {
   return [list $buffered $macro_buffered $split]
 }
 
-# Hold at the fast corner is judged in a session with that corner alone, as at sign-off: with both loaded, a
-# divided clock takes the slow latency up to its divider at the fast corner too. Each corner's session reads
-# the SPEF that extract_routed wrote under NAME and writes NAME.CORNER.timing.txt.
-# Late arrival of clk_core's rising edge at the register clock pins at the slow corner, leaving out clock gates
-# and registers that drive a clock, as in the clock skew report: the earliest, the mean and the latest, in ns.
-proc register_spread {} {
-  set times {}
+# Late arrival of clk_core's rising edge at each register clock pin at the slow corner, in ns, leaving out clock
+# gates and registers that drive a clock, as in the clock skew report. The macro clock pins count as registers
+# there too.
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set cell [$pin instance]
     if {[string match *gcp* [[$cell cell] name]]} continue
@@ -589,25 +588,56 @@ proc register_spread {} {
     }
     $paths finish
     if {$latest ne ""} {
-      lappend times $latest
+      dict set arrivals [get_full_name $pin] $latest
     }
   }
-  set times [lsort -real $times]
-  return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+  if {![dict size $arrivals]} {
+    utl::error FLW 30 "no clk_core register clock pin has an arrival at the slow corner"
+  }
+  return $arrivals
 }
 
-# Slack of a routed stage one corner a session, as sign-off reads it, printed and written as the stage's
-# summary (NAME.timing.txt) in place of the figures from the session with both corners.
-proc report_corner_slack {stage name} {
+# the earliest, mean and latest of those arrivals, and their spread over the middle 98%, as the clock skew
+# report counts it
+proc register_spread {{arrivals ""}} {
+  if {$arrivals eq ""} {
+    set arrivals [register_arrivals]
+  }
+  set times [lsort -real [dict values $arrivals]]
+  set count [llength $times]
+  set central [expr {[lindex $times [expr {int(0.99 * ($count - 1))}]] - [lindex $times [expr {int(0.01 * ($count - 1))}]]}]
+  return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / $count}] [lindex $times end] $central]
+}
+
+proc spread_text {spread} {
+  lassign $spread earliest mean latest central
+  return [format "clk_core registers at slow %.3f to %.3f ns, mean %.3f ns, spread %.3f ns (%.3f ns over 98%%)" \
+    $earliest $latest $mean [expr {$latest - $earliest}] $central]
+}
+
+# Slack of a routed stage one corner a session, as sign-off reads it, for each of MODES (func, shift), printed
+# and written as the stage's summary NAME.timing.txt in place of the figures from the session with both
+# corners. Hold at the fast corner needs a session of its own, because with both corners loaded a divided clock
+# takes the slow latency up to its divider at the fast corner too. Each session reads the SPEF that
+# extract_routed wrote under SPEF (NAME by default) and writes NAME.CORNER.timing.txt, or
+# NAME.shift.CORNER.timing.txt in shift mode.
+proc report_corner_slack {stage name {modes func} {spef ""}} {
+  if {$spef eq ""} {
+    set spef $name
+  }
   set summary ""
-  foreach corner $::corners {
-    exec env FLOW_CORNER=$corner EXTRACT_STAGE=$stage EXTRACT_NAME=$name openroad -no_init -exit flow/extract.tcl \
-      > $::out/logs/$name.$corner.log 2>@ stderr
-    set handle [open $::out/reports/$name.$corner.timing.txt]
-    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
-      append summary "$line  (one corner a session)\n"
+  foreach mode $modes {
+    set sdc [expr {$mode eq "shift" ? $::env(FLOW_SDC_SHIFT) : $::env(FLOW_SDC)}]
+    set report [expr {$mode eq "shift" ? "$name.shift" : $name}]
+    foreach corner $::corners {
+      exec env FLOW_CORNER=$corner FLOW_SDC=$sdc EXTRACT_STAGE=$stage EXTRACT_NAME=$report EXTRACT_SPEF=$spef \
+        openroad -no_init -exit flow/extract.tcl > $::out/logs/$report.$corner.log 2>@ stderr
+      set handle [open $::out/reports/$report.$corner.timing.txt]
+      foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+        append summary [expr {$mode eq "shift" ? "shift " : ""}] "$line  (one corner a session)\n"
+      }
+      close $handle
     }
-    close $handle
   }
   puts -nonewline $summary
   set handle [open $::out/reports/$name.timing.txt w]
