@@ -152,3 +152,42 @@ proc leaf_summary {leaves} {
   return [format "%d register pins, %.3f to %.3f ns, mean %.3f ns" [llength $times] [lindex $times 0] \
     [lindex $times end] [mean $times]]
 }
+
+# register and macro clock pins below a net, through the tree's buffers, delay cells and gates
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {sdf|dff|dfr|dll|dlh} $master]} {
+      lappend sinks $iterm
+    } elseif {[regexp {buf|dlygate|gcp} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Whether padding_point must add a buffer on a net, and whether the input that the delay cells would go ahead
+# of is already driven by a delay cell, whose slow edge the next cell has taken up.
+proc padding_adds_buffer {net} {
+  if {[string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  return [expr {[llength $loads] != 1 ||
+    ![regexp {^sg13g2_(buf|dlygate)} [[[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getMaster] getName]]}]
+}
+
+proc behind_delay_cell {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [regexp {^sg13g2_(dlygate|buf_1$)} [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}

@@ -68,7 +68,9 @@ $(eval $(call flow_stage,shift_hold,$(FLOW_OUT)/cts.odb))
 $(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_hold.odb))
 $(eval $(call flow_stage,detailed_route,$(FLOW_OUT)/global_route.odb))
 
-# repair on the extracted wires of the detailed route, and an incremental route of the nets it touched, twice
+# repair on the extracted wires of the detailed route, and an incremental route of the nets it touched, twice;
+# the first round also balances the clock tree on those wires, and each round repairs hold once more on its own
+# wires in both modes and reports its slack in both modes, one corner a session
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/detailed_route.odb flow-force
 	$(call flow_stamp,$(FLOW_OUT)/detailed_route.odb flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/clock_balance.tcl $(flow_setup) $(FLOW_SDC),)
 
