@@ -54,6 +54,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/stamps/$(1)
 endef
 
 # scripts that a stage sources besides its own
+stage_inputs_scan_stitch := flow/scan_chains.tcl
 stage_inputs_cts := flow/clock_balance.tcl flow/clock_bands.tcl
 
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))

@@ -1,49 +1,7 @@
 source flow/setup.tcl
+source flow/scan_chains.tcl
 load_stage global_place
 set block [ord::get_db_block]
-
-proc core_pin_of_port {port} {
-  set bterm [$::block findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[[$pin getMTerm] getName] in {p2c c2p} && [$pin getNet] ne "NULL"} {
-        return $pin
-      }
-    }
-  }
-  error "no pad with a core net on $port"
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# odd count of inverters between the clock pin and the clock mux, gate or pad
-proc falling_edge {flop} {
-  set inversions 0
-  set net [[$flop findITerm CLK] getNet]
-  while {[set driver [driver_of $net]] ne ""} {
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^sg13g2_(inv|buf|clkinv|clkbuf)_} $master]} {
-      break
-    }
-    if {[string match *inv_* $master]} {
-      incr inversions
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [expr {$inversions % 2}]
-}
-
-proc position {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
 
 # scan flops by clock edge, each with its position
 set falling {}
@@ -111,11 +69,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set upward [expr {!$upward}]
   }
 
-  # the last flop drives the output pad, so it must not be a synchronizer's first stage
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *.stage1* [[lindex $order $index] getName]]} break
-  }
-  set order [list {*}[lreplace $order $index $index] [lindex $order $index]]
+  set order [end_off_synchronizer $order]
   lappend chains [list [lindex $inputs $chain] [lindex $outputs $chain] [llength $head] $order]
 }
 if {$rising_start != [llength $rising]} {
@@ -131,25 +85,16 @@ foreach chain $chains {
   lassign $input in_bit input_pin
   lassign $output out_bit mux
   set net [$input_pin getNet]
-  set wire 0
-  set previous [$input_pin getInst]
   foreach flop [concat $order [list $mux]] {
     set pin [$flop findITerm [expr {$flop eq $mux ? "A1" : "SCD"}]]
     $pin disconnect
     $pin connect $net
-    lassign [position $previous] x1 y1
-    lassign [position $flop] x2 y2
-    set wire [expr {$wire + abs($x2 - $x1) + abs($y2 - $y1)}]
-    set previous $flop
     if {$flop ne $mux} {
       set net [[$flop findITerm Q] getNet]
     }
   }
-
-  # A falling-edge head takes its bit half a cycle after the tester drives it, so it adds no cycle of its own.
-  set cycles [expr {[llength $order] - ($head > 0)}]
-  set line [format "%-6d %-12s %-12s %6d %8d %12d %10.1f" $chain_index "adc_data\[$in_bit\]" \
-    "evt_data\[$out_bit\]" [llength $order] $head $cycles [expr {$wire / 1000}]]
+  set line [chain_line $chain_index $in_bit $out_bit [llength $order] $head \
+    [chain_wire [$input_pin getInst] $order $mux]]
   puts $line
   puts $handle $line
   incr chain_index
