@@ -212,6 +212,17 @@ check-floorplan-routed-fault: $(FLOW_OUT)/$(FAULT_ROUTED_STAGE).odb
 	  > $(FLOW_OUT)/logs/check_signal_on_topmetal1.log 2>&1; then echo "signal_on_topmetal1: the check passed a damaged layout"; exit 1; fi
 	@grep "^FAIL" $(FLOW_OUT)/logs/check_signal_on_topmetal1.log
 
+# hold repair cells of a stage, split by the kind of pin that each chain of them ends on; reads
+# HOLD_FROM/HOLD_STAGE.odb and builds nothing
+HOLD_STAGE ?= cts
+HOLD_FROM ?= $(FLOW_OUT)
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@$(flow_env) HOLD_STAGE=$(HOLD_STAGE) HOLD_FROM=$(HOLD_FROM) openroad -no_init -exit scripts/hold_cells.tcl \
+	  > $(FLOW_OUT)/logs/hold_cells_$(HOLD_STAGE).log 2>&1 || { tail -5 $(FLOW_OUT)/logs/hold_cells_$(HOLD_STAGE).log; exit 1; }
+	@cat $(FLOW_OUT)/reports/$(HOLD_STAGE).hold_cells.txt
+
 # shift through every scan chain of the placed netlist, and once through a copy with one link cut, which must fail
 .PHONY: scan-shift scan-shift-fault
 SCAN_STAGE ?= place
