@@ -201,6 +201,7 @@ foreach net [get_nets *] {
 # The tree builder moves clock gates, some onto macros, and legalizing them later moved one gate 190 um
 # after its subtree had been balanced. They are legalized here, ahead of the balance.
 detailed_placement
+source flow/scan_restitch.tcl
 
 # The trunk and the first net of each branch are routed at double spacing, against coupling on the longest
 # clock wires. They take the rule ahead of the first global route, so that the estimate below sees them

@@ -55,7 +55,7 @@ endef
 
 # scripts that a stage sources besides its own
 stage_inputs_scan_stitch := flow/scan_chains.tcl
-stage_inputs_cts := flow/clock_balance.tcl flow/clock_bands.tcl
+stage_inputs_cts := flow/clock_balance.tcl flow/clock_bands.tcl flow/scan_restitch.tcl flow/scan_chains.tcl
 
 $(eval $(call flow_stage,floorplan,$(FLOW_OUT)/synth/dursley_chip.v))
 $(eval $(call flow_stage,scan,$(FLOW_OUT)/floorplan.odb))
