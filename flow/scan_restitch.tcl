@@ -234,6 +234,25 @@ proc restitch_scan_chains {} {
     }
   }
 
+  # A long link loads its flop's output, and every functional path from that flop, with its wire. The chain
+  # ends are such links, because the scan-out muxes sit by the event logic and not by the chains. Each link
+  # over 200 um therefore gets a buffer beside the flop that drives it.
+  set long_link 200.0
+  set buffered 0
+  foreach chain $chains order $orders {
+    set mux [lindex $chain 5]
+    foreach previous $order next [concat [lrange $order 1 end] [list $mux]] {
+      lassign [position $previous] x1 y1
+      lassign [position $next] x2 y2
+      if {abs($x2 - $x1) + abs($y2 - $y1) <= $long_link} continue
+      set pin [$next findITerm [expr {$next eq $mux ? "A1" : "SCD"}]]
+      insert_buffer -load_pins [get_pins [$pin getName]] -buffer_cell sg13g2_buf_4 -location [list $x1 $y1] \
+        -buffer_name scan_link_buffer -net_name scan_link_net
+      incr buffered
+    }
+  }
+  detailed_placement
+
   # read back
   set handle [open $::out/reports/scan_restitch.txt w]
   set header [format "%-6s %-12s %-12s %6s %8s %12s %10s %13s %12s %13s" chain "scan in" "scan out" flops falling \
@@ -256,7 +275,7 @@ proc restitch_scan_chains {} {
     incr total_before $changes
     incr total_after [leaf_changes $flops]
   }
-  set line "leaf changes on all chains: $total_before before, $total_after after, over [dict size $leaves] leaves"
+  set line "leaf changes on all chains: $total_before before, $total_after after, over [dict size $leaves] leaves; $buffered links buffered"
   puts $line
   puts $handle $line
   close $handle
