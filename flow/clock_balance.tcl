@@ -1,11 +1,11 @@
-# core clock arrival at a clock pin at the slow corner, from the edge that causes it, in ns
-proc clock_arrival {pin} {
+# a clock's arrival at a clock pin at the slow corner, from the edge that causes it, in ns
+proc clock_arrival {pin {clock clk_core}} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ slow \S+ clk_core ([v^]) \(clock prop\)} [$path tag] -> mark]} continue
-    set time [expr {([$path arrival] - [[sta::find_clock clk_core] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
+    if {![regexp "^\\S+ slow \\S+ $clock (\[v^\]) \\(clock prop\\)" [$path tag] -> mark]} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
     if {$latest eq "" || $time > $latest} {
       set latest $time
     }

@@ -410,7 +410,7 @@ puts "balance after legalization: [leaf_summary [clock_leaves]]"
 # earlier than its aim less the tolerance without the cell. Behind some gates the shares of the first two
 # rounds overshot by up to 0.35 ns once the trees were sized by load.
 set trim_tolerance 0.05
-proc sinks_below {net} {
+proc sinks_below {net {through {buf|dlygate|gcp}}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -418,10 +418,10 @@ proc sinks_below {net} {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {sdf|dff|dfr|dll|dlh} [$master getName]]} {
       lappend sinks $iterm
-    } elseif {[regexp {buf|dlygate|gcp} [$master getName]]} {
+    } elseif {[regexp $through [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[sinks_below [$output getNet]]
+          lappend sinks {*}[sinks_below [$output getNet] $through]
         }
       }
     }
@@ -514,10 +514,10 @@ set repeater_pitch [ord::microns_to_dbu 250]
 set divider_clock [$divider findITerm CLK]
 set event_lead [expr {[event_arrival] - [clock_arrival [get_pins [$divider_clock getName]]]}]
 set event_want [expr {$target - $event_margin - $event_lead}]
-lassign [$divider_clock getAvgXY] found divider_x divider_y
 
-# the tap among NETS with a free fanout slot: fewest repeaters, then the latest reach; empty if none is in time
-proc event_tap {nets} {
+# the tap among NETS with a free fanout slot for a pin at X Y: fewest repeaters, then the latest reach; empty if
+# none reaches it by WANT
+proc clock_tap {nets x y want} {
   set choice {}
   foreach net $nets {
     set loads 0
@@ -528,15 +528,15 @@ proc event_tap {nets} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $loads >= 8} continue
-    lassign [$driver getAvgXY] found x y
-    set repeaters [expr {(abs($x - $::divider_x) + abs($y - $::divider_y)) / $::repeater_pitch}]
+    lassign [$driver getAvgXY] found tap_x tap_y
+    set repeaters [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $::repeater_pitch}]
     set time [clock_arrival [get_pins [$driver getName]]]
     if {$time eq ""} continue
     set reach [expr {$time + $::stage_delay * ($repeaters + 1)}]
-    if {$reach > $::event_want} continue
+    if {$reach > $want} continue
     if {![llength $choice] || $repeaters < [lindex $choice 2] ||
         ($repeaters == [lindex $choice 2] && $reach > [lindex $choice 3])} {
-      set choice [list $net $time $repeaters $reach [list $x $y]]
+      set choice [list $net $time $repeaters $reach [list $tap_x $tap_y]]
     }
   }
   return $choice
@@ -557,31 +557,45 @@ while {[llength $queue]} {
 
 # On the routed estimate the event tree's wires to the east pads can leave no net of the ungated tree early
 # enough, and the tap then moves up to the trunk, whose nets hold one load each but the last.
-set tap_source "ungated tree"
-set choice [event_tap $ungated_tree]
-if {![llength $choice]} {
-  set tap_source trunk
-  set choice [event_tap $trunk_nets]
+proc tree_tap {iterm want} {
+  lassign [$iterm getAvgXY] found x y
+  set choice [clock_tap $::ungated_tree $x $y $want]
+  if {[llength $choice]} {
+    return [linsert $choice end "ungated tree"]
+  }
+  set choice [clock_tap $::trunk_nets $x $y $want]
+  if {[llength $choice]} {
+    return [linsert $choice end trunk]
+  }
+  utl::error FLW 20 "no tap of the ungated tree or the trunk reaches [$iterm getName] by $want ns"
 }
-if {![llength $choice]} {
-  utl::error FLW 20 "no tap of the ungated tree or the trunk reaches the event divider by $event_want ns"
+
+# moves a clock pin to a tap, through a sg13g2_buf_4 beside it and a sg13g2_buf_8 every 250 um from the tap;
+# returns the chain's first buffer
+proc tap_chain {iterm choice name} {
+  lassign $choice tap tap_time repeaters reach tap_xy
+  lassign $tap_xy tap_x tap_y
+  lassign [$iterm getAvgXY] found x y
+  disconnect_pin [get_full_name [get_nets [[$iterm getNet] getName]]] [get_pins [$iterm getName]]
+  connect_pin [get_full_name [get_nets [$tap getName]]] [get_pins [$iterm getName]]
+  estimate_parasitics -placement
+  set chain_pin [get_pins [$iterm getName]]
+  for {set stage 0} {$stage <= $repeaters} {incr stage} {
+    set share [expr {double($repeaters - $stage + 1) / ($repeaters + 1)}]
+    set stage_x [expr {int($tap_x + ($x - $tap_x) * $share)}]
+    set stage_y [expr {int($tap_y + ($y - $tap_y) * $share)}]
+    insert_buffer -load_pins $chain_pin -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+      -location [list [ord::dbu_to_microns $stage_x] [ord::dbu_to_microns $stage_y]] \
+      -buffer_name $name -net_name ${name}_net
+    set chain_buffer [[[[sta::sta_to_db_pin $chain_pin] getNet] getFirstOutput] getInst]
+    set chain_pin [get_pins [[$chain_buffer findITerm A] getName]]
+  }
+  return $chain_buffer
 }
-lassign $choice tap tap_time tap_repeaters tap_reach tap_xy
-disconnect_pin [get_full_name [get_nets [[$divider_clock getNet] getName]]] [get_pins [$divider_clock getName]]
-connect_pin [get_full_name [get_nets [$tap getName]]] [get_pins [$divider_clock getName]]
-estimate_parasitics -placement
-set chain_pin [get_pins [$divider_clock getName]]
-lassign $tap_xy tap_x tap_y
-for {set stage 0} {$stage <= $tap_repeaters} {incr stage} {
-  set share [expr {double($tap_repeaters - $stage + 1) / ($tap_repeaters + 1)}]
-  set x [expr {int($tap_x + ($divider_x - $tap_x) * $share)}]
-  set y [expr {int($tap_y + ($divider_y - $tap_y) * $share)}]
-  insert_buffer -load_pins $chain_pin -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_event_tap -net_name clock_event_tap_net
-  set chain_buffer [[[[sta::sta_to_db_pin $chain_pin] getNet] getFirstOutput] getInst]
-  set chain_pin [get_pins [[$chain_buffer findITerm A] getName]]
-}
+
+set choice [tree_tap $divider_clock $event_want]
+lassign $choice tap tap_time tap_repeaters tap_reach tap_xy tap_source
+set chain_buffer [tap_chain $divider_clock $choice clock_event_tap]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 tree_estimate
@@ -594,6 +608,42 @@ if {[llength $cells]} {
 }
 puts [format "event clock: divider tap %s of the %s at %.3f ns, %d repeaters, %d delay cells; event registers at %.3f ns against the target %.3f ns" \
   [$tap getName] $tap_source $tap_time $tap_repeaters [llength $cells] [event_arrival] $target]
+
+# test clock taps
+# In shift mode the digitizer, SPI and event registers take clk_core through their clock muxes and trees. With
+# each mux's test input on a leaf, a trial build's digitizer registers came 1.32 ns after the core mean at the
+# slow corner, where port registers may be 1.2 ns off it. The test inputs take early taps, as the divider does.
+# The delay through a mux is read on the digitizer's, since the event clock is defined at its mux's output.
+set adc_mux [$block findInst u_core.u_adc_clock_mux.u_cell]
+set mux_delay [expr {[clock_arrival [get_pins [[$adc_mux findITerm X] getName]] adc_clk] -
+  [clock_arrival [get_pins [[$adc_mux findITerm A0] getName]] adc_clk]}]
+foreach {mux clock} {u_adc_clock_mux adc_clk u_spi_clock_mux spi_sclk u_event_clock_mux evt_clk} {
+  sta::worst_slack_cmd max
+  set inst [$block findInst u_core.$mux.u_cell]
+  set test_input [$inst findITerm A1]
+  set output_time [clock_arrival [get_pins [[$inst findITerm X] getName]] $clock]
+  set sinks [sinks_below [[$inst findITerm X] getNet] {buf|dlygate|gcp|inv}]
+  set sinks [lmap iterm $sinks {clock_arrival [get_pins [$iterm getName]] $clock}]
+  set lead [expr {[mean [lsearch -all -inline -not $sinks {}]] - $output_time + $mux_delay}]
+  set want [expr {$target - $lead}]
+  set choice [tree_tap $test_input $want]
+  set chain_buffer [tap_chain $test_input $choice clock_test_tap]
+  detailed_placement
+  tree_estimate
+  sta::worst_slack_cmd max
+  set input_driver [get_pins [[[$test_input getNet] getFirstOutput] getName]]
+  set early [expr {$want - [clock_arrival $input_driver]}]
+  set cells [delay_cells [expr {$early - $edge_loss}] 0.5]
+  if {[llength $cells]} {
+    delay_ahead [$chain_buffer findITerm A] $cells
+    detailed_placement
+    tree_estimate
+    sta::worst_slack_cmd max
+  }
+  puts [format "test clock: %s tap %s of the %s, %d repeaters, %d delay cells; test input driven at %.3f ns, %.3f ns ahead of the target" \
+    $mux [[lindex $choice 0] getName] [lindex $choice end] [lindex $choice 2] [llength $cells] \
+    [clock_arrival $input_driver] $lead]
+}
 
 # The event clock takes the slow latency up to its divider at the fast corner too in a two-corner session,
 # which shows hold misses of several nanoseconds at the event registers and pads. Those endpoints are left out
