@@ -40,7 +40,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells *u_metal_r
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# core sized for the starting utilization, with room for the macro rows at least
+# cell and macro area
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -84,19 +84,16 @@ set widest 0
 dict for {row widths} $row_width_of {
   set widest [expr {max($widest, [tcl::mathop::+ {*}$widths] + $channel_min)}]
 }
-set side [expr {1000 * sqrt(($cell_area + $macro_area) / $target_utilization)}]
 set side_needed [expr {max($widest, $stack + 3 * $channel_min + 2 * $macro_halo)}]
-if {$side < $side_needed} {
-  utl::warn FLW 1 [format "core of %.0f um at %.0f%% is too small for the macro rows; %.0f um is used" \
-    $side [expr {100 * $target_utilization}] $side_needed]
-  set side $side_needed
+if {min([lindex $core_size 0], [lindex $core_size 1]) < $side_needed} {
+  utl::error FLW 1 [format "core of %s um is too small for the macro rows, which need %.0f um" $core_size $side_needed]
 }
 
 set margin [expr {$pad_ring_offset + $pad_depth + $core_margin}]
 set core_x [snap $margin $site_width]
 set core_y [snap $margin $row_height]
-set core_width [snap $side $site_width]
-set core_height [snap $side $row_height]
+set core_width [snap [lindex $core_size 0] $site_width]
+set core_height [snap [lindex $core_size 1] $row_height]
 set die_size [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

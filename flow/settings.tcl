@@ -1,7 +1,10 @@
 set top dursley_chip
 
 # floorplan
+# The core outline is that of the RTL freeze, which gave 53% starting utilization, and every later revision
+# keeps it, because the die of 2,638 x 2,638 um is a goal of the limits.
 set target_utilization 0.53
+set core_size {1896.96 1897.56}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
