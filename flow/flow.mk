@@ -223,6 +223,22 @@ hold-cells:
 	  > $(FLOW_OUT)/logs/hold_cells_$(HOLD_STAGE).log 2>&1 || { tail -5 $(FLOW_OUT)/logs/hold_cells_$(HOLD_STAGE).log; exit 1; }
 	@cat $(FLOW_OUT)/reports/$(HOLD_STAGE).hold_cells.txt
 
+# clk_core register spread at slow, clock power, slack of both modes and hold cells of each built stage, one table;
+# reads what is built and builds nothing
+CLOCK_STAGES ?= cts global_route detailed_route eco_first eco finish
+.PHONY: clock-stages
+clock-stages:
+	@for stage in $(CLOCK_STAGES); do \
+	  test -f $(FLOW_OUT)/$$stage.odb || { echo "clock-stages: no $(FLOW_OUT)/$$stage.odb"; exit 1; }; \
+	  $(flow_env) CLOCK_STAGE=$$stage CLOCK_CORNER=slow openroad -no_init -exit scripts/clock_skew.tcl \
+	    > $(FLOW_OUT)/logs/clock_skew_$${stage}_slow.log 2>&1 || { tail -5 $(FLOW_OUT)/logs/clock_skew_$${stage}_slow.log; exit 1; }; \
+	  $(flow_env) CLOCK_STAGE=$$stage openroad -no_init -exit scripts/clock_power.tcl \
+	    > $(FLOW_OUT)/logs/clock_power_$$stage.log 2>&1 || { tail -5 $(FLOW_OUT)/logs/clock_power_$$stage.log; exit 1; }; \
+	  $(flow_env) HOLD_STAGE=$$stage HOLD_FROM=$(FLOW_OUT) openroad -no_init -exit scripts/hold_cells.tcl \
+	    > $(FLOW_OUT)/logs/hold_cells_$$stage.log 2>&1 || { tail -5 $(FLOW_OUT)/logs/hold_cells_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/clock_stages.py $(FLOW_OUT)/reports $(CLOCK_STAGES)
+
 # shift through every scan chain of the placed netlist, and once through a copy with one link cut, which must fail
 .PHONY: scan-shift scan-shift-fault
 SCAN_STAGE ?= place
