@@ -183,6 +183,10 @@ balance cells      sg13g2_dlygate4sd3_1,           ahead of root gates, behind o
                    sg13g2_buf_1
 event tap          sg13g2_buf_4, with delay cells  beside the event clock divider       1
                    ahead of it where needed
+test taps          sg13g2_buf_4, with delay cells  beside each clock mux's test input   1
+                   ahead of it where needed
+band buffers       sized by load, as the trees     beside a branch root or gate, or at  up to 8
+                                                   the mouth of a channel
 =================  ==============================  ===================================  ===========
 
 Each tree is balanced only within itself, so a register behind a
@@ -219,7 +223,8 @@ mux drove the pad's wire (0.22 pF, 1.28 ns at the slow corner), the divider
 sat on a leaf at the common target, and the event registers were clocked
 about 3 ns after the core registers that launch into them, which took 26
 delay cells on their data for hold. Once the tree is balanced, the
-divider's clock pin therefore moves to a tap of the ungated tree. A
+divider's clock pin therefore moves to a tap of the ungated tree, or of the
+trunk where no net of that tree is early enough. A
 sg13g2_buf_4 beside the divider takes its clock from the tap, through a
 sg13g2_buf_8 every 250 um where the tap is farther away, each stage
 counted at 0.2 ns. The tap is the ungated tree's net with a free fanout
@@ -232,6 +237,19 @@ hold at the event pads rest on those registers' clock-to-output, with no
 delay cell on the data. The ``divider`` register's other loads are core
 logic, which sees it launch early; hold there is repaired as on any other
 core path.
+
+In shift mode every clock mux passes ``clk_core``, so the digitizer, SPI
+and event registers take it through the mux's test input and their own
+trees. With each test input on a leaf of the ungated tree, the digitizer
+registers of a trial build came 1.32 ns after the mean of the core
+registers at the slow corner, against the 1.2 ns that sign-off allows a
+port register in that mode. Each test input therefore takes its clock from
+an early tap, chosen as the divider's is. The mux's delay and its tree's
+delay to its registers are read in functional mode, the mux's own on the
+digitizer mux, because the event clock is defined at its mux's output.
+The tap, its chain and delay cells ahead of it then bring the registers'
+mean to the common target. These taps run in every cycle, since the mux
+passes the other input in functional mode.
 
 =============================  ===================  ==================================================
 sinks                          arrival              reason
@@ -254,6 +272,8 @@ event registers                0.15 ns ahead of     timed against ``evt_clk`` at
 ``divider``                    the event lead       the divided clock leaves it, so it is clocked
                                ahead of the event   early by the delay of the divider, the mux and
                                registers            the event tree
+digitizer, SPI and event       the common target,   port registers in shift mode, held within
+registers in shift mode        through test taps    1.2 ns of the mean of the core registers
 =============================  ===================  ==================================================
 
 The spread of ``clk_core`` register arrivals should be about 0.5 ns at the
@@ -287,27 +307,89 @@ The tree is therefore judged on routed wires:
 1. Once the tree builder has placed its buffers, the tree stage routes the
    whole placed design globally, with the layers, adjustments and wire
    figures of the global-route stage. The buffer sizes, the three balance
-   rounds and the trim of delay cells read that route's estimate. The nets
-   that a step changes are routed again incrementally before the next
-   estimate, and the estimate is written out and read back over a placement
-   estimate, because a buffer inserted on the live routed estimate stops
-   with EST-0104. A detoured net then reads its real load and gets a
-   larger driver, and a late subtree sets the target that the others are
-   padded to.
-2. The event tap is chosen on the placement estimate with the platform's
-   figures, against the target that the same estimate gives, as in
-   release 1.3. On the routed estimate the event tree's wires to the east
-   pads left no tap early enough.
-3. The tree stage's setup and hold repairs run on the routed estimate too,
-   with the slow and fast corners loaded, so hold is judged on the clock
-   wires that the balance saw. The delay cells that the hold repair
-   inserts at the tree stage should number fewer than 623, release 1.1's
-   count. The budget is an aim that each build reports, not a limit of
-   the repair.
-4. The global-route stage reports the register spread on its own estimate
-   (``make clock-skew CLOCK_STAGE=global_route``), and so does every later
-   stage on its extracted wires. Detailed routing starts only when the
-   global route shows the spread near 0.5 ns with no overflow.
+   rounds, the trim of delay cells, the taps and the stage's repairs read
+   that route's estimate, with the clock nets' own capacitance factors
+   (below). The nets that a step changes are routed again incrementally
+   before the next estimate. The estimate is written out and read back over
+   a placement estimate, because a buffer inserted on the live routed
+   estimate stops with EST-0104. Cells that a step inserts away from the
+   rows are legalized before the incremental route, which otherwise took
+   up to 800 s.
+2. No clock net crosses a macro row (see Bands below). After the stage's
+   first global route, and again as it saves its database, every clock net
+   routed over 1.5 times its half-perimeter and at least 30 um over it is
+   listed, with any macro row that it crosses. A clock net across a macro
+   row stops the stage.
+3. The event divider's tap and the test clock taps (see Clock tree) are
+   chosen on the same routed estimate, against the target that it gives.
+   Where no net of the ungated tree is early enough, the tap is taken from
+   the trunk. The stage then times hold from ``clk_core`` into ``evt_clk``
+   at the fast corner alone, which must be positive.
+4. The tree stage's setup and hold repairs run on the routed estimate, with
+   the slow and fast corners loaded, so hold is judged on the clock wires
+   that the balance saw. The delay cells that the hold repair inserts at
+   the tree stage should number fewer than 623, release 1.1's count. The
+   budget is an aim that each build reports, split into scan-data and
+   functional pins, and not a limit of the repair.
+5. The global-route stage reports the register spread on its own estimate,
+   with the same factors (``make clock-skew CLOCK_STAGE=global_route``), and
+   so does every later stage on its extracted wires. Detailed routing
+   starts only when that spread is at most 0.5 ns and the global route has
+   no overflow.
+
+Wire figures for clock nets
+"""""""""""""""""""""""""""
+
+The fitted wire figures of the global route's estimate come from the
+signal nets. On the full build of 19689bf they put the ``clk_core``
+registers 0.107 ns late at the median against the extracted wires, and by
+up to 0.303 ns, so a tree balanced to 0.504 ns at global route read
+0.755 ns once extracted. Most of the error sat on the first net of each
+gated branch, whose ``clock_trunk`` rule the estimate does not see. Every
+routed estimate of the tree stage and the global-route stage therefore
+scales each clock net's capacitance by a factor for its level, the
+extracted capacitance over the estimate summed over that build's clock
+nets.
+
+=============================================  ==================  ==================
+level                                          nets on that build  capacitance factor
+=============================================  ==================  ==================
+trunk and first branch nets (``clock_trunk``)  10                  0.777
+upper tree nets                                1,306               0.951
+leaf nets (register and macro clock pins)      1,569               0.968
+=============================================  ==================  ==================
+
+Resistance keeps the layer figures, because the stage delays of upper and
+leaf nets agreed within 2 ps at the median. The ``clock_trunk`` rule is
+assigned ahead of the tree stage's first global route, so the estimate
+routes those nets as the global-route stage does. ``make wire-correlation
+CORRELATION_NETS=clock`` compares the estimate with the extracted wires per
+clock net and per register, and the factors are fitted again from it when
+the tree or the layers change. With the factors, the same build's register
+arrivals were 0.018 ns early at the median against extraction (0.119 ns
+late to 0.096 ns early).
+
+Bands
+"""""
+
+The macros block Metal1 to Metal4, and Metal2 and Metal4 are the vertical
+layers, so a clock net can cross a macro row straight only through a
+channel between the row's macros. The tree stage reads the rows, their
+channels and the three logic bands between them from the placed macros.
+Ahead of the tree builder, each fine-grain gate is moved to the middle of
+the sinks of the band that holds most of them, where the builder would
+take it. Each branch root then drives one buffer for each band that holds
+its sinks. The buffer for its own band stands beside it, and each other
+band's buffer stands 40 um inside that band at the mouth of the channel
+that leads there. A gate whose sinks lie on both sides of a row over the
+same macros drives one buffer beside it, which keeps the gate's own band
+and feeds each other band through a buffer at the channel mouth on its own
+side. The builder thus builds one tree per band, and only the band feeds
+cross a macro row, through a channel. Gates and band buffers are held in
+place while the builder runs, because it moves the driver of each tree to
+the tree's root. The band buffers are sized by their load with the other
+tree buffers. On the placement of 19689bf, the tree builder alone laid 15
+clock nets across a macro row, at up to 4.6 times their half-perimeter.
 
 The clock nets are routed with the signal nets on Metal2 to Metal5, and no
 clock net is routed ahead of the others. The fitted wire figures give the
@@ -349,11 +431,32 @@ wire, not the driver, sets the slew, and the typical corner gains little on
 it. With 0.2 ns in the ECO, a trial build's sign-off read 162.59 ps at the
 typical corner on 7 register clock pins. An ECO round routes a clock net
 again only where its pins changed or a cell on it was resized or moved.
-Each round reports the register spread at the slow corner before its
-repair. The repair sizes a driver up before it adds a buffer, and a
-round's buffers must not make the latest ``clk_core`` register later by
-more than 0.05 ns at the slow corner. Release 1.2's rounds moved it by
-4 ps.
+The repair sizes a driver up before it adds a buffer.
+
+The first ECO round balances the tree again on the detailed route's
+extracted wires, which came out earlier than the global route's estimate
+by whole subtrees. Every leaf whose earliest register is more than 0.4 ns
+ahead of the latest ``clk_core`` register is brought up to that line, and
+no register is taken past the latest one. Delay goes first ahead of a
+branch root, root gate or other gate whose leaves all need it, and then
+ahead of the leaf driver, every share chosen on the extracted wires before
+the first cell goes in. This balance must narrow the spread. Apart from
+it, no ECO round may move the earliest or the latest ``clk_core`` register
+by more than 0.05 ns at the slow corner, in either direction. A tree
+buffer sized up that would break the bound is taken back. A clock-pin
+buffer is not added where its registers, with 0.2 ns counted for it at
+slow, would pass the bound, because such a buffer showed about twice its
+estimated delay once routed (0.124 ns against 0.062 ns on the trial build
+of 19689bf, where it opened the worst hold path at fast to +0.046 ns).
+Each round reports the spread before its changes and after its route, and
+stops with an error when the routed result breaks the bound.
+
+After its route, each round repairs hold again on its own extracted wires
+in both modes, each mode in a session of its own. An input under 0.1 ns of
+hold at either corner takes delay cells where setup in functional mode at
+slow keeps 0.2 ns, and the hold repair keeps setup at 0.15 ns. The ECO and
+finish stages report setup and hold of both modes at the slow and fast
+corners, one corner a session.
 
 The flow's own clock-pin and electrical repairs are made in rounds, one
 ahead of global routing (clock pins only) and one in each ECO round. A
@@ -794,6 +897,25 @@ Because no chain passes from a rising to a falling edge, no lockup latch is
 needed. The SPI blocking latch is on no chain. While shifting, ``rst_n`` is
 held high and ``scan_en`` and ``test_mode`` are held at 1.
 
+Once the clock tree is built and legalized, the tree stage stitches the
+chains again by clock leaf, the net that drives a register's clock pin.
+Neighbours on one leaf share its edge, but a link between two leaves sees
+the skew that the balance leaves between them, and the hold repair pads it.
+On release 1.2's databases 649 of the tree stage's 827 hold cells sat on
+scan-data pins for that reason. The rising-edge flops of all chains are
+grouped by leaf, and whole leaves go to the chains from south to north by
+their centres, so only a leaf on the boundary between two chains is split.
+Each chain keeps its length, its falling-edge head, its scan input and its
+scan-out multiplexer, and visits its leaves in a short tour from its last
+head to its multiplexer, taking the flops of a leaf nearest first. No chain
+ends on a synchronizer's first stage. Each flop's scan net then feeds the
+flop's new successor, so no net changes its fanout. A link longer than
+200 um gets a sg13g2_buf_4 beside the flop that drives it, so that the
+flop's functional paths do not carry the wire. The chains are read back
+from their pads, and the stage stops if one differs from the intended
+order. ``make hold-cells`` counts a stage's hold repair cells by the pin
+that each chain of cells ends on, scan-data or functional.
+
 Memory BIST runs March C- on all ten macros in parallel through their BIST
 ports, with solid backgrounds of zeros and ones held in two registers per
 macro, and reports pass or fail per macro. It holds the sorter reset and
@@ -816,8 +938,11 @@ The ten macros take 1.22 mm\ :sup:`2` (seven 512x64 macros of
 784.48 x 191.34 um, the basis 784.48 x 64.36 um, the queue
 416.64 x 118.78 um and the events 596.48 x 118.78 um). With about
 0.5 mm\ :sup:`2` of cells at synthesis, 53% starting utilization gives a
-square core near 1,800 um on a side. The flow recomputes the side from the
-synthesized area. Two 784 um macros fill a row and leave about 230 um for
+square core near 1,800 um on a side. The outline of the RTL freeze, a core
+of 1,896.96 x 1,897.56 um in a die of 2,638 x 2,638 um, is held for every
+later revision, since the die is a goal of the limits. Revision B's larger
+netlist had grown a core sized from its own area to a die of
+2,642 x 2,642 um. Two 784 um macros fill a row and leave about 230 um for
 the west gap, the centre channel and the east gap. Stacked vertically, four
 512x64 macros and the queue take 884 um, which leaves about 900 um for the
 two logic bands.
