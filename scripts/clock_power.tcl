@@ -25,9 +25,13 @@ source $platform_dir/setRC.tcl
 
 # The global route's estimate is read from its slow-corner file with the capacitance brought back to
 # nominal. Routed stages are extracted.
+# The extracted wires reach the timer only through a SPEF read back: annotated directly, the switching
+# power of a routed stage read a third of its global route's.
 if {[[ord::get_db_block] designIsRouted 0]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out/reports/$stage.clock_power.spef
+  read_spef $out/reports/$stage.clock_power.spef
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -placement
   set handle [open $out/global_route_estimate_slow.spef]
