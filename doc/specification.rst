@@ -248,7 +248,9 @@ an early tap, chosen as the divider's is. The mux's delay and its tree's
 delay to its registers are read in functional mode, the mux's own on the
 digitizer mux, because the event clock is defined at its mux's output.
 The tap, its chain and delay cells ahead of it then bring the registers'
-mean to the common target. These taps run in every cycle, since the mux
+mean to the common target. A tap is taken only from a net driven by a
+sg13g2_buf_4 or larger, since a tap inside a chain of balance cells made
+the 22 registers below that chain the latest of a trial build. These taps run in every cycle, since the mux
 passes the other input in functional mode.
 
 =============================  ===================  ==================================================
@@ -435,11 +437,13 @@ The repair sizes a driver up before it adds a buffer.
 
 The first ECO round balances the tree again on the detailed route's
 extracted wires, which came out earlier than the global route's estimate
-by whole subtrees. Every leaf whose earliest register is more than 0.4 ns
+by whole subtrees. Every leaf whose earliest register is more than 0.45 ns
 ahead of the latest ``clk_core`` register is brought up to that line, and
-no register is taken past the latest one. Delay goes first ahead of a
-branch root, root gate or other gate whose leaves all need it, and then
-ahead of the leaf driver, every share chosen on the extracted wires before
+no register is taken past the latest one. The leaves are those of the
+tree stage's balance, so the divider and the other registers that drive a
+clock keep their lead, and macro clock pins keep theirs. Delay goes first
+ahead of a branch root or root gate, or behind another gate, whose leaves
+all need it, and then ahead of the leaf driver, every share chosen on the extracted wires before
 the first cell goes in. This balance must narrow the spread. Apart from
 it, no ECO round may move the earliest or the latest ``clk_core`` register
 by more than 0.05 ns at the slow corner, in either direction. A tree

@@ -517,6 +517,9 @@ set event_want [expr {$target - $event_margin - $event_lead}]
 
 # the tap among NETS with a free fanout slot for a pin at X Y: fewest repeaters, then the latest reach; empty if
 # none reaches it by WANT
+# Only a net driven by a sg13g2_buf_4 or larger can take a tap. On a trial build the SPI test tap hung on a net
+# inside a chain of balance delay cells, and the 22 registers below that chain became the latest of the design,
+# 3.986 ns at global route against 3.753 ns for the latest register after the trim.
 proc clock_tap {nets x y want} {
   set choice {}
   foreach net $nets {
@@ -528,6 +531,7 @@ proc clock_tap {nets x y want} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $loads >= 8} continue
+    if {![regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} continue
     lassign [$driver getAvgXY] found tap_x tap_y
     set repeaters [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $::repeater_pitch}]
     set time [clock_arrival [get_pins [$driver getName]]]

@@ -453,7 +453,8 @@ set clock_sized [expr {([llength $clock_upsize] - [llength $undone]) / 2}]
 # any other gate, then ahead of the leaf driver), each chosen on the extracted wires before the first cell
 # goes in. Macro clock pins keep their lead and take no cells, and only limit the shares above them. Ahead of a
 # leaf driver the cells gave their own delays on a trial, with nothing lost to their edge, and a buffer that
-# padding adds is counted at 0.1 ns.
+# padding adds is counted at 0.1 ns. The window is 0.45 ns, so that the cells aim at the 0.5 ns spread and no
+# further: a window of 0.4 ns took 659 cells on a trial build, most of them at leaves, which run at full load.
 set balance_nodes 0
 set balance_cells 0
 set balance_leaves 0
@@ -473,7 +474,7 @@ if {$balance_round} {
     utl::error FLW 32 "$stage_name: [llength $ungated_roots] ungated branch roots and [llength $::root_gates] root gates, against 1 and 4"
   }
   set ::ungated_root [lindex $ungated_roots 0]
-  set balance_window 0.4
+  set balance_window 0.45
   set edge_loss 0.0
   set least_step 0.05
   set added_buffer 0.1

@@ -110,4 +110,16 @@ read_routed_estimate global_route_final
 report_slack global_route
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $out/reports/global_route.electrical.rpt
 report_design_area
+
+# gate ahead of detailed routing
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+  utl::error FLW 60 "no overflow total in the global route's report"
+}
+set spread [register_spread]
+set handle [open $out/reports/global_route.txt a]
+puts $handle "global_route: [spread_text $spread], overflow $overflow"
+close $handle
+if {$overflow > 0 || [lindex $spread 2] - [lindex $spread 0] > $clock_spread_limit} {
+  utl::error FLW 61 "global route: overflow $overflow, [spread_text $spread], against no overflow and a spread of at most $clock_spread_limit ns"
+}
 save_stage global_route

@@ -66,6 +66,9 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set signal_layers {Metal1 Metal5}
 set global_route_layers {Metal2 Metal5}
 
+# clk_core register spread at slow on the global route's estimate, over which detailed routing does not start
+set clock_spread_limit 0.5
+
 # Wire resistance (kohm/um) and capacitance (pF/um) of the global-route estimate, at the nominal corner. They
 # are a least-squares fit of the extracted totals of every net over 20 um to its routed length per layer, on
 # the clean detailed route. The platform's figures put Metal5 at 0.086 fF/um, where the extractor gives
