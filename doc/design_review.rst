@@ -708,26 +708,28 @@ trial and what it showed, or says that the item is open for the release
        pads every other branch to it, which costs delay cells that run at
        idle and hold on paths between branches.
      - serious
-     - Open. The routed estimate sizes a detoured net's driver by its real
-       load, which removed release 1.2's late subtree. Clustering sinks by
-       band, a trunk stage up the centre channel of rows B and C, and a
-       stage check on clock nets routed over 1.5 times their
-       half-perimeter were not tried.
-     - clock skew report at global route and on the finished database;
-       clock power estimate at the tree stage
-     - trial 2: 0.504 ns at global route against 0.805 ns; clock network
-       estimate +0.11 mW at global route
+     - Sinks are split by band ahead of the tree builder, and the tree
+       stage lists every clock net routed over 1.5 times its
+       half-perimeter and stops on one across a macro row.
+     - tree-stage detour list; clock skew report at global route and on
+       the finished database
+     - closed: 0 clock nets across a macro row at the first global route
+       of the trial build of 636d26e (21 over 1.5 times), against 15 on main's tree, which
+       the check stopped
    * - CK-2
      - Nothing rebalances what changes after the tree stage's route (its
        own repairs, the clock-pin repair ahead of global routing, a fresh
        global route, extraction, the ECO), and "near 0.5 ns" at global route
        is no figure.
      - serious
-     - The global-route stage reports the spread on its own estimate.
-       A numeric gate and a balance round at global route are open.
+     - The global-route stage reports the spread on its own estimate,
+       with clock-net wire factors, and stops at over 0.5 ns or any
+       overflow. The first ECO round balances on the extracted wires.
      - clock skew report at the tree stage, at global route and on the
        finished database
-     - trial 2: see the clock-routing record for each stage
+     - trial build of 636d26e: 0.570 ns at global route (no gate yet), 0.716 ns
+       extracted, 0.675 ns after the balance round; the gate is in the
+       flow from b8bdec4
    * - CK-3
      - The clock-pin repair just ahead of global routing judges slew on the
        placement estimate and moves arrivals without bound or rebalance.
@@ -742,12 +744,13 @@ trial and what it showed, or says that the item is open for the release
        event registers may come out later than planned against the core
        registers that feed them.
      - serious
-     - Open. The tap stays on the placement estimate because no tap was
-       early enough on the routed one (FLW-0020). A tap from the ungated
-       root or the trunk, or a shorter event tree, were not tried.
+     - The tap is chosen on the routed estimate, from the trunk where no
+       net of the ungated tree is early enough, and the tree stage times
+       hold from clk_core into evt_clk at fast alone.
      - clock skew report (evt_clk against clk_core registers); sign-off
        hold at fast on core to event paths
-     - see the clock-routing record
+     - trial build of 636d26e: tree stage +0.180 ns at fast into evt_clk; sign-off hold
+       at fast in the release record
    * - CK-5
      - The balance is set at slow only, and delay cells shrink at fast where
        wire delay does not, so a padded leaf can beat a detoured one at fast
@@ -759,16 +762,21 @@ trial and what it showed, or says that the item is open for the release
        not a limit of the repair.
      - hold cell counts per stage; sign-off hold at fast in both modes;
        clock skew report at fast
-     - trial 2: 728 hold cells at the tree stage (aim under 623), missed
+     - trial build of 636d26e: 341 hold cells at the tree stage with the chains stitched
+       again by leaf (aim under 623), met; hold at fast +0.110 ns in both
+       modes on the finished database (flow's figure)
    * - CK-6
      - In shift mode the digitizer, SPI and event registers take clk_core
        through their clock muxes at arrivals the plan does not give, and
        chains stitched by position mix them with core registers.
      - moderate
-     - None in the plan. Sign-off's shift-mode hold and the global-route
-       stage's shift-mode hold repair cover it.
+     - The muxes' test inputs take early taps, so that the digitizer,
+       SPI and event registers reach the common target in shift mode.
+       Found by sign-off's port skew in shift mode (1.316 ns against
+       1.2 ns on the build of 022927b).
      - sign-off hold in shift mode; own scan shift on the final netlist
-     - release 1.3: +0.067 ns at fast in shift mode; open for 2.0
+     - build of 022927b: clocks failed on shift port skew; trial build of 636d26e: see
+       the release record
    * - CK-7
      - The ECO's clock-pin bound of 0.17 ns at slow leaves about 12 ps
        against 150 ps at typical, and less on long routed leaves.
@@ -781,10 +789,11 @@ trial and what it showed, or says that the item is open for the release
        earlier without limit, partial-leaf buffers split a leaf, and the
        spread is printed only before each round.
      - moderate
-     - The specification bounds the latest register at +0.05 ns a round.
-       A bound in both directions and a report after each round are open.
+     - Each ECO round but the balance keeps the earliest and the latest
+       register within 0.05 ns, and reports the spread before its changes
+       and after its route.
      - ECO round logs; clock skew report on the finished database
-     - see the clock-routing record
+     - trial build of 636d26e: second round moved the extremes by 1 ps
    * - CK-9
      - The size break points (45 and 90 fF) leave leaves near the ECO's slew
        bound, which the ECO then sizes up after the balance.
@@ -816,3 +825,135 @@ trial and what it showed, or says that the item is open for the release
      - None in the plan. Sign-off's clock slew check covers every clock pin.
      - sign-off clocks check
      - release 1.3: pass; open for 2.0
+
+Clock plan review for release 2.0
+---------------------------------
+
+The clock plan as changed for release 2.0 (clock-net wire factors, bands,
+taps on the routed estimate, test clock taps, chains stitched by leaf, the
+ECO balance and bound, hold after each ECO route, the held outline) was
+reviewed once, before its first full build. The reader had no part in the
+plan and was given the requirements and the changed specification only.
+The result column names the build that covers each item, or says that it
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - CR-1
+     - Branches are balanced at slow only. Delay cells and buffer-and-wire
+       branches scale differently to fast, and OCV on the unshared clock
+       delay adds to that, so paths between branches can miss hold at fast.
+     - serious
+     - Hold repair at fast in both modes after each ECO route. A fast-corner
+       spread limit and balancing for both corners were not adopted.
+     - sign-off hold at fast, both modes; clock skew report at fast
+     - trial build of 636d26e: +0.110 ns at fast in both modes (flow's
+       figure); sign-off in the release record
+   * - CR-2
+     - The 0.05 ns ECO bound can block the slew repair on the latest or
+       earliest leaf, and the pin then fails the 150 ps limit at typical.
+     - serious
+     - Open as planned. Each round lists the clock pins left slow for the
+       bound.
+     - ECO round logs; sign-off clocks check at typical
+     - trial build of 636d26e: 0 pins left slow in either round
+   * - CR-3
+     - The ECO balance and the bound do not say which registers they
+       cover, so the early divider could be delayed.
+     - serious
+     - The balance uses the tree stage's leaves, which leave out the
+       divider and every register that drives a clock; the specification
+       now says so.
+     - ECO round log; sign-off hold into evt_clk at fast
+     - stated; divider not among the balanced leaves
+   * - CR-4
+     - A slew bound of 0.17 ns at slow does not ensure 150 ps at typical on
+       wire-dominated leaves.
+     - moderate
+     - None in the plan. Sign-off judges every clock pin at typical.
+     - sign-off clocks check
+     - see the release record
+   * - CR-5
+     - The test taps run in every cycle and count at idle, and ECO delay at
+       gates could run at idle too.
+     - moderate
+     - Open. The three test-tap chains draw about 0.04 mW at typical on the
+       estimate (trial build of 636d26e). Gating them with test_mode was
+       not tried. ECO delay goes behind fine-grain gates, as at the tree
+       stage, and the specification now says so.
+     - idle power on the final netlist
+     - see the release record
+   * - CR-6
+     - The taps are chosen on the estimate and never checked again.
+     - moderate
+     - Sign-off's port skew in shift mode and hold into evt_clk at fast
+       judge them on the final database.
+     - sign-off clocks and slack
+     - see the release record
+   * - CR-7
+     - The ECO sequence has no stated number of rounds, stop rule or
+       recovery, and a round that breaks the bound stops the build.
+     - moderate
+     - Two rounds, as before; a broken bound stops the build with its
+       reports written. No automatic recovery.
+     - ECO round logs
+     - open as stated
+   * - CR-8
+     - The hold repair has two setup guards (0.2 and 0.15 ns), no fallback
+       for endpoints it cannot repair, and the shift session cannot see
+       functional setup.
+     - moderate
+     - Open. Functional setup is kept by the functional session after the
+       shift session's cells are in.
+     - sign-off slack in both modes
+     - trial build of 636d26e: setup +0.259 ns (func), +4.941 ns (shift)
+   * - CR-9
+     - The clock-net wire factors were fitted on a tree without bands.
+     - moderate
+     - Fit again from a build with bands.
+     - make wire-correlation CORRELATION_NETS=clock on a routed build
+     - open: not refitted
+   * - CR-10
+     - The order of the restitch against the tree stage's global route and
+       later leaf splits is not stated.
+     - moderate
+     - The restitch runs after the tree is legalized and before the stage's
+       first global route; the specification says so.
+     - make hold-cells per stage; scan shift on the final netlist
+     - trial build of 636d26e: 341 hold cells at the tree stage, 830 in all
+       on the finished database
+   * - CR-11
+     - Strips from south to north give first links over 1 mm from the
+       heads, with one sg13g2_buf_4.
+     - minor
+     - Open. Links over 200 um get a buffer at the driver.
+     - sign-off electrical checks
+     - see the release record
+   * - CR-12
+     - Band feeds run longer than the 250 um buffer spacing and their slew
+       is checked only at register pins.
+     - minor
+     - None. Sign-off's clock slew check covers every clock pin.
+     - sign-off clocks check
+     - see the release record
+   * - CR-13
+     - The floorplan text was not derived again for the held outline.
+     - minor
+     - Open.
+     - floorplan check
+     - open
+   * - CR-14
+     - Shift-mode port delays and uncertainty are not in the reviewed
+       sections, and capture-mode hold is not timed.
+     - minor
+     - The shift mode's constraints hold them. Capture mode is not timed.
+     - sign-off in shift mode
+     - open as stated

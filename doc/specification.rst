@@ -901,8 +901,8 @@ Because no chain passes from a rising to a falling edge, no lockup latch is
 needed. The SPI blocking latch is on no chain. While shifting, ``rst_n`` is
 held high and ``scan_en`` and ``test_mode`` are held at 1.
 
-Once the clock tree is built and legalized, the tree stage stitches the
-chains again by clock leaf, the net that drives a register's clock pin.
+Once the clock tree is built and legalized, and ahead of its first global
+route, the tree stage stitches the chains again by clock leaf, the net that drives a register's clock pin.
 Neighbours on one leaf share its edge, but a link between two leaves sees
 the skew that the balance leaves between them, and the hold repair pads it.
 On release 1.2's databases 649 of the tree stage's 827 hold cells sat on

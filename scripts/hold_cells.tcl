@@ -9,11 +9,11 @@ if {$block eq "NULL"} {
   error "hold cells: $database holds no design"
 }
 
-# Hold repair cells are known by name: repair_timing's own and the ECO rounds' event register cells. Every
-# other delay cell must be of a kind left out, or the report stops.
+# Hold repair cells are known by name: repair_timing's own and the ECO rounds' event register and shift-mode
+# cells. Every other delay cell must be of a kind left out, or the report stops.
 set repair_pattern {^hold\d+$}
 set left_out_kinds {
-  {(^|_)clock_balance_}                    "clock balance cells"
+  {(^|_)(clock|eco\w*)_balance_}          "clock balance cells"
   {^event_pad_hold_\d+$}                   "event pad cells"
   {^u_core\..*_delay.*\.u_(first|second)$} "macro input delay pairs of the RTL"
   {^spare_\d+_}                            "spare pool"
@@ -21,7 +21,7 @@ set left_out_kinds {
 
 proc repair_cell {inst} {
   set name [$inst getName]
-  expr {[regexp $::repair_pattern $name] || [regexp {^eco\w*_event_hold_\d+$} $name]}
+  expr {[regexp $::repair_pattern $name] || [regexp {^eco\w*_(event|shift)_hold_\d+$} $name]}
 }
 
 # the kind of pin that a chain of hold cells ends on
