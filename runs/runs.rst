@@ -540,3 +540,33 @@ placement.
      - 0 router markers
      - 2,127,186 um2 (59%) at global route; clk_core registers 0.504 ns at global route, 0.817 ns finished; 728 hold cells at the tree stage; standard cells 15.344 mW, idle 13.5%; sign-off not run
      - `clock-routing trials <clock_routing.rst>`_
+   * - revision B, build of main with trial 2's flow, signed off
+     - 022927b
+     - finish, 8 threads
+     - +0.257 (flow, one corner a session)
+     - 0
+     - +0.046 (flow, func and shift)
+     - 0
+     - 0 router markers
+     - clk_core registers 0.817 ns finished, as trial 2; sign-off FAIL on clocks (shift port skew 1.316 ns), goals (die 2,642 um) and record
+     - `clock-routing trials <clock_routing.rst>`_
+   * - revision B, release 2.0 clock plan, first full build
+     - 636d26e
+     - finish, 8 threads
+     - +0.259 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast, both modes)
+     - 0
+     - 0 router markers
+     - die 2,638 um; clk_core registers 0.675 ns finished; 341 hold cells at the tree stage; standard cells 15.483 mW, idle 12.5%; sign-off FAIL on record alone, 29 passed
+     - `clock-routing trials <clock_routing.rst>`_
+   * - revision B, release 2.0 clock plan, taps on strong nets, ECO window 0.45 ns
+     - b8bdec4
+     - finish, 8 threads
+     - +0.363 (flow, one corner a session)
+     - 0
+     - +0.113 (flow, fast, both modes)
+     - 0
+     - 0 router markers
+     - clk_core registers 0.455 ns at global route, 0.571 ns finished; 311 hold cells at the tree stage; standard cells 15.218 mW, idle 12.7%, quarters 33.0% and 40.5%
+     - `clock-routing trials <clock_routing.rst>`_

@@ -75,18 +75,40 @@ stop, the `supervisor` run forces a host write between a pair's two
 writes, `drift` reaches a memory request refused while `MEM_BUSY` is set,
 and the four-state run goes through the first six events.
 
-The clock tree of revision B is judged on routed wires. The tree stage
-routes the placed design globally and sizes, balances and repairs on that
-route, after release 1.2's late subtree was traced to two clock nets that
-the router took round the basis macro ([register
-spread](runs/register_spread.rst)). The plan is in the specification's
-clock-tree section and its review in the design review (CK-1 to CK-12).
-On revision B's sources the `clk_core` register spread at global route
-fell from 0.805 to 0.504 ns and the tree stage's hold cells from 779 to
-728. A full trial build on 8 flow threads read 0.817 ns on its finished
-database against the plan's 0.5 ns, and release 2.0's aims on the spread,
-the hold cells and hold at fast are not yet met there
-([clock-routing trials](runs/clock_routing.rst)).
+Revision B's clock plan for release 2.0 is in the specification's clock
+tree section and was reviewed once more (CR-1 to CR-14 of the design
+review). The tree stage balances on its own global route with wire
+factors of the clock nets' own, keeps every clock net off the macro rows,
+chooses the event tap and the test clock taps on its routed estimate and
+stitches the scan chains again by clock leaf. The first ECO round balances
+again on the extracted wires, every later change to the clock tree is held
+to 0.05 ns at the extreme registers, and each ECO round repairs hold at
+fast in both modes on its own wires. The floorplan holds the outline of
+the RTL freeze. Three full builds were made on 8 flow threads from an
+empty build folder ([clock-routing trials](runs/clock_routing.rst)):
+
+| figure | build of 022927b | trial build of 636d26e | trial build of b8bdec4 | aim for 2.0 |
+|---|---|---|---|---|
+| `clk_core` register spread at slow, finished | 0.817 ns | 0.675 ns | 0.571 ns (0.393 ns over 98%) | at most 0.5 ns |
+| hold cells inserted by the tree stage | 728 | 341 | 311 | fewer than 623 |
+| setup at slow, func / shift (flow) | +0.257 / +6.003 ns | +0.259 / +4.941 ns | +0.363 / +4.920 ns | at least +0.15 ns |
+| hold at fast, func / shift (flow) | +0.046 / +0.046 ns | +0.110 / +0.110 ns | +0.113 / +0.113 ns | at least +0.05 ns |
+| standard-cell power at full load | 15.344 mW (trial 2) | 15.483 mW | 15.218 mW | at most 15.105 mW |
+| idle, quarter contiguous, quarter interleaved | 13.5%, 33.6%, 41.0% (trial 2) | 12.5%, 32.8%, 40.3% | 12.7%, 33.0%, 40.5% | at most 13.4%, 34.1%, 41.3% |
+| sign-off (`signoff run signoff/dursley.toml`) | FAIL: clocks (port skew in shift mode 1.316 ns), goals (die 2,642 um), record; routing open | FAIL: record alone (figures of release 1.3); routing open; 29 passed | running when this table was written; clocks 16 of 16 passed | the same as release 1.3 or better |
+
+Sign-off of the trial build of 636d26e read setup +0.259 ns at slow in
+functional mode and +4.941 ns in shift mode, hold +0.110 ns at fast in
+both modes and +0.244 ns at slow, clock pins at 104.8 ps at most at
+typical, port registers within 0.450 ns of their mean and 0.166% of IR
+drop. Its `record` check fails because `runs/signoff.csv` holds release
+1.3's figures, which `signoff run --record` renews on the release build's
+inputs. The spread aim is missed on both trials: the first was set by
+22 registers below a test tap that hung inside a chain of balance delay
+cells, and the second by leaves that hold both early and late registers,
+which the ECO balance cannot lift without making the latest register
+later. Release 2.0 itself (the record renewed, a clean `make signoff` and
+the release run) is not yet made.
 
 Release 1.2, the base of 1.3, is commit fa58485
 ([release 1.2](runs/release_1_2.rst)), release 1.1 is commit 7a1ab48 with
@@ -157,7 +179,9 @@ the count of clusters (finding SP-1 of the
 fails the check at 146.1 um on a copy with the cluster nearest to most
 cells removed.
 
-What stays open is in `signoff/pending`:
+What stays open is in `tb/pending`, the one list of open items that sign-off
+reads now that the bench's list is locked (it stops with an error while
+`signoff/pending` exists beside it):
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
@@ -313,20 +337,15 @@ Known weaknesses:
   clock nets that the global router took round the basis macro, which the
   tree stage's placement estimate did not see ([register
   spread](runs/register_spread.rst)). Setup and hold pass with it.
-- Revision B's route-aware tree stage is tried on one full trial build
-  only. Its finished database read 0.817 ns of spread at slow, because the
-  extracted clock wires came out up to 0.30 ns earlier than the global
-  route's estimate by whole subtrees, and the last ECO round's clock
-  buffers made the latest register 0.051 ns later, over the
-  specification's 0.05 ns a round. The tree stage inserted 728 hold cells
-  against the aim of fewer than 623, hold at fast read +0.046 ns in the
-  flow's own report (a projection FIFO path between two gates' leaves),
-  and full load read 15.344 mW and idle 13.5% against 15.105 mW and 13.4%.
-  The event tap is still chosen on the placement estimate, and the tree
-  stage takes 15 minutes instead of 2
-  ([clock-routing trials](runs/clock_routing.rst), findings CK-1 to CK-12
-  of the design review).
-- Hold at fast is met by 0.067 ns in shift mode and 0.076 ns in
+- Revision B's clock plan has run on two full trial builds only, and the
+  `clk_core` spread on the finished database is 0.571 ns at best against
+  0.5 ns. The clock-net wire factors were fitted on a build without bands
+  and were not fitted again (CR-9). The test clock taps run in every cycle,
+  about 0.04 mW at typical on the estimate, and were not gated with
+  `test_mode` (CR-5). Hold at fast is balanced only at slow (CR-1), the ECO
+  bound can block a slew repair at the extreme registers (CR-2), and a
+  round that breaks it stops the build without a fallback (CR-7).
+- On release 1.3, hold at fast is met by 0.067 ns in shift mode and 0.076 ns in
   functional mode, on scan paths.
 - The hand-off read-back takes an output that the plain netlist leaves
   open, and a driver whose net reaches no other pin, as a driver without
@@ -381,7 +400,9 @@ Only SIGNOFF PASS is signed off.
 | `make pad-list`, `make pad-list-fault` | writes the [pad list](doc/pads.rst) from the finished database and holds it to the floorplan's pad order; and the same against a swapped order, which it must fail |
 | `make power-groups` | the power of each netlist run split by clock branch, clock role and cell, tree level and unit (after `make power NETLIST_STAGE=finish` and `make handoff`) |
 | `make unit-image` | placement coloured by unit, with the nets across each macro row counted by driving unit |
-| `make wire-correlation` | the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst nets |
+| `make wire-correlation` | the global route's wire estimate against the detailed route's extracted wires, per corner, on the worst nets; `CORRELATION_NETS=clock` takes every clock net by level and every `clk_core` register, raw and with the clock-net factors |
+| `make clock-stages` | one table of the `clk_core` register spread at slow, clock power, slack of both modes and hold cells for each built stage from the tree stage to the finished database; builds nothing |
+| `make hold-cells HOLD_STAGE=cts` | the hold repair cells of a stage's database by the pin that each ends on, scan-data or functional |
 | `make check-floorplan-routed-fault` | the floorplan check on a routed copy with a signal wire on TopMetal1, which it must fail |
 | `make flow-ci-faults check-floorplan-faults` | the flow and floorplan checks on damaged inputs, which they must fail |
 | `make scan-shift`, `make scan-shift-fault` | shifts a pattern through the eight chains (`SCAN_STAGE=finish` for the final netlist), and through a copy with one link cut |
