@@ -324,7 +324,7 @@ the record does not hold yet); ``routing`` is open on its ``tool:`` row.
 Its setup was +0.259 ns at slow (func) and +4.941 ns (shift), hold
 +0.110 ns at fast in both modes and +0.244 ns at slow, clock pins at most
 104.8 ps at typical and port registers within 0.450 ns of their mean.
-Sign-off of the trial build of b8bdec4 (6 threads) had passed 25 checks,
+Sign-off of the trial build of b8bdec4 (6 threads) had passed 26 checks,
 among them clocks 16 of 16, slack 39 of 39, electrical, lvs, gatesim,
 rtl and mutants, with routing open on its ``tool:`` row, and had not ended
 drc, goals, faults and record when this record was written. On that build the scan shift through all eight chains of the

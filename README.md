@@ -95,7 +95,7 @@ empty build folder ([clock-routing trials](runs/clock_routing.rst)):
 | hold at fast, func / shift (flow) | +0.046 / +0.046 ns | +0.110 / +0.110 ns | +0.113 / +0.113 ns | at least +0.05 ns |
 | standard-cell power at full load | 15.344 mW (trial 2) | 15.483 mW | 15.218 mW | at most 15.105 mW |
 | idle, quarter contiguous, quarter interleaved | 13.5%, 33.6%, 41.0% (trial 2) | 12.5%, 32.8%, 40.3% | 12.7%, 33.0%, 40.5% | at most 13.4%, 34.1%, 41.3% |
-| sign-off (`signoff run signoff/dursley.toml`) | FAIL: clocks (port skew in shift mode 1.316 ns), goals (die 2,642 um), record; routing open | FAIL: record alone (figures of release 1.3); routing open; 29 passed | 25 checks passed, clocks 16 of 16 and slack 39 of 39 among them, routing open on its `tool:` row; drc, goals, faults and record had not ended when this table was written | the same as release 1.3 or better |
+| sign-off (`signoff run signoff/dursley.toml`) | FAIL: clocks (port skew in shift mode 1.316 ns), goals (die 2,642 um), record; routing open | FAIL: record alone (figures of release 1.3); routing open; 29 passed | 26 checks passed, clocks 16 of 16 and slack 39 of 39 among them, routing open on its `tool:` row; drc, goals, faults and record had not ended when this table was written | the same as release 1.3 or better |
 
 Sign-off of the trial build of 636d26e read setup +0.259 ns at slow in
 functional mode and +4.941 ns in shift mode, hold +0.110 ns at fast in
