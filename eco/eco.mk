@@ -92,7 +92,7 @@ $(ECO_FLOW)/finish.odb $(ECO_FLOW)/dursley_chip.gds &: $(ECO_DIR)/stamps/finish
 
 eco-finish: $(ECO_FLOW)/finish.odb $(ECO_FLOW)/dursley_chip.gds
 
-# The normal targets run on the 1.3 build with FLOW_OUT and BUILD moved into ECO_DIR. The finished
+# The normal targets run on the changed build with FLOW_OUT and BUILD moved into ECO_DIR. The finished
 # database is taken as it stands, since the normal flow's rules would rebuild it from a routed stage
 # that this build does not have.
 eco_make = $(MAKE) --no-print-directory -o $(ECO_FLOW)/finish.odb BUILD=$(ECO_DIR) FLOW_OUT=$(ECO_FLOW)
@@ -100,8 +100,8 @@ eco_make = $(MAKE) --no-print-directory -o $(ECO_FLOW)/finish.odb BUILD=$(ECO_DI
 eco-handoff: $(ECO_FLOW)/finish.odb
 	@$(eco_make) handoff
 
-# sign-off of release 1.3 (make signoff): the base and the ECO built, the sign-off run, then the own checks on
-# the 1.3 build, whose netlist runs take the patched bench, and the mask comparison with the base
+# sign-off of a metal change (make signoff-eco): the base and the ECO built, the sign-off run, then the own
+# checks on the changed build, whose netlist runs take the patched bench, and the mask comparison with the base
 eco_check_settings := SCAN_STAGE=finish FOUR_STATE_DESIGN=finish NETLIST_STAGE=finish CLOCK_STAGE=finish \
   CHECK_ODB=$(ECO_FLOW)/finish.odb NETLIST_BENCH=$(ECO_SRC)/tb/dursley_tb.sv \
   SPARES_USED=$(ECO_FLOW)/reports/metal_eco.spares.txt \
