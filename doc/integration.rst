@@ -7,50 +7,62 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of release 1.3 and checked against the floorplan's pad
+finished database of release 2.0 and checked against the floorplan's pad
 order. The function and the register map at the pads are in the
 Dursley-SPS interface specification.
 
-Every result in these notes comes from the build of release 1.3, one
-uninterrupted ``make signoff`` from a clean checkout of commit 721ba5d on 8
-flow threads, or from the commands named below on that build. That build
-makes release 1.2's database from its sources and then changes it in metal
-alone. Release 1.2 (fa58485) is the chip of release 1.1 (7a1ab48) with a
-pool of spare cells and a metal-programmable revision field, and release
-1.3 takes 33 of the spares into use so that the four loss counters hold at
-0xFFFF, and sets ``METAL_REVISION`` to 1. The pads, port budgets and board
-conditions below are those of release 1.0, and the clock tree and the
-placement are release 1.2's. Revision B, the sources of release 2.0, is
-not yet built. A host tells its dies by ``BUILD`` [7:4] ``LAYER_REVISION``,
-which reads 1 there and 0 on releases 1.0 to 1.3.
+Every result in these notes comes from the build of release 2.0, one
+uninterrupted ``make signoff`` from a clean checkout of commit 98073ac on
+8 flow threads, or from the commands named below on that build. Release 2.0
+is revision B. It is built from its own sources through every stage of the
+flow, from synthesis to the sealed GDS, and needs a full mask set of its
+own. It is not a change in metal of an earlier release. Revision B takes
+in the saturating loss counters of release 1.3 as ordinary source, adds
+``LAYER_REVISION``, and builds the clock tree of the specification's Clock
+tree section inside the die outline of the RTL freeze. The pads, port
+budgets and board conditions below are those of release 1.0.
 
-The sign-off run of that ``make signoff`` ended::
+A host tells the dies apart by ``BUILD`` (address 0x17). It holds
+``WINDOW_POSITIONS`` in [1:0], ``LAYER_REVISION`` in [7:4] and
+``METAL_REVISION`` in [11:8], and every other bit reads 0.
 
-    SIGNOFF OPEN dursley (not signed off): 31 passed; open: routing; not applicable: rebuilt, levels
+==========  ======================  ====================  ====================  ==============
+release     ``WINDOW_POSITIONS``    ``LAYER_REVISION``    ``METAL_REVISION``    ``BUILD``
+==========  ======================  ====================  ====================  ==============
+1.0 to 1.2  1                       0                     0                     0x00000001
+1.3         1                       0                     1                     0x00000101
+2.0         1                       1                     0                     0x00000011
+==========  ======================  ====================  ====================  ==============
 
-and the release run (``signoff run --release``) on the same build::
+The sign-off run of that ``make signoff`` (``signoff run
+signoff/dursley.toml``) and the release run (``signoff run --release``) on
+the same build ended::
 
-    SIGNOFF FAIL dursley (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
 
 ``routing`` is open on its ``tool:`` row alone, as in every release,
 because the command counts the 32 bond-pad ports on TopMetal2 as signal
-routing, and under the release bars an open row fails. ``frozen`` held the
-layers below Metal1, the pins, the outline, TopMetal1 and TopMetal2 to
-release 1.2's finished database, and ``equiv`` and ``rtl`` compared the
-final netlist with the changed RTL. Every other check passed, among them
-setup at slow (+0.229 ns, into a clock-gate enable behind a digitizer
-receiver register), hold at fast (+0.067 ns in shift mode, on a scan path
-into ``sort_clear``, and +0.076 ns in functional mode), DRC (863 rules of
-the kit's deck with its extra and density rules, no marker) and LVS
-(26 of 26). The chip is not signed off.
+routing, and under the release bars an open row fails. ``frozen`` does not
+apply, because revision B is built whole and its configuration freezes
+nothing. ``equiv`` proved the final netlist equal to the synthesized one
+(7,295 registers, 4 outputs and 2,638 macro inputs), and ``rtl`` proved it
+equal to revision B's RTL. Every other check passed, ``record`` (23 of 23
+against the renewed record) among them, with setup at slow
+(+0.363 ns in functional mode, into a clock-gate enable launched by a
+classifier register, and +4.920 ns in shift mode), hold at fast
+(+0.113 ns in both modes, into ``A_DIN[4]`` of the filter macro from the
+register that drives its delay cells) and at slow (+0.288 ns), clock
+slew (103.7 ps at most at typical), DRC (863 rules of the kit's deck with
+its extra and density rules, no marker) and LVS (26 of 26). The chip is
+not signed off.
 
 Every one of the project's own checks that ``make signoff`` runs on the
 finished database passed (scan shift, four-state, netlist BIST, power,
 SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter
-reset at idle on the final netlist, the hand-off read-back, the pad list
-and the mask comparison with release 1.2), and each fault copy among them
-gave the result that it must. The run ended with ``make signoff-eco:
-every step passed``.
+reset at idle on the final netlist, the hand-off read-back and the pad
+list), and the copy of the final netlist with the array gate held open
+failed the sorter reset at idle as it must.
 
 Supplies
 --------
@@ -86,7 +98,7 @@ below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
 and every layer below TopMetal2). It passed on the finished database of
-release 1.3 in its ``make signoff``, with no row, instance, wire or via
+release 2.0 in its ``make signoff``, with no row, instance, wire or via
 below TopMetal2 in the keep-out.
 
 Clocks and reset
@@ -126,16 +138,19 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist in the ``make signoff`` of release 1.3 (``make four-state
-FOUR_STATE_DESIGN=finish``) found none unknown in 7,847 core cycles from
-reset.
+final netlist in the ``make signoff`` of release 2.0 (``make four-state
+FOUR_STATE_DESIGN=finish``) ran 70,428 core cycles after reset, through the
+initialization pass and 16 sweeps with six planted spikes, and found no
+control output unknown. The six events on the bus matched the reference
+model.
 
 A sorter reset (``SORT_RESET``) may be issued while the chip is idle with
 every clock gate closed. The run ``sorter_idle_reset`` issues one with the
 30 gates of the RTL watched closed for 20 us before and after it, and then
-sorts again. It passed on the RTL (``make bench``) and on the final netlist
-of release 1.3 (``make netlist-idle-reset``), and it fails on a copy of that
-netlist with the array gate held open.
+sorts again. The run is part of ``make bench`` on the RTL. On the
+final netlist of release 2.0 (``make netlist-idle-reset``) it passed with
+42 events, and on a copy of that netlist with the array gate held open it
+failed as it must, the gated clocks rising 2,304 times in 20 us.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,33 +161,34 @@ divider. The table gives the late arrival of the rising edge at the clock
 pins, counted from the clock's pad, on the finished database with
 extracted wires and the 5% late derate, one corner a session. It is the
 report of ``make clock-skew CLOCK_STAGE=finish`` in the ``make signoff``
-of release 1.3. The metal change touched no clock net, and the figures
-equal release 1.2's.
+of release 2.0.
 
 =======================  =====  ===============================  ===============================
 sinks                    count  slow (ns)                        fast (ns)
 =======================  =====  ===============================  ===============================
-``clk_core`` registers   7,190  3.427 to 4.774, mean 3.902       1.342 to 1.950, mean 1.547
-``clk_core`` macro pins  20     3.361 to 3.936, mean 3.679       1.382 to 1.594, mean 1.496
-``evt_clk`` registers    10     3.561 to 3.607, mean 3.584       1.417 to 1.434, mean 1.425
-``adc_clk`` registers    14     2.427 to 2.479, mean 2.452       1.391 to 1.409, mean 1.400
-``spi_sclk`` registers   88     1.028 to 1.422, mean 1.256       0.402 to 0.560, mean 0.491
+``clk_core`` registers   7,190  3.415 to 3.985, mean 3.597       1.378 to 1.566, mean 1.458
+``clk_core`` macro pins  20     3.429 to 3.648, mean 3.514       1.381 to 1.472, mean 1.439
+``evt_clk`` registers    10     3.470 to 3.478, mean 3.474       1.428 to 1.429, mean 1.429
+``adc_clk`` registers    14     2.409 to 2.434, mean 2.424       1.382 to 1.399, mean 1.392
+``spi_sclk`` registers   88     1.058 to 1.570, mean 1.342       0.409 to 0.603, mean 0.517
 =======================  =====  ===============================  ===============================
 
-The ``clk_core`` registers spread over 1.348 ns at slow, and 98% of them
-over 1.085 ns, against the specification's aim of about 0.5 ns. At fast
-the figures are 0.608 ns and 0.369 ns. Release 1.1 spread over 1.013 ns
-at slow, from 3.442 to 4.455 ns. The ECO rounds of release 1.2 buffer
-every register of a leaf whose clock pin is slow, and the latest
-registers come out later with it. The register spread record follows the
-spread from release to release. The macro clock pins are aimed 0.15 ns
-ahead of the register target. The four ``clk_core`` port registers lie
-within 0.673 ns of the mean at slow, the latest being the first stage of
+The ``clk_core`` registers spread over 0.571 ns at slow, and 98% of them
+over 0.393 ns, against the specification's aim of about 0.5 ns. At fast
+the figures are 0.188 ns and 0.157 ns. Release 1.3 spread over 1.348 ns
+at slow, from 3.427 to 4.774 ns. The earliest registers of revision B sit
+on leaves that also hold registers near the latest one, which the balance
+of the first ECO round cannot lift without making the latest register
+later (Clock routing trials for revision B, section Builds for release
+2.0). The macro clock pins are aimed 0.15 ns ahead of the register
+target, and their mean lies 0.083 ns ahead of the registers' mean at
+slow. The two ``clk_core`` port registers lie within 0.052 ns of the mean
+at slow and 0.056 ns at fast, the latest at fast being the first stage of
 the ``evt_ready`` synchronizer.
 
 The event registers are clocked from the event clock divider, whose own
 clock pin is fed from a tap of the ungated tree. They are reached
-0.318 ns ahead of the mean ``clk_core`` register at slow and 0.122 ns
+0.123 ns ahead of the mean ``clk_core`` register at slow and 0.029 ns
 ahead at fast. In release 1.0 they were clocked about 3.2 ns after the
 core registers that launch into them. Hold into the event registers
 therefore needs no delay cell on their data, and sign-off's hold passes
@@ -287,10 +303,11 @@ rising edge of ``evt_clk``. Three ``sg13g2_dlygate4sd3_1`` ahead of each of
 the ten event output pads hold it back, by about 0.9 ns at fast and 1.8 ns
 at slow out of the 19.1 ns budget. The flow leaves the event clocks out of
 its own hold repair, so the hold at the event registers and pads is judged
-by sign-off alone, one corner a session. In the sign-off run of release
-1.3 the hold at the event pads was met by 0.400 ns at fast and 1.703 ns at slow (``evt_frame``), setup there by
-15.008 ns at slow (``evt_data[3]``), and the ten event port registers lay within
-0.022 ns of their mean at slow.
+by sign-off alone, one corner a session. In the sign-off run of the
+release 2.0 build the hold at the event pads was met by 0.391 ns at fast
+and 1.683 ns at slow (``evt_valid``), setup there by 14.927 ns at slow
+(``evt_data[3]``), and the ten event port registers lay within 0.004 ns
+of their mean at slow.
 
 Test mode and scan
 ------------------
@@ -299,7 +316,12 @@ With ``test_mode`` high every register is clocked from ``clk_core`` through
 the clock muxes, and asynchronous resets come straight from ``rst_n``.
 With ``scan_en`` also high, eight chains shift from ``adc_data[k]`` to
 ``evt_data[k]`` (k = 0 to 7) at up to 25 MHz. ``rst_n`` is held high while
-shifting.
+shifting. In this mode the digitizer, SPI and event registers take
+``clk_core`` from early taps of the clock tree, so that they are clocked
+with the core registers. In the sign-off run of the release 2.0 build the
+27 port registers of shift mode lay within 0.328 ns of the mean arrival
+of the core registers at slow and 0.354 ns at fast, against the 1.2 ns
+that sign-off allows.
 
 =====  ===============  ================  =====  =====================  ============
 chain  scan input       scan output       flops  falling-edge flops     shift cycles
@@ -314,19 +336,21 @@ chain  scan input       scan output       flops  falling-edge flops     shift cy
 7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
 =====  ===============  ================  =====  =====================  ============
 
-The table is the stitching report of release 1.2's base
-(``build/flow/reports/scan_stitch.txt``), which equals release 1.0's and
-holds for release 1.3, whose change adds no flop and leaves the chains as
-they are. It must be taken from the report of the run that is delivered.
-The eight chains hold all 7,293 flops of the design. The 143 spare flops
-are on no chain, and release 1.3 uses none. Every chain begins with falling-edge
-digitizer registers, whose head takes its bit half a cycle after the
-tester drives it, so a bit leaves a chain one cycle less than its flop
-count after it was driven (the shift cycles above). A shift simulation
-through all eight chains of the final netlist (``make scan-shift
-SCAN_STAGE=finish``) passed in the ``make signoff`` of release 1.3, with
-every pattern leaving its chain after the shift cycles in the table. No
-ATPG pattern set is delivered.
+The scan stage stitches the chains after placement, and the tree stage
+stitches them again by clock leaf once the tree is built, keeping each
+chain's length, its falling-edge head, its scan input and its scan-out
+mux. The table is the tree stage's report of the release 2.0 build
+(``build/flow/reports/scan_restitch.txt``), and it must be taken from the
+report of the run that is delivered. The order of the flops inside a
+chain follows the clock leaves and is not that of release 1.3. The eight
+chains hold all 7,293 flops of the design. The 143 spare flops are on no
+chain. Every chain begins with falling-edge digitizer registers, whose
+head takes its bit half a cycle after the tester drives it, so a bit
+leaves a chain one cycle less than its flop count after it was driven
+(the shift cycles above). A shift simulation through all eight chains of
+the final netlist (``make scan-shift SCAN_STAGE=finish``) passed in the
+``make signoff`` of release 2.0, with every pattern leaving its chain
+after the shift cycles in the table. No ATPG pattern set is delivered.
 
 Memory BIST
 -----------
@@ -340,16 +364,15 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist in the ``make signoff`` of release 1.3 read ``BIST_FAIL`` 000, and
+netlist in the ``make signoff`` of release 2.0 read ``BIST_FAIL`` 000, and
 sorting resumed after it (80 events).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the finished chip to
-``build/flow/handoff``, and ``make eco-handoff`` writes those of release
-1.3 to ``build/eco/flow/handoff``, which ``make signoff`` builds on its
-way. None of them is committed.
+``build/flow/handoff``, and ``make signoff`` builds them on its way. None
+of them is committed.
 
 ===============================================  ===============================================================
 file                                             content
@@ -375,7 +398,7 @@ timing models, since they are timed against a clock generated on the
 ``evt_clk`` port, so the event bus is judged from the functional SDC and
 the budget above. The latest ``clk_core`` insertion of each model is the
 latest register arrival of the clock skew report without the 5% late
-derate (4.547 ns at slow against 4.774 ns).
+derate (3.795 ns at slow against 3.985 ns).
 
 ``make handoff-readback`` reads the views back: both netlists link against
 the kit's LEF and Liberty, the LEF and the GDS agree on the top cell's
@@ -386,28 +409,28 @@ each SPEF annotates every driver that has wire, and each mode's SDC reads
 on the final netlist without a warning. A driver may go without
 parasitics only where it has no wire: the tree's dummy loads, the pads
 and ports that join their bond pads by abutment, outputs that the netlist
-leaves open (the free spares'), and drivers whose net reaches no other pin
-(the four tie nets whose every spare input the metal change took). On the
-views that the ``make signoff`` of release 1.3 wrote it read:
+leaves open (those of the free spares), and drivers whose net reaches no
+other pin. On the views that the ``make signoff`` of release 2.0 wrote it
+read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 54,606 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 191,201 instances, of which 136,595 fill cells
+``dursley_chip.v``                links, 53,549 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 190,577 instances, of which 137,028 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 1.857, 2.810 and
-                                  4.547 ns at fast, typical and slow (release 1.1: 1.714,
-                                  2.629 and 4.243 ns)
-SPEF                              1,581 drivers unannotated at each corner, all without wire
-                                  (release 1.2: 1,609, before the change took spares into use)
+Liberty                           clock insertion of ``clk_core`` (latest) 1.491, 2.318 and
+                                  3.795 ns at fast, typical and slow (release 1.3: 1.857,
+                                  2.810 and 4.547 ns)
+SPEF                              1,609 drivers unannotated at each corner, all without wire
+                                  (release 1.3: 1,581, after its change took spares into use)
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
 
 It ended with ``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
-``spi_miso``, which it must fail. On the same views it ended with
+``spi_miso``, which it must fail. On the views of release 2.0 it ended with
 ``HANDOFF READBACK FAIL``, on the two netlists, the GDS and the three
 Liberty views, each of which differs from the damaged abstract at
 ``spi_miso``.
@@ -416,81 +439,98 @@ Liberty views, each of which differs from the damaged abstract at
 fails when a pad stands elsewhere than the pad order puts it, and
 ``make pad-list-fault`` runs it against a pad order with ``spi_sclk`` and
 ``spi_cs_n`` swapped, which it must fail. On the finished database of
-release 1.3 ``make pad-list`` passed with 72 pads in the floorplan's order
-and wrote a pad list equal to that of release 1.0, and
-``make pad-list-fault`` failed on the swapped south side as it must.
+release 2.0 ``make pad-list`` passed with 72 pads in the floorplan's order
+and wrote a pad list equal to the committed one, which is that of release
+1.0. ``make pad-list-fault`` on the same database failed on the swapped
+south side as it must.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 the core carries 143 clusters of spare cells, placed
-before global placement on a lattice of about 160 um over the
-standard-cell rows, clear of the macros, their pin edges and the keep-out.
-Every standard cell lies within 94.6 um of a cluster's centre. Each
-cluster holds a two-input NAND and NOR, two inverters (sg13g2_inv_1 and
-sg13g2_inv_2), an AND-OR (sg13g2_a21o_1), a two-input multiplexer, an
-exclusive OR, a buffer (sg13g2_buf_4), a delay cell
-(sg13g2_dlygate4sd3_1), a flip-flop with reset (sg13g2_dfrbp_1) and three
-tie-low cells that hold the other inputs low. A free spare's outputs are
-open, and the flops are on no scan chain and no clock reaches them. In
-release 1.3, 33 spares drive the change and the other 1,826 are free. The specification's
-section on spare cells and metal revisions gives the rules, and
-``make spare-pool`` counts the pool and the distances on a database.
+The core carries 143 clusters of spare cells, placed by a stage of their
+own between the power grid and global placement on a lattice of about
+160 um over the standard-cell rows, clear of the macros, their pin edges
+and the keep-out. Each cluster holds a two-input NAND and NOR, two
+inverters (sg13g2_inv_1 and sg13g2_inv_2), an AND-OR (sg13g2_a21o_1), a
+two-input multiplexer, an exclusive OR, a buffer (sg13g2_buf_4), a delay
+cell (sg13g2_dlygate4sd3_1), a flip-flop with reset (sg13g2_dfrbp_1) and
+three tie-low cells that hold the other inputs low. A free spare's
+outputs are open, and the flops are on no scan chain and no clock reaches
+them. Each spare is named ``spare_N_KIND`` after its cluster index and its
+kind, so a change finds the free spares on the finished database by
+query, and the metal stage takes the nearest free one of each kind that
+it needs. The specification's section on spare cells and metal revisions
+gives the rules.
+
+``make spare-pool`` counts the pool and the distances on a database. On
+the finished database of release 2.0 it read:
+
+================================================  ===============================================
+figure                                            release 2.0
+================================================  ===============================================
+clusters                                          143, each holding every one of the 13 kinds once
+spare cells                                       1,859, 3.48% of the 53,391 standard cells
+spare cell area                                   25,427 um\ :sup:`2`, 2.82% of the standard-cell
+                                                  area
+utilization without and with the spares           58.26% and 58.97%
+distance from a standard cell's centre to the     median 54.1 um, 99% within 86.6 um, worst
+nearest cluster centre                            94.6 um
+spares in use                                     none
+``METAL_REVISION`` read from the ties             0
+================================================  ===============================================
 
 ``BUILD`` [11:8] ``METAL_REVISION`` is set by four pairs of tie cells, one
-pair a bit, whose tie-low drives the bit in release 1.2. Release 1.3
-moves bit 0 to its tie-high, so the field reads 1.
+pair a bit (``u_core.u_csr.u_metal_revision.g_bit[n]``). In revision B
+every bit is driven by its tie-low (``u_tie``), with the tie-high
+(``u_opposite``) placed two sites east of it and left open, so the field
+reads 0.
 
-Release 1.3 is release 1.2's database with a change in metal alone. Its
-changed masks are:
-
-======================================  ==================================================
-masks                                   release 1.3 against release 1.2
-======================================  ==================================================
-Metal1 to Metal5                        changed, drawn shapes
-Via1 to Via4                            changed
-Metal2 to Metal5 fill                   changed
-Activ, GatPoly, Cont, the implants,     unchanged
-NWell and every other layer below
-Metal1
-Metal1 fill, TopVia1, TopMetal1,        unchanged
-TopVia2, TopMetal2 and their fill
-======================================  ==================================================
-
-The table is the layer-by-layer comparison of the two sealed and filled
-GDS files (``make mask-compare``) in the release build, which also fails
-on a copy of the base with one standard cell moved and passes a copy with
-one Metal2 rectangle added.
-
-A later change in metal alone follows the same procedure:
+Release 2.0's finished database (``build/flow/finish.odb`` of the
+``make signoff`` of 98073ac) is the base of revision B's changes in
+metal alone. Revision B has no such change yet, so ``eco/`` holds no patch
+and no change script, and ``make eco-metal`` stops with an error. A change
+follows the specification's Metal-only revision section:
 
 1. The change is made in the RTL and the bench as an ordinary design
-   change, kept as patches in ``eco/`` (release 1.3 had ``eco/rtl.patch``
-   and ``eco/bench.patch``), which make applies to a copy of the sources
-   (``make eco-src``). The base's sources stay as they are, so make still
-   rebuilds the base database from them.
+   change and kept as patches in ``eco/``, which make applies to a copy of
+   the sources (``make eco-src``). The revision's own sources stay as they
+   are, so make still rebuilds the base database from them. The patched
+   RTL also sets the ``REVISION`` parameter of ``metal_revision`` to the
+   new value.
 2. ``eco/metal.tcl`` is the ECO stage, and the change itself is a script
    of its own that the stage sources (``ECO_CHANGE``, by default
-   ``eco/change.tcl``). The stage loads the base's finished
-   database, takes each spare as the nearest free one of its kind, cuts
-   and joins nets, routes again only the nets it touched and writes the
-   list of spares used. It adds, moves, resizes and removes no cell.
-   Timing repair is made with spare buffers and delay cells alone, a net
-   over a fanout of 8 is split by spare buffers, and a spare input left
-   over the antenna limit takes the input of another free spare of its
-   cluster for gate area. ``eco/finish.tcl`` fills the changed metal again
-   and writes the GDS.
-3. ``make signoff-eco`` builds the base, applies the change and signs the
-   result off with ``signoff/dursley_eco.toml``, whose ``[frozen]`` table
-   holds the layers below Metal1, the pins, the outline, TopMetal1 and
-   TopMetal2 to the base's finished database, and whose ``equiv`` and
-   ``rtl`` checks compare the final netlist with the patched RTL. The
-   project's own checks and the mask comparison follow on the same build.
+   ``eco/change.tcl``). The stage loads the base's finished database,
+   takes each spare as the nearest free one of its kind, cuts and joins
+   nets, routes again only the nets it touched and writes the list of
+   spares used. It adds, moves, resizes and removes no cell, fill cells
+   included. Timing repair is made with spare buffers and delay cells
+   alone, a net over a fanout of 8 is split by spare buffers, and a spare
+   input left over the antenna limit takes the input of another free spare
+   of its cluster for gate area. ``eco/finish.tcl`` fills the changed
+   metal again and writes the GDS.
+3. The change raises ``METAL_REVISION`` by moving bits from their tie-low
+   to the tie-high beside them. A first change, which takes the field to
+   1, moves bit 0, and ``BUILD`` then reads 0x00000111.
+4. ``make signoff-eco`` builds the base, applies the change, writes the
+   changed database, its GDS and its hand-off views under
+   ``build/eco/flow`` and signs the result off with
+   ``signoff/dursley_eco.toml``. Its ``[frozen]`` table holds every
+   layer below Metal1, the pins, the outline, TopMetal1 and TopMetal2 to
+   the base's finished database, and its ``equiv`` and ``rtl`` checks
+   compare the final netlist with the patched RTL. The project's own
+   checks follow on the changed build, and ``make mask-compare`` compares
+   the sealed and filled GDS files of the change and the base layer by
+   layer, failing if any layer below Metal1 differs, contacts included.
+
+A change may therefore touch Metal1 to Metal5, Via1 to Via4 and the fill
+of those metals, and nothing else. The grid and the pads, which lie on
+TopMetal1 and TopMetal2, stay as they are.
 
 A fix that needs more cells of one kind than the nearest clusters hold
 takes them from farther ones, and the check of the pool measures straight
 lines only, so a larger change may find its nets longer than the distances
-suggest. Release 1.3 took 33 of the 1,859 spares.
+suggest. The metal stage has run only with release 1.3's change on release
+1.3's base, and not yet on a database of revision B.
 
 Design freeze
 -------------

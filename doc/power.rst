@@ -9,32 +9,35 @@ control registers of each of six units on the ungated branch. The
 front-end gate closes once no sample is pending and the last history write
 is done, and through runs of disabled channels. The array gate closes while
 no complete window is queued and no record is in flight, the supervisor
-gate between its visits, and the BIST gate outside test. The trunk from the
-``clk_core`` pad to these gates, the ungated branch with its balance cells,
-the 130 fine-grain gates hung on it and the 30 ``clk_core`` registers
-without a gate keep running whatever the load. Each macro's ``A_MEN`` is
-high only in a cycle that reads or writes it.
+gate between its visits, and the BIST gate outside test.
+
+Each branch root drives one band buffer for every logic band that holds
+its sinks, and a gate whose sinks lie across a macro row does the same, so
+a tree is built per band and only the band feeds cross a row, through its
+channels. The test inputs of the three clock muxes take their clock from
+early taps of the ungated tree or the trunk. The trunk from the
+``clk_core`` pad to the root gates, the ungated branch with its balance
+cells, the event and test clock taps, the 130 fine-grain gates hung on the
+ungated branch and the 30 ``clk_core`` registers without a gate keep
+running whatever the load. Each macro's ``A_MEN`` is high only in a cycle
+that reads or writes it.
 
 The limits apply to the standard cells alone (total less macros and pads):
 idle at most 15% and quarter load at most 45% of full load, on both quarter
 runs. Static drop must stay within 2% per rail at 1.25 times full load, fed
 from the six VDD and six VSS core pads.
 
-Every figure in this note comes from the build of release 1.3, one
-uninterrupted ``make signoff`` of commit 721ba5d from a clean checkout on
+Every figure in this note comes from the release 2.0 build, one
+uninterrupted ``make signoff`` of commit 98073ac from a clean checkout on
 8 flow threads (``WINDOW_POSITIONS`` = 1), and from the commands named
-below on its finished database. Release 1.1 figures, against which the
-releases are compared, and release 1.2 figures are marked as such. Release
-1.3 is release 1.2's finished database with a change in metal alone, as
-the specification's Metal-only revision section describes. It takes 33
-spare cells into the logic of the loss counters (``DROP_GAP``,
-``DROP_LATE``, ``DROP_FULL`` and ``EVENT_DROPS``), which now hold at
-0xFFFF, and ``METAL_REVISION`` reads 1. No cell is added, moved or resized.
-Release 1.2 is the chip of release 1.1 with a pool of 143 spare-cell
-clusters and the revision field, built again from synthesis, and its clock
-tree follows the specification's Clock tree section as in release 1.1. In
-the testbench stimulus the sustained burst of the ``workload`` run fires
-every one of the 384 channels.
+below on its finished database. Release 2.0 is revision B, a new mask set
+built from synthesis with the clock plan of the specification's Clock tree
+section. It takes the metal change of release 1.3 in as ordinary source,
+so the loss counters hold at 0xFFFF, and it keeps the pool of 143
+spare-cell clusters with none of them in use. Figures of release 1.1, whose
+standard-cell power at full load is the aim of release 2.0, and of release
+1.3 are marked as such. In the testbench stimulus the sustained burst of
+the ``workload`` run fires every one of the 384 channels.
 
 Method
 ------
@@ -42,14 +45,12 @@ Method
 ==================  ==========================================================================
 item                setting
 ==================  ==========================================================================
-netlist             final netlist written from ``build/eco/flow/finish.odb`` (the ``power``
-                    step of ``make signoff``, ``make power NETLIST_STAGE=finish`` on the
-                    build in ``build/eco``)
-simulation          Verilator, zero delay, seed 1, the testbench of release 1.3, the kit's
+netlist             final netlist written from ``build/flow/finish.odb`` (the ``power`` step
+                    of ``make signoff``, ``make power NETLIST_STAGE=finish``)
+simulation          Verilator, zero delay, seed 1, the testbench of release 2.0, the kit's
                     cell functions from Liberty, the kit's behavioural macro models
 activity            SAIF over each run's window (below), read with scope
-                    ``netlist_tb/bench/dut``; 171,677 pins annotated, 32 bond-pad pins not
-                    (99.98%)
+                    ``netlist_tb/bench/dut``; 169,930 pins annotated and 32 not (99.98%)
 corner              typical, 1.20 V, 25 C (``sg13g2_stdcell_typ_1p20V_25C``)
 wires               extracted from the routed database, no corner scaling
 constraints         functional mode, clocks propagated
@@ -79,48 +80,60 @@ and their behavioural models.
 run                        total   clock  registers  combinational  macros            pads   standard cells   of full  limit
                                                                     (estimate)
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
-``workload``               22.366  4.995  7.795      2.705          2.358             4.514  15.494           100%     \-
-``idle``                   5.768   1.911  0.242      0.025          0.008             3.582  2.178            14.1%    15%
-``quarter_contiguous``     9.163   2.616  2.036      0.628          0.140             3.744  5.279            34.1%    45%
-``quarter_interleaved``    10.447  3.025  2.590      0.777          0.197             3.858  6.392            41.3%    45%
+``workload``               22.091  4.832  7.782      2.604          2.358             4.515  15.218           100%     \-
+``idle``                   5.527   1.673  0.241      0.022          0.008             3.583  1.936            12.7%    15%
+``quarter_contiguous``     8.913   2.388  2.033      0.607          0.140             3.745  5.028            33.0%    45%
+``quarter_interleaved``    10.212  2.810  2.588      0.758          0.197             3.859  6.157            40.5%    45%
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
 
 The groups are the timer's (``report_power``), exactly as ``make power``
 prints them. The table is the one that the ``power`` step of the
 ``make signoff`` printed, with ``POWER PASS``.
 
-Idle meets its limit by 0.9 points (0.15 mW). The limit is held on both
-quarter runs, by 10.9 points on ``quarter_contiguous`` and by 3.7 points
-(0.58 mW) on ``quarter_interleaved``. The interleaved map is the harder
+Idle meets its limit by 2.3 points (0.347 mW). The limit is held on both
+quarter runs, by 12.0 points on ``quarter_contiguous`` and by 4.5 points
+(0.691 mW) on ``quarter_interleaved``. The interleaved map is the harder
 case. It carries 120 of the 440 events against 80 for channels 0 to 95, and
 its front-end gate stays open as at full load, because every fourth channel
 leaves runs of only three disabled channels and the gate closes only from
 the fifth slot after an enabled one.
 
-Against release 1.1 (15.105 mW of standard cells at full load, 13.4%,
-33.7% and 40.9%), full load is 0.389 mW higher and idle 0.147 mW higher.
-The clock network draws 0.279 mW more at full load and 0.145 mW more at
-idle, and the combinational cells 0.105 mW more at full load (2.705
-against 2.600 mW). Registers, macros and pads are within 0.01 mW of
-release 1.1 in every run. Release 1.2 read 15.493 mW at full load, 14.1%
-at idle and 34.1% and 41.3% on the quarter runs, so release 1.3 is within
-0.001 mW of it and has the same ratios.
+The aims of release 2.0 for standard-cell power take release 1.1's full
+load and idle ratio and release 1.3's quarter ratios:
 
-The aim of at most 15.26 mW of standard cells at full load, set for
-release 1.2, is missed by release 1.3 too (15.494 mW), because the metal
-change leaves the clock tree as it is. The cause of the miss, most of it
-in the clock network, is given in the release 1.2 record, section Power.
+=============================  ===========  ===========  ===========  =================  ======
+figure                         release 1.1  release 1.3  release 2.0  aim for 2.0        status
+=============================  ===========  ===========  ===========  =================  ======
+standard cells, ``workload``   15.105 mW    15.494 mW    15.218 mW    at most 15.105 mW  missed
+``idle``, of full load         13.4%        14.1%        12.7%        at most 13.4%      met
+``quarter_contiguous``         33.7%        34.1%        33.0%        at most 34.1%      met
+``quarter_interleaved``        40.9%        41.3%        40.5%        at most 41.3%      met
+clock, ``workload``            4.716 mW     4.995 mW     4.832 mW     \-                 \-
+clock, ``idle``                1.766 mW     1.911 mW     1.673 mW     \-                 \-
+registers, ``workload``        7.790 mW     7.795 mW     7.782 mW     \-                 \-
+combinational, ``workload``    2.600 mW     2.705 mW     2.604 mW     \-                 \-
+=============================  ===========  ===========  ===========  =================  ======
 
-Sign-off's own power check in the run of release 1.3 read 22.40 mW in
-all on the same database and window (4.99 clock, 7.83 sequential, 2.70
+Full load misses its aim by 0.113 mW. Registers, combinational cells,
+macros and pads are within 0.01 mW of release 1.1 in every run, so the
+excess lies in the clock network, which draws 0.116 mW more than in
+release 1.1 at full load and 0.093 mW less at idle. The split by role
+below shows which cells carry it. Against release 1.3, full load is
+0.276 mW lower and idle 0.242 mW lower. The clock group accounts for
+0.163 mW and 0.238 mW of that, and the combinational cells draw 0.101 mW
+less at full load.
+
+Sign-off's own power check in the run of release 2.0 read 22.13 mW in
+all on the same database and window (4.83 clock, 7.82 sequential, 2.60
 combinational, 2.36 macros, 4.51 pads), from its own simulation of the
-final netlist, against 22.01 mW in release 1.1.
+final netlist, against 22.40 mW in release 1.3 and 22.01 mW in release
+1.1.
 
 Split by group
 --------------
 
 The tables in this section and under Macros come from ``make
-power-groups`` on the finished database of release 1.3 and the SAIF files
+power-groups`` on the finished database of release 2.0 and the SAIF files
 of the ``power`` step above. The clock network is traced from the clock
 pads through buffers, clock balancing delay cells, gates and the three
 clock muxes. It comes within 0.003 mW of the timer's clock group in every
@@ -134,86 +147,112 @@ fine-grain gates and the buffers under them):
 branch                           cells  workload  idle   quarter     quarter
                                                          contiguous  interleaved
 ===============================  =====  ========  =====  ==========  ===========
-trunk, ungated                   126    1.633     1.633  1.633       1.633
-trunk, below fine gates          1,460  0.719     0.254  0.431       0.500
-front end                        15     0.176     0.002  0.047       0.176
-front end, below fine gates      196    0.332     0.000  0.084       0.104
-array, overlap and classifier    44     0.467     0.002  0.089       0.132
-array, below fine gates          953    1.643     0.000  0.308       0.455
-supervisor                       13     0.002     0.002  0.002       0.002
-supervisor, below fine gates     121    0.000     0.000  0.000       0.000
-BIST                             53     0.002     0.002  0.002       0.002
-BIST, below fine gates           21     0.000     0.000  0.000       0.000
+trunk, ungated                   130    1.398     1.398  1.398       1.398
+trunk, below fine gates          1,350  0.682     0.251  0.412       0.471
+front end                        16     0.201     0.002  0.054       0.201
+front end, below fine gates      248    0.372     0.000  0.094       0.115
+array, overlap and classifier    68     0.386     0.002  0.074       0.110
+array, below fine gates          1,043  1.767     0.000  0.331       0.490
+supervisor                       15     0.002     0.002  0.002       0.002
+supervisor, below fine gates     118    0.000     0.000  0.000       0.000
+BIST                             61     0.002     0.002  0.002       0.002
+BIST, below fine gates           29     0.000     0.000  0.000       0.000
 event clock (mux and buffers)    4      0.014     0.014  0.014       0.014
-digitizer clock                  5      0.004     0.000  0.004       0.004
+digitizer clock                  5      0.005     0.000  0.005       0.005
 SPI clock                        36     0.000     0.000  0.000       0.000
 ===============================  =====  ========  =====  ==========  ===========
 
-The ungated trunk and branch (104 buffers and 22 balancing delay cells)
-draw 1.633 mW in every run, which is 10.5% of full load by itself. In
-release 1.1 they were 121 cells drawing 1.487 mW. Together with the
-trunk's fine-grain gates and the buffers below them (0.254 mW at idle,
-0.225 mW of it in the 130 gates themselves) and the 0.242 mW of registers
-that run at idle, that makes 2.13 mW of the 2.178 mW idle total, against
-the 2.324 mW that 15% of this full load allows. The event divider's tap
-chain hangs on the ungated tree and is counted there.
+The ungated trunk and branch (95 buffers and 35 balancing delay cells)
+draw 1.398 mW in every run, which is 9.2% of full load by itself. Release
+1.3 had 126 cells there drawing 1.633 mW, and release 1.1 had 121 drawing
+1.487 mW. The event divider's tap chain and the four test clock tap
+buffers hang on the ungated tree and are counted there. Together with the
+trunk's fine-grain gates and the buffers below them (0.251 mW at idle,
+0.225 mW of it in the 130 gates themselves) and the 0.241 mW of registers
+that run at idle, that makes 1.89 mW of the 1.936 mW idle total, against
+the 2.283 mW that 15% of this full load allows.
+
+Against release 1.3, the ungated trunk and branch draw 0.235 mW less, the
+array branch above its fine gates 0.081 mW less and the trunk's fine-gated
+trees 0.037 mW less. The array's trees below its fine gates draw
+0.124 mW more (1,043 cells against 953) and the front end 0.065 mW more
+(264 cells against 211). Against release 1.1, the array's trees below its
+fine gates draw 0.185 mW more and the front end 0.057 mW more, while the
+ungated trunk and branch draw 0.089 mW less and the trunk's fine-gated
+trees 0.046 mW less.
 
 Clock network by role and cell at full load and at idle, in mW, against
-release 1.1 (``make power-groups`` on the release 1.1 build of 7a1ab48):
+releases 1.1 and 1.3 (``make power-groups`` on the release builds of
+7a1ab48 and 721ba5d):
 
-=====================================  =====  ========  =====  =====  ========  =====
-cells                                  1.1    1.1       1.1    1.3    1.3       1.3
-                                       count  workload  idle   count  workload  idle
-=====================================  =====  ========  =====  =====  ========  =====
-tree buffers, sg13g2_buf_2             1,599  1.805     0.168  1,595  1.754     0.139
-tree buffers, sg13g2_buf_4             309    1.000     0.413  326    1.183     0.471
-tree buffers, sg13g2_buf_8             92     0.775     0.531  79     0.681     0.474
-tree buffers, sg13g2_buf_16            0      \-        \-     11     0.179     0.118
-balance delay cells and buffers        711    0.431     0.242  742    0.428     0.235
-clock gates                            197    0.394     0.232  197    0.392     0.232
-clock-pin buffers from repair          20     0.037     0.037  21     0.049     0.048
-trunk and branch roots                 9      0.163     0.122  9      0.160     0.123
-event tap and pad buffers              2      0.012     0.012  5      0.064     0.064
-root splitters, clock muxes, the rest  58     0.097     0.006  62     0.103     0.006
-all                                    2,997  4.714     1.763  3,047  4.992     1.908
-=====================================  =====  ========  =====  =====  ========  =====
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====
+cells                                  1.1    1.1       1.3    1.3       1.3    2.0    2.0       2.0
+                                       count  workload  count  workload  idle   count  workload  idle
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====
+tree buffers, sg13g2_buf_2             1,599  1.805     1,595  1.754     0.139  1,603  1.549     0.059
+tree buffers, sg13g2_buf_4             309    1.000     326    1.183     0.471  315    0.842     0.233
+tree buffers, sg13g2_buf_8             92     0.775     79     0.681     0.474  133    1.012     0.647
+tree buffers, sg13g2_buf_16            0      \-        11     0.179     0.118  1      0.000     0.000
+balance delay cells and buffers        711    0.431     742    0.428     0.235  614    0.481     0.279
+balance buffers, first ECO round       0      \-        0      \-        \-     179    0.151     0.000
+clock gates                            197    0.394     197    0.392     0.232  197    0.372     0.232
+clock-pin buffers from repair          20     0.037     21     0.049     0.048  0      \-        \-
+trunk and branch roots                 9      0.163     9      0.160     0.123  9      0.203     0.145
+event tap and pad buffers              2      0.012     5      0.064     0.064  4      0.041     0.041
+test clock tap buffers                 0      \-        0      \-        \-     4      0.029     0.029
+root splitters, clock muxes, the rest  58     0.097     62     0.103     0.006  64     0.149     0.007
+all                                    2,997  4.714     3,047  4.992     1.908  3,123  4.829     1.671
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====
 
-The clock network draws 0.278 mW more than in release 1.1 at full load and
-0.145 mW more at idle. The tree is built as the specification's Clock tree
-section describes, with buffers up to 250 um apart and 20 levels from the
-pad, and every tree buffer sized by the load that it drives (sg13g2_buf_2
-up to 45 fF, sg13g2_buf_4 up to 90 fF and sg13g2_buf_8 above). 1,595 of
-the 2,011 tree buffers are sg13g2_buf_2. The tree buffers draw 3.80 mW
-against 3.58 mW. The sg13g2_buf_4 buffers are 17 more and draw 0.183 mW
-more, and the 11 that later repair sized up to sg13g2_buf_16, which
-release 1.1 did not have, draw 0.179 mW. The sg13g2_buf_2 and
-sg13g2_buf_8 buffers draw 0.145 mW less. The event divider takes its
-clock from the net of the ungated tree that needs the fewest repeaters,
-through a chain of a sg13g2_buf_4 and three sg13g2_buf_8, and
-the event clock mux drives the ``evt_clk`` pad through a sg13g2_buf_8
-beside it. These five cells draw 0.064 mW in every run, against 0.012 mW
-for the two of release 1.1. Release 1.2's record gives the same counts
-and, at full load, figures within 0.002 mW a row (4.991 mW in all).
+The clock network draws 0.163 mW less than in release 1.3 at full load
+and 0.237 mW less at idle. The tree buffers draw 3.40 mW against 3.80 mW,
+and 0.94 mW against 1.20 mW at idle, while their count rose from 2,011 to
+2,052. The sg13g2_buf_4 buffers draw 0.341 mW less and the sg13g2_buf_2
+0.205 mW less. Only one sg13g2_buf_16 is left in the trees, against the 11
+that repair had sized up in release 1.3. The sg13g2_buf_8 buffers are 133
+against 79 and draw 0.331 mW more. Of them, 23 are band buffers
+(``clkbuf_band*``), and the 32 band buffers of all sizes draw 0.167 mW at
+full load and 0.067 mW at idle. The balance takes back part of the tree
+buffers' fall at full load. The tree stage's balance took 614 cells
+against 742, which draw 0.053 mW more, and the first ECO round's balance
+on the extracted wires added 179 sg13g2_buf_1
+(``eco_first_balance_delay_*``), 114 of them below the array's fine gates,
+which draw 0.151 mW at full load and nothing at idle. Neither ECO round
+added a clock-pin buffer (0 clock buffers in both rounds' reports).
 
-At idle the tree buffers draw 1.202 mW against 1.112 mW, and the event tap
-and pad buffers 0.052 mW more. Nearly all of the idle rise lies on the
-ungated trunk and branch, which draw 0.146 mW more in every run. Full load
-rose by 2.6% and idle by 7.2%, so the idle ratio moves from 13.4% to
-14.1%.
+Against release 1.1 the clock network draws 0.115 mW more at full load,
+which is the whole of the excess over the aim. The balance cells of both
+kinds draw 0.20 mW more (793 cells against 711), the tap and event pad
+buffers 0.06 mW more, the root splitters and the rest 0.05 mW more and the
+trunk and branch roots 0.04 mW more, together 0.35 mW. The tree buffers
+draw 0.18 mW less (3.40 against 3.58 mW), and the clock gates and
+clock-pin buffers 0.06 mW less. Of the array's 0.185 mW over release 1.1
+below its fine gates, 0.121 mW is drawn by the first ECO round's balance
+cells there. At idle the network draws 1.671 mW against 1.763 mW in
+release 1.1, 0.092 mW less.
 
-Clock network by tree level, counted in cells from the pad, in mW:
+The hold repair's delay cells are combinational and are not separated by
+the groups. The tree stage inserted 311 of them, against 827 on release
+1.2's database, which release 1.3 keeps, and the finished database holds
+664 (``make clock-stages``). The combinational group draws 2.604 mW at
+full load, 0.101 mW less than in release 1.3 and 0.004 mW more than in
+release 1.1.
+
+Clock network by tree level, counted in cells from the pad, in mW. The
+network reaches 22 levels, against 20 in release 1.3.
 
 ========  =====  ========  =====  ==========  ===========
 levels    cells  workload  idle   quarter     quarter
                                   contiguous  interleaved
 ========  =====  ========  =====  ==========  ===========
-1 to 8    69     0.305     0.190  0.215       0.225
-9 to 11   115    0.691     0.452  0.501       0.555
-12 to 13  284    0.942     0.714  0.769       0.833
-14 to 15  641    1.312     0.192  0.425       0.582
-16        366    0.486     0.064  0.154       0.188
-17        742    0.829     0.232  0.365       0.403
-18 to 20  830    0.427     0.065  0.184       0.237
+1 to 8    77     0.310     0.214  0.237       0.248
+9 to 11   77     0.354     0.149  0.192       0.252
+12 to 13  139    0.498     0.301  0.343       0.403
+14 to 15  269    0.699     0.364  0.436       0.520
+16        267    0.729     0.382  0.451       0.476
+17        531    0.551     0.180  0.263       0.287
+18 to 20  1,523  1.550     0.066  0.380       0.503
+21 to 22  240    0.139     0.014  0.084       0.116
 ========  =====  ========  =====  ==========  ===========
 
 Registers and combinational cells by unit, in mW. Flat synthesis leaves
@@ -226,50 +265,48 @@ the 143 spare flops.
 unit                      registers  registers   combinational  workload  idle   quarter     quarter
                                      (workload)  (workload)     total            contiguous  interleaved
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
-overlap                   1,263      3.632       0.100          3.732     0.004  0.795       0.990
-projection                802        1.363       1.099          2.462     0.003  0.486       0.642
-core top level            2,391      0.968       0.478          1.446     0.050  0.413       0.504
-biquad                    388        0.908       0.490          1.398     0.001  0.363       0.529
-macro wrappers            578        0.295       0.328          0.623     0.024  0.147       0.144
-digitizer receiver        108        0.196       0.019          0.215     0.030  0.187       0.216
-history                   98         0.139       0.016          0.155     0.051  0.088       0.094
-detector                  67         0.073       0.039          0.112     0.000  0.033       0.049
-registers and SPI         258        0.032       0.076          0.108     0.033  0.047       0.054
-classifier                669        0.063       0.011          0.074     0.002  0.015       0.019
-queue                     364        0.063       0.006          0.069     0.010  0.022       0.060
-event FIFO and sender     52         0.041       0.011          0.051     0.046  0.047       0.047
-BIST, resets, ports       31         0.015       0.034          0.049     0.015  0.021       0.019
-supervisor                357        0.003       0.003          0.006     0.001  0.002       0.001
+overlap                   1,263      3.627       0.078          3.705     0.004  0.790       0.986
+projection                802        1.360       1.085          2.445     0.003  0.483       0.641
+core top level            2,391      0.969       0.456          1.425     0.050  0.414       0.509
+biquad                    388        0.914       0.481          1.395     0.001  0.362       0.522
+macro wrappers            578        0.294       0.307          0.601     0.023  0.143       0.142
+digitizer receiver        108        0.197       0.017          0.213     0.030  0.186       0.215
+history                   98         0.138       0.014          0.152     0.051  0.087       0.092
+registers and SPI         258        0.032       0.076          0.108     0.034  0.047       0.054
+detector                  67         0.067       0.036          0.103     0.000  0.027       0.044
+classifier                669        0.063       0.010          0.073     0.002  0.015       0.019
+queue                     364        0.061       0.004          0.066     0.010  0.021       0.059
+BIST, resets, ports       31         0.015       0.034          0.049     0.015  0.022       0.020
+event FIFO and sender     52         0.040       0.007          0.047     0.043  0.043       0.044
+supervisor                357        0.003       0.003          0.005     0.001  0.001       0.001
 centroid arbiter          11         0.003       0.000          0.003     0.000  0.001       0.001
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
 
 The overlap stage's window registers and the projection array take 59% of
-the registers' and combinational cells' power at full load. At idle the
-units draw 0.27 mW. The largest shares are the history (0.051 mW), the
-core top level (0.050 mW), the event sender with the event clock divider
-(0.046 mW), the SPI and control registers (0.033 mW) and the digitizer
-receiver (0.030 mW). The combinational cells' 0.105 mW over release 1.1 is
-spread over the units (about 0.03 mW each in the overlap stage and the
-biquad), because release 1.2 was synthesized again with the revision field
-and mapped differently.
+the registers' and combinational cells' power at full load, as in
+releases 1.1 and 1.3. At idle the units draw 0.27 mW. The largest shares
+are the history (0.051 mW), the core top level (0.050 mW), the event
+sender with the event clock divider (0.043 mW), the SPI and control
+registers (0.034 mW) and the digitizer receiver (0.030 mW).
 
-The spare pool of release 1.2 stays in place, 143 clusters of 13 cells
-(1,859 cells). In release 1.3, 33 of them are in use in the loss counters'
-logic. The others are tied off, with their inputs on tie cells, their
-outputs open and the flops' clock and reset tied. The groups count the
-spare flops with the core top level (2,391 registers against 2,248 in
-release 1.1). The spare cells with open outputs are among the 1,542
-combinational cells that reach no register, macro or pad, which draw
-0.0002 mW in every run and are left out of the table. The pool draws next
-to nothing, and the release 1.2 record gives 0.3 uW for the whole pool
-(0.002% of full load).
+The spare pool stays in place, 143 clusters of 13 cells (1,859 cells), and
+none of them is in use in release 2.0. The spares are tied off, with their
+inputs on tie cells, their outputs open and the flops' clock and reset
+tied. The groups count the spare flops with the core top level (2,391
+registers, as in release 1.3). The spare cells with open outputs are among
+the 1,577 combinational cells that reach no register, macro or pad, which
+draw 0.0003 mW in every run and are left out of the table. Summed by name,
+the whole pool draws 0.0003 mW in every run as well. ``make spare-pool``
+on the finished database counts 143 clusters with each kind 143 times, no
+spare in use and the metal revision ties reading 0. The spares are 3.48%
+of the standard cells by count and 2.82% of their area, and every standard
+cell lies within 94.6 um of a cluster (median 54.1 um).
 
 Macros
 ------
 
 Macro power in mW. Every figure here is an estimate (abstract Liberty and
-behavioural model). The macros see the same accesses as in release 1.1,
-and their figures are those of release 1.1 to the last digit.
+behavioural model). Each figure is within 0.001 mW of release 1.3's.
 
 ==============  ========  =====  ==========  ===========
 macro           workload  idle   quarter     quarter
@@ -283,7 +320,7 @@ history 2       0.119     0.001  0.014       0.009
 centroid 0      0.006     0.001  0.001       0.001
 centroid 1      0.006     0.001  0.001       0.001
 centroid 2      0.006     0.001  0.001       0.001
-events          0.002     0.001  0.000       0.001
+events          0.002     0.001  0.000       0.000
 queue           0.002     0.000  0.000       0.000
 all ten         2.358     0.008  0.140       0.197
 ==============  ========  =====  ==========  ===========
@@ -299,19 +336,18 @@ Clock gating and SRAM enables
 check                                   result
 ======================================  ================================================================
 flops behind a clock gate               7,205 of 7,293 (98.8%, at least 90%), ``make check-gating`` on
-                                        the finished database of release 1.3, the spare flops not
+                                        the finished database of release 2.0, the spare flops not
                                         counted
 macro enabled without an access         none on any of the ten macros over the whole ``workload`` run
-                                        of release 1.3 (168,088 ``A_CLK`` and 532 ``A_BIST_CLK`` edges
+                                        of release 2.0 (168,088 ``A_CLK`` and 532 ``A_BIST_CLK`` edges
                                         each), ``scripts/sram_enables.py``, the check of
                                         ``make sram-enables NETLIST_STAGE=finish``
 ======================================  ================================================================
 
-Both rows are the lines that the ``make signoff`` of release 1.3 printed
+Both rows are the lines that the ``make signoff`` of release 2.0 printed
 for its own checks (``clock gating: 7205 of 7293 registers behind a clock
-gate`` and ``SRAM ENABLES PASS``). The metal change adds no register and
-no gate, and the gates and the registers behind them are those of release
-1.1.
+gate (98.8%, at least 90%)`` and ``SRAM ENABLES PASS``). Both counts
+equal release 1.3's.
 
 Each check has a target on a damaged input that it must fail:
 ``make check-gating-fault`` bypasses every gate, and
@@ -321,10 +357,10 @@ run on this database.
 Static IR drop
 --------------
 
-Sign-off's ``ir`` check in the run of release 1.3 solved each core rail
+Sign-off's ``ir`` check in the run of release 2.0 solved each core rail
 of the finished database at full load, with the six VDD or six VSS bond
 pads on TopMetal2 as ideal sources and the macros' and standard cells'
-power of its own ``workload`` simulation (17.9 mW, the pads' own current
+power of its own ``workload`` simulation (17.6 mW, the pads' own current
 left out). Its limit of 1.6% at full load is the specification's 2% at
 1.25 times full load. A static solution scales with the current, so the
 drop at 1.25 times is 1.25 times the figure at full load. That scaling is
@@ -335,32 +371,41 @@ share of the current rests on their abstract Liberty power tables.
 rail   full load                     1.25 times full      worst spot
                                      load (derived)
 =====  ============================  ===================  ========================================================================
-VDD    2.03 mV (0.169%)              2.54 mV (0.211%)     ``ANTENNA_319``, (1967.28, 1115.10) um
-VSS    1.96 mV (0.163%)              2.45 mV (0.204%)     ``clkbuf_3_5_0_clock_ungated16507``, (1168.28, 1466.94) um
+VDD    1.96 mV (0.164%)              2.45 mV (0.205%)     ``scan_link_buffer16661``, (1762.54, 1017.31) um
+VSS    1.52 mV (0.127%)              1.90 mV (0.159%)     ``clock_balance_delay_54117230``, (1332.44, 1005.27) um
 =====  ============================  ===================  ========================================================================
 
-The VDD spot is an antenna diode (``sg13g2_antennanp``), about 650 um east
-and 200 um south of the core's centre. The VSS spot is a buffer of the
-ungated clock tree, about 150 um west and 150 um north of the centre.
-Release 1.1 read 1.95 mV (0.163%) on VDD, at a basis output register, and
-1.51 mV (0.125%) on VSS, at a buffer of the ungated clock tree. The I/O
-supplies feed no logic cell and were not analysed.
+The VDD spot is the sg13g2_buf_4 of a scan link, about 440 um east and
+300 um south of the core's centre. The VSS spot is a clock balance buffer
+(sg13g2_buf_1), about 310 um south of the centre. Release 1.3 read
+2.03 mV (0.169%) on VDD and 1.96 mV (0.163%) on VSS, and release 1.1
+1.95 mV (0.163%) and 1.51 mV (0.125%). The I/O supplies feed no logic
+cell and were not analysed.
 
 Refreshing this note
 --------------------
 
 After a full run, the ``power`` step of ``make signoff`` gives the
-workload table and the ratios in ``build/eco/netlist/finish/power.txt``.
-``make power-groups BUILD=build/eco FLOW_OUT=build/eco/flow`` then gives
-the branch, role, tree-level, unit and macro tables, one report a run in
-``build/eco/netlist/finish`` (``RUN.groups.txt``), from
-``scripts/power_groups.tcl``. ``POWER_GROUPS_DIR`` points it at the SAIF
-files of another build folder of the same database. It reads the same SAIF
-files and the hand-off's typical SPEF, which is the extraction that
-``make power`` makes, so its totals equal those of ``make power`` to the
-last digit. The tables above join its levels into bands, and its roles
-and its units (the second level of the instance names) into the rows
-shown, and leave out the cells that reach no register, macro or pad.
+workload table and the ratios in ``build/netlist/finish/power.txt``.
+``make power-groups`` then gives the branch, role, tree-level, unit and
+macro tables, one report a run in ``build/netlist/finish``
+(``RUN.groups.txt``), from ``scripts/power_groups.tcl``.
+``POWER_GROUPS_DIR`` points it at the SAIF files of another build folder
+of the same database. It reads the same SAIF files and the hand-off's
+typical SPEF, which is the extraction that ``make power`` makes, so its
+totals equal those of ``make power`` to the last digit. The tables above
+join its levels into bands, and its roles and its units (the second level
+of the instance names) into the rows shown, and leave out the cells that
+reach no register, macro or pad.
+
+The report counts the band buffers with the tree buffers, and the first
+ECO round's balance cells, the test clock tap buffers and the root
+splitters under its role ``other``. The rows and figures that separate
+them, the first ECO round's cells below the array's fine gates and
+the spare cells' power were summed by instance name (``clkbuf_band*``,
+``eco_first_balance_delay_*``, ``clock_test_tap*``, ``fanout_split_*``,
+``spare_*``) from the same analysis of the same files, listed per
+instance, which ``make power-groups`` does not print.
 
 The IR figures are sign-off's ``ir`` items of the same run, and the gating
 and enable rows come from ``make check-gating`` and ``make sram-enables``.
@@ -373,5 +418,5 @@ Not checked
 - The static drop at 1.25 times full load as a run of its own, and any
   dynamic drop.
 - The macros' power beyond their Liberty tables.
-- The spare flops' power apart from the core top level's, which the groups
-  do not separate.
+- The hold repair cells' power, which the groups count with the
+  combinational cells of their units.
