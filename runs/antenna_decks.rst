@@ -78,6 +78,19 @@ sums (201.63, 203.47 and 207.29 against 200, under ``Ant.b`` from Metal3
 up, 30 markers): the ECO's new buffers and resized cells left those nets
 as they were. Sign-off's own antenna check passed on this database.
 
+Release 2.0
+-----------
+
+On the GDS of release 2.0 (``make signoff`` of 98073ac,
+``build/flow/dursley_chip.gds``), run side by side on one thread each, the
+kit's unchanged ``antenna.drc`` ran all 31 rules in 20 minutes and reported
+no marker. The stricter probe ran in 19 minutes and marked one gate, an
+input of the basis macro's input delay register
+``u_core.u_basis_mem.g_din_delay[43].g_driven.u_din.in`` (x = 1542.1 um,
+y = 1013.6 to 1016.1 um), at a sum of 200.82 against 200 from Metal1 to
+Metal3 (Metal3 alone 191.40), 10 markers from Metal3 up. The release 2.0
+record gives the rest.
+
 Not run
 -------
 

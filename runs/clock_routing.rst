@@ -326,11 +326,17 @@ Its setup was +0.259 ns at slow (func) and +4.941 ns (shift), hold
 104.8 ps at typical and port registers within 0.450 ns of their mean.
 Sign-off of the trial build of b8bdec4 (6 threads) had passed 26 checks,
 among them clocks 16 of 16, slack 39 of 39, electrical, lvs, gatesim,
-rtl and mutants, with routing open on its ``tool:`` row, and had not ended
-drc, goals, faults and record when this record was written. On that build the scan shift through all eight chains of the
+rtl and mutants, with routing open on its ``tool:`` row, when the session
+that ran it ended. A full run on the same build then renewed the record
+for release 2.0 (``signoff run --record``, 8 threads) and read SIGNOFF
+OPEN with 29 checks passed and ``routing`` open on its ``tool:`` row
+alone, drc, goals and faults among the passed. On that build the scan shift through all eight chains of the
 final netlist passed, and its copy with one link cut failed as it must.
-The other own checks of ``make signoff`` were not run on the trial
-builds, and none of them is a release build.
+The other own checks of ``make signoff`` were not run on the first two
+builds. Release 2.0 was built from b8bdec4's inputs, and its record gives
+its own checks.
 The clock-net wire factors were not fitted again on a build
-with bands (CR-9). The test taps run in every cycle and were not gated
+with bands before these builds (CR-9). On the trial build of b8bdec4's
+inputs they fit at trunk 0.773, upper 0.942 and leaf 0.960, within 0.01 of
+those in use (release 2.0 record). The test taps run in every cycle and were not gated
 with ``test_mode`` (CR-5).

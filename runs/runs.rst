@@ -570,3 +570,23 @@ placement.
      - 0 router markers
      - clk_core registers 0.455 ns at global route, 0.571 ns finished; 311 hold cells at the tree stage; standard cells 15.218 mW, idle 12.7%, quarters 33.0% and 40.5%
      - `clock-routing trials <clock_routing.rst>`_
+   * - sign-off record renewed on the trial build of b8bdec4's inputs (release 2.0)
+     - 98073ac
+     - full sign-off run with ``--record``, 8 threads
+     - +0.363 (sign-off)
+     - 0
+     - +0.113 (sign-off, fast, both modes)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 29 passed, routing open on its tool row; 3.510 m of wire, 361,051 vias
+     - `release 2.0 <release_2_0.rst>`_
+   * - release 2.0: make signoff from a clean checkout, and the release run on its build
+     - 98073ac
+     - make signoff, 8 threads; release run, 6 threads
+     - +0.363 (sign-off)
+     - 0
+     - +0.113 (sign-off, fast, both modes)
+     - 0
+     - 0 router markers; DRC (863 rules) and LVS clean
+     - SIGNOFF OPEN, 30 passed, routing open on its tool row, record 23 of 23; release run SIGNOFF FAIL on that row alone; every own check passes; clk_core registers 0.571 ns finished; 311 hold cells at the tree stage; standard cells 15.218 mW, idle 12.7%, quarters 33.0% and 40.5%; every stage database equal to the trial build's
+     - `release 2.0 <release_2_0.rst>`_
