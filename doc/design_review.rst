@@ -689,8 +689,8 @@ budget and the ECO's bound on the latest register), was reviewed once
 after its first trials at global route. The reader had no part in the
 plan and was given the requirements and the changed specification only.
 The findings below are listed as found. The result column names the
-trial and what it showed, or says that the item is open for the release
-2.0 build. The trials are in the clock-routing record.
+trial and what it showed, and the result of release 2.0's build (make
+signoff of 98073ac). The trials are in the clock-routing record.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +715,8 @@ trial and what it showed, or says that the item is open for the release
        the finished database
      - closed: 0 clock nets across a macro row at the first global route
        of the trial build of 636d26e (21 over 1.5 times), against 15 on main's tree, which
-       the check stopped
+       the check stopped; in make signoff of 98073ac (release 2.0) 0 of
+       2,339 clock nets across a macro row, 21 over 1.5 times
    * - CK-2
      - Nothing rebalances what changes after the tree stage's route (its
        own repairs, the clock-pin repair ahead of global routing, a fresh
@@ -729,7 +730,9 @@ trial and what it showed, or says that the item is open for the release
        finished database
      - trial build of 636d26e: 0.570 ns at global route (no gate yet), 0.716 ns
        extracted, 0.675 ns after the balance round; the gate is in the
-       flow from b8bdec4
+       flow from b8bdec4. Release 2.0 (make signoff of 98073ac): 0.356 ns
+       at global route, 0.605 ns extracted, 0.571 ns after the balance
+       round; the plan's 0.5 ns is missed
    * - CK-3
      - The clock-pin repair just ahead of global routing judges slew on the
        placement estimate and moves arrivals without bound or rebalance.
@@ -737,7 +740,8 @@ trial and what it showed, or says that the item is open for the release
      - Open. In trial 2 it sized up three tree buffers and added no
        buffer, as in the baseline.
      - global-route stage log; clock skew report at global route
-     - trial 2: 15 pins, 3 sizes, 0 buffers
+     - trial 2: 15 pins, 3 sizes, 0 buffers; release 2.0: 5 pins over
+       0.2 ns at slow, 1 size, 0 buffers
    * - CK-4
      - The event tap is chosen on the placement estimate against that
        estimate's target, while the tree is balanced on routed wires, so the
@@ -749,8 +753,9 @@ trial and what it showed, or says that the item is open for the release
        hold from clk_core into evt_clk at fast alone.
      - clock skew report (evt_clk against clk_core registers); sign-off
        hold at fast on core to event paths
-     - trial build of 636d26e: tree stage +0.180 ns at fast into evt_clk; sign-off hold
-       at fast in the release record
+     - trial build of 636d26e: tree stage +0.180 ns at fast into evt_clk;
+       release 2.0: tree stage +0.156 ns, sign-off hold at fast +0.152 ns
+       at least on every path from clk_core into evt_clk
    * - CK-5
      - The balance is set at slow only, and delay cells shrink at fast where
        wire delay does not, so a padded leaf can beat a detoured one at fast
@@ -764,7 +769,9 @@ trial and what it showed, or says that the item is open for the release
        clock skew report at fast
      - trial build of 636d26e: 341 hold cells at the tree stage with the chains stitched
        again by leaf (aim under 623), met; hold at fast +0.110 ns in both
-       modes on the finished database (flow's figure)
+       modes on the finished database (flow's figure). Release 2.0: 311
+       hold cells at the tree stage, sign-off hold at fast +0.113 ns in
+       both modes
    * - CK-6
      - In shift mode the digitizer, SPI and event registers take clk_core
        through their clock muxes at arrivals the plan does not give, and
@@ -775,15 +782,17 @@ trial and what it showed, or says that the item is open for the release
        Found by sign-off's port skew in shift mode (1.316 ns against
        1.2 ns on the build of 022927b).
      - sign-off hold in shift mode; own scan shift on the final netlist
-     - build of 022927b: clocks failed on shift port skew; trial build of 636d26e: see
-       the release record
+     - build of 022927b: clocks failed on shift port skew; trial build
+       of 636d26e: clocks 16 of 16; release 2.0: clocks 16 of 16, shift
+       port skew 0.354 ns at most, scan shift passes on the final netlist
    * - CK-7
      - The ECO's clock-pin bound of 0.17 ns at slow leaves about 12 ps
        against 150 ps at typical, and less on long routed leaves.
      - moderate
      - None in the plan. Sign-off's clock slew check at typical judges it.
      - sign-off clocks check
-     - release 1.3: 124.7 ps at most; open for 2.0
+     - release 1.3: 124.7 ps at most; release 2.0: 103.7 ps at most,
+       0 of 7,294 pins over
    * - CK-8
      - The ECO bounds only the latest register. Upsizing makes registers
        earlier without limit, partial-leaf buffers split a leaf, and the
@@ -793,14 +802,16 @@ trial and what it showed, or says that the item is open for the release
        register within 0.05 ns, and reports the spread before its changes
        and after its route.
      - ECO round logs; clock skew report on the finished database
-     - trial build of 636d26e: second round moved the extremes by 1 ps
+     - trial build of 636d26e: second round moved the extremes by 1 ps;
+       release 2.0: the same
    * - CK-9
      - The size break points (45 and 90 fF) leave leaves near the ECO's slew
        bound, which the ECO then sizes up after the balance.
      - minor
      - Open.
      - count of clock resizes in each ECO round
-     - see the clock-routing record
+     - release 2.0: 6 clock sizes in the first ECO round, 0 in the
+       second; open
    * - CK-10
      - The plan does not say which registers the spread counts, and the
        event divider is early on purpose.
@@ -817,14 +828,15 @@ trial and what it showed, or says that the item is open for the release
      - The clock power estimate is read at the tree stage and at global
        route. Idle power on the final netlist judges the result.
      - own clock power estimate; own idle and quarter power runs
-     - see the clock-routing record
+     - release 2.0: estimate 6.054 mW at the tree stage, 6.269 mW at
+       global route, 6.260 mW finished; idle 12.7% of full load
    * - CK-12
      - The slew repairs act on register clock pins only, not on clock gate,
        macro and pad-buffer clock inputs.
      - minor
      - None in the plan. Sign-off's clock slew check covers every clock pin.
      - sign-off clocks check
-     - release 1.3: pass; open for 2.0
+     - release 1.3: pass; release 2.0: clocks 16 of 16
 
 Clock plan review for release 2.0
 ---------------------------------
@@ -834,8 +846,8 @@ taps on the routed estimate, test clock taps, chains stitched by leaf, the
 ECO balance and bound, hold after each ECO route, the held outline) was
 reviewed once, before its first full build. The reader had no part in the
 plan and was given the requirements and the changed specification only.
-The result column names the build that covers each item, or says that it
-is open.
+The result column names the build that covers each item, release 2.0's
+among them (make signoff of 98073ac), or says that it is open.
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +868,8 @@ is open.
        spread limit and balancing for both corners were not adopted.
      - sign-off hold at fast, both modes; clock skew report at fast
      - trial build of 636d26e: +0.110 ns at fast in both modes (flow's
-       figure); sign-off in the release record
+       figure); release 2.0: sign-off +0.113 ns at fast in both modes,
+       register spread 0.188 ns at fast
    * - CR-2
      - The 0.05 ns ECO bound can block the slew repair on the latest or
        earliest leaf, and the pin then fails the 150 ps limit at typical.
@@ -864,7 +877,8 @@ is open.
      - Open as planned. Each round lists the clock pins left slow for the
        bound.
      - ECO round logs; sign-off clocks check at typical
-     - trial build of 636d26e: 0 pins left slow in either round
+     - trial build of 636d26e: 0 pins left slow in either round;
+       release 2.0: the same
    * - CR-3
      - The ECO balance and the bound do not say which registers they
        cover, so the early divider could be delayed.
@@ -880,7 +894,7 @@ is open.
      - moderate
      - None in the plan. Sign-off judges every clock pin at typical.
      - sign-off clocks check
-     - see the release record
+     - release 2.0: 103.7 ps at most at typical, 0 of 7,294 pins over
    * - CR-5
      - The test taps run in every cycle and count at idle, and ECO delay at
        gates could run at idle too.
@@ -890,14 +904,16 @@ is open.
        not tried. ECO delay goes behind fine-grain gates, as at the tree
        stage, and the specification now says so.
      - idle power on the final netlist
-     - see the release record
+     - release 2.0: idle 12.7% of full load; the four test-tap buffers
+       draw 0.029 mW in every run (power note); not gated
    * - CR-6
      - The taps are chosen on the estimate and never checked again.
      - moderate
      - Sign-off's port skew in shift mode and hold into evt_clk at fast
        judge them on the final database.
      - sign-off clocks and slack
-     - see the release record
+     - release 2.0: clocks 16 of 16 (shift port skew 0.354 ns at most);
+       hold at fast +0.152 ns at least into evt_clk
    * - CR-7
      - The ECO sequence has no stated number of rounds, stop rule or
        recovery, and a round that breaks the bound stops the build.
@@ -914,13 +930,19 @@ is open.
      - Open. Functional setup is kept by the functional session after the
        shift session's cells are in.
      - sign-off slack in both modes
-     - trial build of 636d26e: setup +0.259 ns (func), +4.941 ns (shift)
+     - trial build of 636d26e: setup +0.259 ns (func), +4.941 ns (shift); release 2.0:
+       +0.363 ns (func), +4.920 ns (shift)
    * - CR-9
      - The clock-net wire factors were fitted on a tree without bands.
      - moderate
      - Fit again from a build with bands.
      - make wire-correlation CORRELATION_NETS=clock on a routed build
-     - open: not refitted
+     - measured on the trial build of release 2.0's inputs, whose
+       databases equal the release build's byte for byte: trunk
+       0.773, upper 0.942, leaf 0.960 against the 0.777, 0.951 and 0.968
+       in use; the scaled estimate's register error is -0.082 to +0.045 ns
+       (p10 to p90) with no level bias, so the factors were left as they
+       are
    * - CR-10
      - The order of the restitch against the tree stage's global route and
        later leaf splits is not stated.
@@ -929,21 +951,22 @@ is open.
        first global route; the specification says so.
      - make hold-cells per stage; scan shift on the final netlist
      - trial build of 636d26e: 341 hold cells at the tree stage, 830 in all
-       on the finished database
+       on the finished database; release 2.0: 311 and
+       664, scan shift passes on the final netlist
    * - CR-11
      - Strips from south to north give first links over 1 mm from the
        heads, with one sg13g2_buf_4.
      - minor
      - Open. Links over 200 um get a buffer at the driver.
      - sign-off electrical checks
-     - see the release record
+     - release 2.0: electrical 19 of 19
    * - CR-12
      - Band feeds run longer than the 250 um buffer spacing and their slew
        is checked only at register pins.
      - minor
      - None. Sign-off's clock slew check covers every clock pin.
      - sign-off clocks check
-     - see the release record
+     - release 2.0: clocks 16 of 16
    * - CR-13
      - The floorplan text was not derived again for the held outline.
      - minor

@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/release_1_3.png" width="320" alt="finished layout of release 1.3, make signoff of e059cb5: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_2_0.png" width="320" alt="finished layout of release 2.0, make signoff of 98073ac: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,173 +22,112 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The current release is 1.3, commit
-721ba5d. It is release 1.2's finished database changed in metal alone:
-`DROP_GAP`, `DROP_LATE`, `DROP_FULL` and `EVENT_DROPS` hold at 0xFFFF
-instead of wrapping, and `BUILD` [11:8] `METAL_REVISION` reads 1. Every
-layer below Metal1 is release 1.2's. One uninterrupted `make signoff` from
-a clean checkout of 721ba5d, beside the locked limits, on 8 flow threads,
-built release 1.2's database from its sources, made the change on it and
-signed the result off with `signoff/dursley_eco.toml`. Its sign-off run
-read SIGNOFF OPEN with 31 checks passed and only `routing` open, on
-its `tool:` row, and every own check after it passed. The release run
-(`signoff run signoff/dursley_eco.toml --release`) on that build read
-SIGNOFF FAIL with 31 checks passed and `routing` failed on that row, because the release bars allow nothing open. Both compared
-the locked limits. The figures below are from that build, and the
-[release 1.3](runs/release_1_3.rst) record holds the verdicts, the own
-checks, the open rows, the spares used, the nets routed again, the slack
-before and after and the tables against releases 1.1 and 1.2.
-`runs/signoff.csv` was renewed at e059cb5 by `signoff run --record` on a
-trial build of the same design inputs on 8 flow threads, which read
-SIGNOFF OPEN with 30 checks passed and `routing` open on its `tool:`
-row alone. 721ba5d adds to e059cb5 only the make rule that runs the own
-checks after the sign-off run: the `make signoff` of e059cb5 had run
-none of the nine checks of `make signoff-base` (scan shift to spare
-pool), because its list was taken before the Makefile set it.
+The design is **not signed off**. The current release is 2.0, commit
+98073ac. It is revision B, a new mask set built from its sources, whose
+RTL is frozen at 892bd42. The loss counters hold at 0xFFFF in the RTL, and
+`BUILD` reads [7:4] `LAYER_REVISION` 1 and [11:8] `METAL_REVISION` 0
+(releases 1.0 to 1.3 read `LAYER_REVISION` 0, and release 1.3
+`METAL_REVISION` 1). One uninterrupted `make signoff` from a clean
+checkout of 98073ac, beside the locked limits, into an empty build folder
+on 8 flow threads, built the chip from synthesis to GDS, wrote the
+hand-off views, signed it off with `signoff/dursley.toml` and ran the own
+checks. It printed `make signoff-base: every step passed` after 174
+minutes. Its sign-off run read SIGNOFF OPEN with 30 checks passed and only
+`routing` open, on its `tool:` row, with `record` passing 23 of 23 items
+against the renewed record, and every own check after it passed. The
+release run (`signoff run signoff/dursley.toml --release`, 6 threads) on
+that build read SIGNOFF FAIL with 30 checks passed and `routing` failed on
+that row, because the release bars allow nothing open. Both compared the locked limits. The figures
+below are from that build, and the [release 2.0](runs/release_2_0.rst)
+record holds the verdicts, the own checks, the open rows, the stage
+figures, the attempts against each aim and the tables against releases
+1.3 and 1.1. `runs/signoff.csv` was renewed at 98073ac by `signoff run
+--record` on a trial build of the same design inputs (those of b8bdec4) on
+8 flow threads, which read SIGNOFF OPEN with 29 checks passed and
+`routing` open on its `tool:` row alone.
 
-### Revision B
+Release 1.3 is commit 721ba5d ([release 1.3](runs/release_1_3.rst)),
+release 1.2's finished database changed in metal alone. Release 1.2 is
+commit fa58485 ([release 1.2](runs/release_1_2.rst)), release 1.1 is
+commit 7a1ab48 with its record renewed at 7577579
+([release 1.1](runs/release_1_1.rst)), and release 1.0 is commit f1d2cf4
+([release 1.0](runs/release_1_0.rst)). Each builds from its own commit,
+whose `make signoff` made it.
 
-Revision B is the next full mask set and will be release 2.0. Its sources
-are on main and are not yet built or signed off. It takes release 1.3's
-change in as ordinary source, so the loss counters hold at 0xFFFF in the
-RTL, and `BUILD` reads [7:4] `LAYER_REVISION` 1 and [11:8]
-`METAL_REVISION` 0 (releases 1.0 to 1.3 read `LAYER_REVISION` 0). The
-spare pool, the revision ties, the ECO stage, the `[frozen]`
-configuration and the mask comparison stay for a metal change of its own.
-Revision B's RTL is frozen at 892bd42, and `rtl/` has not changed since.
-A later RTL change needs a reason from a report, a review or a failing
-test. `make signoff` now builds revision B from the sources and signs it
-off with `signoff/dursley.toml`, then runs the own checks on it, the
-sorter reset at idle on the final netlist, the hand-off read-back and the
-pad list among them. Release 1.3 is built from its own commit, whose
-`make signoff` made it.
+The clock tree follows the clock plan in the specification's clock tree
+section, reviewed for release 2.0 by a reader given only the requirements
+and the changed specification (CR-1 to CR-14 of the design review). The
+tree stage balances on its own global route with capacitance factors of
+the clock nets' own, feeds each logic band from its own buffer so that no
+clock net crosses a macro row, chooses the event tap and the test clock
+taps on its routed estimate, and stitches the scan chains again by clock
+leaf. The global-route stage stops on overflow or on a `clk_core` register
+spread over 0.5 ns. The first ECO round balances again on the extracted
+wires, every later change to the tree is held to 0.05 ns at the extreme
+registers, and each ECO round repairs hold at fast in both modes on its
+own wires. The floorplan holds the outline of the RTL freeze. Three full
+builds were made on 8 flow threads from an empty build folder, the last
+of them with release 2.0's inputs ([clock-routing
+trials](runs/clock_routing.rst)):
 
-The bench was widened for revision B and is held fixed for release 2.0.
-On main it passes `make bench` (14 runs) and sign-off's lock, design,
-bench, coverage and mutant groups at 2812ada: 17 of 17 bench items, lines
-98.63% and branches 96.92%, and 30 of 30 and 19 of 20 mutants (the
-survivor 107, argued equivalent). Sign-off's twelve runs took 19.9 s of
-simulation there, 8.3 s of it in `gaps`. `gaps` takes `DROP_GAP` past 0xFFFF by
-counting, `resets` holds the port-visible part of the sorter reset at
-idle, `HISTORY_VALID` is probed at a sorter reset, a frame error and a
-stop, the `supervisor` run forces a host write between a pair's two
-writes, `drift` reaches a memory request refused while `MEM_BUSY` is set,
-and the four-state run goes through the first six events.
+| aim of release 2.0 | release 1.3 (721ba5d) | build of 022927b (trial 2's flow) | trial build of 636d26e | release 2.0 (98073ac) | aim | status |
+|---|---|---|---|---|---|---|
+| `clk_core` register spread at slow, finished database | 1.348 ns | 0.817 ns | 0.675 ns | 0.571 ns (0.393 ns over 98%) | at most 0.5 ns | missed |
+| hold delay cells inserted by the tree stage | 827 (release 1.2) | 728 | 341 | 311 | fewer than 623 | met |
+| setup at slow, func / shift (sign-off) | +0.229 / +5.777 ns | +0.257 / +6.003 ns (flow) | +0.259 / +4.941 ns | +0.363 / +4.920 ns | at least +0.15 ns | met |
+| hold at fast, func / shift, and at slow (sign-off) | +0.076 / +0.067 ns, +0.176 ns | +0.046 / +0.046 ns (flow) | +0.110 / +0.110 ns, +0.244 ns | +0.113 / +0.113 ns, +0.288 ns | at least +0.05 ns | met |
+| standard-cell power at full load (`make power`, final netlist) | 15.494 mW | 15.344 mW (trial 2) | 15.483 mW | 15.218 mW | at most 15.105 mW, with the spare pool | missed |
+| idle, `quarter_contiguous`, `quarter_interleaved` | 14.1%, 34.1%, 41.3% | 13.5%, 33.6%, 41.0% (trial 2) | 12.5%, 32.8%, 40.3% | 12.7%, 33.0%, 40.5% | at most 13.4%, 34.1%, 41.3% | met |
+| the mission's targets, sign-off and every own check | SIGNOFF OPEN on the tool row alone | FAIL: clocks (shift port skew), goals (die), record | FAIL: record alone (release 1.3's figures) | SIGNOFF OPEN on the tool row alone (30 passed); every own check passes | the same or better | met |
 
-Revision B's clock plan for release 2.0 is in the specification's clock
-tree section and was reviewed once more (CR-1 to CR-14 of the design
-review). The tree stage balances on its own global route with wire
-factors of the clock nets' own, keeps every clock net off the macro rows,
-chooses the event tap and the test clock taps on its routed estimate and
-stitches the scan chains again by clock leaf. The first ECO round balances
-again on the extracted wires, every later change to the clock tree is held
-to 0.05 ns at the extreme registers, and each ECO round repairs hold at
-fast in both modes on its own wires. The floorplan holds the outline of
-the RTL freeze. Three full builds were made on 8 flow threads from an
-empty build folder ([clock-routing trials](runs/clock_routing.rst)):
+Two aims stay missed after three different attempts, each a full build.
+The `clk_core` register spread is 0.571 ns at best against 0.5 ns. The
+leaves that hold the earliest registers also hold registers near the
+latest, and the first ECO round's balance delays a leaf only as a whole,
+so it cannot lift them without making the latest register later. The
+extracted wires still spread the registers 0.25 ns wider than the global
+route's estimate. Standard-cell power at full load is 15.218 mW against
+15.105 mW, and the [power note](doc/power.rst) puts the whole excess in
+the clock network: against release 1.1 its balance cells, taps, root
+splitters and roots draw 0.35 mW more and its tree buffers 0.18 mW less,
+and the first ECO round's 179 balance cells alone draw 0.151 mW. No aim
+was met by weakening a check, a margin, a constraint or the spare pool.
 
-| figure | build of 022927b | trial build of 636d26e | trial build of b8bdec4 | aim for 2.0 |
-|---|---|---|---|---|
-| `clk_core` register spread at slow, finished | 0.817 ns | 0.675 ns | 0.571 ns (0.393 ns over 98%) | at most 0.5 ns |
-| hold cells inserted by the tree stage | 728 | 341 | 311 | fewer than 623 |
-| setup at slow, func / shift (flow) | +0.257 / +6.003 ns | +0.259 / +4.941 ns | +0.363 / +4.920 ns | at least +0.15 ns |
-| hold at fast, func / shift (flow) | +0.046 / +0.046 ns | +0.110 / +0.110 ns | +0.113 / +0.113 ns | at least +0.05 ns |
-| standard-cell power at full load | 15.344 mW (trial 2) | 15.483 mW | 15.218 mW | at most 15.105 mW |
-| idle, quarter contiguous, quarter interleaved | 13.5%, 33.6%, 41.0% (trial 2) | 12.5%, 32.8%, 40.3% | 12.7%, 33.0%, 40.5% | at most 13.4%, 34.1%, 41.3% |
-| sign-off (`signoff run signoff/dursley.toml`) | FAIL: clocks (port skew in shift mode 1.316 ns), goals (die 2,642 um), record; routing open | FAIL: record alone (figures of release 1.3); routing open; 29 passed | 26 checks passed, clocks 16 of 16 and slack 39 of 39 among them, routing open on its `tool:` row; drc, goals, faults and record had not ended when this table was written | the same as release 1.3 or better |
+The bench was widened for revision B and held fixed for release 2.0 as
+locked. It passes sign-off's bench, coverage and mutant groups on the
+release build: 17 of 17 bench items, lines 98.63% and branches 96.92%, and
+30 of 30 and 19 of 20 mutants (the survivor 107, argued equivalent). `gaps`
+takes `DROP_GAP` past 0xFFFF by counting, `resets` holds the port-visible
+part of the sorter reset at idle, `HISTORY_VALID` is probed at a sorter
+reset, a frame error and a stop, the `supervisor` run forces a host write
+between a pair's two writes, `drift` reaches a memory request refused
+while `MEM_BUSY` is set, and the four-state run goes through the first six
+events.
 
-Sign-off of the trial build of 636d26e read setup +0.259 ns at slow in
-functional mode and +4.941 ns in shift mode, hold +0.110 ns at fast in
-both modes and +0.244 ns at slow, clock pins at 104.8 ps at most at
-typical, port registers within 0.450 ns of their mean and 0.166% of IR
-drop. Its `record` check fails because `runs/signoff.csv` holds release
-1.3's figures, which `signoff run --record` renews on the release build's
-inputs. The spread aim is missed on both trials: the first was set by
-22 registers below a test tap that hung inside a chain of balance delay
-cells, and the second by leaves that hold both early and late registers,
-which the ECO balance cannot lift without making the latest register
-later. Release 2.0 itself (the record renewed, a clean `make signoff` and
-the release run) is not yet made.
-
-Release 1.2, the base of 1.3, is commit fa58485
-([release 1.2](runs/release_1_2.rst)), release 1.1 is commit 7a1ab48 with
-its record renewed at 7577579 ([release 1.1](runs/release_1_1.rst)), and
-release 1.0 is commit f1d2cf4 ([release 1.0](runs/release_1_0.rst)).
-Each stays buildable from its commit.
-
-| aim of release 1.3 | release 1.2 (fa58485) | release 1.3 (721ba5d) | aim | status |
-|---|---|---|---|---|
-| layers below Metal1, pins, outline, TopMetal1 and TopMetal2 (sign-off `frozen`) | \- | 5 of 5 items, no change | unchanged against 1.2's finished database | met |
-| final netlist against the changed RTL (sign-off `equiv`, `rtl`) | \- | `equiv` 6 of 6 (7,295 registers, 4 outputs and 2,638 macro inputs proved equal), `rtl` 6 of 6 | pass | met |
-| masks (own comparison of the sealed, filled GDS files) | \- | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5 differ; no layer below Metal1, and no top metal | no front-end layer changed | met |
-| setup at slow, both modes (sign-off) | +0.229 ns (func), +5.777 ns (shift) | +0.229 ns (func), +5.777 ns (shift) | at least +0.15 ns | met |
-| hold at fast and slow, both modes (sign-off) | +0.077 ns (func) and +0.071 ns (shift) at fast, +0.177 ns at slow | +0.076 ns (func) and +0.067 ns (shift) at fast, +0.176 ns at slow | at least +0.05 ns | met |
-| the loss counters at their top, `METAL_REVISION` | wrap; reads 0 | hold at 0xFFFF (`loss_counters` in `make bench`, from near the top by deposit); reads 1 | as the interface specification | met |
-| sorter reset at idle with every gate closed | `make bench` only | passes on the RTL and on the final netlist; fails with a gate held open | run | met |
-| the rest of sign-off, the own checks and the gate-level runs | SIGNOFF OPEN on the tool row alone; all pass | SIGNOFF OPEN on the tool row alone; every own check passes; 24 of 24 gate-level runs | the same or better | met |
-| kit's antenna deck on the GDS | no marker | no marker | no marker | met |
-
-The change took 33 of the 1,859 spare cells, from 8 clusters, each 19 to
-197 um from its point of use, and routed 77 nets again with no router
-marker. Thirty spares make the logic. For each counter that adds one, a
-multiplexer finds the overflow (the top bit would fall), and an inverter
-and a NOR close the counter's clock gate at it, so the count stays at
-0xFFFF. `DROP_GAP` can add up to 1,024 at once, so a multiplexer finds its
-overflow and an OR on each of the 16 next-state bits (an AND-OR, a
-multiplexer or a NOR with an inverter, whichever the nearest cluster has
-free) sets the count to 0xFFFF. Two spare buffers split the drop-gap
-overflow, which would otherwise drive 20 loads against the fanout limit of
-8. The event-drop enable's new wire read 306.61 against the antenna limit
-of 200 at the spare inverter it feeds, and a diode would be a new cell, so
-the input of a free spare buffer of the same cluster joins that net for
-gate area. Bit 0 of `METAL_REVISION` moved from its tie-low to the tie-high
-beside it. No cell was added, moved, resized or removed, and the flow's
-slack at slow, one corner a session, was +0.229 ns for setup before and
-after.
-
-The aims of release 1.2 on power stay missed in 1.3, whose change touches
-no clock cell: standard-cell power at full load is 15.494 mW against the
-aim of at most 15.26 mW (release 1.1: 15.105 mW), and idle is 14.1% of
-full load against the aim of at most 13.9% (release 1.1: 13.4%). The
-quarter runs read 34.1% and 41.3%. Three attempts on release 1.2 missed
-the power aim, each judged by `make power` on a trial build. Without any
-tree driver sized up in the ECO rounds, full load read 15.473 mW
-(e13cc4d's inputs). With the spare clusters placed after global
-placement, so that the placer sees the logic alone, it read 15.423 mW and
-idle 13.7% (807ad95's inputs on 6 threads), with setup at +0.054 ns. With
-the event divider's tap chosen for the fewest repeaters, release 1.2's own
-inputs read 15.493 mW. The spare cells draw 0.3 uW. The difference from
-release 1.1 lies in the clock network (+0.275 mW) and the combinational
-cells (+0.104 mW). The RTL's revision field changed the synthesized
-netlist (36,606 logic cells against 36,644, mapped differently), and the
-placement and repair that follow differ with it: the tree stage inserted
-827 hold delay cells against 623, and its clock nets are 1.3% longer by
-their bounding boxes, against 7a1ab48 rebuilt to the tree stage on 6
-threads. The ungated part of the tree, which runs at idle too, draws
-1.633 mW against 1.487 mW, with 126 cells against 121, among them the
-event divider's tap chain of three repeaters and two leaf drivers sized up
-to sg13g2_buf_16. The idle figure follows from the same cells.
-
-The spare pool holds 1,859 cells in 143 clusters, 3.41% of the standard
-cells by count and 2.77% of their area, and utilization is 58.76% without
-them and 59.47% with them. The pool is larger than the 1 to 2% first
-planned, because every cluster holds every kind and the 100 um reach sets
-the count of clusters (finding SP-1 of the
+The spare pool holds 1,859 cells in 143 clusters, 3.48% of the standard
+cells by count and 2.82% of their area, and utilization is 58.26% without
+them and 58.97% with them. None is in use in release 2.0. The pool is
+larger than the 1 to 2% first planned, because every cluster holds every
+kind and the 100 um reach sets the count of clusters (finding SP-1 of the
 [design review](doc/design_review.rst)). Every standard cell lies within
-94.6 um of a cluster's centre (median 54.8 um). `make spare-pool-fault`
-fails the check at 146.1 um on a copy with the cluster nearest to most
-cells removed.
+94.6 um of a cluster's centre (median 54.1 um). `make spare-pool-fault`
+fails the check on a copy with the cluster nearest to most cells removed.
+Release 2.0's finished database is the base of revision B's next metal
+change (`make signoff-eco`, `signoff/dursley_eco.toml`), as the
+[integration notes](doc/integration.rst) describe.
 
-What stays open is in `tb/pending`, the one list of open items that sign-off
-reads now that the bench's list is locked (it stops with an error while
-`signoff/pending` exists beside it):
+What stays open is in `tb/pending`, the one list of open items that
+sign-off reads now that the bench's list is locked (it stops with an error
+while `signoff/pending` exists beside it). A row there may only narrow a
+locked row or be a `tool:` row, and must go once nothing fails under it,
+so the two missed aims above, which are not sign-off items, are listed
+here and in the release record instead.
 
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  finished databases of releases 1.2 and 1.3 with the same result, as on
-  7a1ab48, and once more on the release build of 721ba5d after revision B's
-  sources landed. The floorplan check's
+  finished databases of releases 1.1 to 1.3, and on release 2.0's release
+  build and its trial build, with the same result. The floorplan check's
   routing-layer test stands in: every routed signal shape lies on Metal1 to
   Metal5, and the test fails on a copy with a signal wire on TopMetal1
   (`make check-floorplan-routed-fault`).
@@ -197,29 +136,30 @@ Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (release 1.3) | status |
+| target | specification | measured (release 2.0) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.229 ns at slow (a clock-gating check behind a digitizer receiver register), +5.777 ns in shift mode | pass |
-| hold | every corner, both modes | WNS +0.076 ns at fast in functional mode and +0.067 ns in shift mode (scan paths into the event sender's and the sorter's registers), +0.176 ns at slow | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 124.7 ps at most at typical; port registers within 0.18 ns of their mean in functional mode and 0.81 ns in shift mode | pass |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.363 ns at slow (a classifier register into a clock-gate enable), +4.920 ns in shift mode | pass |
+| hold | every corner, both modes | WNS +0.113 ns at fast in both modes (a filter macro input delay register into `A_DIN[4]`), +0.288 ns at slow; +0.152 ns at least from `clk_core` into `evt_clk` at fast | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 103.7 ps at most at typical; port registers within 0.23 ns of their mean in functional mode and 0.35 ns in shift mode | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
-| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,640 cells in the synthesis of the changed RTL by sign-off's count, 35,228 without buffers and ties (36,894 logic cells by the flow's count), at W = 1; the layout is release 1.2's, with 1,859 spare cells placed by the flow and 33 of them in use | pass |
+| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,504 cells in the synthesis by sign-off's count, 35,069 without buffers and ties (36,735 logic cells by the flow's count), at W = 1, with 1,859 spare cells placed by the flow | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 53,010 routed nets on Metal1 to Metal5 | pass |
-| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, the 143 spare flops apart (none in use); the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.427 to 4.774 ns at slow (1.348 ns, 1.085 ns over 98%), extracted wires | over the plan |
-| unknown outputs after reset | none in four-state simulation | none in 7,847 cycles on the final netlist | pass |
-| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items) on the changed RTL; `equiv` 6 of 6 and `rtl` 6 of 6 against it; `frozen` 5 of 5 against release 1.2 | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,074 routed nets on Metal1 to Metal5 | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, stitched by clock leaf, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
+| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.415 to 3.985 ns at slow (0.571 ns, 0.393 ns over 98%), macro clock pins 3.429 to 3.648 ns, extracted wires | over the plan by 0.071 ns |
+| unknown outputs after reset | none in four-state simulation | none in 70,428 core cycles after reset on the final netlist, six events as the reference model | pass |
+| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items); `equiv` 6 of 6 and `rtl` 6 of 6 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
-| coverage | 90% of lines and branches | 3 of 3 items | pass |
+| coverage | 90% of lines and branches | 98.63% of lines, 96.92% of branches | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 107 is argued equivalent | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker on the GDS of release 1.3 | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.606 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.169% on VDD and 0.163% on VSS at full load (22.40 mW in sign-off's own simulation), so 0.21% and 0.20% at 1.25 times by scaling | pass |
-| idle power | at most 15% of full load | 14.1% (final netlist, extracted wires, typical) | pass |
-| quarter-load power | at most 45% of full load, both quarter runs | 34.1% (channels 0 to 95) and 41.3% (every fourth channel) | pass |
+| design review faults | each serious fault's fix, removed, fails its run | 13 of 13 caught by sign-off's faults check | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8, structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's unchanged antenna deck reported no marker on the GDS of release 2.0 | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 3.510 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.164% on VDD and 0.127% on VSS at full load (22.13 mW in sign-off's own simulation), so 0.20% and 0.16% at 1.25 times by scaling | pass |
+| idle power | at most 15% of full load | 12.7% (final netlist, extracted wires, typical) | pass |
+| quarter-load power | at most 45% of full load, both quarter runs | 33.0% (channels 0 to 95) and 40.5% (every fourth channel) | pass |
 | clock gating | at least 90% of flops | 98.8% (7,205 of 7,293, finished database) | pass |
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
@@ -230,22 +170,24 @@ bond-pad ports out of the routing layer count.
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
 the planned 32,000.
 
-Release 1.3 changed only metal: the change on the database, the changed
-RTL and bench as patches, the sign-off configuration with `[frozen]`
-(`signoff/dursley_eco.toml`), the sorter reset at idle on the final
-netlist, the hand-off read-back's rule for lone nets, and `make signoff`
-building it all, as its commit holds them. Revision B keeps the stage
-(`eco/metal.tcl`, which sources a change script of its own) and the
-configuration, and has the patches in its sources. The changes of release 1.2 are listed in its record: the spare pool and
-the revision field, clock pins repaired on the extracted wires below
-0.17 ns at slow, sg13g2_buf_8 leaf drivers sized up to sg13g2_buf_16 in
-the first ECO round with every resize ahead of the first buffer, a slew
-repair on setup paths, antenna gates sized up where the diodes leave them
-over the limit, and the event divider's tap chosen for the fewest
-repeaters. The changes of release 1.1, each from a report of the runs
-before it, are in the records: the clock tree's buffers 250 um apart and sized by
-load, all sizes chosen before the first change, delay cells trimmed where
-their leaves came out late, macro clock pins aimed 0.15 ns ahead, the event
+Release 2.0 brought revision B's sources (the saturating loss counters and
+`LAYER_REVISION`), the widened bench, and the clock plan above: clock-net
+capacitance factors, bands, taps on the routed estimate, test clock taps,
+chains stitched by leaf, the first ECO round's balance on extracted wires,
+the two-sided ECO bound, hold repair at fast in both modes after each ECO
+route, the gate at global route and the held outline. Release 1.3 changed
+only metal, on release 1.2's database, and revision B keeps its stage
+(`eco/metal.tcl`, which sources a change script of its own) and its
+configuration (`signoff/dursley_eco.toml`). The changes of release 1.2 are
+listed in its record: the spare pool and the revision field, clock pins
+repaired on the extracted wires below 0.17 ns at slow, sg13g2_buf_8 leaf
+drivers sized up to sg13g2_buf_16 in the first ECO round with every resize
+ahead of the first buffer, a slew repair on setup paths, antenna gates sized up where the diodes leave them over the
+limit, and the event divider's tap chosen for the fewest repeaters. The
+changes of release 1.1, each from a report of the runs before it, are in
+the records: the clock tree's buffers 250 um apart and sized by load, all
+sizes chosen before the first change, delay cells trimmed where their
+leaves came out late, macro clock pins aimed 0.15 ns ahead, the event
 divider on an early tap with the event mux and divider buffered, three
 delay cells at each event pad, clock-pin repair that sizes a small leaf
 driver up before it adds a buffer, higher repair margins, and stage
@@ -282,8 +224,8 @@ Known weaknesses:
   unknown value raised only there would pass it. Its six expected event
   words were worked out once with the model and are written into the
   testbench, so a change of the model needs them worked out again. It ran
-  on the RTL and on the synthesized and placed netlists, not yet on a
-  finished netlist of revision B.
+  on the RTL, on the synthesized and placed netlists, and on release 2.0's
+  final netlist in its `make signoff`.
 - The `supervisor` run forces a host write between the two writes of a
   supervisor pair. With site 382 alone enabled and `SUPERVISOR_INTERVAL`
   at 4096, host commands are timed in whole core cycles from the write
@@ -319,38 +261,45 @@ Known weaknesses:
   (`DROP_LATE`, `DROP_FULL`, `EVENT_DROPS`) reach the top only in
   `loss_counters` of `make bench`, which starts them near it by deposit
   into the RTL's registers, so on the final netlist their saturation rests
-  on `equiv`. The ripple makes `gaps` the longest run, and the gate-level
-  runs of revision B will take longer with it.
+  on `equiv`. The ripple makes `gaps` the longest run. Sign-off's
+  gate-level runs took 584 s in the record run of release 2.0's inputs,
+  and its DRC 74 minutes.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marked two gates on the GDS files of releases 1.2 and 1.3, the first
-  delay cells ahead of `A_DIN[63]` of centroid macros 0 and 2, at a
-  cumulative ratio of 200.66 against 200 (up to 220 may stand by the kit's
-  guidance), where it had marked three at up to 207.29 on release 1.0's
-  (see the [antenna record](runs/antenna_decks.rst)). The kit's unchanged
-  deck and sign-off's antenna check pass.
-- The `clk_core` register arrivals spread 1.348 ns at slow on the finished
-  databases of releases 1.2 and 1.3 (1.086 and 1.085 ns over 98%), against
-  the plan's 0.5 ns and release 1.1's 1.013 ns. The cause was traced to two
-  clock nets that the global router took round the basis macro, which the
-  tree stage's placement estimate did not see ([register
-  spread](runs/register_spread.rst)). Setup and hold pass with it.
-- Revision B's clock plan has run on two full trial builds only, and the
-  `clk_core` spread on the finished database is 0.571 ns at best against
-  0.5 ns. The clock-net wire factors were fitted on a build without bands
-  and were not fitted again (CR-9). The test clock taps run in every cycle,
-  about 0.04 mW at typical on the estimate, and were not gated with
-  `test_mode` (CR-5). Hold at fast is balanced only at slow (CR-1), the ECO
-  bound can block a slew repair at the extreme registers (CR-2), and a
-  round that breaks it stops the build without a fallback (CR-7).
-- On release 1.3, hold at fast is met by 0.067 ns in shift mode and 0.076 ns in
-  functional mode, on scan paths.
+  protection, marked one gate on the GDS of release 2.0, an input of a
+  basis macro input delay register, at a cumulative ratio of 200.82
+  against 200 from Metal1 to Metal3 (up to 220 may stand by the kit's
+  guidance). It had marked two at 200.66 on releases 1.2 and 1.3 and three
+  at up to 207.29 on release 1.0 (see the [antenna
+  record](runs/antenna_decks.rst)). The kit's unchanged deck and
+  sign-off's antenna check pass.
+- The `clk_core` register arrivals spread 0.571 ns at slow on release
+  2.0's finished database (0.393 ns over 98%), against the plan's 0.5 ns
+  (release 1.3: 1.348 ns, release 1.1: 1.013 ns). The leaves that hold the
+  earliest registers also hold registers near the latest, and the first
+  ECO round's balance cannot lift them without making the latest later.
+  Setup and hold pass with it.
+- The clock-net capacitance factors were fitted on a build without bands.
+  Fitted again on the trial build of release 2.0's inputs, whose databases
+  equal the release build's, they read trunk 0.773, upper 0.942
+  and leaf 0.960, within 0.01 of those in use (CR-9), so the 0.25 ns
+  between the global route's spread and the extracted one is scatter from
+  register to register (-0.148 to +0.156 ns), not a bias of the factors. The four test clock tap buffers run in
+  every cycle and draw 0.029 mW, and were not gated with `test_mode`
+  (CR-5). Hold at fast is balanced only at slow and repaired after each
+  ECO route (CR-1), the ECO bound can block a slew repair at the extreme
+  registers (CR-2), and a round that breaks it stops the build without a
+  fallback (CR-7).
+- On release 2.0, hold at fast is met by 0.113 ns in both modes, on a
+  filter macro's input delay register into `A_DIN[4]`, and by 0.152 ns on
+  the paths from `clk_core` into `evt_clk`.
 - The hand-off read-back takes an output that the plain netlist leaves
   open, and a driver whose net reaches no other pin, as a driver without
-  wire, as the free spare cells' outputs and the four tie nets that the
-  metal change emptied are. An output that a faulty netlist writer dropped,
+  wire, as the free spare cells' outputs are (1,609 drivers on release
+  2.0), and the four tie nets that release 1.3's metal change emptied
+  were. An output that a faulty netlist writer dropped,
   or a stray wire on such a net, would pass there, and only sign-off's LVS
   and DRC on the GDS would see it.
 - Sign-off's `frozen` counts one cell added and one removed on release
@@ -371,7 +320,7 @@ Known weaknesses:
   yet, so `make eco-metal` stops with an error and the stage has not run on
   revision B's database. `flow/eco.tcl` and `eco/metal.tcl` share the
   antenna reading in `flow/antenna.tcl`, and `flow/eco.tcl`'s two rounds
-  ran with it in the clock-routing trial build.
+  ran with it in release 2.0's build.
 - A testbench run can print `BENCH PASS` after a `BENCH FAIL` in its log.
   Sign-off counts such a run as failed, but the log misleads.
 - The event pads carry three delay cells each for hold against the
@@ -390,7 +339,7 @@ Only SIGNOFF PASS is signed off.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
-| `make signoff` | revision B, the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
+| `make signoff` | release 2.0 (revision B), the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
 | `make signoff-eco` | a metal-only change on this build: the change made by the metal stage, its GDS and hand-off views, `signoff run signoff/dursley_eco.toml` with `[frozen]`, the own checks on the changed build and the mask comparison with the base and its fault copies |
 | `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch and the loss counters from near their top by deposit, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
