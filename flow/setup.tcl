@@ -664,7 +664,7 @@ proc fix_nets {nets} {
   }
 }
 
-# Detailed routing, then up to two rounds of antenna repair, each routed again. Writes the router's marker
+# Detailed routing, then up to five rounds of antenna repair, each routed again. Writes the router's marker
 # report and STAGE.txt (the header line, the marker counts, wire lengths and vias) in the reports, and returns
 # the number of antenna rounds.
 proc route_with_antenna_repair {stage header} {

@@ -25,7 +25,8 @@ module adc_rx (
   output logic [15:0]  sweep,
   output logic         history_gap,
   output logic         history_valid,
-  output logic         adc_running
+  output logic         adc_running,
+  output logic         port_halted
 );
 
   localparam logic [8:0] CHANNELS = 9'd384;
@@ -133,6 +134,7 @@ module adc_rx (
   logic       take_sample;
   logic       discard;
   logic       launch_ready;
+  logic       launch_merged;
   logic       launch_bubble;
   logic       launch_sample;
   logic       flush;
@@ -150,8 +152,13 @@ module adc_rx (
   assign take_sample   = head_present & ~head_frame & in_sync & ~frame_due;
   assign discard       = head_present & ~head_frame & ~in_sync;
   assign launch_ready  = slot_age <= 4'd8;
-  assign launch_bubble = (bubbles_owed != 2'd0) & launch_ready;
-  assign launch_sample = (bubbles_owed == 2'd0) & launch_ready & (start_sweep | take_sample);
+
+  // A frame may start its sweep in the slot of the last bubble owed, with the judgement in that
+  // slot discarded as a bubble's would be. Three slots a frame error would take 24 cycles for every
+  // two samples in a run of frames, more than the 20 at the rated rate, so the fifo would overflow.
+  assign launch_merged = (bubbles_owed == 2'd1) & launch_ready & start_sweep;
+  assign launch_bubble = (bubbles_owed != 2'd0) & launch_ready & ~launch_merged;
+  assign launch_sample = ((bubbles_owed == 2'd0) | launch_merged) & launch_ready & (start_sweep | take_sample);
   assign pop           = launch_sample | discard | frame_error;
   assign flush         = hold | stopping | head_gap;
   assign gap_event     = release_gap | restart_gap | head_gap;
@@ -181,7 +188,7 @@ module adc_rx (
   // The front end sees a slot only when it or one of the four before it is enabled. Four trailing
   // slots judge the last enabled channel and leave the detector window and the delayed filter write
   // as a run of disabled slots would, so a longer run of disabled slots can go unclocked.
-  assign launch_clocked = launch_bubble | (launch_sample & (enabled_next | (|recent_enabled)));
+  assign launch_clocked = launch_bubble | launch_merged | (launch_sample & (enabled_next | (|recent_enabled)));
 
   // channels 0 and 1 judge the sweep before last
   assign admissible_next = (channel_next < 9'd2) ? (sweeps_next >= 4'd7) : (sweeps_next >= 4'd6);
@@ -248,7 +255,7 @@ module adc_rx (
         slot_age <= slot_age - 4'd1;
       end
 
-      if (launch_bubble) begin
+      if (launch_bubble | launch_merged) begin
         recent_enabled <= {recent_enabled[2:0], 1'b1};
       end else if (launch_sample) begin
         recent_enabled <= {recent_enabled[2:0], enabled_next};
@@ -274,7 +281,7 @@ module adc_rx (
         slot_enabled    <= 1'b0;
         slot_admissible <= 1'b0;
       end else if (launch_sample) begin
-        slot_bubble     <= 1'b0;
+        slot_bubble     <= launch_merged;
         slot_enabled    <= enabled_next;
         slot_admissible <= admissible_next;
         slot_channel    <= channel_next;
@@ -314,7 +321,7 @@ module adc_rx (
       // flush bubbles
       if (flush & (live | launch_sample)) begin
         bubbles_owed <= 2'd2;
-      end else if (launch_bubble) begin
+      end else if (launch_bubble | launch_merged) begin
         bubbles_owed <= bubbles_owed - 2'd1;
       end
 
@@ -363,5 +370,8 @@ module adc_rx (
   end
 
   assign frontend_clock_enable = slot_age != 4'd0;
+
+  // no sample can be written before the next gap
+  assign port_halted = stopped | hold;
 
 endmodule

@@ -64,6 +64,7 @@ module dursley_core #(
   logic         basis_bank;
   logic         swap_pending;
   logic         adc_running;
+  logic         port_halted;
   logic         history_valid;
   logic [15:0]  sweep;
 
@@ -363,7 +364,8 @@ module dursley_core #(
     .sweep                 (sweep),
     .history_gap           (history_gap),
     .history_valid         (history_valid),
-    .adc_running           (adc_running)
+    .adc_running           (adc_running),
+    .port_halted           (port_halted)
   );
 
   biquad u_biquad (
@@ -453,6 +455,7 @@ module dursley_core #(
     .written_sweep       (written_sweep),
     .written_channel     (written_channel),
     .written_age         (written_age),
+    .port_halted         (port_halted),
     .history0_men        (history0_men),
     .history0_wen        (history0_wen),
     .history0_ren        (history0_ren),

@@ -25,6 +25,7 @@ module history (
   output logic [15:0] written_sweep,
   output logic [8:0]  written_channel,
   output logic [8:0]  written_age,
+  input  logic        port_halted,
 
   output logic        history0_men,
   output logic        history0_wen,
@@ -219,7 +220,7 @@ module history (
       written_sweep   <= filter_sweep;
       written_channel <= filter_channel;
       written_cycles  <= '0;
-    end else if (written_cycles != 12'hfff) begin
+    end else if (!port_halted && written_cycles != 12'hfff) begin
       written_cycles <= written_cycles + 12'd1;
     end
   end
@@ -232,7 +233,9 @@ module history (
      && !return_moving && !array_read_grant));
   // verilator lint_on SYNCASYNCNET
 
-  // a slot lasts at least eight cycles, so this never undercounts the slots passed
+  // A slot lasts at least eight cycles, so this never undercounts the slots passed while the port
+  // runs. While it is stopped or held in reset the age stands still, because the next sample write
+  // comes only after a gap, which drops every queued record.
   assign written_age = written_cycles[11:3];
 
 endmodule
