@@ -20,7 +20,7 @@ port            dir    width   clock           function
 ``spi_cs_n``    in     1       async           SPI select, active low
 ``spi_mosi``    in     1       ``spi_sclk`` ↑  SPI data in
 ``spi_miso``    out    1       ``spi_sclk`` ↑  SPI data out
-``evt_clk``     out    1       own             forwarded event clock, ``clk_core``/4 (28.8 MHz)
+``evt_clk``     out    1       own             forwarded event clock, ``clk_core``/4 (28.8 MHz, 50% duty)
 ``evt_frame``   out    1       ``evt_clk`` ↑   high with the first byte of an event
 ``evt_valid``   out    1       ``evt_clk`` ↑   high with every byte of an event
 ``evt_data``    out    8       ``evt_clk`` ↑   event byte; scan outputs in test
@@ -31,8 +31,9 @@ port            dir    width   clock           function
 
 Inputs on ``adc_clk`` are sampled on its falling edge, with an input delay of
 0 to 35 ns from the rising edge. SPI inputs and outputs have 0 to 25 ns
-against ``spi_sclk``. Event outputs change after a rising edge of ``evt_clk``
-(0 to 15.6 ns) and are sampled by the receiver on the next rising edge.
+against ``spi_sclk``. Event outputs change after a rising edge of ``evt_clk``,
+are valid no later than 19.1 ns after it (output delay 15.6 ns) and are
+sampled by the receiver on the next rising edge.
 Outputs drive 10 pF. ``scan_en`` and ``test_mode`` must be low in functional
 operation.
 
@@ -42,9 +43,10 @@ Digitizer bus
 One sample arrives in each ``adc_clk`` cycle, channel 0 first, with
 ``adc_frame`` high on channel 0 only. Samples are taken only after
 ``INIT_DONE`` and while the port is not in reset (``ADC_RESET`` low); the
-first sweep then starts at the next frame. The port leaves reset two
-``adc_clk`` cycles after ``rst_n`` or ``ADC_RESET`` is released, and ignores
-samples until then. The port counts as stopped after 64 core cycles without a
+first sweep then starts at the next frame. After ``rst_n`` or ``ADC_RESET``
+is released, the port ignores the samples captured on the first two falling
+edges of ``adc_clk``, and also on the third when the release comes too close
+to the first edge for the synchronizer. It takes every later sample. The port counts as stopped after 64 core cycles without a
 sample.
 
 SPI
@@ -137,7 +139,12 @@ revision B and read 1 in release 1.3 and 0 in releases 1.0 to 1.2. A host
 identifies a die by the two fields together.
 
 ``SORT_RESET`` and ``ADC_RESET`` hold their reset while set. A change of
-``ENABLE_MAP`` takes effect at the next frame and is a history gap.
+``ENABLE_MAP`` takes effect at the next frame and is a history gap. Only a map
+that differs from the one in force at a frame is a change.
+
+``HISTORY_VALID`` is clear from the start of a gap or a stop until channel 383
+of sweep v+15 is taken, where v is the first sweep that starts at a frame after
+it, and is then set.
 
 Host memory access
 ~~~~~~~~~~~~~~~~~~
@@ -147,20 +154,22 @@ at a time. It sets ``MEM_ADDR`` (and the write data), then writes
 ``MEM_READ`` or ``MEM_WRITE`` to ``COMMAND``. ``MEM_BUSY`` is set until the
 access is done, and a read's word is then in ``MEM_RDATA``. A basis address
 is 32*bank + word, and ``MEM_ADDR`` bits [8:6] are ignored for it. A request is refused, with ``MEM_ERROR`` set until the
-next request, when it is made during the initialization pass or BIST, while
-``MEM_BUSY`` is set, when it writes the active basis bank, when
+next request, when it is made during BIST, while ``MEM_BUSY`` is set, when it writes the active basis bank, when
 ``MEM_READ`` and ``MEM_WRITE`` are written together, or when it comes in the
 same write as ``BIST_START``. A write to a
 centroid unit of a live site changes the sorting at once, so the host
 normally loads centroids with ``SORT_RESET`` set.
 
 ``BASIS_SWAP`` sets ``SWAP_PENDING``. The swap takes effect between records,
-``BASIS_BANK`` then changes and ``SWAP_PENDING`` clears.
+``BASIS_BANK`` then changes and ``SWAP_PENDING`` clears. With no record in the
+array, the swap takes effect at once.
 
 ``BIST_START`` starts memory BIST, which holds the sorter reset. When
 ``BIST_DONE`` is set, ``BIST_FAIL`` has one bit per macro: [0] filter, [1] to
 [3] history 0 to 2, [4] to [6] centroid 0 to 2, [7] basis, [8] queue,
-[9] events. A start during a run is ignored.
+[9] events. A start during a run is ignored. ``BIST_DONE`` stays set until
+the next ``BIST_START`` or chip reset. BIST leaves ``BASIS_BANK`` and
+``SWAP_PENDING`` as they were.
 
 Events
 ------
@@ -198,12 +207,16 @@ array and host at the basis          The array wins. A host write to the inactiv
                                      one record time.
 basis swap requested mid-record      Pending until the record's last basis read, then the bank changes before the next
                                      record starts.
+``BASIS_SWAP`` with ``MEM_READ`` or  The memory request is done first, on the banks as they were before the swap.
+``MEM_WRITE`` in one write
 filter, array and overlap stage at   The filter write wins. Array reads and residue writes wait one cycle. Neither reads
 the history banks                    a word that the other is writing in the same cycle.
 sorter reset alone, mid-traffic      Queue, array, classifier, supervisor, event FIFO and transmitter clear. An event
-                                     on the bus stops at once. Registers, counters and SRAM contents stay. After release
-                                     the front end restarts at the next frame and the history is invalid for 16 sweeps.
-                                     A register access in the first cycle after release completes normally.
+                                     on the bus stops at once. Queued records are counted in ``DROP_GAP``, and a record
+                                     already in the array is dropped without a count. A supervisor pair whose first
+                                     write was granted completes. Registers, counters and SRAM contents stay. After
+                                     release the front end restarts at the next frame and the history is invalid for 16
+                                     sweeps. A register access in the first cycle after release completes normally.
 digitizer port reset alone           Samples are ignored while it is set. It is a gap. Sorting of records already
                                      started ends normally. Registers stay.
 SPI reset alone (``spi_cs_n`` high)  The bit counter, command and shift register clear. A write completed before it

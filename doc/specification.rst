@@ -87,9 +87,10 @@ reset           source                           clears                         
 ==============  ===============================  =========================================  ==============================
 chip            ``rst_n`` pad                    everything                                 nothing (SRAM contents are
                                                                                             undefined)
-sorter          ``SORT_RESET`` bit, or BIST      filter pipeline, queue, array,             registers, counters, enable
-                                                 classifier, supervisor, event FIFO and     map, SRAM contents
-                                                 transmitter
+sorter          ``SORT_RESET`` bit, or BIST      filter pipeline's pending judgements,      registers, counters, enable
+                                                 queue, array, classifier, supervisor,      map, SRAM contents, the
+                                                 event FIFO and transmitter                 filter's delayed writes,
+                                                                                            which complete as at any gap
 digitizer port  ``ADC_RESET`` bit                capture register, toggle, core FIFO,       filter and sorter state
                                                  channel counter
 SPI             ``spi_cs_n`` high, and           bit counter, command and shift register    write holding registers and
@@ -568,13 +569,14 @@ Sample stream
 ~~~~~~~~~~~~~
 
 A sample with ``adc_frame`` high is channel 0 of a new sweep. The sweep
-number s counts the frames taken, from zero after a chip reset, and wraps at
-2\ :sup:`16`. Frames that arrive while the port or the sorter is in reset are
-not taken.
+number s counts the frames taken and wraps at 2\ :sup:`16`. The first frame
+taken after a chip reset starts sweep 0. Frames that arrive while the port or
+the sorter is in reset are not taken.
 A sample is taken into sweep s as channel k when k < 384 and the frame rule
 holds. A frame that does not come exactly 384 samples after the previous
 frame, or a 385th sample without a frame, is a frame error: samples are
-discarded, the early frame's own sample included, until the next frame.
+discarded, the early frame's own sample included, until the next frame, which
+starts a sweep. After a stop, samples are discarded until the next frame.
 
 A channel is enabled by its bit in the enable map. A disabled channel makes
 no SRAM access and moves no datapath register, but its slot still passes.
@@ -625,7 +627,8 @@ A flat minimum is therefore flagged on its first sample.
 A flagged (c, q) is a spatial peak when its y1 is lower than the y1 of every
 flagged channel among c-2 and c-1, and not higher than that of every flagged
 channel among c+1 and c+2, all at the same q. A tie goes to the lower channel.
-Channels outside 0 to 383 and disabled channels are never flagged.
+Channels outside 0 to 383 and disabled channels are never flagged. A
+disabled channel suppresses nothing.
 
 A spatial peak is a detection unless a detection on any channel from c-2 to
 c+2 was made at a trough sweep from q-R to q-1, where R is the REFRACTORY
@@ -688,7 +691,10 @@ sites only.
   written for its lowest enabled window site. A record that can no longer
   finish in time when it would start is dropped and counted in DROP_LATE.
   The array starts a record only if at least ceil(T/10)+1 sample slots
-  remain before that write.
+  remain before that write. The slots are counted at ten cycles, and a
+  record of the built configuration takes at most about 140 cycles at W = 1
+  (bench run ``workload``), so 21 slots still cover it with the digitizer
+  15% fast (183 cycles).
 
 Projection array
 ~~~~~~~~~~~~~~~~
@@ -757,10 +763,14 @@ Supervisor
 ~~~~~~~~~~
 
 The supervisor merges and splits units in the background, one site a visit.
-It visits the enabled sites in turn from 0 to 383. It starts at most one
-visit every max(SUPERVISOR_INTERVAL, 256) cycles, and only while
-SUPERVISOR_ENABLE is set and the digitizer is running. A visit reads the
-site's four units and makes at most one change, a merge or else a split.
+It visits the enabled sites in turn from 0 to 383. A visit starts every
+max(SUPERVISOR_INTERVAL, 256) cycles while SUPERVISOR_ENABLE is set and the
+digitizer is running, on the next enabled site. Disabled sites cost no
+interval. The interval counter also runs while the supervisor is disabled or
+the digitizer is stopped, so a visit can start at once when both allow it. A
+sorter reset restarts the counter, and the order restarts at site 0. A visit
+reads the site's four units and makes at most one change, a merge or else a
+split.
 
 - Merge: the first pair (i, j) in the order (0,1), (0,2), (0,3), (1,2),
   (1,3), (2,3) of live units whose L1 distance is at most MERGE_LIMIT. Unit i
@@ -783,9 +793,10 @@ the visit is discarded and the same site is visited again next time.
 Events
 ~~~~~~
 
-The event FIFO holds 256 events in its SRAM. The transmitter sends each event
-as six bytes on ``evt_clk``, most significant byte first, and starts an event
-only while the synchronized ``evt_ready`` is high. A sorter reset empties the
+The event FIFO holds 256 events in its SRAM. An event leaves the FIFO with
+its last byte, so the 256 include the event on the bus. The transmitter sends
+each event as six bytes on ``evt_clk``, most significant byte first, and
+starts an event only while the synchronized ``evt_ready`` is high. A sorter reset empties the
 FIFO and ends an event on the bus at once.
 
 Counters

@@ -208,9 +208,9 @@ Known weaknesses:
   16 samples after the 16th sweep that follows it. This covers the start,
   a port reset and a map change, and in `gaps` a stop (from the restart
   on), a frame error and a sorter reset in traffic. `resets` also reads it
-  around its own sorter reset. The specification gives no value while the
-  digitizer is stopped, so the flag is not read between a stop and the
-  restart.
+  around its own sorter reset. The flag is clear from the start of a stop
+  by the interface specification, but the bench does not read it between a
+  stop and the restart.
 - The centroid loop check is bound to the arbiter, and sign-off's bench
   may not reach inside the design, so it runs in `make bench` only
   (`make test` includes it). Its figure is 11 cycles at most, and it fails
@@ -232,10 +232,9 @@ Known weaknesses:
   that sets `SUPERVISOR_ENABLE`. Timed reads of unit 0 find the first
   offset that sees a visit's write (405 cycles). A write to unit 3 at that
   offset must leave the visit standing, and the same write a cycle earlier
-  must discard it (`FIGURE supervisor_pair_offset`). The timing assumes
-  that visits come exactly one interval apart while every visit makes a
-  change, which the interface specification does not state, and the run
-  fails if they do not.
+  must discard it (`FIGURE supervisor_pair_offset`). The timing rests on
+  the visit pace of the specification (a visit every interval on the next
+  enabled site), and the run fails if visits come otherwise.
 - A memory request refused while `MEM_BUSY` is set cannot be reached in
   functional mode, because SPI writes take effect at least 230 cycles apart
   and a basis access waits at most one 64-cycle pass. The `drift` run
