@@ -1167,8 +1167,9 @@ Revision fields
 by its layer revision and its metal revision together.
 
 ``LAYER_REVISION`` is a constant of the control registers' RTL, raised
-with each new full mask set. Revision B, the base of release 2.0, reads 1.
-Releases 1.0 to 1.3 share the base layers of revision A and read 0.
+with each new full mask set. Revision C, the base of release 3.0, reads 2,
+and revision B, the base of release 2.0, reads 1. Releases 1.0 to 1.3 share
+the base layers of revision A and read 0.
 
 Each bit of ``METAL_REVISION`` has a tie-low and a tie-high cell of its
 own in the ``metal_revision`` wrapper of the control registers. The
