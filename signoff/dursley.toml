@@ -81,16 +81,15 @@ ports = ["evt_data"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin and drives evt_data through a mux that test mode turns to the chain ends; functional mode holds scan_en and test_mode low"
 
-# spi_sclk idles low, so the SPI registers take rst_n directly: a synchronizer on that clock would hold
-# reset through the first bits of the first transaction
+# spi_sclk idles low, so the SPI-clock registers take rst_n without a synchronizer: one on that clock would
+# hold reset through the first bits of the first transaction
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.command", "u_core.u_spi_slave.shift",
-  "u_core.u_spi_slave.miso_bit", "u_core.u_spi_slave.address_hold", "u_core.u_spi_slave.data_hold",
-  "u_core.u_spi_slave.write_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.u_unblocked.u_cell"]
+to = ["u_core.u_spi_slave.address_hold", "u_core.u_spi_slave.data_hold", "u_core.u_spi_slave.write_toggle",
+  "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.u_unblocked.u_cell"]
 modes = ["func"]
-reason = "rst_n clears the SPI registers, holding registers and blocking latch directly; the latch then holds the shift register, bit counter and command in reset until spi_cs_n has been high, so nothing loads the holding registers in the transaction that rst_n cut, and the release at the falling edge of spi_cs_n is timed as recovery against spi_sclk"
+reason = "rst_n clears the holding registers, request toggles and blocking latch directly; the latch then holds the shift register, bit counter and command in reset until spi_cs_n has been high, so nothing loads the holding registers in the transaction that rst_n cut, and the release at the falling edge of spi_cs_n is timed as recovery against spi_sclk"
 
 [[crossing]]
 scheme = "reset"
