@@ -13,7 +13,7 @@ QUEUE_RECORDS = 768
 QUEUE_SWEEPS = 16
 
 # BUILD[7:4] and BUILD[11:8] of the design
-LAYER_REVISION = 1
+LAYER_REVISION = 2
 METAL_REVISION = 0
 
 # the loss counters hold at the top value, DETECTIONS and EVENTS wrap

@@ -26,7 +26,8 @@ module adc_rx (
   output logic         history_gap,
   output logic         history_valid,
   output logic         adc_running,
-  output logic         port_halted
+  output logic         port_halted,
+  output logic         gap_pending
 );
 
   localparam logic [8:0] CHANNELS = 9'd384;
@@ -373,5 +374,7 @@ module adc_rx (
 
   // no sample can be written before the next gap
   assign port_halted = stopped | hold;
+
+  assign gap_pending = gap_delay != 4'd0;
 
 endmodule

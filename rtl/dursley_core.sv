@@ -65,6 +65,7 @@ module dursley_core #(
   logic         swap_pending;
   logic         adc_running;
   logic         port_halted;
+  logic         gap_pending;
   logic         history_valid;
   logic [15:0]  sweep;
 
@@ -365,7 +366,8 @@ module dursley_core #(
     .history_gap           (history_gap),
     .history_valid         (history_valid),
     .adc_running           (adc_running),
-    .port_halted           (port_halted)
+    .port_halted           (port_halted),
+    .gap_pending           (gap_pending)
   );
 
   biquad u_biquad (
@@ -490,6 +492,7 @@ module dursley_core #(
     .det_channel     (det_channel),
     .det_sweep       (det_sweep),
     .history_gap     (history_gap),
+    .gap_pending     (gap_pending),
     .active_enable   (active_enable),
     .written_sweep   (written_sweep),
     .written_channel (written_channel),

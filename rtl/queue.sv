@@ -10,6 +10,7 @@ module queue #(
   input  logic [8:0]   det_channel,
   input  logic [15:0]  det_sweep,
   input  logic         history_gap,
+  input  logic         gap_pending,
   input  logic [383:0] active_enable,
 
   input  logic [15:0]  written_sweep,
@@ -389,8 +390,11 @@ module queue #(
     end
   end
 
-  assign record_valid = head_state == HEAD_READY && released && !late;
-  assign drop_late    = head_state == HEAD_READY && late;
+  // While a gap is on its way from the port the head record stays, to be dropped by the gap. The
+  // first frame after a restart can be written before the gap arrives, and would release the record
+  // or make it late from a sweep after the gap.
+  assign record_valid = head_state == HEAD_READY && released && !late && !gap_pending;
+  assign drop_late    = head_state == HEAD_READY && late && !gap_pending;
 
   // counter pulses
   always_ff @(posedge control_clock or negedge rst_n) begin
