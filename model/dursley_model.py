@@ -8,6 +8,8 @@ latest start of every record and raises Ambiguity when a decision depends on
 where inside that range the design lands.
 """
 
+import math
+
 CHANNELS = 384
 QUEUE_RECORDS = 768
 QUEUE_SWEEPS = 16
@@ -245,7 +247,9 @@ class Chip:
     Times are in core cycles. A record takes at least the array's two passes and at
     most the budget per spike, start to start. latency is the longest time from the
     sample that releases a record to its start in an idle array, and margin the
-    uncertainty of any time that the testbench causes over SPI.
+    uncertainty of any time that the testbench causes over SPI. stops lists the
+    digitizer stops as (last sample, next sample), the next at infinity for a stop
+    that ends the stream.
     """
 
     def __init__(self, window_positions, margin=40, latency=60):
@@ -255,6 +259,7 @@ class Chip:
         self.margin = margin
         self.latency = latency
         self.slot_cycles = 10.0
+        self.stops = []
         self.records = []
         self.late = set()
         self.flight = []
@@ -459,6 +464,10 @@ class Chip:
             released = self.times[key]
             span = max(record["sites"]) - min(record["sites"])
             deadline = released + (CHANNELS - span) * self.slot_cycles
+            # While the digitizer is stopped no sample of sweep p+11 is written, and the
+            # restart is a gap, so a stop ahead of the deadline write leaves no deadline.
+            if any(released <= last < deadline for last, _ in self.stops):
+                deadline = math.inf
             latest = deadline - slots * self.slot_cycles
             early = max(released, self.busy[0])
             late = max(released + self.latency, self.busy[1])

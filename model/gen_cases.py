@@ -68,7 +68,7 @@ OPS = {
     "truncation": 0x44, "check_pause": 0x45, "host_attempt": 0x46, "check_attempts": 0x47,
     "host_stream": 0x48, "swap_probe": 0x49, "swap_report": 0x4A,
     "check_build": 0x50, "figure_spike_cycles": 0x51, "mark": 0x52, "gates_closed": 0x53,
-    "deposit": 0x54, "pair_probe": 0x55,
+    "deposit": 0x54, "pair_probe": 0x55, "fifo_check": 0x56,
 }
 MARKS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -174,6 +174,19 @@ class Scenario:
 
     def pause(self, ns):
         self.segments.append(("pause", int(ns)))
+
+    def frame_run(self, count):
+        """count samples in a row, each with adc_frame high."""
+        for _ in range(count):
+            self.partial(1)
+
+    def stop(self, channels, ns, at_frame):
+        """Channels 0 to channels-1 of a sweep, then the digitizer stops for ns. It starts again
+        with the next sweep's frame, or else with the rest of the sweep, whose samples are zero."""
+        self.partial(channels)
+        self.pause(ns)
+        if not at_frame:
+            self.extra(dm.CHANNELS - channels)
 
     def spike(self, neuron, sweep, gain=1.0):
         for offset, weight in neuron.footprint.items():
@@ -499,6 +512,13 @@ def run_model(scenario, jitter=0.0, late=(), swap_before=None, bist_ns=60000.0, 
 
     for at, _, action, args in pre:
         apply(action, args, -1.0)
+
+    # digitizer stops, from the last sample before each to the first after it
+    captures = [rise + scenario.adc_ns / 2 + 30 for _, _, _, _, _, rise in scenario.samples]
+    for index, ns in scenario.pauses.items():
+        if ns >= 64 * CORE_NS and 0 < index <= len(captures):
+            resumed = cycles(captures[index]) if index < len(captures) else math.inf
+            chip.stops.append((cycles(captures[index - 1]), resumed))
 
     for index, sweep, channel, frame, value, rise in scenario.samples:
         capture = rise + scenario.adc_ns / 2 + 30
@@ -2192,6 +2212,139 @@ def build_bist():
     finish_run(scenario, outcome, alternatives[0])
     return scenario, alternatives
 
+
+# stops and port resets of the digitizer while a record waits for its release: (kind, core cycles,
+# whether a stop ends at a frame). The 30-cycle stop is shorter than the 64 cycles that make a gap.
+# In the busy trial two sweeps' worth of records are released just ahead of the stop. The last of them
+# would miss their deadline if the digitizer ran on, and the array sorts them while it is stopped.
+STOP_TRIALS = [("stop", 30, False), ("stop", 100, False), ("stop", 100, True), ("stop", 1000, False),
+               ("stop", 1000, True), ("stop", 3900, False), ("stop", 4889, False), ("stop", 4889, True),
+               ("stop", 6500, True), ("stop", 9000, False), ("stop", 9000, True), ("stop", 12000, False),
+               ("busy", 8000, False), ("port", 245, False), ("port", 1000, False), ("port", 4405, False),
+               ("port", 7000, False), ("port", 9000, False)]
+STOP_CHANNEL = 218
+STOP_AFTER = 80
+BUSY_CHANNELS = range(3, 3 + 12 * BURST_SPIKES, 6)
+BUSY_AFTER = BUSY_CHANNELS[-1] + 8
+PORT_CHANNEL = 308
+PORT_AT = 270
+TROUGH_DELAY = 2
+
+
+def build_stop_gaps():
+    scenario = Scenario("stop_gaps", "records waiting for their release or for the array across a stop "
+                        "or a port reset of 30 to 12,000 cycles", 16000)
+    standard_setup(scenario)
+    clean = {0: 1.0}
+
+    # each trial: a record (c, p) six sweeps clear of the last gap, then a stop in sweep p+10
+    # before its release, or a port reset there; sweeps are counted as the digitizer sends them
+    trials = []
+    sweep = 0
+    trough = 19
+    for kind, length, at_frame in STOP_TRIALS:
+        channels = {"stop": [STOP_CHANNEL], "busy": list(BUSY_CHANNELS), "port": [PORT_CHANNEL]}[kind]
+        for channel in channels:
+            scenario.spike(Neuron(channel, WAVE_CLEAN, clean), trough - TROUGH_DELAY)
+        if kind == "port":
+            after = trough + 11 + -(-length // (10 * dm.CHANNELS)) + 1
+            scenario.sweeps(after - sweep)
+        else:
+            scenario.sweeps(trough + 10 - sweep)
+            scenario.stop((BUSY_AFTER if kind == "busy" else STOP_AFTER) + 1, length * CORE_NS, at_frame)
+            after = trough + 11
+        trials.append((kind, length, channels, trough, after))
+        sweep = after
+        trough = sweep + 6
+    scenario.spike(Neuron(STOP_CHANNEL, WAVE_CLEAN, clean), trough - TROUGH_DELAY)
+    scenario.sweeps(trough + 14 - sweep)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+
+    for kind, length, channels, trough, after in trials:
+        if kind == "port":
+            scenario.at(trough + 10, PORT_AT)
+            scenario.write(CONTROL, ADC_RESET, "port_reset")
+            scenario.wait_ns(length * CORE_NS - WRITE_NS)
+            scenario.write(CONTROL, 0, "port_release")
+        scenario.at(after + 2, 0)
+        ranges = counts_until(scenario, scenario.t)
+        read_counter(scenario, "DROP_GAP", 0, ranges["DROP_GAP"])
+        read_counter(scenario, "DROP_LATE", 0, ranges["DROP_LATE"])
+
+    # a record still queued at a gap is dropped and counted in DROP_GAP, the others are sorted
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError("stop_gaps: records at risk of their deadline")
+    fates = [(r["channel"], r["fate"]) for r in outcome.chip.records]
+    wanted = []
+    for kind, length, channels, _, _ in trials:
+        fate = "sorted" if kind == "busy" or length < 64 else "gap"
+        wanted += [(channel, fate) for channel in channels]
+    if fates != wanted + [(STOP_CHANNEL, "sorted")]:
+        raise RuntimeError(f"stop_gaps: records {fates}")
+    dropped = sum(1 for _, fate in fates if fate == "gap")
+    scenario.notes.append(f"{dropped} records dropped by a gap, {len(BUSY_CHANNELS)} sorted while the digitizer "
+                          "is stopped")
+    expected = expected_from(outcome)
+    finish_run(scenario, outcome, expected)
+    return scenario, [expected]
+
+
+# runs of consecutive frames, each followed by sweeps enough for a record after it
+FRAME_RUNS = (20, 41, 66, 80)
+RATED_NS = 10 * CORE_NS
+FAST_NS = RATED_NS / 1.15
+
+
+def build_frame_runs(name, adc_ns):
+    scenario = Scenario(name, f"runs of {FRAME_RUNS[0]} to {FRAME_RUNS[-1]} samples that each carry a frame, "
+                        f"digitizer at {adc_ns:.2f} ns", 8000)
+    scenario.adc_ns = adc_ns
+    standard_setup(scenario)
+    clean = {0: 1.0}
+
+    # a record ahead of the runs, then after each run a record whose event carries the sweep
+    # number; every other frame of a run starts a sweep
+    scenario.spike(Neuron(150, WAVE_CLEAN, clean), 19 - TROUGH_DELAY)
+    sweep = 32
+    scenario.sweeps(sweep)
+    probes = []
+    for number, length in enumerate(FRAME_RUNS):
+        scenario.frame_run(length)
+        sweep += length
+        scenario.spike(Neuron(100 + 60 * number, WAVE_CLEAN, clean), sweep + 8 - TROUGH_DELAY)
+        probes.append(sweep + 3)
+        scenario.sweeps(20)
+        sweep += 20
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+
+    # SWEEP in the middle of the third sweep after each run
+    for probe in probes:
+        scenario.at(probe, 200)
+        current = outcomes_until(scenario, scenario.t)[1].chip.sweep
+        scenario.read_eq(SWEEP, current, 0xFFFF)
+
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError(f"{name}: records at risk of their deadline")
+    started = sum((length + 1) // 2 for length in FRAME_RUNS)
+    skipped = sum(length % 2 for length in FRAME_RUNS)
+    if outcome.chip.sweep != sweep - sum(FRAME_RUNS) + started - 1 - skipped:
+        raise RuntimeError(f"{name}: the last sweep is {outcome.chip.sweep}")
+    records = [r for r in outcome.chip.records if r["fate"] == "sorted"]
+    if len(records) != 1 + len(FRAME_RUNS):
+        raise RuntimeError(f"{name}: {len(records)} records sorted")
+    scenario.notes.append(f"{started} frames of the runs start a sweep, the last sweep is {outcome.chip.sweep}")
+    expected = expected_from(outcome)
+    finish_run(scenario, outcome, expected)
+    scenario.read_eq(SWEEP, outcome.chip.sweep, 0xFFFF)
+    scenario.op("fifo_check")
+    scenario.t += 10
+    return scenario, [expected]
+
+
 BUILDERS = {
     "workload": lambda: build_workload("workload"),
     "idle": build_idle,
@@ -2208,6 +2361,9 @@ BUILDERS = {
     "event_pause": build_event_pause,
     "sorter_idle_reset": build_sorter_idle_reset,
     "loss_counters": build_loss_counters,
+    "stop_gaps": build_stop_gaps,
+    "frame_runs": lambda: build_frame_runs("frame_runs", RATED_NS),
+    "frame_runs_fast": lambda: build_frame_runs("frame_runs_fast", FAST_NS),
 }
 
 

@@ -2,7 +2,8 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := workload idle quarter_contiguous quarter_interleaved overlap drift supervisor \
-	gaps registers resets bist event_pause sorter_idle_reset loss_counters
+	gaps registers resets bist event_pause sorter_idle_reset loss_counters stop_gaps frame_runs \
+	frame_runs_fast
 BENCH_PERIOD_NS := 8.68
 
 PDK_ROOT ?= /opt/pdk
@@ -11,9 +12,10 @@ BENCH_SRAMS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,512x64 64x64 256x32 256x48,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Sign-off's bench may not reach inside the design and takes twelve runs at most, so the monitors
-# bound inside it (the centroid loop at the arbiter, and every clock gate) and the counter deposits
-# are compiled only here, and the runs after the twelfth in BENCH_RUNS, which use them, are run only here.
-BENCH_FILES = tb/centroid_loop.sv tb/clock_gates.sv tb/counter_deposit.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# bound inside it (the centroid loop at the arbiter, every clock gate and the digitizer port's fifo)
+# and the counter deposits are compiled only here, and the runs after the twelfth in BENCH_RUNS,
+# which use them, are run only here.
+BENCH_FILES = tb/centroid_loop.sv tb/clock_gates.sv tb/counter_deposit.sv tb/port_fifo.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BINARY := $(BENCH_DIR)/obj/bench
 BENCH_JOBS ?= 4
 

@@ -108,6 +108,11 @@ module dursley_tb;
   logic [6:0]  deposit_address = '0;
   logic [15:0] deposit_value = '0;
 
+  // the digitizer port's fifo as seen by tb/port_fifo.sv, which only make bench compiles for the
+  // same reason; it fails the run on a sample that finds the fifo full
+  int  fifo_monitors = 0;
+  int  fifo_arrivals = 0;
+
   // $finish ends the run only at the end of the time step, so a failure also stops the
   // script from reaching its pass line
   bit  failed = 1'b0;
@@ -746,6 +751,14 @@ module dursley_tb;
                    $realtime, address, a[15:0]);
         end
         8'h55: pair_probe(int'(a), int'(b), int'(c));
+        8'h56: begin
+          if (fifo_monitors != 1) begin
+            fail($sformatf("%0d monitors watch the digitizer port's fifo, expected the one in tb/port_fifo.sv, which only make bench compiles",
+                           fifo_monitors));
+          end else begin
+            $display("%0d samples reached the digitizer port's fifo, none while it was full", fifo_arrivals);
+          end
+        end
         default: fail($sformatf("unknown script step %02h", code));
       endcase
       if (finished) break;
