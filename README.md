@@ -215,6 +215,15 @@ Known weaknesses:
   may not reach inside the design, so it runs in `make bench` only
   (`make test` includes it). Its figure is 11 cycles at most, and it fails
   at a limit of 3 when planted.
+- `stop_gaps`, `frame_runs` and `frame_runs_fast` fail on release 2.0's
+  RTL. A record that waits for its release across a stop or port reset of
+  about 4,000 cycles or more is counted in `DROP_LATE` instead of
+  `DROP_GAP`, and a record of the stopped sweep is released and sorted when
+  the digitizer restarts at a frame. A run of 20 frames on consecutive
+  samples overflows the port's fifo at 86.8 ns and at 75.48 ns, and `SWEEP`
+  then lags by the frames lost. The fifo watch binds to the port's own
+  signals, so it runs in `make bench` only, and it is silent in test mode
+  and the 1000 cycles after it, when the port takes a sample every cycle.
 - The bench is two-state (Verilator), so its check for unknown outputs after
   reset cannot fire. The four-state Icarus run covers reset, the
   initialization pass and 16 sweeps with six planted spikes, 70,428 core
@@ -340,7 +349,7 @@ Only SIGNOFF PASS is signed off.
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
 | `make signoff` | release 2.0 (revision B), the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
 | `make signoff-eco` | a metal-only change on this build: the change made by the metal stage, its GDS and hand-off views, `signoff run signoff/dursley_eco.toml` with `[frozen]`, the own checks on the changed build and the mask comparison with the base and its fault copies |
-| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch and the loss counters from near their top by deposit, which only make bench runs |
+| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch, the loss counters from near their top by deposit, and records held across digitizer stops and port resets (`stop_gaps`) and runs of consecutive frames at the rated and the 15% fast digitizer rate (`frame_runs`, `frame_runs_fast`) with a watch on the port's fifo, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
