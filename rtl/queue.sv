@@ -393,7 +393,7 @@ module queue #(
   // While a gap is on its way from the port the head record stays, to be dropped by the gap. The
   // first frame after a restart can be written before the gap arrives, and would release the record
   // or make it late from a sweep after the gap.
-  assign record_valid = head_state == HEAD_READY && released && !late && !gap_pending;
+  assign record_valid = head_state == HEAD_READY && released && !late && !gap_pending && !restart;
   assign drop_late    = head_state == HEAD_READY && late && !gap_pending;
 
   // counter pulses
