@@ -7,20 +7,22 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of release 2.0 and checked against the floorplan's pad
+finished database of release 3.0 and checked against the floorplan's pad
 order. The function and the register map at the pads are in the
 Dursley-SPS interface specification.
 
-Every result in these notes comes from the build of release 2.0, one
-uninterrupted ``make signoff`` from a clean checkout of commit 98073ac on
-8 flow threads, or from the commands named below on that build. Release 2.0
-is revision B. It is built from its own sources through every stage of the
-flow, from synthesis to the sealed GDS, and needs a full mask set of its
-own. It is not a change in metal of an earlier release. Revision B takes
-in the saturating loss counters of release 1.3 as ordinary source, adds
-``LAYER_REVISION``, and builds the clock tree of the specification's Clock
-tree section inside the die outline of the RTL freeze. The pads, port
-budgets and board conditions below are those of release 1.0.
+Every result in these notes comes from the build of release 3.0, one
+uninterrupted ``make signoff`` from a clean checkout of commit 8d0d2d5 on
+8 flow threads, or from the commands named below on that build. The
+release commit is RELEASE_COMMIT, with the design inputs of 8d0d2d5.
+Release 3.0 is revision C. It is built from its own sources through every
+stage of the flow, from synthesis to the sealed GDS, and needs a full mask
+set of its own. It is not a change in metal of an earlier release. Revision C differs
+from revision B only in the three RTL mends given under Design freeze and
+in ``LAYER_REVISION``, and it keeps revision B's clock plan, the clock tree
+of the specification's Clock tree section, inside the die outline of the
+RTL freeze. The pads, port budgets and board conditions below are those of
+release 1.0.
 
 A host tells the dies apart by ``BUILD`` (address 0x17). It holds
 ``WINDOW_POSITIONS`` in [1:0], ``LAYER_REVISION`` in [7:4] and
@@ -32,37 +34,66 @@ release     ``WINDOW_POSITIONS``    ``LAYER_REVISION``    ``METAL_REVISION``    
 1.0 to 1.2  1                       0                     0                     0x00000001
 1.3         1                       0                     1                     0x00000101
 2.0         1                       1                     0                     0x00000011
+3.0         1                       2                     0                     0x00000021
 ==========  ======================  ====================  ====================  ==============
 
 The sign-off run of that ``make signoff`` (``signoff run
-signoff/dursley.toml``) and the release run (``signoff run --release``) on
-the same build ended::
+signoff/dursley.toml``) had not ended when these figures were taken, and
+the release run (``signoff run --release``) was not run on this build.
+Release 3.0 therefore has no sign-off verdict yet, and the chip is not
+signed off. Its checks stood as follows:
 
-    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
-    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+=====================================================  ==================================================
+checks                                                 result
+=====================================================  ==================================================
+``lock``, ``design``, ``size``, ``structure``,         passed, every item
+``crossings``, ``bench``, ``antenna``, ``placement``,
+``grid``, ``parasitics``, ``electrical``,
+``coverage``, ``slack``, ``corners``, ``equiv``,
+``constrained``, ``clocks``, ``exceptions``, ``sdc``,
+``gatesim``, ``power``, ``macros``, ``ir``,
+``mutants``, ``rtl``, ``lvs``
+``routing``                                            open on its ``tool:`` row (``top_layer``) alone,
+                                                       5 of 6 items passed
+``frozen``, ``rebuilt``                                not applicable
+``drc``, ``levels``, ``goals``, ``faults``,            not ended, so their figures are missing
+``record``
+=====================================================  ==================================================
 
-``routing`` is open on its ``tool:`` row alone, as in every release,
-because the command counts the 32 bond-pad ports on TopMetal2 as signal
-routing, and under the release bars an open row fails. ``frozen`` does not
-apply, because revision B is built whole and its configuration freezes
-nothing. ``equiv`` proved the final netlist equal to the synthesized one
-(7,295 registers, 4 outputs and 2,638 macro inputs), and ``rtl`` proved it
-equal to revision B's RTL. Every other check passed, ``record`` (23 of 23
-against the renewed record) among them, with setup at slow
-(+0.363 ns in functional mode, into a clock-gate enable launched by a
-classifier register, and +4.920 ns in shift mode), hold at fast
-(+0.113 ns in both modes, into ``A_DIN[4]`` of the filter macro from the
-register that drives its delay cells) and at slow (+0.288 ns), clock
-slew (103.7 ps at most at typical), DRC (863 rules of the kit's deck with
-its extra and density rules, no marker) and LVS (26 of 26). The chip is
-not signed off.
+``routing`` is open on its ``tool:`` row, as in every release, because
+the command counts the 32 bond-pad ports on TopMetal2 as signal routing
+(``32 nets above Metal5: adc_clk on TopMetal2 at 105.000 1152.000 um`` and
+the rest). ``frozen`` does not apply, because revision C is built whole
+and its configuration freezes nothing. The timing figures below are read
+from sign-off's own timing tables (``timing/MODE/CORNER/sta.tsv`` in its
+output folder), one corner a session with extracted wires and 5% OCV:
 
-Every one of the project's own checks that ``make signoff`` runs on the
-finished database passed (scan shift, four-state, netlist BIST, power,
-SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter
-reset at idle on the final netlist, the hand-off read-back and the pad
-list), and the copy of the final netlist with the array gate held open
-failed the sorter reset at idle as it must.
+=====================================  =================================================================
+item                                   release 3.0
+=====================================  =================================================================
+setup at slow, func                    +0.243 ns, ``u_core.u_adc_rx.next_channel[0]`` into a clock-gate
+                                       enable
+setup at slow, shift                   +6.475 ns, recovery of ``rst_n`` at ``u_core.divided_clock``
+hold at fast, func                     +0.114 ns, a history macro input delay register into the scan
+                                       input of an overlap window register
+hold at fast, shift                    +0.104 ns, an SPI shift register into the scan input of
+                                       ``u_core.host_read_data[19]``
+hold at slow, func and shift           +0.221 ns, ``u_core.bist_fail[4]`` into the scan input of a
+                                       supervisor register
+hold at fast, ``clk_core`` into        +0.147 ns at least (``u_core.u_event_tx.next_data[0]`` into
+``evt_clk``                            ``core_evt_data[0]``)
+=====================================  =================================================================
+
+The project's own checks, which ``make signoff`` runs after sign-off, had
+not run either. They were run outside it on the same finished database
+and its hand-off views, each by its own make target or that target's
+script with the same settings, and every one passed: scan shift,
+four-state, netlist BIST, power, SRAM enables, clock gating, floorplan,
+clock skew, spare pool, the sorter reset at idle on the final netlist,
+the hand-off read-back and the pad list. The fault targets of the
+read-back and the pad list failed as they must, and so did the copy of
+the final netlist with the array gate held open in the sorter reset at
+idle.
 
 Supplies
 --------
@@ -97,9 +128,9 @@ for the process monitor. It holds no row, cell, routing, grid metal or fill
 below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
-and every layer below TopMetal2). It passed on the finished database of
-release 2.0 in its ``make signoff``, with no row, instance, wire or via
-below TopMetal2 in the keep-out.
+and every layer below TopMetal2). ``make check-floorplan`` passed on the
+finished database of release 3.0, with no row, instance, wire or via below
+TopMetal2 in the keep-out.
 
 Clocks and reset
 ----------------
@@ -138,7 +169,7 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist in the ``make signoff`` of release 2.0 (``make four-state
+final netlist of release 3.0 (``make four-state
 FOUR_STATE_DESIGN=finish``) ran 70,428 core cycles after reset, through the
 initialization pass and 16 sweeps with six planted spikes, and found no
 control output unknown. The six events on the bus matched the reference
@@ -148,7 +179,7 @@ A sorter reset (``SORT_RESET``) may be issued while the chip is idle with
 every clock gate closed. The run ``sorter_idle_reset`` issues one with the
 30 gates of the RTL watched closed for 20 us before and after it, and then
 sorts again. The run is part of ``make bench`` on the RTL. On the
-final netlist of release 2.0 (``make netlist-idle-reset``) it passed with
+final netlist of release 3.0 (``make netlist-idle-reset``) it passed with
 42 events, and on a copy of that netlist with the array gate held open it
 failed as it must, the gated clocks rising 2,304 times in 20 us.
 
@@ -160,39 +191,33 @@ describes, and the event registers take their clock from the event clock
 divider. The table gives the late arrival of the rising edge at the clock
 pins, counted from the clock's pad, on the finished database with
 extracted wires and the 5% late derate, one corner a session. It is the
-report of ``make clock-skew CLOCK_STAGE=finish`` in the ``make signoff``
-of release 2.0.
+report of ``make clock-skew CLOCK_STAGE=finish`` on the finished database
+of release 3.0.
 
 =======================  =====  ===============================  ===============================
 sinks                    count  slow (ns)                        fast (ns)
 =======================  =====  ===============================  ===============================
-``clk_core`` registers   7,190  3.415 to 3.985, mean 3.597       1.378 to 1.566, mean 1.458
-``clk_core`` macro pins  20     3.429 to 3.648, mean 3.514       1.381 to 1.472, mean 1.439
-``evt_clk`` registers    10     3.470 to 3.478, mean 3.474       1.428 to 1.429, mean 1.429
-``adc_clk`` registers    14     2.409 to 2.434, mean 2.424       1.382 to 1.399, mean 1.392
-``spi_sclk`` registers   88     1.058 to 1.570, mean 1.342       0.409 to 0.603, mean 0.517
+``clk_core`` registers   7,190  3.280 to 3.805, mean 3.479       1.305 to 1.520, mean 1.401
+``clk_core`` macro pins  20     3.239 to 3.432, mean 3.357       1.346 to 1.437, mean 1.385
+``evt_clk`` registers    10     3.226 to 3.277, mean 3.251       1.348 to 1.369, mean 1.358
+``adc_clk`` registers    14     2.554 to 2.582, mean 2.569       1.432 to 1.447, mean 1.441
+``spi_sclk`` registers   88     1.178 to 1.707, mean 1.483       0.454 to 0.653, mean 0.568
 =======================  =====  ===============================  ===============================
 
-The ``clk_core`` registers spread over 0.571 ns at slow, and 98% of them
-over 0.393 ns, against the specification's aim of about 0.5 ns. At fast
-the figures are 0.188 ns and 0.157 ns. Release 1.3 spread over 1.348 ns
-at slow, from 3.427 to 4.774 ns. The earliest registers of revision B sit
-on leaves that also hold registers near the latest one, which the balance
-of the first ECO round cannot lift without making the latest register
-later (Clock routing trials for revision B, section Builds for release
-2.0). The macro clock pins are aimed 0.15 ns ahead of the register
-target, and their mean lies 0.083 ns ahead of the registers' mean at
-slow. The two ``clk_core`` port registers lie within 0.052 ns of the mean
-at slow and 0.056 ns at fast, the latest at fast being the first stage of
-the ``evt_ready`` synchronizer.
+The ``clk_core`` registers spread over 0.525 ns at slow, and 98% of them
+over 0.400 ns, against the specification's aim of about 0.5 ns. At fast
+the figures are 0.215 ns and 0.163 ns. The macro clock pins are aimed
+0.15 ns ahead of the register target, and their mean lies 0.122 ns ahead
+of the registers' mean at slow. The one ``clk_core`` port register, the
+first stage of the ``evt_ready`` synchronizer, is reached 0.034 ns ahead
+of the mean at slow and 0.063 ns after it at fast.
 
 The event registers are clocked from the event clock divider, whose own
 clock pin is fed from a tap of the ungated tree. They are reached
-0.123 ns ahead of the mean ``clk_core`` register at slow and 0.029 ns
+0.228 ns ahead of the mean ``clk_core`` register at slow and 0.043 ns
 ahead at fast. In release 1.0 they were clocked about 3.2 ns after the
 core registers that launch into them. Hold into the event registers
-therefore needs no delay cell on their data, and sign-off's hold passes
-at every corner in both modes.
+therefore needs no delay cell on their data.
 
 Board conditions
 ----------------
@@ -303,11 +328,11 @@ rising edge of ``evt_clk``. Three ``sg13g2_dlygate4sd3_1`` ahead of each of
 the ten event output pads hold it back, by about 0.9 ns at fast and 1.8 ns
 at slow out of the 19.1 ns budget. The flow leaves the event clocks out of
 its own hold repair, so the hold at the event registers and pads is judged
-by sign-off alone, one corner a session. In the sign-off run of the
-release 2.0 build the hold at the event pads was met by 0.391 ns at fast
-and 1.683 ns at slow (``evt_valid``), setup there by 14.927 ns at slow
-(``evt_data[3]``), and the ten event port registers lay within 0.004 ns
-of their mean at slow.
+by sign-off alone, one corner a session. In sign-off's timing tables of
+release 3.0 the hold at the event pads is met by 0.410 ns at fast and
+1.732 ns at slow (``evt_frame``), and setup there by 14.834 ns at slow
+(``evt_data[2]``). In ``make clock-skew CLOCK_STAGE=finish`` the ten event
+registers lie within 0.051 ns of each other at slow and 0.021 ns at fast.
 
 Test mode and scan
 ------------------
@@ -318,10 +343,9 @@ With ``scan_en`` also high, eight chains shift from ``adc_data[k]`` to
 ``evt_data[k]`` (k = 0 to 7) at up to 25 MHz. ``rst_n`` is held high while
 shifting. In this mode the digitizer, SPI and event registers take
 ``clk_core`` from early taps of the clock tree, so that they are clocked
-with the core registers. In the sign-off run of the release 2.0 build the
-27 port registers of shift mode lay within 0.328 ns of the mean arrival
-of the core registers at slow and 0.354 ns at fast, against the 1.2 ns
-that sign-off allows.
+with the core registers. Sign-off allows the port registers of shift mode
+1.2 ns from the mean arrival of the core registers, and its figure for
+release 3.0 is not yet available.
 
 =====  ===============  ================  =====  =====================  ============
 chain  scan input       scan output       flops  falling-edge flops     shift cycles
@@ -339,18 +363,18 @@ chain  scan input       scan output       flops  falling-edge flops     shift cy
 The scan stage stitches the chains after placement, and the tree stage
 stitches them again by clock leaf once the tree is built, keeping each
 chain's length, its falling-edge head, its scan input and its scan-out
-mux. The table is the tree stage's report of the release 2.0 build
+mux. The table is the tree stage's report of the release 3.0 build
 (``build/flow/reports/scan_restitch.txt``), and it must be taken from the
 report of the run that is delivered. The order of the flops inside a
-chain follows the clock leaves and is not that of release 1.3. The eight
+chain follows the clock leaves, so it changes with each build. The eight
 chains hold all 7,293 flops of the design. The 143 spare flops are on no
 chain. Every chain begins with falling-edge digitizer registers, whose
 head takes its bit half a cycle after the tester drives it, so a bit
 leaves a chain one cycle less than its flop count after it was driven
 (the shift cycles above). A shift simulation through all eight chains of
-the final netlist (``make scan-shift SCAN_STAGE=finish``) passed in the
-``make signoff`` of release 2.0, with every pattern leaving its chain
-after the shift cycles in the table. No ATPG pattern set is delivered.
+the final netlist of release 3.0 (``make scan-shift SCAN_STAGE=finish``)
+passed, with every pattern leaving its chain after the shift cycles in
+the table. No ATPG pattern set is delivered.
 
 Memory BIST
 -----------
@@ -364,8 +388,8 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist in the ``make signoff`` of release 2.0 read ``BIST_FAIL`` 000, and
-sorting resumed after it (80 events).
+netlist of release 3.0 (``make netlist-bist NETLIST_STAGE=finish``) read
+``BIST_FAIL`` 000, and sorting resumed after it (80 events).
 
 Hand-off views
 --------------
@@ -398,7 +422,7 @@ timing models, since they are timed against a clock generated on the
 ``evt_clk`` port, so the event bus is judged from the functional SDC and
 the budget above. The latest ``clk_core`` insertion of each model is the
 latest register arrival of the clock skew report without the 5% late
-derate (3.795 ns at slow against 3.985 ns).
+derate (3.624 ns at slow against 3.805 ns).
 
 ``make handoff-readback`` reads the views back: both netlists link against
 the kit's LEF and Liberty, the LEF and the GDS agree on the top cell's
@@ -410,27 +434,25 @@ on the final netlist without a warning. A driver may go without
 parasitics only where it has no wire: the tree's dummy loads, the pads
 and ports that join their bond pads by abutment, outputs that the netlist
 leaves open (those of the free spares), and drivers whose net reaches no
-other pin. On the views that the ``make signoff`` of release 2.0 wrote it
+other pin. On the views that the ``make signoff`` of release 3.0 wrote it
 read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 53,549 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 190,577 instances, of which 137,028 fill cells
+``dursley_chip.v``                links, 53,784 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 190,705 instances, of which 136,921 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 1.491, 2.318 and
-                                  3.795 ns at fast, typical and slow (release 1.3: 1.857,
-                                  2.810 and 4.547 ns)
+Liberty                           clock insertion of ``clk_core`` (latest) 1.448, 2.212 and
+                                  3.624 ns at fast, typical and slow
 SPEF                              1,609 drivers unannotated at each corner, all without wire
-                                  (release 1.3: 1,581, after its change took spares into use)
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
 
 It ended with ``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
-``spi_miso``, which it must fail. On the views of release 2.0 it ended with
+``spi_miso``, which it must fail. On the views of release 3.0 it ended with
 ``HANDOFF READBACK FAIL``, on the two netlists, the GDS and the three
 Liberty views, each of which differs from the damaged abstract at
 ``spi_miso``.
@@ -439,7 +461,7 @@ Liberty views, each of which differs from the damaged abstract at
 fails when a pad stands elsewhere than the pad order puts it, and
 ``make pad-list-fault`` runs it against a pad order with ``spi_sclk`` and
 ``spi_cs_n`` swapped, which it must fail. On the finished database of
-release 2.0 ``make pad-list`` passed with 72 pads in the floorplan's order
+release 3.0 ``make pad-list`` passed with 72 pads in the floorplan's order
 and wrote a pad list equal to the committed one, which is that of release
 1.0. ``make pad-list-fault`` on the same database failed on the swapped
 south side as it must.
@@ -463,32 +485,32 @@ it needs. The specification's section on spare cells and metal revisions
 gives the rules.
 
 ``make spare-pool`` counts the pool and the distances on a database. On
-the finished database of release 2.0 it read:
+the finished database of release 3.0 it read:
 
 ================================================  ===============================================
-figure                                            release 2.0
+figure                                            release 3.0
 ================================================  ===============================================
 clusters                                          143, each holding every one of the 13 kinds once
-spare cells                                       1,859, 3.48% of the 53,391 standard cells
-spare cell area                                   25,427 um\ :sup:`2`, 2.82% of the standard-cell
+spare cells                                       1,859, 3.47% of the 53,626 standard cells
+spare cell area                                   25,427 um\ :sup:`2`, 2.81% of the standard-cell
                                                   area
-utilization without and with the spares           58.26% and 58.97%
-distance from a standard cell's centre to the     median 54.1 um, 99% within 86.6 um, worst
+utilization without and with the spares           58.34% and 59.04%
+distance from a standard cell's centre to the     median 54.4 um, 99% within 86.7 um, worst
 nearest cluster centre                            94.6 um
 spares in use                                     none
 ``METAL_REVISION`` read from the ties             0
 ================================================  ===============================================
 
 ``BUILD`` [11:8] ``METAL_REVISION`` is set by four pairs of tie cells, one
-pair a bit (``u_core.u_csr.u_metal_revision.g_bit[n]``). In revision B
+pair a bit (``u_core.u_csr.u_metal_revision.g_bit[n]``). In revision C
 every bit is driven by its tie-low (``u_tie``), with the tie-high
 (``u_opposite``) placed two sites east of it and left open, so the field
 reads 0.
 
-Release 2.0's finished database (``build/flow/finish.odb`` of the
-``make signoff`` of 98073ac) is the base of revision B's changes in
-metal alone. Revision B has no such change yet, so ``eco/`` holds no patch
-and no change script, and ``make eco-metal`` stops with an error. A change
+Release 3.0's finished database (``build/flow/finish.odb`` of its
+``make signoff``) is the base of revision C's changes in metal alone.
+Revision C has no such change yet, so ``eco/`` holds no patch and no
+change script, and ``make eco-metal`` stops with an error. A change
 follows the specification's Metal-only revision section:
 
 1. The change is made in the RTL and the bench as an ordinary design
@@ -510,7 +532,7 @@ follows the specification's Metal-only revision section:
    metal again and writes the GDS.
 3. The change raises ``METAL_REVISION`` by moving bits from their tie-low
    to the tie-high beside them. A first change, which takes the field to
-   1, moves bit 0, and ``BUILD`` then reads 0x00000111.
+   1, moves bit 0, and ``BUILD`` then reads 0x00000121.
 4. ``make signoff-eco`` builds the base, applies the change, writes the
    changed database, its GDS and its hand-off views under
    ``build/eco/flow`` and signs the result off with
@@ -530,21 +552,31 @@ A fix that needs more cells of one kind than the nearest clusters hold
 takes them from farther ones, and the check of the pool measures straight
 lines only, so a larger change may find its nets longer than the distances
 suggest. The metal stage has run only with release 1.3's change on release
-1.3's base, and not yet on a database of revision B.
+1.3's base, and not yet on a database of revision B or C.
 
 Design freeze
 -------------
 
-The RTL was frozen at commit 7e53f91 and has changed four times since,
-each time for a reason from a run record or a release plan. Commit
-3e81065 put clock gates on the control registers of the ungated clock
-branch, because their clocks kept idle power above the specification's
-limit. Commit 238d150 registers each macro's BIST compare result before
-the failure flags, because that path was the worst setup path of every
-full run before it. Release 1.2 added the revision field's tie cells.
-Release 1.3 changed the loss counters and the revision in a patch on a
-copy of the sources, and its commit rebuilds it. Revision B, the sources
-of release 2.0, takes that change in as ordinary source and adds
-``LAYER_REVISION``, and its RTL is frozen at commit 892bd42. A later RTL
-change needs a reason from a report, a review or a failing test, and a
-change after tapeout is made in metal alone as above.
+The RTL was frozen at commit 7e53f91 and has changed since only for a
+reason from a run record, a release plan or a failing test. Commit 3e81065
+put clock gates on the control registers of the ungated clock branch,
+because their clocks kept idle power above the specification's limit.
+Commit 238d150 registers each macro's BIST compare result before the
+failure flags, because that path was the worst setup path of every full run
+before it. Release 1.2 added the revision field's tie cells. Release 1.3
+changed the loss counters and the revision in a patch on a copy of the
+sources, and its commit rebuilds it. Revision B, the sources of release
+2.0, takes that change in as ordinary source and adds ``LAYER_REVISION``,
+and its RTL is frozen at commit 892bd42. Revision C, the sources of release
+3.0, is frozen at commit 8d0d2d5 with ``LAYER_REVISION`` 2 and three mends:
+the digitizer port lets a frame start its sweep in the slot of the last
+flush bubble owed, because a run of frames on consecutive samples
+overflowed its four-entry FIFO, the history's written age stands still
+while the port is stopped or held in reset, because a long stop or port
+reset dropped a queued record as late (``DROP_LATE``) rather than by the
+gap (``DROP_GAP``), and the queue neither starts nor drops as late its head
+record while a gap is on its way from the port and in the cycle that it
+arrives, because the first frame after a restart could release that record
+from a window spliced across the gap. A later RTL change needs a reason
+from a report, a review or a failing test, and a change after tapeout is
+made in metal alone as above.

@@ -18,7 +18,7 @@ channels. The test inputs of the three clock muxes take their clock from
 early taps of the ungated tree or the trunk. The trunk from the
 ``clk_core`` pad to the root gates, the ungated branch with its balance
 cells, the event and test clock taps, the 130 fine-grain gates hung on the
-ungated branch and the 30 ``clk_core`` registers without a gate keep
+ungated branch and the 33 ``clk_core`` registers without a gate keep
 running whatever the load. Each macro's ``A_MEN`` is high only in a cycle
 that reads or writes it.
 
@@ -27,17 +27,19 @@ idle at most 15% and quarter load at most 45% of full load, on both quarter
 runs. Static drop must stay within 2% per rail at 1.25 times full load, fed
 from the six VDD and six VSS core pads.
 
-Every figure in this note comes from the release 2.0 build, one
-uninterrupted ``make signoff`` of commit 98073ac from a clean checkout on
+Every figure in this note comes from the release 3.0 build, one
+uninterrupted ``make signoff`` from a clean checkout of commit 8d0d2d5 on
 8 flow threads (``WINDOW_POSITIONS`` = 1), and from the commands named
-below on its finished database. Release 2.0 is revision B, a new mask set
-built from synthesis with the clock plan of the specification's Clock tree
-section. It takes the metal change of release 1.3 in as ordinary source,
-so the loss counters hold at 0xFFFF, and it keeps the pool of 143
-spare-cell clusters with none of them in use. Figures of release 1.1, whose
-standard-cell power at full load is the aim of release 2.0, and of release
-1.3 are marked as such. In the testbench stimulus the sustained burst of
-the ``workload`` run fires every one of the 384 channels.
+below on its finished database. Release 3.0 is revision C, a new mask set
+built from synthesis with revision B's clock plan, the one of the
+specification's Clock tree section. Its RTL differs from revision B's only
+in three mends to the digitizer port, the history and the queue, given in
+the Dursley-SPS integration notes (Design freeze), and in
+``LAYER_REVISION``. It keeps the pool of 143 spare-cell clusters with none
+of them in use. Figures of earlier releases stand only in the tables that
+compare releases and are marked as such. In the testbench stimulus the
+sustained burst of the ``workload`` run fires every one of the 384
+channels.
 
 Method
 ------
@@ -45,12 +47,12 @@ Method
 ==================  ==========================================================================
 item                setting
 ==================  ==========================================================================
-netlist             final netlist written from ``build/flow/finish.odb`` (the ``power`` step
-                    of ``make signoff``, ``make power NETLIST_STAGE=finish``)
-simulation          Verilator, zero delay, seed 1, the testbench of release 2.0, the kit's
+netlist             final netlist written from ``build/flow/finish.odb`` (``make power
+                    NETLIST_STAGE=finish``)
+simulation          Verilator, zero delay, seed 1, the testbench of release 3.0, the kit's
                     cell functions from Liberty, the kit's behavioural macro models
 activity            SAIF over each run's window (below), read with scope
-                    ``netlist_tb/bench/dut``; 169,930 pins annotated and 32 not (99.98%)
+                    ``netlist_tb/bench/dut``; 170,414 pins annotated and 32 not (99.98%)
 corner              typical, 1.20 V, 25 C (``sg13g2_stdcell_typ_1p20V_25C``)
 wires               extracted from the routed database, no corner scaling
 constraints         functional mode, clocks propagated
@@ -80,64 +82,65 @@ and their behavioural models.
 run                        total   clock  registers  combinational  macros            pads   standard cells   of full  limit
                                                                     (estimate)
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
-``workload``               22.091  4.832  7.782      2.604          2.358             4.515  15.218           100%     \-
-``idle``                   5.527   1.673  0.241      0.022          0.008             3.583  1.936            12.7%    15%
-``quarter_contiguous``     8.913   2.388  2.033      0.607          0.140             3.745  5.028            33.0%    45%
-``quarter_interleaved``    10.212  2.810  2.588      0.758          0.197             3.859  6.157            40.5%    45%
+``workload``               22.094  4.823  7.804      2.594          2.358             4.515  15.221           100%     \-
+``idle``                   5.585   1.766  0.209      0.018          0.008             3.583  1.993            13.1%    15%
+``quarter_contiguous``     9.034   2.494  2.046      0.609          0.140             3.745  5.149            33.8%    45%
+``quarter_interleaved``    10.334  2.916  2.598      0.764          0.197             3.859  6.278            41.2%    45%
 =========================  ======  =====  =========  =============  ================  =====  ===============  =======  ======
 
 The groups are the timer's (``report_power``), exactly as ``make power``
-prints them. The table is the one that the ``power`` step of the
-``make signoff`` printed, with ``POWER PASS``.
+prints them. The table is the one that ``make power NETLIST_STAGE=finish``
+printed on the finished database of release 3.0, with ``POWER PASS``. The
+``power`` step of the ``make signoff`` itself had not run when these
+figures were taken.
 
-Idle meets its limit by 2.3 points (0.347 mW). The limit is held on both
-quarter runs, by 12.0 points on ``quarter_contiguous`` and by 4.5 points
-(0.691 mW) on ``quarter_interleaved``. The interleaved map is the harder
+Idle meets its limit by 1.9 points (0.290 mW). The limit is held on both
+quarter runs, by 11.2 points on ``quarter_contiguous`` and by 3.8 points
+(0.571 mW) on ``quarter_interleaved``. The interleaved map is the harder
 case. It carries 120 of the 440 events against 80 for channels 0 to 95, and
 its front-end gate stays open as at full load, because every fourth channel
 leaves runs of only three disabled channels and the gate closes only from
 the fifth slot after an enabled one.
 
-The aims of release 2.0 for standard-cell power take release 1.1's full
-load and idle ratio and release 1.3's quarter ratios:
+Standard-cell power by release, each from ``make power`` on that
+release's finished database:
 
-=============================  ===========  ===========  ===========  =================  ======
-figure                         release 1.1  release 1.3  release 2.0  aim for 2.0        status
-=============================  ===========  ===========  ===========  =================  ======
-standard cells, ``workload``   15.105 mW    15.494 mW    15.218 mW    at most 15.105 mW  missed
-``idle``, of full load         13.4%        14.1%        12.7%        at most 13.4%      met
-``quarter_contiguous``         33.7%        34.1%        33.0%        at most 34.1%      met
-``quarter_interleaved``        40.9%        41.3%        40.5%        at most 41.3%      met
-clock, ``workload``            4.716 mW     4.995 mW     4.832 mW     \-                 \-
-clock, ``idle``                1.766 mW     1.911 mW     1.673 mW     \-                 \-
-registers, ``workload``        7.790 mW     7.795 mW     7.782 mW     \-                 \-
-combinational, ``workload``    2.600 mW     2.705 mW     2.604 mW     \-                 \-
-=============================  ===========  ===========  ===========  =================  ======
+=============================  ===========  ===========  ===========  ===========
+figure                         release 1.1  release 1.3  release 2.0  release 3.0
+=============================  ===========  ===========  ===========  ===========
+standard cells, ``workload``   15.105 mW    15.494 mW    15.218 mW    15.221 mW
+``idle``, of full load         13.4%        14.1%        12.7%        13.1%
+``quarter_contiguous``         33.7%        34.1%        33.0%        33.8%
+``quarter_interleaved``        40.9%        41.3%        40.5%        41.2%
+clock, ``workload``            4.716 mW     4.995 mW     4.832 mW     4.823 mW
+clock, ``idle``                1.766 mW     1.911 mW     1.673 mW     1.766 mW
+registers, ``workload``        7.790 mW     7.795 mW     7.782 mW     7.804 mW
+combinational, ``workload``    2.600 mW     2.705 mW     2.604 mW     2.594 mW
+=============================  ===========  ===========  ===========  ===========
 
-Full load misses its aim by 0.113 mW. Registers, combinational cells,
-macros and pads are within 0.01 mW of release 1.1 in every run, so the
-excess lies in the clock network, which draws 0.116 mW more than in
-release 1.1 at full load and 0.093 mW less at idle. The split by role
-below shows which cells carry it. Against release 1.3, full load is
-0.276 mW lower and idle 0.242 mW lower. The clock group accounts for
-0.163 mW and 0.238 mW of that, and the combinational cells draw 0.101 mW
-less at full load.
+Against release 2.0, full load is 0.003 mW higher, idle 0.057 mW higher
+and both quarter runs 0.121 mW higher. The clock group carries most of
+the rise at idle and quarter load (0.093 and 0.106 mW), and the split by
+root gate below places it in the ungated trunk and branch, which draw
+0.114 mW more in every run. At full load that rise is offset in the
+array's trees below its fine gates, and at idle the registers draw
+0.032 mW less.
 
-Sign-off's own power check in the run of release 2.0 read 22.13 mW in
-all on the same database and window (4.83 clock, 7.82 sequential, 2.60
-combinational, 2.36 macros, 4.51 pads), from its own simulation of the
-final netlist, against 22.40 mW in release 1.3 and 22.01 mW in release
-1.1.
+Sign-off's own power check passed in the sign-off run of release 3.0
+(5 of 5 items). Its table of instance power, from its own simulation of
+the final netlist on the same window at typical, sums to 22.13 mW
+(15.26 mW of standard cells, 2.36 mW of macros and 4.51 mW of pads).
 
 Split by group
 --------------
 
-The tables in this section and under Macros come from ``make
-power-groups`` on the finished database of release 2.0 and the SAIF files
-of the ``power`` step above. The clock network is traced from the clock
-pads through buffers, clock balancing delay cells, gates and the three
-clock muxes. It comes within 0.003 mW of the timer's clock group in every
-run. Registers are every flip-flop and latch, combinational cells are the
+The tables in this section and under Macros come from the script of ``make
+power-groups`` (``scripts/power_groups.tcl``) on the finished database of
+release 3.0, the SAIF files of the ``make power`` run above and the
+hand-off's typical SPEF. The clock network is traced from the clock pads
+through buffers, clock balancing delay cells, gates and the three clock
+muxes. It comes within 0.003 mW of the timer's clock group in every run.
+Registers are every flip-flop and latch, combinational cells are the
 rest.
 
 Clock network by root gate, in mW ("below fine gates" counts the
@@ -147,112 +150,88 @@ fine-grain gates and the buffers under them):
 branch                           cells  workload  idle   quarter     quarter
                                                          contiguous  interleaved
 ===============================  =====  ========  =====  ==========  ===========
-trunk, ungated                   130    1.398     1.398  1.398       1.398
-trunk, below fine gates          1,350  0.682     0.251  0.412       0.471
-front end                        16     0.201     0.002  0.054       0.201
-front end, below fine gates      248    0.372     0.000  0.094       0.115
-array, overlap and classifier    68     0.386     0.002  0.074       0.110
-array, below fine gates          1,043  1.767     0.000  0.331       0.490
-supervisor                       15     0.002     0.002  0.002       0.002
-supervisor, below fine gates     118    0.000     0.000  0.000       0.000
-BIST                             61     0.002     0.002  0.002       0.002
-BIST, below fine gates           29     0.000     0.000  0.000       0.000
+trunk, ungated                   135    1.512     1.512  1.512       1.512
+trunk, below fine gates          1,538  0.729     0.231  0.438       0.503
+front end                        17     0.209     0.002  0.056       0.209
+front end, below fine gates      204    0.336     0.000  0.085       0.106
+array, overlap and classifier    61     0.372     0.002  0.071       0.106
+array, below fine gates          948    1.639     0.000  0.307       0.454
+supervisor                       14     0.002     0.002  0.002       0.002
+supervisor, below fine gates     120    0.000     0.000  0.000       0.000
+BIST                             57     0.002     0.002  0.002       0.002
+BIST, below fine gates           31     0.000     0.000  0.000       0.000
 event clock (mux and buffers)    4      0.014     0.014  0.014       0.014
-digitizer clock                  5      0.005     0.000  0.005       0.005
+digitizer clock                  5      0.006     0.000  0.006       0.006
 SPI clock                        36     0.000     0.000  0.000       0.000
 ===============================  =====  ========  =====  ==========  ===========
 
-The ungated trunk and branch (95 buffers and 35 balancing delay cells)
-draw 1.398 mW in every run, which is 9.2% of full load by itself. Release
-1.3 had 126 cells there drawing 1.633 mW, and release 1.1 had 121 drawing
-1.487 mW. The event divider's tap chain and the four test clock tap
-buffers hang on the ungated tree and are counted there. Together with the
-trunk's fine-grain gates and the buffers below them (0.251 mW at idle,
-0.225 mW of it in the 130 gates themselves) and the 0.241 mW of registers
-that run at idle, that makes 1.89 mW of the 1.936 mW idle total, against
-the 2.283 mW that 15% of this full load allows.
-
-Against release 1.3, the ungated trunk and branch draw 0.235 mW less, the
-array branch above its fine gates 0.081 mW less and the trunk's fine-gated
-trees 0.037 mW less. The array's trees below its fine gates draw
-0.124 mW more (1,043 cells against 953) and the front end 0.065 mW more
-(264 cells against 211). Against release 1.1, the array's trees below its
-fine gates draw 0.185 mW more and the front end 0.057 mW more, while the
-ungated trunk and branch draw 0.089 mW less and the trunk's fine-gated
-trees 0.046 mW less.
+The ungated trunk and branch (97 buffers and 38 balancing delay cells)
+draw 1.512 mW in every run, which is 9.9% of full load by itself. The
+event divider's tap chain and the seven test clock tap buffers hang on the
+ungated tree and are counted there. Together with the trunk's fine-grain
+gates and the buffers below them (0.231 mW at idle, 0.223 mW of it in the
+130 gates themselves) and the 0.209 mW of registers that run at idle, that
+makes 1.95 mW of the 1.993 mW idle total, against the 2.283 mW that 15% of
+this full load allows.
 
 Clock network by role and cell at full load and at idle, in mW, against
-releases 1.1 and 1.3 (``make power-groups`` on the release builds of
-7a1ab48 and 721ba5d):
+earlier releases (``make power-groups`` on the release builds of 7a1ab48,
+721ba5d and 98073ac):
 
-=====================================  =====  ========  =====  ========  =====  =====  ========  =====
-cells                                  1.1    1.1       1.3    1.3       1.3    2.0    2.0       2.0
-                                       count  workload  count  workload  idle   count  workload  idle
-=====================================  =====  ========  =====  ========  =====  =====  ========  =====
-tree buffers, sg13g2_buf_2             1,599  1.805     1,595  1.754     0.139  1,603  1.549     0.059
-tree buffers, sg13g2_buf_4             309    1.000     326    1.183     0.471  315    0.842     0.233
-tree buffers, sg13g2_buf_8             92     0.775     79     0.681     0.474  133    1.012     0.647
-tree buffers, sg13g2_buf_16            0      \-        11     0.179     0.118  1      0.000     0.000
-balance delay cells and buffers        711    0.431     742    0.428     0.235  614    0.481     0.279
-balance buffers, first ECO round       0      \-        0      \-        \-     179    0.151     0.000
-clock gates                            197    0.394     197    0.392     0.232  197    0.372     0.232
-clock-pin buffers from repair          20     0.037     21     0.049     0.048  0      \-        \-
-trunk and branch roots                 9      0.163     9      0.160     0.123  9      0.203     0.145
-event tap and pad buffers              2      0.012     5      0.064     0.064  4      0.041     0.041
-test clock tap buffers                 0      \-        0      \-        \-     4      0.029     0.029
-root splitters, clock muxes, the rest  58     0.097     62     0.103     0.006  64     0.149     0.007
-all                                    2,997  4.714     3,047  4.992     1.908  3,123  4.829     1.671
-=====================================  =====  ========  =====  ========  =====  =====  ========  =====
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====  =====  ========  =====
+cells                                  1.1    1.1       1.3    1.3       1.3    2.0    2.0       2.0    3.0    3.0       3.0
+                                       count  workload  count  workload  idle   count  workload  idle   count  workload  idle
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====  =====  ========  =====
+tree buffers, sg13g2_buf_2             1,599  1.805     1,595  1.754     0.139  1,603  1.549     0.059  1,596  1.605     0.064
+tree buffers, sg13g2_buf_4             309    1.000     326    1.183     0.471  315    0.842     0.233  338    0.901     0.228
+tree buffers, sg13g2_buf_8             92     0.775     79     0.681     0.474  133    1.012     0.647  138    0.983     0.691
+tree buffers, sg13g2_buf_16            0      \-        11     0.179     0.118  1      0.000     0.000  0      \-        \-
+balance delay cells and buffers        711    0.431     742    0.428     0.235  614    0.481     0.279  811    0.521     0.298
+balance buffers, first ECO round       0      \-        0      \-        \-     179    0.151     0.000  12     0.007     0.000
+clock gates                            197    0.394     197    0.392     0.232  197    0.372     0.232  197    0.370     0.230
+clock-pin buffers from repair          20     0.037     21     0.049     0.048  0      \-        \-     0      \-        \-
+trunk and branch roots                 9      0.163     9      0.160     0.123  9      0.203     0.145  9      0.204     0.142
+event tap and pad buffers              2      0.012     5      0.064     0.064  4      0.041     0.041  4      0.038     0.038
+test clock tap buffers                 0      \-        0      \-        \-     4      0.029     0.029  7      0.067     0.067
+root splitters, clock muxes, the rest  58     0.097     62     0.103     0.006  64     0.149     0.007  58     0.124     0.006
+all                                    2,997  4.714     3,047  4.992     1.908  3,123  4.829     1.671  3,170  4.821     1.764
+=====================================  =====  ========  =====  ========  =====  =====  ========  =====  =====  ========  =====
 
-The clock network draws 0.163 mW less than in release 1.3 at full load
-and 0.237 mW less at idle. The tree buffers draw 3.40 mW against 3.80 mW,
-and 0.94 mW against 1.20 mW at idle, while their count rose from 2,011 to
-2,052. The sg13g2_buf_4 buffers draw 0.341 mW less and the sg13g2_buf_2
-0.205 mW less. Only one sg13g2_buf_16 is left in the trees, against the 11
-that repair had sized up in release 1.3. The sg13g2_buf_8 buffers are 133
-against 79 and draw 0.331 mW more. Of them, 23 are band buffers
-(``clkbuf_band*``), and the 32 band buffers of all sizes draw 0.167 mW at
-full load and 0.067 mW at idle. The balance takes back part of the tree
-buffers' fall at full load. The tree stage's balance took 614 cells
-against 742, which draw 0.053 mW more, and the first ECO round's balance
-on the extracted wires added 179 sg13g2_buf_1
-(``eco_first_balance_delay_*``), 114 of them below the array's fine gates,
-which draw 0.151 mW at full load and nothing at idle. Neither ECO round
-added a clock-pin buffer (0 clock buffers in both rounds' reports).
-
-Against release 1.1 the clock network draws 0.115 mW more at full load,
-which is the whole of the excess over the aim. The balance cells of both
-kinds draw 0.20 mW more (793 cells against 711), the tap and event pad
-buffers 0.06 mW more, the root splitters and the rest 0.05 mW more and the
-trunk and branch roots 0.04 mW more, together 0.35 mW. The tree buffers
-draw 0.18 mW less (3.40 against 3.58 mW), and the clock gates and
-clock-pin buffers 0.06 mW less. Of the array's 0.185 mW over release 1.1
-below its fine gates, 0.121 mW is drawn by the first ECO round's balance
-cells there. At idle the network draws 1.671 mW against 1.763 mW in
-release 1.1, 0.092 mW less.
+The tree buffers draw 3.489 mW at full load and 0.983 mW at idle
+(2,072 cells). Of the sg13g2_buf_8 buffers, 20 are band buffers
+(``clkbuf_band*``), and the 34 band buffers of all sizes draw 0.140 mW at
+full load and 0.067 mW at idle. The tree's balance cells
+(``clock_balance*``) number 811 and draw 0.521 mW at full load and
+0.298 mW at idle. The first ECO
+round's balance on the extracted wires added 12 sg13g2_buf_1
+(``eco_first_balance_delay_*``), nine of them below the array's fine
+gates, which draw 0.007 mW at full load and nothing at idle. The seven
+test clock tap buffers (four sg13g2_buf_8 and three sg13g2_buf_4) draw
+0.067 mW in every run. No clock-pin buffer was added by repair.
 
 The hold repair's delay cells are combinational and are not separated by
-the groups. The tree stage inserted 311 of them, against 827 on release
-1.2's database, which release 1.3 keeps, and the finished database holds
-664 (``make clock-stages``). The combinational group draws 2.604 mW at
-full load, 0.101 mW less than in release 1.3 and 0.004 mW more than in
-release 1.1.
+the groups. ``make hold-cells`` stops on this build at a delay cell that
+synthesis placed as a buffer (``_38005_``, sg13g2_dlygate4sd2_1), which
+matches none of its kinds, so the counts were taken with its script
+admitting that one cell as synthesized: the tree stage inserted 261 hold
+cells (117 of them on scan pins alone) and the finished database holds
+740 (310). ``make clock-stages`` runs the same script on every stage and
+was not run. The combinational group draws 2.594 mW at full load.
 
 Clock network by tree level, counted in cells from the pad, in mW. The
-network reaches 22 levels, against 20 in release 1.3.
+network reaches 20 levels.
 
 ========  =====  ========  =====  ==========  ===========
 levels    cells  workload  idle   quarter     quarter
                                   contiguous  interleaved
 ========  =====  ========  =====  ==========  ===========
-1 to 8    77     0.310     0.214  0.237       0.248
-9 to 11   77     0.354     0.149  0.192       0.252
-12 to 13  139    0.498     0.301  0.343       0.403
-14 to 15  269    0.699     0.364  0.436       0.520
-16        267    0.729     0.382  0.451       0.476
-17        531    0.551     0.180  0.263       0.287
-18 to 20  1,523  1.550     0.066  0.380       0.503
-21 to 22  240    0.139     0.014  0.084       0.116
+1 to 8    91     0.447     0.309  0.342       0.377
+9 to 11   238    1.273     0.985  1.052       1.114
+12 to 13  419    0.455     0.223  0.287       0.365
+14 to 15  608    0.894     0.230  0.386       0.485
+16        688    1.230     0.006  0.262       0.367
+17        588    0.372     0.009  0.095       0.137
+18 to 20  538    0.150     0.003  0.067       0.067
 ========  =====  ========  =====  ==========  ===========
 
 Registers and combinational cells by unit, in mW. Flat synthesis leaves
@@ -265,48 +244,49 @@ the 143 spare flops.
 unit                      registers  registers   combinational  workload  idle   quarter     quarter
                                      (workload)  (workload)     total            contiguous  interleaved
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
-overlap                   1,263      3.627       0.078          3.705     0.004  0.790       0.986
-projection                802        1.360       1.085          2.445     0.003  0.483       0.641
-core top level            2,391      0.969       0.456          1.425     0.050  0.414       0.509
-biquad                    388        0.914       0.481          1.395     0.001  0.362       0.522
-macro wrappers            578        0.294       0.307          0.601     0.023  0.143       0.142
-digitizer receiver        108        0.197       0.017          0.213     0.030  0.186       0.215
-history                   98         0.138       0.014          0.152     0.051  0.087       0.092
-registers and SPI         258        0.032       0.076          0.108     0.034  0.047       0.054
-detector                  67         0.067       0.036          0.103     0.000  0.027       0.044
-classifier                669        0.063       0.010          0.073     0.002  0.015       0.019
-queue                     364        0.061       0.004          0.066     0.010  0.021       0.059
-BIST, resets, ports       31         0.015       0.034          0.049     0.015  0.022       0.020
-event FIFO and sender     52         0.040       0.007          0.047     0.043  0.043       0.044
+overlap                   1,263      3.619       0.062          3.681     0.004  0.788       0.986
+projection                802        1.357       1.091          2.448     0.003  0.484       0.642
+core top level            2,391      1.006       0.433          1.440     0.067  0.430       0.517
+biquad                    388        0.914       0.502          1.416     0.001  0.368       0.532
+macro wrappers            578        0.295       0.305          0.600     0.029  0.146       0.146
+digitizer receiver        106        0.195       0.018          0.212     0.030  0.186       0.214
+history                   98         0.135       0.014          0.149     0.000  0.085       0.091
+registers and SPI         258        0.032       0.082          0.114     0.033  0.048       0.056
+detector                  67         0.067       0.035          0.101     0.000  0.027       0.043
+classifier                669        0.063       0.011          0.074     0.002  0.015       0.019
+queue                     364        0.062       0.004          0.066     0.011  0.021       0.059
+BIST, resets, ports       33         0.016       0.034          0.050     0.015  0.022       0.023
+event FIFO and sender     52         0.037       0.003          0.040     0.035  0.036       0.036
 supervisor                357        0.003       0.003          0.005     0.001  0.001       0.001
 centroid arbiter          11         0.003       0.000          0.003     0.000  0.001       0.001
 ========================  =========  ==========  =============  ========  =====  ==========  ===========
 
 The overlap stage's window registers and the projection array take 59% of
-the registers' and combinational cells' power at full load, as in
-releases 1.1 and 1.3. At idle the units draw 0.27 mW. The largest shares
-are the history (0.051 mW), the core top level (0.050 mW), the event
-sender with the event clock divider (0.043 mW), the SPI and control
-registers (0.034 mW) and the digitizer receiver (0.030 mW).
+the registers' and combinational cells' power at full load. At idle the
+units draw 0.23 mW. The largest shares are the core top level
+(0.067 mW), the event sender with the event clock divider (0.035 mW), the
+SPI and control registers (0.033 mW), the digitizer receiver (0.030 mW)
+and the macro wrappers (0.029 mW). The history draws nothing at idle,
+because its written age stands still while the digitizer is stopped.
 
 The spare pool stays in place, 143 clusters of 13 cells (1,859 cells), and
-none of them is in use in release 2.0. The spares are tied off, with their
+none of them is in use in release 3.0. The spares are tied off, with their
 inputs on tie cells, their outputs open and the flops' clock and reset
 tied. The groups count the spare flops with the core top level (2,391
-registers, as in release 1.3). The spare cells with open outputs are among
-the 1,577 combinational cells that reach no register, macro or pad, which
-draw 0.0003 mW in every run and are left out of the table. Summed by name,
-the whole pool draws 0.0003 mW in every run as well. ``make spare-pool``
-on the finished database counts 143 clusters with each kind 143 times, no
-spare in use and the metal revision ties reading 0. The spares are 3.48%
-of the standard cells by count and 2.82% of their area, and every standard
-cell lies within 94.6 um of a cluster (median 54.1 um).
+registers). The spare cells with open outputs are among the 1,577
+combinational cells that reach no register, macro or pad, which draw
+0.0003 mW in every run and are left out of the table. Summed by name, the
+whole pool draws 0.0003 mW in every run as well. ``make spare-pool`` on
+the finished database counts 143 clusters with each kind 143 times, no
+spare in use and the metal revision ties reading 0. The spares are 3.47%
+of the standard cells by count and 2.81% of their area, and every standard
+cell lies within 94.6 um of a cluster (median 54.4 um).
 
 Macros
 ------
 
 Macro power in mW. Every figure here is an estimate (abstract Liberty and
-behavioural model). Each figure is within 0.001 mW of release 1.3's.
+behavioural model). Each figure is within 0.001 mW of release 2.0's.
 
 ==============  ========  =====  ==========  ===========
 macro           workload  idle   quarter     quarter
@@ -320,7 +300,7 @@ history 2       0.119     0.001  0.014       0.009
 centroid 0      0.006     0.001  0.001       0.001
 centroid 1      0.006     0.001  0.001       0.001
 centroid 2      0.006     0.001  0.001       0.001
-events          0.002     0.001  0.000       0.000
+events          0.002     0.001  0.000       0.001
 queue           0.002     0.000  0.000       0.000
 all ten         2.358     0.008  0.140       0.197
 ==============  ========  =====  ==========  ===========
@@ -335,52 +315,55 @@ Clock gating and SRAM enables
 ======================================  ================================================================
 check                                   result
 ======================================  ================================================================
-flops behind a clock gate               7,205 of 7,293 (98.8%, at least 90%), ``make check-gating`` on
-                                        the finished database of release 2.0, the spare flops not
-                                        counted
+flops behind a clock gate               7,202 of 7,293 (98.8%, at least 90%), the script of ``make
+                                        check-gating`` on the finished database of release 3.0, the
+                                        spare flops not counted
 macro enabled without an access         none on any of the ten macros over the whole ``workload`` run
-                                        of release 2.0 (168,088 ``A_CLK`` and 532 ``A_BIST_CLK`` edges
-                                        each), ``scripts/sram_enables.py``, the check of
-                                        ``make sram-enables NETLIST_STAGE=finish``
+                                        of release 3.0 (168,088 ``A_CLK`` and 532 ``A_BIST_CLK`` edges
+                                        each), ``make sram-enables NETLIST_STAGE=finish``
 ======================================  ================================================================
 
-Both rows are the lines that the ``make signoff`` of release 2.0 printed
-for its own checks (``clock gating: 7205 of 7293 registers behind a clock
-gate (98.8%, at least 90%)`` and ``SRAM ENABLES PASS``). Both counts
-equal release 1.3's.
+The gating check printed ``clock gating: 7202 of 7293 registers behind a
+clock gate (98.8%, at least 90%)`` and the enable check ``SRAM ENABLES
+PASS``.
 
 Each check has a target on a damaged input that it must fail:
 ``make check-gating-fault`` bypasses every gate, and
-``make sram-enables-fault`` ties the basis ``A_MEN`` high. Neither was
-run on this database.
+``make sram-enables-fault`` ties the basis ``A_MEN`` high. The script of
+``make check-gating-fault`` on the placed database of release 3.0 counted
+0 of 7,293 registers behind a gate and failed as it must.
+``make sram-enables-fault`` on the final netlist of release 3.0 found
+the basis enabled without an access at 111,736 of its 168,088 ``A_CLK``
+edges and failed as it must.
 
 Static IR drop
 --------------
 
-Sign-off's ``ir`` check in the run of release 2.0 solved each core rail
+Sign-off's ``ir`` check in the run of release 3.0 solved each core rail
 of the finished database at full load, with the six VDD or six VSS bond
 pads on TopMetal2 as ideal sources and the macros' and standard cells'
 power of its own ``workload`` simulation (17.6 mW, the pads' own current
-left out). Its limit of 1.6% at full load is the specification's 2% at
-1.25 times full load. A static solution scales with the current, so the
-drop at 1.25 times is 1.25 times the figure at full load. That scaling is
-derived and was not run. The figures are estimates, because the macros'
-share of the current rests on their abstract Liberty power tables.
+left out), and passed (2 of 2 items). Its limit of 1.6% at full load is
+the specification's 2% at 1.25 times full load. A static solution scales
+with the current, so the drop at 1.25 times is 1.25 times the figure at
+full load. That scaling is derived and was not run. The figures are
+estimates, because the macros' share of the current rests on their
+abstract Liberty power tables. They are read from the check's own
+solutions (``ir/VDD.log`` and ``ir/VSS.log`` in sign-off's output folder,
+with the voltage of every instance beside them).
 
-=====  ============================  ===================  ========================================================================
+=====  ============================  ===================  ==============================================================
 rail   full load                     1.25 times full      worst spot
                                      load (derived)
-=====  ============================  ===================  ========================================================================
-VDD    1.96 mV (0.164%)              2.45 mV (0.205%)     ``scan_link_buffer16661``, (1762.54, 1017.31) um
-VSS    1.52 mV (0.127%)              1.90 mV (0.159%)     ``clock_balance_delay_54117230``, (1332.44, 1005.27) um
-=====  ============================  ===================  ========================================================================
+=====  ============================  ===================  ==============================================================
+VDD    2.04 mV (0.170%)              2.55 mV (0.212%)     ``clkbuf_1_0_0_clock_band16326``, (1046.36, 819.81) um
+VSS    1.53 mV (0.128%)              1.91 mV (0.160%)     ``_34198_``, (1341.17, 998.25) um
+=====  ============================  ===================  ==============================================================
 
-The VDD spot is the sg13g2_buf_4 of a scan link, about 440 um east and
-300 um south of the core's centre. The VSS spot is a clock balance buffer
-(sg13g2_buf_1), about 310 um south of the centre. Release 1.3 read
-2.03 mV (0.169%) on VDD and 1.96 mV (0.163%) on VSS, and release 1.1
-1.95 mV (0.163%) and 1.51 mV (0.125%). The I/O supplies feed no logic
-cell and were not analysed.
+The VDD spot is a clock band buffer about 270 um west and 500 um south of
+the core's centre. The VSS spot is a logic cell about 320 um south of the
+centre, beside the band buffer ``clkbuf_band16336``. The I/O supplies feed
+no logic cell and were not analysed.
 
 Refreshing this note
 --------------------
@@ -407,8 +390,9 @@ the spare cells' power were summed by instance name (``clkbuf_band*``,
 ``spare_*``) from the same analysis of the same files, listed per
 instance, which ``make power-groups`` does not print.
 
-The IR figures are sign-off's ``ir`` items of the same run, and the gating
-and enable rows come from ``make check-gating`` and ``make sram-enables``.
+The IR figures are the solutions of sign-off's ``ir`` check in the same
+run, and the gating and enable rows come from ``make check-gating`` and
+``make sram-enables``.
 
 Not checked
 -----------
