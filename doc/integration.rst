@@ -14,7 +14,7 @@ Dursley-SPS interface specification.
 Every result in these notes comes from the build of release 3.0, one
 uninterrupted ``make signoff`` from a clean checkout of commit 8d0d2d5 on
 8 flow threads, or from the commands named below on that build. The
-release commit is RELEASE_COMMIT, with the design inputs of 8d0d2d5.
+release commit is 6c0c9fb, with the design inputs of 8d0d2d5.
 Release 3.0 is revision C. It is built from its own sources through every
 stage of the flow, from synthesis to the sealed GDS, and needs a full mask
 set of its own. It is not a change in metal of an earlier release. Revision C differs

@@ -590,3 +590,23 @@ placement.
      - 0 router markers; DRC (863 rules) and LVS clean
      - SIGNOFF OPEN, 30 passed, routing open on its tool row, record 23 of 23; release run SIGNOFF FAIL on that row alone; every own check passes; clk_core registers 0.571 ns finished; 311 hold cells at the tree stage; standard cells 15.218 mW, idle 12.7%, quarters 33.0% and 40.5%; every stage database equal to the trial build's
      - `release 2.0 <release_2_0.rst>`_
+   * - first build of the mended sources (age held, merged slot), stopped in detailed routing once stop_gaps showed a restart at a frame escaping the gap
+     - 8a01db0
+     - detailed route, 8 threads
+     - +0.002 (global route)
+     -
+     -
+     - 0
+     -
+     - not judged; the crossings probe on its placed database failed with the SPI waiver listing four registers that rst_n reaches only through the latch, and passed with five
+     - `release 3.0 <release_3_0.rst>`_
+   * - release 3.0: make signoff of 8d0d2d5 from a clean checkout
+     - 8d0d2d5
+     - make signoff, 8 threads
+     - +0.243 (sign-off)
+     - 0
+     - +0.104 (sign-off, fast, shift mode)
+     - 0
+     - 0 router markers; DRC not ended
+     - sign-off run not ended at landing: every check passed but routing (tool row) and drc, faults, goals, levels, record still running; record renewed on this build and 22 of 22 on it; clk_core registers 0.525 ns; standard cells 15.221 mW, idle 13.1%
+     - `release 3.0 <release_3_0.rst>`_
