@@ -117,13 +117,13 @@ bond-pad ports out of the routing layer count.
 |---|---|---|---|
 | core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.243 ns at slow (`u_core.u_adc_rx.next_channel[0]` into a clock-gate enable), +6.475 ns in shift mode | pass |
 | hold | every corner, both modes | WNS +0.114 ns at fast in functional mode and +0.104 ns in shift mode, +0.221 ns at slow; +0.147 ns at least from `clk_core` into `evt_clk` at fast | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | clock pins 103.7 ps at most at typical; port registers within 0.23 ns of their mean in functional mode and 0.35 ns in shift mode | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | sign-off's `clocks` check passed 16 of 16 items on release 3.0; its figures stand in the unfinished run's report and were not read | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
 | size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,545 cells in the synthesis by sign-off's count, 35,131 without buffers and ties, at W = 1, with 1,859 spare cells placed by the flow | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | pass on the finished database: 53.0% at the floorplan, square core, no row, cell or shape below TopMetal2 in the keep-out, pads on their sides, ten macros as planned, 52,074 routed nets on Metal1 to Metal5 | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | the floorplan check's script passed on release 3.0's finished database, run beside `make signoff` | pass |
 | scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, stitched by clock leaf, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
 | clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.280 to 3.805 ns at slow (0.525 ns, 0.400 ns over 98%), macro clock pins 3.239 to 3.432 ns, extracted wires | over the plan by 0.025 ns, in `tb/pending` |
 | unknown outputs after reset | none in four-state simulation | none in 70,428 core cycles after reset on the final netlist, six events as the reference model | pass |
