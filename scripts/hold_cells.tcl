@@ -17,6 +17,7 @@ set left_out_kinds {
   {^event_pad_hold_\d+$}                   "event pad cells"
   {^u_core\..*_delay.*\.u_(first|second)$} "macro input delay pairs of the RTL"
   {^spare_\d+_}                            "spare pool"
+  {^_\d+_$}                                "delay cells that synthesis chose as logic"
 }
 
 proc repair_cell {inst} {
