@@ -11,10 +11,11 @@ finished database of release 3.0 and checked against the floorplan's pad
 order. The function and the register map at the pads are in the
 Dursley-SPS interface specification.
 
-Every result in these notes comes from the build of release 3.0, one
-uninterrupted ``make signoff`` from a clean checkout of commit 8d0d2d5 on
-8 flow threads, or from the commands named below on that build. The
-release commit is 6c0c9fb, with the design inputs of 8d0d2d5.
+Every result in these notes comes from the sign-off build of release
+3.0, one uninterrupted ``make signoff`` from a clean checkout of commit
+3960bd4 on 8 flow threads, or from the commands named below on that build.
+The release commit is 6c0c9fb, with the design inputs of 8d0d2d5; the
+commits after it, up to 3960bd4, change no design or flow input.
 Release 3.0 is revision C. It is built from its own sources through every
 stage of the flow, from synthesis to the sealed GDS, and needs a full mask
 set of its own. It is not a change in metal of an earlier release. Revision C differs
@@ -38,9 +39,10 @@ release     ``WINDOW_POSITIONS``    ``LAYER_REVISION``    ``METAL_REVISION``    
 ==========  ======================  ====================  ====================  ==============
 
 The sign-off run of that ``make signoff`` (``signoff run
-signoff/dursley.toml``) had not ended when these figures were taken, and
-the release run (``signoff run --release``) was not run on this build.
-Release 3.0 therefore has no sign-off verdict yet, and the chip is not
+signoff/dursley.toml``) read SIGNOFF OPEN: 30 checks passed, ``routing``
+is open on its ``tool:`` row, and ``frozen``, ``rebuilt`` and ``levels``
+do not apply. The release run (``signoff run --release``) on the same
+build read SIGNOFF FAIL on that row alone. The chip is therefore not
 signed off. Its checks stood as follows:
 
 =====================================================  ==================================================
@@ -52,12 +54,11 @@ checks                                                 result
 ``coverage``, ``slack``, ``corners``, ``equiv``,
 ``constrained``, ``clocks``, ``exceptions``, ``sdc``,
 ``gatesim``, ``power``, ``macros``, ``ir``,
-``mutants``, ``rtl``, ``lvs``
+``mutants``, ``rtl``, ``lvs``, ``drc``, ``goals``,
+``faults``, ``record``
 ``routing``                                            open on its ``tool:`` row (``top_layer``) alone,
                                                        5 of 6 items passed
-``frozen``, ``rebuilt``                                not applicable
-``drc``, ``levels``, ``goals``, ``faults``,            not ended, so their figures are missing
-``record``
+``frozen``, ``rebuilt``, ``levels``                    not applicable
 =====================================================  ==================================================
 
 ``routing`` is open on its ``tool:`` row, as in every release, because
@@ -84,16 +85,16 @@ hold at fast, ``clk_core`` into        +0.147 ns at least (``u_core.u_event_tx.n
 ``evt_clk``                            ``core_evt_data[0]``)
 =====================================  =================================================================
 
-The project's own checks, which ``make signoff`` runs after sign-off, had
-not run either. They were run outside it on the same finished database
-and its hand-off views, each by its own make target or that target's
-script with the same settings, and every one passed: scan shift,
+The project's own checks, which ``make signoff`` runs after sign-off on
+the finished database and its hand-off views, every one passed: scan shift,
 four-state, netlist BIST, power, SRAM enables, clock gating, floorplan,
 clock skew, spare pool, the sorter reset at idle on the final netlist,
-the hand-off read-back and the pad list. The fault targets of the
-read-back and the pad list failed as they must, and so did the copy of
-the final netlist with the array gate held open in the sorter reset at
-idle.
+the hand-off read-back and the pad list. The copy of the final netlist
+with the array gate held open in the sorter reset at idle failed as it
+must. The fault targets of the read-back (an abstract without
+``spi_miso``) and of the pad list (``spi_sclk`` and ``spi_cs_n``
+swapped), which ``make signoff`` does not run, were run by their make targets on the
+same build afterwards and failed as they must.
 
 Supplies
 --------

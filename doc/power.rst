@@ -30,7 +30,11 @@ from the six VDD and six VSS core pads.
 Every figure in this note comes from the release 3.0 build, one
 uninterrupted ``make signoff`` from a clean checkout of commit 8d0d2d5 on
 8 flow threads (``WINDOW_POSITIONS`` = 1), and from the commands named
-below on its finished database. Release 3.0 is revision C, a new mask set
+below on its finished database. The sign-off build of release 3.0, ``make
+signoff`` of 3960bd4, whose design and flow inputs are the same, printed
+the same ``make power`` table and the same sign-off power and drop
+figures; the groups, the hold cells and the fault targets below were read
+on the first of the two builds only. Release 3.0 is revision C, a new mask set
 built from synthesis with revision B's clock plan, the one of the
 specification's Clock tree section. Its RTL differs from revision B's only
 in three mends to the digitizer port, the history and the queue, given in
@@ -90,9 +94,9 @@ run                        total   clock  registers  combinational  macros      
 
 The groups are the timer's (``report_power``), exactly as ``make power``
 prints them. The table is the one that ``make power NETLIST_STAGE=finish``
-printed on the finished database of release 3.0, with ``POWER PASS``. The
-``power`` step of the ``make signoff`` itself had not run when these
-figures were taken.
+printed on the finished database of release 3.0, with ``POWER PASS``, and
+the ``power`` step of the ``make signoff`` of 3960bd4 printed it again,
+figure for figure.
 
 Idle meets its limit by 1.9 points (0.290 mW). The limit is held on both
 quarter runs, by 11.2 points on ``quarter_contiguous`` and by 3.8 points
@@ -210,13 +214,12 @@ test clock tap buffers (four sg13g2_buf_8 and three sg13g2_buf_4) draw
 0.067 mW in every run. No clock-pin buffer was added by repair.
 
 The hold repair's delay cells are combinational and are not separated by
-the groups. ``make hold-cells`` stops on this build at a delay cell that
-synthesis placed as a buffer (``_38005_``, sg13g2_dlygate4sd2_1), which
-matches none of its kinds, so the counts were taken with its script
-admitting that one cell as synthesized: the tree stage inserted 261 hold
-cells (117 of them on scan pins alone) and the finished database holds
-740 (310). ``make clock-stages`` runs the same script on every stage and
-was not run. The combinational group draws 2.594 mW at full load.
+the groups. ``make hold-cells`` counts the one delay cell that synthesis
+chose as logic (``_38005_``, sg13g2_dlygate4sd2_1) among the cells it
+leaves out. On the sign-off build, ``make clock-stages`` read 261 hold
+cells after the tree stage (117 of them on scan pins alone), 520 after
+global route and 740 on the finished database (310). The combinational
+group draws 2.594 mW at full load.
 
 Clock network by tree level, counted in cells from the pad, in mW. The
 network reaches 20 levels.

@@ -91,6 +91,33 @@ y = 1013.6 to 1016.1 um), at a sum of 200.82 against 200 from Metal1 to
 Metal3 (Metal3 alone 191.40), 10 markers from Metal3 up. The release 2.0
 record gives the rest.
 
+Release 3.0
+-----------
+
+On the GDS of release 3.0 (``make signoff`` of 3960bd4, whose flow inputs
+are those of 8d0d2d5, ``build/flow/dursley_chip.gds``, top cell
+``dursley_chip``), run side by side on one thread each beside that build's
+sign-off run, the kit's unchanged ``antenna.drc`` ran all 31 rules in 15
+minutes and reported no marker. The stricter probe ran in 14 minutes and
+marked two gates, each twice a layer under ``Ant.b`` (20 markers). Both are
+the first delay cell (``sg13g2_dlygate4sd3_1``) of a macro input delay
+pair of the RTL, found by their place in the finished database:
+
+=======================================================  =====================  ============  =====
+gate at the marker                                       ratio by layer         cumulative    limit
+=======================================================  =====================  ============  =====
+``u_core.u_history_mem_0.g_addr_delay[2].u_addr``,       Metal1 3.87, Metal2    201.90 from   200
+(1878.0, 582.7 to 585.1) um                              198.03                 Metal2 up
+``u_core.u_centroid_mem_0.g_din_delay[56].g_driven.``    Metal1 3.87, Metal2    201.19 from   200
+``u_din``, (1067.7, 1852.8 to 1855.2) um                 2.87, Metal3 1.44,     Metal4 up
+                                                         Metal4 193.03
+=======================================================  =====================  ============  =====
+
+Both sums lie within 1% of the limit, under the 220 that the kit's
+guidance lets stand, and the kit's deck, which counts the driver's
+junction, marks neither. Sign-off's own antenna check passed on this
+database.
+
 Not run
 -------
 

@@ -67,8 +67,8 @@ trial                                        release 2.0 RTL              8a01db
 ===========================================  ===========================  ======================  =============
 stops of 4,889 to 12,000 cycles, resumed     ``DROP_LATE`` 1,             pass                    pass
 mid-sweep                                    ``DROP_GAP`` 0
-stops of 100 to 3,900 cycles, resumed at a   record sorted (``event 1:    record sorted           pass
-frame                                        got sweep 53 channel 218``)
+stops of 100 to 3,900 cycles, resumed at a   record sorted ("event 1:     record sorted           pass
+frame                                        got sweep 53 channel 218")
 port resets of 4,405 to 9,000 cycles         ``DROP_LATE`` 1,             pass                    pass
                                              ``DROP_GAP`` 0
 40 records released before a stop of 8,000   record (225, 19) missing     pass                    pass
@@ -113,12 +113,23 @@ Builds
 
 The first build of the mended sources (8a01db0, the age held and the
 port's merged slot) was stopped in detailed routing once ``stop_gaps``
-showed the restart at a frame still escaping the gap. The release build is
-``make signoff`` of 8d0d2d5 from a clean checkout into an empty build
-folder, 8 flow threads, beside the locked limits. The stages took 153
-minutes of run time (detailed route 33, the two ECO rounds 73), twice
-release 2.0's, because bench, CI and report jobs ran beside them and the
-ECO rounds took three and four rounds of antenna repair.
+showed the restart at a frame still escaping the gap. The release build of
+the record is ``make signoff`` of 8d0d2d5 from a clean checkout into an
+empty build folder, 8 flow threads, beside the locked limits. Its stages
+took 153 minutes of run time (detailed route 33, the two ECO rounds 73),
+because bench, CI and report jobs ran beside them and the ECO rounds took
+three and four rounds of antenna repair. Its sign-off run had not ended
+when its machine stopped.
+
+The sign-off build is ``make signoff`` of 3960bd4, made the same way with
+nothing else running beside its stages. Between 8d0d2d5 and 3960bd4 only
+documents, the record file, the layout picture, ``tb/pending`` and
+comments in the two sign-off configurations changed. Its stages took 68
+minutes (detailed route 13, the ECO rounds 15 and 16), and ``make
+signoff`` took 161 minutes in all. Every flow figure below, the 21 figures
+of the record file and the finished layout picture (the same file, byte
+for byte, drawn again by the scripts of ``make flow-image``) came out as
+on the earlier build.
 
 ==============  ======================  ========  ============  ==========
 stage           ``clk_core`` spread at  setup     hold at fast  overflow,
@@ -142,29 +153,43 @@ cells.
 Verdicts
 --------
 
-The sign-off run of ``make signoff`` of 8d0d2d5 (8 threads, beside other
-jobs) had not ended at 02:27 UTC, when this record landed. Every check had
-passed but ``routing``, open on its ``tool:`` row, and ``drc``,
-``faults``, ``goals``, ``levels`` and ``record``, still running (the
-deck ``extra0`` had run since 00:43). The own checks of ``make signoff``
-had not started. The figures of the own checks in the power note and the
-integration notes come from the same scripts run on the build's databases
-beside it. It compared the locked limits (``lock`` 2 of 2; the locked copy now holds
-the limits file alone) and the record of release 2.0, since the record was
-renewed on this build only afterwards. ``signoff run --record --only
-bench,size,placement,slack,exceptions,constrained,power,routing,goals`` on
-the same build (5 threads) renewed ``runs/signoff.csv``, committed in
-6c0c9fb, the release commit, and the same groups with ``record`` then read::
+On the build of 8d0d2d5, ``signoff run --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing,goals``
+(5 threads) renewed ``runs/signoff.csv``, committed in 6c0c9fb, the
+release commit, and the same groups with ``record`` then read SIGNOFF
+PARTIAL with 9 passed, ``record`` 22 of 22 and ``routing`` open. That
+build's full sign-off run had not ended when its machine stopped.
 
-    SIGNOFF PARTIAL dursley (not signed off): 9 passed; open: routing; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, rebuilt
+The sign-off run of ``make signoff`` of 3960bd4 (``signoff run
+signoff/dursley.toml``, 8 threads) read::
 
-with ``record`` 22 of 22. The release run (``signoff run --release``) was
-not run on this build. Under the release bars the ``tool:`` row of
-``routing`` fails, as on every release so far, and the chip is not signed
-off. That row was tried again on this build, as the sign-off tool's notes
-ask, and ``top_layer`` still reads the 32 bond-pad ports on TopMetal2 as
-signal routing under ``signoff`` 1.6d (``32 nets above Metal5: adc_clk on
-TopMetal2 at 105.000 1152.000 um`` and the rest).
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+
+It compared the locked limits (``lock`` 2 of 2; the locked copy holds the
+limits file alone) and the renewed record (``record`` 23 of 23, each of
+the 21 figures read as recorded). ``drc`` passed 3 of 3 items: no shape
+of the database missing from the GDS, no cell that differs, and no marker
+in the kit's 863 KLayout rules and density, its extra rules included; the
+1,112 markers where a bond pad meets its I/O cell, inside the kit's cells,
+are not counted. ``faults`` caught 13 of 13, ``goals`` passed 2 of 2 (51.9
+cycles a spike under plan) and ``levels`` does not apply, since no macro is
+a hardened block. ``make signoff`` then ran every own check, and ended
+with ``make signoff-base: every step passed``.
+
+The release run (``signoff run signoff/dursley.toml --release``, 6
+threads, 29 minutes, on the same build beside the end of its sign-off
+run) read::
+
+    SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+with ``record`` 23 of 23; its ``drc`` left out the kit's extra rules,
+since this is a release of over 10,000 cells, and passed. Under the
+release bars the ``tool:`` row of ``routing`` fails, as on every release
+so far, and the chip is not signed off. That row was tried again on this
+build, as the sign-off tool's notes ask, and ``top_layer`` still reads the
+32 bond-pad ports on TopMetal2 as signal routing under ``signoff`` 1.6d
+(``32 nets above Metal5: adc_clk on TopMetal2 at 105.000 1152.000 um`` and
+the rest).
 
 =====================================  =================================================================
 item                                   release 3.0
@@ -187,7 +212,7 @@ bench, coverage, mutants               17 of 17 items; lines 98.63%, branches 96
                                        19 of 20 mutants (the survivor 108, argued equivalent)
 equivalence, RTL comparison            ``equiv`` 6 of 6, ``rtl`` 6 of 6, gate-level runs 24 of 24
 LVS                                    26 of 26 items
-DRC                                    not ended
+DRC                                    3 of 3 items, no marker in 863 rules and density
 =====================================  =================================================================
 
 Against release 2.0
@@ -220,15 +245,60 @@ the merged slot lengthened. Idle rose by 0.4 points, and the power note
 places the rise in the ungated trunk (135 cells drawing 1.512 mW against
 130 drawing 1.398 mW). Every figure passes its limit.
 
+Own checks
+----------
+
+``make signoff`` of 3960bd4 ran its own checks on ``build/flow/finish.odb``
+and its netlist after the sign-off run, and each passed:
+
+=====================================  =================================================================
+check                                  result
+=====================================  =================================================================
+scan shift                             8 of 8 chains (912, 912, 912, 912, 912, 911, 911, 911 flops)
+four-state                             70,428 core cycles after reset, 6 events as the model, no control
+                                       output unknown
+netlist BIST                           ``BIST_FAIL`` 000 with ``BIST_DONE``, events after it
+power                                  standard cells 15.221 mW at full load, idle 13.1%, quarters
+                                       33.8% and 41.2% (``POWER PASS``)
+SRAM enables                           no macro enabled without an access
+clock gating                           7,202 of 7,293 registers (98.8%)
+floorplan                              every item, signals on Metal1 to Metal5 (52,249 nets routed, 0
+                                       shapes outside)
+clock skew                             ``clk_core`` registers 3.280 to 3.805 ns at slow (0.525 ns,
+                                       0.400 ns over 98%), macro clock pins 3.239 to 3.432 ns
+spare pool                             143 clusters, none in use
+sorter reset at idle, and its fault    passed, and the copy with the array gate held open failed as it
+copy                                   must
+hand-off read-back                     ``HANDOFF READBACK PASS`` (1,609 drivers without wire, the free
+                                       spare cells' outputs among them)
+pad list                               72 pads in the floorplan's order, ``doc/pads.rst`` unchanged
+=====================================  =================================================================
+
+Beside the sign-off run, the kit's unchanged antenna deck reported no
+marker on the GDS in all 31 rules, and the stricter probe marked two
+gates at 201.90 and 201.19 against 200 (`antenna decks
+<antenna_decks.rst>`_). ``make clock-stages`` on the build's databases,
+after ``make hold-cells`` was taught the one delay cell that synthesis
+chose as logic (8838fd1), printed::
+
+             stage  earliest  latest  spread    98%  clock mW   setup  hold fast  hold slow  hold cells  scan only  functional only  both
+               cts     3.215   3.712   0.497  0.404     6.779  -0.276      0.100      0.140         261        117              128    16
+      global_route     3.258   3.693   0.434  0.325     7.019   0.002      0.097      0.162         520        186              312    22
+    detailed_route     3.204   3.799   0.595  0.436     6.972  -0.393      0.045      0.095         520        186              312    22
+         eco_first     3.281   3.807   0.527  0.403     6.966   0.244      0.112      0.216         724        306              393    25
+               eco     3.280   3.805   0.525  0.400     6.965   0.243      0.114      0.221         740        310              405    25
+            finish     3.280   3.805   0.525  0.400     6.965   0.243      0.114      0.221         740        310              405    25
+
+(shift-mode columns left out here). Its global-route row reads the
+estimate that the stage wrote ahead of its repairs, so its spread (0.434
+ns) differs from the stage's own line in the table above (0.466 ns); the
+two were not reconciled.
+
 Open and not run
 ----------------
 
-- The verdict of the release build's sign-off run, its DRC, ``faults``,
-  ``goals``, ``levels`` and ``record`` figures, and the own checks of
-  ``make signoff`` on that build.
-- ``tb/pending``: the ``tool:`` row of ``routing`` and the ``clock-skew``
-  row (0.525 ns at slow against the plan's 0.5 ns).
-- The release run, the kit's antenna deck and the strict antenna probe on
-  release 3.0's GDS, the metal stage on revision C's database, and ``make
-  clock-stages`` (``make hold-cells`` stops on this build at a delay cell
-  that synthesis used as a buffer).
+- ``tb/pending``: the ``tool:`` row of ``routing``, which keeps the
+  release run from SIGNOFF PASS, and the ``clock-skew`` row (0.525 ns at
+  slow against the plan's 0.5 ns).
+- The metal stage has not run on revision C's database, since no metal
+  change is asked of it.

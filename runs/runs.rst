@@ -608,5 +608,15 @@ placement.
      - +0.104 (sign-off, fast, shift mode)
      - 0
      - 0 router markers; DRC not ended
-     - sign-off run not ended at landing: every check passed but routing (tool row) and drc, faults, goals, levels, record still running; record renewed on this build and 22 of 22 on it; clk_core registers 0.525 ns; standard cells 15.221 mW, idle 13.1%
+     - sign-off run not ended at landing, and lost when its machine stopped: every check passed but routing (tool row) and drc, faults, goals, levels, record still running; record renewed on this build and 22 of 22 on it; clk_core registers 0.525 ns; standard cells 15.221 mW, idle 13.1%
+     - `release 3.0 <release_3_0.rst>`_
+   * - release 3.0, sign-off build: make signoff of 3960bd4 from a clean checkout (design and flow inputs of 8d0d2d5)
+     - 3960bd4
+     - make signoff, 8 threads; signoff run --release on the same build
+     - +0.243 (sign-off)
+     - 0
+     - +0.104 (sign-off, fast, shift mode)
+     - 0
+     - 0 router markers; sign-off drc 3 of 3, no marker in 863 rules and density; kit antenna deck no marker
+     - SIGNOFF OPEN, 30 passed, routing open on its tool row; release run SIGNOFF FAIL on that row; record 23 of 23; every own check passed; flow figures and layout picture as on the build of 8d0d2d5
      - `release 3.0 <release_3_0.rst>`_

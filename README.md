@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/release_2_0.png" width="320" alt="finished layout of release 2.0, make signoff of 98073ac: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_3_0.png" width="320" alt="finished layout of release 3.0, make signoff of 3960bd4: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -43,21 +43,27 @@ in the design changed:
 The crossing waiver for the direct `rst_n` reset into the SPI block now
 names the five registers that take it in functional mode.
 
-One uninterrupted `make signoff` of 8d0d2d5 from a clean checkout, beside
-the locked limits, into an empty build folder on 8 flow threads, built the
-chip from synthesis to GDS, wrote the hand-off views, signed it off with
-`signoff/dursley.toml`. Its sign-off run had not ended at 02:27 UTC,
-when this landed: every check had passed except `routing`, open on its
-`tool:` row, and the DRC, `faults`, `goals`, `levels` and `record`, which
-were still running (one DRC deck had run for 104 minutes). The own checks
-of `make signoff` had not started, so the own-check figures below come
-from the same scripts run on that build's databases beside it. Release
-3.0 therefore has no sign-off verdict yet. The commits
-after 8d0d2d5 change no flow input (documents, the record, the open list
-and comments). `runs/signoff.csv` was renewed on that build by `signoff run --record` for the groups that carry its
-figures, and a run of those groups with `record` on the same build then
-read SIGNOFF PARTIAL with 9 checks passed, `record` 22 of 22 among them,
-and `routing` open on its `tool:` row. The figures below are from that build, and the
+Release 3.0 has its sign-off verdict, SIGNOFF OPEN, so it is not signed
+off. One uninterrupted `make signoff` of 3960bd4 from a clean checkout, beside
+the locked limits, into an empty build folder on 8 flow threads (161
+minutes), built the chip from synthesis to GDS, wrote the hand-off views,
+ran `signoff run signoff/dursley.toml` and then every own check. Between
+6c0c9fb and 3960bd4 only documents, the layout picture, `tb/pending` and a
+comment in `signoff/dursley_eco.toml` changed, so that build is release
+3.0's: its flow figures, the 21 figures of `runs/signoff.csv` (each read
+as recorded, to the digits kept) and the finished layout picture (the same
+file, byte for byte) equal those of the build on which the record was
+renewed.
+The sign-off run read
+
+    SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+
+with `drc` 3 of 3 (no marker in 863 rules and density),
+`faults` 13 of 13, `goals` 2 of 2 and `record` 23 of 23, and `make
+signoff` ended with `every step passed`. `signoff run --release` on the
+same build read `SIGNOFF FAIL dursley (not signed off): 30 passed;
+failed: routing`, since under the release bars the `tool:` row below
+counts as a failure. The figures below are from that build, and the
 [release 3.0](runs/release_3_0.rst) record holds the defects and their
 runs, the verdicts, the own checks and the tables against release 2.0.
 
@@ -117,13 +123,13 @@ bond-pad ports out of the routing layer count.
 |---|---|---|---|
 | core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.243 ns at slow (`u_core.u_adc_rx.next_channel[0]` into a clock-gate enable), +6.475 ns in shift mode | pass |
 | hold | every corner, both modes | WNS +0.114 ns at fast in functional mode and +0.104 ns in shift mode, +0.221 ns at slow; +0.147 ns at least from `clk_core` into `evt_clk` at fast | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | sign-off's `clocks` check passed 16 of 16 items on release 3.0; its figures stand in the unfinished run's report and were not read | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | sign-off's `clocks` check passed 16 of 16 items: 7,304 clock pins in each mode, clock slew at most 110.14 ps at typical (limit 150), port registers within 0.262 ns of their clock's mean at slow in functional mode (`spi_sclk`) and within 0.496 ns in shift mode | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
 | size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,545 cells in the synthesis by sign-off's count, 35,131 without buffers and ties, at W = 1, with 1,859 spare cells placed by the flow | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | the floorplan check's script passed on release 3.0's finished database, run beside `make signoff` | pass |
+| keep-out, pad sides, macro orientation, routing layers | as planned | the floorplan check passed on release 3.0's finished database in its `make signoff` | pass |
 | scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, stitched by clock leaf, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
 | clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.280 to 3.805 ns at slow (0.525 ns, 0.400 ns over 98%), macro clock pins 3.239 to 3.432 ns, extracted wires | over the plan by 0.025 ns, in `tb/pending` |
 | unknown outputs after reset | none in four-state simulation | none in 70,428 core cycles after reset on the final netlist, six events as the reference model | pass |
@@ -132,7 +138,7 @@ bond-pad ports out of the routing layer count.
 | coverage | 90% of lines and branches | 98.63% of lines, 96.92% of branches | pass |
 | mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 108 is argued equivalent | pass |
 | design review faults | each serious fault's fix, removed, fails its run | 13 of 13 caught by sign-off's faults check | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8 (the narrowed `rst_n` waiver into the SPI block: 42 crossings), structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's own antenna deck was not run on release 3.0's GDS (it reported no marker on release 2.0's) | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8 (the narrowed `rst_n` waiver into the SPI block: 42 crossings), structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's own antenna deck reported no marker on release 3.0's GDS | pass |
 | routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 0 of 52,285 signal nets open, 3.516 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
 | IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.170% on VDD and 0.128% on VSS at full load (22.13 mW in sign-off's own simulation), so 0.21% and 0.16% at 1.25 times by scaling | pass |
 | idle power | at most 15% of full load | 13.1% (final netlist, extracted wires, typical) | pass |
@@ -141,7 +147,7 @@ bond-pad ports out of the routing layer count.
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
-| DRC | no marker, density after fill | not ended on release 3.0 when this landed (release 2.0: no marker in 863 rules) | open |
+| DRC | no marker, density after fill | no marker in 863 rules and density (`drc` 3 of 3, the GDS and the database alike); 1,112 markers where a bond pad meets its I/O cell, inside the kit's cells, are not counted | pass |
 
 `WINDOW_POSITIONS` is 1: trial synthesis gave 36,579 logic cells at one
 window position, 41,337 at two and 48,039 at three, and one comes nearest to
@@ -232,7 +238,7 @@ Known weaknesses:
   unknown value raised only there would pass it. Its six expected event
   words were worked out once with the model and are written into the
   testbench, so a change of the model needs them worked out again. It ran
-  on the RTL, on the synthesized and placed netlists, and on release 2.0's
+  on the RTL, on the synthesized and placed netlists, and on release 3.0's
   final netlist in its `make signoff`.
 - The `supervisor` run forces a host write between the two writes of a
   supervisor pair. With site 382 alone enabled and `SUPERVISOR_INTERVAL`
@@ -268,23 +274,24 @@ Known weaknesses:
   (`DROP_LATE`, `DROP_FULL`, `EVENT_DROPS`) reach the top only in
   `loss_counters` of `make bench`, which starts them near it by deposit
   into the RTL's registers, so on the final netlist their saturation rests
-  on `equiv`. The ripple makes `gaps` the longest run. Sign-off's
-  gate-level runs took 584 s in the record run of release 2.0's inputs,
-  and its DRC 74 minutes.
+  on `equiv`. The ripple makes `gaps` the longest run. The report of the
+  sign-off run of release 3.0's `make signoff` gives 683 s for the
+  gate-level runs and 4,041 s for the DRC.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marked one gate on the GDS of release 2.0, an input of a
-  basis macro input delay register, at a cumulative ratio of 200.82
-  against 200 from Metal1 to Metal3 (up to 220 may stand by the kit's
-  guidance). It had marked two at 200.66 on releases 1.2 and 1.3 and three
-  at up to 207.29 on release 1.0 (see the [antenna
+  protection, marked two gates on the GDS of release 3.0, each the input
+  of the first delay cell of a macro input delay pair (a history macro
+  address and a centroid macro data input), at cumulative ratios of 201.90
+  and 201.19 against 200 (up to 220 may stand by the kit's guidance). It
+  had marked one at 200.82 on release 2.0, two at 200.66 on releases 1.2
+  and 1.3 and three at up to 207.29 on release 1.0 (see the [antenna
   record](runs/antenna_decks.rst)). The kit's unchanged deck and
-  sign-off's antenna check pass.
-- The `clk_core` register arrivals spread 0.571 ns at slow on release
-  2.0's finished database (0.393 ns over 98%), against the plan's 0.5 ns
-  (release 1.3: 1.348 ns, release 1.1: 1.013 ns). The leaves that hold the
+  sign-off's antenna check pass on release 3.0.
+- The `clk_core` register arrivals spread 0.525 ns at slow on release
+  3.0's finished database (0.400 ns over 98%), against the plan's 0.5 ns
+  (release 2.0: 0.571 ns, release 1.3: 1.348 ns, release 1.1: 1.013 ns). The leaves that hold the
   earliest registers also hold registers near the latest, and the first
   ECO round's balance cannot lift them without making the latest later.
   Setup and hold pass with it.
@@ -299,13 +306,16 @@ Known weaknesses:
   ECO route (CR-1), the ECO bound can block a slew repair at the extreme
   registers (CR-2), and a round that breaks it stops the build without a
   fallback (CR-7).
-- On release 2.0, hold at fast is met by 0.113 ns in both modes, on a
-  filter macro's input delay register into `A_DIN[4]`, and by 0.152 ns on
-  the paths from `clk_core` into `evt_clk`.
+- On release 3.0, hold at fast is met by 0.114 ns in functional mode (a
+  history macro input delay register into the scan input of an overlap
+  window register) and by 0.104 ns in shift mode
+  (`u_core.u_spi_slave.shift[19]` into the scan input of
+  `u_core.host_read_data[19]`), and by 0.147 ns on the paths from
+  `clk_core` into `evt_clk` (`core_evt_data[0]`).
 - The hand-off read-back takes an output that the plain netlist leaves
   open, and a driver whose net reaches no other pin, as a driver without
-  wire, as the free spare cells' outputs are (1,609 drivers on release
-  2.0), and the four tie nets that release 1.3's metal change emptied
+  wire, as the free spare cells' outputs are (1,609 drivers on releases
+  2.0 and 3.0), and the four tie nets that release 1.3's metal change emptied
   were. An output that a faulty netlist writer dropped,
   or a stray wire on such a net, would pass there, and only sign-off's LVS
   and DRC on the GDS would see it.
@@ -323,11 +333,11 @@ Known weaknesses:
 - The metal stage (`eco/metal.tcl`) has run only with release 1.3's
   change, put back as a change script outside the sources, on release
   1.3's base. There it gave the same spares, nets, router figures and
-  slack as that release, and the same DEF. Revision B has no change script
+  slack as that release, and the same DEF. Revision C has no change script
   yet, so `make eco-metal` stops with an error and the stage has not run on
-  revision B's database. `flow/eco.tcl` and `eco/metal.tcl` share the
-  antenna reading in `flow/antenna.tcl`, and `flow/eco.tcl`'s two rounds
-  ran with it in release 2.0's build.
+  the databases of revisions B and C. `flow/eco.tcl` and `eco/metal.tcl`
+  share the antenna reading in `flow/antenna.tcl`, and `flow/eco.tcl`'s
+  two rounds ran with it in release 3.0's build.
 - A testbench run can print `BENCH PASS` after a `BENCH FAIL` in its log.
   Sign-off counts such a run as failed, but the log misleads.
 - The event pads carry three delay cells each for hold against the
