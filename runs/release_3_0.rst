@@ -177,7 +177,7 @@ a hardened block. ``make signoff`` then ran every own check, and ended
 with ``make signoff-base: every step passed``.
 
 The release run (``signoff run signoff/dursley.toml --release``, 6
-threads, 29 minutes, on the same build beside the end of its sign-off
+threads, 29 minutes, on the same build, beside the DRC of its sign-off
 run) read::
 
     SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
