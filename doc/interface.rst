@@ -105,7 +105,7 @@ address    name                       access  reset       fields
 0x0D       ``ACCEPT_LIMIT``           RW      400         [14:0]
 0x0E       ``MERGE_LIMIT``            RW      100         [14:0]
 0x0F       ``SPLIT_LIMIT``            RW      200         [7:0]
-0x10       ``SUPERVISOR_INTERVAL``    RW      256         [15:0] cycles between visits, 256 at least
+0x10       ``SUPERVISOR_INTERVAL``    RW      256         [15:0] cycles from a visit's start to the next, 256 at least
 0x11       ``MEM_ADDR``               RW      0x0         [8:0] word, [13:12] target: 0 to 2 centroid bank, 3 basis
 0x12       ``MEM_WDATA_LO``           RW      0x0         [31:0] bits 31 to 0 of the word to write
 0x13       ``MEM_WDATA_HI``           RW      0x0         [31:0] bits 63 to 32

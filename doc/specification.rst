@@ -763,14 +763,15 @@ Supervisor
 ~~~~~~~~~~
 
 The supervisor merges and splits units in the background, one site a visit.
-It visits the enabled sites in turn from 0 to 383. A visit starts every
-max(SUPERVISOR_INTERVAL, 256) cycles while SUPERVISOR_ENABLE is set and the
-digitizer is running, on the next enabled site. Disabled sites cost no
-interval. The interval counter also runs while the supervisor is disabled or
-the digitizer is stopped, so a visit can start at once when both allow it. A
-sorter reset restarts the counter, and the order restarts at site 0. A visit
-reads the site's four units and makes at most one change, a merge or else a
-split.
+It visits the enabled sites in turn from 0 to 383. A visit starts
+max(SUPERVISOR_INTERVAL, 256) cycles after the previous one started, or
+when that one ends if it is later, while SUPERVISOR_ENABLE is set and the
+digitizer is running. It takes the next enabled site, and its search passes
+disabled sites at one a cycle. The interval counter also runs while the
+supervisor is disabled or the digitizer is stopped, so a visit can start at
+once when both allow it. A sorter reset restarts the counter, and the order
+restarts at site 0. A visit reads the site's four units and makes at most
+one change, a merge or else a split.
 
 - Merge: the first pair (i, j) in the order (0,1), (0,2), (0,3), (1,2),
   (1,3), (2,3) of live units whose L1 distance is at most MERGE_LIMIT. Unit i

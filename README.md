@@ -247,8 +247,9 @@ Known weaknesses:
   offset that sees a visit's write (405 cycles). A write to unit 3 at that
   offset must leave the visit standing, and the same write a cycle earlier
   must discard it (`FIGURE supervisor_pair_offset`). The timing rests on
-  the visit pace of the specification (a visit every interval on the next
-  enabled site), and the run fails if visits come otherwise.
+  the visit pace of the specification (a visit starts an interval after
+  the previous one started, or when that one ends if it is later), and the
+  run fails if visits come otherwise.
 - A memory request refused while `MEM_BUSY` is set cannot be reached in
   functional mode, because SPI writes take effect at least 230 cycles apart
   and a basis access waits at most one 64-cycle pass. The `drift` run
