@@ -15,7 +15,7 @@ QUEUE_RECORDS = 768
 QUEUE_SWEEPS = 16
 
 # BUILD[7:4] and BUILD[11:8] of the design
-LAYER_REVISION = 2
+LAYER_REVISION = 3
 METAL_REVISION = 0
 
 # the loss counters hold at the top value, DETECTIONS and EVENTS wrap

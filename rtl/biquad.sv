@@ -3,6 +3,7 @@ module biquad (
   input  logic               rst_n,
 
   input  logic               slot_valid,
+  input  logic               slot_bubble,
   input  logic               slot_enabled,
   input  logic [8:0]         slot_channel,
   input  logic [9:0]         slot_sample,
@@ -21,6 +22,7 @@ module biquad (
   output logic [8:0]         filter_addr,
   output logic [63:0]        filter_din,
   input  logic [63:0]        filter_dout,
+  output logic [63:0]        filter_word,
 
   output logic               hist_wr_valid,
   output logic [8:0]         hist_wr_channel,
@@ -69,12 +71,12 @@ module biquad (
   logic [7:0]         word_noise;
   logic [3:0]         word_refractory;
 
-  assign word_x1         = filter_dout[9:0];
-  assign word_x2         = filter_dout[19:10];
-  assign word_y1         = filter_dout[35:20];
-  assign word_y2         = filter_dout[51:36];
-  assign word_noise      = filter_dout[59:52];
-  assign word_refractory = filter_dout[63:60];
+  assign word_x1         = filter_word[9:0];
+  assign word_x2         = filter_word[19:10];
+  assign word_y1         = filter_word[35:20];
+  assign word_y2         = filter_word[51:36];
+  assign word_noise      = filter_word[59:52];
+  assign word_refractory = filter_word[63:60];
 
   // operand select, one product per cycle from cycle 2
   logic               multiply_load;
@@ -297,5 +299,87 @@ module biquad (
       end
     end
   end
+
+  // forwarding of an unwritten entry
+  // A slot reads its word when it starts, while the delayed write of the same channel can still be waiting in
+  // an entry. That happens only after a gap, when a new sweep starts within three slots of a short one, and
+  // then the slot takes the entry's word in place of the macro's. An entry still waiting at the slot's third
+  // cycle belongs to the slot two back, whose judgement the gap has discarded, so its count is taken as not
+  // detected and corrected when the entry moves to the port.
+  logic [1:0]  entry_match;
+  logic        forward_hit;
+  logic        forward_index;
+  logic        forward_pending;
+  logic        forward_entry;
+  logic        forward_moved;
+  logic        forward_leaving;
+  logic        forward_active;
+  logic        forward_live;
+  logic        live_entry;
+  logic [3:0]  forward_count;
+  logic [63:0] forward_word;
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry_match
+    assign entry_match[index] = entry_valid[index] & (entry_channel[index] == slot_channel);
+  end
+
+  // the entry written last is the one not selected
+  assign forward_index   = entry_match[~entry_select] ? ~entry_select : entry_select;
+  assign forward_hit     = read_request & (|entry_match);
+  assign forward_leaving = stage[12] & (entry_select == forward_entry);
+  assign forward_count   = (entry_refractory[forward_entry] != 4'd0) ? entry_refractory[forward_entry] - 4'd1 : 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_pending <= 1'b0;
+      forward_entry   <= 1'b0;
+      forward_moved   <= 1'b0;
+      forward_active  <= 1'b0;
+      forward_live    <= 1'b0;
+      live_entry      <= 1'b0;
+    end else begin
+      if (read_request) begin
+        forward_pending <= forward_hit;
+        forward_entry   <= forward_index;
+        forward_moved   <= stage[12] & (entry_select == forward_index);
+      end else if (forward_leaving) begin
+        forward_moved <= 1'b1;
+      end
+
+      // the selection changes with the macro's output register, at the slot's third cycle
+      if (stage[2] & slot_enabled) begin
+        forward_active <= forward_pending;
+        forward_live   <= forward_pending & ~forward_moved & ~forward_leaving;
+        live_entry     <= forward_entry;
+      end else if (forward_live & stage[12] & (entry_select == live_entry)) begin
+        forward_live <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[2] & slot_enabled & forward_pending) begin
+      if (forward_moved) begin
+        forward_word <= filter_din;
+      end else if (forward_leaving) begin
+        forward_word <= {refractory_next, entry_word[forward_entry]};
+      end else begin
+        forward_word <= {forward_count, entry_word[forward_entry]};
+      end
+    end else if (forward_live & stage[12] & (entry_select == live_entry)) begin
+      forward_word[63:60] <= refractory_next;
+    end
+  end
+
+  assign filter_word = forward_active ? forward_word : filter_dout;
+
+  // The slot before is still in the pipeline when a slot reads, so it must never hold the same enabled
+  // channel, and a count still waiting at the capture stage must come from a discarded judgement.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_request && (|stage[12:8]) && enabled_late && channel_late == slot_channel));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(stage[7] && slot_enabled && forward_live && !slot_bubble));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -98,7 +98,7 @@ module csr #(
   localparam logic [6:0] ADDRESS_EVENT_DROPS         = 7'h1D;
 
   localparam logic [31:0] CHIP_ID = 32'h44535053;
-  localparam logic [3:0]  LAYER_REVISION = 4'd2;
+  localparam logic [3:0]  LAYER_REVISION = 4'd3;
 
   logic         write_enable;
   logic         read_enable;

@@ -17,7 +17,7 @@ module detector (
   input  logic               stage_output,
   input  logic [15:0]        threshold_sum,
   input  logic [15:0]        threshold_carry,
-  input  logic [63:20]       filter_dout,
+  input  logic [63:20]       filter_word,
   input  logic signed [15:0] filtered_sample,
   input  logic [3:0]         pending_refractory,
   output logic [7:0]         noise_next,
@@ -98,8 +98,8 @@ module detector (
   logic               counting;
   logic [7:0]         noise;
 
-  assign word_y1         = filter_dout[35:20];
-  assign word_y2         = filter_dout[51:36];
+  assign word_y1         = filter_word[35:20];
+  assign word_y2         = filter_word[51:36];
   assign inverted_y1     = ~word_y1;
   assign exceeds_product = ~inverted_y1[15] & ({3'd0, inverted_y1[14:0]} >= {threshold_product, 2'b00});
   assign exceeds_floor   = ~inverted_y1[15] & ({1'b0, inverted_y1[14:0]} >= threshold_min);
@@ -113,8 +113,8 @@ module detector (
       falling         <= word_y1 < word_y2;
       below_recent    <= word_y1 < recent_y1;
       below_older     <= word_y1 < neighbour_y1;
-      counting        <= filter_dout[63:60] != 4'd0;
-      noise           <= filter_dout[59:52];
+      counting        <= filter_word[63:60] != 4'd0;
+      noise           <= filter_word[59:52];
       recent_y1       <= word_y1;
       older_y1        <= recent_y1;
     end

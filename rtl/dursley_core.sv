@@ -208,6 +208,7 @@ module dursley_core #(
   logic [8:0]   filter_addr;
   logic [63:0]  filter_din;
   logic [63:0]  filter_dout;
+  logic [63:0]  filter_word;
   logic         history0_men;
   logic         history0_wen;
   logic         history0_ren;
@@ -374,6 +375,7 @@ module dursley_core #(
     .clk                (frontend_clock),
     .rst_n              (core_rst_n),
     .slot_valid         (slot_valid),
+    .slot_bubble        (slot_bubble),
     .slot_enabled       (slot_enabled),
     .slot_channel       (slot_channel),
     .slot_sample        (slot_sample),
@@ -390,6 +392,7 @@ module dursley_core #(
     .filter_addr        (filter_addr),
     .filter_din         (filter_din),
     .filter_dout        (filter_dout),
+    .filter_word        (filter_word),
     .hist_wr_valid      (hist_wr_valid),
     .hist_wr_channel    (hist_wr_channel),
     .hist_wr_slot       (hist_wr_slot),
@@ -421,7 +424,7 @@ module dursley_core #(
     .stage_output       (stage_output),
     .threshold_sum      (threshold_sum),
     .threshold_carry    (threshold_carry),
-    .filter_dout        (filter_dout[63:20]),
+    .filter_word        (filter_word[63:20]),
     .filtered_sample    (hist_wr_data),
     .pending_refractory (pending_refractory),
     .noise_next         (noise_next),

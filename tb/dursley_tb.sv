@@ -9,7 +9,7 @@ module dursley_tb;
 
   // BUILD[7:4] and BUILD[11:8] of the design under test; a new mask set raises the first, a
   // metal-only change the second
-  localparam int LAYER_REVISION = 2;
+  localparam int LAYER_REVISION = 3;
   localparam int METAL_REVISION = 0;
 
   localparam int MUST = 0;
