@@ -242,7 +242,7 @@ class Chip:
     """One chip from a chip reset onward, fed with the samples that its port takes.
 
     faults may name a design error to model (stale_disabled, disabled_candidates,
-    no_residue), so that a case can be shown to catch it.
+    no_residue, stale_restart), so that a case can be shown to catch it.
 
     Times are in core cycles. A record takes at least the array's two passes and at
     most the budget per spike, start to start. latency is the longest time from the
@@ -315,7 +315,13 @@ class Chip:
         """One bus sample that reaches the core at `time`."""
         if frame:
             if self.synced and self.channel != CHANNELS:
+                # stale_restart: channel 0 keeps its word from before the short sweep
+                stale = None
+                if "stale_restart" in self.faults and 0 in self.current["pending"]:
+                    stale = self.current["read"][0]
                 self.gap(time)
+                if stale is not None:
+                    self.words[0] = stale
                 self.synced = False
                 return
             self.start_sweep(time)
@@ -368,6 +374,8 @@ class Chip:
             current["low"][c] = old_y1
             current["count"][c] = word[5]
             current["pending"].add(c)
+            if "stale_restart" in self.faults:
+                current.setdefault("read", {})[c] = word
             self.words[c] = new_word
             self.history[(c, s)] = y
         if c >= 2:

@@ -2345,6 +2345,76 @@ def build_frame_runs(name, adc_ns):
     return scenario, [expected]
 
 
+# The frame error comes while the short sweep's write of channel 0 is still delayed, and the next
+# frame starts sweep v with a read of that channel.
+RESTART_SWEEP = 20
+RESTART_SAMPLES = (-200, 450)
+RESTART_TROUGHS = ((1, 5), (0, 8), (1, 14), (2, 18), (1, 26), (0, 29))
+
+
+def build_frame_restart(name, adc_ns, short_length):
+    pattern = {1: "three frames in a row", 2: "a frame, a plain sample and two frames"}[short_length]
+    scenario = Scenario(name, f"{pattern}, then records on sites 0 to 3 from the fifth sweep after the "
+                        f"restart, digitizer at {adc_ns:.2f} ns", 3000)
+    scenario.adc_ns = adc_ns
+    scenario.noise = (3, 0, dm.CHANNELS - 1, 0x1F2E3D4C)
+
+    # At the default threshold of 6.0 the noise estimate of channel 0 climbs with the restart
+    # transient past the troughs of spikes three sweeps apart, so THRESHOLD is 2.0 here.
+    standard_setup(scenario, [(REFRACTORY, 1), (THRESHOLD, 8)])
+
+    # clean sweeps, the short sweep S, the early frame and sweep v
+    short = RESTART_SWEEP
+    scenario.overlay[(short - 1, 0)] = RESTART_SAMPLES[0]
+    scenario.overlay[(short, 0)] = RESTART_SAMPLES[1]
+    scenario.sweeps(short)
+    scenario.partial(short_length)
+    scenario.partial(1)
+    first = short + 2
+    for channel, trough in RESTART_TROUGHS:
+        scenario.spike(Neuron(channel, WAVE_A, FOOT_A), first + trough - TROUGH_DELAY)
+    scenario.sweeps(42)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+
+    # the model's own sweep v, one below the stream's because the early frame starts none
+    outcome = check_stable(scenario)
+    restart = outcome.chip.valid_from
+    if restart != short + 1:
+        raise RuntimeError(f"{name}: sweeps are valid from {restart}")
+    if outcome.chip.check_deadlines():
+        raise RuntimeError(f"{name}: records at risk of their deadline")
+
+    # channel 0 reads in sweep v the word that sweep S wrote
+    taken = scenario.samples[scenario.sample_index(short, 0)][4]
+    read = scenario.rise(scenario.sample_index(first, 0))
+    before = outcomes_until(scenario, read)[1].chip.words[0]
+    after = outcomes_until(scenario, read + scenario.adc_ns)[1].chip
+    sample = scenario.samples[scenario.sample_index(first, 0)][4]
+    if before[0] != taken or after.words[0][1] != taken:
+        raise RuntimeError(f"{name}: channel 0 holds x1 {before[0]} in sweep {restart}, sweep {short} took {taken}")
+    if after.history[(0, restart)] != dm.filter_step(outcome.chip.regs, before, sample)[0]:
+        raise RuntimeError(f"{name}: channel 0 of sweep {restart} does not follow from its word")
+
+    # every planned trough is a sorted record on sites 0 to 3
+    records = [(r["channel"], r["sweep"] - restart) for r in outcome.chip.records
+               if r["channel"] <= 3 and r["sweep"] >= restart + 5 and r["fate"] == "sorted"]
+    if sorted(records) != sorted(RESTART_TROUGHS):
+        raise RuntimeError(f"{name}: records at (channel, sweep - v) {records}")
+    expected = expected_from(outcome)
+    stale = expected_from(run_model(scenario, faults=("stale_restart",)))
+    changed = sum(1 for mine, other in zip(expected, stale) if mine != other)
+    if changed < 2:
+        raise RuntimeError(f"{name}: a stale word of channel 0 changes {changed} events")
+    scenario.notes.append(f"sweep v is {restart}, {changed} of {len(expected)} events differ when channel 0 "
+                          "starts it from a stale word")
+    finish_run(scenario, outcome, expected)
+    scenario.read_eq(SWEEP, outcome.chip.sweep, 0xFFFF)
+    scenario.op("fifo_check")
+    scenario.t += 10
+    return scenario, [expected]
+
+
 BUILDERS = {
     "workload": lambda: build_workload("workload"),
     "idle": build_idle,
@@ -2364,6 +2434,8 @@ BUILDERS = {
     "stop_gaps": build_stop_gaps,
     "frame_runs": lambda: build_frame_runs("frame_runs", RATED_NS),
     "frame_runs_fast": lambda: build_frame_runs("frame_runs_fast", FAST_NS),
+    "frame_restart": lambda: build_frame_restart("frame_restart", RATED_NS, 1),
+    "frame_restart_fast": lambda: build_frame_restart("frame_restart_fast", FAST_NS, 2),
 }
 
 

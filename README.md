@@ -83,13 +83,15 @@ against that plan's aims. On release 3.0 the `clk_core` registers spread
 the plan's 0.5 ns, and standard-cell power at full load is 15.221 mW
 (15.218 mW on release 2.0).
 
-The bench has seventeen runs. Sign-off's bench takes twelve of them and
+The bench has nineteen runs. Sign-off's bench takes twelve of them and
 passes 17 of 17 items on the release build, with lines 98.63% and branches 96.92% of coverage, and
 30 of 30 and 19 of 20 mutants (the survivor 108, argued equivalent). The runs after the twelfth (`sorter_idle_reset`,
-`loss_counters`, `stop_gaps`, `frame_runs`, `frame_runs_fast`) use
-monitors or deposits bound inside the design and run in `make bench`
-only. `stop_gaps`, `frame_runs` and `frame_runs_fast` fail on release
-2.0's RTL and pass on revision C's.
+`loss_counters`, `stop_gaps`, `frame_runs`, `frame_runs_fast`,
+`frame_restart`, `frame_restart_fast`) use monitors or deposits bound
+inside the design and run in `make bench` only. `stop_gaps`, `frame_runs`
+and `frame_runs_fast` fail on release 2.0's RTL and pass on revision C's.
+`frame_restart` and `frame_restart_fast` fail on revision C's RTL (see the
+first of the known weaknesses).
 
 The spare pool holds 143 clusters of 13 cells, none in use, and every
 standard cell lies within 100 um of a cluster's centre. Release 3.0's
@@ -186,12 +188,18 @@ Known weaknesses:
 - After a frame error that follows a sweep start at once, as in a run of
   frames, the next frame's channel 0 reads its filter word before the
   delayed write of the short sweep's channel 0 has landed, so the filter
-  goes on from the word before that sample. A probe bound to the filter
-  (not part of the bench) saw it in `frame_runs` on release 2.0's RTL and
-  on revision C's, and never in `gaps`, `resets`, `workload` or
-  `stop_gaps`. It changes filtered values in the first sweeps after the
-  gap, which lie before every admitted window (p-5 >= v), and no bench run
-  checks filtered values there.
+  goes on from the word before that sample. The window of a record at
+  p = v+5 starts at sweep v, and the filter takes several sweeps to forget
+  the wrong word, so admitted records on sites 0 to 3 are sorted from
+  wrong samples. `frame_restart` (three frames in a row at 86.8 ns) and
+  `frame_restart_fast` (a frame, a plain sample and two frames at
+  75.48 ns) fail on revision C's RTL at the record (1, v+14), whose
+  distance reads 659 and 631 against the model's 709 and 723. Both runs
+  pass against the model with its `stale_restart` fault, in which channel 0
+  keeps the word from before the short sweep, so the RTL departs from the
+  specification there and nowhere else in these runs. `frame_runs` carries
+  zero samples and records on channels 100 and up, so it cannot see the
+  fault.
 - The reference model puts a port reset's gap at the start of the reset,
   the RTL at its release, and the specification does not say which.
   Records released and waiting for the array during a port reset are
@@ -359,7 +367,7 @@ Only SIGNOFF PASS is signed off.
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
 | `make signoff` | release 3.0 (revision C), the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
 | `make signoff-eco` | a metal-only change on this build: the change made by the metal stage, its GDS and hand-off views, `signoff run signoff/dursley_eco.toml` with `[frozen]`, the own checks on the changed build and the mask comparison with the base and its fault copies |
-| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch, the loss counters from near their top by deposit, and records held across digitizer stops and port resets (`stop_gaps`) and runs of consecutive frames at the rated and the 15% fast digitizer rate (`frame_runs`, `frame_runs_fast`) with a watch on the port's fifo, which only make bench runs |
+| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch, the loss counters from near their top by deposit, and records held across digitizer stops and port resets (`stop_gaps`), runs of consecutive frames at the rated and the 15% fast digitizer rate (`frame_runs`, `frame_runs_fast`), and a frame error right after a sweep start at both rates (`frame_restart`, `frame_restart_fast`), with a watch on the port's fifo, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
