@@ -1194,7 +1194,8 @@ def build_gaps():
 
 
 def build_event_pause():
-    scenario = Scenario("event_pause", "evt_ready held low until the event FIFO overflows", 2500)
+    scenario = Scenario("event_pause", "evt_ready held low until the event FIFO overflows, then three frames "
+                        "in a row and records on sites 0 to 3 from the fifth sweep after the restart", 4000)
     scenario.noise = (3, 0, dm.CHANNELS - 1, 0x13579BDF)
     standard_setup(scenario, [(REFRACTORY, 0), (THRESHOLD, 0)])
 
@@ -1202,7 +1203,14 @@ def build_event_pause():
     paused = -(-300 // BURST_SPIKES) + 1
     total = 31 + paused - 10
     burst_stimulus(scenario, 4, total - 12)
-    scenario.sweeps(total)
+
+    # A frame error right after a sweep start, once the burst is sorted, so that sweep v reads channel 0
+    # while the short sweep's write of it is still delayed. At the nominal rate the flush bubbles hold
+    # sweep v back, and channel 1 then starts 8 cycles after channel 0, before channel 0 is done with
+    # the forwarded word.
+    short = total + 2
+    scenario.sweeps(short)
+    first = frame_restart(scenario, short, 1)
     scenario.start_stream()
     scenario.load_basis(BASIS)
     scenario.at(16, 0)
@@ -1212,11 +1220,16 @@ def build_event_pause():
     outcome = check_stable(scenario)
     if outcome.chip.check_deadlines():
         raise RuntimeError("event_pause: records at risk of their deadline")
-    expected = expected_from(outcome, PAUSE)
+
+    # events of the pause may be dropped at the FIFO, those after the restart must all come
+    valid = outcome.chip.valid_from
+    expected = [(event, MUST if dm.unpack_event(event)["sweep"] >= valid else kind)
+                for event, kind in expected_from(outcome, PAUSE)]
     produced = sum(1 for r in outcome.chip.records
                    if r["fate"] == "sorted" and 16 <= r["sweep"] + 10 < 16 + paused)
     if produced < 300:
         raise RuntimeError(f"event_pause: only {produced} events while paused")
+    check_restart(scenario, outcome, expected, short, first)
     finish_run(scenario, outcome, expected, settle_ns=40000)
     scenario.op("check_pause", 0, 0, 256, 258)
     return scenario, [expected]
@@ -2350,40 +2363,32 @@ def build_frame_runs(name, adc_ns):
 RESTART_SWEEP = 20
 RESTART_SAMPLES = (-200, 450)
 RESTART_TROUGHS = ((1, 5), (0, 8), (1, 14), (2, 18), (1, 26), (0, 29))
+RESTART_SWEEPS = 42
 
 
-def build_frame_restart(name, adc_ns, short_length):
-    pattern = {1: "three frames in a row", 2: "a frame, a plain sample and two frames"}[short_length]
-    scenario = Scenario(name, f"{pattern}, then records on sites 0 to 3 from the fifth sweep after the "
-                        f"restart, digitizer at {adc_ns:.2f} ns", 3000)
-    scenario.adc_ns = adc_ns
-    scenario.noise = (3, 0, dm.CHANNELS - 1, 0x1F2E3D4C)
-
-    # At the default threshold of 6.0 the noise estimate of channel 0 climbs with the restart
-    # transient past the troughs of spikes three sweeps apart, so THRESHOLD is 2.0 here.
-    standard_setup(scenario, [(REFRACTORY, 1), (THRESHOLD, 8)])
-
-    # clean sweeps, the short sweep S, the early frame and sweep v
-    short = RESTART_SWEEP
+def frame_restart(scenario, short, short_length):
+    """The stream from the short sweep S on: S, the early frame, then sweep v with the troughs and the
+    sweeps that their records need. Returns the stream's number of sweep v."""
     scenario.overlay[(short - 1, 0)] = RESTART_SAMPLES[0]
     scenario.overlay[(short, 0)] = RESTART_SAMPLES[1]
-    scenario.sweeps(short)
     scenario.partial(short_length)
     scenario.partial(1)
     first = short + 2
     for channel, trough in RESTART_TROUGHS:
         scenario.spike(Neuron(channel, WAVE_A, FOOT_A), first + trough - TROUGH_DELAY)
-    scenario.sweeps(42)
-    scenario.start_stream()
-    scenario.load_basis(BASIS)
+    scenario.sweeps(RESTART_SWEEPS)
+    return first
+
+
+def check_restart(scenario, outcome, expected, short, first):
+    """Channel 0 starts sweep v from the word that sweep S wrote, every planned trough gives a sorted
+    record, and a stale word of channel 0 changes at least two events."""
+    name = scenario.name
 
     # the model's own sweep v, one below the stream's because the early frame starts none
-    outcome = check_stable(scenario)
     restart = outcome.chip.valid_from
     if restart != short + 1:
         raise RuntimeError(f"{name}: sweeps are valid from {restart}")
-    if outcome.chip.check_deadlines():
-        raise RuntimeError(f"{name}: records at risk of their deadline")
 
     # channel 0 reads in sweep v the word that sweep S wrote
     taken = scenario.samples[scenario.sample_index(short, 0)][4]
@@ -2401,13 +2406,37 @@ def build_frame_restart(name, adc_ns, short_length):
                if r["channel"] <= 3 and r["sweep"] >= restart + 5 and r["fate"] == "sorted"]
     if sorted(records) != sorted(RESTART_TROUGHS):
         raise RuntimeError(f"{name}: records at (channel, sweep - v) {records}")
-    expected = expected_from(outcome)
     stale = expected_from(run_model(scenario, faults=("stale_restart",)))
-    changed = sum(1 for mine, other in zip(expected, stale) if mine != other)
+    changed = sum(1 for (mine, _), (other, _) in zip(expected, stale) if mine != other)
     if changed < 2:
         raise RuntimeError(f"{name}: a stale word of channel 0 changes {changed} events")
     scenario.notes.append(f"sweep v is {restart}, {changed} of {len(expected)} events differ when channel 0 "
                           "starts it from a stale word")
+
+
+def build_frame_restart(name, adc_ns, short_length):
+    pattern = {1: "three frames in a row", 2: "a frame, a plain sample and two frames"}[short_length]
+    scenario = Scenario(name, f"{pattern}, then records on sites 0 to 3 from the fifth sweep after the "
+                        f"restart, digitizer at {adc_ns:.2f} ns", 3000)
+    scenario.adc_ns = adc_ns
+    scenario.noise = (3, 0, dm.CHANNELS - 1, 0x1F2E3D4C)
+
+    # At the default threshold of 6.0 the noise estimate of channel 0 climbs with the restart
+    # transient past the troughs of spikes three sweeps apart, so THRESHOLD is 2.0 here.
+    standard_setup(scenario, [(REFRACTORY, 1), (THRESHOLD, 8)])
+
+    # clean sweeps, the short sweep S, the early frame and sweep v
+    short = RESTART_SWEEP
+    scenario.sweeps(short)
+    first = frame_restart(scenario, short, short_length)
+    scenario.start_stream()
+    scenario.load_basis(BASIS)
+
+    outcome = check_stable(scenario)
+    if outcome.chip.check_deadlines():
+        raise RuntimeError(f"{name}: records at risk of their deadline")
+    expected = expected_from(outcome)
+    check_restart(scenario, outcome, expected, short, first)
     finish_run(scenario, outcome, expected)
     scenario.read_eq(SWEEP, outcome.chip.sweep, 0xFFFF)
     scenario.op("fifo_check")

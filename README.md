@@ -91,7 +91,12 @@ passes 17 of 17 items on the release build, with lines 98.63% and branches 96.92
 inside the design and run in `make bench` only. `stop_gaps`, `frame_runs`
 and `frame_runs_fast` fail on release 2.0's RTL and pass on revision C's.
 `frame_restart` and `frame_restart_fast` fail on revision C's RTL (see the
-first of the known weaknesses).
+first of the known weaknesses). Sign-off's `event_pause` ends with the
+same frame error, three frames in a row at the nominal 86.85 ns once its
+burst is sorted, so sign-off's bench also fails on revision C's RTL and
+catches mutant 91 of the default draw (the load condition of
+`forward_active` in `rtl/biquad.sv` stuck at 1), which sign-off's other
+eleven runs pass.
 
 The spare pool holds 143 clusters of 13 cells, none in use, and every
 standard cell lies within 100 um of a cluster's centre. Release 3.0's
@@ -199,7 +204,15 @@ Known weaknesses:
   keeps the word from before the short sweep, so the RTL departs from the
   specification there and nowhere else in these runs. `frame_runs` carries
   zero samples and records on channels 100 and up, so it cannot see the
-  fault.
+  fault. `event_pause` repeats the three frames at 86.85 ns after its
+  burst and fails on revision C's RTL at its first record after the
+  restart, (1, v+5), whose distance reads 595 against the model's 611.
+  At that rate the flush bubbles hold sweep v back, and channel 1 starts
+  8 cycles after channel 0. Channel 0 must keep the forwarded word through
+  its stage 10, which is channel 1's stage 2. Mutant 91 drops it a cycle
+  early, and the same record reads 438. At 82.71 ns (the rate of
+  `overlap`) sweep v starts in the last bubble's slot at about half of the
+  phases tried, and the mutant then changes no event.
 - The reference model puts a port reset's gap at the start of the reset,
   the RTL at its release, and the specification does not say which.
   Records released and waiting for the array during a port reset are
