@@ -132,10 +132,11 @@ releases 1.0 to 1.2 the loss counters wrapped. A chip reset clears every counter
 including one that holds at 0xFFFF, and nothing else clears them.
 
 ``LAYER_REVISION`` (L) counts the revisions of the full mask set. It reads
-2 in revision C (release 3.0), 1 in revision B (release 2.0) and 0 in
-releases 1.0 to 1.3. ``METAL_REVISION`` (R) is set by tie cells that a change
-of metal alone can move, and starts again at 0 with each layer revision. It
-reads 0 in revisions C and B, 1 in release 1.3 and 0 in releases 1.0 to 1.2.
+3 in revision D (release 4.0), 2 in revision C (release 3.0), 1 in revision
+B (release 2.0) and 0 in releases 1.0 to 1.3. ``METAL_REVISION`` (R) is set
+by tie cells that a change of metal alone can move, and starts again at 0
+with each layer revision. It reads 0 in revisions D, C and B, 1 in release
+1.3 and 0 in releases 1.0 to 1.2.
 A host identifies a die by the two fields together.
 
 ``SORT_RESET`` and ``ADC_RESET`` hold their reset while set. A change of

@@ -645,7 +645,10 @@ s, so it is made in the slot of channel c+2. Channels 382 and 383 are judged
 in the slots of channels 0 and 1 of the next sweep. The filter word of a
 channel is therefore written two slots after it was read, once its own
 judgement is known. A gap discards the judgements that are still pending,
-as not detected, and completes the delayed filter writes.
+as not detected, and completes the delayed filter writes. A read of a
+channel whose delayed write has not yet reached the memory, which can
+happen when a sweep starts within three slots of a short one, takes the
+word that is waiting to be written.
 
 History
 ~~~~~~~
@@ -1168,9 +1171,10 @@ Revision fields
 by its layer revision and its metal revision together.
 
 ``LAYER_REVISION`` is a constant of the control registers' RTL, raised
-with each new full mask set. Revision C, the base of release 3.0, reads 2,
-and revision B, the base of release 2.0, reads 1. Releases 1.0 to 1.3 share
-the base layers of revision A and read 0.
+with each new full mask set. Revision D, the base of release 4.0, reads 3,
+revision C, the base of release 3.0, reads 2, and revision B, the base of
+release 2.0, reads 1. Releases 1.0 to 1.3 share the base layers of
+revision A and read 0.
 
 Each bit of ``METAL_REVISION`` has a tie-low and a tie-high cell of its
 own in the ``metal_revision`` wrapper of the control registers. The

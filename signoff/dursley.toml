@@ -37,7 +37,7 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Mutant 108 of the default draw survives the bench and changes no output while scan_en is low, as
+# Mutant 109 of the default draw survives the bench and changes no output while scan_en is low, as
 # functional mode holds it. With the BIST start flag stuck at 1 in the idle state, the sequencer would
 # clear bist_done on an idle clock edge, but its clock gate opens in the idle state only while the flag
 # is set, so no such edge comes until scan_en opens every gate.

@@ -10,7 +10,7 @@ synth = "build/eco/flow/synth/dursley_chip.v"
 odb = "build/eco/flow/finish.odb"
 gds = "build/eco/flow/dursley_chip.gds"
 
-# a metal-only change on the finished database of the sources' own build (release 3.0)
+# a metal-only change on the finished database of the sources' own build (release 4.0)
 [frozen]
 start = "build/flow/finish.odb"
 keep = ["base_layers", "pins", "outline"]

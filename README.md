@@ -190,29 +190,6 @@ in two rounds.
 
 Known weaknesses:
 
-- After a frame error that follows a sweep start at once, as in a run of
-  frames, the next frame's channel 0 reads its filter word before the
-  delayed write of the short sweep's channel 0 has landed, so the filter
-  goes on from the word before that sample. The window of a record at
-  p = v+5 starts at sweep v, and the filter takes several sweeps to forget
-  the wrong word, so admitted records on sites 0 to 3 are sorted from
-  wrong samples. `frame_restart` (three frames in a row at 86.8 ns) and
-  `frame_restart_fast` (a frame, a plain sample and two frames at
-  75.48 ns) fail on revision C's RTL at the record (1, v+14), whose
-  distance reads 659 and 631 against the model's 709 and 723. Both runs
-  pass against the model with its `stale_restart` fault, in which channel 0
-  keeps the word from before the short sweep, so the RTL departs from the
-  specification there and nowhere else in these runs. `frame_runs` carries
-  zero samples and records on channels 100 and up, so it cannot see the
-  fault. `event_pause` repeats the three frames at 86.85 ns after its
-  burst and fails on revision C's RTL at its first record after the
-  restart, (1, v+5), whose distance reads 595 against the model's 611.
-  At that rate the flush bubbles hold sweep v back, and channel 1 starts
-  8 cycles after channel 0. Channel 0 must keep the forwarded word through
-  its stage 10, which is channel 1's stage 2. Mutant 91 drops it a cycle
-  early, and the same record reads 438. At 82.71 ns (the rate of
-  `overlap`) sweep v starts in the last bubble's slot at about half of the
-  phases tried, and the mutant then changes no event.
 - The reference model puts a port reset's gap at the start of the reset,
   the RTL at its release, and the specification does not say which.
   Records released and waiting for the array during a port reset are
@@ -226,10 +203,12 @@ Known weaknesses:
   only, and rates of 110 ns and slower run only in the port's own
   standalone run of the record.
 
-- Mutant 108 survives in the control draw and is argued equivalent in
+- Mutant 109 survives in the control draw and is argued equivalent in
   `signoff/dursley.toml` (a BIST start flag whose clock is stopped where
-  the mutant would act). Mutant 109, which set `HISTORY_VALID` a sweep
-  early, survived until the bench's `HISTORY_VALID` probes. The probes
+  the mutant would act). It was numbered 108 before revision D's filter
+  logic entered the draw. A mutant of an earlier draw that set
+  `HISTORY_VALID` a sweep early survived until the bench's `HISTORY_VALID`
+  probes. The probes
   read the flag set before and clear after each gap, and set again from
   16 samples after the 16th sweep that follows it. This covers the start,
   a port reset and a map change, and in `gaps` a stop (from the restart
