@@ -2365,6 +2365,11 @@ RESTART_SAMPLES = (-200, 450)
 RESTART_TROUGHS = ((1, 5), (0, 8), (1, 14), (2, 18), (1, 26), (0, 29))
 RESTART_SWEEPS = 42
 
+# Slower digitizers start sweep v 10 to 12 cycles after the last bubble, so the waiting write reaches the
+# filter's port in the slot's third cycle (19 cycles a sample) or before it (20 cycles a sample).
+RESTART_SLOW_NS = 19 * CORE_NS
+RESTART_SLOWER_NS = 20 * CORE_NS
+
 
 def frame_restart(scenario, short, short_length):
     """The stream from the short sweep S on: S, the early frame, then sweep v with the troughs and the
@@ -2417,7 +2422,7 @@ def check_restart(scenario, outcome, expected, short, first):
 def build_frame_restart(name, adc_ns, short_length):
     pattern = {1: "three frames in a row", 2: "a frame, a plain sample and two frames"}[short_length]
     scenario = Scenario(name, f"{pattern}, then records on sites 0 to 3 from the fifth sweep after the "
-                        f"restart, digitizer at {adc_ns:.2f} ns", 3000)
+                        f"restart, digitizer at {adc_ns:.2f} ns", int(3000 * max(1.0, adc_ns / RATED_NS)))
     scenario.adc_ns = adc_ns
     scenario.noise = (3, 0, dm.CHANNELS - 1, 0x1F2E3D4C)
 
@@ -2465,6 +2470,8 @@ BUILDERS = {
     "frame_runs_fast": lambda: build_frame_runs("frame_runs_fast", FAST_NS),
     "frame_restart": lambda: build_frame_restart("frame_restart", RATED_NS, 1),
     "frame_restart_fast": lambda: build_frame_restart("frame_restart_fast", FAST_NS, 2),
+    "frame_restart_slow": lambda: build_frame_restart("frame_restart_slow", RESTART_SLOW_NS, 1),
+    "frame_restart_slower": lambda: build_frame_restart("frame_restart_slower", RESTART_SLOWER_NS, 1),
 }
 
 

@@ -3,7 +3,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := workload idle quarter_contiguous quarter_interleaved overlap drift supervisor \
 	gaps registers resets bist event_pause sorter_idle_reset loss_counters stop_gaps frame_runs \
-	frame_runs_fast frame_restart frame_restart_fast
+	frame_runs_fast frame_restart frame_restart_fast \
+	frame_restart_slow frame_restart_slower
 BENCH_PERIOD_NS := 8.68
 
 PDK_ROOT ?= /opt/pdk
