@@ -7,22 +7,23 @@ chip is one flat design with no hardened block inside it, so flat timing
 across a hierarchy has nothing to judge, and every timing figure below is
 that of the whole chip. The position, cell and bond pad of every pad are in
 the Dursley-SPS pad list, which ``make pad-list`` generated from the
-finished database of release 3.0 and checked against the floorplan's pad
+finished database of release 4.0 and checked against the floorplan's pad
 order. The function and the register map at the pads are in the
 Dursley-SPS interface specification.
 
-Every result in these notes comes from the sign-off build of release
-3.0, one uninterrupted ``make signoff`` from a clean checkout of commit
-3960bd4 on 8 flow threads, or from the commands named below on that build.
-The release commit is 6c0c9fb, with the design inputs of 8d0d2d5; the
-commits after it, up to 3960bd4, change no design or flow input.
-Release 3.0 is revision C. It is built from its own sources through every
-stage of the flow, from synthesis to the sealed GDS, and needs a full mask
-set of its own. It is not a change in metal of an earlier release. Revision C differs
-from revision B only in the three RTL mends given under Design freeze and
-in ``LAYER_REVISION``, and it keeps revision B's clock plan, the clock tree
-of the specification's Clock tree section, inside the die outline of the
-RTL freeze. The pads, port budgets and board conditions below are those of
+Every result in these notes comes from the build of release 4.0, or
+from the commands named below on that build. ``make finish handoff`` of
+commit be5b614 from a clean checkout into an empty build folder on 8 flow
+threads built it, and ``make signoff`` of the release commit a0784ce then
+ran in the same checkout and folder, where every flow stage was up to date
+by the content of its inputs. The commits between be5b614 and a0784ce
+change no design or flow input. Release 4.0 is revision D. It is built
+from its own sources through every stage of the flow, from synthesis to
+the sealed GDS, and needs a full mask set of its own. It is not a change
+in metal of an earlier release. Revision D differs from revision C only in
+the filter mend given under Design freeze and in ``LAYER_REVISION``, and
+it keeps revision B's clock plan, the clock tree of the specification's
+Clock tree section, inside the die outline of the RTL freeze. The pads, port budgets and board conditions below are those of
 release 1.0.
 
 A host tells the dies apart by ``BUILD`` (address 0x17). It holds
@@ -36,6 +37,7 @@ release     ``WINDOW_POSITIONS``    ``LAYER_REVISION``    ``METAL_REVISION``    
 1.3         1                       0                     1                     0x00000101
 2.0         1                       1                     0                     0x00000011
 3.0         1                       2                     0                     0x00000021
+4.0         1                       3                     0                     0x00000031
 ==========  ======================  ====================  ====================  ==============
 
 The sign-off run of that ``make signoff`` (``signoff run
@@ -64,25 +66,25 @@ checks                                                 result
 ``routing`` is open on its ``tool:`` row, as in every release, because
 the command counts the 32 bond-pad ports on TopMetal2 as signal routing
 (``32 nets above Metal5: adc_clk on TopMetal2 at 105.000 1152.000 um`` and
-the rest). ``frozen`` does not apply, because revision C is built whole
+the rest). ``frozen`` does not apply, because revision D is built whole
 and its configuration freezes nothing. The timing figures below are read
 from sign-off's own timing tables (``timing/MODE/CORNER/sta.tsv`` in its
 output folder), one corner a session with extracted wires and 5% OCV:
 
 =====================================  =================================================================
-item                                   release 3.0
+item                                   release 4.0
 =====================================  =================================================================
-setup at slow, func                    +0.243 ns, ``u_core.u_adc_rx.next_channel[0]`` into a clock-gate
+setup at slow, func                    +0.268 ns, ``u_core.u_projection.slot[2]`` into a clock-gate
                                        enable
-setup at slow, shift                   +6.475 ns, recovery of ``rst_n`` at ``u_core.divided_clock``
-hold at fast, func                     +0.114 ns, a history macro input delay register into the scan
-                                       input of an overlap window register
-hold at fast, shift                    +0.104 ns, an SPI shift register into the scan input of
-                                       ``u_core.host_read_data[19]``
-hold at slow, func and shift           +0.221 ns, ``u_core.bist_fail[4]`` into the scan input of a
-                                       supervisor register
-hold at fast, ``clk_core`` into        +0.147 ns at least (``u_core.u_event_tx.next_data[0]`` into
-``evt_clk``                            ``core_evt_data[0]``)
+setup at slow, shift                   +4.772 ns, from ``rst_n``
+hold at fast, func                     +0.111 ns, ``u_core.refractory[0]`` into the scan input of a
+                                       BIST compare register
+hold at fast, shift                    +0.110 ns, an SPI holding register into the scan input of
+                                       ``u_core.host_read_data[5]``
+hold at slow, func and shift           +0.236 ns, an SPI register into the scan input of the SPI bit
+                                       counter (shift mode)
+hold at fast, ``clk_core`` into        +0.152 ns at least (``u_core.u_event_tx.next_data[1]`` into
+``evt_clk``                            ``core_evt_data[1]``)
 =====================================  =================================================================
 
 The project's own checks, which ``make signoff`` runs after sign-off on
@@ -130,7 +132,7 @@ below TopMetal2. Only the TopMetal2 straps of the core grid, and TopMetal2
 fill, cross it. The chip has no port or net for the monitor. The project's
 floorplan check holds the finished database to this keep-out (rows, cells
 and every layer below TopMetal2). ``make check-floorplan`` passed on the
-finished database of release 3.0, with no row, instance, wire or via below
+finished database of release 4.0, with no row, instance, wire or via below
 TopMetal2 in the keep-out.
 
 Clocks and reset
@@ -170,7 +172,7 @@ for at least 100 ns between transactions. The digitizer counts as stopped
 after 64 core cycles without a sample, and a restart is a history gap.
 
 No control output is unknown after reset. The four-state simulation of the
-final netlist of release 3.0 (``make four-state
+final netlist of release 4.0 (``make four-state
 FOUR_STATE_DESIGN=finish``) ran 70,428 core cycles after reset, through the
 initialization pass and 16 sweeps with six planted spikes, and found no
 control output unknown. The six events on the bus matched the reference
@@ -180,7 +182,7 @@ A sorter reset (``SORT_RESET``) may be issued while the chip is idle with
 every clock gate closed. The run ``sorter_idle_reset`` issues one with the
 30 gates of the RTL watched closed for 20 us before and after it, and then
 sorts again. The run is part of ``make bench`` on the RTL. On the
-final netlist of release 3.0 (``make netlist-idle-reset``) it passed with
+final netlist of release 4.0 (``make netlist-idle-reset``) it passed with
 42 events, and on a copy of that netlist with the array gate held open it
 failed as it must, the gated clocks rising 2,304 times in 20 us.
 
@@ -193,29 +195,29 @@ divider. The table gives the late arrival of the rising edge at the clock
 pins, counted from the clock's pad, on the finished database with
 extracted wires and the 5% late derate, one corner a session. It is the
 report of ``make clock-skew CLOCK_STAGE=finish`` on the finished database
-of release 3.0.
+of release 4.0.
 
 =======================  =====  ===============================  ===============================
 sinks                    count  slow (ns)                        fast (ns)
 =======================  =====  ===============================  ===============================
-``clk_core`` registers   7,190  3.280 to 3.805, mean 3.479       1.305 to 1.520, mean 1.401
-``clk_core`` macro pins  20     3.239 to 3.432, mean 3.357       1.346 to 1.437, mean 1.385
-``evt_clk`` registers    10     3.226 to 3.277, mean 3.251       1.348 to 1.369, mean 1.358
-``adc_clk`` registers    14     2.554 to 2.582, mean 2.569       1.432 to 1.447, mean 1.441
-``spi_sclk`` registers   88     1.178 to 1.707, mean 1.483       0.454 to 0.653, mean 0.568
+``clk_core`` registers   7,260  3.539 to 4.021, mean 3.747       1.407 to 1.634, mean 1.515
+``clk_core`` macro pins  20     3.564 to 3.797, mean 3.672       1.449 to 1.546, mean 1.501
+``evt_clk`` registers    10     3.585 to 3.625, mean 3.605       1.466 to 1.483, mean 1.475
+``adc_clk`` registers    14     2.475 to 2.507, mean 2.491       1.407 to 1.422, mean 1.415
+``spi_sclk`` registers   88     1.116 to 1.668, mean 1.442       0.433 to 0.642, mean 0.554
 =======================  =====  ===============================  ===============================
 
-The ``clk_core`` registers spread over 0.525 ns at slow, and 98% of them
-over 0.400 ns, against the specification's aim of about 0.5 ns. At fast
-the figures are 0.215 ns and 0.163 ns. The macro clock pins are aimed
-0.15 ns ahead of the register target, and their mean lies 0.122 ns ahead
+The ``clk_core`` registers spread over 0.483 ns at slow, and 98% of them
+over 0.390 ns, within the specification's aim of about 0.5 ns. At fast
+the figures are 0.226 ns and 0.171 ns. The macro clock pins are aimed
+0.15 ns ahead of the register target, and their mean lies 0.075 ns ahead
 of the registers' mean at slow. The one ``clk_core`` port register, the
-first stage of the ``evt_ready`` synchronizer, is reached 0.034 ns ahead
-of the mean at slow and 0.063 ns after it at fast.
+first stage of the ``evt_ready`` synchronizer, is reached 0.014 ns after
+the mean at slow and 0.083 ns after it at fast.
 
 The event registers are clocked from the event clock divider, whose own
 clock pin is fed from a tap of the ungated tree. They are reached
-0.228 ns ahead of the mean ``clk_core`` register at slow and 0.043 ns
+0.142 ns ahead of the mean ``clk_core`` register at slow and 0.040 ns
 ahead at fast. In release 1.0 they were clocked about 3.2 ns after the
 core registers that launch into them. Hold into the event registers
 therefore needs no delay cell on their data.
@@ -330,10 +332,10 @@ the ten event output pads hold it back, by about 0.9 ns at fast and 1.8 ns
 at slow out of the 19.1 ns budget. The flow leaves the event clocks out of
 its own hold repair, so the hold at the event registers and pads is judged
 by sign-off alone, one corner a session. In sign-off's timing tables of
-release 3.0 the hold at the event pads is met by 0.410 ns at fast and
-1.732 ns at slow (``evt_frame``), and setup there by 14.834 ns at slow
-(``evt_data[2]``). In ``make clock-skew CLOCK_STAGE=finish`` the ten event
-registers lie within 0.051 ns of each other at slow and 0.021 ns at fast.
+release 4.0 the hold at the event pads is met by 0.394 ns at fast and
+1.682 ns at slow (``evt_frame``), and setup there by 14.911 ns at slow
+(``evt_data[1]``). In ``make clock-skew CLOCK_STAGE=finish`` the ten event
+registers lie within 0.040 ns of each other at slow and 0.017 ns at fast.
 
 Test mode and scan
 ------------------
@@ -345,35 +347,36 @@ With ``scan_en`` also high, eight chains shift from ``adc_data[k]`` to
 shifting. In this mode the digitizer, SPI and event registers take
 ``clk_core`` from early taps of the clock tree, so that they are clocked
 with the core registers. Sign-off allows the port registers of shift mode
-1.2 ns from the mean arrival of the core registers, and its figure for
-release 3.0 is not yet available.
+1.2 ns from the mean arrival of the core registers. In the sign-off run of
+release 4.0 they lie within 0.321 ns of it at slow, 0.259 ns at typical
+and 0.403 ns at fast (27 port registers).
 
 =====  ===============  ================  =====  =====================  ============
 chain  scan input       scan output       flops  falling-edge flops     shift cycles
 =====  ===============  ================  =====  =====================  ============
-0      ``adc_data[0]``  ``evt_data[0]``   912    1                      911
-1      ``adc_data[1]``  ``evt_data[1]``   912    2                      911
-2      ``adc_data[2]``  ``evt_data[2]``   912    2                      911
-3      ``adc_data[3]``  ``evt_data[3]``   912    2                      911
-4      ``adc_data[4]``  ``evt_data[4]``   912    1                      911
-5      ``adc_data[5]``  ``evt_data[5]``   911    2                      910
-6      ``adc_data[6]``  ``evt_data[6]``   911    2                      910
-7      ``adc_data[7]``  ``evt_data[7]``   911    2                      910
+0      ``adc_data[0]``  ``evt_data[0]``   921    1                      920
+1      ``adc_data[1]``  ``evt_data[1]``   921    2                      920
+2      ``adc_data[2]``  ``evt_data[2]``   921    2                      920
+3      ``adc_data[3]``  ``evt_data[3]``   920    2                      919
+4      ``adc_data[4]``  ``evt_data[4]``   920    1                      919
+5      ``adc_data[5]``  ``evt_data[5]``   920    2                      919
+6      ``adc_data[6]``  ``evt_data[6]``   920    2                      919
+7      ``adc_data[7]``  ``evt_data[7]``   920    2                      919
 =====  ===============  ================  =====  =====================  ============
 
 The scan stage stitches the chains after placement, and the tree stage
 stitches them again by clock leaf once the tree is built, keeping each
 chain's length, its falling-edge head, its scan input and its scan-out
-mux. The table is the tree stage's report of the release 3.0 build
+mux. The table is the tree stage's report of the release 4.0 build
 (``build/flow/reports/scan_restitch.txt``), and it must be taken from the
 report of the run that is delivered. The order of the flops inside a
 chain follows the clock leaves, so it changes with each build. The eight
-chains hold all 7,293 flops of the design. The 143 spare flops are on no
+chains hold all 7,363 flops of the design. The 143 spare flops are on no
 chain. Every chain begins with falling-edge digitizer registers, whose
 head takes its bit half a cycle after the tester drives it, so a bit
 leaves a chain one cycle less than its flop count after it was driven
 (the shift cycles above). A shift simulation through all eight chains of
-the final netlist of release 3.0 (``make scan-shift SCAN_STAGE=finish``)
+the final netlist of release 4.0 (``make scan-shift SCAN_STAGE=finish``)
 passed, with every pattern leaving its chain after the shift cycles in
 the table. No ATPG pattern set is delivered.
 
@@ -389,7 +392,7 @@ run leaves every macro cleared, so the basis must be loaded again. Each
 macro's compare result is registered once before it joins ``BIST_FAIL``,
 and the run ends a cycle later to wait for the last one, so ``BIST_FAIL``
 is complete when ``BIST_DONE`` is set. The netlist BIST run on the final
-netlist of release 3.0 (``make netlist-bist NETLIST_STAGE=finish``) read
+netlist of release 4.0 (``make netlist-bist NETLIST_STAGE=finish``) read
 ``BIST_FAIL`` 000, and sorting resumed after it (80 events).
 
 Hand-off views
@@ -423,7 +426,7 @@ timing models, since they are timed against a clock generated on the
 ``evt_clk`` port, so the event bus is judged from the functional SDC and
 the budget above. The latest ``clk_core`` insertion of each model is the
 latest register arrival of the clock skew report without the 5% late
-derate (3.624 ns at slow against 3.805 ns).
+derate (3.830 ns at slow against 4.021 ns).
 
 ``make handoff-readback`` reads the views back: both netlists link against
 the kit's LEF and Liberty, the LEF and the GDS agree on the top cell's
@@ -435,17 +438,17 @@ on the final netlist without a warning. A driver may go without
 parasitics only where it has no wire: the tree's dummy loads, the pads
 and ports that join their bond pads by abutment, outputs that the netlist
 leaves open (those of the free spares), and drivers whose net reaches no
-other pin. On the views that the ``make signoff`` of release 3.0 wrote it
+other pin. On the views that the ``make signoff`` of release 4.0 wrote it
 read:
 
 ================================  ============================================================
 view                              result
 ================================  ============================================================
-``dursley_chip.v``                links, 53,784 instances, no fill cell, 32 ports
-``dursley_chip.fill.v``           links, 190,705 instances, of which 136,921 fill cells
+``dursley_chip.v``                links, 54,510 instances, no fill cell, 32 ports
+``dursley_chip.fill.v``           links, 191,466 instances, of which 136,956 fill cells
 ``dursley_chip.lef``, ``.gds``    2,638 x 2,638 um both, 36 pins with 72 labels, all in place
-Liberty                           clock insertion of ``clk_core`` (latest) 1.448, 2.212 and
-                                  3.624 ns at fast, typical and slow
+Liberty                           clock insertion of ``clk_core`` (latest) 1.556, 2.381 and
+                                  3.830 ns at fast, typical and slow
 SPEF                              1,609 drivers unannotated at each corner, all without wire
 SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warning
 ================================  ============================================================
@@ -453,7 +456,7 @@ SDC                               ``func`` 6 clocks, ``shift`` 3 clocks, no warn
 It ended with ``HANDOFF READBACK PASS``.
 
 ``make handoff-readback-fault`` runs it on a copy whose LEF has lost the pin
-``spi_miso``, which it must fail. On the views of release 3.0 it ended with
+``spi_miso``, which it must fail. On the views of release 4.0 it ended with
 ``HANDOFF READBACK FAIL``, on the two netlists, the GDS and the three
 Liberty views, each of which differs from the damaged abstract at
 ``spi_miso``.
@@ -462,7 +465,7 @@ Liberty views, each of which differs from the damaged abstract at
 fails when a pad stands elsewhere than the pad order puts it, and
 ``make pad-list-fault`` runs it against a pad order with ``spi_sclk`` and
 ``spi_cs_n`` swapped, which it must fail. On the finished database of
-release 3.0 ``make pad-list`` passed with 72 pads in the floorplan's order
+release 4.0 ``make pad-list`` passed with 72 pads in the floorplan's order
 and wrote a pad list equal to the committed one, which is that of release
 1.0. ``make pad-list-fault`` on the same database failed on the swapped
 south side as it must.
@@ -486,31 +489,31 @@ it needs. The specification's section on spare cells and metal revisions
 gives the rules.
 
 ``make spare-pool`` counts the pool and the distances on a database. On
-the finished database of release 3.0 it read:
+the finished database of release 4.0 it read:
 
 ================================================  ===============================================
-figure                                            release 3.0
+figure                                            release 4.0
 ================================================  ===============================================
 clusters                                          143, each holding every one of the 13 kinds once
-spare cells                                       1,859, 3.47% of the 53,626 standard cells
-spare cell area                                   25,427 um\ :sup:`2`, 2.81% of the standard-cell
+spare cells                                       1,859, 3.42% of the 54,352 standard cells
+spare cell area                                   25,427 um\ :sup:`2`, 2.78% of the standard-cell
                                                   area
-utilization without and with the spares           58.34% and 59.04%
-distance from a standard cell's centre to the     median 54.4 um, 99% within 86.7 um, worst
-nearest cluster centre                            94.6 um
+utilization without and with the spares           58.60% and 59.31%
+distance from a standard cell's centre to the     median 54.4 um, 99% within 86.6 um, worst
+nearest cluster centre                            94.4 um
 spares in use                                     none
 ``METAL_REVISION`` read from the ties             0
 ================================================  ===============================================
 
 ``BUILD`` [11:8] ``METAL_REVISION`` is set by four pairs of tie cells, one
-pair a bit (``u_core.u_csr.u_metal_revision.g_bit[n]``). In revision C
+pair a bit (``u_core.u_csr.u_metal_revision.g_bit[n]``). In revision D
 every bit is driven by its tie-low (``u_tie``), with the tie-high
 (``u_opposite``) placed two sites east of it and left open, so the field
 reads 0.
 
-Release 3.0's finished database (``build/flow/finish.odb`` of its
-``make signoff``) is the base of revision C's changes in metal alone.
-Revision C has no such change yet, so ``eco/`` holds no patch and no
+Release 4.0's finished database (``build/flow/finish.odb`` of its
+``make signoff``) is the base of revision D's changes in metal alone.
+Revision D has no such change yet, so ``eco/`` holds no patch and no
 change script, and ``make eco-metal`` stops with an error. A change
 follows the specification's Metal-only revision section:
 
@@ -533,7 +536,7 @@ follows the specification's Metal-only revision section:
    metal again and writes the GDS.
 3. The change raises ``METAL_REVISION`` by moving bits from their tie-low
    to the tie-high beside them. A first change, which takes the field to
-   1, moves bit 0, and ``BUILD`` then reads 0x00000121.
+   1, moves bit 0, and ``BUILD`` then reads 0x00000131.
 4. ``make signoff-eco`` builds the base, applies the change, writes the
    changed database, its GDS and its hand-off views under
    ``build/eco/flow`` and signs the result off with
@@ -553,7 +556,7 @@ A fix that needs more cells of one kind than the nearest clusters hold
 takes them from farther ones, and the check of the pool measures straight
 lines only, so a larger change may find its nets longer than the distances
 suggest. The metal stage has run only with release 1.3's change on release
-1.3's base, and not yet on a database of revision B or C.
+1.3's base, and not yet on a database of revision B, C or D.
 
 Design freeze
 -------------
@@ -578,6 +581,11 @@ reset dropped a queued record as late (``DROP_LATE``) rather than by the
 gap (``DROP_GAP``), and the queue neither starts nor drops as late its head
 record while a gap is on its way from the port and in the cycle that it
 arrives, because the first frame after a restart could release that record
-from a window spliced across the gap. A later RTL change needs a reason
+from a window spliced across the gap. Revision D, the sources of
+release 4.0, is frozen at commit be5b614 with ``LAYER_REVISION`` 3 and one
+mend: a filter read that meets a delayed write of its own channel still
+waiting takes that write's word, because after a frame error right after
+a sweep start the next sweep's first channels read their words before the
+short sweep's writes had reached the macro. A later RTL change needs a reason
 from a report, a review or a failing test, and a change after tapeout is
 made in metal alone as above.

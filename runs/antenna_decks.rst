@@ -118,6 +118,37 @@ guidance lets stand, and the kit's deck, which counts the driver's
 junction, marks neither. Sign-off's own antenna check passed on this
 database.
 
+Release 4.0
+-----------
+
+On the GDS of release 4.0 (the build of be5b614 that ``make signoff`` of
+a0784ce signed off, ``build/flow/dursley_chip.gds``, top cell
+``dursley_chip``), run side by side beside that build's sign-off run, the
+kit's unchanged ``antenna.drc`` ran all 31 rules in 13 minutes and
+reported no marker. The stricter probe ran in 12 minutes and marked nine
+gates, each under ``Ant.b`` on the layer where its sum first passes 200
+and on every layer above it (80 markers):
+
+=====================  ==================  ==========
+gate at the marker     first layer over    cumulative
+(x, y) in um
+=====================  ==================  ==========
+(668, 2050)            Metal4              200.59
+(669, 1846)            Metal4              200.59
+(760, 607)             Metal3              200.23
+(1147, 1846)           Metal4              201.82
+(1147, 2058)           Metal4              201.82
+(1192, 1234)           Metal4              202.37
+(1526, 1850)           Metal3              203.77
+(1677, 962)            Metal4              200.43
+(2255, 576)            Metal2              201.54
+=====================  ==================  ==========
+
+Every sum lies within 2% of the limit of 200, under the 220 that the
+kit's guidance lets stand, and the kit's deck, which counts the driver's
+junction, marks none of them. Sign-off's own antenna check passed on this
+database. The gates were not traced to their instances.
+
 Not run
 -------
 

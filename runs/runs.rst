@@ -620,3 +620,13 @@ placement.
      - 0 router markers; sign-off drc 3 of 3, no marker in 863 rules and density; kit antenna deck no marker
      - SIGNOFF OPEN, 30 passed, routing open on its tool row; release run SIGNOFF FAIL on that row; record 23 of 23; every own check passed; flow figures and layout picture as on the build of 8d0d2d5
      - `release 3.0 <release_3_0.rst>`_
+   * - release 4.0: make finish handoff of be5b614 from a clean checkout, then make signoff of a0784ce in the same checkout and build folder
+     - be5b614, a0784ce
+     - make signoff, 8 threads (every stage up to date); signoff run --release on the same build
+     - +0.268 (sign-off); -0.565 at global route, -0.519 after detailed route
+     - 0
+     - +0.110 (sign-off, fast, shift mode)
+     - 0
+     - 0 router markers; sign-off drc 3 of 3, no marker in 863 rules and density; kit antenna deck no marker
+     - 913,227 um2 of cells; SIGNOFF OPEN, 30 passed, routing open on its tool row; release run SIGNOFF FAIL on that row; record renewed on this build and 23 of 23; every own check passed; clk_core registers 0.483 ns; standard cells 15.512 mW, idle 12.0%
+     - `release 4.0 <release_4_0.rst>`_

@@ -12,7 +12,7 @@ The host loads the basis and reads the state over SPI. Ten single-port SRAM
 macros hold the filter state, the sample history, the centroids, the basis,
 the record queue and the event FIFO, inside a 72-pad ring.
 
-<img src="runs/release_3_0.png" width="320" alt="finished layout of release 3.0, make signoff of 3960bd4: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
+<img src="runs/release_4_0.png" width="320" alt="finished layout of release 4.0, make signoff of a0784ce: pad ring, ten macros in four rows, routed logic in the bands and the centre channel, northeast keep-out">
 
 The [specification](doc/specification.rst), the
 [interface](doc/interface.rst) (ports, registers, SPI, events), the
@@ -22,52 +22,45 @@ and the [pad list](doc/pads.rst) are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The current release is 3.0, commit
-6c0c9fb. It is revision C, a new mask set built from its sources,
-whose RTL is frozen at 8d0d2d5. `BUILD` reads [7:4] `LAYER_REVISION` 2
-and [11:8] `METAL_REVISION` 0 (release 2.0 reads 1 and 0, releases 1.0 to
-1.3 read `LAYER_REVISION` 0, and release 1.3 `METAL_REVISION` 1).
-Revision C mends two defects of release 2.0 in the RTL, and nothing else
-in the design changed:
+The design is **not signed off**. The current release is 4.0, commit
+a0784ce. It is revision D, a new mask set built from its sources, whose
+RTL is frozen at be5b614. `BUILD` reads [7:4] `LAYER_REVISION` 3 and
+[11:8] `METAL_REVISION` 0 (0x00000031; release 3.0 reads 2 and 0, release
+2.0 1 and 0, releases 1.0 to 1.3 read `LAYER_REVISION` 0, and release 1.3
+`METAL_REVISION` 1). Revision D mends one defect of release 3.0 in the
+RTL, and nothing else in the design changed. After a frame error right
+after a sweep start, the next sweep's first channels read their filter
+words before the delayed writes of the short sweep had reached the
+macro, so the filter went on from the words before the short sweep, and
+records on sites 0 to 3 in the first admitted windows were sorted from
+wrong filtered values. A read that meets a delayed write of its own
+channel still waiting now takes that write's word. The
+[release 4.0](runs/release_4_0.rst) record gives the cause, the mend and
+its runs.
 
-- A record that waited for its release across a digitizer stop or a port
-  reset of about a sweep or more was counted in `DROP_LATE`, and one whose
-  digitizer restarted at a frame was sorted from a window with a gap in
-  it. Both are now dropped by the gap and counted in `DROP_GAP`. The
-  bench run `stop_gaps` holds them.
-- A run of frames on consecutive samples overflowed the digitizer port's
-  FIFO, so frames were lost and `SWEEP` lagged behind the frames taken.
-  Every other frame now starts a sweep at the rated rate and 15% fast, and
-  no sample is lost (`frame_runs`, `frame_runs_fast`).
-
-The crossing waiver for the direct `rst_n` reset into the SPI block now
-names the five registers that take it in functional mode.
-
-Release 3.0 has its sign-off verdict, SIGNOFF OPEN, so it is not signed
-off. One uninterrupted `make signoff` of 3960bd4 from a clean checkout, beside
-the locked limits, into an empty build folder on 8 flow threads (161
-minutes), built the chip from synthesis to GDS, wrote the hand-off views,
-ran `signoff run signoff/dursley.toml` and then every own check. Between
-6c0c9fb and 3960bd4 only documents, the layout picture, `tb/pending` and a
-comment in `signoff/dursley_eco.toml` changed, so that build is release
-3.0's: its flow figures, the 21 figures of `runs/signoff.csv` (each read
-as recorded, to the digits kept) and the finished layout picture (the same
-file, byte for byte) equal those of the build on which the record was
-renewed.
-The sign-off run read
+Release 4.0 has its sign-off verdict, SIGNOFF OPEN, so it is not signed
+off. `make finish handoff` of be5b614 from a clean checkout into an empty
+build folder on 8 flow threads (48 minutes) built the chip from synthesis
+to GDS and wrote the hand-off views, and `signoff run --record` on that
+build renewed `runs/signoff.csv` in a0784ce. `make signoff` of a0784ce
+then ran in the same checkout and build folder: every flow stage was up
+to date by the content of its inputs, since the commits after be5b614
+change tests, documents, comments and the record file only, and it ran
+`signoff run signoff/dursley.toml` and every own check (88 minutes). The
+sign-off run read
 
     SIGNOFF OPEN dursley (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
 
-with `drc` 3 of 3 (no marker in 863 rules and density),
-`faults` 13 of 13, `goals` 2 of 2 and `record` 23 of 23, and `make
-signoff` ended with `every step passed`. `signoff run --release` on the
-same build read `SIGNOFF FAIL dursley (not signed off): 30 passed;
-failed: routing`, since under the release bars the `tool:` row below
-counts as a failure. The figures below are from that build, and the
-[release 3.0](runs/release_3_0.rst) record holds the defects and their
-runs, the verdicts, the own checks and the tables against release 2.0.
+with `drc` 3 of 3 (no marker in 863 rules and density), `faults` 13 of
+13, `goals` 2 of 2 and `record` 23 of 23, and `make signoff` ended with
+`every step passed`. `signoff run --release` on the same build read
+`SIGNOFF FAIL dursley (not signed off): 30 passed; failed: routing`,
+since under the release bars the `tool:` row below counts as a failure.
+The figures below are from that build. No second build of a0784ce into an
+empty folder was made.
 
-Release 2.0 is commit 98073ac ([release 2.0](runs/release_2_0.rst)),
+Release 3.0 is commit 6c0c9fb ([release 3.0](runs/release_3_0.rst)),
+revision C. Release 2.0 is commit 98073ac ([release 2.0](runs/release_2_0.rst)),
 revision B. Release 1.3 is commit 721ba5d ([release 1.3](runs/release_1_3.rst)),
 release 1.2's finished database changed in metal alone. Release 1.2 is
 commit fa58485 ([release 1.2](runs/release_1_2.rst)), release 1.1 is
@@ -77,30 +70,32 @@ commit 7a1ab48 with its record renewed at 7577579
 whose `make signoff` made it.
 
 The clock tree follows the clock plan in the specification's clock tree
-section, as in release 2.0, whose record gives the three builds made
-against that plan's aims. On release 3.0 the `clk_core` registers spread
-0.525 ns at slow (0.400 ns over 98%), against 0.571 ns on release 2.0 and
-the plan's 0.5 ns, and standard-cell power at full load is 15.221 mW
-(15.218 mW on release 2.0).
+section, as in releases 2.0 and 3.0, and release 2.0's record gives the
+three builds made against that plan's aims. On release 4.0 the `clk_core`
+registers spread 0.483 ns at slow (0.390 ns over 98%), against 0.525 ns
+on release 3.0 and the plan's 0.5 ns, and standard-cell power at full load
+is 15.512 mW (15.221 mW on release 3.0).
 
-The bench has nineteen runs. Sign-off's bench takes twelve of them and
-passes 17 of 17 items on the release build, with lines 98.63% and branches 96.92% of coverage, and
-30 of 30 and 19 of 20 mutants (the survivor 108, argued equivalent). The runs after the twelfth (`sorter_idle_reset`,
+The bench has 21 runs. Sign-off's bench takes twelve of them and passes
+17 of 17 items on the release build, with lines 98.43% and branches
+96.75% of coverage, and 30 of 30 and 19 of 20 mutants (the survivor 109,
+argued equivalent). The runs after the twelfth (`sorter_idle_reset`,
 `loss_counters`, `stop_gaps`, `frame_runs`, `frame_runs_fast`,
-`frame_restart`, `frame_restart_fast`) use monitors or deposits bound
-inside the design and run in `make bench` only. `stop_gaps`, `frame_runs`
-and `frame_runs_fast` fail on release 2.0's RTL and pass on revision C's.
-`frame_restart` and `frame_restart_fast` fail on revision C's RTL (see the
-first of the known weaknesses). Sign-off's `event_pause` ends with the
-same frame error, three frames in a row at the nominal 86.85 ns once its
-burst is sorted, so sign-off's bench also fails on revision C's RTL and
-catches mutant 91 of the default draw (the load condition of
-`forward_active` in `rtl/biquad.sv` stuck at 1), which sign-off's other
-eleven runs pass.
+`frame_restart`, `frame_restart_fast`, `frame_restart_slow`,
+`frame_restart_slower`) use monitors or deposits bound inside the design
+and run in `make bench` only. `stop_gaps`, `frame_runs` and
+`frame_runs_fast` fail on release 2.0's RTL and pass on revision C's. The
+four `frame_restart` runs (three frames in a row at 86.8, 164.9 and
+173.6 ns, and a frame, a plain sample and two frames at 75.48 ns) fail on
+revision C's RTL and pass on revision D's. Sign-off's `event_pause` ends
+with the same frame error, three frames in a row once its burst is
+sorted, so sign-off's bench also fails on revision C's RTL and catches
+mutant 91 of the default draw (the load condition of `forward_active` in
+`rtl/biquad.sv` stuck at 1), which sign-off's other eleven runs pass.
 
 The spare pool holds 143 clusters of 13 cells, none in use, and every
-standard cell lies within 100 um of a cluster's centre. Release 3.0's
-finished database is the base of revision C's next metal change (`make
+standard cell lies within 100 um of a cluster's centre. Release 4.0's
+finished database is the base of revision D's next metal change (`make
 signoff-eco`, `signoff/dursley_eco.toml`), as the [integration
 notes](doc/integration.rst) describe. The metal stage and its
 configuration stay in `eco/`, outside `make signoff` and CI. They run at
@@ -113,44 +108,42 @@ which sign-off reads:
 - **Routing top layer** (`tool:`): the command counts the 32 signal ports,
   which are bond pads that the kit draws on TopMetal2, so it cannot judge
   this chip's signal routing. Tried again under `signoff` 1.6d on the
-  release build of 3.0, with the same result
+  build of release 4.0, in its full and its release run, with the same
+  result
   (`32 nets above Metal5: adc_clk on TopMetal2 at 105.000 1152.000 um` and
   the rest). The floorplan check's routing-layer test stands in: every
   routed signal shape lies on Metal1 to Metal5, and the test fails on a
   copy with a signal wire on TopMetal1 (`make check-floorplan-routed-fault`).
-- **Clock skew** (`clock-skew`, an own check): the `clk_core` registers
-  spread 0.525 ns at slow against the plan's 0.5 ns. Setup and hold pass
-  with it.
 
 Under the release bars nothing may be open, so the `tool:` row alone keeps
 a release run from SIGNOFF PASS. It waits for a `signoff` that leaves
 bond-pad ports out of the routing layer count.
 
-| target | specification | measured (release 3.0) | status |
+| target | specification | measured (release 4.0) | status |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.243 ns at slow (`u_core.u_adc_rx.next_channel[0]` into a clock-gate enable), +6.475 ns in shift mode | pass |
-| hold | every corner, both modes | WNS +0.114 ns at fast in functional mode and +0.104 ns in shift mode, +0.221 ns at slow; +0.147 ns at least from `clk_core` into `evt_clk` at fast | pass |
-| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | sign-off's `clocks` check passed 16 of 16 items: 7,304 clock pins in each mode, clock slew at most 110.14 ps at typical (limit 150), port registers within 0.262 ns of their clock's mean at slow in functional mode (`spi_sclk`) and within 0.496 ns in shift mode | pass |
+| core clock, setup | 115.2 MHz at slow with 5% OCV, both modes | WNS +0.268 ns at slow (`u_core.u_projection.slot[2]` into a clock-gate enable), +4.772 ns in shift mode | pass |
+| hold | every corner, both modes | WNS +0.111 ns at fast in functional mode and +0.110 ns in shift mode, +0.236 ns at slow; +0.152 ns at least from `clk_core` into `evt_clk` at fast | pass |
+| clock tree | fanout 8, clock pins within 150 ps at typical, port registers near the mean | sign-off's `clocks` check passed 16 of 16 items: 7,374 clock pins in each mode, clock slew at most 107.72 ps at typical (limit 150), port registers within 0.281 ns of their clock's mean at slow in functional mode (`spi_sclk`) and within 0.403 ns in shift mode (at fast) | pass |
 | slew and capacitance | the kit's limits | no pin over at any corner in either mode | pass |
-| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 41,545 cells in the synthesis by sign-off's count, 35,131 without buffers and ties, at W = 1, with 1,859 spare cells placed by the flow | pass |
+| size | about 32,000 cells (sign-off bar 48,000 synthesized) | 42,079 cells in the synthesis by sign-off's count, 35,652 without buffers and ties, at W = 1, with 1,859 spare cells placed by the flow | pass |
 | throughput | at most 192 cycles per spike at W = 1 | 140.10 cycles (bench `workload`, over all 384 channels) | pass |
 | centroid loop | at most 12 cycles from the first candidate read to the write-back | 11 cycles at most in `workload` (`make bench` only, see below) | pass |
 | die | 53% starting utilization inside 6,959,044 um2 | 53.0%; die 2,638 x 2,638 um, core 1,896.96 x 1,897.56 um | pass |
-| keep-out, pad sides, macro orientation, routing layers | as planned | the floorplan check passed on release 3.0's finished database in its `make signoff` | pass |
-| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,293 of 7,293 flops in eight chains of 911 and 912, stitched by clock leaf, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
-| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.280 to 3.805 ns at slow (0.525 ns, 0.400 ns over 98%), macro clock pins 3.239 to 3.432 ns, extracted wires | over the plan by 0.025 ns, in `tb/pending` |
+| keep-out, pad sides, macro orientation, routing layers | as planned | the floorplan check passed on release 4.0's finished database in its `make signoff` | pass |
+| scan | 8 chains balanced within 5%, shifted on the final netlist | 7,363 of 7,363 flops in eight chains of 920 and 921, stitched by clock leaf, the 143 spare flops apart; the shift simulation through all eight chains of the final netlist passes | pass |
+| clock skew | about 0.5 ns at slow, over registers and macro clock pins | `clk_core` registers 3.539 to 4.021 ns at slow (0.483 ns, 0.390 ns over 98%), macro clock pins 3.564 to 3.797 ns, extracted wires | pass |
 | unknown outputs after reset | none in four-state simulation | none in 70,428 core cycles after reset on the final netlist, six events as the reference model | pass |
-| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items), and the five runs of `make bench` only; `equiv` 6 of 6 and `rtl` 6 of 6 | pass |
+| bench, equivalence, RTL comparison | pass | 12 of 12 runs (17 items), and the nine runs of `make bench` only; `equiv` 6 of 6 and `rtl` 6 of 6 | pass |
 | gate-level runs | every run on both netlists | 24 of 24 runs on both netlists, each from four starting states | pass |
-| coverage | 90% of lines and branches | 98.63% of lines, 96.92% of branches | pass |
-| mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 108 is argued equivalent | pass |
+| coverage | 90% of lines and branches | 98.43% of lines, 96.75% of branches | pass |
+| mutants | 85% of the main draw, 70% of control logic | 30 of 30 (100%) and 19 of 20 (95%); the survivor 109 is argued equivalent | pass |
 | design review faults | each serious fault's fix, removed, fails its run | 13 of 13 caught by sign-off's faults check | pass |
-| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8 (the narrowed `rst_n` waiver into the SPI block: 42 crossings), structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's own antenna deck reported no marker on release 3.0's GDS | pass |
-| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 0 of 52,285 signal nets open, 3.516 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.170% on VDD and 0.128% on VSS at full load (22.13 mW in sign-off's own simulation), so 0.21% and 0.16% at 1.25 times by scaling | pass |
-| idle power | at most 15% of full load | 13.1% (final netlist, extracted wires, typical) | pass |
-| quarter-load power | at most 45% of full load, both quarter runs | 33.8% (channels 0 to 95) and 41.2% (every fourth channel) | pass |
-| clock gating | at least 90% of flops | 98.8% (7,202 of 7,293, finished database) | pass |
+| crossings, structure, placement, macros, grid, antennas | sign-off clean | crossings 8 of 8 (the narrowed `rst_n` waiver into the SPI block: 42 crossings), structure 7 of 7, placement 3 of 3, macros 19 of 19, grid 11 of 11, antenna 1 of 1; the kit's own antenna deck reported no marker on release 4.0's GDS | pass |
+| routing | no overflow and no router marker, signals on Metal1 to Metal5 | 0 overflow, 0 markers, 0 of 53,012 signal nets open, 3.554 m of wire; `top_layer` is a `tool:` row (above) | open (tool) |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | 0.170% on VDD and 0.129% on VSS at full load (22.42 mW in sign-off's own simulation), so 0.21% and 0.16% at 1.25 times by scaling | pass |
+| idle power | at most 15% of full load | 12.0% (final netlist, extracted wires, typical) | pass |
+| quarter-load power | at most 45% of full load, both quarter runs | 32.9% (channels 0 to 95) and 40.6% (every fourth channel) | pass |
+| clock gating | at least 90% of flops | 98.8% (7,272 of 7,363, finished database) | pass |
 | SRAM enables | only in access cycles | no macro enabled without an access in `workload` on the final netlist | pass |
 | memory BIST | all ten macros, final netlist | `BIST_FAIL` 000 with `BIST_DONE` set on the final netlist, and events after it | pass |
 | LVS | no error | 26 of 26 items (the kit's macros and pads as black boxes) | pass |
@@ -190,6 +183,16 @@ in two rounds.
 
 Known weaknesses:
 
+- The filter's forwarding takes the refractory count of a write entry
+  that is still waiting at the reading slot's third cycle as not detected,
+  because that entry belongs to the slot two back, whose judgement the gap
+  has discarded. An assertion in `rtl/biquad.sv` fails a simulation in
+  which such an entry meets a slot that is not a bubble. It held in every
+  bench run, and no proof covers it. Sign-off's twelve runs take the
+  forwarding only from the entry while it waits (sign-off's coverage lists
+  the branches for an entry that has left, or leaves in the slot's third
+  cycle, as unreached). `frame_restart_slow` and `frame_restart_slower`
+  of `make bench` take those two branches.
 - The reference model puts a port reset's gap at the start of the reset,
   the RTL at its release, and the specification does not say which.
   Records released and waiting for the array during a port reset are
@@ -238,7 +241,7 @@ Known weaknesses:
   unknown value raised only there would pass it. Its six expected event
   words were worked out once with the model and are written into the
   testbench, so a change of the model needs them worked out again. It ran
-  on the RTL, on the synthesized and placed netlists, and on release 3.0's
+  on the RTL, on the synthesized and placed netlists, and on release 4.0's
   final netlist in its `make signoff`.
 - The `supervisor` run forces a host write between the two writes of a
   supervisor pair. With site 382 alone enabled and `SUPERVISOR_INTERVAL`
@@ -275,27 +278,27 @@ Known weaknesses:
   (`DROP_LATE`, `DROP_FULL`, `EVENT_DROPS`) reach the top only in
   `loss_counters` of `make bench`, which starts them near it by deposit
   into the RTL's registers, so on the final netlist their saturation rests
-  on `equiv`. The ripple makes `gaps` the longest run. The report of the
-  sign-off run of release 3.0's `make signoff` gives 683 s for the
-  gate-level runs and 4,041 s for the DRC.
+  on `equiv`. The ripple makes `gaps` the longest run. The sign-off run of
+  release 4.0's `make signoff` printed 427 s for the gate-level runs and
+  3,631 s for the DRC.
 - Power comes from seed 1 at the typical corner with zero-delay activity,
   so glitches are not counted. The macros' figures are estimates from their
   abstract Liberty tables.
 - A stricter copy of the kit's antenna deck, in which no diffusion counts as
-  protection, marked two gates on the GDS of release 3.0, each the input
-  of the first delay cell of a macro input delay pair (a history macro
-  address and a centroid macro data input), at cumulative ratios of 201.90
-  and 201.19 against 200 (up to 220 may stand by the kit's guidance). It
-  had marked one at 200.82 on release 2.0, two at 200.66 on releases 1.2
-  and 1.3 and three at up to 207.29 on release 1.0 (see the [antenna
-  record](runs/antenna_decks.rst)). The kit's unchanged deck and
-  sign-off's antenna check pass on release 3.0.
-- The `clk_core` register arrivals spread 0.525 ns at slow on release
-  3.0's finished database (0.400 ns over 98%), against the plan's 0.5 ns
-  (release 2.0: 0.571 ns, release 1.3: 1.348 ns, release 1.1: 1.013 ns). The leaves that hold the
+  protection, marked nine gates on the GDS of release 4.0, at cumulative
+  ratios of 200.23 to 203.77 against 200 (up to 220 may stand by the kit's
+  guidance). They were not traced to their instances. It had marked two
+  at up to 201.90 on release 3.0, one at 200.82 on release 2.0, two at
+  200.66 on releases 1.2 and 1.3 and three at up to 207.29 on release 1.0
+  (see the [antenna record](runs/antenna_decks.rst)). The kit's unchanged
+  deck and sign-off's antenna check pass on release 4.0.
+- The `clk_core` register arrivals spread 0.483 ns at slow on release
+  4.0's finished database (0.390 ns over 98%), inside the plan's 0.5 ns,
+  but only by 0.017 ns (release 3.0: 0.525 ns, release 2.0: 0.571 ns,
+  release 1.3: 1.348 ns, release 1.1: 1.013 ns). The leaves that hold the
   earliest registers also hold registers near the latest, and the first
-  ECO round's balance cannot lift them without making the latest later.
-  Setup and hold pass with it.
+  ECO round's balance cannot lift them without making the latest later,
+  so a build whose placement moves can land over the plan again.
 - The clock-net capacitance factors were fitted on a build without bands.
   Fitted again on the trial build of release 2.0's inputs, whose databases
   equal the release build's, they read trunk 0.773, upper 0.942
@@ -307,16 +310,15 @@ Known weaknesses:
   ECO route (CR-1), the ECO bound can block a slew repair at the extreme
   registers (CR-2), and a round that breaks it stops the build without a
   fallback (CR-7).
-- On release 3.0, hold at fast is met by 0.114 ns in functional mode (a
-  history macro input delay register into the scan input of an overlap
-  window register) and by 0.104 ns in shift mode
-  (`u_core.u_spi_slave.shift[19]` into the scan input of
-  `u_core.host_read_data[19]`), and by 0.147 ns on the paths from
-  `clk_core` into `evt_clk` (`core_evt_data[0]`).
+- On release 4.0, hold at fast is met by 0.111 ns in functional mode
+  (`u_core.refractory[0]` into the scan input of a BIST compare register)
+  and by 0.110 ns in shift mode (`u_core.u_spi_slave.data_hold[4]` into
+  the scan input of `u_core.host_read_data[5]`), and by 0.152 ns on the
+  paths from `clk_core` into `evt_clk` (`core_evt_data[1]`).
 - The hand-off read-back takes an output that the plain netlist leaves
   open, and a driver whose net reaches no other pin, as a driver without
   wire, as the free spare cells' outputs are (1,609 drivers on releases
-  2.0 and 3.0), and the four tie nets that release 1.3's metal change emptied
+  2.0, 3.0 and 4.0), and the four tie nets that release 1.3's metal change emptied
   were. An output that a faulty netlist writer dropped,
   or a stray wire on such a net, would pass there, and only sign-off's LVS
   and DRC on the GDS would see it.
@@ -334,11 +336,11 @@ Known weaknesses:
 - The metal stage (`eco/metal.tcl`) has run only with release 1.3's
   change, put back as a change script outside the sources, on release
   1.3's base. There it gave the same spares, nets, router figures and
-  slack as that release, and the same DEF. Revision C has no change script
+  slack as that release, and the same DEF. Revision D has no change script
   yet, so `make eco-metal` stops with an error and the stage has not run on
-  the databases of revisions B and C. `flow/eco.tcl` and `eco/metal.tcl`
+  the databases of revisions B, C and D. `flow/eco.tcl` and `eco/metal.tcl`
   share the antenna reading in `flow/antenna.tcl`, and `flow/eco.tcl`'s
-  two rounds ran with it in release 3.0's build.
+  two rounds ran with it in release 4.0's build.
 - A testbench run can print `BENCH PASS` after a `BENCH FAIL` in its log.
   Sign-off counts such a run as failed, but the log misleads.
 - The event pads carry three delay cells each for hold against the
@@ -357,9 +359,9 @@ Only SIGNOFF PASS is signed off.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: bench, coverage and mutants under `signoff`, the bench, the four-state run, the flow through scan stitching with its checks, an early sign-off run on the placed database, the floorplan check, the clock-gating check and the spare pool check with its fault copy |
-| `make signoff` | release 3.0 (revision C), the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
+| `make signoff` | release 4.0 (revision D), the same as `make signoff-base`: the flow from synthesis to GDS and the hand-off views, `signoff run signoff/dursley.toml`, then the own checks on `build/flow/finish.odb` (scan shift, four-state, netlist BIST, power, SRAM enables, clock gating, floorplan, clock skew, spare pool, the sorter reset at idle on the final netlist and its fault copy, the hand-off read-back, the pad list) |
 | `make signoff-eco` | a metal-only change on this build: the change made by the metal stage, its GDS and hand-off views, `signoff run signoff/dursley_eco.toml` with `[frozen]`, the own checks on the changed build and the mask comparison with the base and its fault copies |
-| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch, the loss counters from near their top by deposit, and records held across digitizer stops and port resets (`stop_gaps`), runs of consecutive frames at the rated and the 15% fast digitizer rate (`frame_runs`, `frame_runs_fast`), and a frame error right after a sweep start at both rates (`frame_restart`, `frame_restart_fast`), with a watch on the port's fifo, which only make bench runs |
+| `make bench` | the bench runs on the RTL with the project's own cell models: sign-off's twelve, the sorter reset at idle with its clock-gate watch, the loss counters from near their top by deposit, and records held across digitizer stops and port resets (`stop_gaps`), runs of consecutive frames at the rated and the 15% fast digitizer rate (`frame_runs`, `frame_runs_fast`), and a frame error right after a sweep start at the rated, the 15% fast and two slow rates (`frame_restart`, `frame_restart_fast`, `frame_restart_slow`, `frame_restart_slower`), with a watch on the port's fifo, which only make bench runs |
 | `make model-cases` | regenerates `tests/cases` from the reference model and fails if they differ |
 | `make synth floorplan grid spares global-place place cts shift-hold global-route detailed-route eco finish` | the flow stages, each saved as `build/flow/STAGE.odb`; `eco` runs its two rounds (`eco_first.odb`, then `eco.odb`), and `finish` also writes `build/flow/dursley_chip.gds` |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty and SPEF at each corner (one corner a session), the final netlist with and without fill cells, and SDC per mode in `build/flow/handoff` |
