@@ -255,6 +255,22 @@ reported no marker on the GDS in all 31 rules, and the stricter probe
 marked nine gates at 200.23 to 203.77 against 200 (`antenna decks
 <antenna_decks.rst>`_).
 
+``make clock-stages`` on the build's databases, after the sign-off run,
+printed::
+
+             stage  earliest  latest  spread    98%  clock mW   setup  hold fast  hold slow  hold cells  scan only  functional only  both
+               cts     3.479   3.968   0.489  0.408     6.409  -0.762      0.099      0.251         322        134              170    18
+      global_route     3.569   3.958   0.389  0.314     6.638  -0.565      0.099      0.268         531        199              307    25
+    detailed_route     3.454   4.021   0.567  0.460     6.563  -0.519      0.047      0.189         531        199              307    25
+         eco_first     3.539   4.022   0.483  0.386     6.584   0.266      0.107      0.273         712        265              410    37
+               eco     3.539   4.021   0.483  0.390     6.587   0.267      0.111      0.274         721        270              414    37
+            finish     3.539   4.021   0.483  0.390     6.587   0.267      0.111      0.274         721        270              414    37
+
+(shift-mode columns left out here). As on release 3.0, its global-route
+row reads the estimate that the stage wrote ahead of its repairs, so its
+spread (0.389 ns) differs from the stage's own line in the table above
+(0.439 ns), and the two were not reconciled.
+
 Open and not run
 ----------------
 
@@ -266,7 +282,7 @@ Open and not run
   ``frame_restart_slow`` and ``frame_restart_slower`` of ``make bench``,
   not by sign-off's twelve runs, and the refractory count of an entry
   still waiting rests on an assertion, not on a proof.
-- ``make clock-stages`` and ``make hold-cells`` were not run on this
-  build, and the metal stage has not run on a database of revision D.
+- The metal stage has not run on a database of revision D, which has no
+  change in metal yet.
 - The nine gates of the stricter antenna probe were not traced to their
   instances.

@@ -202,9 +202,10 @@ Known weaknesses:
 - The port FIFO monitor of `make bench` binds to `adc_rx`'s internal
   names, and is silent in test mode and for 1,000 cycles after it, because
   `drift` and `registers` make test-mode writes in which the port takes a
-  sample every core cycle. The new runs are made for `WINDOW_POSITIONS` 1
-  only, and rates of 110 ns and slower run only in the port's own
-  standalone run of the record.
+  sample every core cycle. The runs after the twelfth are made for
+  `WINDOW_POSITIONS` 1 only. Digitizer rates slower than the rated one run
+  in `frame_restart_slow` and `frame_restart_slower` (164.9 and 173.6 ns)
+  and in the port's own standalone run of the release 3.0 record.
 
 - Mutant 109 survives in the control draw and is argued equivalent in
   `signoff/dursley.toml` (a BIST start flag whose clock is stopped where
