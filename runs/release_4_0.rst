@@ -25,8 +25,9 @@ before the short sweep. Its own write then replaced the word,
 and channel 0 went on as if the short sweep's sample had never been taken.
 With the digitizer 15% fast, a short sweep of two samples followed at once
 by a frame error met the same race on channels 0 and 1, and at the rated
-rate a sweep start held back by both bubbles still met it when it came
-fewer than 13 cycles after the second bubble. Release 2.0's two bubbles
+rate, and with the digitizer at up to 20 core cycles a sample, a sweep
+start held back by both bubbles still met it when it came fewer than 13
+cycles after the second bubble. Release 2.0's two bubbles
 and separate start slot had the same race. The window of a record at
 p = v+5 starts at sweep v, and the filter takes several sweeps to forget a
 wrong word, so admitted records on sites 0 to 3 were sorted from wrong
@@ -48,14 +49,14 @@ against 7,293).
 Runs of the defect
 ------------------
 
-The reference model keeps the specification's rule. Two new runs of
+The reference model keeps the specification's rule. Four new runs of
 ``make bench`` were written from the specification, and sign-off's
 ``event_pause`` now ends with the same frame error, because sign-off's
 mutant draw put mutant 91 (the load condition of ``forward_active``
 stuck at 1) in the new logic and none of sign-off's other eleven runs
 takes the forwarding path. The model's ``stale_restart`` fault, in which
 channel 0 keeps its word from before the short sweep, gives exactly the
-events that revision C's RTL sent in the two new runs.
+events that revision C's RTL sent in the new runs.
 
 =======================================  ==========================================  ===========================
 run                                      revision C RTL                              revision D RTL (be5b614)
@@ -65,6 +66,10 @@ row at 86.80 ns                          model's 709
 ``frame_restart_fast``, a frame, a       record (1, v+14) distance 631 against 723   pass
 plain sample and two frames at
 75.48 ns
+``frame_restart_slow`` and               record (1, v+14) distance 659 against 709   pass, the entry leaving in
+``frame_restart_slower``, three frames                                               the slot's third cycle
+in a row at 164.92 and 173.60 ns                                                     (164.92 ns) or before it
+                                                                                     (173.60 ns)
 ``event_pause`` (sign-off), three        record (1, v+5) distance 595 against 611    pass; with mutant 91, the
 frames in a row at 86.85 ns after its                                                same record at 438
 burst
@@ -79,9 +84,10 @@ stimulus went into ``event_pause``.
 
 A probe outside the bench, bound to the filter, checked that the word
 each read uses equals the word that the channel's previous slot wrote.
-On the mended RTL it found no difference in 18 of the 19 runs; in
-``bist`` it found 122, all reads after the BIST pass had cleared the
-macro through its own port, which the probe does not follow. On revision
+On the mended RTL it found no difference in 20 of the 21 runs. In
+``bist`` it found 122, and the nine that it printed were reads of a zero
+word after the BIST pass had cleared the macro through its own port,
+which the probe does not follow; the rest were not looked at. On revision
 C's RTL it found the defect in ``frame_restart`` (1), ``frame_restart_fast``
 (2), ``event_pause`` (1) and in the test-mode writes of ``registers`` (8),
 where the port takes a frame on every core cycle. In ``frame_runs`` and
